@@ -1,0 +1,195 @@
+=========================
+SACILE-T2P Design Review
+=========================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it, in two rounds. They worked concrete cases through the plan and reported the
+faults they could show. The table below keeps each fault with its failing case,
+its severity, the fix now in the specification (SACILE-T2P Tier-2 Packet Parser)
+or the reason for none, and the test or run that covers it. Rows DR-01 to DR-13
+come from the first round and DR-14 to DR-19 from the second. Rows DR-20 onward
+come from the protocol models (specification, section 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-01
+     - A 4K DCI frame carries a POC with two CPRL progressions. Plain CPRL
+       rejects it or assigns packets from resolution 6 on to the wrong
+       precinct, so descriptors carry wrong identity and Mb.
+     - critical
+     - The marker reader accepts the DCI POC form and the dispatcher walks both
+       progressions. Any other POC is unsupported.
+     - Bench run on a 4K stream from the encoder's 4K cinema profile, checked
+       against the reference model.
+   * - DR-02
+     - Core reset alone with bursts outstanding on ARID 0 and 3: the restarted
+       marker reader takes the old burst's remaining beats, and decoder beats
+       arrive without reserved space.
+     - critical
+     - Per-ID outstanding-burst counts, rready held high, old beats discarded,
+       a new AR on an ID waits for its old bursts' RLAST.
+     - Bench run: core reset alone with bursts outstanding on several IDs, then
+       a full frame. Message model.
+   * - DR-03
+     - A multi-layer stream needs a head/tail read and write per record on the
+       single-port table, capping the merge near half a record per cycle.
+     - critical
+     - Head/tail state of the active precinct in registers, written to the
+       table once per code-block, one store write per append.
+     - Multi-layer 2K workload run (records_per_kcycle). Pipeline model.
+   * - DR-04
+     - 2K frame with 4 layers: a 192-record precinct overflows fixed regions of
+       128 entries and throughput falls to about 0.37 records per cycle.
+     - major
+     - Reorder buffer as a pool of 16 chunks of 64 with per-decoder lists and
+       one chunk kept for the owner of the expected packet.
+     - Multi-layer 2K workload run. Message model.
+   * - DR-05
+     - A first-inclusion record behind a queued list leaves after about 8
+       cycles, and a lookup may wait for buffer room, so both latencies exceed
+       their limits in normal traffic.
+     - major
+     - Both latencies are defined for unobstructed paths, and the design's
+       probes count only qualified samples.
+     - Workload run reads LAT_INDEX_AR and LAT_RECORD_DESC.
+   * - DR-06
+     - presetn alone after a write makes the core repeat the write with reset
+       data; after core_rst_n release the pclk side answers PSLVERR for 2 to 3
+       cycles.
+     - major
+     - Both crossing halves see both resets, released in their own clock,
+       PSLVERR during core reset and PREADY low in the release window.
+     - Bench runs: each reset alone in mid-traffic, a release in each cycle of a
+       crossing, an access in the first cycle after each reset.
+   * - DR-07
+     - 256x256 stream with 44 layers: 43 x 48 segments exceed the store before
+       the precinct ends, and the block hangs.
+     - major
+     - At most 42 layers. More is unsupported from COD.
+     - Bench runs at 42 layers (passes) and 43 layers (unsupported, no hang).
+   * - DR-08
+     - Nine macros in the northwest arm leave channels of about 15 um against
+       85 um needed, and the plan counted the L as three squares instead of five.
+     - major
+     - Regions by square, facing pairs share channels of at least 90 um, macros
+       balanced between the arms and checked at the frozen outline.
+     - Global route without overflow in macro channels. Floorplan check in CI.
+   * - DR-09
+     - 105,000 cells need 1.9 to 2.1 mm2, not 1.34, and the southwest corner
+       then reaches 76% after the clock tree.
+     - major
+     - Outline from the first synthesis at 62%, region density at most 60%
+       before the tree, decoders move into the arms' strips.
+     - Placement density per region from the utilization report.
+   * - DR-10
+     - The rule "decoders nearest 105,000 cells" could pick 6 decoders (0.75
+       records per cycle) or 10 with regions of 102.4 entries.
+     - major
+     - None. The requirements accept 4 to 10 decoders, the throughput limit is
+       per decoder, and the pool removes the region size.
+     - First synthesis records cells per decoder and the chosen count.
+   * - DR-11
+     - A macro turned 90 degrees along the notch edge has its Metal4 supply
+       stripes parallel to the Metal5 straps, so its supplies are never reached.
+     - major
+     - Macros only in R0, MX, MY and R180.
+     - Floorplan check in CI (orientation). Sign-off grid checks.
+   * - DR-12
+     - A decoder takes a new precinct only when free, so every precinct pays the
+       fetch round trip, about 0.92 records per cycle at 30 cycles.
+     - minor
+     - Header buffer in two halves, next precinct taken at the last layer's
+       header.
+     - 4K workload run (records_per_kcycle).
+   * - DR-13
+     - The pclk domain has a few hundred flip-flops against about 1,640 per
+       chain, so 16 chains cannot be balanced within 10%.
+     - minor
+     - Chains 0 to 14 (core_clk) balanced within 10%, chain 15 (pclk) at its own
+       length.
+     - Scan check in CI and the scan shift simulation.
+   * - DR-14
+     - Core reset during an AR handshake: the fabric samples ARVALID high and
+       accepts while the drain saw it low, so the burst is never counted. Or
+       ARVALID falls before ARREADY, which AXI forbids.
+     - critical
+     - The AR output register and the counts are reset only by the new
+       m_axi_aresetn. A presented AR waits for ARREADY and is then counted for
+       discard.
+     - Bench run: core reset in each cycle of an AR held by ARREADY low.
+       Message model (the plan's behaviour fails in 3 steps).
+   * - DR-15
+     - Asserting both resets cleared the burst counts while the fabric still
+       owed read data, and old beats were taken as the new frame's header.
+     - critical
+     - Only m_axi_aresetn clears the counts.
+     - Bench run: core_rst_n and presetn together with bursts outstanding.
+       Message model (the plan's behaviour fails in 4 steps).
+   * - DR-16
+     - Each reset asynchronously cleared flip-flops that feed running logic in
+       the other domain: the held APB write data changed under the core's
+       sampling, and PREADY could change at any point of a pclk cycle.
+     - major
+     - Each half synchronizes the other domain's reset for assertion and
+       release, the toggle synchronizers have one stage more, held data has no
+       reset.
+     - Bench runs: each reset at its minimum length from a random start state
+       and in each cycle of a crossing transfer.
+   * - DR-17
+     - One-layer frames need a table write and read per code-block on the
+       single-port head/tail table, so half a record per cycle.
+     - major
+     - Two code-blocks per 32-bit table word, at most one table access per
+       record.
+     - One-layer 4K workload run (records_per_kcycle).
+   * - DR-18
+     - Walking linked segments took three cycles a node: a 2K 5-layer precinct
+       of 240 records drains in 720 cycles against 240 for the merge.
+     - major
+     - Groups of three consecutive nodes with the next group's pointer in the
+       first node, so a list is read at one node per cycle.
+     - Multi-layer 2K workload run. Pipeline model.
+   * - DR-19
+     - Allocating nodes one ahead needs 2,064 nodes at 42 layers x 48
+       code-blocks against 2,048.
+     - major
+     - Take the next group ahead only if a later layer can still use it
+       (layer + 4 <= L), at most 672 of 680 groups.
+     - Bench run with all 48 code-blocks in all 42 layers. Pipeline model (the
+       unconditional rule deadlocks in 7 steps).
+   * - DR-20
+     - Pipeline model: a code-block alone in two consecutive packets with
+       records back to back reads its entry before the first record's
+       write-back, so both segments are written to one node.
+     - major
+     - Forwarding of the last head/tail write-back into the append decision.
+     - Bench case: a precinct whose packets each include only the same
+       code-block, with no gap between records.
+   * - DR-21
+     - Pipeline model: desc_ready low holds a precinct's lists in the store,
+       the next precinct has one code-block in every layer and its records wait
+       in the head/tail stage for groups. Forwarding only from the cycle before
+       loses the update, so two segments share a node.
+     - major
+     - The write-back register holds its value while the stage waits, and only
+       a precinct end clears it.
+     - Bench case: desc_ready held low until the store is full, with the next
+       precinct including one code-block in consecutive layers.
+   * - DR-22
+     - Pipeline model: the drain reads a precinct's list while the next
+       precinct appends to a group of the same single-port bank in the same
+       cycle.
+     - major
+     - The append wins and the read waits a cycle.
+     - Bench case: long descriptor back-pressure released while the next
+       precinct appends (multi-layer 2K).

@@ -1,0 +1,566 @@
+=====================================
+SACILE-T2P Tier-2 Packet Parser
+=====================================
+
+1. Design
+=========
+
+SACILE-T2P is the JPEG 2000 Tier-2 packet parser of the digital cinema media
+block. It reads a DCI codestream through an AXI4 read master, indexes every
+packet of a frame, decodes packet headers in parallel header decoders, puts the
+code-block segment records back into codestream order and hands them to the
+Tier-1 decoder array as 96-bit descriptors. Control and status use a 32-bit
+APB4 port on its own clock. The block is one flat level, ``sacile_t2p``, in
+IHP SG13G2 at 128 MHz. Ports, registers and formats are given in the interface
+document (SACILE-T2P Interface).
+
+The units below are the RTL modules. Cell counts are planning estimates until
+the first synthesis replaces them.
+
+=======================  ==============================================================  ===========
+Unit                     Function                                                        Cells (est.)
+=======================  ==============================================================  ===========
+``t2p_apb_regs``         APB4 slave, register file in the core domain, interrupt         3,000
+``t2p_axi_read``         AR arbiter, 4 KB split, R routing by ID, drain after a reset    3,000
+``t2p_marker_reader``    main and tile-part headers, SIZ, COD, QCD, POC, TLM, PLT        6,000
+``t2p_index_table``      four banks, frame double buffer, bank select                    1,500
+``t2p_dispatcher``       progression walk, precinct geometry, decoder pick, first fetch  5,000
+``t2p_header_decoder``   bit unstuffing, tag trees, passes, lengths, records (x8)        9,000 each
+``t2p_merge``            reorder-buffer chunk pool, in-order release, bypass             4,000
+``t2p_queue``            head/tail registers and table, segment store, group allocator   3,500
+``t2p_drain``            list walk, descriptor build, output skid buffer                 1,500
+=======================  ==============================================================  ===========
+
+The number of header decoders is ``NUM_DECODERS`` (8 planned, 4 to 10
+accepted). It is set after the first synthesis to bring the total nearest
+105,000 cells. The throughput rule holds per decoder, so it holds for any count.
+
+2. Supported Codestream
+=======================
+
+The block accepts one tile (tile size at least the image, every offset zero),
+three components without subsampling, COD with CPRL progression, 1 to 6
+decomposition levels, 1 to 42 layers, 32x32 code-blocks with style 0, and user
+precincts of 128x128 at resolution 0 and 256x256 above. SOP and EPH follow
+Scod. QCD styles 0, 1 and 2 are read. POC is either absent or exactly the DCI
+4K form, two CPRL entries split at one resolution. COM and CRG are skipped. TLM
+is read, and a length that disagrees with Psot is a stream error. Every
+tile-part header must hold PLT. A frame has at most 1,024 packets and a
+codestream is shorter than 16 MiB.
+
+COC, QCC, RGN, PPM, PPT and tile-part COD or QCD are not supported. A frame
+outside this set raises ``unsupported`` and is dropped without any descriptor.
+More than 1,024 packets raise ``index_overflow`` and drop the frame the same way.
+
+Packets are indexed in codestream order. Layers are innermost, so precinct k of
+the walk owns packets k*L to k*L+L-1. The walk runs for each progression (one,
+or two with the POC), each component, y and x in steps of 256 on the reference
+grid, and each resolution r of the progression: the precinct of resolution r
+whose grid area starts at (x, y), if it exists. A precinct at resolution r
+covers 256*2^(NL-r) of the grid for r >= 1 and 128*2^NL for r = 0.
+
+3. Data Flow and Flow Control
+=============================
+
+The marker reader fetches the main header and each tile-part header, skips
+bodies by Psot or TLM and writes one index entry per packet into the free half
+of the index table. The frame passes to the dispatcher only when it is fully
+indexed, so a dropped frame never reaches the dispatcher. The dispatcher walks
+the index, gives all layers of a precinct to one decoder and issues each
+packet's first fetch in the cycle it hands the packet over. It pushes the
+precinct, with its decoder, to the back end in walk order. A decoder takes its
+next precinct while it decodes the header of its current precinct's last layer,
+so the fetch round trip is hidden.
+
+A decoder emits one record per included code-block. The last record of a packet
+is flagged, and a packet without an included code-block gives one end-only
+record, so the merge never waits on a packet that produces nothing. The merge
+knows from the precinct order which decoder owns the expected packet, releases
+that decoder's records in order and counts flagged records to find the packet
+and precinct ends. Records carry no sequence number. Their two-bit layer tag is
+checked against the merge's own layer count.
+
+Flow control is by reserved space. An AR burst is issued only when its
+destination buffer has room for every beat, so ``m_axi_rready`` stays high and
+one slow decoder never blocks the responses of another ID. The reorder buffer is
+a pool of 16 chunks of 64 records on a free list. Each decoder keeps its own
+list of chunks, and one chunk is always kept for the owner of the expected
+packet. The owner's records bypass the pool when it has nothing buffered.
+
+The merge accepts one record per cycle and each decoder averages one record per
+eight busy cycles, so eight decoders saturate the merge. The workload run
+measures ``decoder_cycles_per_record`` and ``records_per_kcycle``, and the
+specification's limit on the first is 8.0. The second has no limit.
+
+4. Back End
+===========
+
+4.1 Queues of the Active Precinct
+---------------------------------
+
+In CPRL order all layers of a precinct are released back to back, so only one
+precinct is appended at a time. Its 48 code-blocks (three band slots of 4x4,
+index = slot*16 + cb_y*4 + cb_x) have their queue state in registers: segment
+count, head group, tail group, node position, look-ahead group and zero
+bit-planes.
+
+The segment store holds 680 groups of three nodes. Group g lies in rows
+3*(g/4) to 3*(g/4)+2 of bank g mod 4, so its three nodes are read from one bank
+in consecutive cycles. The first node of every group holds the pointer to the
+next group, so a list is walked at one node per cycle although a read takes
+three cycles from address to pointer. A node is written exactly once, by the
+append of its record, so its pointer must be known at that time. The group is
+therefore taken one ahead, when the first node of the current group is written,
+and only if a later layer can still reach it (layer + 4 <= L). A code-block then
+holds at most ceil(L/3) groups, and a precinct at most 48 x 14 = 672 groups at
+42 layers, which fits the 680.
+
+The following table gives the node format.
+
+=========  =================================================================
+Bits       Field
+=========  =================================================================
+63:54      next group (first node of a group, zero when none was taken)
+53:48      layer
+47:40      passes
+39:24      segment length
+23:0       segment offset from the codestream's first byte
+=========  =================================================================
+
+When the precinct's last layer has been appended, a sweep copies the queued
+code-blocks into the head/tail table, two code-blocks to a 32-bit word, one word
+a cycle, skipping pairs with nothing queued. The word for pair p is
+{count[2p+1], head[2p+1], count[2p], head[2p]} with a 6-bit count and a 10-bit
+head group, at address slot*32 + p for one of four release slots. Unused
+look-ahead groups are freed by the sweep. The zero bit-planes of the pair travel
+with the release slot in registers, because the table word has no room for them.
+The released precinct, its pair mask and its slot go to the drain.
+
+4.2 Merge Pipeline
+------------------
+
+The record-to-descriptor path is the pipeline of section 6. Its stalls and
+bypasses are the following.
+
+* The append decision uses the last head/tail write-back instead of the entry
+  read when the record entered the stage, if both are for the same
+  code-block. The write-back register keeps its value while the stage waits, and
+  a precinct end clears it.
+* A record of the next precinct does not enter the head/tail stage while the
+  previous precinct's end record is in it, nor while the sweep has not passed
+  the record's pair.
+* A precinct end waits in the head/tail stage while the previous sweep runs or
+  all four release slots are full.
+* A record waits in the head/tail stage while the allocator holds fewer free
+  groups than it needs (two for a first segment that takes a look-ahead group).
+* A record of the last layer whose code-block has nothing queued goes straight
+  from the append register to the drain, when the drain holds no list of an
+  earlier precinct of the frame and no frame end is pending.
+* The allocator prefers banks 0 and 1 for even precincts and banks 2 and 3 for
+  odd ones, so the drain reading one precinct seldom meets the appends of the
+  next in a bank.
+
+4.3 Drain
+---------
+
+The drain takes released precincts in order. It reads the table words named by
+the pair mask, walks each queued code-block's list and sends its segments as
+consecutive descriptors, first and last flagged, with the code-block's zero
+bit-planes and the band's Mb. It frees each group after its last needed node has
+been read. It raises ``frame_done`` after the last descriptor of a frame's last
+precinct. Descriptor order between code-blocks is free. All descriptors of a
+frame come before any of the next frame.
+
+5. Memories
+===========
+
+The netlist uses only 512-word shapes. Each macro sits behind a wrapper with
+BIST inputs tied off, A_DLY tied high and all bit-mask inputs high. A read at
+the slow corner takes 6.4 to 6.6 ns from the macro clock, about 6.9 ns with 5%
+derate, so every read bus goes into a capture register placed at the macro pins,
+and bank select happens in the next stage. The following table lists the
+memories.
+
+===================  ================  ============================  ==================================
+Table                Words x bits      Macros                        Organization
+===================  ================  ============================  ==================================
+Index table          2 x 1,024 x 64    4 x 1P 512x64                 parity p uses banks 2p and 2p+1
+Segment store        2,040 x 64        4 x 1P 512x64                 680 groups of 3 nodes, g mod 4
+Reorder buffer       1,024 x 64        4 x 2P 512x32                 16 chunks of 64, two banks of two
+Head/tail table      128 x 32 used     1 x 1P 512x32                 4 release slots of 24 words
+===================  ================  ============================  ==================================
+
+The following table counts the accesses to each single-port bank per record.
+The reorder buffer is two-port and sees at most one write and one read per
+record.
+
+==================  ================================  ============================  ====================
+Bank                Writes                            Reads                         Per record, at most
+==================  ================================  ============================  ====================
+Index table         one per packet (marker reader)    one per packet (dispatcher)   below 1
+Segment store       one append (none if straight)     one drain read                2, over 4 banks
+Head/tail table     one sweep word per queued pair    one drain read per word       1 (one-layer frames)
+==================  ================================  ============================  ====================
+
+The index table never conflicts, because the marker reader writes the free
+parity's banks while the dispatcher reads the other parity's. In the segment
+store an append wins over a drain read on one bank, and the read waits a cycle.
+In the head/tail table a sweep write wins over a drain read. A one-layer frame
+gives each code-block one record, so the table sees half a write and half a read
+per record. The conflict rate in the store is not derived here, and the
+workload run measures its effect in ``records_per_kcycle``.
+
+6. Fixed Latencies
+==================
+
+Both latencies are defined for an unobstructed path. They are counted in
+core_clk rising edges from the edge that loads the start register to the edge
+that loads the end register, and the design's own probes measure them
+(``LAT_INDEX_AR``, ``LAT_RECORD_DESC``).
+
+The index-table lookup to AXI read request takes at most 4 cycles. A sample
+counts only if, at the lookup edge, the AR channel was free and no other request
+was pending, and the fetch won arbitration in its first cycle. A lookup starts
+only when its header buffer has room for the burst. The following table shows
+where each cycle goes.
+
+=====  ============================================  ====================================================
+Edge   Register loaded                               Logic in the following cycle
+=====  ============================================  ====================================================
+0      lookup address and read enable                wire to the bank
+1      macro samples the address                     6.5 ns read
+2      bank capture register at the pins             bank select, 32-bit offset add, decoder pick
+3      fetch request                                 AR arbitration, 4 KB split
+4      AR output register, ``m_axi_arvalid`` high
+=====  ============================================  ====================================================
+
+An in-order record takes at most 6 cycles from the merge input to the
+descriptor output. A sample counts only for a record of the expected packet
+whose code-block has nothing queued and is complete with it (last layer),
+accepted while no descriptor is pending in the drain or the skid buffer, no list
+is being sent, and ``desc_ready`` is high. The following table shows where each
+cycle goes.
+
+=====  ============================================  ====================================================
+Edge   Register loaded                               Logic in the following cycle
+=====  ============================================  ====================================================
+0      decoder record register (or pool capture)     owner select, bypass or pool bank select
+1      merge register                                read of the head/tail registers by code-block
+2      head/tail stage register                      append decision, forwarding of the last write-back
+3      append register, store write issued           drain selection
+4      drain register                                descriptor build
+5      descriptor output register, ``desc_valid``
+=====  ============================================  ====================================================
+
+Such a record takes its head/tail state from registers, so no macro read lies
+on this path.
+
+7. Clocks, Resets and Modes
+===========================
+
+7.1 Clocks and Modes
+--------------------
+
+Two clocks are asynchronous to each other: ``core_clk`` at 128 MHz (7.8125 ns)
+and ``pclk`` at 50 MHz (20 ns). The following table gives the two modes, whose
+names are fixed.
+
+========  ==============================  ==========  ========
+Mode      Case analysis                   core_clk    pclk
+========  ==============================  ==========  ========
+func      scan_en = 0, test_mode = 0      7.8125 ns   20 ns
+shift     scan_en = 1, test_mode = 1      40 ns       40 ns
+========  ==============================  ==========  ========
+
+Every crossing goes through the wrappers ``t2p_sync``, ``t2p_reset_sync`` and
+``t2p_clock_gate``. APB accesses reach the core through a request toggle with
+held address and data, and return through an acknowledge toggle with held read
+data.
+
+7.2 Resets
+----------
+
+The block has three reset pins. Each is released through a two-stage
+synchronizer of its own clock, and with ``test_mode`` high every synchronizer
+passes its pin directly.
+
+* ``core_rst_n`` resets the core. It is sampled at core_clk edges for assertion
+  too, so core registers are never cleared inside a cycle. ``core_clk`` must run
+  while it is low.
+* ``m_axi_aresetn`` is the fabric's ARESETn. It clears the AR output register
+  and the outstanding-burst counts at once, and resets the core through the same
+  sampled path as ``core_rst_n``. Nothing else clears the counts.
+* ``presetn`` resets the pclk half of the register crossing at once.
+
+Each half of the crossing sees the other domain's reset through a two-stage
+synchronizer of its own clock, for assertion and release, and then returns its
+toggle to the reset value. The toggle synchronizers have three stages, one more,
+so a toggle that the other side's reset clears is never taken as a request or a
+response. Held address, data and read data have no reset.
+
+The following table gives each reset's behaviour alone.
+
+==================  ===========================================================================
+Reset alone         Behaviour
+==================  ===========================================================================
+core_rst_n          AR channel and descriptor port idle after the AR register is accepted. A
+                    presented AR stays valid until ARREADY and is counted for discard. Beats of
+                    every burst accepted before the reset are discarded. A new AR on an ID waits
+                    for those bursts' RLAST. APB accesses complete at once with PSLVERR and no
+                    effect once the pclk half has seen the reset, and wait with PREADY low
+                    before that. Register contents return to their reset values.
+m_axi_aresetn       As core_rst_n, and in addition the AR output register and the burst counts
+                    clear at once, because the fabric owes no data after its own reset.
+presetn             APB outputs low. The core finishes its frame, and events stay pending in
+                    IRQ_STATUS until the APB side is out of reset and software reads them.
+==================  ===========================================================================
+
+The following table gives the minimum lengths and release windows. The bounds
+are derived from the synchronizer stages and the two periods only. The cycle
+counts are open until the register file's own figures fill them, and the
+testbench runs each reset at the filled-in length.
+
+=================  ===============================================  ===============  ================================================  ===============
+Reset              Minimum length, derivation                       Cycles (open)    Release window, derivation                        Cycles (open)
+=================  ===============================================  ===============  ================================================  ===============
+core_rst_n         2 core_clk edges to be sampled, then the core    open             2 core_clk edges to leave reset, then 2 pclk      open
+                   state held for one pclk period plus 2 pclk                        stages before PREADY is no longer held. No AR
+                   stages so the pclk half sees it and resets its                    loads for 2 core_clk edges after release
+                   toggle: about 2 x 7.8 + 3 x 20 = 76 ns
+m_axi_aresetn      as core_rst_n                                    open             as core_rst_n, and 2 core_clk edges for the AR    open
+                                                                                     register and counts
+presetn            one core_clk period plus 2 core_clk stages so    open             2 pclk edges to leave reset
+                   the core half sees it: about 3 x 7.8 = 23 ns,
+                   and at least one pclk period
+=================  ===============================================  ===============  ================================================  ===============
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is an L. Its bounding box is 3:2 wide to tall with a notch of one
+third of the width by half the height at the northeast corner, so the box is six
+squares of side s and the L is five of them. The notch holds the key store and
+is a full keep-out (no cell, wire, strap or pin), which the LEF abstract marks.
+
+The core area follows from the cell area after scan insertion, the macro area
+and the starting utilization of 62%:
+
+    A_L = (A_cells + A_macros) / 0.62,  s = sqrt(A_L / 5),  box = 3s x 2s.
+
+The macro area is taken from the kit's abstracts: 8 x 784.48 x 191.34 um
+(1P 512x64) + 4 x 685.49 x 219.77 um (2P 512x32) + 416.64 x 191.34 um
+(1P 512x32) = 1.883 mm2. The cell area is an estimate of 1.9 to 2.1 mm2 for
+105,000 cells until the first synthesis gives it. The following table gives the
+outline for three estimated cell areas.
+
+=================  ==========  ========  ==========  =================  ============
+Cell area (mm2)    A_L (mm2)   s (um)    Box (um)    Notch (um)         Source
+=================  ==========  ========  ==========  =================  ============
+1.9                6.10        1,105     3,314 x     1,105 x 1,105      estimate
+                                         2,209
+2.0                6.26        1,119     3,358 x     1,119 x 1,119      estimate
+                                         2,238
+2.1                6.42        1,134     3,401 x     1,134 x 1,134      estimate
+                                         2,267
+first synthesis    open        open      open        open               synthesis run
+=================  ==========  ========  ==========  =================  ============
+
+The outline is fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+The following table gives the regions, which follow the data flow.
+
+=============================  ===================================================================
+Region                         Contents
+=============================  ===================================================================
+Southeast arm                  index table as two facing pairs against the east edge, marker
+                               reader and dispatcher lookup stage west of them, near the AXI pins
+Southwest corner               header decoders in placement regions, AXI read unit along the
+                               south edge, dispatcher at its east side
+Northwest arm, east part       segment store as a facing pair of two-wide rows against the north
+                               and notch edges, reorder buffer as a facing pair below
+Northwest arm, west part       head/tail table at the north edge, merge, queue and drain toward the
+                               descriptor pins, register file and synchronizers below the APB pins
+=============================  ===================================================================
+
+Macros keep their pin edge horizontal (R0, MX, MY and R180 only), because their
+Metal4 supply pins must cross the Metal5 straps. A facing pair shares a channel
+of at least 90 um, sized from the nets that run along it. Each region stays at or
+below 60% placement density before the clock tree, and decoders move into the
+arms' free strips where the southwest corner would exceed it. The descriptor
+pins sit on the west edge at the junction of the northwest arm and the southwest
+corner. AXI pins are on the south edge, APB and scan on the north edge west of
+the notch, and no pin is on a notch edge.
+
+9. Clocking
+===========
+
+The ``core_clk`` root enters on the south edge near the L's centroid (about
+0.43 of the width and 0.45 of the height). Macro clock pins are fed ahead of the
+register tree by 0.3 ns or more, which helps both the 6.9 ns read into the
+capture registers and the hold requirement of up to 1 ns at the macro inputs.
+``pclk`` enters with the APB pins and serves only the register file's pclk half.
+Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``.
+
+10. Power Grid
+==============
+
+Signal routing uses Metal1 to TopMetal1. The grid has Metal1 rails, Metal5
+straps across the macros' Metal4 supply pins and TopMetal1 straps over the whole
+L as the block's supply pins, where the chip's TopMetal2 lands. The block draws
+no TopMetal2. The static drop limit of 3% per rail is the block's share of the
+chip's budget.
+
+11. Test
+========
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the core_clk
+flip-flops and are balanced within 10%. Chain 15 holds the pclk flip-flops at
+its own length, because the pclk domain has a few hundred flip-flops, so no
+chain crosses a clock domain. Clock gates take their test enable from
+``scan_en``. A chain never ends on a synchronizer's first stage. A scan shift
+simulation flushes every chain.
+
+12. Timing Budgets
+==================
+
+Setup uses 0.23 ns of uncertainty and hold 0.05 ns, with 5% OCV at the slow
+corner (1.08 V, 125 C) and the fast corner. The budgets inside the block follow
+from the port delays of the specification's limits.
+
+==================================  ====================================================  =========
+Path                                Derivation                                            Budget
+==================================  ====================================================  =========
+Macro read into capture register    7.81 - 6.89 (read, derated) - 0.23 - 0.2 (setup)      0.49 ns
+AXI input to register               7.81 - 3.5 - 0.23                                     4.08 ns
+Register to AXI output              7.81 - 3.5 - 0.23                                     4.08 ns
+Descriptor input to register        7.81 - 2.8 - 0.23                                     4.78 ns
+Register to descriptor output       7.81 - 2.8 - 0.23                                     4.78 ns
+APB input to register               20 - 11 - 0.23                                        8.77 ns
+Register to APB output              20 - 11 - 0.23                                        8.77 ns
+==================================  ====================================================  =========
+
+Every AXI and descriptor output, ``m_axi_rready`` and ``desc_ready``'s load
+included, comes straight from a register or goes straight into one, and
+``desc_ready`` loads only the skid buffer. Long paths are fixed in the RTL until
+placed timing at the slow corner is within about 5% of the period.
+
+13. Protocol Models
+===================
+
+13.1 Models and Results
+-----------------------
+
+Record order and reorder-buffer space are a main job of the block, so two Murphi
+models check the protocol at the smallest sizes at which requests collide.
+``make model`` runs them outside CI with rumur, compiles the generated C with
+-O2 -mcx16 and runs each model on two threads with a limit of 300 s. It also
+runs one mutant per rule on one thread, so that the first error found is the
+same every run, and each mutant must stop on its expected error.
+
+The message model has two decoders, three precincts of two layers, one or two
+records per packet, three chunks of two records with one kept for the owner of
+the expected packet, a marker-reader fetch, bursts of two beats on three IDs
+with beat interleaving between IDs, and one core reset (alone, with presetn or
+with the fabric reset) at any point. A beat that no requester expects, a record
+out of codestream order or of an earlier frame, and a chunk in two lists are
+errors. It checks that every state can still complete the frame.
+
+The pipeline model runs cycle by cycle: the merge, head/tail stage and append
+registers with forwarding, the head/tail registers, a one-word head/tail table
+with one release slot, a store of four groups on two banks with the look-ahead
+rule, the sweep, and the drain with its three-cycle read loop, bank arbitration,
+group release and a straight record. Two precincts of four layers with two
+code-blocks, any inclusion pattern, gaps between packets and any
+``desc_ready`` pattern are explored. It checks that a free group holds nothing,
+a node is never overwritten or read unwritten, a group is never taken twice,
+each code-block's segments come out once in layer order with correct first and
+last flags, every group is free and every segment sent at the end, and that the
+pipeline never stalls for good.
+
+The following table gives the results. The figures come from
+``make -f model/murphi/model.mk model`` on this machine with two threads.
+
+=======================  ===============  =========  ===================================================
+Model                    States           Time       Result
+=======================  ===============  =========  ===================================================
+t2p_message              1,031,121        48 s       no error, frame completion reachable from every state
+t2p_merge_pipeline       20,677,390       203 s      no error, no stuck state
+=======================  ===============  =========  ===================================================
+
+The following table lists the mutants and what each run found.
+
+=========================  ==================================================================  =====
+Mutant                     Error found                                                         Steps
+=========================  ==================================================================  =====
+plan's AR reset            marker reader gets a beat of the burst accepted as the core reset   3
+                           withdrew ARVALID
+plan's count reset         core reset with presetn clears the counts, and an old beat reaches  4
+                           the restarted marker reader
+no forwarding              code-block alone in layers 1 and 2 with records back to back: both  6
+                           written to one node
+forwarding one cycle only  desc_ready low holds the first precinct's lists, the next precinct  15
+                           has one code-block in all layers and waits for groups: two
+                           segments written to one node
+no bank arbitration        drain reads the first precinct (one code-block in all layers)       11
+                           while the next precinct appends on the same bank
+look-ahead always          one code-block in layers 0 to 3 and one in layer 2: the store       7
+                           fills within the precinct and the merge never moves
+=========================  ==================================================================  =====
+
+13.2 Findings and Decisions
+---------------------------
+
+The message model found no error in the protocol as specified. Two of its results
+decide details:
+
+* The kept chunk is not needed for deadlock freedom while the bypass is
+  available. With it removed the model still completes every frame. It stays,
+  because it bounds the owner's wait when it has records buffered.
+* A new AR waiting for its ID's stale bursts is not needed for correct data. The
+  counts alone discard the old beats, because beats of one ID return in order.
+  The wait stays as section 7 specifies it, since it costs one round trip after a
+  core reset only.
+
+The pipeline model showed that the forwarding must come from a write-back
+register that holds its value while the head/tail stage waits. Forwarding only
+from the cycle before loses the update when a record waits for a free group,
+and two segments then share a node. It also showed that the look-ahead rule is
+what keeps a precinct inside the store.
+
+The writer of the models had to decide the following, and each is a rule of
+the design:
+
+* Records carry no sequence number. The merge learns the owner of the expected
+  packet from the precinct order and finds packet ends by the last flag.
+* While no precinct is expected (the next one not yet assigned), no decoder is
+  the owner, so every decoder needs two free chunks to take one.
+* A core reset is taken as one step that clears the whole core at once. Its
+  release windows belong to the crossing and are tested on the bench.
+* A group's pointer is in its first node and the look-ahead group is taken
+  there. Unused look-ahead groups are freed by the sweep. The zero bit-planes
+  ride with the release slot in registers.
+* A record of the next precinct waits before the head/tail stage until its pair
+  is swept, so its entry is read after the sweep cleared it.
+* The record source may pause only between packets, which is where a pause
+  changes whether the next record of a code-block is forwarded.
+
+13.3 What the Models Leave Out
+------------------------------
+
+The message model leaves out decoder refills (a refill is one more burst on
+the same ID), bus errors and ``stop``, more than one reset per run, the APB side
+and its crossing, chunk sizes of 64 and the content of records beyond their
+identity. The pipeline model leaves out the reorder buffer (its source gives
+records in order), more than one table word and release slot, frames and
+``frame_done``, the allocator's four-entry pool and its bank preference (it
+takes the lowest free group at once), record gaps inside a packet, and more than
+one straight record in flight. It detects a pipeline that stops in one state,
+but not one that cycles without progress. The full sizes (48 code-blocks, 42
+layers, 680 groups, four banks) are covered by the testbench runs in the
+design review document (SACILE-T2P Design Review).
