@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# tools.mk : the team's tools and how the Makefile calls them
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Tools
+# =============================================================================
+SYNTH      ?= gatesyn
+PNR        ?= laypnr
+SIM        ?= poppy
+EQUIV      ?= eqcheck
+
+# =============================================================================
+# Calls
+# =============================================================================
+# synthesis: the script takes the output folder, the kit copy, the SDC, the
+# thread count and the RTL files
+SYNTH_RUN   = $(SYNTH) tools/synth.tcl
+# layout stages: OpenROAD Tcl, ended by the tool after the script
+PNR_RUN     = $(PNR) -exit
