@@ -1,0 +1,13 @@
+# -----------------------------------------------------------------------------
+# global_place.tcl : decoder regions and timing-driven global placement
+# -----------------------------------------------------------------------------
+
+source flow/load.tcl
+set_thread_count $place_threads
+
+source flow/regions.tcl
+
+global_placement -timing_driven -density $place_density
+
+write_db $flow_dir/3_1_global_place.odb
+write_def $flow_dir/3_1_global_place.def

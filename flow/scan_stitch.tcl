@@ -1,0 +1,164 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains by location after global placement
+# -----------------------------------------------------------------------------
+# Chains 0 to 14 hold the core_clk flops, cut into equal lengths along a
+# serpentine over the die; chain 15 holds the pclk flops.
+
+source flow/load.tcl
+
+set dbu          [$block getDbUnitsPerMicron]
+set core_chains  15
+set die_height   [[$block getDieArea] yMax]
+set bands        60
+
+# clock port behind a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+  global clock_of
+  set start $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[info exists clock_of($net)]} {
+      set clock_of($start) $clock_of($net)
+      return $clock_of($net)
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set clock_of($start) [$bterm getName]
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# a first synchronizer stage takes its data from another clock, a port or a tie
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_sdf* $master] && [clock_root [[$driver findITerm CLK] getNet]] ne $clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# =============================================================================
+# Flops by clock
+# =============================================================================
+set flops(core_clk) {}
+set flops(pclk) {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if {$clock ni {core_clk pclk}} {
+    error "scan_stitch: [$inst getName] is clocked from '$clock', not from core_clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  set band [expr {int($y * $bands / $die_height)}]
+  set key  [expr {$band % 2 ? -$x : $x}]
+  lappend flops($clock) [list $band $key $inst]
+}
+
+set order(core_clk) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(core_clk)]] { lindex $entry 2 }]
+set order(pclk)     [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(pclk)]] { lindex $entry 2 }]
+
+set chains {}
+set total [llength $order(core_clk)]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last  [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [list $chain core_clk [lrange $order(core_clk) $first $last]]
+}
+lappend chains [list $core_chains pclk $order(pclk)]
+
+# =============================================================================
+# Stitch
+# =============================================================================
+foreach entry $chains {
+  lassign $entry chain clock members
+  if {![llength $members]} {
+    error "scan_stitch: chain $chain has no flop"
+  }
+
+  # A chain must not end on a synchronizer's first stage: swap in the
+  # nearest flop before it that is not one.
+  set end [expr {[llength $members] - 1}]
+  if {[first_stage [lindex $members $end] $clock]} {
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+      if {![first_stage [lindex $members $index] $clock]} {
+        set swap [lindex $members $index]
+        lset members $index [lindex $members $end]
+        lset members $end $swap
+        break
+      }
+    }
+  }
+
+  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous $scan_in
+  foreach inst $members {
+    set data [$inst findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $previous
+    }
+  }
+
+  # the scan output port leaves its tie cell for the chain's last flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$old ne "NULL" && $old ne $previous} {
+    set loads [llength [$old getBTerms]]
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  puts [format "scan_stitch: chain %2d, %-8s %5d flops" $chain $clock [llength $members]]
+}
+
+write_db $flow_dir/3_2_scan_stitch.odb
+write_def $flow_dir/3_2_scan_stitch.def

@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# -----------------------------------------------------------------------------
+# Plain 'set NAME VALUE' lines only: the Python steps read this file too.
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Width of the L's bounding box in um. "auto" sizes it from the synthesized
+# netlist (cells after scan plus macros at the starting utilization); a
+# number fixes it once the RTL is frozen.
+set outline_width          auto
+set start_utilization      0.62
+set core_margin            10.08
+set site                   CoreSite
+set row_height             3.78
+set site_width             0.48
+set signal_layers          Metal1-TopMetal1
+set all_layers             {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# =============================================================================
+# Macros
+# =============================================================================
+set macro_halo             10.08
+set macro_gap              10.08
+set channel_min            90.0
+# Horizontal routing in a channel: Metal3 and Metal5 at 0.42 um pitch. Only
+# 60% of the tracks are counted, because the capture registers and their
+# clock and scan wiring sit in the same channel.
+set channel_layers         2
+set channel_pitch          0.42
+set channel_fill           0.6
+
+# =============================================================================
+# Pins
+# =============================================================================
+set pin_layer_vertical     Metal2
+set pin_layer_horizontal   Metal3
+set core_clk_position      0.43
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set rail_width             0.44
+set strap_top_width        3.2
+set strap_top_pitch        75.6
+set strap_top_offset       13.6
+set strap_macro_width      2.0
+set strap_macro_pitch      20.16
+set strap_macro_offset     5.04
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place_density          0.60
+set region_density_max     0.60
+set decoder_region_fill    0.58
+set axi_strip              80.0
+set dispatcher_strip       150.0
+set place_threads          8

@@ -1,0 +1,418 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.py : placed design against the floorplan and scan targets
+# -----------------------------------------------------------------------------
+# Run as: openroad -python -exit scripts/check_floorplan.py SETTINGS FLOORPLAN_JSON MACROS_JSON LEF.. DEF
+
+import json
+import sys
+from pathlib import Path
+
+import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import flow_settings  # noqa: E402
+
+settings_path, floorplan_path, macros_path = sys.argv[1:4]
+lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
+defs = [path for path in sys.argv[4:] if path.endswith(".def")]
+failures = []
+kinds = {}
+
+
+def fail(message, kind=None):
+    """Print a failure; of one kind only the first five are printed."""
+    failures.append(message)
+    kinds[kind] = kinds.get(kind, 0) + 1
+    if kind is None or kinds[kind] <= 5:
+        print(f"FAIL: {message}")
+    elif kinds[kind] == 6:
+        print(f"FAIL: ... more of the kind '{kind}' are counted, not printed")
+
+
+def note(message):
+    print(f"  {message}")
+
+
+if len(defs) != 1 or not lefs:
+    print("floorplan check: FAIL (give the LEF files and one DEF)")
+    sys.exit(1)
+settings = flow_settings.load(settings_path)
+floorplan = json.loads(Path(floorplan_path).read_text())
+plan = json.loads(Path(macros_path).read_text())
+
+db = odb.dbDatabase.create()
+for lef in lefs:
+    odb.read_lef(db, lef)
+odb.read_def(db.getTech(), defs[0])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def box_of(rect):
+    return [um(rect.xMin()), um(rect.yMin()), um(rect.xMax()), um(rect.yMax())]
+
+
+side = floorplan["side"]
+width, height = floorplan["die"][2], floorplan["die"][3]
+notch = floorplan["notch"]
+keepout = floorplan["keepout"]
+core = box_of(block.getCoreArea())
+die = box_of(block.getDieArea())
+l_core = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, keepout)
+
+# =============================================================================
+# Settings
+# =============================================================================
+print("settings")
+expected = {"start_utilization": 0.62, "signal_layers": "Metal1-TopMetal1", "region_density_max": 0.60}
+for name, value in expected.items():
+    if settings.get(name) != value:
+        fail(f"setting {name} is {settings.get(name)}, the target is {value}")
+if settings["place_density"] > settings["region_density_max"]:
+    fail(f"place_density {settings['place_density']} is over the region density target")
+if settings["channel_min"] < 90.0:
+    fail(f"channel_min {settings['channel_min']} um is under 90 um")
+if abs(die[2] - width) > 0.01 or abs(die[3] - height) > 0.01 or abs(width / height - 1.5) > 1e-6:
+    fail(f"die {die[2]:.2f} x {die[3]:.2f} um is not the 3:2 outline {width:.2f} x {height:.2f} um")
+if abs(notch[2] - notch[0] - width / 3) > 0.01 or abs(notch[3] - notch[1] - height / 2) > 0.01 or notch[2:] != [width, height]:
+    fail(f"notch {notch} is not a third of the width by half the height at the northeast corner")
+
+# =============================================================================
+# Utilization over the L
+# =============================================================================
+print("utilization")
+cell_area = 0.0
+macro_area = 0.0
+std_cells = []
+macros = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = um(master.getWidth()) * um(master.getHeight())
+    if master.isBlock():
+        macro_area += area
+        macros.append(inst)
+    elif not master.isFiller() and not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+        cell_area += area
+        std_cells.append(inst)
+    if not inst.isPlaced():
+        fail(f"{inst.getName()} is not placed")
+start = floorplan["start_utilization"]
+placed = (cell_area + macro_area) / l_core
+note(f"L core {l_core / 1e6:.3f} mm2, cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2")
+note(f"starting utilization {start * 100:.1f}%, placed utilization {placed * 100:.1f}% (over the L)")
+if start > settings["start_utilization"] + 1e-6 or start < settings["start_utilization"] - 0.03:
+    fail(f"starting utilization {start * 100:.1f}% is not within 3 points under {settings['start_utilization'] * 100:.0f}%")
+
+# =============================================================================
+# Notch keep-out
+# =============================================================================
+print("notch")
+inside = [inst.getName() for inst in block.getInsts() if overlap(box_of(inst.getBBox()), notch) > 0]
+for name in inside[:5]:
+    fail(f"instance {name} lies in the notch")
+found = {"wire": 0, "strap": 0}
+
+
+def wire_shapes(wire):
+    """Boxes of a routed net's segments and vias."""
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            boxes.append(shape.shape.getBox())
+    return boxes
+
+
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if overlap(box_of(shape), notch) > 0:
+                found["strap"] += 1
+    wire = net.getWire()
+    if wire is None:
+        continue
+    bound = wire.getBBox()
+    if bound is not None and overlap(box_of(bound), notch) == 0:
+        continue
+    for rect in wire_shapes(wire):
+        if overlap(box_of(rect), notch) > 0:
+            found["wire"] += 1
+for kind, count in found.items():
+    if count:
+        fail(f"{count} {kind} shapes in the notch")
+blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+           if overlap(box_of(obstruction.getBBox()), notch) >= 0.999 * (notch[2] - notch[0]) * (notch[3] - notch[1])}
+for layer in settings["all_layers"]:
+    if layer not in blocked:
+        fail(f"no routing obstruction covers the notch on {layer}")
+if not any(overlap(box_of(blockage.getBBox()), notch) >= 0.999 * (notch[2] - notch[0]) * (notch[3] - notch[1])
+           for blockage in block.getBlockages()):
+    fail("no placement blockage covers the notch")
+
+# =============================================================================
+# Pins
+# =============================================================================
+print("pins")
+SIDES = [
+    (("m_axi_", "core_clk", "core_rst_n"), "south"),
+    (("desc_",), "west"),
+    (("apb_", "pclk", "presetn", "scan_", "test_mode"), "north"),
+]
+tolerance = 1.0
+for supply in ("VDD", "VSS"):
+    bterm = block.findBTerm(supply)
+    if bterm is None or not bterm.getBPins():
+        fail(f"the block has no {supply} pin")
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        layers = {pin_box.getTechLayer().getName() for pin in bterm.getBPins() for pin_box in pin.getBoxes()}
+        if layers != {"TopMetal1"}:
+            fail(f"supply pin {name} is on {sorted(layers)}, not TopMetal1 alone")
+        continue
+    boxes = [box_of(pin_box) for pin in bterm.getBPins() for pin_box in pin.getBoxes()]
+    if not boxes:
+        fail(f"pin {name} is not placed")
+        continue
+    x = (boxes[0][0] + boxes[0][2]) / 2
+    y = (boxes[0][1] + boxes[0][3]) / 2
+    edge = ("south" if y <= tolerance else "north" if y >= height - tolerance
+            else "west" if x <= tolerance else "east" if x >= width - tolerance else "inside")
+    on_notch = (edge == "north" and x >= notch[0] - tolerance) or (edge == "east" and y >= notch[1] - tolerance) \
+        or (notch[0] - tolerance <= x <= notch[2] and notch[1] - tolerance <= y <= notch[3])
+    if on_notch:
+        fail(f"pin {name} is on a notch edge at ({x:.1f}, {y:.1f})")
+    wanted = next((side_name for prefixes, side_name in SIDES if name.startswith(prefixes)), None)
+    if wanted is None:
+        fail(f"pin {name} belongs to no interface")
+    elif edge != wanted:
+        fail(f"pin {name} is on the {edge} edge, not the {wanted}")
+    if name == "core_clk" and abs(x / width - settings["core_clk_position"]) > 0.02:
+        fail(f"core_clk enters at {x / width:.3f} of the width, not {settings['core_clk_position']}")
+
+# =============================================================================
+# Macros
+# =============================================================================
+print("macros")
+ALLOWED = {"R0": "south", "MX": "north", "MY": "south", "R180": "north"}
+macro_boxes = {inst.getName(): box_of(inst.getBBox()) for inst in macros}
+if len(macros) != 13:
+    fail(f"{len(macros)} macros, the floorplan places 13")
+for inst in macros:
+    name = inst.getName()
+    orient = inst.getOrient()
+    box = macro_boxes[name]
+    if orient not in ALLOWED:
+        fail(f"macro {name} has orientation {orient}")
+        continue
+    # the pin edge must face a channel of channel_min or more
+    if ALLOWED[orient] == "south":
+        limit = core[1]
+        for other, other_box in macro_boxes.items():
+            if other != name and other_box[3] <= box[1] and min(box[2], other_box[2]) > max(box[0], other_box[0]):
+                limit = max(limit, other_box[3])
+        space = box[1] - limit
+    else:
+        limit = keepout[1] if box[2] > keepout[0] and box[3] <= keepout[1] else core[3]
+        for other, other_box in macro_boxes.items():
+            if other != name and other_box[1] >= box[3] and min(box[2], other_box[2]) > max(box[0], other_box[0]):
+                limit = min(limit, other_box[1])
+        space = limit - box[3]
+    if space < settings["channel_min"] - 0.01:
+        fail(f"macro {name} faces {space:.1f} um of channel, under {settings['channel_min']:.0f} um")
+    if overlap(box, keepout) > 0:
+        fail(f"macro {name} lies in the notch's keep-out")
+    if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
+        fail(f"macro {name} lies outside the core")
+    note(f"{name:36s} {orient:4s} ({box[0]:7.1f}, {box[1]:7.1f}) channel {space:6.1f} um")
+
+regions = floorplan["regions"]
+for name, box in macro_boxes.items():
+    plain = name.replace("\\", "")
+    if plain.startswith("u_index_table") and overlap(box, regions["southeast_arm"]) < 0.999 * (box[2] - box[0]) * (box[3] - box[1]):
+        fail(f"index table macro {name} is not in the southeast arm")
+    if plain.startswith(("u_queue.u_seg", "u_merge.u_rob")) and overlap(box, regions["northwest_east"]) <= 0:
+        fail(f"macro {name} is not in the northwest arm's east part")
+    if plain.startswith("u_queue.u_ht") and (box[3] < core[3] - settings["row_height"] or overlap(box, regions["northwest_west"]) <= 0):
+        fail(f"head/tail table {name} is not at the north edge of the northwest arm's west part")
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+print("layers")
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            layer = shape.getTechLayer() if not shape.isVia() else None
+            if layer is not None and layer.getName() == "TopMetal2":
+                fail(f"net {net.getName()} has a TopMetal2 shape")
+                break
+
+# =============================================================================
+# Region density
+# =============================================================================
+print("density")
+blocked_boxes = [[box[0] - settings["macro_halo"], box[1] - settings["macro_halo"],
+                  box[2] + settings["macro_halo"], box[3] + settings["macro_halo"]] for box in macro_boxes.values()]
+checked = dict(regions)
+for region in block.getRegions():
+    for region_box in region.getBoundaries():
+        checked[region.getName()] = box_of(region_box)
+for name, box in sorted(checked.items()):
+    box = [max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])]
+    free = (box[2] - box[0]) * (box[3] - box[1]) - overlap(box, keepout) - sum(overlap(box, other) for other in blocked_boxes)
+    used = 0.0
+    for inst in std_cells:
+        cell = box_of(inst.getBBox())
+        used += overlap(cell, box)
+    density = used / free if free > 0 else 1.0
+    note(f"{name:18s} {density * 100:5.1f}% of {free / 1e6:.3f} mm2")
+    if density > settings["region_density_max"] + 1e-6:
+        fail(f"region {name} is {density * 100:.1f}% full, over {settings['region_density_max'] * 100:.0f}%")
+
+# =============================================================================
+# Scan
+# =============================================================================
+print("scan")
+PASSING = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+
+
+def reached(net, depth=0):
+    """Scan inputs and ports that a net reaches through buffers and inverters."""
+    inputs, ports = [], []
+    ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SCD":
+            inputs.append(inst)
+        elif inst.getMaster().getName().startswith(PASSING) and depth < 16:
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    more_inputs, more_ports = reached(output.getNet(), depth + 1)
+                    inputs += more_inputs
+                    ports += more_ports
+    return inputs, ports
+
+
+def buffer_tree(net, inverted=False, depth=0):
+    """Ids of the nets that carry a net's value through buffers and inverter pairs."""
+    found = set() if inverted else {net.getId()}
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if iterm.isOutputSignal() or not master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
+            continue
+        for output in inst.getITerms():
+            if output.isOutputSignal() and output.getNet() is not None and depth < 200:
+                found |= buffer_tree(output.getNet(), inverted != master.startswith("sg13g2_inv_"), depth + 1)
+    return found
+
+
+scan_en = buffer_tree(block.findBTerm("scan_en").getNet())
+flops = []
+for inst in std_cells:
+    master = inst.getMaster().getName()
+    if master.startswith("sg13g2_dfrbp"):
+        fail(f"flop {inst.getName()} is not a scan flop", "plain flop")
+    if master.startswith("sg13g2_sdf"):
+        flops.append(inst)
+        if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getId() not in scan_en:
+            fail(f"scan flop {inst.getName()} has its scan enable off scan_en", "scan enable")
+    if master == "sg13g2_slgcp_1" and (inst.findITerm("SCE").getNet() is None
+                                       or inst.findITerm("SCE").getNet().getId() not in scan_en):
+        fail(f"clock gate {inst.getName()} has its test enable off scan_en", "test enable")
+
+clock_of = {}
+
+
+def clock_root(net, depth=0):
+    """The input port that clocks a net, through buffers, inverters and clock gates."""
+    if net is None or depth > 64:
+        return None
+    if net.getId() in clock_of:
+        return clock_of[net.getId()]
+    root = None
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    if ports:
+        root = ports[0]
+    for iterm in net.getITerms():
+        if root is None and iterm.isOutputSignal():
+            inst = iterm.getInst()
+            for pin in ("CLK", "A"):
+                source = inst.findITerm(pin)
+                if source is not None and source.getNet() is not None:
+                    root = clock_root(source.getNet(), depth + 1)
+                    break
+    clock_of[net.getId()] = root
+    return root
+
+
+def first_stage(inst, clock):
+    """A flop whose data comes from another clock, a port or a tie cell."""
+    net = inst.findITerm("D").getNet()
+    if net is None or net.getBTerms():
+        return True
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        driver = iterm.getInst()
+        master = driver.getMaster().getName()
+        if master.startswith("sg13g2_tie"):
+            return True
+        if master.startswith("sg13g2_sdf") and clock_root(driver.findITerm("CLK").getNet()) != clock:
+            return True
+    return False
+
+
+on_chain = set()
+lengths = []
+for chain in range(16):
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    wanted = "pclk" if chain == 15 else "core_clk"
+    length = 0
+    last = None
+    while net is not None:
+        following, ports = reached(net)
+        if f"scan_out[{chain}]" in ports and not following:
+            break
+        if len(following) != 1:
+            fail(f"chain {chain} breaks after {length} flops ({len(following)} scan inputs follow)")
+            break
+        inst = following[0]
+        if inst.getName() in on_chain:
+            fail(f"chain {chain} loops at {inst.getName()}")
+            break
+        on_chain.add(inst.getName())
+        length += 1
+        last = inst
+        clock = clock_root(inst.findITerm("CLK").getNet())
+        if clock != wanted:
+            fail(f"chain {chain} holds {inst.getName()}, clocked by {clock}, not {wanted}", "chain clock")
+        net = inst.findITerm("Q").getNet()
+    else:
+        fail(f"chain {chain} ends without reaching scan_out[{chain}]")
+    lengths.append(length)
+    if last is not None and first_stage(last, wanted):
+        fail(f"chain {chain} ends on {last.getName()}, a synchronizer's first stage")
+note(f"chain lengths {lengths}")
+if len(on_chain) != len(flops):
+    fail(f"{len(flops) - len(on_chain)} of {len(flops)} scan flops are on no chain")
+core_lengths = [length for length in lengths[:15] if length]
+if not core_lengths or max(core_lengths) > 1.1 * min(core_lengths):
+    fail(f"chains 0 to 14 are not balanced within 10%: {lengths[:15]}")
+
+print(f"floorplan check: {'FAIL (' + str(len(failures)) + ')' if failures else 'PASS'}")
+sys.exit(1 if failures else 0)
