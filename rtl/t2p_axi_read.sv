@@ -1,0 +1,401 @@
+// -----------------------------------------------------------------------------
+// t2p_axi_read.sv : AXI4 read master, arbiter and response routing
+// -----------------------------------------------------------------------------
+
+module t2p_axi_read
+  import t2p_pkg::*;
+#(
+  parameter int NUM_DECODERS = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          fabric_rst_n,
+  input  logic [3:0]                    stamp,
+  input  logic                          stop,
+
+  // AXI4 read address channel
+  output logic [3:0]                    m_axi_arid,
+  output logic [31:0]                   m_axi_araddr,
+  output logic [7:0]                    m_axi_arlen,
+  output logic [2:0]                    m_axi_arsize,
+  output logic [1:0]                    m_axi_arburst,
+  output logic                          m_axi_arlock,
+  output logic [3:0]                    m_axi_arcache,
+  output logic [2:0]                    m_axi_arprot,
+  output logic                          m_axi_arvalid,
+  input  logic                          m_axi_arready,
+
+  // AXI4 read data channel
+  input  logic [3:0]                    m_axi_rid,
+  input  logic [63:0]                   m_axi_rdata,
+  input  logic [1:0]                    m_axi_rresp,
+  input  logic                          m_axi_rlast,
+  input  logic                          m_axi_rvalid,
+  output logic                          m_axi_rready,
+
+  // marker reader requests, ID 0
+  input  logic                          mrk_req_valid,
+  output logic                          mrk_req_ready,
+  input  logic [31:0]                   mrk_req_addr,
+  input  logic [4:0]                    mrk_req_beats,
+
+  // dispatcher first fetches, ID 1 + disp_req_dec
+  input  logic                          disp_req_valid,
+  output logic                          disp_req_ready,
+  input  logic [3:0]                    disp_req_dec,
+  input  logic [31:0]                   disp_req_addr,
+  input  logic [3:0]                    disp_req_beats,
+  input  logic                          disp_req_probe,
+  input  logic [3:0]                    disp_req_stamp,
+  output logic [NUM_DECODERS-1:0]       disp_grant,
+
+  // decoder refills, ID 1 + d
+  input  logic [NUM_DECODERS-1:0]       dec_req_valid,
+  output logic [NUM_DECODERS-1:0]       dec_req_ready,
+  input  logic [NUM_DECODERS-1:0][31:0] dec_req_addr,
+  input  logic [NUM_DECODERS-1:0][3:0]  dec_req_beats,
+
+  // read data by ID
+  output logic [NUM_DECODERS:0]         rd_valid,
+  output logic [63:0]                   rd_data,
+  output logic                          rd_last,
+
+  // status and probe
+  output logic                          bus_error,
+  output logic                          ar_idle,
+  output logic                          lat_ia_valid,
+  output logic [3:0]                    lat_ia_cycles
+);
+
+  localparam int NUM_IDS     = NUM_DECODERS + 1;
+  localparam int NUM_REQ     = NUM_DECODERS + 2;
+  localparam int COUNT_BITS  = 7;
+
+  // ===========================================================================
+  // Fixed AR attributes
+  // ===========================================================================
+  assign m_axi_arsize  = 3'd3;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arlock  = 1'b0;
+  assign m_axi_arcache = 4'b0010;
+  assign m_axi_arprot  = 3'b000;
+  assign m_axi_rready  = 1'b1;
+
+  // ===========================================================================
+  // Core reset seen from the fabric side
+  // ===========================================================================
+  // The core reset asserts asynchronously, so its level is synchronized before
+  // it steers the burst counts. Until the synchronized level falls no AR is
+  // loaded from a requester, which covers the two cycles after release too.
+  logic core_in_reset;
+
+  t2p_sync u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (fabric_rst_n),
+    .d     (~rst_n),
+    .q     (core_in_reset)
+  );
+
+  // ===========================================================================
+  // Requests
+  // ===========================================================================
+  logic [NUM_REQ-1:0]        req_valid;
+  logic [NUM_REQ-1:0][31:0]  req_addr;
+  logic [NUM_REQ-1:0][4:0]   req_beats;
+  logic [NUM_REQ-1:0][3:0]   req_id;
+  logic [NUM_REQ-1:0]        req_cross;
+  logic [NUM_REQ-1:0][4:0]   req_first;
+  logic [NUM_REQ-1:0]        req_eligible;
+  logic [NUM_IDS-1:0]        stale_nonzero;
+
+  always_comb begin
+    req_valid[0] = mrk_req_valid;
+    req_addr[0]  = mrk_req_addr;
+    req_beats[0] = mrk_req_beats;
+    req_id[0]    = 4'd0;
+    req_valid[1] = disp_req_valid;
+    req_addr[1]  = disp_req_addr;
+    req_beats[1] = {1'b0, disp_req_beats};
+    req_id[1]    = disp_req_dec + 4'd1;
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      req_valid[2+d] = dec_req_valid[d];
+      req_addr[2+d]  = dec_req_addr[d];
+      req_beats[2+d] = {1'b0, dec_req_beats[d]};
+      req_id[2+d]    = 4'(d + 1);
+    end
+  end
+
+  // 4 KB split, per requester ahead of the grant mux. A burst of at most 16
+  // beats can only cross when it starts in the last 128 bytes of a page.
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_split
+    logic [5:0] end_beat;
+
+    assign end_beat        = {2'b00, req_addr[r][6:3]} + {1'b0, req_beats[r]};
+    assign req_cross[r]    = (&req_addr[r][11:7]) & (end_beat > 6'd16);
+    assign req_first[r]    = 5'd16 - {1'b0, req_addr[r][6:3]};
+    assign req_eligible[r] = req_valid[r] & ~stale_nonzero[req_id[r]];
+  end
+
+  // ===========================================================================
+  // Round-robin grant
+  // ===========================================================================
+  logic [NUM_REQ-1:0] last_grant_q;
+  logic [NUM_REQ-1:0] above_last;
+  logic [NUM_REQ-1:0] masked;
+  logic [NUM_REQ-1:0] grant;
+  logic               can_load;
+  logic               load_request;
+  logic               load_remainder;
+  logic               rem_valid_q;
+  logic               ar_valid_q;
+
+  always_comb begin
+    above_last = '0;
+    for (int r = 1; r < NUM_REQ; r++) begin
+      above_last[r] = above_last[r-1] | last_grant_q[r-1];
+    end
+  end
+
+  assign masked = req_eligible & above_last;
+  assign grant  = (|masked) ? (masked & (~masked + 1'b1)) : (req_eligible & (~req_eligible + 1'b1));
+
+  assign can_load       = ~ar_valid_q & ~rem_valid_q & ~stop & ~core_in_reset;
+  assign load_request   = can_load & (|req_eligible);
+  assign load_remainder = ~ar_valid_q & rem_valid_q & ~core_in_reset;
+
+  assign mrk_req_ready  = load_request & grant[0];
+  assign disp_req_ready = load_request & grant[1];
+
+  for (genvar d = 0; d < NUM_DECODERS; d++) begin : g_ready
+    assign dec_req_ready[d] = load_request & grant[2+d];
+    assign disp_grant[d]    = disp_req_ready & (disp_req_dec == 4'(d));
+  end
+
+  assign ar_idle = ~ar_valid_q & ~rem_valid_q & ~(|req_valid);
+
+  // ===========================================================================
+  // Granted request
+  // ===========================================================================
+  logic [31:0] sel_addr;
+  logic [4:0]  sel_beats;
+  logic [3:0]  sel_id;
+  logic        sel_cross;
+  logic [4:0]  sel_first;
+
+  always_comb begin
+    sel_addr  = '0;
+    sel_beats = '0;
+    sel_id    = '0;
+    sel_cross = 1'b0;
+    sel_first = '0;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      sel_addr  = sel_addr  | (req_addr[r]  & {32{grant[r]}});
+      sel_beats = sel_beats | (req_beats[r] & {5{grant[r]}});
+      sel_id    = sel_id    | (req_id[r]    & {4{grant[r]}});
+      sel_cross = sel_cross | (req_cross[r] & grant[r]);
+      sel_first = sel_first | (req_first[r] & {5{grant[r]}});
+    end
+  end
+
+  // ===========================================================================
+  // AR output register and split remainder (fabric reset only)
+  // ===========================================================================
+  logic [3:0]  ar_id_q;
+  logic [31:0] ar_addr_q;
+  logic [7:0]  ar_len_q;
+  logic        ar_stale_q;
+  logic [4:0]  rem_beats_q;
+  logic        ar_fire;
+
+  assign ar_fire = ar_valid_q & m_axi_arready;
+
+  always_ff @(posedge clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      ar_valid_q   <= 1'b0;
+      ar_id_q      <= '0;
+      ar_addr_q    <= '0;
+      ar_len_q     <= '0;
+      ar_stale_q   <= 1'b0;
+      rem_valid_q  <= 1'b0;
+      rem_beats_q  <= '0;
+      last_grant_q <= NUM_REQ'(1);
+    end else begin
+      if (load_remainder) begin
+        ar_valid_q  <= 1'b1;
+        ar_addr_q   <= {ar_addr_q[31:12] + 20'd1, 12'h000};
+        ar_len_q    <= {3'b000, rem_beats_q - 5'd1};
+        ar_stale_q  <= 1'b0;
+        rem_valid_q <= 1'b0;
+      end else if (load_request) begin
+        ar_valid_q   <= 1'b1;
+        ar_id_q      <= sel_id;
+        ar_addr_q    <= sel_addr;
+        ar_len_q     <= {3'b000, (sel_cross ? sel_first : sel_beats) - 5'd1};
+        ar_stale_q   <= 1'b0;
+        rem_valid_q  <= sel_cross;
+        rem_beats_q  <= sel_beats - sel_first;
+        last_grant_q <= grant;
+      end else begin
+        if (ar_fire) begin
+          ar_valid_q <= 1'b0;
+        end
+        // An AR held through a core reset belongs to the old requester.
+        if (core_in_reset) begin
+          ar_stale_q  <= 1'b1;
+          rem_valid_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign m_axi_arvalid = ar_valid_q;
+  assign m_axi_arid    = ar_id_q;
+  assign m_axi_araddr  = ar_addr_q;
+  assign m_axi_arlen   = ar_len_q;
+
+  // ===========================================================================
+  // R input register (fabric reset only)
+  // ===========================================================================
+  logic        r_valid_q;
+  logic [3:0]  r_id_q;
+  logic [63:0] r_data_q;
+  logic [1:0]  r_resp_q;
+  logic        r_last_q;
+
+  always_ff @(posedge clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      r_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= m_axi_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid) begin
+      r_id_q   <= m_axi_rid;
+      r_data_q <= m_axi_rdata;
+      r_resp_q <= m_axi_rresp;
+      r_last_q <= m_axi_rlast;
+    end
+  end
+
+  // ===========================================================================
+  // Outstanding and stale bursts per ID (fabric reset only)
+  // ===========================================================================
+  // A core reset moves every outstanding burst of an ID to its stale count.
+  // Stale bursts are older than any later burst of the same ID, so the beats
+  // seen while the stale count is nonzero are theirs and are dropped.
+  logic [NUM_IDS-1:0] r_id_match;
+
+  for (genvar i = 0; i < NUM_IDS; i++) begin : g_count
+    logic [COUNT_BITS-1:0] outstanding_q;
+    logic [COUNT_BITS-1:0] stale_q;
+    logic                  add;
+    logic                  retire;
+    logic                  retire_stale;
+    logic                  retire_live;
+
+    assign r_id_match[i]    = (r_id_q == 4'(i));
+    assign add              = ar_fire & (ar_id_q == 4'(i));
+    assign retire           = r_valid_q & r_last_q & r_id_match[i];
+    assign retire_stale     = retire & (stale_q != '0);
+    assign retire_live      = retire & (stale_q == '0) & (outstanding_q != '0);
+    assign stale_nonzero[i] = (stale_q != '0);
+
+    always_ff @(posedge clk or negedge fabric_rst_n) begin
+      if (!fabric_rst_n) begin
+        outstanding_q <= '0;
+        stale_q       <= '0;
+      end else if (core_in_reset) begin
+        outstanding_q <= '0;
+        stale_q       <= stale_q + outstanding_q + COUNT_BITS'(add) - COUNT_BITS'(retire_stale | retire_live);
+      end else begin
+        outstanding_q <= outstanding_q + COUNT_BITS'(add && !ar_stale_q) - COUNT_BITS'(retire_live);
+        stale_q       <= stale_q + COUNT_BITS'(add && ar_stale_q) - COUNT_BITS'(retire_stale);
+      end
+    end
+
+    property p_no_wrap;
+      @(posedge clk) disable iff (!fabric_rst_n)
+        !((&outstanding_q) && add) && !((&stale_q) && add);
+    endproperty
+    a_no_wrap : assert property (p_no_wrap);
+  end
+
+  // ===========================================================================
+  // Routed read data
+  // ===========================================================================
+  logic                discard;
+  logic [1:0]          release_q;
+  logic [NUM_IDS-1:0]  rd_valid_q;
+  logic [63:0]         rd_data_q;
+  logic                rd_last_q;
+
+  assign discard = |(r_id_match & stale_nonzero);
+
+  always_ff @(posedge clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      rd_valid_q <= '0;
+    end else begin
+      rd_valid_q <= r_id_match & {NUM_IDS{r_valid_q & ~discard & ~core_in_reset}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid_q) begin
+      rd_data_q <= r_data_q;
+      rd_last_q <= r_last_q;
+    end
+  end
+
+  assign rd_valid = rd_valid_q & {NUM_IDS{release_q[1]}};
+  assign rd_data  = rd_data_q;
+  assign rd_last  = rd_last_q;
+
+  // ===========================================================================
+  // Bus error and latency probe (core reset)
+  // ===========================================================================
+  // A beat routed before the synchronized reset level rose may still be in
+  // the output register when a short core reset ends, so delivery waits two
+  // cycles after the release.
+  logic disp_waited_q;
+  logic bus_error_q;
+  logic lat_valid_q;
+  logic [3:0] lat_cycles_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q     <= 2'b00;
+      disp_waited_q <= 1'b0;
+      bus_error_q   <= 1'b0;
+      lat_valid_q   <= 1'b0;
+      lat_cycles_q  <= '0;
+    end else begin
+      release_q     <= {release_q[0], 1'b1};
+      disp_waited_q <= disp_req_valid & ~disp_req_ready;
+      bus_error_q   <= release_q[1] & r_valid_q & ~discard & ~core_in_reset & (r_resp_q != 2'b00);
+      lat_valid_q   <= disp_req_ready & disp_req_probe & ~disp_waited_q;
+      lat_cycles_q  <= stamp + 4'd1 - disp_req_stamp;
+    end
+  end
+
+  assign bus_error     = bus_error_q;
+  assign lat_ia_valid  = lat_valid_q;
+  assign lat_ia_cycles = lat_cycles_q;
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_mrk_request : assert property (@(posedge clk) disable iff (!rst_n)
+    mrk_req_valid |-> (mrk_req_beats != 5'd0 && mrk_req_beats <= 5'd16 && mrk_req_addr[2:0] == 3'd0));
+
+  a_disp_request : assert property (@(posedge clk) disable iff (!rst_n)
+    disp_req_valid |-> (disp_req_beats != 4'd0 && disp_req_beats <= 4'd8 && disp_req_addr[2:0] == 3'd0 && disp_req_dec < 4'(NUM_DECODERS)));
+
+  a_ar_stable : assert property (@(posedge clk) disable iff (!fabric_rst_n)
+    (ar_valid_q && !m_axi_arready) |=> (ar_valid_q && $stable(ar_addr_q) && $stable(ar_id_q) && $stable(ar_len_q)));
+
+  a_no_4k_cross : assert property (@(posedge clk) disable iff (!fabric_rst_n)
+    ar_valid_q |-> ({1'b0, ar_addr_q[11:3]} + {2'b00, ar_len_q} < 10'd512));
+
+endmodule
