@@ -18,3 +18,6 @@ EQUIV      ?= eqcheck
 SYNTH_RUN   = $(SYNTH) tools/synth.tcl
 # layout stages: OpenROAD Tcl, ended by the tool after the script
 PNR_RUN     = $(PNR) -exit
+# simulator: the testbench top follows, then '-f FILES'
+SIM_RUN_RTL   = $(SIM) sim --threads 2 --top
+SIM_RUN_GATES = $(SIM) sim --threads 2 -nospecify --top
