@@ -32,6 +32,10 @@ PLACED      := $(FLOW)/3_3_detail_place
 
 STAGE_ENV    = SETTINGS=$(SETTINGS) KIT_DIR=$(KIT) FLOW_DIR=$(FLOW) SDC=$(SDC_FUNC)
 
+include tests/cases/Makefile.inc
+include model/murphi/model.mk
+include scripts/checks.mk
+
 .PHONY: all kit synth floorplan macros pins scan pdn place flow checks \
         check-release check-release-bad check-floorplan check-floorplan-bad picture early test clean-flow
 

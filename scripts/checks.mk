@@ -1,0 +1,148 @@
+# -----------------------------------------------------------------------------
+# checks.mk : the project's own checks beside sign-off
+# -----------------------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk. The simulator is called only
+# through SIM_RUN_RTL and SIM_RUN_GATES from tools/tools.mk; each takes the
+# testbench top and then '-f FILES'.
+
+CHECKS_OUT      ?= build/checks
+CHECK_CASES     ?= tests/cases/checks
+CHECK_TIMEOUT   ?= 3600
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+CORNERS         ?= slow typical fast
+# minimum reset lengths of the specification, in ns
+RESET_LENGTHS   ?= +core_reset_ns=80 +apb_reset_ns=40 +fabric_reset_ns=80
+MODES           ?= func shift
+
+# inputs from the flow; the final stages override these once they exist
+SCAN_DEF        ?= $(PLACED).def
+STITCH_LOG      ?= $(LOGS)/3_2_scan_stitch.log
+FINAL_GDS       ?= $(FLOW)/6_final.gds
+FINAL_LAYOUT    ?= $(FLOW)/6_final.def
+FINAL_SPEF       = $(FLOW)/6_final_$(1).spef
+# PARASITICS = placement reads a placed layout with the placement estimate
+PARASITICS      ?=
+
+STITCHED        := $(CHECKS_OUT)/$(TOP)_stitched.v
+CLOCK_ENV        = KIT_DIR=$(KIT) LAYOUT=$(FINAL_LAYOUT) \
+                   PARASITICS=$(if $(PARASITICS),$(PARASITICS),$(call FINAL_SPEF,$(1)))
+
+.PHONY: own-checks check-scan check-xcheck check-xcheck-rtl check-xcheck-netlist check-topmetal2 \
+        check-clock-slew check-clock-report check-selftest
+
+own-checks: check-scan check-xcheck check-topmetal2 check-clock-slew check-clock-report
+
+need-simulator = $(if $(and $(SIM_RUN_RTL),$(SIM_RUN_GATES)),,$(error SIM_RUN_RTL and SIM_RUN_GATES are not set in tools/tools.mk))
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+# The netlist is written from the stitched layout, so that it holds the
+# chains as placed and any buffers that repair put into them.
+$(STITCHED): $(SCAN_DEF) scripts/def_to_verilog.tcl
+	mkdir -p $(CHECKS_OUT)
+	KIT_DIR=$(KIT) DEF=$(SCAN_DEF) NETLIST=$@ $(OPENROAD) -exit scripts/def_to_verilog.tcl > $(CHECKS_OUT)/def_to_verilog.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/def_to_verilog.log; exit 1; }
+
+check-scan: $(STITCHED)
+	$(need-simulator)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(STITCHED) --kit $(KIT) --tb scripts/scan_shift_tb.sv \
+	  --out $(CHECKS_OUT)/scan --sim "$(SIM_RUN_GATES)" --stitch-log $(STITCH_LOG) --timeout $(CHECK_TIMEOUT) \
+	  | tee $(CHECKS_OUT)/scan_shift.log
+
+# =============================================================================
+# Outputs known after reset
+# =============================================================================
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
+	$(need-simulator)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/xcheck.py --kit $(KIT) --tb scripts/xcheck_tb.sv --out $(CHECKS_OUT)/xcheck_rtl \
+	  --sim "$(SIM_RUN_RTL)" --timeout $(CHECK_TIMEOUT) --plusargs "$(RESET_LENGTHS)" $(RTL_FILES) | tee $(CHECKS_OUT)/xcheck_rtl.log
+
+check-xcheck-netlist: $(NETLIST) $(STITCHED)
+	$(need-simulator)
+	$(PYTHON) scripts/xcheck.py --kit $(KIT) --tb scripts/xcheck_tb.sv --out $(CHECKS_OUT)/xcheck_synth \
+	  --sim "$(SIM_RUN_GATES)" --timeout $(CHECK_TIMEOUT) --plusargs "$(RESET_LENGTHS)" $(NETLIST) | tee $(CHECKS_OUT)/xcheck_synth.log
+	$(PYTHON) scripts/xcheck.py --kit $(KIT) --tb scripts/xcheck_tb.sv --out $(CHECKS_OUT)/xcheck_stitched \
+	  --sim "$(SIM_RUN_GATES)" --timeout $(CHECK_TIMEOUT) --plusargs "$(RESET_LENGTHS)" $(STITCHED) | tee $(CHECKS_OUT)/xcheck_stitched.log
+
+# =============================================================================
+# TopMetal2
+# =============================================================================
+check-topmetal2:
+	mkdir -p $(CHECKS_OUT)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --top $(TOP) $(FINAL_GDS) | tee $(CHECKS_OUT)/topmetal2.log
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+# One timing session for each corner and mode, so that no corner's clock
+# latency mixes into another's.
+CLOCK_SLEW_LOGS   := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CHECKS_OUT)/clock_slew_$(corner)_$(mode).log))
+CLOCK_REPORT_LOGS := $(foreach corner,$(CORNERS),$(CHECKS_OUT)/clock_report_$(corner).log)
+
+check-clock-slew: $(CLOCK_SLEW_LOGS)
+check-clock-report: $(CLOCK_REPORT_LOGS)
+
+$(CHECKS_OUT)/clock_slew_%.log: FORCE
+	mkdir -p $(CHECKS_OUT)
+	$(call CLOCK_ENV,$(word 1,$(subst _, ,$*))) CORNER=$(word 1,$(subst _, ,$*)) \
+	  SDC=constraints/$(TOP)_$(word 2,$(subst _, ,$*)).sdc \
+	  timeout --foreground $(CHECK_TIMEOUT) $(OPENROAD) -exit scripts/check_clock_slew.tcl > $@.full 2>&1 \
+	  || { grep -v "^\[INFO ODB" $@.full | tail -30; exit 1; }
+	sed -n '/^setup:/,$$p' $@.full | tee $@
+
+$(CHECKS_OUT)/clock_report_%.log: FORCE
+	mkdir -p $(CHECKS_OUT)
+	$(call CLOCK_ENV,$*) CORNER=$* SDC=$(SDC_FUNC) \
+	  timeout --foreground $(CHECK_TIMEOUT) $(OPENROAD) -exit scripts/clock_report.tcl > $@.full 2>&1 \
+	  || { grep -v "^\[INFO ODB" $@.full | tail -40; exit 1; }
+	sed -n '/^setup:/,$$p' $@.full | tee $@
+
+FORCE:
+
+# =============================================================================
+# Self-test on bad cases
+# =============================================================================
+# Each check runs once on a small case that it must refuse, and where a case
+# can pass, once on one that it must accept.
+check-selftest:
+	$(need-simulator)
+	mkdir -p $(CHECKS_OUT)/selftest
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_CASES)/scan_good.v --kit $(KIT) --tb scripts/scan_shift_tb.sv \
+	  --out $(CHECKS_OUT)/selftest/scan_good --sim "$(SIM_RUN_GATES)" --timeout 300
+	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_CASES)/scan_fork.v --kit $(KIT) --tb scripts/scan_shift_tb.sv \
+	  --out $(CHECKS_OUT)/selftest/scan_fork --sim "$(SIM_RUN_GATES)" --timeout 300 > $(CHECKS_OUT)/selftest/scan_fork.log
+	grep -q "FAIL: chain 4 forks" $(CHECKS_OUT)/selftest/scan_fork.log
+	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_CASES)/scan_enable.v --kit $(KIT) --tb scripts/scan_shift_tb.sv \
+	  --out $(CHECKS_OUT)/selftest/scan_enable --sim "$(SIM_RUN_GATES)" --timeout 300 > $(CHECKS_OUT)/selftest/scan_enable.log
+	grep -q "FAIL: chain 7 did not shift" $(CHECKS_OUT)/selftest/scan_enable.log
+	! $(PYTHON) scripts/xcheck.py --kit $(KIT) --tb scripts/xcheck_tb.sv --out $(CHECKS_OUT)/selftest/xcheck_unreset \
+	  --sim "$(SIM_RUN_RTL)" --timeout 300 $(CHECK_CASES)/xcheck_unreset.sv > $(CHECKS_OUT)/selftest/xcheck_unreset.log
+	grep -q "FAIL: desc_valid is unknown after reset" $(CHECKS_OUT)/selftest/xcheck_unreset.log
+	$(KLAYOUT_PYTHON) $(CHECK_CASES)/make_topmetal2_cases.py $(CHECKS_OUT)/selftest/topmetal2
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECKS_OUT)/selftest/topmetal2/clean.gds
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --allow-shapes $(CHECKS_OUT)/selftest/topmetal2/spaced.gds
+	! $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECKS_OUT)/selftest/topmetal2/present.gds \
+	  > $(CHECKS_OUT)/selftest/topmetal2_present.log
+	grep -q "FAIL: 1 TopMetal2 shapes on 134/25" $(CHECKS_OUT)/selftest/topmetal2_present.log
+	! $(KLAYOUT_PYTHON) scripts/check_topmetal2.py --allow-shapes $(CHECKS_OUT)/selftest/topmetal2/close.gds \
+	  > $(CHECKS_OUT)/selftest/topmetal2_close.log
+	grep -q "FAIL: 1 TM2.bR violations" $(CHECKS_OUT)/selftest/topmetal2_close.log
+	KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/clock_small_good.v \
+	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_slew_good.log 2>&1
+	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small_tight.sdc LAYOUT=$(CHECK_CASES)/clock_small_good.v \
+	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_slew_tight.log 2>&1
+	grep -q "over the clock-path limit 0.005 ns" $(CHECKS_OUT)/selftest/clock_slew_tight.log
+	KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/clock_small_good.v \
+	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_good.log 2>&1
+	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/clock_small_late_macro.v \
+	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_late.log 2>&1
+	grep -q "leads the core_clk register tree by -" $(CHECKS_OUT)/selftest/clock_report_late.log
+	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/missing.def \
+	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_missing.log 2>&1
+	grep -q "FAIL: .*missing.def is missing" $(CHECKS_OUT)/selftest/clock_missing.log
+	@echo "check-selftest: every check refused its bad case and accepted its good one"
