@@ -726,6 +726,7 @@ module t2p_header_decoder
   logic             pi_ok;
   logic             pz_ok;
 
+  logic             go;
   logic             pi_hold;
   logic             pz_hold;
 
@@ -840,7 +841,6 @@ module t2p_header_decoder
   kind_t       kind;
   logic [5:0]  need;
   logic        wait_other;
-  logic        go;
   logic [16:1] sel;
   logic        use_amount;
   logic [5:0]  amount;
