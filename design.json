@@ -11,6 +11,7 @@
   "rtl/t2p_dispatcher.sv",
   "rtl/t2p_drain.sv",
   "rtl/t2p_fe_byte_fetch.sv",
+  "rtl/t2p_hd_load_reg.sv",
   "rtl/t2p_hd_record_store.sv",
   "rtl/t2p_hd_tag_tree.sv",
   "rtl/t2p_header_decoder.sv",

@@ -5,7 +5,7 @@
 module sacile_t2p
   import t2p_pkg::*;
 #(
-  parameter int NUM_DECODERS = 8
+  parameter int NUM_DECODERS = 4
 ) (
   // Clocks and resets
   input  logic         core_clk,

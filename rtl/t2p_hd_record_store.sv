@@ -27,14 +27,30 @@ module t2p_hd_record_store
   // ===========================================================================
   logic [29:0] slot_q [48];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 48; i++) begin
-        slot_q[i] <= '0;
+  for (genvar i = 0; i < 48; i++) begin : g_slot
+    logic slot_en;
+    logic slot_clk;
+
+    assign slot_en = wr_en && (wr_index == 6'(i));
+
+    t2p_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_en),
+      .test_en (1'b0),
+      .gclk    (slot_clk)
+    );
+
+    logic [29:0] data_q;
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= wr_data;
       end
-    end else if (wr_en) begin
-      slot_q[wr_index] <= wr_data;
     end
+
+    assign slot_q[i] = data_q;
   end
 
   // ===========================================================================
@@ -52,15 +68,9 @@ module t2p_hd_record_store
   logic        pick_last_q;
   logic        pick_empty_q;
 
-  // read stage
-  logic        read_valid_q;
-  logic [5:0]  read_index_q;
-  logic        read_last_q;
-  logic        read_empty_q;
-  logic [29:0] read_data_q;
+  logic [29:0] pick_data;
 
   logic        out_advance;
-  logic        read_advance;
   logic        pick_advance;
   logic        pick_found;
   logic [5:0]  pick_index;
@@ -68,9 +78,9 @@ module t2p_hd_record_store
   logic [47:0] mask_left;
 
   assign out_advance  = !rec_valid || rec_ready;
-  assign read_advance = !read_valid_q || out_advance;
-  assign pick_advance = !pick_valid_q || read_advance;
-  assign load_ready   = (mask_q == '0) && !empty_pending_q && !pick_valid_q && !read_valid_q;
+  assign pick_advance = !pick_valid_q || out_advance;
+  assign load_ready   = (mask_q == '0) && !empty_pending_q && !pick_valid_q;
+  assign pick_data    = slot_q[pick_index_q];
 
   always_comb begin
     pick_found  = 1'b0;
@@ -88,6 +98,35 @@ module t2p_hd_record_store
     mask_left = mask_q & ~pick_onehot;
   end
 
+  record_t rec_d;
+
+  always_comb begin
+    rec_d           = '0;
+    rec_d.layer_tag = layer_q;
+    rec_d.empty     = pick_empty_q;
+    rec_d.last      = pick_last_q;
+    if (!pick_empty_q) begin
+      rec_d.first      = pick_data[29];
+      rec_d.cb_x       = pick_index_q[1:0];
+      rec_d.cb_y       = pick_index_q[3:2];
+      rec_d.band       = res0_q ? 2'd0 : pick_index_q[5:4] + 2'd1;
+      rec_d.zero_bp    = pick_data[28:24];
+      rec_d.passes     = pick_data[23:16];
+      rec_d.seg_length = pick_data[15:0];
+      rec_d.seg_offset = next_offset_q;
+    end
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(record_t))
+  ) u_record (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (out_advance && pick_valid_q),
+    .d     (rec_d),
+    .q     (rec_data)
+  );
+
   always_comb begin
     slot_busy = mask_q;
     if (pick_valid_q && !pick_empty_q) begin
@@ -96,7 +135,7 @@ module t2p_hd_record_store
   end
 
   // ===========================================================================
-  // Pick, read and output stages
+  // Pick and output stages
   // ===========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,13 +148,7 @@ module t2p_hd_record_store
       pick_index_q    <= '0;
       pick_last_q     <= 1'b0;
       pick_empty_q    <= 1'b0;
-      read_valid_q    <= 1'b0;
-      read_index_q    <= '0;
-      read_last_q     <= 1'b0;
-      read_empty_q    <= 1'b0;
-      read_data_q     <= '0;
       rec_valid       <= 1'b0;
-      rec_data        <= '0;
     end else begin
       // hand-over of a decoded packet
       if (load_valid && load_ready) begin
@@ -145,44 +178,11 @@ module t2p_hd_record_store
         end
       end
 
-      // read the slot
-      if (read_advance) begin
-        read_valid_q <= pick_valid_q;
-        if (pick_valid_q) begin
-          read_index_q <= pick_index_q;
-          read_last_q  <= pick_last_q;
-          read_empty_q <= pick_empty_q;
-          read_data_q  <= slot_q[pick_index_q];
-        end
-      end
-
       // record register
       if (out_advance) begin
-        rec_valid <= read_valid_q;
-        if (read_valid_q) begin
-          rec_data.layer_tag <= layer_q;
-          rec_data.empty     <= read_empty_q;
-          rec_data.last      <= read_last_q;
-          if (read_empty_q) begin
-            rec_data.first      <= 1'b0;
-            rec_data.cb_x       <= '0;
-            rec_data.cb_y       <= '0;
-            rec_data.band       <= '0;
-            rec_data.zero_bp    <= '0;
-            rec_data.passes     <= '0;
-            rec_data.seg_length <= '0;
-            rec_data.seg_offset <= '0;
-          end else begin
-            rec_data.first      <= read_data_q[29];
-            rec_data.cb_x       <= read_index_q[1:0];
-            rec_data.cb_y       <= read_index_q[3:2];
-            rec_data.band       <= res0_q ? 2'd0 : read_index_q[5:4] + 2'd1;
-            rec_data.zero_bp    <= read_data_q[28:24];
-            rec_data.passes     <= read_data_q[23:16];
-            rec_data.seg_length <= read_data_q[15:0];
-            rec_data.seg_offset <= next_offset_q;
-            next_offset_q       <= next_offset_q + {8'd0, read_data_q[15:0]};
-          end
+        rec_valid <= pick_valid_q;
+        if (pick_valid_q && !pick_empty_q) begin
+          next_offset_q <= next_offset_q + {8'd0, pick_data[15:0]};
         end
       end
     end

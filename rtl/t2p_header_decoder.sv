@@ -87,29 +87,49 @@ module t2p_header_decoder
   assign prec_accept = prec_valid && prec_ready;
   assign finish_prec = hand_done && last_layer;
 
+  logic prec_cur_load;
+  logic prec_nxt_load;
+
+  assign prec_cur_load = (finish_prec && (prec_nxt_valid_q || prec_accept)) ||
+                         (prec_accept && !prec_cur_valid_q);
+  assign prec_nxt_load = prec_accept && prec_cur_valid_q && !finish_prec;
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(prec_t))
+  ) u_prec_cur (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (prec_cur_load),
+    .d     (prec_nxt_valid_q ? prec_nxt_q : prec_info),
+    .q     (prec_cur_q)
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(prec_t))
+  ) u_prec_nxt (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (prec_nxt_load),
+    .d     (prec_info),
+    .q     (prec_nxt_q)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prec_cur_q       <= '0;
-      prec_nxt_q       <= '0;
       prec_cur_valid_q <= 1'b0;
       prec_nxt_valid_q <= 1'b0;
       layer_q          <= '0;
     end else begin
       if (finish_prec) begin
         if (prec_nxt_valid_q) begin
-          prec_cur_q       <= prec_nxt_q;
           prec_nxt_valid_q <= 1'b0;
-        end else if (prec_accept) begin
-          prec_cur_q <= prec_info;
-        end else begin
+        end else if (!prec_accept) begin
           prec_cur_valid_q <= 1'b0;
         end
       end else if (prec_accept) begin
         if (!prec_cur_valid_q) begin
-          prec_cur_q       <= prec_info;
           prec_cur_valid_q <= 1'b1;
         end else begin
-          prec_nxt_q       <= prec_info;
           prec_nxt_valid_q <= 1'b1;
         end
       end
@@ -161,8 +181,10 @@ module t2p_header_decoder
   logic [3:0]  disp_beats_q;
 
   logic        req_valid_q;
-  logic        req_half_q;
-  logic [31:0] req_addr_q;
+  logic        req_accept;
+  logic [28:0] fetch_base;
+  logic [3:0]  fetch_step;
+  logic [21:0] rem_base;
   logic [4:0]  req_beats_q;
   logic        pkt_room_q;
   logic        refill_want;
@@ -176,11 +198,21 @@ module t2p_header_decoder
   logic [21:0] nxt_total_beats;
 
   assign req_valid = req_valid_q;
-  assign req_addr  = req_addr_q;
+  assign req_addr  = {cur_fetch_q, 3'b000};
   assign req_beats = req_beats_q;
   assign pkt_room  = pkt_room_q;
 
-  assign promote = pkt_nxt_valid_q && !pkt_cur_valid_q;
+  // A refill keeps its address in cur_fetch_q until it is accepted, so the
+  // next packet waits for that.
+  assign promote    = pkt_nxt_valid_q && !pkt_cur_valid_q && !req_valid_q;
+  assign req_accept = req_valid_q && req_ready;
+
+  // one adder for the packet start and for each accepted refill
+  always_comb begin
+    fetch_base = promote ? pkt_nxt_q.addr[31:3] : cur_fetch_q;
+    fetch_step = promote ? pkt_nxt_q.first_beats : req_beats_q[3:0];
+    rem_base   = promote ? nxt_total_beats : cur_rem_q;
+  end
 
   assign nxt_total_bytes = {22'd0, pkt_nxt_q.addr[2:0]} + {1'b0, pkt_nxt_q.length} + 25'd7;
   assign nxt_total_beats = nxt_total_bytes[24:3];
@@ -209,7 +241,7 @@ module t2p_header_decoder
   // fetch waits for its grant. Beats therefore arrive in reservation order.
   always_comb begin
     flight_push       = 1'b0;
-    flight_push_half  = req_half_q;
+    flight_push_half  = cur_half_q;
     flight_push_beats = req_beats_q[3:0];
     if (disp_grant) begin
       flight_push       = 1'b1;
@@ -226,6 +258,26 @@ module t2p_header_decoder
   logic       pkt_nxt_valid_d;
   logic       disp_pending_d;
   logic       req_valid_d;
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(pkt_t))
+  ) u_pkt_nxt (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (pkt_valid),
+    .d     (pkt_info),
+    .q     (pkt_nxt_q)
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (51)
+  ) u_pkt_cur (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (promote),
+    .d     ({pkt_nxt_q.offset, pkt_nxt_q.length, pkt_nxt_q.addr[2:0]}),
+    .q     ({cur_offset_q, cur_length_q, cur_first_byte_q})
+  );
 
   always_comb begin
     half_used_d = half_used_q;
@@ -253,14 +305,10 @@ module t2p_header_decoder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pkt_nxt_q        <= '0;
       pkt_nxt_valid_q  <= 1'b0;
       pkt_nxt_half_q   <= 1'b0;
       pkt_cur_valid_q  <= 1'b0;
       cur_half_q       <= 1'b0;
-      cur_offset_q     <= '0;
-      cur_length_q     <= '0;
-      cur_first_byte_q <= '0;
       cur_fetch_q      <= '0;
       cur_rem_q        <= '0;
       half_used_q      <= '0;
@@ -281,14 +329,11 @@ module t2p_header_decoder
       disp_half_q    <= 1'b0;
       disp_beats_q   <= '0;
       req_valid_q    <= 1'b0;
-      req_half_q     <= 1'b0;
-      req_addr_q     <= '0;
       req_beats_q    <= '0;
       pkt_room_q     <= 1'b0;
     end else begin
       // packet intake
       if (pkt_valid) begin
-        pkt_nxt_q                <= pkt_info;
         pkt_nxt_half_q           <= alloc_half;
         disp_half_q              <= alloc_half;
         disp_beats_q             <= pkt_info.first_beats;
@@ -303,22 +348,17 @@ module t2p_header_decoder
       if (promote) begin
         pkt_cur_valid_q  <= 1'b1;
         cur_half_q       <= pkt_nxt_half_q;
-        cur_offset_q     <= pkt_nxt_q.offset;
-        cur_length_q     <= pkt_nxt_q.length;
-        cur_first_byte_q <= pkt_nxt_q.addr[2:0];
-        cur_fetch_q      <= pkt_nxt_q.addr[31:3] + {25'd0, pkt_nxt_q.first_beats};
-        cur_rem_q        <= nxt_total_beats - {18'd0, pkt_nxt_q.first_beats};
       end else if (hand_done) begin
         pkt_cur_valid_q <= 1'b0;
       end
 
       // refill request
       if (refill_issue) begin
-        req_addr_q  <= {cur_fetch_q, 3'b000};
-        req_half_q  <= cur_half_q;
         req_beats_q <= refill_beats;
-        cur_fetch_q <= cur_fetch_q + {24'd0, refill_beats};
-        cur_rem_q   <= cur_rem_q - {17'd0, refill_beats};
+      end
+      if (promote || req_accept) begin
+        cur_fetch_q <= fetch_base + {25'd0, fetch_step};
+        cur_rem_q   <= rem_base - {18'd0, fetch_step};
       end
       req_valid_q <= req_valid_d;
 
@@ -369,14 +409,30 @@ module t2p_header_decoder
   logic [63:0] beat_q [16];
   logic [63:0] beat_rd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        beat_q[i] <= '0;
+  for (genvar i = 0; i < 16; i++) begin : g_beat
+    logic beat_en;
+    logic beat_clk;
+
+    assign beat_en = arrive && (arrive_slot == 4'(i));
+
+    t2p_clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat_en),
+      .test_en (1'b0),
+      .gclk    (beat_clk)
+    );
+
+    logic [63:0] data_q;
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= rd_data;
       end
-    end else if (arrive) begin
-      beat_q[arrive_slot] <= rd_data;
     end
+
+    assign beat_q[i] = data_q;
   end
 
   assign beat_rd = beat_q[{cur_half_q, half_rd_q[cur_half_q]}];
@@ -451,9 +507,18 @@ module t2p_header_decoder
                 (half_avail_q[cur_half_q] != 4'd0) && (take ? (bytes_left_d != 24'd0) : !feeder_done);
   end
 
+  t2p_hd_load_reg #(
+    .WIDTH (64)
+  ) u_feed_beat (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (fb_load),
+    .d     (beat_rd),
+    .q     (fb_q)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fb_q          <= '0;
       fb_valid_q    <= 1'b0;
       fb_pos_q      <= '0;
       first_beat_q  <= 1'b0;
@@ -510,7 +575,6 @@ module t2p_header_decoder
       end
 
       if (fb_load) begin
-        fb_q         <= beat_rd;
         fb_valid_q   <= 1'b1;
         fb_pos_q     <= first_beat_q ? cur_first_byte_q : 3'd0;
         first_beat_q <= 1'b0;
@@ -654,6 +718,10 @@ module t2p_header_decoder
   logic [1:0]       inc_rd_levels;
   logic [1:0]       zbp_rd_levels;
 
+  // Lblock lives in the low field of the inclusion tree's leaf, which is no
+  // longer needed once the code-block has been included.
+  logic             lblock_wr;
+  logic [4:0]       lblock_wr_value;
   logic             inc_wr_en;
   logic [1:0]       inc_wr_level;
   logic             inc_wr_known;
@@ -669,7 +737,8 @@ module t2p_header_decoder
   assign zbp_rd_levels = tree_levels(prec_cur_q.cbw[tgt_zbp_q[5:4]], prec_cur_q.cbh[tgt_zbp_q[5:4]]);
 
   t2p_hd_tag_tree #(
-    .LOW_W (6)
+    .LOW_W (6),
+    .KEEP  (1'b1)
   ) u_inc_tree (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -680,7 +749,7 @@ module t2p_header_decoder
     .rd_levels   (inc_rd_levels),
     .rd_known    (inc_rd_known),
     .rd_low      (inc_rd_low),
-    .wr_en       (inc_wr_en),
+    .wr_en       (inc_wr_en || lblock_wr),
     .wr_level    (inc_wr_level),
     .wr_band     (cur_q[5:4]),
     .wr_y        (cur_q[3:2]),
@@ -691,7 +760,8 @@ module t2p_header_decoder
   );
 
   t2p_hd_tag_tree #(
-    .LOW_W (5)
+    .LOW_W (5),
+    .KEEP  (1'b0)
   ) u_zbp_tree (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -737,58 +807,49 @@ module t2p_header_decoder
   assign pi_hold = (phase_q == PH_INCL) && !started_q && pi_ok && !go;
   assign pz_hold = (phase_q == PH_ZBP) && !started_q && pz_ok && !go;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pi_known_q <= '0;
-      pi_low_q   <= '0;
-      pi_n_q     <= '0;
-      pi_mask_q  <= '0;
-      pi_tag_q   <= '0;
-      pi_valid_q <= 1'b0;
-      pz_known_q <= '0;
-      pz_low_q   <= '0;
-      pz_tag_q   <= '0;
-      pz_valid_q <= 1'b0;
-    end else begin
-      if (!pi_hold) begin
-        pi_known_q <= inc_rd_known;
-        pi_low_q   <= inc_rd_low;
-        for (int l = 0; l < 3; l++) begin
-          pi_n_q[l] <= {1'b0, thr_q} - {1'b0, inc_rd_low[l]};
-          for (int j = 0; j < 8; j++) begin
-            pi_mask_q[l][j] <= ({1'b0, inc_rd_low[l]} + 7'(j)) < {1'b0, thr_q};
-          end
-        end
-        pi_tag_q   <= tgt_inc_q;
-        pi_valid_q <= !inc_wr_en && !tree_clear && (phase_q != PH_IDLE);
-      end
-      if (!pz_hold) begin
-        pz_known_q <= zbp_rd_known;
-        pz_low_q   <= zbp_rd_low;
-        pz_tag_q   <= tgt_zbp_q;
-        pz_valid_q <= !zbp_wr_en && !tree_clear && (phase_q != PH_IDLE);
+  logic [2:0][6:0] pi_n_d;
+  logic [2:0][7:0] pi_mask_d;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      pi_n_d[l] = {1'b0, thr_q} - {1'b0, inc_rd_low[l]};
+      for (int j = 0; j < 8; j++) begin
+        pi_mask_d[l][j] = !pi_n_d[l][6] && (pi_n_d[l][5:0] > 6'(j));
       end
     end
   end
 
-  // ===========================================================================
-  // Lblock per code-block
-  // ===========================================================================
-  logic [4:0] lblock_q [48];
-  logic       lblock_wr;
-  logic [4:0] lblock_wr_value;
+  t2p_hd_load_reg #(
+    .WIDTH (3 + 18 + 21 + 24 + 6)
+  ) u_inc_path (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (!pi_hold),
+    .d     ({inc_rd_known, inc_rd_low, pi_n_d, pi_mask_d, tgt_inc_q}),
+    .q     ({pi_known_q, pi_low_q, pi_n_q, pi_mask_q, pi_tag_q})
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (3 + 15 + 6)
+  ) u_zbp_path (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (!pz_hold),
+    .d     ({zbp_rd_known, zbp_rd_low, tgt_zbp_q}),
+    .q     ({pz_known_q, pz_low_q, pz_tag_q})
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 48; i++) begin
-        lblock_q[i] <= 5'd3;
+      pi_valid_q <= 1'b0;
+      pz_valid_q <= 1'b0;
+    end else begin
+      if (!pi_hold) begin
+        pi_valid_q <= !inc_wr_en && !lblock_wr && !tree_clear && (phase_q != PH_IDLE);
       end
-    end else if (tree_clear) begin
-      for (int i = 0; i < 48; i++) begin
-        lblock_q[i] <= 5'd3;
+      if (!pz_hold) begin
+        pz_valid_q <= !zbp_wr_en && !tree_clear && (phase_q != PH_IDLE);
       end
-    end else if (lblock_wr) begin
-      lblock_q[cur_q] <= lblock_wr_value;
     end
   end
 
@@ -815,8 +876,7 @@ module t2p_header_decoder
   logic [5:0]  nbits_q;
   logic [47:0] pkt_mask_q;
   logic [4:0]  end_amount_q;
-  logic [23:0] sum_len_q;
-  logic [24:0] total_q;
+  logic [24:0] body_left_q;
   logic [23:0] base_q;
 
   // length pipeline
@@ -826,12 +886,9 @@ module t2p_header_decoder
   logic [5:0]  lp1_index_q;
   logic        lp1_first_q;
   logic [4:0]  lp1_zbp_q;
-  logic        lp2_valid_q;
-  logic [31:0] lp2_value_q;
-  logic [5:0]  lp2_index_q;
-  logic        lp2_first_q;
-  logic [4:0]  lp2_zbp_q;
-  logic [7:0]  lp2_passes_q;
+  logic        lp1_over_q;
+  logic [15:0] lp1_value;
+  logic        len_over;
   logic [7:0]  lp1_passes_q;
 
   logic [47:0] slot_busy;
@@ -1105,7 +1162,6 @@ module t2p_header_decoder
   // Bit window
   // ===========================================================================
   logic [WIN-1:0] x_bits;
-  logic [WIN-1:0] w_small;
   logic [WIN-1:0] w_next;
   logic [5:0]     v_next;
 
@@ -1114,19 +1170,7 @@ module t2p_header_decoder
     if (merge) begin
       x_bits = w_q | (WIN'({32'd0, s_bits_q}) << v_q);
     end
-    w_small = '0;
-    for (int k = 1; k <= 16; k++) begin
-      if (sel[k]) begin
-        w_small = w_small | (x_bits >> k);
-      end
-    end
-    if (!go || (!use_amount && (sel == '0))) begin
-      w_next = x_bits;
-    end else if (use_amount) begin
-      w_next = x_bits >> amount;
-    end else begin
-      w_next = w_small;
-    end
+    w_next = x_bits >> c;
     v_next = v_q + (merge ? {1'b0, s_count_q} : 6'd0) - c;
   end
 
@@ -1160,7 +1204,7 @@ module t2p_header_decoder
 
   assign pkt_begin  = (phase_q == PH_IDLE) && pkt_cur_valid_q && prec_cur_valid_q;
   assign tree_clear = pkt_begin && (layer_q == 6'd0);
-  assign lp_idle    = !lp1_valid_q && !lp2_valid_q;
+  assign lp_idle    = !lp1_valid_q;
   assign eph_match  = (w_q[15:0] == 16'h49FF) && !track_e0[0] && !track_e1[0];
 
   // byte alignment at the header end, plus the byte after a final 0xFF
@@ -1338,7 +1382,7 @@ module t2p_header_decoder
         end
       end
       PH_CHECK: begin
-        if (total_q != {1'b0, cur_length_q}) begin
+        if (body_left_q != {9'd0, track_bytes_q}) begin
           err_now = 1'b1;
         end else begin
           phase_d = PH_HAND;
@@ -1354,7 +1398,7 @@ module t2p_header_decoder
       end
     endcase
 
-    if (error_q || (lp2_valid_q && (lp2_value_q[31:16] != 16'd0))) begin
+    if (error_q || (lp1_valid_q && lp1_over_q)) begin
       err_now = !error_q;
     end
     if (err_now || error_q) begin
@@ -1382,6 +1426,13 @@ module t2p_header_decoder
     end
     lblock_wr       = (phase_q == PH_LBLOCK) && go && (ones != 4'd8);
     lblock_wr_value = lblk_new[4:0];
+    // the write data follow the phase alone, the enables carry the late terms
+    if (phase_q == PH_LBLOCK) begin
+      inc_wr_level    = 2'd0;
+      inc_wr_known    = 1'b1;
+      inc_wr_low      = {1'b0, lblock_wr_value};
+      inc_wr_children = 1'b0;
+    end
   end
 
   // next prepare targets follow the state being entered
@@ -1393,7 +1444,7 @@ module t2p_header_decoder
   always_comb begin
     pre_cb_d  = (phase_d == PH_START) || (phase_d == PH_SOP1) || (phase_d == PH_SOP2) ||
                 (phase_d == PH_BIT0) || (phase_d == PH_IDLE);
-    pi_ok_d   = !inc_wr_en && !tree_clear && (tgt_inc_q == cur_d) && (phase_q != PH_IDLE);
+    pi_ok_d   = !inc_wr_en && !lblock_wr && !tree_clear && (tgt_inc_q == cur_d) && (phase_q != PH_IDLE);
     pz_ok_d   = !zbp_wr_en && !tree_clear && (tgt_zbp_q == cur_d) && (phase_q != PH_IDLE);
     next_of_d = cb_next(prec_cur_q, cur_d);
   end
@@ -1412,32 +1463,15 @@ module t2p_header_decoder
       tw_mask_q      <= '0;
       first_q        <= 1'b0;
       zbp_q          <= '0;
-      pclass_q       <= '0;
-      praw_q         <= '0;
       passes_q       <= '0;
-      plog_q         <= '0;
       lblk_q         <= '0;
       nbits_q        <= '0;
       pkt_mask_q     <= '0;
       end_amount_q   <= '0;
-      sum_len_q      <= '0;
-      total_q        <= '0;
-      base_q         <= '0;
+      body_left_q    <= '0;
       error_q        <= 1'b0;
       header_error_q <= 1'b0;
       lp1_valid_q    <= 1'b0;
-      lp1_bits_q     <= '0;
-      lp1_nbits_q    <= '0;
-      lp1_index_q    <= '0;
-      lp1_first_q    <= 1'b0;
-      lp1_zbp_q      <= '0;
-      lp1_passes_q   <= '0;
-      lp2_valid_q    <= 1'b0;
-      lp2_value_q    <= '0;
-      lp2_index_q    <= '0;
-      lp2_first_q    <= 1'b0;
-      lp2_zbp_q      <= '0;
-      lp2_passes_q   <= '0;
     end else begin
       phase_q        <= phase_d;
       cur_q          <= cur_d;
@@ -1462,7 +1496,7 @@ module t2p_header_decoder
       if (pkt_begin) begin
         thr_q      <= layer_q + 6'd1;
         pkt_mask_q <= '0;
-        sum_len_q  <= '0;
+        body_left_q <= {1'b0, cur_length_q};
       end
 
       // working path
@@ -1476,15 +1510,10 @@ module t2p_header_decoder
       // fields of the current code-block
       if (phase_q == PH_INCL && go) begin
         first_q <= (kind == K_TREE);
+        lblk_q  <= (kind == K_TREE) ? 7'd3 : {1'b0, pi_low_q[0]};
       end
       if (phase_q == PH_ZBP && go && st_resolved && (st_level == 2'd0)) begin
         zbp_q <= st_value[4:0];
-      end
-      if (phase_q == PH_PASSES && go) begin
-        pclass_q <= pclass;
-        praw_q   <= w_q[15:0];
-        plog_q   <= plog;
-        lblk_q   <= {2'd0, lblock_q[cur_q]};
       end
       if (phase_q == PH_LBLOCK && go) begin
         lblk_q  <= lblk_new;
@@ -1507,36 +1536,69 @@ module t2p_header_decoder
       // length field: capture, align, then commit
       lp1_valid_q <= (phase_q == PH_LEN) && go;
       if ((phase_q == PH_LEN) && go) begin
-        for (int i = 0; i < 32; i++) begin
-          lp1_bits_q[31-i] <= w_q[i];
-        end
-        lp1_nbits_q        <= nbits_q;
-        lp1_index_q        <= cur_q;
-        lp1_first_q        <= first_q;
-        lp1_zbp_q          <= first_q ? zbp_q : 5'd0;
-        lp1_passes_q       <= passes_q;
-        pkt_mask_q[cur_q]  <= 1'b1;
+        pkt_mask_q[cur_q] <= 1'b1;
       end
-      lp2_valid_q <= lp1_valid_q;
       if (lp1_valid_q) begin
-        lp2_value_q  <= (lp1_nbits_q == 6'd0) ? 32'd0 : (lp1_bits_q >> (6'd32 - lp1_nbits_q));
-        lp2_index_q  <= lp1_index_q;
-        lp2_first_q  <= lp1_first_q;
-        lp2_zbp_q    <= lp1_zbp_q;
-        lp2_passes_q <= lp1_passes_q;
-      end
-      if (lp2_valid_q) begin
-        sum_len_q <= sum_len_q + {8'd0, lp2_value_q[15:0]};
+        body_left_q <= body_left_q - {9'd0, lp1_value};
       end
 
       // header end
       if (phase_q == PH_END_A) begin
         end_amount_q <= end_amount_d;
       end
-      if (phase_q == PH_END_D) begin
-        total_q <= {9'd0, track_bytes_q} + {1'b0, sum_len_q};
-        base_q  <= cur_offset_q + {8'd0, track_bytes_q};
+    end
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH (5 + 16 + 3)
+  ) u_passes_capture (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  ((phase_q == PH_PASSES) && go),
+    .d     ({pclass, w_q[15:0], plog}),
+    .q     ({pclass_q, praw_q, plog_q})
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (24)
+  ) u_body_base (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (phase_q == PH_END_D),
+    .d     (cur_offset_q + {8'd0, track_bytes_q}),
+    .q     (base_q)
+  );
+
+  logic [31:0] lp1_bits_d;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      lp1_bits_d[31-i] = w_q[i];
+    end
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH (32 + 6 + 6 + 1 + 5 + 8 + 1)
+  ) u_len_capture (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  ((phase_q == PH_LEN) && go),
+    .d     ({lp1_bits_d, nbits_q, cur_q, first_q, first_q ? zbp_q : 5'd0, passes_q, len_over}),
+    .q     ({lp1_bits_q, lp1_nbits_q, lp1_index_q, lp1_first_q, lp1_zbp_q, lp1_passes_q, lp1_over_q})
+  );
+
+  // The field is MSB first from w_q[0]. Bits above the 16 of seg_length are
+  // flagged when the field is captured.
+  always_comb begin
+    len_over = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (w_q[i] && ((7'(i) + 7'd16) < {1'b0, nbits_q})) begin
+        len_over = 1'b1;
       end
+    end
+    lp1_value = 16'(lp1_bits_q >> (6'd32 - lp1_nbits_q));
+    if (lp1_nbits_q == 6'd0) begin
+      lp1_value = '0;
     end
   end
 
@@ -1549,9 +1611,9 @@ module t2p_header_decoder
   t2p_hd_record_store u_records (
     .clk        (clk),
     .rst_n      (rst_n),
-    .wr_en      (lp2_valid_q && (lp2_value_q[31:16] == 16'd0) && !error_q),
-    .wr_index   (lp2_index_q),
-    .wr_data    ({lp2_first_q, lp2_zbp_q, lp2_passes_q, lp2_value_q[15:0]}),
+    .wr_en      (lp1_valid_q && !lp1_over_q && !error_q),
+    .wr_index   (lp1_index_q),
+    .wr_data    ({lp1_first_q, lp1_zbp_q, lp1_passes_q, lp1_value}),
     .slot_busy  (slot_busy),
     .load_valid (phase_q == PH_HAND),
     .load_ready (rs_load_ready),
