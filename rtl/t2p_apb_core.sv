@@ -213,7 +213,7 @@ module t2p_apb_core #(
       end
       ADDR_STATUS: begin
         hit_read_only = 1'b1;
-        read_data     = {28'd0, start_ready, stop, parse_busy, busy};
+        read_data     = {28'd0, start_accept, stop, parse_busy, busy};
       end
       ADDR_FRAME_COUNT: begin
         hit_read_only = 1'b1;
@@ -264,10 +264,10 @@ module t2p_apb_core #(
   // Access checks
   // ===========================================================================
   // Writes must use all four byte lanes, and writes to read-only registers
-  // are refused. A frame start that the marker reader cannot take is refused
-  // separately, to keep start_ready off the enables of the other registers.
+  // are refused. A frame start is queued while none waits for the marker
+  // reader, and refused otherwise.
   assign full_strobe   = req_strb == 4'hF;
-  assign start_accept  = start_ready & ~start_valid;
+  assign start_accept  = ~start_valid;
   assign start_refused = req_write & (req_addr == ADDR_FRAME_START) & ~start_accept;
 
   always_comb begin
@@ -316,7 +316,12 @@ module t2p_apb_core #(
     end
   end
 
-  assign start_addr = frame_addr;
+  // The queued frame keeps the address it was started with
+  always_ff @(posedge clk) begin
+    if (write_frame_start) begin
+      start_addr <= frame_addr;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
