@@ -83,6 +83,29 @@ module t2p_drain
     logic        frame_end;
   } list_t;
 
+  // Descriptor fields that do not come from the node word
+  typedef struct packed {
+    logic        frame;
+    logic        last;
+    logic        first;
+    logic [5:0]  cb_y;
+    logic [5:0]  cb_x;
+    logic [1:0]  component;
+    logic [2:0]  resolution;
+    logic [1:0]  band;
+    logic [4:0]  mb;
+    logic [4:0]  zero_bp;
+  } context_t;
+
+  // Descriptor before the frame base is added
+  typedef struct packed {
+    context_t    ctx;
+    logic [5:0]  layer;
+    logic [7:0]  passes;
+    logic [15:0] seg_length;
+    logic [23:0] seg_offset;
+  } item_t;
+
   // Per-node context carried with each store read
   typedef struct packed {
     logic        marker;
@@ -90,8 +113,18 @@ module t2p_drain
     logic [1:0]  bank;
     logic        node0;
     logic [1:0]  tag;
-    descriptor_t desc;
+    context_t    ctx;
   } node_t;
+
+  // Precinct fields carried with each table read
+  typedef struct packed {
+    logic [1:0]      comp;
+    logic [2:0]      res;
+    logic [3:0]      px;
+    logic [3:0]      py;
+    logic [2:0][4:0] mb;
+    logic            parity;
+  } table_prec_t;
 
   function automatic logic [8:0] group_row(input logic [7:0] block,
                                            input logic [1:0] node);
@@ -102,7 +135,7 @@ module t2p_drain
   typedef struct packed {
     logic        marker;
     logic        frame_end;
-    descriptor_t desc;
+    item_t       item;
   } ready_t;
 
   // ===========================================================================
@@ -110,12 +143,16 @@ module t2p_drain
   // ===========================================================================
   logic [31:0] base [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base <= '{default: '0};
-    end else if (fb_valid) begin
-      base[fb_parity] <= fb_base;
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_base
+    t2p_hd_load_reg #(
+      .WIDTH (32)
+    ) u_base (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (fb_valid & (fb_parity == 1'(i))),
+      .d     (fb_base),
+      .q     (base[i])
+    );
   end
 
   // ===========================================================================
@@ -135,7 +172,7 @@ module t2p_drain
   logic [4:0]   tpair  [3];
   logic [9:0]   tzbp   [3];
   logic         tfe    [3];
-  bprec_t       tprec  [3];
+  table_prec_t  tprec  [3];
 
   assign tr_pending = rq_mask & ~tr_done;
 
@@ -181,7 +218,12 @@ module t2p_drain
     tpair[0] <= tr_pair;
     tzbp[0]  <= zq_zero_bp;
     tfe[0]   <= tr_last_pair & rq_prec.last;
-    tprec[0] <= rq_prec;
+    tprec[0].comp   <= rq_prec.comp;
+    tprec[0].res    <= rq_prec.res;
+    tprec[0].px     <= rq_prec.px;
+    tprec[0].py     <= rq_prec.py;
+    tprec[0].mb     <= rq_prec.mb;
+    tprec[0].parity <= rq_prec.parity;
     for (int i = 1; i < 3; i++) begin
       tpair[i] <= tpair[i-1];
       tzbp[i]  <= tzbp[i-1];
@@ -268,20 +310,29 @@ module t2p_drain
   end
 
 
-  always_ff @(posedge clk) begin
-    logic [2:0] wp;
-    wp = lq_wp;
-    if (lq_marker_push) begin
-      lq_mem[wp] <= marker_list;
-      wp = lq_next(wp);
-    end
-    if (word_push[0]) begin
-      lq_mem[wp] <= word_list[0];
-      wp = lq_next(wp);
-    end
-    if (word_push[1]) begin
-      lq_mem[wp] <= word_list[1];
-    end
+  // A marker never meets a table word, so at most two lists enter a cycle.
+  logic  lq_first_push;
+  logic  lq_second_push;
+  list_t lq_first;
+
+  assign lq_first_push  = lq_marker_push | word_push[0] | word_push[1];
+  assign lq_second_push = word_push[0] & word_push[1];
+  assign lq_first       = word_push[0] ? word_list[0] : (word_push[1] ? word_list[1] : marker_list);
+
+  for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_list
+    logic second_here;
+
+    assign second_here = lq_second_push & (lq_next(lq_wp) == 3'(i));
+
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(list_t))
+    ) u_entry (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  ((lq_first_push & (lq_wp == 3'(i))) | second_here),
+      .d     (second_here ? word_list[1] : lq_first),
+      .q     (lq_mem[i])
+    );
   end
 
   // ===========================================================================
@@ -358,7 +409,6 @@ module t2p_drain
       wk_left        <= '0;
       wk_first       <= 1'b0;
       wk_group       <= '0;
-      wk_list        <= '0;
       wk_ptr         <= '0;
       wk_ptr_valid   <= 1'b0;
     end else begin
@@ -368,7 +418,6 @@ module t2p_drain
       end
       if (lq_pop) begin
         wk_valid       <= 1'b1;
-        wk_list        <= lq_mem[lq_rp];
         wk_group_valid <= 1'b0;
         wk_node        <= '0;
         wk_left        <= lq_mem[lq_rp].count;
@@ -402,6 +451,16 @@ module t2p_drain
     end
   end
 
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(list_t))
+  ) u_walk_list (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (lq_pop),
+    .d     (lq_mem[lq_rp]),
+    .q     (wk_list)
+  );
+
   // node context into the read delay line
   node_t issue_node;
 
@@ -414,16 +473,16 @@ module t2p_drain
     issue_node.bank                 = issue_group[1:0];
     issue_node.node0                = wk_node == 2'd0;
     issue_node.tag                  = wk_tag;
-    issue_node.desc.frame           = wk_list.parity;
-    issue_node.desc.last            = wk_left == 6'd1;
-    issue_node.desc.first           = wk_first;
-    issue_node.desc.cb_y            = {1'b0, wk_list.py, wk_list.cb[3:2]};
-    issue_node.desc.cb_x            = {1'b0, wk_list.px, wk_list.cb[1:0]};
-    issue_node.desc.component       = wk_list.comp;
-    issue_node.desc.resolution      = wk_list.res;
-    issue_node.desc.band            = (wk_list.res == 3'd0) ? 2'd0 : band_slot + 2'd1;
-    issue_node.desc.mb              = wk_list.mb;
-    issue_node.desc.zero_bp         = wk_list.zero_bp;
+    issue_node.ctx.frame            = wk_list.parity;
+    issue_node.ctx.last             = wk_left == 6'd1;
+    issue_node.ctx.first            = wk_first;
+    issue_node.ctx.cb_y             = {wk_list.py, wk_list.cb[3:2]};
+    issue_node.ctx.cb_x             = {wk_list.px, wk_list.cb[1:0]};
+    issue_node.ctx.component        = wk_list.comp;
+    issue_node.ctx.resolution       = wk_list.res;
+    issue_node.ctx.band             = (wk_list.res == 3'd0) ? 2'd0 : band_slot + 2'd1;
+    issue_node.ctx.mb               = wk_list.mb;
+    issue_node.ctx.zero_bp          = wk_list.zero_bp;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -452,11 +511,11 @@ module t2p_drain
   always_comb begin
     nb_in.marker          = snode[2].marker;
     nb_in.frame_end       = snode[2].frame_end;
-    nb_in.desc            = snode[2].desc;
-    nb_in.desc.layer      = arrive_data[53:48];
-    nb_in.desc.passes     = arrive_data[47:40];
-    nb_in.desc.seg_length = arrive_data[39:24];
-    nb_in.desc.seg_addr   = {8'd0, arrive_data[23:0]};
+    nb_in.item.ctx        = snode[2].ctx;
+    nb_in.item.layer      = arrive_data[53:48];
+    nb_in.item.passes     = arrive_data[47:40];
+    nb_in.item.seg_length = arrive_data[39:24];
+    nb_in.item.seg_offset = arrive_data[23:0];
   end
 
   assign nb_head = nb_mem[nb_rp];
@@ -477,16 +536,23 @@ module t2p_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sv[2]) begin
-      nb_mem[nb_wp] <= nb_in;
-    end
+  for (genvar i = 0; i < NB_DEPTH; i++) begin : g_node
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(ready_t))
+    ) u_entry (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (sv[2] & (nb_wp == 2'(i))),
+      .d     (nb_in),
+      .q     (nb_mem[i])
+    );
   end
 
   // ===========================================================================
   // Drain register: direct records between lists, list nodes in order
   // ===========================================================================
-  descriptor_t dreg;
+  item_t       dreg;
+  item_t       direct_item;
   logic        dreg_valid;
   logic [3:0]  dreg_stamp;
   logic        dreg_qualified;
@@ -499,7 +565,7 @@ module t2p_drain
   logic        take_node;
   logic        take_marker;
   logic        quiet;
-  logic [3:0]  ready_history;
+  logic [3:0]  ready_run;
 
   assign dreg_load_ok = ~dreg_valid | ~skid_valid;
   assign dq_ready     = dreg_load_ok & ~mid_list & ~end_wait;
@@ -510,40 +576,62 @@ module t2p_drain
   assign nb_pop       = take_node | take_marker;
 
   // probe conditions: nothing waiting in the drain, no list under way
-  // desc_ready enters only as its registered copy, so the port input loads the
-  // output and skid registers alone.
+  // desc_ready enters only as its registered run length, so the port input
+  // loads the output and skid registers alone.
   assign quiet = ~mid_list & (nb_count == '0) & (sv == '0) & ~wk_valid & ~skid_valid
-               & ready_history[0];
+               & (ready_run != '0);
 
   assign drain_quiet = quiet & (lq_count == '0) & (tv == '0) & ~rq_valid & ~end_wait
                      & ~drain_frame_busy;
+
+  always_comb begin
+    direct_item.ctx.frame      = dq_desc.frame;
+    direct_item.ctx.last       = dq_desc.last;
+    direct_item.ctx.first      = dq_desc.first;
+    direct_item.ctx.cb_y       = dq_desc.cb_y[5:0];
+    direct_item.ctx.cb_x       = dq_desc.cb_x[5:0];
+    direct_item.ctx.component  = dq_desc.component;
+    direct_item.ctx.resolution = dq_desc.resolution;
+    direct_item.ctx.band       = dq_desc.band;
+    direct_item.ctx.mb         = dq_desc.mb;
+    direct_item.ctx.zero_bp    = dq_desc.zero_bp;
+    direct_item.layer          = dq_desc.layer;
+    direct_item.passes         = dq_desc.passes;
+    direct_item.seg_length     = dq_desc.seg_length;
+    direct_item.seg_offset     = dq_desc.seg_addr[23:0];
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(item_t) + 4)
+  ) u_drain_reg (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (take_direct | take_node),
+    .d     (take_direct ? {direct_item, dq_stamp} : {nb_head.item, dreg_stamp}),
+    .q     ({dreg, dreg_stamp})
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dreg_valid     <= 1'b0;
       dreg_qualified <= 1'b0;
-      dreg_stamp     <= '0;
-      dreg           <= '0;
       mid_list       <= 1'b0;
       end_wait       <= 1'b0;
       end_parity     <= 1'b0;
     end else begin
       if (take_direct) begin
         dreg_valid     <= 1'b1;
-        dreg           <= dq_desc;
-        dreg_stamp     <= dq_stamp;
         dreg_qualified <= dq_fresh & quiet;
       end else if (take_node) begin
         dreg_valid     <= 1'b1;
-        dreg           <= nb_head.desc;
         dreg_qualified <= 1'b0;
-        mid_list       <= ~nb_head.desc.last;
+        mid_list       <= ~nb_head.item.ctx.last;
       end else if (~skid_valid) begin
         dreg_valid <= 1'b0;
       end
       if ((take_node & nb_head.frame_end) | take_marker) begin
         end_wait   <= 1'b1;
-        end_parity <= nb_head.desc.frame;
+        end_parity <= nb_head.item.ctx.frame;
       end
       if (frame_done_valid) begin
         end_wait <= 1'b0;
@@ -554,71 +642,125 @@ module t2p_drain
   // ===========================================================================
   // Descriptor build, output register and skid buffer
   // ===========================================================================
-  descriptor_t built;
-  descriptor_t skid;
-  descriptor_t out;
+  // The top bits of the code-block position are always zero and are not held.
+  typedef struct packed {
+    context_t    ctx;
+    logic [5:0]  layer;
+    logic [7:0]  passes;
+    logic [15:0] seg_length;
+    logic [31:0] seg_addr;
+  } out_t;
+
+  out_t built;
+  out_t skid;
+  out_t out;
+  logic out_load;
 
   always_comb begin
-    built          = dreg;
-    built.seg_addr = base[dreg.frame] + dreg.seg_addr;
+    built.ctx        = dreg.ctx;
+    built.layer      = dreg.layer;
+    built.passes     = dreg.passes;
+    built.seg_length = dreg.seg_length;
+    built.seg_addr   = base[dreg.ctx.frame] + {8'd0, dreg.seg_offset};
   end
+
+  assign out_load = (~desc_valid | desc_ready) & (skid_valid | dreg_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
       skid_valid <= 1'b0;
-      out        <= '0;
-      skid       <= '0;
     end else begin
       if (~desc_valid | desc_ready) begin
         if (skid_valid) begin
-          out        <= skid;
           skid_valid <= 1'b0;
           desc_valid <= 1'b1;
         end else begin
-          out        <= built;
           desc_valid <= dreg_valid;
         end
       end else if (dreg_valid & ~skid_valid) begin
-        skid       <= built;
         skid_valid <= 1'b1;
       end
     end
   end
 
-  assign desc_data = out;
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(out_t))
+  ) u_output (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (out_load),
+    .d     (skid_valid ? skid : built),
+    .q     (out)
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(out_t))
+  ) u_skid (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (desc_valid & ~desc_ready & dreg_valid & ~skid_valid),
+    .d     (built),
+    .q     (skid)
+  );
+
+  always_comb begin
+    desc_data            = '0;
+    desc_data[31:0]      = out.seg_addr;
+    desc_data[47:32]     = out.seg_length;
+    desc_data[55:48]     = out.passes;
+    desc_data[60:56]     = out.ctx.zero_bp;
+    desc_data[65:61]     = out.ctx.mb;
+    desc_data[67:66]     = out.ctx.band;
+    desc_data[70:68]     = out.ctx.resolution;
+    desc_data[72:71]     = out.ctx.component;
+    desc_data[78:73]     = out.ctx.cb_x;
+    desc_data[85:80]     = out.ctx.cb_y;
+    desc_data[92:87]     = out.layer;
+    desc_data[93]        = out.ctx.first;
+    desc_data[94]        = out.ctx.last;
+    desc_data[95]        = out.ctx.frame;
+  end
 
   // ===========================================================================
   // Frame end and latency probe
   // ===========================================================================
+  // The release of a frame's last precinct is counted a cycle later and holds
+  // the straight path in between.
   logic [1:0] frames_open;
   logic       frame_open_push;
 
-  assign frame_open_push  = rq_pop & rq_prec.last;
-  assign drain_frame_busy = frames_open != '0;
+  assign drain_frame_busy = (frames_open != '0) | frame_open_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_open       <= '0;
+      frame_open_push   <= 1'b0;
       frame_done_valid  <= 1'b0;
       frame_done_parity <= 1'b0;
       lat_rd_valid      <= 1'b0;
       lat_rd_cycles     <= '0;
-      ready_history     <= '0;
+      ready_run         <= '0;
     end else begin
-      ready_history <= {ready_history[2:0], desc_ready};
+      if (!desc_ready) begin
+        ready_run <= '0;
+      end else if (ready_run != 4'hf) begin
+        ready_run <= ready_run + 4'd1;
+      end
       frame_done_valid <= 1'b0;
       if (end_wait & ~frame_done_valid & ~dreg_valid & ~desc_valid & ~skid_valid) begin
         frame_done_valid  <= 1'b1;
         frame_done_parity <= end_parity;
       end
-      frames_open <= frames_open + 2'(frame_open_push) - 2'(frame_done_valid);
+      frame_open_push <= rq_pop & rq_prec.last;
+      frames_open     <= frames_open + 2'(frame_open_push) - 2'(frame_done_valid);
 
       lat_rd_valid <= 1'b0;
-      // A sample counts only if desc_ready stayed high since the record was
-      // accepted by the merge.
+      // A sample counts only if desc_ready stayed high from the cycle the merge
+      // accepted the record, because a low cycle there delays every descriptor
+      // behind it.
       if (dreg_valid & dreg_qualified & ~skid_valid & (~desc_valid | desc_ready)
-          & (&ready_history)) begin
+          & (ready_run >= (stamp - dreg_stamp))) begin
         lat_rd_valid  <= 1'b1;
         lat_rd_cycles <= stamp - dreg_stamp + 4'd1;
       end

@@ -105,10 +105,16 @@ module t2p_merge
   assign bp_push     = bprec_valid & bprec_ready;
   assign mq_prec     = bp_mem[bp_q[3:0]];
 
-  always_ff @(posedge clk) begin
-    if (bp_push) begin
-      bp_mem[bp_wr[3:0]] <= bprec;
-    end
+  for (genvar i = 0; i < BP_DEPTH; i++) begin : g_bp
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(bprec_t))
+    ) u_entry (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (bp_push & (bp_wr[3:0] == 4'(i))),
+      .d     (bprec),
+      .q     (bp_mem[i])
+    );
   end
 
   // ===========================================================================
@@ -434,21 +440,26 @@ module t2p_merge
     end
   end
 
-  logic [4:0] released_count;
+  // The count takes the releases one cycle late, so it is never above the
+  // free chunks and the reserve for the owner holds.
+  logic [CHUNKS-1:0] released_last;
+  logic [4:0]        released_count;
 
   always_comb begin
     released_count = '0;
     for (int c = 0; c < CHUNKS; c++) begin
-      released_count = released_count + 5'(chunk_release[c]);
+      released_count = released_count + 5'(released_last[c]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chunk_free <= '1;
-      free_count <= 5'(CHUNKS);
-      last_alloc <= '0;
+      chunk_free    <= '1;
+      free_count    <= 5'(CHUNKS);
+      last_alloc    <= '0;
+      released_last <= '0;
     end else begin
+      released_last <= chunk_release;
       chunk_free <= (chunk_free & ~(alloc_pick != '0 ? (CHUNKS'(1) << alloc_chunk) : '0))
                   | chunk_release;
       free_count <= free_count - 5'(alloc_pick != '0) + released_count;
@@ -563,12 +574,28 @@ module t2p_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < N; d++) begin
-      if (xfer_write[d]) begin
-        w_data[tail_c[d][3]] <= rec_data[d];
+  // one writer a bank, so the data select is an AND-OR over the decoders
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic [N-1:0] writer;
+    logic [63:0]  data;
+
+    always_comb begin
+      data = '0;
+      for (int d = 0; d < N; d++) begin
+        writer[d] = xfer_write[d] & (tail_c[d][3] == 1'(b));
+        data      = data | (rec_data[d] & {64{writer[d]}});
       end
     end
+
+    t2p_hd_load_reg #(
+      .WIDTH (64)
+    ) u_data (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (writer != '0),
+      .d     (data),
+      .q     (w_data[b])
+    );
   end
 
   // ===========================================================================
@@ -640,11 +667,25 @@ module t2p_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (cap_valid[b]) begin
-        rf_mem[cap_fifo[b]][rf_wp[cap_fifo[b]]] <= cap_data[b];
-      end
+  // at most one capture a FIFO in a cycle
+  for (genvar f = 0; f < 2; f++) begin : g_return
+    logic [1:0]  hit;
+    logic [63:0] data;
+
+    assign hit[0] = cap_valid[0] & (cap_fifo[0] == 1'(f));
+    assign hit[1] = cap_valid[1] & (cap_fifo[1] == 1'(f));
+    assign data   = hit[1] ? cap_data[1] : cap_data[0];
+
+    for (genvar i = 0; i < RF_DEPTH; i++) begin : g_entry
+      t2p_hd_load_reg #(
+        .WIDTH (64)
+      ) u_entry (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .load  ((hit != '0) & (rf_wp[f] == 3'(i))),
+        .d     (data),
+        .q     (rf_mem[f][i])
+      );
     end
   end
 
@@ -701,14 +742,25 @@ module t2p_merge
   );
 
   // capture registers at the macro pins
-  always_ff @(posedge clk) begin
-    if (rd_valid_b[0]) begin
-      cap_data[0] <= {rdata_0_hi, rdata_0_lo};
-    end
-    if (rd_valid_b[1]) begin
-      cap_data[1] <= {rdata_1_hi, rdata_1_lo};
-    end
-  end
+  t2p_hd_load_reg #(
+    .WIDTH (64)
+  ) u_capture_0 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (rd_valid_b[0]),
+    .d     ({rdata_0_hi, rdata_0_lo}),
+    .q     (cap_data[0])
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (64)
+  ) u_capture_1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (rd_valid_b[1]),
+    .d     ({rdata_1_hi, rdata_1_lo}),
+    .q     (cap_data[1])
+  );
 
   // ===========================================================================
   // Owner and layer count
@@ -784,10 +836,16 @@ module t2p_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      rb_mem[rb_wp] <= rb_in;
-    end
+  for (genvar i = 0; i < RB_DEPTH; i++) begin : g_release
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(release_t))
+    ) u_entry (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (push & (rb_wp == 3'(i))),
+      .d     (rb_in),
+      .q     (rb_mem[i])
+    );
   end
 
   release_t rb_head;

@@ -71,14 +71,21 @@ module t2p_queue
   localparam int SLOTS      = 4;
   localparam int POOL_DEPTH = 4;
 
+  // Queue state of one code-block loaded by an append. The node position is
+  // count mod 3 and is kept only in the stage registers.
   typedef struct packed {
     logic [5:0]  count;
-    logic [1:0]  pos;
-    logic [9:0]  head;
     logic [9:0]  tail;
     logic [9:0]  next;
     logic        next_valid;
-    logic [4:0]  zero_bp;
+  } cb_dyn_t;
+
+  typedef struct packed {
+    logic [5:0]  count;
+    logic [1:0]  pos;
+    logic [9:0]  tail;
+    logic [9:0]  next;
+    logic        next_valid;
   } cb_state_t;
 
   // Group g holds rows 3*(g/4) .. 3*(g/4)+2 of bank g%4.
@@ -102,15 +109,18 @@ module t2p_queue
   // ===========================================================================
   // Code-block state registers of the active precinct
   // ===========================================================================
-  cb_state_t   cb_state [CBS];
+  // A code-block is live from its first append in the precinct to the sweep of
+  // its pair. The banks are not cleared by the sweep, because a count is read
+  // only while live and an unused look-ahead group stays with its code-block
+  // for the head of the next precinct.
+  cb_dyn_t     cb_dyn  [CBS];
+  logic [9:0]  cb_head [CBS];
+  logic [4:0]  cb_zbp  [CBS];
+  logic [CBS-1:0] cb_live;
   logic [CBS-1:0] cb_queued;
   bprec_t      active_prec;
 
-  always_comb begin
-    for (int c = 0; c < CBS; c++) begin
-      cb_queued[c] = cb_state[c].count != '0;
-    end
-  end
+  assign cb_queued = cb_live;
 
   // ===========================================================================
   // Sweep and release state
@@ -127,7 +137,7 @@ module t2p_queue
   logic [SLOTS-1:0]    rel_full;
   logic [1:0]          rel_wp;
   logic [1:0]          rel_rp;
-  logic [4:0]          rel_zero_bp [SLOTS][CBS];
+  logic [9:0]          rel_zero_bp [SLOTS][PAIRS];
 
   // ===========================================================================
   // Input stage: snapshot of the code-block state
@@ -136,7 +146,12 @@ module t2p_queue
   logic [4:0]  in_pair;
   logic        in_stall;
   logic        in_take;
+  logic        in_swept;
+  logic        in_pass;
   logic        sweep_needed;
+  logic        sweep_start;
+  logic        sweep_skip;
+  logic        frame_hold;
   logic        h_adv;
   logic        h_valid;
 
@@ -148,20 +163,35 @@ module t2p_queue
   logic        h_prec_end;
   logic [3:0]  h_stamp;
   logic        h_fresh;
+  logic        h_new;
   cb_state_t   h_state;
+  cb_state_t   in_state;
 
   assign in_cb   = {(mq_record.band == 2'd0) ? 2'd0 : mq_record.band - 2'd1,
                     mq_record.cb_y, mq_record.cb_x};
   assign in_pair = in_cb[5:1];
 
-  // A record of the next precinct waits until its pair has been swept.
+  // A record of the next precinct waits until its pair has been swept. A
+  // straight record of it goes ahead once the closing precinct is latched in
+  // its release slot, because it never writes the code-block state, so it
+  // keeps the fixed latency.
+  assign in_swept = sweep_active & (mq_record.empty | (in_pair < sweep_ptr));
+  assign in_pass  = ~mq_record.empty & mq_last_layer & ~closing_last & ~frame_hold
+                  & ~drain_frame_busy & (sweep_active | sweep_start | sweep_skip);
   assign in_stall = (h_valid & h_prec_end & sweep_needed)
-                  | (prec_closing & (~sweep_active | (~mq_record.empty & (in_pair >= sweep_ptr))));
+                  | (prec_closing & ~in_swept & ~in_pass);
 
   assign mq_ready    = (~h_valid | h_adv) & ~in_stall;
   assign in_take     = mq_valid & mq_ready;
   assign mq_prec_pop = in_take & mq_prec_start;
 
+  always_comb begin
+    in_state.count      = cb_live[in_cb] ? cb_dyn[in_cb].count : 6'd0;
+    in_state.pos        = 2'(in_state.count % 6'd3);
+    in_state.tail       = cb_dyn[in_cb].tail;
+    in_state.next       = cb_dyn[in_cb].next;
+    in_state.next_valid = cb_dyn[in_cb].next_valid;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,29 +203,28 @@ module t2p_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take) begin
-      h_rec.empty      <= mq_record.empty;
-      h_rec.cb_x       <= mq_record.cb_x;
-      h_rec.cb_y       <= mq_record.cb_y;
-      h_rec.band       <= mq_record.band;
-      h_rec.zero_bp    <= mq_record.zero_bp;
-      h_rec.passes     <= mq_record.passes;
-      h_rec.seg_length <= mq_record.seg_length;
-      h_rec.seg_offset <= mq_record.seg_offset;
-      h_cb         <= in_cb;
-      h_layer      <= mq_layer;
-      h_last_layer <= mq_last_layer;
-      h_prec_end   <= mq_prec_end;
-      h_stamp      <= mq_stamp;
-      h_fresh      <= mq_fresh;
-      h_state      <= cb_state[in_cb];
-    end
-    if (mq_prec_pop) begin
-      active_prec <= mq_prec;
-    end
-  end
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(segment_t) + 6 + 6 + 1 + 1 + 4 + 1 + 1 + $bits(cb_state_t))
+  ) u_head_stage (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (in_take),
+    .d     ({mq_record.empty, mq_record.cb_x, mq_record.cb_y, mq_record.band, mq_record.zero_bp,
+             mq_record.passes, mq_record.seg_length, mq_record.seg_offset,
+             in_cb, mq_layer, mq_last_layer, mq_prec_end, mq_stamp, mq_fresh,
+             prec_closing & ~in_swept, in_state}),
+    .q     ({h_rec, h_cb, h_layer, h_last_layer, h_prec_end, h_stamp, h_fresh, h_new, h_state})
+  );
 
+  t2p_hd_load_reg #(
+    .WIDTH ($bits(bprec_t))
+  ) u_active_prec (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (mq_prec_pop),
+    .d     (mq_prec),
+    .q     (active_prec)
+  );
 
   // ===========================================================================
   // Free group pool feeding the allocator
@@ -263,21 +292,26 @@ module t2p_queue
       pick_high = nonzero_low == '0;
     end
     nonzero_pick = pick_high ? nonzero_high : nonzero_low;
-    pick_word    = '{default: '0};
-    pick_valid   = '0;
-    for (int w = MAP_WORDS - 1; w >= 0; w--) begin
-      if (nonzero_pick[w]) begin
-        pick_word[1]  = pick_word[0];
-        pick_valid[1] = pick_valid[0];
-        pick_word[0]  = 6'(w);
-        pick_valid[0] = 1'b1;
-      end
-    end
   end
 
-  // frees: two unused look-ahead groups from the sweep, one group from the drain
-  logic [1:0]  sweep_free_valid;
-  logic [9:0]  sweep_free_group [2];
+  // lowest and highest such word, two plain priority encoders
+  always_comb begin
+    pick_word = '{default: '0};
+    for (int w = MAP_WORDS - 1; w >= 0; w--) begin
+      if (nonzero_pick[w]) begin
+        pick_word[0] = 6'(w);
+      end
+    end
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      if (nonzero_pick[w]) begin
+        pick_word[1] = 6'(w);
+      end
+    end
+    pick_valid[0] = nonzero_pick != '0;
+    pick_valid[1] = pick_valid[0] & (pick_word[1] != pick_word[0]);
+  end
+
+  // frees from the drain, takes into the pool
   logic [MAP_WORDS*16-1:0] map_set;
   logic [MAP_WORDS*16-1:0] map_clear;
 
@@ -288,9 +322,6 @@ module t2p_queue
       map_set[fq_group] = 1'b1;
     end
     for (int i = 0; i < 2; i++) begin
-      if (sweep_free_valid[i]) begin
-        map_set[sweep_free_group[i]] = 1'b1;
-      end
       if (pool_push[i]) begin
         map_clear[pool_in[i]] = 1'b1;
       end
@@ -353,12 +384,12 @@ module t2p_queue
   cb_state_t   upd;
   logic        h_nonempty;
   logic        direct_allowed;
-  logic        frame_hold;
   logic        h_direct;
   logic        h_append;
-  logic [1:0]  node_pos;
   logic        need_head;
   logic        need_ahead;
+  logic        parked;
+  logic        pool_head;
   logic [1:0]  groups_needed;
   logic        store_stall;
   logic [9:0]  target;
@@ -368,29 +399,42 @@ module t2p_queue
   logic        a_adv;
   logic [1:0]  band_slot;
 
-  assign cur = (wb_valid & (wb_cb == h_cb)) ? wb_state : h_state;
+  always_comb begin
+    if (wb_valid & (wb_cb == h_cb)) begin
+      cur = wb_state;
+    end else begin
+      cur = h_state;
+    end
+    if (h_new) begin
+      cur.count = '0;
+      cur.pos   = '0;
+    end
+  end
 
   assign h_nonempty     = ~h_rec.empty;
   assign direct_allowed = ~drain_frame_busy & ~frame_hold;
   assign h_direct       = h_nonempty & h_last_layer & (cur.count == '0) & direct_allowed;
   assign h_append       = h_nonempty & ~h_direct;
-  assign node_pos       = (cur.count == '0) ? 2'd0 : cur.pos;
   assign need_head      = h_append & (cur.count == '0);
-  assign need_ahead     = h_append & (node_pos == 2'd0)
+  assign parked         = need_head & cur.next_valid;
+  assign need_ahead     = h_append & (cur.pos == 2'd0)
                         & ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers));
-  assign groups_needed  = 2'(need_head) + 2'(need_ahead);
+  assign pool_head      = need_head & ~parked;
+  assign groups_needed  = 2'(pool_head) + 2'(need_ahead);
   assign store_stall    = 3'(groups_needed) > pool_count;
 
   assign a_adv = ~a_direct | dq_ready;
-  // A precinct end waits for the sweep of the previous precinct.
-  assign h_adv = h_valid & ~store_stall & (~a_valid | a_adv) & ~(h_prec_end & prec_closing);
+  // A precinct end waits for the sweep of the previous precinct. A record that
+  // passed the sweep may only go straight.
+  assign h_adv = h_valid & ~store_stall & (~a_valid | a_adv) & ~(h_prec_end & prec_closing)
+               & ~(h_new & ~h_direct & h_nonempty);
 
   always_comb begin
     if (need_head) begin
-      target = pool[0];
-      ahead  = pool[1];
+      target = parked ? cur.next : pool[0];
+      ahead  = parked ? pool[0] : pool[1];
     end else begin
-      target = (node_pos == 2'd0) ? cur.next : cur.tail;
+      target = (cur.pos == 2'd0) ? cur.next : cur.tail;
       ahead  = pool[0];
     end
     pool_pop = h_adv ? groups_needed : 2'd0;
@@ -399,13 +443,9 @@ module t2p_queue
   always_comb begin
     upd            = cur;
     upd.count      = cur.count + 6'd1;
-    upd.pos        = (node_pos == 2'd2) ? 2'd0 : node_pos + 2'd1;
+    upd.pos        = (cur.pos == 2'd2) ? 2'd0 : cur.pos + 2'd1;
     upd.tail       = target;
-    if (need_head) begin
-      upd.head    = target;
-      upd.zero_bp = h_rec.zero_bp;
-    end
-    if (node_pos == 2'd0) begin
+    if (cur.pos == 2'd0) begin
       upd.next       = ahead;
       upd.next_valid = need_ahead;
     end
@@ -416,12 +456,25 @@ module t2p_queue
   // ===========================================================================
   // Append register
   // ===========================================================================
-  descriptor_t a_desc;
+  // The node word carries the segment fields of a straight descriptor too.
+  typedef struct packed {
+    logic        frame;
+    logic [5:0]  cb_y;
+    logic [5:0]  cb_x;
+    logic [1:0]  component;
+    logic [2:0]  resolution;
+    logic [1:0]  band;
+    logic [4:0]  mb;
+    logic [4:0]  zero_bp;
+  } direct_t;
+
+  direct_t     a_direct_info;
   logic [3:0]  a_stamp;
   logic        a_fresh;
   logic [1:0]  a_bank;
   logic [8:0]  a_row;
   logic [63:0] a_node;
+  direct_t     h_direct_info;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -436,76 +489,126 @@ module t2p_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h_adv) begin
-      a_bank                <= target[1:0];
-      a_row                 <= group_row(target[9:2], node_pos);
-      a_node                <= {(need_ahead ? ahead : 10'd0), h_layer, h_rec.passes,
-                                h_rec.seg_length, h_rec.seg_offset};
-      a_stamp               <= h_stamp;
-      a_fresh               <= h_fresh;
-      a_desc.frame          <= active_prec.parity;
-      a_desc.last           <= 1'b1;
-      a_desc.first          <= 1'b1;
-      a_desc.layer          <= h_layer;
-      a_desc.cb_y           <= {1'b0, active_prec.py, h_rec.cb_y};
-      a_desc.cb_x           <= {1'b0, active_prec.px, h_rec.cb_x};
-      a_desc.component      <= active_prec.comp;
-      a_desc.resolution     <= active_prec.res;
-      a_desc.band           <= h_rec.band;
-      a_desc.mb             <= active_prec.mb[band_slot];
-      a_desc.zero_bp        <= h_rec.zero_bp;
-      a_desc.passes         <= h_rec.passes;
-      a_desc.seg_length     <= h_rec.seg_length;
-      a_desc.seg_addr       <= {8'd0, h_rec.seg_offset};
-    end
+  always_comb begin
+    h_direct_info.frame      = active_prec.parity;
+    h_direct_info.cb_y       = {active_prec.py, h_rec.cb_y};
+    h_direct_info.cb_x       = {active_prec.px, h_rec.cb_x};
+    h_direct_info.component  = active_prec.comp;
+    h_direct_info.resolution = active_prec.res;
+    h_direct_info.band       = h_rec.band;
+    h_direct_info.mb         = active_prec.mb[band_slot];
+    h_direct_info.zero_bp    = h_rec.zero_bp;
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH (2 + 9 + 64 + 4 + 1 + $bits(direct_t))
+  ) u_append (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (h_adv & h_nonempty),
+    .d     ({target[1:0], group_row(target[9:2], cur.pos),
+             (need_ahead ? ahead : 10'd0), h_layer, h_rec.passes, h_rec.seg_length, h_rec.seg_offset,
+             h_stamp, h_fresh, h_direct_info}),
+    .q     ({a_bank, a_row, a_node, a_stamp, a_fresh, a_direct_info})
+  );
+
+  always_comb begin
+    dq_desc            = '0;
+    dq_desc.frame      = a_direct_info.frame;
+    dq_desc.last       = 1'b1;
+    dq_desc.first      = 1'b1;
+    dq_desc.layer      = a_node[53:48];
+    dq_desc.cb_y       = {1'b0, a_direct_info.cb_y};
+    dq_desc.cb_x       = {1'b0, a_direct_info.cb_x};
+    dq_desc.component  = a_direct_info.component;
+    dq_desc.resolution = a_direct_info.resolution;
+    dq_desc.band       = a_direct_info.band;
+    dq_desc.mb         = a_direct_info.mb;
+    dq_desc.zero_bp    = a_direct_info.zero_bp;
+    dq_desc.passes     = a_node[47:40];
+    dq_desc.seg_length = a_node[39:24];
+    dq_desc.seg_addr   = {8'd0, a_node[23:0]};
   end
 
   assign dq_valid = a_valid & a_direct;
-  assign dq_desc  = a_desc;
   assign dq_stamp = a_stamp;
   assign dq_fresh = a_fresh;
 
   // ===========================================================================
-  // State write-back and sweep reset
+  // Code-block banks and write-back
   // ===========================================================================
   logic        sweep_step;
   logic [4:0]  sweep_pair;
   logic        sweep_done;
+  logic        bank_write;
+  cb_dyn_t     upd_dyn;
 
+  assign bank_write         = h_adv & h_append;
+  assign upd_dyn.count      = upd.count;
+  assign upd_dyn.tail       = upd.tail;
+  assign upd_dyn.next       = upd.next;
+  assign upd_dyn.next_valid = upd.next_valid;
+
+  for (genvar c = 0; c < CBS; c++) begin : g_cb
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(cb_dyn_t))
+    ) u_dyn (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (bank_write & (h_cb == 6'(c))),
+      .d     (upd_dyn),
+      .q     (cb_dyn[c])
+    );
+
+    t2p_hd_load_reg #(
+      .WIDTH (15)
+    ) u_head (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (h_adv & need_head & (h_cb == 6'(c))),
+      .d     ({target, h_rec.zero_bp}),
+      .q     ({cb_head[c], cb_zbp[c]})
+    );
+  end
+
+  // an append wins over the sweep, which never meets it on one code-block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < CBS; c++) begin
-        cb_state[c] <= '0;
-      end
-      wb_valid <= 1'b0;
-      wb_cb    <= '0;
-      wb_state <= '0;
+      cb_live <= '0;
     end else begin
-      if (sweep_step) begin
-        cb_state[{sweep_pair, 1'b0}].count      <= '0;
-        cb_state[{sweep_pair, 1'b0}].next_valid <= 1'b0;
-        cb_state[{sweep_pair, 1'b1}].count      <= '0;
-        cb_state[{sweep_pair, 1'b1}].next_valid <= 1'b0;
-      end
-      if (h_adv & h_append) begin
-        cb_state[h_cb] <= upd;
-        wb_cb          <= h_cb;
-        wb_state       <= upd;
-      end
-      if (h_adv & h_prec_end) begin
-        wb_valid <= 1'b0;
-      end else if (h_adv & h_append) begin
-        wb_valid <= 1'b1;
+      for (int c = 0; c < CBS; c++) begin
+        if (bank_write & (h_cb == 6'(c))) begin
+          cb_live[c] <= 1'b1;
+        end else if (sweep_step & (sweep_pair == 5'(c / 2))) begin
+          cb_live[c] <= 1'b0;
+        end
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else if (h_adv & h_prec_end) begin
+      wb_valid <= 1'b0;
+    end else if (bank_write) begin
+      wb_valid <= 1'b1;
+    end
+  end
+
+  t2p_hd_load_reg #(
+    .WIDTH (6 + $bits(cb_state_t))
+  ) u_write_back (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (bank_write),
+    .d     ({h_cb, upd}),
+    .q     ({wb_cb, wb_state})
+  );
+
   // ===========================================================================
   // Sweep: table words and release of the finished precinct
   // ===========================================================================
-  logic        sweep_start;
-  logic        sweep_skip;
   logic [23:0] queued_pairs;
 
   always_comb begin
@@ -532,13 +635,6 @@ module t2p_queue
 
   assign sweep_step = sweep_active & (sweep_mask != '0);
   assign sweep_done = sweep_active & (sweep_mask == '0);
-
-  always_comb begin
-    sweep_free_valid[0] = sweep_step & cb_state[{sweep_pair, 1'b0}].next_valid;
-    sweep_free_valid[1] = sweep_step & cb_state[{sweep_pair, 1'b1}].next_valid;
-    sweep_free_group[0] = cb_state[{sweep_pair, 1'b0}].next;
-    sweep_free_group[1] = cb_state[{sweep_pair, 1'b1}].next;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -582,14 +678,28 @@ module t2p_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_start) begin
-      rel_prec[rel_wp] <= active_prec;
-      rel_mask[rel_wp] <= queued_pairs;
-    end
-    if (sweep_step) begin
-      rel_zero_bp[sweep_slot][{sweep_pair, 1'b0}] <= cb_state[{sweep_pair, 1'b0}].zero_bp;
-      rel_zero_bp[sweep_slot][{sweep_pair, 1'b1}] <= cb_state[{sweep_pair, 1'b1}].zero_bp;
+  // release slots and their zero bit-planes, one word a pair
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(bprec_t) + PAIRS)
+    ) u_prec (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (sweep_start & (rel_wp == 2'(i))),
+      .d     ({active_prec, queued_pairs}),
+      .q     ({rel_prec[i], rel_mask[i]})
+    );
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+      t2p_hd_load_reg #(
+        .WIDTH (10)
+      ) u_zero_bp (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .load  (sweep_step & (sweep_slot == 2'(i)) & (sweep_pair == 5'(p))),
+        .d     ({cb_zbp[2*p+1], cb_zbp[2*p]}),
+        .q     (rel_zero_bp[i][p])
+      );
     end
   end
 
@@ -607,7 +717,7 @@ module t2p_queue
   assign rq_prec    = rel_prec[rel_rp];
   assign rq_mask    = rel_mask[rel_rp];
   assign rq_slot    = rel_rp;
-  assign zq_zero_bp = {rel_zero_bp[zq_slot][{zq_pair, 1'b1}], rel_zero_bp[zq_slot][{zq_pair, 1'b0}]};
+  assign zq_zero_bp = rel_zero_bp[zq_slot][zq_pair];
 
   // ===========================================================================
   // Head/tail table port: sweep writes win over drain reads
@@ -636,18 +746,37 @@ module t2p_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_step) begin
-      t_addr  <= {2'd0, sweep_slot, sweep_pair};
-      t_wdata <= {cb_state[{sweep_pair, 1'b1}].count, cb_state[{sweep_pair, 1'b1}].head,
-                  cb_state[{sweep_pair, 1'b0}].count, cb_state[{sweep_pair, 1'b0}].head};
-    end else if (tq_valid) begin
-      t_addr  <= tq_addr;
-    end
-    if (t_read_macro) begin
-      tq_rdata <= t_rdata;
-    end
-  end
+  t2p_hd_load_reg #(
+    .WIDTH (9)
+  ) u_table_addr (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (sweep_step | tq_valid),
+    .d     (sweep_step ? {2'd0, sweep_slot, sweep_pair} : tq_addr),
+    .q     (t_addr)
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (32)
+  ) u_table_wdata (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (sweep_step),
+    .d     ({cb_live[2*sweep_pair+1] ? cb_dyn[2*sweep_pair+1].count : 6'd0, cb_head[2*sweep_pair+1],
+             cb_live[2*sweep_pair]   ? cb_dyn[2*sweep_pair].count   : 6'd0, cb_head[2*sweep_pair]}),
+    .q     (t_wdata)
+  );
+
+  // capture register at the macro pins
+  t2p_hd_load_reg #(
+    .WIDTH (32)
+  ) u_table_capture (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (t_read_macro),
+    .d     (t_rdata),
+    .q     (tq_rdata)
+  );
 
   t2p_sram_sp512x32 u_ht_table (
     .clk   (clk),
@@ -689,18 +818,43 @@ module t2p_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (a_write & (a_bank == 2'(b))) begin
-        s_addr[b]  <= a_row;
-        s_wdata[b] <= a_node;
-      end else if (sq_grant & (sq_bank == 2'(b))) begin
-        s_addr[b]  <= sq_row;
-      end
-      if (s_read_macro[b]) begin
-        sq_rdata[b] <= s_rdata[b];
-      end
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_store
+    logic append_here;
+    logic read_here;
+
+    assign append_here = a_write & (a_bank == 2'(b));
+    assign read_here   = sq_grant & (sq_bank == 2'(b));
+
+    t2p_hd_load_reg #(
+      .WIDTH (9)
+    ) u_addr (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (append_here | read_here),
+      .d     (append_here ? a_row : sq_row),
+      .q     (s_addr[b])
+    );
+
+    t2p_hd_load_reg #(
+      .WIDTH (64)
+    ) u_wdata (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (append_here),
+      .d     (a_node),
+      .q     (s_wdata[b])
+    );
+
+    // capture register at the macro pins
+    t2p_hd_load_reg #(
+      .WIDTH (64)
+    ) u_capture (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (s_read_macro[b]),
+      .d     (s_rdata[b]),
+      .q     (sq_rdata[b])
+    );
   end
 
   t2p_sram_sp512x64 u_seg_bank_0 (
