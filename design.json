@@ -70,7 +70,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=core_reset +seed=1",
+   "+test=apb_reset +seed=1",
+   "+test=both_resets +seed=1",
+   "+test=bus_error +seed=1",
+   "+test=unsupported +seed=1",
+   "+test=overflow +seed=1",
+   "+test=backpressure +seed=1",
+   "+test=registers +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

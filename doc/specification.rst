@@ -78,7 +78,7 @@ record, so the merge never waits on a packet that produces nothing. The merge
 knows from the precinct order which decoder owns the expected packet, releases
 that decoder's records in order and counts flagged records to find the packet
 and precinct ends. Records carry no sequence number. Their two-bit layer tag is
-checked against the merge's own layer count.
+not checked by the merge in this release.
 
 Flow control is by reserved space. An AR burst is issued only when its
 destination buffer has room for every beat, so ``m_axi_rready`` stays high and
@@ -131,8 +131,9 @@ When the precinct's last layer has been appended, a sweep copies the queued
 code-blocks into the head/tail table, two code-blocks to a 32-bit word, one word
 a cycle, skipping pairs with nothing queued. The word for pair p is
 {count[2p+1], head[2p+1], count[2p], head[2p]} with a 6-bit count and a 10-bit
-head group, at address slot*32 + p for one of four release slots. Unused
-look-ahead groups are freed by the sweep. The zero bit-planes of the pair travel
+head group, at address slot*32 + p for one of four release slots. A look-ahead
+group that no layer used stays with its code-block and becomes that code-block's
+head group in the next precinct, so the sweep frees nothing. The zero bit-planes of the pair travel
 with the release slot in registers, because the table word has no room for them.
 The released precinct, its pair mask and its slot go to the drain.
 
@@ -148,7 +149,10 @@ bypasses are the following.
   a precinct end clears it.
 * A record of the next precinct does not enter the head/tail stage while the
   previous precinct's end record is in it, nor while the sweep has not passed
-  the record's pair.
+  the record's pair. The exception is a first record that can only go straight
+  (last layer, one-layer precinct): once the closing precinct is latched in its
+  release slot it enters during the sweep, reads its count as zero and writes no
+  state, so its latency stays within 6 cycles.
 * A precinct end waits in the head/tail stage while the previous sweep runs or
   all four release slots are full.
 * A record waits in the head/tail stage while the allocator holds fewer free
@@ -238,7 +242,9 @@ An in-order record takes at most 6 cycles from the merge input to the
 descriptor output. A sample counts only for a record of the expected packet
 whose code-block has nothing queued and is complete with it (last layer),
 accepted while no descriptor is pending in the drain or the skid buffer, no list
-is being sent, and ``desc_ready`` is high. The following table shows where each
+is being sent, and ``desc_ready`` is high from its acceptance until its descriptor
+is loaded (a low ``desc_ready`` delays every record in flight by a cycle). The
+following table shows where each
 cycle goes.
 
 =====  ============================================  ====================================================
@@ -543,7 +549,9 @@ the design:
 * A core reset is taken as one step that clears the whole core at once. Its
   release windows belong to the crossing and are tested on the bench.
 * A group's pointer is in its first node and the look-ahead group is taken
-  there. Unused look-ahead groups are freed by the sweep. The zero bit-planes
+  there. The model frees unused look-ahead groups at the sweep, while the RTL
+  keeps them with their code-block for the next precinct; the model does not
+  cover that difference. The zero bit-planes
   ride with the release slot in registers.
 * A record of the next precinct waits before the head/tail stage until its pair
   is swept, so its entry is read after the sweep cleared it.

@@ -1,0 +1,353 @@
+// -----------------------------------------------------------------------------
+// t2p_tb_axi_slave.sv : AXI4 read slave model of the chip fabric
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module t2p_tb_axi_slave #(
+  parameter int REGION_WORDS = 1 << 20,
+  parameter int MAX_ARID     = 8,
+  parameter int SAMPLE_EDGES = 2
+) (
+  input  logic        clk,
+  input  logic        aresetn,
+  input  logic        core_rst_n,
+
+  input  logic [3:0]  arid,
+  input  logic [31:0] araddr,
+  input  logic [7:0]  arlen,
+  input  logic [2:0]  arsize,
+  input  logic [1:0]  arburst,
+  input  logic        arlock,
+  input  logic [3:0]  arcache,
+  input  logic [2:0]  arprot,
+  input  logic        arvalid,
+  output logic        arready,
+
+  output logic [3:0]  rid,
+  output logic [63:0] rdata,
+  output logic [1:0]  rresp,
+  output logic        rlast,
+  output logic        rvalid,
+  input  logic        rready
+);
+
+  // ===========================================================================
+  // Settings, written by the test
+  // ===========================================================================
+  int  ready_pct       = 80;
+  int  latency_min     = 4;
+  int  latency_max     = 30;
+  int  gap_pct         = 10;
+  int  max_outstanding = 32;
+  bit  force_arready   = 0;
+  int  poison_pct      = 50;
+  int  stop_grace      = 16;
+
+  // Triage switch: no stalls, no gaps, fixed latency
+  bit  calm = $test$plusargs("calm");
+
+  // ===========================================================================
+  // State seen by the test
+  // ===========================================================================
+  int      errors;
+  longint  cycle;
+  longint  ar_count;
+  longint  beat_count;
+  longint  stale_beats;
+  longint  stale_beats_after_release;
+  longint  stale_slverr_beats;
+  int      max_ids_busy;
+  bit      error_injected;
+  longint  error_cycle;
+  int      error_countdown;
+  bit      stop_watch;
+  longint  ar_after_error;
+  longint  last_ar_after_error = -1;
+  int      stale_at_assert;
+  int      stale_ids_at_assert;
+  bit      held_at_assert;
+
+  // ===========================================================================
+  // Memory regions
+  // ===========================================================================
+  logic [63:0] mem_0 [0:REGION_WORDS-1];
+  logic [63:0] mem_1 [0:REGION_WORDS-1];
+  logic [31:0] region_base  [2];
+  int          region_words [2];
+  bit          region_used  [2];
+
+  task automatic load(input int slot, input string path, input logic [31:0] base, input int words);
+    int fd;
+    if (words > REGION_WORDS) begin
+      report($sformatf("case %s has %0d words, the region holds %0d", path, words, REGION_WORDS));
+      return;
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      report($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < region_words[slot]; i++) begin
+      if (slot == 0) mem_0[i] = '0;
+      else           mem_1[i] = '0;
+    end
+    if (slot == 0) $readmemh(path, mem_0, 0, words - 1);
+    else           $readmemh(path, mem_1, 0, words - 1);
+    region_base[slot]  = base;
+    region_words[slot] = words;
+    region_used[slot]  = 1;
+  endtask
+
+  function automatic logic [63:0] read_word(input logic [31:0] addr, output bit found);
+    logic [31:0] offset;
+    found = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      offset = addr - region_base[slot];
+      if (region_used[slot] && addr >= region_base[slot] && offset < 32'(REGION_WORDS * 8)) begin
+        found = 1;
+        if (slot == 0) return mem_0[offset >> 3];
+        else           return mem_1[offset >> 3];
+      end
+    end
+    return 64'hBADA_DD12_BADA_DD12;
+  endfunction
+
+  function automatic void report(input string text);
+    errors++;
+    $error("[fabric] %s", text);
+  endfunction
+
+  // ===========================================================================
+  // Outstanding bursts, one queue per ID
+  // ===========================================================================
+  typedef struct {
+    logic [31:0] addr;
+    int          len;
+    int          beat;
+    longint      ready_cycle;
+    bit          stale;
+  } burst_t;
+
+  burst_t queue [16][$];
+  bit     held_ar;
+
+  function automatic int outstanding();
+    int total = 0;
+    for (int id = 0; id < 16; id++) total += queue[id].size();
+    return total;
+  endfunction
+
+  function automatic int ids_busy();
+    int busy = 0;
+    for (int id = 0; id < 16; id++) if (queue[id].size() != 0) busy++;
+    return busy;
+  endfunction
+
+  function automatic bit id_has_stale(input int id);
+    for (int n = 0; n < queue[id].size(); n++) if (queue[id][n].stale) return 1;
+    return 0;
+  endfunction
+
+  // Arm an error response on the count-th fresh beat from now
+  function automatic void inject_error(input int count);
+    error_countdown = count;
+  endfunction
+
+  // ===========================================================================
+  // Block reset: bursts already accepted now belong to the old frame
+  // ===========================================================================
+  // The fabric is not reset with the block, so these bursts stay owed. Their
+  // beats are poisoned from here on, because the block must drop them.
+  always @(negedge core_rst_n) begin
+    stale_at_assert     = 0;
+    stale_ids_at_assert = 0;
+    for (int id = 0; id < 16; id++) begin
+      if (queue[id].size() != 0) stale_ids_at_assert++;
+      for (int n = 0; n < queue[id].size(); n++) begin
+        queue[id][n].stale = 1;
+        stale_at_assert++;
+      end
+    end
+    held_ar         = arvalid;
+    held_at_assert  = arvalid;
+    stop_watch      = 0;
+    error_countdown = 0;
+  end
+
+  // ===========================================================================
+  // Cycle process
+  // ===========================================================================
+  logic        prev_arvalid;
+  logic        prev_arready;
+  logic [3:0]  prev_arid;
+  logic [31:0] prev_araddr;
+  logic [7:0]  prev_arlen;
+  logic [2:0]  prev_arsize;
+  logic [1:0]  prev_arburst;
+
+  initial begin
+    arready = 0;
+    rvalid  = 0;
+    rid     = '0;
+    rdata   = '0;
+    rresp   = '0;
+    rlast   = 0;
+  end
+
+  longint fabric_release_cycle;
+  int     reset_edges;
+
+  always @(posedge clk or negedge aresetn) begin
+    if (!aresetn) begin
+      fabric_release_cycle = cycle;
+      for (int id = 0; id < 16; id++) queue[id].delete();
+      held_ar         = 0;
+      stop_watch      = 0;
+      error_countdown = 0;
+      arready         <= 0;
+      rvalid          <= 0;
+      rlast           <= 0;
+      prev_arvalid    <= 0;
+      prev_arready    <= 0;
+    end else begin
+      cycle = cycle + 1;
+      reset_edges = core_rst_n ? 0 : reset_edges + 1;
+
+      check_address_channel();
+      if (arvalid && arready) accept_burst();
+      if (!rready && cycle > fabric_release_cycle + 4) report("m_axi_rready low");
+      if (rvalid && rready) retire_beat();
+      if (!rvalid || rready) offer_beat();
+
+      if (ids_busy() > max_ids_busy) max_ids_busy = ids_busy();
+      if (force_arready || calm)
+        arready <= 1;
+      else if (outstanding() >= max_outstanding)
+        arready <= 0;
+      else
+        arready <= $urandom_range(99, 0) < ready_pct;
+
+      prev_arvalid <= arvalid;
+      prev_arready <= arready;
+      prev_arid    <= arid;
+      prev_araddr  <= araddr;
+      prev_arlen   <= arlen;
+      prev_arsize  <= arsize;
+      prev_arburst <= arburst;
+    end
+  end
+
+  // ===========================================================================
+  // AR channel rules
+  // ===========================================================================
+  task automatic check_address_channel();
+    bit waiting;
+    bit fresh;
+    waiting = prev_arvalid && !prev_arready;
+    if (waiting) begin
+      if (!arvalid)
+        report($sformatf("ARVALID withdrawn before ARREADY (ID %0d address %h)", prev_arid, prev_araddr));
+      else if (arid != prev_arid || araddr != prev_araddr || arlen != prev_arlen ||
+               arsize != prev_arsize || arburst != prev_arburst)
+        report("AR payload changed while ARVALID waited for ARREADY");
+    end
+    fresh = arvalid && !waiting;
+
+    // The core sees its reset pin SAMPLE_EDGES edges late, so the AR register
+    // may still load at that edge. Such an AR belongs to the old frame.
+    if (fresh && !core_rst_n && reset_edges > SAMPLE_EDGES + 1)
+      report($sformatf("new AR (ID %0d address %h) while the core is in reset", arid, araddr));
+    if (fresh && !core_rst_n) held_ar = 1;
+    if (fresh && stop_watch) last_ar_after_error = cycle - error_cycle;
+    if (fresh && stop_watch && cycle > error_cycle + longint'(stop_grace)) begin
+      ar_after_error++;
+      report($sformatf("new AR (ID %0d address %h) %0d cycles after the error response",
+                       arid, araddr, cycle - error_cycle));
+    end
+  endtask
+
+  task automatic accept_burst();
+    burst_t      burst;
+    logic [12:0] end_in_page;
+    end_in_page = {1'b0, araddr[11:0]} + 13'((int'(arlen) + 1) * 8);
+    if (arburst != 2'b01)     report($sformatf("ARBURST %0d is not INCR", arburst));
+    if (arsize != 3'd3)       report($sformatf("ARSIZE %0d is not 8 bytes", arsize));
+    if (araddr[2:0] != 3'd0)  report($sformatf("ARADDR %h is not 8-byte aligned", araddr));
+    if (arlen > 8'd15)        report($sformatf("ARLEN %0d is over 16 beats", arlen));
+    if (end_in_page > 13'd4096) report($sformatf("burst at %h of %0d beats crosses 4 KB", araddr, arlen + 1));
+    if (int'(arid) > MAX_ARID) report($sformatf("ARID %0d is out of range", arid));
+    if (arlock)               report("ARLOCK set");
+
+    burst.addr        = araddr;
+    burst.len         = int'(arlen) + 1;
+    burst.beat        = 0;
+    burst.ready_cycle = cycle + (calm ? 8 : longint'($urandom_range(latency_max, latency_min)));
+    burst.stale       = held_ar || !core_rst_n;
+    if (!burst.stale && id_has_stale(int'(arid)))
+      report($sformatf("new AR on ID %0d before the RLAST of its bursts from before the core reset", arid));
+    held_ar = 0;
+    queue[arid].push_back(burst);
+    ar_count++;
+  endtask
+
+  // ===========================================================================
+  // R channel, interleaved beat by beat across IDs
+  // ===========================================================================
+  task automatic retire_beat();
+    int id;
+    id = int'(rid);
+    if (queue[id].size() == 0) return;
+    queue[id][0].beat++;
+    if (queue[id][0].beat == queue[id][0].len) void'(queue[id].pop_front());
+  endtask
+
+  task automatic offer_beat();
+    int          ready_ids [$];
+    int          id;
+    burst_t      head;
+    logic [31:0] addr;
+    logic [63:0] word;
+    bit          found;
+    rvalid <= 0;
+    rlast  <= 0;
+    for (int n = 0; n < 16; n++)
+      if (queue[n].size() != 0 && queue[n][0].ready_cycle <= cycle) ready_ids.push_back(n);
+    if (ready_ids.size() == 0) return;
+    if (!calm && $urandom_range(99, 0) < gap_pct) return;
+
+    id   = ready_ids[$urandom_range(ready_ids.size() - 1, 0)];
+    head = queue[id][0];
+    addr = head.addr + 32'(head.beat * 8);
+    word = read_word(addr, found);
+    if (!found) report($sformatf("read of %h on ID %0d lies outside the loaded codestreams", addr, id));
+
+    rvalid <= 1;
+    rid    <= 4'(id);
+    rlast  <= head.beat == head.len - 1;
+    rresp  <= 2'b00;
+    rdata  <= word;
+    beat_count++;
+
+    if (head.stale) begin
+      stale_beats++;
+      if (core_rst_n) stale_beats_after_release++;
+      rdata <= ~word ^ {32'hDEAD_BEEF, addr};
+      if ($urandom_range(99, 0) < poison_pct) begin
+        rresp <= 2'b10;
+        stale_slverr_beats++;
+      end
+    end else if (!head.stale && error_countdown > 0) begin
+      error_countdown--;
+      if (error_countdown == 0) begin
+        rresp          <= 2'b10;
+        error_injected = 1;
+        error_cycle    = cycle + 1;
+        stop_watch     = 1;
+        $display("[fabric] SLVERR injected on ID %0d address %h at cycle %0d", id, addr, cycle + 1);
+      end
+    end
+  endtask
+
+endmodule
