@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# equiv.mk : eqcheck of a netlist against the RTL
+# -----------------------------------------------------------------------------
+# Included by the Makefile after scripts/checks.mk. EQUIV_NETLIST is a Verilog
+# netlist, or a layout DEF from which OpenROAD writes one first.
+
+EQUIV_NETLIST    ?= $(NETLIST)
+EQUIV_SYNTH      ?= $(NETLIST)
+EQUIV_HINTS      ?= $(FLOW)/synth/hints
+EQUIV_OUT        ?= build/equiv
+EQUIV_THREADS    ?= 4
+EQUIV_WALL       ?= 3600
+EQUIV_CONSTANTS  ?= scan_en=0 test_mode=0
+EQUIV_SCAN_PORTS ?= scan_out
+EQUIV_BAD_CELLS  ?= --prefix u_apb_regs.u_core --from sg13g2_nand2_1 --to sg13g2_nor2_1
+
+EQUIV_VERILOG     = $(if $(filter %.def,$(EQUIV_NETLIST)),$(EQUIV_OUT)/layout/$(TOP).v,$(EQUIV_NETLIST))
+# a layout netlist goes through the synthesized one that it came from
+EQUIV_THROUGH     = $(if $(filter-out $(EQUIV_SYNTH),$(EQUIV_VERILOG)),$(EQUIV_SYNTH))
+
+EQUIV_RUN = $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --kit $(KIT) --hints $(EQUIV_HINTS) \
+            $(addprefix --constant ,$(EQUIV_CONSTANTS)) $(addprefix --scan-port ,$(EQUIV_SCAN_PORTS)) \
+            --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synthesis $(SYNTH) --checker $(EQUIV)
+
+.PHONY: equiv equiv-bad equiv-bad-layout
+
+# =============================================================================
+# Netlist against the RTL
+# =============================================================================
+equiv: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
+	$(EQUIV_RUN) --netlist $(EQUIV_VERILOG) $(addprefix --synthesized ,$(EQUIV_THROUGH)) --out $(EQUIV_OUT)/run
+
+ifneq ($(filter %.def,$(EQUIV_NETLIST)),)
+$(EQUIV_OUT)/layout/$(TOP).v: $(EQUIV_NETLIST) scripts/def_to_verilog.tcl
+	mkdir -p $(@D)
+	KIT_DIR=$(KIT) DEF=$(EQUIV_NETLIST) NETLIST=$@ $(OPENROAD) -exit scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
+	  || { tail -20 $(@D)/def_to_verilog.log; exit 1; }
+endif
+
+# =============================================================================
+# Self-test on a changed gate
+# =============================================================================
+# One gate of the netlist is swapped for another with the same pins. Only
+# exit 1 with a reported difference passes: no answer or a run past the
+# budget fails these targets too. The layout case needs EQUIV_NETLIST set to
+# a layout, and fails in the second job, after the first has passed.
+equiv-bad: $(NETLIST) $(KIT_STAMP)
+	mkdir -p $(EQUIV_OUT)/bad
+	$(PYTHON) tests/cases/equiv/change_gate.py $(EQUIV_BAD_CELLS) $(NETLIST) $(EQUIV_OUT)/bad/$(TOP)_changed.v
+	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/bad/$(TOP)_changed.v --out $(EQUIV_OUT)/bad_run --expect different
+
+equiv-bad-layout: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
+	@test -n "$(EQUIV_THROUGH)" || { echo "equiv-bad-layout: EQUIV_NETLIST names no layout"; exit 1; }
+	mkdir -p $(EQUIV_OUT)/bad
+	$(PYTHON) tests/cases/equiv/change_gate.py $(EQUIV_BAD_CELLS) $(EQUIV_VERILOG) $(EQUIV_OUT)/bad/$(TOP)_layout_changed.v
+	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/bad/$(TOP)_layout_changed.v --synthesized $(EQUIV_THROUGH) \
+	  --out $(EQUIV_OUT)/bad_layout_run --expect different
