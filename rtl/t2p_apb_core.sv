@@ -109,10 +109,10 @@ module t2p_apb_core #(
   logic [31:0]         frame_count;
   logic [31:0]         desc_count;
 
+  logic [NUM_DECODERS-1:0] dec_busy_q;
+  logic [NUM_DECODERS-1:0] dec_rec_q;
   logic [SUM_BITS-1:0] busy_sum;
   logic [SUM_BITS-1:0] rec_sum;
-  logic [SUM_BITS-1:0] busy_sum_q;
-  logic [SUM_BITS-1:0] rec_sum_q;
   logic                merge_rec_q;
   logic                desc_sent_q;
   logic                lat_ia_valid_q;
@@ -380,21 +380,13 @@ module t2p_apb_core #(
   // ===========================================================================
   // Performance probes
   // ===========================================================================
-  always_comb begin
-    busy_sum = '0;
-    rec_sum  = '0;
-    for (int d = 0; d < NUM_DECODERS; d++) begin
-      busy_sum = busy_sum + SUM_BITS'(dec_busy[d]);
-      rec_sum  = rec_sum + SUM_BITS'(dec_rec[d]);
-    end
-  end
-
-  // Probe inputs are registered first, which keeps the sums and the
-  // descriptor port's ready off the counters' carry chains
+  // Probe inputs are registered first, so the decoders' pulses, the sums and
+  // the descriptor port's ready stay off the counters' carry chains. The
+  // totals lag the events by a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_sum_q      <= '0;
-      rec_sum_q       <= '0;
+      dec_busy_q      <= '0;
+      dec_rec_q       <= '0;
       merge_rec_q     <= 1'b0;
       desc_sent_q     <= 1'b0;
       lat_ia_valid_q  <= 1'b0;
@@ -402,14 +394,23 @@ module t2p_apb_core #(
       lat_rd_valid_q  <= 1'b0;
       lat_rd_cycles_q <= '0;
     end else begin
-      busy_sum_q      <= busy_sum;
-      rec_sum_q       <= rec_sum;
+      dec_busy_q      <= dec_busy;
+      dec_rec_q       <= dec_rec;
       merge_rec_q     <= merge_rec;
       desc_sent_q     <= desc_sent;
       lat_ia_valid_q  <= lat_ia_valid;
       lat_ia_cycles_q <= lat_ia_cycles;
       lat_rd_valid_q  <= lat_rd_valid;
       lat_rd_cycles_q <= lat_rd_cycles;
+    end
+  end
+
+  always_comb begin
+    busy_sum = '0;
+    rec_sum  = '0;
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      busy_sum = busy_sum + SUM_BITS'(dec_busy_q[d]);
+      rec_sum  = rec_sum + SUM_BITS'(dec_rec_q[d]);
     end
   end
 
@@ -423,8 +424,8 @@ module t2p_apb_core #(
       dec_rec_total   <= '0;
       merge_rec_total <= '0;
     end else begin
-      dec_busy_total  <= dec_busy_total + 32'(busy_sum_q);
-      dec_rec_total   <= dec_rec_total + 32'(rec_sum_q);
+      dec_busy_total  <= dec_busy_total + 32'(busy_sum);
+      dec_rec_total   <= dec_rec_total + 32'(rec_sum);
       merge_rec_total <= merge_rec_total + 32'(merge_rec_q);
     end
   end

@@ -66,6 +66,35 @@ module t2p_dispatcher
   localparam int REQ_DEPTH  = 4;
   localparam int BPREC_DEPTH = 2;
 
+  // Round-robin pick among request bits. after marks the bits behind the
+  // last pick, which come first. Each bit compares with every other through
+  // priorities built from after alone, so no carry chain lies on the path.
+  function automatic logic [N-1:0] round_robin(input logic [N-1:0] request, input logic [N-1:0] after);
+    logic [N-1:0] pick;
+    logic         beaten;
+    for (int r = 0; r < N; r++) begin
+      beaten = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        if (j < r) begin
+          beaten = beaten | (request[j] & (after[j] | ~after[r]));
+        end else if (j > r) begin
+          beaten = beaten | (request[j] & after[j] & ~after[r]);
+        end
+      end
+      pick[r] = request[r] & ~beaten;
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [N-1:0] behind(input logic [N-1:0] pick);
+    logic [N-1:0] after;
+    after[0] = 1'b0;
+    for (int r = 1; r < N; r++) begin
+      after[r] = after[r-1] | pick[r-1];
+    end
+    return after;
+  endfunction
+
   // ===========================================================================
   // Frame control
   // ===========================================================================
@@ -478,6 +507,11 @@ module t2p_dispatcher
   // ===========================================================================
   // Assignment register
   // ===========================================================================
+  // prec_valid comes from offer_q, so the decoders' ready never reaches a
+  // decoder's precinct registers through this unit in the same cycle. The
+  // offer stays up until the decoder takes it (taken_q), and no new offer is
+  // made until that transfer has been booked in the following cycle. So a
+  // precinct goes to exactly one decoder, and only at a ready edge.
   logic          assign_valid_q;
   prec_t         assign_prec_q;
   bprec_t        assign_bprec_q;
@@ -485,12 +519,15 @@ module t2p_dispatcher
   logic [10:0]   next_first_q;
   logic          assign_fire;
   logic [N-1:0]  assign_pick;
-  logic [N-1:0]  assign_last_q;
+  logic [N-1:0]  assign_after_q;
+  logic [N-1:0]  offer_q;
+  logic [N-1:0]  taken_q;
   logic [N-1:0]  slot_free;
   logic [N-1:0]  assign_request;
   logic [1:0]    bprec_count_q;
 
-  assign geo_take = geo_valid_q & (~assign_valid_q | assign_fire);
+  assign assign_fire = |taken_q;
+  assign geo_take    = geo_valid_q & (~assign_valid_q | assign_fire);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,32 +556,33 @@ module t2p_dispatcher
 
   assign all_assigned = ~geo_valid_q & ~assign_valid_q & (walk_state_q == W_IDLE);
 
-  // round-robin among decoders that can take a precinct
-  logic [N-1:0] assign_above;
-  logic [N-1:0] assign_masked;
+  assign assign_request = prec_ready & slot_free &
+                          {N{assign_valid_q & ~(|offer_q) & ~assign_fire & (bprec_count_q != 2'(BPREC_DEPTH))}};
+  assign assign_pick    = round_robin(assign_request, assign_after_q);
 
-  assign assign_request = prec_ready & slot_free & {N{assign_valid_q & (bprec_count_q != 2'(BPREC_DEPTH))}};
-
-  always_comb begin
-    assign_above = '0;
-    for (int d = 1; d < N; d++) begin
-      assign_above[d] = assign_above[d-1] | assign_last_q[d-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_q        <= '0;
+      taken_q        <= '0;
+      assign_after_q <= ~N'(1);
+    end else begin
+      offer_q <= assign_pick | (offer_q & ~prec_ready);
+      taken_q <= offer_q & prec_ready;
+      if (|assign_request) begin
+        assign_after_q <= behind(assign_pick);
+      end
     end
   end
 
-  assign assign_masked = assign_request & assign_above;
-  assign assign_pick   = (|assign_masked) ? (assign_masked & (~assign_masked + 1'b1))
-                                          : (assign_request & (~assign_request + 1'b1));
-  assign assign_fire   = |assign_request;
-  assign prec_valid    = assign_pick;
-  assign prec_info     = assign_prec_q;
+  assign prec_valid = offer_q;
+  assign prec_info  = assign_prec_q;
 
   logic [3:0] assign_dec;
 
   always_comb begin
     assign_dec = '0;
     for (int d = 0; d < N; d++) begin
-      if (assign_pick[d]) begin
+      if (taken_q[d]) begin
         assign_dec = 4'(d);
       end
     end
@@ -568,13 +606,11 @@ module t2p_dispatcher
     if (!rst_n) begin
       bprec_q       <= '0;
       bprec_count_q <= '0;
-      assign_last_q <= N'(1);
     end else begin
       if (bprec_pop) begin
         bprec_q[0] <= bprec_q[1];
       end
       if (assign_fire) begin
-        assign_last_q <= assign_pick;
         if (bprec_pop) begin
           bprec_q[bprec_count_q - 2'd1] <= bprec_new;
         end else begin
@@ -596,9 +632,7 @@ module t2p_dispatcher
   logic [N-1:0]       inflight_q;
   logic [N-1:0]       lookup_request;
   logic [N-1:0]       lookup_pick;
-  logic [N-1:0]       lookup_last_q;
-  logic [N-1:0]       lookup_above;
-  logic [N-1:0]       lookup_masked;
+  logic [N-1:0]       lookup_after_q;
   logic               lookup_fire;
   logic [2:0]         credit_used;
   logic [2:0]         req_count_q;
@@ -615,19 +649,10 @@ module t2p_dispatcher
   assign credit_used = req_count_q + 3'(look_valid_0_q) + 3'(look_valid_1_q) + 3'(look_valid_2_q);
   assign pipe_busy   = look_valid_0_q | look_valid_1_q | look_valid_2_q;
 
-  always_comb begin
-    lookup_above = '0;
-    for (int d = 1; d < N; d++) begin
-      lookup_above[d] = lookup_above[d-1] | lookup_last_q[d-1];
-    end
-  end
-
   logic [N-1:0] lookup_eligible;
 
   assign lookup_eligible = lookup_request & {N{credit_used < 3'(REQ_DEPTH)}};
-  assign lookup_masked   = lookup_eligible & lookup_above;
-  assign lookup_pick     = (|lookup_masked) ? (lookup_masked & (~lookup_masked + 1'b1))
-                                            : (lookup_eligible & (~lookup_eligible + 1'b1));
+  assign lookup_pick     = round_robin(lookup_eligible, lookup_after_q);
   assign lookup_fire     = |lookup_eligible;
 
   logic [10:0] pick_packet;
@@ -649,11 +674,11 @@ module t2p_dispatcher
       slot_next_q   <= '0;
       slot_left_q   <= '0;
       inflight_q    <= '0;
-      lookup_last_q <= N'(1);
-      lookups_q     <= '0;
+      lookup_after_q <= ~N'(1);
+      lookups_q      <= '0;
     end else begin
       for (int d = 0; d < N; d++) begin
-        if (assign_pick[d]) begin
+        if (taken_q[d]) begin
           slot_next_q[d] <= assign_first_q;
           slot_left_q[d] <= layers_q;
         end else if (lookup_pick[d]) begin
@@ -668,7 +693,7 @@ module t2p_dispatcher
         end
       end
       if (lookup_fire) begin
-        lookup_last_q <= lookup_pick;
+        lookup_after_q <= behind(lookup_pick);
       end
       if (walk_start) begin
         lookups_q <= '0;
@@ -855,18 +880,24 @@ module t2p_dispatcher
   // ===========================================================================
   // Checks
   // ===========================================================================
-  a_assign_free_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    assign_fire |-> ((assign_pick & ~slot_free) == '0));
+  a_assign_free_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assign_fire |-> ((taken_q & ~slot_free) == '0));
 
-  a_lookup_in_frame : assert property (@(posedge clk) disable iff (!rst_n)
+  a_offer_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(offer_q | taken_q));
+
+  a_offer_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((offer_q != '0) && ((offer_q & prec_ready) == '0)) |=> ($stable(offer_q) && $stable(assign_prec_q)));
+
+  a_lookup_in_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lookup_fire |-> (pick_packet < packets_q));
 
-  a_capture_aligned : assert property (@(posedge clk) disable iff (!rst_n)
+  a_capture_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     look_valid_2_q == idx_rvalid);
 
   // Frames reach the back end with alternating parity, so the oldest one in
   // flight is the last started unless two are in flight.
-  a_done_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_done_in_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     frame_done_valid |-> ((backend_frames_q != 2'd0) && (frame_done_parity == (started_parity_q ^ (backend_frames_q == 2'd2)))));
 
 endmodule

@@ -178,10 +178,10 @@ module t2p_fe_byte_fetch #(
   // ===========================================================================
   // Checks
   // ===========================================================================
-  a_no_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_in |-> (count_q != COUNT_BITS'(DEPTH) || beat_out));
 
-  a_drop_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_drop_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(seek && ({1'b0, drop_q} + 9'(inflight_q) + 9'(req_beats_q) > 9'd255)));
 
 endmodule

@@ -116,7 +116,7 @@ module t2p_index_table (
   // ===========================================================================
   // Checks
   // ===========================================================================
-  a_bank_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+  a_bank_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write_hit & read_hit) == 4'b0000);
 
 endmodule

@@ -986,7 +986,7 @@ module t2p_marker_reader
   // ===========================================================================
   // Checks
   // ===========================================================================
-  a_write_free_buffer : assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_free_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     idx_we_q |-> !buf_busy_q[parity_q]);
 
 endmodule
