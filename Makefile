@@ -29,14 +29,23 @@ KIT_STAMP   := $(KIT)/shapes.txt
 NETLIST     := $(FLOW)/synth/$(TOP).v
 KIT_LEFS     = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(wildcard $(KIT)/lef/RM_*.lef)
 PLACED      := $(FLOW)/3_3_detail_place
+CTS         := $(FLOW)/4_cts
+GROUTED     := $(FLOW)/5_1_global_route
+REPORTS     := $(FLOW)/reports
 
-STAGE_ENV    = SETTINGS=$(SETTINGS) KIT_DIR=$(KIT) FLOW_DIR=$(FLOW) SDC=$(SDC_FUNC)
+# PNR_OPTIONS may name a Tcl file of the layout tool's own settings, which
+# tools/tools.mk keeps; every stage sources it after the constraints.
+PNR_OPTIONS ?=
+STAGE_ENV    = SETTINGS=$(SETTINGS) KIT_DIR=$(KIT) FLOW_DIR=$(FLOW) SDC=$(SDC_FUNC) PNR_OPTIONS=$(PNR_OPTIONS)
+# wall time of each stage, in seconds, beside its log
+TIMED        = /usr/bin/time -f "%e" -o $(LOGS)/$(basename $(notdir $@)).time
 
 include tests/cases/Makefile.inc
 include model/murphi/model.mk
 include scripts/checks.mk
+include tools/equiv.mk
 
-.PHONY: all kit synth floorplan macros pins scan pdn place flow checks \
+.PHONY: all kit synth floorplan macros pins scan pdn place cts global-route flow times checks \
         check-release check-release-bad check-floorplan check-floorplan-bad picture early test clean-flow
 
 all: flow checks
@@ -58,7 +67,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_ALL) tools/synth.tcl $(KIT_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
 	mkdir -p $(FLOW)/synth $(LOGS)
 	rm -rf $(FLOW)/synth/stages $(FLOW)/synth/hints
-	$(PINNED) $(SYNTH_RUN) $(FLOW)/synth $(KIT) $(SDC_FUNC) $(THREADS) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
+	/usr/bin/time -f "%e" -o $(LOGS)/1_synth.time $(PINNED) $(SYNTH_RUN) $(FLOW)/synth $(KIT) $(SDC_FUNC) $(THREADS) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	$(PYTHON) scripts/check_release_shapes.py --kit $(KIT) $@
 	$(PYTHON) scripts/cell_table.py $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS))) $@ $(FLOW)/synth/cells_by_unit.txt
@@ -68,30 +77,32 @@ $(NETLIST): $(RTL_FILES) $(SDC_ALL) tools/synth.tcl $(KIT_STAMP)
 # =============================================================================
 # Each stage starts from the previous stage's database and saves its own, so
 # a change reruns the flow from the stage that it touches.
-flow: place
+flow: global-route
 floorplan: $(FLOW)/2_1_floorplan.odb
 macros: $(FLOW)/2_2_macros.odb
 pins: $(FLOW)/2_3_pins.odb
 scan: $(FLOW)/2_4_scan.odb
 pdn: $(FLOW)/2_5_pdn.odb
 place: $(PLACED).odb
+cts: $(CTS).odb
+global-route: $(GROUTED).odb
 
 $(FLOW)/floorplan.json: flow/floorplan.py flow/flow_settings.py $(SETTINGS) $(NETLIST)
 	$(PYTHON) flow/floorplan.py --settings $(SETTINGS) --netlist $(NETLIST) \
 	  $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS))) --json $@ --tcl $(FLOW)/floorplan_geometry.tcl
 
 $(FLOW)/2_1_floorplan.odb: flow/floorplan.tcl flow/load.tcl $(FLOW)/floorplan.json
-	$(STAGE_ENV) START=$(NETLIST) $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 \
+	$(STAGE_ENV) START=$(NETLIST) $(TIMED) $(PINNED) $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_1_floorplan.log; exit 1; }
 
 $(FLOW)/macro_placement.tcl: flow/place_macros.py $(FLOW)/2_1_floorplan.odb
-	$(OPENROAD) -python -exit flow/place_macros.py $(SETTINGS) $(FLOW)/floorplan.json $@ $(FLOW)/macros.json \
+	$(PINNED) $(OPENROAD) -python -exit flow/place_macros.py $(SETTINGS) $(FLOW)/floorplan.json $@ $(FLOW)/macros.json \
 	  $(KIT_LEFS) $(FLOW)/2_1_floorplan.def > $(LOGS)/2_2_place_macros.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_2_place_macros.log; exit 1; }
 	grep "^place_macros" $(LOGS)/2_2_place_macros.log
 
 $(FLOW)/2_2_macros.odb: flow/macros.tcl $(FLOW)/macro_placement.tcl
-	$(STAGE_ENV) START=$(FLOW)/2_1_floorplan.odb $(PNR_RUN) flow/macros.tcl > $(LOGS)/2_2_macros.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/2_1_floorplan.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/macros.tcl > $(LOGS)/2_2_macros.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_2_macros.log; exit 1; }
 
 $(FLOW)/pin_placement.tcl: flow/place_pins.py $(FLOW)/2_2_macros.odb
@@ -99,33 +110,58 @@ $(FLOW)/pin_placement.tcl: flow/place_pins.py $(FLOW)/2_2_macros.odb
 	  --macros $(FLOW)/macros.json --tcl $@
 
 $(FLOW)/2_3_pins.odb: flow/pins.tcl $(FLOW)/pin_placement.tcl
-	$(STAGE_ENV) START=$(FLOW)/2_2_macros.odb $(PNR_RUN) flow/pins.tcl > $(LOGS)/2_3_pins.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/2_2_macros.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/pins.tcl > $(LOGS)/2_3_pins.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_3_pins.log; exit 1; }
 
 $(FLOW)/2_4_scan.odb: flow/scan_swap.tcl $(FLOW)/2_3_pins.odb
-	$(STAGE_ENV) START=$(FLOW)/2_3_pins.odb $(PNR_RUN) flow/scan_swap.tcl > $(LOGS)/2_4_scan.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/2_3_pins.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/scan_swap.tcl > $(LOGS)/2_4_scan.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_4_scan.log; exit 1; }
 	grep "^scan_swap" $(LOGS)/2_4_scan.log
 
 $(FLOW)/2_5_pdn.odb: flow/pdn.tcl $(FLOW)/2_4_scan.odb
-	$(STAGE_ENV) START=$(FLOW)/2_4_scan.odb $(PNR_RUN) flow/pdn.tcl > $(LOGS)/2_5_pdn.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/2_4_scan.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/pdn.tcl > $(LOGS)/2_5_pdn.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_5_pdn.log; exit 1; }
 	! grep -E "WARNING PDN|ERROR" $(LOGS)/2_5_pdn.log
 
 $(FLOW)/3_1_global_place.odb: flow/global_place.tcl flow/regions.tcl $(FLOW)/2_5_pdn.odb
-	$(STAGE_ENV) START=$(FLOW)/2_5_pdn.odb $(PINNED) $(PNR_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/2_5_pdn.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
 	grep "^regions" $(LOGS)/3_1_global_place.log
 
 $(FLOW)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW)/3_1_global_place.odb
-	$(STAGE_ENV) START=$(FLOW)/3_1_global_place.odb $(PNR_RUN) flow/scan_stitch.tcl > $(LOGS)/3_2_scan_stitch.log 2>&1 \
+	$(STAGE_ENV) START=$(FLOW)/3_1_global_place.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/scan_stitch.tcl > $(LOGS)/3_2_scan_stitch.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_2_scan_stitch.log; exit 1; }
 	grep "^scan_stitch" $(LOGS)/3_2_scan_stitch.log
 
-$(PLACED).odb: flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb
-	$(STAGE_ENV) START=$(FLOW)/3_2_scan_stitch.odb $(PINNED) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1 \
+$(FLOW)/3_2_trees.odb: flow/trees.tcl $(FLOW)/3_2_scan_stitch.odb
+	$(STAGE_ENV) START=$(FLOW)/3_2_scan_stitch.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/trees.tcl > $(LOGS)/3_2_trees.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_2_trees.log; exit 1; }
+	grep "^trees" $(LOGS)/3_2_trees.log
+
+$(PLACED).odb: flow/detail_place.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
+	$(STAGE_ENV) START=$(FLOW)/3_2_trees.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_3_detail_place.log; exit 1; }
 	grep -A4 "^timing" $(LOGS)/3_3_detail_place.log
+	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage placed --out $(REPORTS)/placed_paths.txt \
+	  --title "Late paths at placement: slow corner, ideal clocks, placement estimates" > /dev/null
+
+$(CTS).odb: flow/cts.tcl flow/report_timing.tcl $(PLACED).odb
+	$(STAGE_ENV) START=$(PLACED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
+	  || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	grep -A6 "^timing" $(LOGS)/4_cts.log
+	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage cts --out $(REPORTS)/cts_paths.txt \
+	  --title "Late paths after the clock tree: slow corner, propagated clocks, placement estimates" > /dev/null
+
+$(GROUTED).odb: flow/global_route.tcl flow/report_timing.tcl $(CTS).odb
+	$(STAGE_ENV) START=$(CTS).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_1_global_route.log; exit 1; }
+	grep -A6 "^timing" $(LOGS)/5_1_global_route.log
+	grep "^overflow" $(LOGS)/5_1_global_route.log
+	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage routed --out $(REPORTS)/global_route_paths.txt \
+	  --title "Late paths at global route: slow corner, propagated clocks, global-route estimates" > /dev/null
+
+times:
+	@for file in $(LOGS)/*.time; do printf "%-24s %8s s\n" "$$(basename $$file .time)" "$$(tail -1 $$file)"; done
 
 # =============================================================================
 # Checks
@@ -157,11 +193,18 @@ check-floorplan-bad: $(PLACED).odb
 	grep -q "in the notch" $(LOGS)/check_floorplan_bad.log
 	grep -q "on a notch edge" $(LOGS)/check_floorplan_bad.log
 
-picture: $(FLOW)/$(TOP)_placed.png
+picture: $(FLOW)/$(TOP)_placed.png $(FLOW)/$(TOP)_congestion.png
 
 $(FLOW)/$(TOP)_placed.png: scripts/picture.tcl $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(PLACED).def PNG=$@ \
-	  $(OPENROAD) -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	  $(PINNED) $(OPENROAD) -gui -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	test -s $@
+
+# global-route overflow drawn over the layout
+$(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(GROUTED).def PNG=$@ MARKERS=$(REPORTS)/congestion.rpt \
+	  $(PINNED) $(OPENROAD) -gui -exit scripts/picture.tcl > $(LOGS)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_congestion.log; exit 1; }
 	test -s $@
 
 # =============================================================================

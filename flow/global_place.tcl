@@ -7,7 +7,7 @@ set_thread_count $place_threads
 
 source flow/regions.tcl
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $flow_dir/3_1_global_place.odb
 write_def $flow_dir/3_1_global_place.def

@@ -12,9 +12,23 @@ set shapes   [split [string trim [read [open $kit_dir/shapes.txt]]] "\n"]
 # =============================================================================
 # Libraries
 # =============================================================================
-read_liberty $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach shape $shapes {
-  read_liberty $kit_dir/lib/${shape}_slow_1p08V_125C.lib
+# One corner, slow, unless the stage names several in ::env(CORNERS).
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach name [concat sg13g2_stdcell $shapes] {
+    set views [glob -nocomplain $kit_dir/lib/${name}_${corner}_*.lib]
+    if {[llength $views] != 1} {
+      error "load: [llength $views] $corner views of $name in $kit_dir/lib"
+    }
+    read_liberty {*}$corner_option [lindex $views 0]
+  }
 }
 
 # =============================================================================
@@ -38,3 +52,7 @@ set ::sdc_free_test_pins 1
 read_sdc $::env(SDC)
 source $kit_dir/platform/setRC.tcl
 set block [ord::get_db_block]
+
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+  source $::env(PNR_OPTIONS)
+}

@@ -73,7 +73,9 @@ set grid_y0 [expr {$core_y0 + $axi_strip}]
 set grid_x1 [expr {2 * $side - $dispatcher_strip}]
 set grid_y1 $corner_top
 set row_height_grid [expr {($grid_y1 - $grid_y0) / 2.0}]
-set columns [expr {int(($grid_x1 - $grid_x0) / ($needed / $row_height_grid))}]
+# A column counts if its decoder fills the region to the density limit at
+# most, so that a corner a few um short of decoder_region_fill still holds it.
+set columns [expr {int(($grid_x1 - $grid_x0) / ($largest / $region_density_max / $row_height_grid))}]
 set columns [expr {min($columns, ([llength $decoders] + 1) / 2)}]
 if {$columns > 0} {
   set column_width [expr {($grid_x1 - $grid_x0) / $columns}]

@@ -70,6 +70,41 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# A flop has a reset when its RESET_B comes, through buffers and inverters,
+# from a port or a logic cell, not from a tie cell.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Scan out must be known in functional mode after reset, so a chain ends on
+# a flop that is reset and that takes its data in its own clock domain.
+proc good_end {inst clock} {
+  expr {[has_reset $inst] && ![first_stage $inst $clock]}
+}
+
 # =============================================================================
 # Flops by clock
 # =============================================================================
@@ -110,17 +145,21 @@ foreach entry $chains {
     error "scan_stitch: chain $chain has no flop"
   }
 
-  # A chain must not end on a synchronizer's first stage: swap in the
-  # nearest flop before it that is not one.
+  # swap in the nearest good end before the last flop
   set end [expr {[llength $members] - 1}]
-  if {[first_stage [lindex $members $end] $clock]} {
+  if {![good_end [lindex $members $end] $clock]} {
+    set found 0
     for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-      if {![first_stage [lindex $members $index] $clock]} {
+      if {[good_end [lindex $members $index] $clock]} {
         set swap [lindex $members $index]
         lset members $index [lindex $members $end]
         lset members $end $swap
+        set found 1
         break
       }
+    }
+    if {!$found} {
+      error "scan_stitch: chain $chain has no reset flop outside a synchronizer's first stage to end on"
     }
   }
 
@@ -157,7 +196,8 @@ foreach entry $chains {
       odb::dbNet_destroy $old
     }
   }
-  puts [format "scan_stitch: chain %2d, %-8s %5d flops" $chain $clock [llength $members]]
+  puts [format "scan_stitch: chain %2d, %-8s %5d flops, ends on %s" $chain $clock [llength $members] \
+          [[lindex $members end] getName]]
 }
 
 write_db $flow_dir/3_2_scan_stitch.odb

@@ -58,3 +58,13 @@ set decoder_region_fill    0.58
 set axi_strip              80.0
 set dispatcher_strip       150.0
 set place_threads          8
+
+# setup slack that repair aims for on placement estimates
+set setup_margin_placed    0.0
+
+# planned trees of resets and test controls
+set tree_fanout            8
+set tree_min_loads         1000
+set tree_ports             {scan_en test_mode}
+set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_inverter          sg13g2_inv_4

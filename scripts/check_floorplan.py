@@ -377,6 +377,26 @@ def first_stage(inst, clock):
     return False
 
 
+def has_reset(inst):
+    """A flop whose RESET_B comes from a port or logic, through buffers and inverters, not from a tie cell."""
+    net = inst.findITerm("RESET_B").getNet()
+    for _ in range(256):
+        if net is None:
+            return False
+        if net.getBTerms():
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return False
+        master = drivers[0].getMaster().getName()
+        if master.startswith("sg13g2_tie"):
+            return False
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return True
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
 on_chain = set()
 lengths = []
 for chain in range(16):
@@ -407,6 +427,8 @@ for chain in range(16):
     lengths.append(length)
     if last is not None and first_stage(last, wanted):
         fail(f"chain {chain} ends on {last.getName()}, a synchronizer's first stage")
+    if last is not None and not has_reset(last):
+        fail(f"chain {chain} ends on {last.getName()}, a flop without reset")
 note(f"chain lengths {lengths}")
 if len(on_chain) != len(flops):
     fail(f"{len(flops) - len(on_chain)} of {len(flops)} scan flops are on no chain")

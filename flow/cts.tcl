@@ -1,0 +1,201 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock trees, early SRAM clocks and repair at both corners
+# -----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/report_timing.tcl
+set_thread_count $place_threads
+set dbu [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Early clock pins off the tree
+# =============================================================================
+# The tree builder would balance the SRAMs and the core reset synchronizers
+# with the registers. Their clock pins are taken off before it runs and hung
+# on an earlier branch afterwards, so that their clock leads the register
+# tree: the SRAM read then gains the lead, and so does the release of the
+# core reset, which reaches 45,000 reset pins across the die.
+set early_cells {u_core_reset_sync.* u_core_fabric_reset_sync.*}
+set early_clocks {}
+foreach inst [$block getInsts] {
+  set early [[$inst getMaster] isBlock]
+  foreach pattern $early_cells {
+    if {[string match $pattern [$inst getName]]} {
+      set early 1
+    }
+  }
+  if {!$early} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK CLK} && [$iterm getNet] ne "NULL"} {
+      lappend early_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $early_clocks] clock pins of SRAMs and reset synchronizers taken off the tree"
+
+# =============================================================================
+# Trees
+# =============================================================================
+# Every cell of the tree keeps the kit's fanout limit of 8, leaves included.
+# -max_skew 0 asks for a balanced tree without skew on purpose, which came
+# out 0.7 ns earlier at the median register than one with 0.3 ns allowed.
+set cts_cluster_size 8
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0
+estimate_parasitics -placement
+
+# =============================================================================
+# Early branches
+# =============================================================================
+# Branches are nets of the ungated part of each tree, reached from the clock
+# port through buffers and pairs of inverters, with room for one more load,
+# whose driver leads the registers' mean latency by macro_clock_lead to
+# macro_clock_lead + macro_clock_window at the slow corner. The tree is
+# about half as slow at the fast corner, and repair moves it a little, so
+# the lead is chosen to keep 0.3 ns there. A larger lead would take more
+# setup time from the paths into the SRAMs than the read needs.
+set macro_clock_lead   0.8
+set macro_clock_window 0.4
+proc branches {net parity} {
+  global branch_nets
+  if {!$parity} {
+    lappend branch_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        branches [$output getNet] [expr {$parity ^ [string match sg13g2_inv_* $master]}]
+      }
+    }
+  }
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mean_register_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set branch_nets {}
+branches [[$block findBTerm core_clk] getNet] 0
+set tree_mean [mean_register_latency core_clk]
+set candidates {}
+foreach net $branch_nets {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $cts_cluster_size} {
+    continue
+  }
+  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival <= $tree_mean - $macro_clock_lead && $arrival >= $tree_mean - $macro_clock_lead - $macro_clock_window} {
+    lappend candidates [list $net $driver $arrival]
+  }
+}
+if {![llength $candidates]} {
+  error "cts: no branch of core_clk arrives $macro_clock_lead to [expr {$macro_clock_lead + $macro_clock_window}] ns ahead of the register tree"
+}
+
+# each early clock pin takes the nearest branch with room left
+foreach entry $early_clocks {
+  lassign $entry iterm old_net
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no branch with room left for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+  if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# =============================================================================
+# Repair behind the tree
+# =============================================================================
+# The constraints are read again with the tree built: clocks propagate, and
+# the port budgets count from the clock's mean arrival at the registers.
+# Hold into the SRAMs' inputs needs the margin of 0.1 ns.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $kit_dir/platform/setRC.tcl
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# =============================================================================
+# Reports
+# =============================================================================
+estimate_parasitics -placement
+puts "timing after the clock tree, propagated clocks, corners $corners"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_clock_skew -digits 3
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 3
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 3
+}
+
+set tree_mean [mean_register_latency core_clk]
+puts [format "clock: core_clk register tree mean latency %.3f ns (slow)" $tree_mean]
+foreach entry $early_clocks {
+  set iterm [lindex $entry 0]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  puts [format "clock: %-44s %.3f ns, leads the register tree by %.3f ns" $name $arrival [expr {$tree_mean - $arrival}]]
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3
+report_design_area
+write_timing cts
+
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def
