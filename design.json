@@ -71,14 +71,15 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=core_reset +seed=1",
-   "+test=apb_reset +seed=1",
-   "+test=both_resets +seed=1",
-   "+test=bus_error +seed=1",
-   "+test=unsupported +seed=1",
-   "+test=overflow +seed=1",
-   "+test=backpressure +seed=1",
-   "+test=registers +seed=1"
+   "+test=core_reset +seed=2",
+   "+test=apb_reset +seed=3",
+   "+test=both_resets +seed=4",
+   "+test=bus_error +seed=5",
+   "+test=unsupported +seed=6",
+   "+test=overflow +seed=7",
+   "+test=backpressure +seed=8",
+   "+test=registers +seed=9",
+   "+test=seek +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

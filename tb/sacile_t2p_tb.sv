@@ -502,6 +502,32 @@ module sacile_t2p_tb;
     close_frames(meta(name, META_IRQ), meta(name, META_PACKETS));
   endtask
 
+  // The first packet fetch of a frame started from idle finds the AR channel
+  // free and no other request, so it is a qualified index-to-AR sample.
+  // Decoder ARs are held behind it, so no other sample can follow before the
+  // registers are read.
+  task automatic run_probed_frame(input string name, input int slot, input logic [31:0] base);
+    logic [31:0] previous;
+    logic [31:0] data;
+    int          waited;
+    read_reg(REG_LAT_INDEX_AR, previous);
+    u_fabric.hold_fetch = 1;
+    queue_frame(name, slot, base);
+    for (waited = 0; waited < 100000 && !(m_axi_arvalid && m_axi_arid != 4'd0); waited++) core_cycles(1);
+    if (!(m_axi_arvalid && m_axi_arid != 4'd0)) fail($sformatf("%s: no packet fetch on the AR channel", name));
+    core_cycles(8);
+    read_reg(REG_LAT_INDEX_AR, data);
+    $display("[test] %s: LAT_INDEX_AR count %0d max %0d with the first fetch held", name, data[31:8], data[7:0]);
+    if (data[31:8] != previous[31:8] + 24'd1)
+      fail($sformatf("%s: LAT_INDEX_AR counts %0d samples after the first fetch, expected %0d", name, data[31:8],
+                     previous[31:8] + 24'd1));
+    if (data[7:0] == 8'd0 || data[7:0] > 8'd4)
+      fail($sformatf("%s: index-to-AR latency %0d of the first fetch, expected 1 to 4", name, data[7:0]));
+    u_fabric.hold_fetch = 0;
+    wait_descriptors(name);
+    close_frames(meta(name, META_IRQ), meta(name, META_PACKETS));
+  endtask
+
   // A frame that must end with an error and no descriptor
   task automatic run_rejected_frame(input string name, input int slot, input logic [31:0] base);
     longint count_before;
@@ -714,6 +740,20 @@ module sacile_t2p_tb;
     $display("FIGURE records_per_kcycle %.1f", real'(merge_records) * 1000.0 / real'(merge_span));
   endtask
 
+  // A decoder takes its next packet while it decodes the current one, so the
+  // first fetch of the next packet often goes out while its ID still owes
+  // beats. Every busy decoder ID must show that.
+  task automatic check_overlap();
+    for (int id = 1; id <= MAX_ARID; id++) begin
+      if (u_fabric.first_fetches[id] == 0) continue;
+      $display("[test] ID %0d: %0d packet fetches, %0d while the ID owed beats", id, u_fabric.first_fetches[id],
+               u_fabric.overlapped[id]);
+      if (u_fabric.first_fetches[id] >= 50 && u_fabric.overlapped[id] * 10 < u_fabric.first_fetches[id])
+        fail($sformatf("decoder of ID %0d overlaps only %0d of %0d packet fetches", id, u_fabric.overlapped[id],
+                       u_fabric.first_fetches[id]));
+    end
+  endtask
+
   // Sustained workload: 4K frame with POC, then a 2K frame with five layers
   task automatic test_workload();
     longint      start_cycle;
@@ -734,6 +774,7 @@ module sacile_t2p_tb;
     descriptors = meta("dci4k", META_DESCRIPTORS) + meta("cprl2k", META_DESCRIPTORS);
     check_reg(REG_DESC_COUNT, descriptors, 32'hFFFF_FFFF, "DESC_COUNT");
     print_perf();
+    check_overlap();
   endtask
 
   // Core reset alone in mid-frame with bursts owed on several IDs
@@ -834,14 +875,14 @@ module sacile_t2p_tb;
     check_reg(REG_DESC_COUNT, meta("syn42", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");
   endtask
 
-  // Index overflow, then empty packets
+  // Index overflow, then empty packets with the first fetch probed
   task automatic test_overflow();
     power_up();
     run_rejected_frame("overflow", 0, BASE_A);
-    run_frame("empty", 1, BASE_B);
+    run_probed_frame("empty", 1, BASE_B);
   endtask
 
-  // Long descriptor back-pressure
+  // First fetch probed, then long descriptor back-pressure
   task automatic test_backpressure();
     power_up();
     u_checker.long_stall  = 1;
@@ -853,8 +894,24 @@ module sacile_t2p_tb;
     u_checker.burst_max   = 1500;
     u_fabric.ready_pct   = 60;
     u_fabric.latency_max = 60;
-    run_frame("cprl2k", 0, BASE_A);
+    run_probed_frame("cprl2k", 0, BASE_A);
     $display("[test] desc_ready low for %0d cycles", u_checker.stall_cycles);
+  endtask
+
+  // Marker reader seeks at each SOD while the decoders of the frame before
+  // keep the AR channel busy. Each burst that reaches past an SOD starts a
+  // stall of decoder ARs, so the reader's next request is still waiting when
+  // it seeks back, and its beats must be dropped.
+  task automatic test_seek();
+    power_up();
+    u_fabric.seek_stall  = 1;
+    u_fabric.latency_max = 60;
+    queue_frame("syn42", 0, BASE_A);
+    queue_frame("empty", 1, BASE_B);
+    wait_descriptors("seek");
+    close_frames(meta("syn42", META_IRQ) | meta("empty", META_IRQ), meta("empty", META_PACKETS));
+    $display("[test] %0d seek stalls", u_fabric.seek_stalls);
+    if (u_fabric.seek_stalls < 6) fail($sformatf("only %0d seek stalls", u_fabric.seek_stalls));
   endtask
 
   // Register behaviour, then small and stuffing, from a random state
@@ -1006,6 +1063,7 @@ module sacile_t2p_tb;
       "overflow":     test_overflow();
       "backpressure": test_backpressure();
       "registers":    test_registers();
+      "seek":         test_seek();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

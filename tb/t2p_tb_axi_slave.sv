@@ -43,6 +43,9 @@ module t2p_tb_axi_slave #(
   bit  force_arready   = 0;
   int  poison_pct      = 50;
   int  stop_grace      = 16;
+  bit  hold_fetch      = 0;
+  bit  seek_stall      = 0;
+  int  stall_length    = 160;
 
   // Triage switch: no stalls, no gaps, fixed latency
   bit  calm = $test$plusargs("calm");
@@ -67,6 +70,10 @@ module t2p_tb_axi_slave #(
   int      stale_at_assert;
   int      stale_ids_at_assert;
   bit      held_at_assert;
+  int      seek_stalls;
+  longint  stall_until = -1;
+  longint  first_fetches [16];
+  longint  overlapped    [16];
 
   // ===========================================================================
   // Memory regions
@@ -76,6 +83,7 @@ module t2p_tb_axi_slave #(
   logic [31:0] region_base  [2];
   int          region_words [2];
   bit          region_used  [2];
+  logic [31:0] sod_addr     [2][$];
 
   task automatic load(input int slot, input string path, input logic [31:0] base, input int words);
     int fd;
@@ -98,7 +106,50 @@ module t2p_tb_axi_slave #(
     region_base[slot]  = base;
     region_words[slot] = words;
     region_used[slot]  = 1;
+    find_sod(slot);
   endtask
+
+  function automatic logic [7:0] region_byte(input int slot, input int offset);
+    logic [63:0] word;
+    if (offset < 0 || offset >= region_words[slot] * 8) return 8'h00;
+    word = slot == 0 ? mem_0[offset >> 3] : mem_1[offset >> 3];
+    return word[8 * (offset % 8) +: 8];
+  endfunction
+
+  function automatic int region_u16(input int slot, input int offset);
+    return {region_byte(slot, offset), region_byte(slot, offset + 1)};
+  endfunction
+
+  // Marker segments of the main header, then each tile-part header up to its
+  // SOD. The marker reader seeks at each SOD, which the seek stall aims at.
+  task automatic find_sod(input int slot);
+    int position;
+    int part;
+    int psot;
+    sod_addr[slot].delete();
+    position = 2;
+    for (int n = 0; n < 64 && region_u16(slot, position) != 16'hFF90; n++)
+      position += 2 + region_u16(slot, position + 2);
+    while (region_u16(slot, position) == 16'hFF90 && sod_addr[slot].size() < 256) begin
+      part = position;
+      psot = {region_u16(slot, part + 6), region_u16(slot, part + 8)};
+      position += 12;
+      for (int n = 0; n < 4096 && region_u16(slot, position) != 16'hFF93 &&
+                      region_byte(slot, position) == 8'hFF; n++)
+        position += 2 + region_u16(slot, position + 2);
+      if (region_u16(slot, position) == 16'hFF93) sod_addr[slot].push_back(region_base[slot] + 32'(position));
+      if (psot < 14) break;
+      position = part + psot;
+    end
+  endtask
+
+  function automatic bit covers_sod(input logic [31:0] addr, input int beats);
+    for (int slot = 0; slot < 2; slot++)
+      if (region_used[slot])
+        foreach (sod_addr[slot][n])
+          if (sod_addr[slot][n] + 1 >= addr && sod_addr[slot][n] + 1 < addr + 32'(beats * 8)) return 1;
+    return 0;
+  endfunction
 
   function automatic logic [63:0] read_word(input logic [31:0] addr, output bit found);
     logic [31:0] offset;
@@ -130,8 +181,9 @@ module t2p_tb_axi_slave #(
     bit          stale;
   } burst_t;
 
-  burst_t queue [16][$];
-  bit     held_ar;
+  burst_t      queue [16][$];
+  bit          held_ar;
+  logic [31:0] next_addr [16];
 
   function automatic int outstanding();
     int total = 0;
@@ -187,8 +239,15 @@ module t2p_tb_axi_slave #(
   logic [2:0]  prev_arsize;
   logic [1:0]  prev_arburst;
 
+  // ARREADY is held low for an AR of a header decoder while the test holds
+  // the fetches or a seek stall runs. The marker reader's ID 0 goes on.
+  logic arready_q;
+  bit   stall_active;
+
+  assign arready = arready_q && !(arvalid && arid != 4'd0 && (hold_fetch || stall_active));
+
   initial begin
-    arready = 0;
+    arready_q = 0;
     rvalid  = 0;
     rid     = '0;
     rdata   = '0;
@@ -206,7 +265,8 @@ module t2p_tb_axi_slave #(
       held_ar         = 0;
       stop_watch      = 0;
       error_countdown = 0;
-      arready         <= 0;
+      stall_active    = 0;
+      arready_q       <= 0;
       rvalid          <= 0;
       rlast           <= 0;
       prev_arvalid    <= 0;
@@ -222,12 +282,13 @@ module t2p_tb_axi_slave #(
       if (!rvalid || rready) offer_beat();
 
       if (ids_busy() > max_ids_busy) max_ids_busy = ids_busy();
+      stall_active = cycle < stall_until;
       if (force_arready || calm)
-        arready <= 1;
+        arready_q <= 1;
       else if (outstanding() >= max_outstanding)
-        arready <= 0;
+        arready_q <= 0;
       else
-        arready <= $urandom_range(99, 0) < ready_pct;
+        arready_q <= $urandom_range(99, 0) < ready_pct;
 
       prev_arvalid <= arvalid;
       prev_arready <= arready;
@@ -242,6 +303,16 @@ module t2p_tb_axi_slave #(
   // ===========================================================================
   // AR channel rules
   // ===========================================================================
+  // ARESETn clears the AR output register at once, so ARVALID is low at every
+  // edge inside the fabric reset
+  always @(posedge clk)
+    if (!aresetn && arvalid !== 1'b0) report("ARVALID high at an edge while ARESETn is low");
+
+  always @(negedge aresetn) begin
+    #(0.1);
+    if (!aresetn && arvalid !== 1'b0) report("ARVALID still high 0.1 ns after ARESETn fell");
+  end
+
   task automatic check_address_channel();
     bit waiting;
     bit fresh;
@@ -288,6 +359,26 @@ module t2p_tb_axi_slave #(
     if (!burst.stale && id_has_stale(int'(arid)))
       report($sformatf("new AR on ID %0d before the RLAST of its bursts from before the core reset", arid));
     held_ar = 0;
+
+    // A header decoder's fetch that does not continue its last burst starts a
+    // packet. Counted when the ID still owes data, which is the next packet
+    // taken while the decoder works on the current one.
+    if (arid != 4'd0 && !burst.stale) begin
+      if (araddr != next_addr[arid]) begin
+        first_fetches[arid]++;
+        if (queue[arid].size() != 0) overlapped[arid]++;
+      end
+      next_addr[arid] = araddr + 32'(burst.len * 8);
+    end
+
+    // The marker reader reads past each SOD before it seeks back, so its
+    // next request is then likely to meet a held decoder AR at the seek
+    if (arid == 4'd0 && seek_stall && !burst.stale && cycle >= stall_until &&
+        covers_sod(araddr, burst.len)) begin
+      stall_until = cycle + longint'(stall_length);
+      seek_stalls++;
+    end
+
     queue[arid].push_back(burst);
     ar_count++;
   endtask
