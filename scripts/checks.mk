@@ -146,3 +146,31 @@ check-selftest:
 	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_missing.log 2>&1
 	grep -q "FAIL: .*missing.def is missing" $(CHECKS_OUT)/selftest/clock_missing.log
 	@echo "check-selftest: every check refused its bad case and accepted its good one"
+
+# =============================================================================
+# Landing checks on the flow's last stage
+# =============================================================================
+# FLOW_LAST names the last stage that the flow reached, and FLOW_STAGE its kind
+# (placed, cts, grouted, routed). Misses that signoff/pending lists under a
+# flow- key are shown as pending; any other fails.
+FLOW_LAST       ?= $(GROUTED)
+FLOW_STAGE      ?= grouted
+FLOW_DRC        ?= $(FLOW)/reports/route_drc.rpt
+
+.PHONY: check-flow check-flow-bad
+
+check-flow:
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/check_flow.py --database $(FLOW_LAST).def --stage $(FLOW_STAGE) --kit $(KIT) \
+	  --sdc $(SDC_FUNC) --congestion $(FLOW)/reports/congestion.rpt --drc $(FLOW_DRC) \
+	  --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow.log
+
+# The spoiled placed layout of check-floorplan-bad holds a macro turned 90
+# degrees: the check must refuse it.
+check-flow-bad: $(PLACED).odb
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/spoil_floorplan.py $(FLOW)/floorplan.json $(PLACED).def $(FLOW)/spoiled.def
+	! $(PYTHON) scripts/check_flow.py --database $(FLOW)/spoiled.def --stage placed --kit $(KIT) \
+	  --sdc $(SDC_FUNC) --pending /dev/null --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow_bad.log \
+	  | tee $(CHECKS_OUT)/check_flow_bad.txt
+	grep -q "^FAIL flow-macros" $(CHECKS_OUT)/check_flow_bad.txt
