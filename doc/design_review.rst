@@ -193,3 +193,73 @@ come from the protocol models (specification, section 13).
      - The append wins and the read waits a cycle.
      - Bench case: long descriptor back-pressure released while the next
        precinct appends (multi-layer 2K).
+
+The bench cases of DR-20 to DR-22 describe stimulus that the workload and
+backpressure runs are meant to contain. Whether the encoded streams hold each
+exact pattern has not been checked; the back end's own unit test and the
+pipeline model cover them.
+
+2. Faults Found Later
+=====================
+
+The rows below were found by runs and tests after the plan was fixed. Each has
+the same columns as the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-23
+     - The first synthesis with eight decoders gave 270,369 cells. The regions
+       of the L then held 63 to 77 % before the tree, and the count exceeded
+       the 150,000 cells that the sign-off command fits on this machine.
+     - major
+     - Register banks on clock gates through the wrapper, slimmer decoder and
+       back end, and four decoders (the count in 4 to 10 nearest 105,000
+       cells): about 101,000 cells.
+     - Runs r01 and r03.
+   * - DR-24
+     - The core reset cleared the request registers that feed the AR output
+       register asynchronously. A reset edge inside the setup window of an AR
+       load could capture part of a request.
+     - major
+     - The core reset is taken from either reset pin at a clock edge (both
+       synchronizer stages sample the pin), so the core is cleared only after
+       an edge.
+     - Bench runs core_reset and both_resets (reset just before an edge with
+       ARVALID and ARREADY high).
+   * - DR-25
+     - A straight first record of a precinct accepted while the previous
+       precinct's end record entered the head/tail stage waited for the whole
+       sweep: a qualified record-to-descriptor latency of 8.
+     - major
+     - Such a record enters during the sweep once the closing precinct is
+       latched, and writes no state.
+     - Back-end unit test late_owner_mixed; bench workload (largest sample 5).
+   * - DR-26
+     - STATUS read 0 after reset and FRAME_START was refused while CTRL.enable
+       was low, against the interface.
+     - minor
+     - FRAME_START is queued while no earlier start waits, and keeps its
+       address.
+     - Bench run registers.
+   * - DR-27
+     - A main header without COD or QCD, or a QCD with the wrong number of
+       values, raises stream_error in the RTL and unsupported in the model,
+       and the RTL's POC check of a frame without COD reads counts left from
+       an earlier frame.
+     - minor
+     - Open: the RTL is to follow the specification's classes.
+     - Found by the mutant triage (survivor in the layer count).
+   * - DR-28
+     - After the clock tree, reset removal into registers behind the decoders'
+       clock gates misses hold by up to 0.84 ns, because the gated branches
+       add about 2 ns of clock latency that the reset tree does not follow.
+     - major
+     - Open: the reset tree must be timed against the gated branches.
+     - Flow check on the layout of 10ce630.

@@ -321,24 +321,33 @@ presetn             APB outputs low. The core finishes its frame, and events sta
                     IRQ_STATUS until the APB side is out of reset and software reads them.
 ==================  ===========================================================================
 
-The following table gives the minimum lengths and release windows. The bounds
-are derived from the synchronizer stages and the two periods only. The cycle
-counts are open until the register file's own figures fill them, and the
-testbench runs each reset at the filled-in length.
+The following table gives the minimum lengths and release windows. Each reset
+pin must stay low for its minimum length with both clocks running, because the
+core resets are sampled at core_clk edges. The lengths cover the reset's own
+synchronizer and at least three cycles of the other clock, and the testbench
+holds each reset for exactly this length. The register file's unit test failed
+at 60 ns for core_rst_n and at 12 ns for presetn, and passed at the lengths below.
 
-=================  ===============================================  ===============  ================================================  ===============
-Reset              Minimum length, derivation                       Cycles (open)    Release window, derivation                        Cycles (open)
-=================  ===============================================  ===============  ================================================  ===============
-core_rst_n         2 core_clk edges to be sampled, then the core    open             2 core_clk edges to leave reset, then 2 pclk      open
-                   state held for one pclk period plus 2 pclk                        stages before PREADY is no longer held. No AR
-                   stages so the pclk half sees it and resets its                    loads for 2 core_clk edges after release
-                   toggle: about 2 x 7.8 + 3 x 20 = 76 ns
-m_axi_aresetn      as core_rst_n                                    open             as core_rst_n, and 2 core_clk edges for the AR    open
-                                                                                     register and counts
-presetn            one core_clk period plus 2 core_clk stages so    open             2 pclk edges to leave reset
-                   the core half sees it: about 3 x 7.8 = 23 ns,
-                   and at least one pclk period
-=================  ===============================================  ===============  ================================================  ===============
+==============  ==========  ================================================  =================================================
+Reset           Minimum     Derivation                                        Release window
+==============  ==========  ================================================  =================================================
+core_rst_n      80 ns       4 pclk cycles (11 core_clk cycles): 2 core_clk    the core leaves reset 2 core_clk edges after the
+                            edges to sample the pin, then 3 pclk edges for    pin rises. An APB access whose setup falls within
+                            the pclk half to see it and a fourth to clear     5 pclk edges may still end with PSLVERR; after
+                            its request toggle                                that it is held with PREADY low for at most 6
+                                                                              pclk edges, then completes normally
+m_axi_aresetn   80 ns       as core_rst_n                                     as core_rst_n; the AR register and the burst
+                                                                              counts leave reset 2 core_clk edges after the pin
+presetn         40 ns       2 pclk cycles (5 core_clk cycles): 3 core_clk     the APB logic leaves reset at the 2nd or 3rd
+                            edges for the core half to see it and a fourth    pclk edge; an access started in the first cycle
+                            to clear its acknowledge toggle                   is held with PREADY low for at most 9 pclk edges,
+                                                                              then completes normally; apb_irq follows within
+                                                                              6 pclk edges
+==============  ==========  ================================================  =================================================
+
+The reset runs of the testbench (core_reset, apb_reset, both_resets) apply each
+reset at these lengths, alone and together, in each cycle of a crossing
+transfer, and make an access in the first cycle after each release.
 
 8. Floorplan
 ============

@@ -11,9 +11,9 @@ module sacile_t2p_tb;
   // ===========================================================================
   // Bench constants
   // ===========================================================================
-  localparam real         CORE_RESET_NS      = 76.0;
-  localparam real         APB_RESET_NS       = 24.0;
-  localparam real         FABRIC_RESET_NS    = 76.0;
+  localparam real         CORE_RESET_NS      = 80.0;
+  localparam real         APB_RESET_NS       = 40.0;
+  localparam real         FABRIC_RESET_NS    = 80.0;
   localparam int          RESET_SAMPLE_EDGES = 2;
   localparam real         PCLK_NS            = 20.0;
   localparam real         PCLK_PHASE_NS      = 3.3;
