@@ -100,3 +100,13 @@ reason = "held request and response words, taken only after the synchronized tog
 what   = "unread_input"
 names  = ["apb_penable", "apb_pprot"]
 reason = "a select opens a transfer by itself, and the access does not depend on its protection attributes"
+
+# =============================================================================
+# Goals beyond the specification's limits
+# =============================================================================
+# The limits record records_per_kcycle without a bound. Each decoder must
+# deliver one record per eight cycles, so four decoders feed the merge at
+# least 500 records per 1,000 cycles.
+[[goal]]
+figure = "bench_records_per_kcycle"
+min    = 500
