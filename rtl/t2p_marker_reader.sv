@@ -289,7 +289,7 @@ module t2p_marker_reader
   logic       derived_low;
   logic [2:0] poc_split;
 
-  assign main_missing    = ~siz_seen_q | ~cod_seen_q | ~qcd_seen_q;
+  assign main_missing    = ~cod_seen_q | ~qcd_seen_q;
   assign qcd_mismatch    = ((qstyle_q == 2'd0) & (qcd_body_q != {10'd0, bands} + 16'd1)) |
                            ((qstyle_q == 2'd1) & (qcd_body_q != 16'd3)) |
                            ((qstyle_q == 2'd2) & (qcd_body_q != {9'd0, bands, 1'b0} + 16'd1));
@@ -424,6 +424,28 @@ module t2p_marker_reader
   end
 
   // ===========================================================================
+  // Position sums ahead of use
+  // ===========================================================================
+  // The sums after a marker are loaded with its position. The end of the
+  // tile-part plus one is taken a cycle after tp_end_q, which is loaded two
+  // bytes before its first use. The check at SOD is taken on the position of
+  // the SOD byte itself, which is one below pos_q in S_SOD1.
+  logic [31:0] mark_next_q;
+  logic [31:0] mark_body_q;
+  logic [31:0] tp_end_next_q;
+  logic        sod_past_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tp_end_next_q <= '0;
+      sod_past_q    <= 1'b0;
+    end else begin
+      tp_end_next_q <= tp_end_q + 32'd1;
+      sod_past_q    <= pos_q >= tp_end_q;
+    end
+  end
+
+  // ===========================================================================
   // Parser
   // ===========================================================================
   logic fail;
@@ -445,15 +467,15 @@ module t2p_marker_reader
         fail_unsupported = have_byte & marker_unsupported;
       end
       S_MAIN_CHECK: begin
-        fail_stream      = fail_stream | main_missing | qcd_mismatch;
-        fail_unsupported = poc_unsupported | derived_low;
+        fail_stream      = fail_stream | ~siz_seen_q;
+        fail_unsupported = main_missing | qcd_mismatch | poc_unsupported | derived_low;
       end
       S_LEN0: ;
       S_LEN1: begin
         fail_stream      = fail_stream | (have_byte & (half < 16'd2));
         fail_stream      = fail_stream | (have_byte & (kind_q == K_SOT) & (half != 16'd10));
         fail_stream      = fail_stream | (have_byte & (kind_q == K_TLM) & (half < 16'd4));
-        fail_stream      = fail_stream | (have_byte & (kind_q == K_QCD) & (half < 16'd4));
+        fail_stream      = fail_stream | (have_byte & (kind_q == K_QCD) & (half < 16'd3));
         fail_stream      = fail_stream | (have_byte & (kind_q == K_COD) & (half < 16'd12));
         fail_unsupported = have_byte & (((kind_q == K_SIZ) & (half != 16'd47)) | ((kind_q == K_POC) & (half != 16'd16)));
       end
@@ -462,7 +484,7 @@ module t2p_marker_reader
         fail_unsupported = have_byte & body_unsupported;
       end
       S_SOD1: begin
-        fail_stream      = fail_stream | (pos_q > tp_end_q);
+        fail_stream      = fail_stream | sod_past_q;
         fail_unsupported = ~plt_seen_q;
       end
       S_SOD2: begin
@@ -521,6 +543,8 @@ module t2p_marker_reader
       kind_q       <= K_SKIP;
       pos_q        <= '0;
       mark_pos_q   <= '0;
+      mark_next_q  <= '0;
+      mark_body_q  <= '0;
       seg_len_q    <= '0;
       seg_idx_q    <= '0;
       shift_q      <= '0;
@@ -594,6 +618,8 @@ module t2p_marker_reader
               cod_seen_q  <= 1'b0;
               qcd_seen_q  <= 1'b0;
               poc_seen_q  <= 1'b0;
+              layers_q    <= '0;
+              levels_q    <= '0;
               tlm_seen_q  <= 1'b0;
               tlm_count_q <= '0;
               exponent_q  <= '0;
@@ -619,8 +645,10 @@ module t2p_marker_reader
           // -------------------------------------------------------------------
           S_MARK0: begin
             if (have_byte) begin
-              state_q    <= S_MARK1;
-              mark_pos_q <= pos_q;
+              state_q     <= S_MARK1;
+              mark_pos_q  <= pos_q;
+              mark_next_q <= pos_q + 32'd11;
+              mark_body_q <= pos_q + 32'd12;
             end
           end
 
@@ -641,7 +669,7 @@ module t2p_marker_reader
                 state_q <= S_MAIN_CHECK;
               end
               if (byte_data == M_SOT) begin
-                limit_pos_q <= mark_pos_q + 32'd11;
+                limit_pos_q <= mark_next_q;
               end
               if (byte_data == M_SOD) begin
                 state_q <= (phase_q == PH_TILE1) ? S_SOD1 : S_SOD2;
@@ -760,9 +788,9 @@ module t2p_marker_reader
                   if (body_last) begin
                     phase_q      <= PH_TILE1;
                     plt_seen_q   <= 1'b0;
-                    resume_pos_q <= mark_pos_q + 32'd12;
+                    resume_pos_q <= mark_body_q;
                     limit_on_q   <= 1'b1;
-                    limit_pos_q  <= tp_end_q + 32'd1;
+                    limit_pos_q  <= tp_end_next_q;
                   end
                 end
                 K_PLT: begin
@@ -793,7 +821,7 @@ module t2p_marker_reader
             state_q     <= S_MARK0;
             phase_q     <= PH_NEXT;
             tp_count_q  <= tp_count_q + 8'd1;
-            limit_pos_q <= tp_end_q + 32'd1;
+            limit_pos_q <= tp_end_next_q;
           end
 
           S_EOC_CHECK: begin

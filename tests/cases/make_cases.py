@@ -100,6 +100,12 @@ SYNTHESIZED = {
     "unsupported": (Layout(width=520, height=264, levels=3, layers=2, components=4,
                            qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
                     dict(include=0.3, more=0.5, longest=10), 4),
+    "no_cod": (Layout(width=520, height=264, levels=3, layers=2, cod=False,
+                      qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+               dict(include=0.3, more=0.5, longest=10), 5),
+    "short_qcd": (Layout(width=520, height=264, levels=3, layers=2,
+                         qcd_style=2, guard=2, exponents=[13] * 10, qcd_values=9, tlm=0x60),
+                  dict(include=0.3, more=0.5, longest=10), 6),
     "stuffing": (Layout(width=256, height=256, levels=2, layers=20, sop=True, eph=True,
                         qcd_style=2, guard=2, exponents=[14] * 7, tlm=0x20,
                         tile_parts=[60, 60, 60], steer_ff=True),
@@ -109,8 +115,11 @@ SYNTHESIZED = {
 
 OPENJPEG = {"dci4k": dci.dci4k, "cprl2k": dci.cprl2k}
 
+# Main headers that the decoder cannot read, so it is not run on them
+MALFORMED = {"no_cod", "short_qcd"}
+
 CASES = ["dci4k", "cprl2k", "syn42", "syn43", "overflow", "empty", "small",
-         "unsupported", "stuffing"]
+         "unsupported", "no_cod", "short_qcd", "stuffing"]
 
 
 def synthesized(name):
@@ -156,6 +165,7 @@ def check_truth(name, result, truth):
 def check_case(name, result, truth):
     fault = type(result.fault).__name__ if result.fault else None
     expected_fault = {"syn43": "Unsupported", "unsupported": "Unsupported",
+                      "no_cod": "Unsupported", "short_qcd": "Unsupported",
                       "overflow": "IndexOverflow"}.get(name)
     require(fault == expected_fault, f"{name}: model reports {fault} ({result.fault}),"
                                      f" {expected_fault} expected")
@@ -290,6 +300,8 @@ def make(name, root):
     meta = write_case(folder, name, data, result, truth, layout, seconds, command)
     if name in OPENJPEG:
         check_dump(name, os.path.join(folder, "stream.j2c"), result)
+    elif name in MALFORMED:
+        pass
     else:
         check_decoder(name, folder)
     return meta

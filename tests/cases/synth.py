@@ -38,6 +38,8 @@ class Layout:
     comments: bool = False
     empty_present: float = 0.0           # chance that a packet with nothing included says present
     steer_ff: bool = False               # end headers on 0xFF where a length allows it
+    cod: bool = True                     # False leaves COD out of the main header
+    qcd_values: int = None               # QCD values written, None for all exponents
 
 
 @dataclass
@@ -358,13 +360,17 @@ def main_header(layout, tile_part_lengths):
     cod = u8(scod) + u8(CPRL) + u16(layout.layers) + u8(1) + u8(layout.levels)
     cod += u8(3) + u8(3) + u8(0) + u8(1) + u8(0x77) + u8(0x88) * layout.levels
 
+    written = layout.exponents[:layout.qcd_values]
     if layout.qcd_style == 0:
-        qcd = u8(layout.guard << 5) + b"".join(u8(e << 3) for e in layout.exponents)
+        qcd = u8(layout.guard << 5) + b"".join(u8(e << 3) for e in written)
     else:
         qcd = u8(layout.guard << 5 | layout.qcd_style)
-        qcd += b"".join(u16(e << 11 | 0x123) for e in layout.exponents)
+        qcd += b"".join(u16(e << 11 | 0x123) for e in written)
 
-    out = b"\xff\x4f" + segment(0xFF51, siz) + segment(0xFF52, cod) + segment(0xFF5C, qcd)
+    out = b"\xff\x4f" + segment(0xFF51, siz)
+    if layout.cod:
+        out += segment(0xFF52, cod)
+    out += segment(0xFF5C, qcd)
     if layout.poc_split is not None:
         split = layout.poc_split
         poc = u8(0) + u8(0) + u16(layout.layers) + u8(split) + u8(layout.components) + u8(CPRL)
