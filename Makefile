@@ -210,7 +210,7 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test:
+test: cases
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
 
 early: $(PLACED).odb
