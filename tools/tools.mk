@@ -21,3 +21,5 @@ PNR_RUN     = $(PNR) -exit
 # simulator: the testbench top follows, then '-f FILES'
 SIM_RUN_RTL   = $(SIM) sim --threads 2 --top
 SIM_RUN_GATES = $(SIM) sim --threads 2 -nospecify --top
+# the layout tool's own steps, sourced by every stage
+PNR_OPTIONS ?= tools/pnr_options.tcl

@@ -1,0 +1,14 @@
+# -----------------------------------------------------------------------------
+# pnr_options.tcl : the layout tool's own steps for the flow
+# -----------------------------------------------------------------------------
+# Sourced by every layout stage after the constraints (PNR_OPTIONS).
+
+# repair on extracted parasitics, routed and extracted again in rounds
+proc routed_repair {rules} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules]
+}
+
+# opens, shorts and dangling wires of the routed design
+proc routed_wiring_check {} {
+  check_wiring
+}
