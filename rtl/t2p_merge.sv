@@ -203,6 +203,7 @@ module t2p_merge
   record_t       push_record;
   logic          push_last_layer;
   logic          push_prec_end;
+  logic          owner_same;
   logic          flush;
 
   always_comb begin
@@ -218,67 +219,39 @@ module t2p_merge
   assign push_prec_end   = push & push_record.last & push_last_layer;
 
   // next precinct's owner
+  logic          next_avail;
+  logic [3:0]    next_decoder;
+  logic [5:0]    next_layers;
   logic          own_valid_next;
   logic [3:0]    own_dec_next;
   logic [5:0]    own_layers_next;
   logic [4:0]    bp_rel_next;
 
-  // Both candidates for the owner are formed from registers, the one that
-  // stays and the one after a precinct end, so the precinct end, which comes
-  // late from the decoders' records, only drives the last selects.
-  logic [4:0]    bp_rel_step;
-  logic          stay_queued;
-  logic          step_queued;
-  logic          stay_avail;
-  logic          step_avail;
-  logic [3:0]    stay_decoder;
-  logic [3:0]    step_decoder;
-  logic [5:0]    stay_layers;
-  logic [5:0]    step_layers;
-  logic          step_flush;
-
-  assign bp_rel_step = bp_rel + 5'd1;
-  assign stay_queued = bp_rel != bp_wr;
-  assign step_queued = bp_rel_step != bp_wr;
-  assign stay_avail  = stay_queued | bp_push;
-  assign step_avail  = step_queued | bp_push;
-
   always_comb begin
-    if (stay_queued) begin
-      stay_decoder = bp_mem[bp_rel[3:0]].decoder;
-      stay_layers  = bp_mem[bp_rel[3:0]].layers;
-    end else begin
-      stay_decoder = bprec.decoder;
-      stay_layers  = bprec.layers;
+    bp_rel_next = bp_rel;
+    if (push_prec_end) begin
+      bp_rel_next = bp_rel + 5'd1;
     end
-    if (step_queued) begin
-      step_decoder = bp_mem[bp_rel_step[3:0]].decoder;
-      step_layers  = bp_mem[bp_rel_step[3:0]].layers;
+    next_avail = (bp_rel_next != bp_wr) | bp_push;
+    if (bp_rel_next != bp_wr) begin
+      next_decoder = bp_mem[bp_rel_next[3:0]].decoder;
+      next_layers  = bp_mem[bp_rel_next[3:0]].layers;
     end else begin
-      step_decoder = bprec.decoder;
-      step_layers  = bprec.layers;
+      next_decoder = bprec.decoder;
+      next_layers  = bprec.layers;
     end
-  end
-
-  assign step_flush  = ~(step_avail & (step_decoder == own_dec));
-  assign bp_rel_next = push_prec_end ? bp_rel_step : bp_rel;
-
-  always_comb begin
     own_valid_next  = own_valid;
     own_dec_next    = own_dec;
     own_layers_next = own_layers;
-    if (push_prec_end) begin
-      own_valid_next  = step_avail;
-      own_dec_next    = step_decoder;
-      own_layers_next = step_layers;
-    end else if (!own_valid) begin
-      own_valid_next  = stay_avail;
-      own_dec_next    = stay_decoder;
-      own_layers_next = stay_layers;
+    if (push_prec_end | ~own_valid) begin
+      own_valid_next  = next_avail;
+      own_dec_next    = next_decoder;
+      own_layers_next = next_layers;
     end
   end
 
-  assign flush = push_prec_end & step_flush;
+  assign owner_same = own_dec_next == own_dec;
+  assign flush      = push_prec_end & ~(own_valid_next & owner_same);
 
   // ===========================================================================
   // Pointer helpers
@@ -768,17 +741,26 @@ module t2p_merge
     .b_wdata (w_data[1][63:32])
   );
 
-  // Capture registers at the macro pins take the read data every cycle, with
-  // no enable in front of them, because the read leaves too little of the
-  // cycle for a select. A word is used only in the cycle after its read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_data <= '{default: '0};
-    end else begin
-      cap_data[0] <= {rdata_0_hi, rdata_0_lo};
-      cap_data[1] <= {rdata_1_hi, rdata_1_lo};
-    end
-  end
+  // capture registers at the macro pins
+  t2p_hd_load_reg #(
+    .WIDTH (64)
+  ) u_capture_0 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (rd_valid_b[0]),
+    .d     ({rdata_0_hi, rdata_0_lo}),
+    .q     (cap_data[0])
+  );
+
+  t2p_hd_load_reg #(
+    .WIDTH (64)
+  ) u_capture_1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (rd_valid_b[1]),
+    .d     ({rdata_1_hi, rdata_1_lo}),
+    .q     (cap_data[1])
+  );
 
   // ===========================================================================
   // Owner and layer count

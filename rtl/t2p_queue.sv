@@ -767,34 +767,16 @@ module t2p_queue
     .q     (t_wdata)
   );
 
-  // The capture register at the macro pins loads every cycle, with no enable
-  // in front of it, because the read leaves too little of the cycle for a
-  // select. The word of the last read is held in a second register behind it.
-  logic [31:0] t_capture;
-  logic [31:0] t_held;
-  logic        t_fresh;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      t_capture <= '0;
-      t_fresh   <= 1'b0;
-    end else begin
-      t_capture <= t_rdata;
-      t_fresh   <= t_read_macro;
-    end
-  end
-
+  // capture register at the macro pins
   t2p_hd_load_reg #(
     .WIDTH (32)
-  ) u_table_hold (
+  ) u_table_capture (
     .clk   (clk),
     .rst_n (rst_n),
-    .load  (t_fresh),
-    .d     (t_capture),
-    .q     (t_held)
+    .load  (t_read_macro),
+    .d     (t_rdata),
+    .q     (tq_rdata)
   );
-
-  assign tq_rdata = t_fresh ? t_capture : t_held;
 
   t2p_sram_sp512x32 u_ht_table (
     .clk   (clk),
@@ -863,32 +845,16 @@ module t2p_queue
       .q     (s_wdata[b])
     );
 
-    // capture every cycle at the pins, hold the last read behind
-    logic [63:0] capture;
-    logic [63:0] held;
-    logic        fresh;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        capture <= '0;
-        fresh   <= 1'b0;
-      end else begin
-        capture <= s_rdata[b];
-        fresh   <= s_read_macro[b];
-      end
-    end
-
+    // capture register at the macro pins
     t2p_hd_load_reg #(
       .WIDTH (64)
-    ) u_hold (
+    ) u_capture (
       .clk   (clk),
       .rst_n (rst_n),
-      .load  (fresh),
-      .d     (capture),
-      .q     (held)
+      .load  (s_read_macro[b]),
+      .d     (s_rdata[b]),
+      .q     (sq_rdata[b])
     );
-
-    assign sq_rdata[b] = fresh ? capture : held;
   end
 
   t2p_sram_sp512x64 u_seg_bank_0 (
