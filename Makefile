@@ -31,6 +31,7 @@ KIT_LEFS     = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(wildca
 PLACED      := $(FLOW)/3_3_detail_place
 CTS         := $(FLOW)/4_cts
 GROUTED     := $(FLOW)/5_1_global_route
+ROUTED      := $(FLOW)/5_2_route
 REPORTS     := $(FLOW)/reports
 
 # PNR_OPTIONS may name a Tcl file of the layout tool's own settings, which
@@ -45,8 +46,8 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
 
-.PHONY: all kit synth floorplan macros pins scan pdn place cts global-route flow times checks \
-        check-release check-release-bad check-floorplan check-floorplan-bad picture early test clean-flow
+.PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
+        check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow
 
 all: flow checks
 
@@ -86,6 +87,7 @@ pdn: $(FLOW)/2_5_pdn.odb
 place: $(PLACED).odb
 cts: $(CTS).odb
 global-route: $(GROUTED).odb
+route: $(ROUTED).odb
 
 $(FLOW)/floorplan.json: flow/floorplan.py flow/flow_settings.py $(SETTINGS) $(NETLIST)
 	$(PYTHON) flow/floorplan.py --settings $(SETTINGS) --netlist $(NETLIST) \
@@ -133,19 +135,19 @@ $(FLOW)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW)/3_1_global_place.odb
 	  || { tail -20 $(LOGS)/3_2_scan_stitch.log; exit 1; }
 	grep "^scan_stitch" $(LOGS)/3_2_scan_stitch.log
 
-$(FLOW)/3_2_trees.odb: flow/trees.tcl $(FLOW)/3_2_scan_stitch.odb
+$(FLOW)/3_2_trees.odb: flow/trees.tcl flow/join_groups.tcl $(FLOW)/3_2_scan_stitch.odb
 	$(STAGE_ENV) START=$(FLOW)/3_2_scan_stitch.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/trees.tcl > $(LOGS)/3_2_trees.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_2_trees.log; exit 1; }
 	grep "^trees" $(LOGS)/3_2_trees.log
 
-$(PLACED).odb: flow/detail_place.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
+$(PLACED).odb: flow/detail_place.tcl flow/join_groups.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
 	$(STAGE_ENV) START=$(FLOW)/3_2_trees.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_3_detail_place.log; exit 1; }
 	grep -A4 "^timing" $(LOGS)/3_3_detail_place.log
 	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage placed --out $(REPORTS)/placed_paths.txt \
 	  --title "Late paths at placement: slow corner, ideal clocks, placement estimates" > /dev/null
 
-$(CTS).odb: flow/cts.tcl flow/report_timing.tcl $(PLACED).odb
+$(CTS).odb: flow/cts.tcl flow/join_groups.tcl flow/report_timing.tcl $(PLACED).odb
 	$(STAGE_ENV) START=$(PLACED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 	grep -A6 "^timing" $(LOGS)/4_cts.log
@@ -159,6 +161,23 @@ $(GROUTED).odb: flow/global_route.tcl flow/report_timing.tcl $(CTS).odb
 	grep "^overflow" $(LOGS)/5_1_global_route.log
 	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage routed --out $(REPORTS)/global_route_paths.txt \
 	  --title "Late paths at global route: slow corner, propagated clocks, global-route estimates" > /dev/null
+
+# Detailed routing takes tens of minutes at this size: it is a target of its
+# own, outside 'flow'.
+$(ROUTED).odb: flow/detail_route.tcl flow/report_timing.tcl $(GROUTED).odb
+	$(STAGE_ENV) START=$(GROUTED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+	grep "^route:" $(LOGS)/5_2_route.log
+	grep -A6 "^timing" $(LOGS)/5_2_route.log
+	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage route --out $(REPORTS)/route_paths.txt \
+	  --title "Late paths at detailed route: slow corner, propagated clocks, extracted" > /dev/null
+
+routed-picture: $(FLOW)/$(TOP)_routed.png
+
+$(FLOW)/$(TOP)_routed.png: scripts/picture.tcl $(ROUTED).odb
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(ROUTED).def PNG=$@ ROUTED=1 \
+	  $(PINNED) $(OPENROAD) -gui -exit scripts/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	test -s $@
 
 times:
 	@for file in $(LOGS)/*.time; do printf "%-24s %8s s\n" "$$(basename $$file .time)" "$$(tail -1 $$file)"; done
@@ -183,8 +202,9 @@ check-floorplan: $(PLACED).odb
 	  $(KIT_LEFS) $(PLACED).def 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v "^\[INFO ODB\|^OpenROAD\|^Features"
 	grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
 
-# A copy of the placed DEF with a macro turned 90 degrees, a cell in the notch
-# and a pin on a notch edge: the check must fail on each.
+# A copy of the placed DEF with a macro turned 90 degrees, a cell in the notch,
+# a pin on a notch edge and a chain that ends on a flop without reset: the
+# check must fail on each.
 check-floorplan-bad: $(PLACED).odb
 	$(PYTHON) scripts/spoil_floorplan.py $(FLOW)/floorplan.json $(PLACED).def $(FLOW)/spoiled.def
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
@@ -192,6 +212,7 @@ check-floorplan-bad: $(PLACED).odb
 	grep -q "has orientation R270" $(LOGS)/check_floorplan_bad.log
 	grep -q "in the notch" $(LOGS)/check_floorplan_bad.log
 	grep -q "on a notch edge" $(LOGS)/check_floorplan_bad.log
+	grep -q "ends on .*, a flop without reset" $(LOGS)/check_floorplan_bad.log
 
 picture: $(FLOW)/$(TOP)_placed.png $(FLOW)/$(TOP)_congestion.png
 

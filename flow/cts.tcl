@@ -46,6 +46,7 @@ set cts_cluster_size 8
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0
 estimate_parasitics -placement
 
+
 # =============================================================================
 # Early branches
 # =============================================================================
@@ -162,6 +163,11 @@ source $kit_dir/platform/setRC.tcl
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+
+
+# clock and repair buffers of one decoder are legalized inside its region
+source flow/join_groups.tcl
+puts "cts: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

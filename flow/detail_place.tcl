@@ -11,6 +11,8 @@ set_thread_count $place_threads
 # =============================================================================
 estimate_parasitics -placement
 repair_design
+source flow/join_groups.tcl
+puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 
 # =============================================================================
@@ -20,6 +22,7 @@ detailed_placement
 # of the core reset counts here as any other setup check.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_placed
+puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,9 +11,12 @@ set_thread_count $place_threads
 # Layers
 # =============================================================================
 # Capacity held back on each layer for the detailed router. Metal2 carries
-# most pin access and Metal3 the rest, so they keep the most in hand.
+# most pin access, so it keeps the most in hand, but the last overflow was
+# on Metal2 where the merge's nets cross the lower reorder-buffer row's
+# ends, so it keeps a half. Metal3 carries the macro channels' nets with
+# Metal5, and the channels are sized for 70% of it.
 set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
-foreach {layer_name adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer_name adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
 

@@ -166,9 +166,11 @@ put(TABLES["reorder"][1], rob_west_x, rob_top_y, "R0")
 put(TABLES["reorder"][2], rob_east_x, rob_low_y, "MX")
 put(TABLES["reorder"][3], rob_west_x, rob_low_y, "MX")
 channels["reorder"] = {"width": rob_channel, "nets": rob_nets}
+# A row that reaches into the southwest corner walls off the decoder regions
+# below it, so the stack must fit the arm, halo included.
 arm_floor = floorplan["side"]
-if rob_low_y < arm_floor:
-    print(f"place_macros: note: the reorder buffer reaches {arm_floor - rob_low_y:.1f} um below the northwest arm")
+if rob_low_y - halo < arm_floor:
+    fail(f"the reorder buffer's halo reaches {arm_floor - rob_low_y + halo:.1f} um below the northwest arm")
 
 # =============================================================================
 # Head/tail table: north edge of the northwest arm's west part

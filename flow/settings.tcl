@@ -8,8 +8,11 @@
 # =============================================================================
 # Width of the L's bounding box in um. "auto" sizes it from the synthesized
 # netlist (cells after scan plus macros at the starting utilization); a
-# number fixes it once the RTL is frozen.
-set outline_width          auto
+# number fixes it. The number is the plan's sum on the placed design: 2.695
+# mm2 of cells after scan and placement repair plus 1.883 mm2 of macros at
+# 62% need an L of 7.384 mm2, and the side of 1,239.84 um (the next step of
+# the 30.24 um grid) gives 7.561 mm2.
+set outline_width          3719.52
 set start_utilization      0.62
 set core_margin            10.08
 set site                   CoreSite
@@ -24,12 +27,13 @@ set all_layers             {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMeta
 set macro_halo             10.08
 set macro_gap              10.08
 set channel_min            90.0
-# Horizontal routing in a channel: Metal3 and Metal5 at 0.42 um pitch. Only
-# 60% of the tracks are counted, because the capture registers and their
-# clock and scan wiring sit in the same channel.
+# Horizontal routing in a channel: Metal3 and Metal5 at 0.42 um pitch.
+# Global routing keeps 70% of Metal3 and 85% of Metal5, and the channel's
+# nets may take 70% of both, so the rest is left for the capture registers
+# and their clock and scan wiring.
 set channel_layers         2
 set channel_pitch          0.42
-set channel_fill           0.6
+set channel_fill           0.7
 
 # =============================================================================
 # Pins
@@ -52,7 +56,9 @@ set strap_macro_offset     5.04
 # =============================================================================
 # Placement
 # =============================================================================
-set place_density          0.60
+# Repair and the planned trees add two to three points after global
+# placement, so it aims under the regions' limit of 60%.
+set place_density          0.57
 set region_density_max     0.60
 set decoder_region_fill    0.58
 set axi_strip              80.0
@@ -68,3 +74,9 @@ set tree_min_loads         1000
 set tree_ports             {scan_en test_mode}
 set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_inverter          sg13g2_inv_4
+
+# =============================================================================
+# Routing
+# =============================================================================
+set route_threads          8
+set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -237,6 +237,10 @@ foreach entry $roots {
 }
 puts "trees: $made buffers and inverters placed"
 
+# tree buffers stay inside the decoder regions whose flops they serve
+source flow/join_groups.tcl
+puts "trees: [join_groups $block] tree buffers joined the region that they stand in"
+
 # =============================================================================
 # SRAM capture registers
 # =============================================================================

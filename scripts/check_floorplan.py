@@ -108,8 +108,11 @@ start = floorplan["start_utilization"]
 placed = (cell_area + macro_area) / l_core
 note(f"L core {l_core / 1e6:.3f} mm2, cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2")
 note(f"starting utilization {start * 100:.1f}%, placed utilization {placed * 100:.1f}% (over the L)")
-if start > settings["start_utilization"] + 1e-6 or start < settings["start_utilization"] - 0.03:
-    fail(f"starting utilization {start * 100:.1f}% is not within 3 points under {settings['start_utilization'] * 100:.0f}%")
+# The plan sizes the L from the placed cell area after scan, so the target
+# is held to the placed design; the netlist's figure is only a first guess.
+target = settings["start_utilization"]
+if placed > target + 1e-6 or placed < target - 0.03:
+    fail(f"placed utilization {placed * 100:.1f}% is not within 3 points under {target * 100:.0f}%")
 
 # =============================================================================
 # Notch keep-out

@@ -22,6 +22,15 @@ gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Blockages/*" visible true
 
+# a routed layout shows its signal wires on every routing layer
+if {[info exists ::env(ROUTED)] && $::env(ROUTED) ne ""} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
+
 if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
   if {![file exists $::env(MARKERS)]} {
     error "picture: $::env(MARKERS) is missing"

@@ -2,8 +2,9 @@
 # -----------------------------------------------------------------------------
 # spoil_floorplan.py : bad copy of a placed DEF for the floorplan check
 # -----------------------------------------------------------------------------
-# Turns the head/tail table 90 degrees, moves one cell into the notch and one
-# APB pin onto the notch's north edge. The floorplan check must fail on it.
+# Turns the head/tail table 90 degrees, moves one cell into the notch, moves
+# one APB pin onto the notch's north edge and ties the reset of the flop that
+# ends scan chain 0 to a tie cell. The floorplan check must fail on each.
 
 import json
 import re
@@ -21,7 +22,55 @@ text, moved = re.subn(r"(\n    - \S+ sg13g2_\w+ \+ (?:SOURCE \w+ \+ )?PLACED) \(
                       rf"\1 ( {(notch_x0 + notch_x1) // 2} {(notch_y0 + notch_y1) // 2} ) \2 ;", text, count=1)
 text, shifted = re.subn(r"(- apb_psel \+ NET apb_psel .*?\+ PLACED) \( \d+ (\d+) \)",
                         rf"\1 ( {(notch_x0 + notch_x1) // 2} \2 )", text, count=1, flags=re.DOTALL)
-if (turned, moved, shifted) != (1, 1, 1):
-    sys.exit(f"spoil_floorplan: could not change the DEF (macro {turned}, cell {moved}, pin {shifted})")
+# last flop of chain 0: the driver of scan_out[0], through buffers
+start, end = text.index("\nNETS "), text.index("\nEND NETS")
+nets = re.split(r"(?<=;)\n", text[start:end])
+pins = [re.findall(r"\( (\S+) (\S+) \)", net) for net in nets]
+masters = dict(re.findall(r"\n    - (\S+) (\w+) ", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]))
+outputs = {"X", "Y", "Q"}
+
+
+def driver(index):
+    for inst, pin in pins[index]:
+        if pin in outputs:
+            return inst, pin
+    return None, None
+
+
+def net_of(inst, pin):
+    for index, members in enumerate(pins):
+        if (inst, pin) in members:
+            return index
+    return None
+
+
+index = next((i for i, members in enumerate(pins) if ("PIN", "scan_out[0]") in members), None)
+flop = None
+for _ in range(32):
+    if index is None:
+        break
+    inst, pin = driver(index)
+    if inst is None:
+        break
+    if pin == "Q":
+        flop = inst
+        break
+    index = net_of(inst, "A")
+# a tie cell's net that no port shares, since a port counts as a reset source
+ties = {inst for inst, master in masters.items() if master.startswith("sg13g2_tie")}
+tie_net = next((i for i, members in enumerate(pins)
+                if any(inst in ties for inst, _ in members) and not any(inst == "PIN" for inst, _ in members)), None)
+tie = next((inst for inst, _ in pins[tie_net] if inst in ties), None) if tie_net is not None else None
+tied = 0
+if flop is not None and tie is not None:
+    reset = net_of(flop, "RESET_B")
+    if reset is not None and tie_net is not None:
+        nets[reset] = nets[reset].replace(f" ( {flop} RESET_B )", "", 1)
+        nets[tie_net] = nets[tie_net].replace(f" ( {tie} ", f" ( {flop} RESET_B ) ( {tie} ", 1)
+        text = text[:start] + "\n".join(nets) + text[end:]
+        tied = 1
+
+if (turned, moved, shifted, tied) != (1, 1, 1, 1):
+    sys.exit(f"spoil_floorplan: could not change the DEF (macro {turned}, cell {moved}, pin {shifted}, reset {tied})")
 Path(target).write_text(text)
 print(f"spoil_floorplan: wrote {target}")
