@@ -380,10 +380,13 @@ Cell area (mm2)    A_L (mm2)   s (um)    Box (um)    Notch (um)         Source
                                          2,238
 2.1                6.42        1,134     3,401 x     1,134 x 1,134      estimate
                                          2,267
-first synthesis    open        open      open        open               synthesis run
+2.70 placed        7.56        1,240     3,720 x     1,240 x 1,240      run r05
+                                         2,480
 =================  ==========  ========  ==========  =================  ============
 
-The outline is fixed at RTL freeze.
+The row of run r05 takes the placed cell area after scan (2.70 mm2; 2.54 mm2
+at synthesis) of commit 9408ae1; the starting utilization over that L is
+58.5 %. The outline is fixed at RTL freeze.
 
 8.2 Regions
 -----------

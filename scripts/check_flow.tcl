@@ -137,11 +137,9 @@ if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  if {$stage eq "routed"} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  # A DEF carries no global-route data, so every stage is timed on the
+  # placement estimate; sign-off extracts the routed wires itself.
+  estimate_parasitics -placement
 }
 # the timer keeps seconds
 finding setup_slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] "ns, worst setup slack at either corner"

@@ -153,9 +153,9 @@ check-selftest:
 # FLOW_LAST names the last stage that the flow reached, and FLOW_STAGE its kind
 # (placed, cts, grouted, routed). Misses that signoff/pending lists under a
 # flow- key are shown as pending; any other fails.
-FLOW_LAST       ?= $(GROUTED)
-FLOW_STAGE      ?= grouted
-FLOW_DRC        ?= $(FLOW)/reports/route_drc.rpt
+FLOW_LAST       ?= $(ROUTED)
+FLOW_STAGE      ?= routed
+FLOW_DRC        ?= $(FLOW)/reports/5_2_route_drc.rpt
 
 .PHONY: check-flow check-flow-bad
 
