@@ -4,8 +4,10 @@
 # Sourced by every layout stage after the constraints (PNR_OPTIONS).
 
 # repair on extracted parasitics, routed and extracted again in rounds
-proc routed_repair {rules} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules]
+proc routed_repair {rules setup_margin hold_margin slew_margin cap_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
 # opens, shorts and dangling wires of the routed design
