@@ -125,6 +125,7 @@ module t2p_merge
   logic [3:0]           own_dec;
   logic [5:0]           own_layers;
   logic [5:0]           cur_layer;
+  logic                 last_layer_q;
   logic                 at_prec_start;
 
   // chunk pool
@@ -215,43 +216,77 @@ module t2p_merge
   assign push_rob        = own_valid & (rf_count[main_sel] != '0) & (rb_count < 3'(RB_DEPTH));
   assign push            = push_rob | (xfer_bypass != '0);
   assign push_record     = push_rob ? rob_record : bypass_record;
-  assign push_last_layer = cur_layer == (own_layers - 6'd1);
+  assign push_last_layer = last_layer_q;
   assign push_prec_end   = push & push_record.last & push_last_layer;
 
-  // next precinct's owner
-  logic          next_avail;
-  logic [3:0]    next_decoder;
-  logic [5:0]    next_layers;
+  // Owner of the next cycle. Both candidates, the precinct at the release
+  // pointer and the one after it, are looked up ahead of the push, so that
+  // the precinct end only selects between them.
+  logic [4:0]    after_rel;
+  logic          after_avail;
+  logic [3:0]    after_decoder;
+  logic [5:0]    after_layers;
+  logic          first_avail;
+  logic [3:0]    first_decoder;
+  logic [5:0]    first_layers;
   logic          own_valid_next;
   logic [3:0]    own_dec_next;
   logic [5:0]    own_layers_next;
   logic [4:0]    bp_rel_next;
 
+  assign after_rel = bp_rel + 5'd1;
+
   always_comb begin
-    bp_rel_next = bp_rel;
-    if (push_prec_end) begin
-      bp_rel_next = bp_rel + 5'd1;
-    end
-    next_avail = (bp_rel_next != bp_wr) | bp_push;
-    if (bp_rel_next != bp_wr) begin
-      next_decoder = bp_mem[bp_rel_next[3:0]].decoder;
-      next_layers  = bp_mem[bp_rel_next[3:0]].layers;
+    after_avail = (after_rel != bp_wr) | bp_push;
+    if (after_rel != bp_wr) begin
+      after_decoder = bp_mem[after_rel[3:0]].decoder;
+      after_layers  = bp_mem[after_rel[3:0]].layers;
     end else begin
-      next_decoder = bprec.decoder;
-      next_layers  = bprec.layers;
+      after_decoder = bprec.decoder;
+      after_layers  = bprec.layers;
     end
-    own_valid_next  = own_valid;
-    own_dec_next    = own_dec;
-    own_layers_next = own_layers;
-    if (push_prec_end | ~own_valid) begin
-      own_valid_next  = next_avail;
-      own_dec_next    = next_decoder;
-      own_layers_next = next_layers;
+    first_avail = (bp_rel != bp_wr) | bp_push;
+    if (bp_rel != bp_wr) begin
+      first_decoder = bp_mem[bp_rel[3:0]].decoder;
+      first_layers  = bp_mem[bp_rel[3:0]].layers;
+    end else begin
+      first_decoder = bprec.decoder;
+      first_layers  = bprec.layers;
     end
   end
 
-  assign owner_same = own_dec_next == own_dec;
-  assign flush      = push_prec_end & ~(own_valid_next & owner_same);
+  always_comb begin
+    bp_rel_next     = bp_rel;
+    own_valid_next  = own_valid;
+    own_dec_next    = own_dec;
+    own_layers_next = own_layers;
+    if (push_prec_end) begin
+      bp_rel_next     = after_rel;
+      own_valid_next  = after_avail;
+      own_dec_next    = after_decoder;
+      own_layers_next = after_layers;
+    end else if (~own_valid) begin
+      own_valid_next  = first_avail;
+      own_dec_next    = first_decoder;
+      own_layers_next = first_layers;
+    end
+  end
+
+  assign owner_same = after_decoder == own_dec;
+  assign flush      = push_prec_end & ~(after_avail & owner_same);
+
+  // layer count of the next cycle and its last-layer flag
+  logic [5:0]    cur_layer_next;
+  logic          last_layer_next;
+
+  always_comb begin
+    cur_layer_next = cur_layer;
+    if (push & push_record.last) begin
+      cur_layer_next = push_last_layer ? 6'd0 : cur_layer + 6'd1;
+    end
+  end
+
+  assign last_layer_next = cur_layer_next == (own_layers_next - 6'd1);
 
   // ===========================================================================
   // Pointer helpers
@@ -774,6 +809,7 @@ module t2p_merge
       own_dec       <= '0;
       own_layers    <= '0;
       cur_layer     <= '0;
+      last_layer_q  <= 1'b0;
       at_prec_start <= 1'b1;
       merge_rec     <= 1'b0;
     end else begin
@@ -788,15 +824,10 @@ module t2p_merge
       own_dec    <= own_dec_next;
       own_layers <= own_layers_next;
       merge_rec  <= push;
+      cur_layer    <= cur_layer_next;
+      last_layer_q <= last_layer_next;
       if (push) begin
         at_prec_start <= push_prec_end;
-        if (push_record.last) begin
-          if (push_last_layer) begin
-            cur_layer <= '0;
-          end else begin
-            cur_layer <= cur_layer + 6'd1;
-          end
-        end
       end
     end
   end
