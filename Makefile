@@ -32,6 +32,8 @@ PLACED      := $(FLOW)/3_3_detail_place
 CTS         := $(FLOW)/4_cts
 GROUTED     := $(FLOW)/5_1_global_route
 ROUTED      := $(FLOW)/5_2_route
+ECO         := $(FLOW)/5_3_eco
+FINAL       := $(FLOW)/6_final
 REPORTS     := $(FLOW)/reports
 
 # PNR_OPTIONS may name a Tcl file of the layout tool's own settings, which
@@ -47,7 +49,8 @@ include scripts/checks.mk
 include tools/equiv.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
-        check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow
+        check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
+        eco final signoff
 
 all: flow checks
 
@@ -88,12 +91,14 @@ place: $(PLACED).odb
 cts: $(CTS).odb
 global-route: $(GROUTED).odb
 route: $(ROUTED).odb
+eco: $(ECO).odb
+final: $(FINAL).gds
 
 $(FLOW)/floorplan.json: flow/floorplan.py flow/flow_settings.py $(SETTINGS) $(NETLIST)
 	$(PYTHON) flow/floorplan.py --settings $(SETTINGS) --netlist $(NETLIST) \
 	  $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS))) --json $@ --tcl $(FLOW)/floorplan_geometry.tcl
 
-$(FLOW)/2_1_floorplan.odb: flow/floorplan.tcl flow/load.tcl $(FLOW)/floorplan.json
+$(FLOW)/2_1_floorplan.odb: flow/floorplan.tcl flow/load.tcl $(PNR_OPTIONS) $(FLOW)/floorplan.json
 	$(STAGE_ENV) START=$(NETLIST) $(TIMED) $(PINNED) $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_1_floorplan.log; exit 1; }
 
@@ -172,6 +177,29 @@ $(ROUTED).odb: flow/detail_route.tcl flow/report_timing.tcl $(GROUTED).odb
 	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage route --out $(REPORTS)/route_paths.txt \
 	  --title "Late paths at detailed route: slow corner, propagated clocks, extracted" > /dev/null
 
+# The last repair runs as a stage of its own on the routed database.
+$(ECO).odb: flow/eco.tcl flow/report_timing.tcl $(ROUTED).odb
+	$(STAGE_ENV) START=$(ROUTED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
+	grep "^eco:" $(LOGS)/5_3_eco.log
+	grep -A6 "^timing" $(LOGS)/5_3_eco.log
+
+# The final stage starts from the repaired database; the GDS takes every
+# cell's and memory's drawn layout from the kit.
+$(FINAL).odb: flow/final.tcl flow/report_timing.tcl $(ECO).odb
+	$(STAGE_ENV) START=$(ECO).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	grep -A6 "^timing" $(LOGS)/6_final.log
+	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage final --out $(REPORTS)/final_paths.txt \
+	  --title "Late paths at the final stage: slow corner, propagated clocks, extracted" > /dev/null
+
+$(FINAL).gds: scripts/stream_gds.py $(FINAL).odb
+	$(PINNED) $(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL).def --top $(TOP) --map $(KIT)/platform/sg13g2.map \
+	  $(addprefix --lef ,$(KIT_LEFS)) --gds $(KIT)/gds/sg13g2_stdcell.gds \
+	  $(addprefix --gds $(KIT)/gds/,$(addsuffix .gds,$(shell cat $(KIT_STAMP) 2>/dev/null))) \
+	  --out $@ > $(LOGS)/6_stream.log 2>&1 || { grep -v "^Warning: No mapping" $(LOGS)/6_stream.log | tail -20; exit 1; }
+	grep "^stream:" $(LOGS)/6_stream.log
+
 routed-picture: $(FLOW)/$(TOP)_routed.png
 
 $(FLOW)/$(TOP)_routed.png: scripts/picture.tcl $(ROUTED).odb
@@ -236,6 +264,19 @@ test: cases
 
 early: $(PLACED).odb
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
+
+# The whole sign-off on the final GDS, then the project's own checks on the
+# same layout. Both run to the end, so that one run gives every miss.
+SIGNOFF_LOG  ?= build/signoff_$(TOP).log
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
+
+signoff: $(FINAL).gds cases
+	status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
+	tail -1 $(SIGNOFF_LOG); \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

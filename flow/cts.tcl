@@ -152,17 +152,45 @@ foreach entry $early_clocks {
 }
 
 # =============================================================================
+# Strong drivers on the early branches
+# =============================================================================
+# An early branch runs a few hundred um to its SRAMs. Behind a small leaf
+# buffer of the tree builder, an SRAM clock reached its pin 0.47 ns after the
+# capture registers' clock in run r07, and the slow edge lengthened the read
+# as well. The driver of each early branch takes a larger buffer or inverter;
+# the drivers ahead of it stay, because they feed registers as well.
+set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+                  sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8}
+set early_drivers {}
+foreach entry $early_clocks {
+  set driver [driver_pin [[lindex $entry 0] getNet]]
+  if {$driver ne "NULL"} {
+    lappend early_drivers [$driver getInst]
+  }
+}
+set early_resized 0
+foreach inst [lsort -unique $early_drivers] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $early_strong $master]} {
+    replace_cell [$inst getName] [dict get $early_strong $master]
+    incr early_resized
+  }
+}
+puts "cts: $early_resized drivers of early branches resized"
+
+# =============================================================================
 # Repair behind the tree
 # =============================================================================
 # The constraints are read again with the tree built: clocks propagate, and
 # the port budgets count from the clock's mean arrival at the registers.
-# Hold into the SRAMs' inputs needs the margin of 0.1 ns.
+# Hold into the SRAMs' inputs needs a margin of 0.1 ns.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $kit_dir/platform/setRC.tcl
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
 
 
 # clock and repair buffers of one decoder are legalized inside its region

@@ -10,7 +10,8 @@ set_thread_count $place_threads
 # Design repair
 # =============================================================================
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/join_groups.tcl
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement

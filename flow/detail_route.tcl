@@ -24,7 +24,7 @@ detailed_route -droute_end_iter 64 -verbose 1
 # (PNR_OPTIONS) gives it as routed_repair; without it the route is reported
 # as it stands.
 if {[llength [info commands routed_repair]]} {
-  routed_repair $rc_rules
+  routed_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
 } else {
   puts "route: no routed repair step is given; timing is reported as routed"
 }

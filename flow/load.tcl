@@ -53,6 +53,26 @@ read_sdc $::env(SDC)
 source $kit_dir/platform/setRC.tcl
 set block [ord::get_db_block]
 
+# =============================================================================
+# Via resistance
+# =============================================================================
+# The platform's RC script sets each via to a tenth of the technology LEF's
+# resistance, and a saved database keeps that. Sign-off extracts with the
+# LEF's values, so every stage puts them back before it estimates or extracts.
+set tech      [ord::get_db_tech]
+set lef_layer ""
+set lef_cut   0
+foreach line [split [read [open $kit_dir/lef/sg13g2_tech.lef]] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set lef_layer $name
+    set lef_cut   0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set lef_cut 1
+  } elseif {$lef_cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [$tech findLayer $lef_layer] setResistance $ohms
+  }
+}
+
 if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
   source $::env(PNR_OPTIONS)
 }

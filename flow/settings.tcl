@@ -68,6 +68,11 @@ set place_threads          8
 # setup slack that repair aims for on placement estimates
 set setup_margin_placed    0.0
 
+# Sign-off reads slew and load up to 10% over the flow's extraction, so
+# design repair keeps that much in hand.
+set slew_margin            15
+set cap_margin             15
+
 # planned trees of resets and test controls
 set tree_fanout            8
 set tree_min_loads         1000
@@ -79,4 +84,13 @@ set tree_inverter          sg13g2_inv_4
 # Routing
 # =============================================================================
 set route_threads          8
+
+# Margins of the repairs behind the tree. The routed layout of run r05 met
+# timing in the flow (+0.002 ns) and missed by 0.33 ns setup at the slow
+# corner and 0.12 ns hold at the fast one in sign-off, which extracts at
+# maximum and minimum RC.
+set setup_margin_cts       0.25
+set hold_margin_cts        0.1
+set setup_margin_routed    0.25
+set hold_margin_routed     0.08
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -44,18 +44,20 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--congestion", help="congestion report of global routing")
     parser.add_argument("--drc", help="violation report of detailed routing")
+    parser.add_argument("--spef", help="extracted parasitics of a routed layout")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    for path in (args.database, args.sdc):
+    for path in [args.database, args.sdc] + ([args.spef] if args.spef else []):
         if not os.path.exists(path):
             print(f"FAIL: {path} is missing")
             return 1
 
-    env = dict(os.environ, KIT_DIR=args.kit, STAGE=args.stage, DATABASE=args.database, SDC=args.sdc)
+    env = dict(os.environ, KIT_DIR=args.kit, STAGE=args.stage, DATABASE=args.database, SDC=args.sdc,
+               SPEF=args.spef or "")
     try:
         run = subprocess.run([args.openroad, "-no_init", "-exit", "scripts/check_flow.tcl"], env=env,
                              capture_output=True, text=True, timeout=args.timeout)

@@ -135,10 +135,16 @@ if {$stage eq "routed"} {
 # =============================================================================
 if {$stage eq "placed"} {
   estimate_parasitics -placement
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  if {![file exists $::env(SPEF)]} {
+    error "the parasitics $::env(SPEF) are missing"
+  }
+  read_spef $::env(SPEF)
 } else {
   set_propagated_clock [all_clocks]
-  # A DEF carries no global-route data, so every stage is timed on the
-  # placement estimate; sign-off extracts the routed wires itself.
+  # A DEF carries no global-route data, so a stage without extracted
+  # parasitics is timed on the placement estimate.
   estimate_parasitics -placement
 }
 # the timer keeps seconds

@@ -19,7 +19,8 @@ SCAN_DEF        ?= $(PLACED).def
 STITCH_LOG      ?= $(LOGS)/3_2_scan_stitch.log
 FINAL_GDS       ?= $(FLOW)/6_final.gds
 FINAL_LAYOUT    ?= $(FLOW)/6_final.def
-FINAL_SPEF       = $(FLOW)/6_final_$(1).spef
+# one typical extraction serves every corner of the clock checks
+FINAL_SPEF       = $(FLOW)/6_final.spef
 # PARASITICS = placement reads a placed layout with the placement estimate
 PARASITICS      ?=
 
@@ -28,9 +29,10 @@ CLOCK_ENV        = KIT_DIR=$(KIT) LAYOUT=$(FINAL_LAYOUT) \
                    PARASITICS=$(if $(PARASITICS),$(PARASITICS),$(call FINAL_SPEF,$(1)))
 
 .PHONY: own-checks check-scan check-xcheck check-xcheck-rtl check-xcheck-netlist check-topmetal2 \
-        check-clock-slew check-clock-report check-selftest
+        check-clock-slew check-clock-report check-selftest check-final-shapes check-final-floorplan
 
-own-checks: check-scan check-xcheck check-topmetal2 check-clock-slew check-clock-report
+own-checks: check-scan check-xcheck check-topmetal2 check-clock-slew check-clock-report check-final-shapes \
+            check-final-floorplan
 
 need-simulator = $(if $(and $(SIM_RUN_RTL),$(SIM_RUN_GATES)),,$(error SIM_RUN_RTL and SIM_RUN_GATES are not set in tools/tools.mk))
 
@@ -68,6 +70,19 @@ check-xcheck-netlist: $(NETLIST) $(STITCHED)
 	  --sim "$(SIM_RUN_GATES)" --timeout $(CHECK_TIMEOUT) --plusargs "$(RESET_LENGTHS)" $(NETLIST) | tee $(CHECKS_OUT)/xcheck_synth.log
 	$(PYTHON) scripts/xcheck.py --kit $(KIT) --tb scripts/xcheck_tb.sv --out $(CHECKS_OUT)/xcheck_stitched \
 	  --sim "$(SIM_RUN_GATES)" --timeout $(CHECK_TIMEOUT) --plusargs "$(RESET_LENGTHS)" $(STITCHED) | tee $(CHECKS_OUT)/xcheck_stitched.log
+
+# =============================================================================
+# Final netlist and outline
+# =============================================================================
+check-final-shapes:
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/check_release_shapes.py --kit $(KIT) $(FLOW)/6_final.v | tee $(CHECKS_OUT)/final_shapes.log
+
+check-final-floorplan:
+	mkdir -p $(CHECKS_OUT)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
+	  $(KIT_LEFS) $(FINAL_LAYOUT) 2>&1 | tee $(CHECKS_OUT)/final_floorplan.log | grep -v "^\[INFO ODB\|^OpenROAD\|^Features"
+	grep -q "^floorplan check: PASS" $(CHECKS_OUT)/final_floorplan.log
 
 # =============================================================================
 # TopMetal2
@@ -153,16 +168,17 @@ check-selftest:
 # FLOW_LAST names the last stage that the flow reached, and FLOW_STAGE its kind
 # (placed, cts, grouted, routed). Misses that signoff/pending lists under a
 # flow- key are shown as pending; any other fails.
-FLOW_LAST       ?= $(ROUTED)
+FLOW_LAST       ?= $(FINAL)
 FLOW_STAGE      ?= routed
-FLOW_DRC        ?= $(FLOW)/reports/5_2_route_drc.rpt
+FLOW_DRC        ?= $(FLOW)/reports/5_3_eco_drc.rpt
+FLOW_SPEF       ?= $(if $(filter routed,$(FLOW_STAGE)),$(FINAL).spef)
 
 .PHONY: check-flow check-flow-bad
 
 check-flow:
 	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_flow.py --database $(FLOW_LAST).def --stage $(FLOW_STAGE) --kit $(KIT) \
-	  --sdc $(SDC_FUNC) --congestion $(FLOW)/reports/congestion.rpt --drc $(FLOW_DRC) \
+	  --sdc $(SDC_FUNC) --congestion $(FLOW)/reports/congestion.rpt --drc $(FLOW_DRC) $(if $(FLOW_SPEF),--spef $(FLOW_SPEF)) \
 	  --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow.log
 
 # The spoiled placed layout of check-floorplan-bad holds a macro turned 90

@@ -11,7 +11,8 @@ patience = 3
 # =============================================================================
 [files]
 synth = "build/flow/synth/sacile_t2p.v"
-def   = "build/flow/3_3_detail_place.def"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -110,3 +111,11 @@ reason = "a select opens a transfer by itself, and the access does not depend on
 [[goal]]
 figure = "bench_records_per_kcycle"
 min    = 500
+
+# =============================================================================
+# Decks
+# =============================================================================
+# The extra rules run on one core and take hours at this size; a release
+# run of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : last timing repair on the routed layout
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/report_timing.tcl
+set_thread_count $route_threads
+file mkdir $flow_dir/reports
+set rc_rules $kit_dir/platform/rcx_patterns.rules
+
+# =============================================================================
+# Repair
+# =============================================================================
+# The fillers come out so that repair finds room beside its paths, and the
+# rounds of repair, route and extraction run once more from the routed
+# layout.
+remove_fillers
+if {![llength [info commands routed_repair]]} {
+  error "eco: no routed repair step is given in the options file"
+}
+routed_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
+
+# =============================================================================
+# Fillers and last route
+# =============================================================================
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
+  set report [open $flow_dir/reports/5_3_eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "eco: $violations violations left by the router"
+puts "eco: [check_antennas -report_file $flow_dir/reports/5_3_eco_antennas.rpt] antenna violations"
+if {[llength [info commands routed_wiring_check]]} {
+  routed_wiring_check
+}
+
+write_db $flow_dir/5_3_eco.odb
+write_def $flow_dir/5_3_eco.def
+
+# =============================================================================
+# Reports
+# =============================================================================
+extract_parasitics -for_timing -ext_model_file $rc_rules
+puts "timing after the routed repair, propagated clocks, extracted, corners $corners"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_design_area
+write_timing eco
