@@ -10,6 +10,16 @@ proc routed_repair {rules setup_margin hold_margin slew_margin cap_margin} {
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
+# The last repair on the routed layout keeps a round for any gain and runs
+# more rounds: with the default rule, round 1 was undone on a single -1.7 ns
+# endpoint, and with these six rounds the flow read +0.46 ns.
+proc eco_repair {rules setup_margin hold_margin slew_margin cap_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+    -all_gains -more_rounds -rounds 6
+}
+
 # opens, shorts and dangling wires of the routed design
 proc routed_wiring_check {} {
   check_wiring
