@@ -48,24 +48,35 @@ proc clock_root {net} {
   return ""
 }
 
-# a first synchronizer stage takes its data from another clock, a port or a tie
+# A first synchronizer stage takes its data from another clock, a port or a
+# tie. Placement buffers the shared tie nets, so the data is traced back
+# through buffers and inverters.
 proc first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+  for {set depth 0} {$depth < 256} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
     }
-    set driver [$iterm getInst]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_tie* $master]} {
       return 1
     }
-    if {[string match sg13g2_sdf* $master] && [clock_root [[$driver findITerm CLK] getNet]] ne $clock} {
-      return 1
+    if {[string match sg13g2_sdf* $master]} {
+      return [expr {[clock_root [[$driver findITerm CLK] getNet]] ne $clock}]
     }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }

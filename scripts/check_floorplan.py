@@ -364,19 +364,22 @@ def clock_root(net, depth=0):
 
 
 def first_stage(inst, clock):
-    """A flop whose data comes from another clock, a port or a tie cell."""
+    """A flop whose data comes from another clock, a port or a tie cell, through buffers and inverters."""
     net = inst.findITerm("D").getNet()
-    if net is None or net.getBTerms():
-        return True
-    for iterm in net.getITerms():
-        if not iterm.isOutputSignal():
-            continue
-        driver = iterm.getInst()
-        master = driver.getMaster().getName()
+    for _ in range(256):
+        if net is None or net.getBTerms():
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return True
+        master = drivers[0].getMaster().getName()
         if master.startswith("sg13g2_tie"):
             return True
-        if master.startswith("sg13g2_sdf") and clock_root(driver.findITerm("CLK").getNet()) != clock:
-            return True
+        if master.startswith("sg13g2_sdf"):
+            return clock_root(drivers[0].findITerm("CLK").getNet()) != clock
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return False
+        net = drivers[0].findITerm("A").getNet()
     return False
 
 
