@@ -30,6 +30,14 @@ if {[llength [info commands routed_repair]]} {
 }
 
 # =============================================================================
+# Antennas
+# =============================================================================
+# Sign-off's antenna check found an SRAM address net at a ratio of 215
+# against 200 where the router's own check passed, so diodes go in with a
+# fifth of the ratio in hand, before the fillers take the free sites.
+repair_antennas -ratio_margin 20
+
+# =============================================================================
 # Fillers
 # =============================================================================
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b). A

@@ -14,12 +14,20 @@ set rc_rules $kit_dir/platform/rcx_patterns.rules
 # =============================================================================
 # The fillers come out so that repair finds room beside its paths, and the
 # rounds of repair, route and extraction run once more from the routed
-# layout.
+# layout, as a step of the router's own (eco_repair in PNR_OPTIONS).
 remove_fillers
-if {![llength [info commands routed_repair]]} {
-  error "eco: no routed repair step is given in the options file"
+if {![llength [info commands eco_repair]]} {
+  error "eco: no last repair step is given in the options file"
 }
-routed_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
+eco_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# Sign-off's antenna check found an SRAM address net at a ratio of 215
+# against 200 where the router's own check passed, so diodes go in with a
+# fifth of the ratio in hand, before the fillers take the free sites.
+repair_antennas -ratio_margin 20
 
 # =============================================================================
 # Fillers and last route

@@ -68,10 +68,10 @@ set place_threads          8
 # setup slack that repair aims for on placement estimates
 set setup_margin_placed    0.0
 
-# Sign-off reads slew and load up to 10% over the flow's extraction, so
-# design repair keeps that much in hand.
-set slew_margin            15
-set cap_margin             15
+# Sign-off reads wire load about 12% over the flow's extraction, so design
+# repair keeps more than that in hand.
+set slew_margin            20
+set cap_margin             20
 
 # planned trees of resets and test controls
 set tree_fanout            8
@@ -85,12 +85,14 @@ set tree_inverter          sg13g2_inv_4
 # =============================================================================
 set route_threads          8
 
-# Margins of the repairs behind the tree. The routed layout of run r05 met
-# timing in the flow (+0.002 ns) and missed by 0.33 ns setup at the slow
-# corner and 0.12 ns hold at the fast one in sign-off, which extracts at
-# maximum and minimum RC.
-set setup_margin_cts       0.25
+# Margins of the repairs behind the tree. Sign-off extracts at maximum and
+# minimum RC and read setup 0.25 to 0.41 ns under the flow's figure on the
+# layouts of runs r05 and r09, and hold 0.12 ns under it at the fast corner.
+set setup_margin_cts       0.4
+# Sign-off holds clock pins to 150 ps of slew at the typical corner, which
+# is about 240 ps at the slow one; the tree aims under that.
+set clock_slew_max         0.22
 set hold_margin_cts        0.1
-set setup_margin_routed    0.25
+set setup_margin_routed    0.45
 set hold_margin_routed     0.08
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
