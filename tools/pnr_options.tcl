@@ -20,6 +20,12 @@ proc eco_repair {rules setup_margin hold_margin slew_margin cap_margin} {
     -all_gains -more_rounds -rounds 6
 }
 
+# Options of the tree builder: a slew limit at the register clock pins. A
+# clock-path max transition in its place set a looser aim (0.41 ns reached).
+proc tree_options {sink_slew} {
+  list -max_sink_slew $sink_slew
+}
+
 # opens, shorts and dangling wires of the routed design
 proc routed_wiring_check {} {
   check_wiring
