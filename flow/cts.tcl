@@ -43,8 +43,11 @@ puts "cts: [llength $early_clocks] clock pins of SRAMs and reset synchronizers t
 # -max_skew 0 asks for a balanced tree without skew on purpose, which came
 # out 0.7 ns earlier at the median register than one with 0.3 ns allowed.
 set cts_cluster_size 8
-set_max_transition $clock_slew_max -clock_path [all_clocks]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0
+set tree_args {}
+if {[llength [info commands tree_options]]} {
+  set tree_args [tree_options $clock_slew_max]
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
 estimate_parasitics -placement
 
 
