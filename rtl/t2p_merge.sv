@@ -891,4 +891,13 @@ module t2p_merge
   assign mq_stamp      = rb_head.stamp;
   assign mq_fresh      = rb_head.fresh;
 
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_owner_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !own_valid |-> (bp_rel == bp_wr));
+
+  a_last_layer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    last_layer_q == (cur_layer == own_layers - 6'd1));
+
 endmodule
