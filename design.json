@@ -79,7 +79,8 @@
    "+test=overflow +seed=7",
    "+test=backpressure +seed=8",
    "+test=registers +seed=9",
-   "+test=seek +seed=10"
+   "+test=seek +seed=10",
+   "+test=malformed +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

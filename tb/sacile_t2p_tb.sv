@@ -875,6 +875,75 @@ module sacile_t2p_tb;
     check_reg(REG_DESC_COUNT, meta("syn42", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");
   endtask
 
+  // Malformed streams. Without COD, with a QCD short of one subband and with
+  // a TLM length that disagrees with Psot, a frame is dropped without stopping
+  // the block, and the next frame runs. The QCD case is parsed while the frame
+  // before it is still dispatched. A PLT entry one byte longer than its packet
+  // stops the block until a core reset.
+  task automatic test_malformed();
+    power_up();
+    run_rejected_frame("no_cod", 0, BASE_A);
+    check_running("no_cod");
+
+    queue_frame("small", 1, BASE_B);
+    queue_frame("short_qcd", 0, BASE_A);
+    parity_next = !parity_next;
+    wait_irq(32'h1 << IRQ_UNSUPPORTED);
+    $display("[test] short_qcd rejected with %0d descriptors of small still owed", u_checker.outstanding());
+    if (u_checker.outstanding() == 0) fail("short_qcd was rejected only after small had ended");
+    wait_descriptors("small ahead of short_qcd");
+    close_frames(meta("small", META_IRQ) | meta("short_qcd", META_IRQ), -1);
+    check_running("short_qcd");
+
+    run_rejected_frame("bad_tlm", 0, BASE_A);
+    check_running("bad_tlm");
+    run_frame("small", 0, BASE_A);
+    check_reg(REG_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF, "FRAME_COUNT");
+    check_reg(REG_DESC_COUNT, 2 * meta("small", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");
+
+    run_stopping_frame("bad_plt", 1, BASE_B);
+    u_resets.pulse(1, 0, 0);
+    wait_core_ready();
+    configure();
+    run_frame("small", 0, BASE_A);
+  endtask
+
+  task automatic check_running(input string name);
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    if (data[STATUS_STOPPED] || !data[STATUS_START_READY])
+      fail($sformatf("STATUS %h after %s, expected running and ready for a frame", data, name));
+  endtask
+
+  // A frame that must stop the block: its interrupt, STATUS.stopped and no
+  // new AR. Descriptors built before the stop may still be sent, so they are
+  // counted and not checked.
+  task automatic run_stopping_frame(input string name, input int slot, input logic [31:0] base);
+    logic [31:0] data;
+    logic [31:0] frames_before;
+    longint      ar_before;
+    load_meta(name);
+    read_reg(REG_FRAME_COUNT, frames_before);
+    if (meta(name, META_IRQ) != (32'h1 << IRQ_HEADER_ERROR))
+      fail($sformatf("case %s expects interrupt bits %h", name, meta(name, META_IRQ)));
+    u_checker.unchecked = 1;
+    queue_frame(name, slot, base);
+    wait_irq(meta(name, META_IRQ));
+    read_reg(REG_STATUS, data);
+    if (!data[STATUS_STOPPED]) fail($sformatf("STATUS %h does not show stopped after %s", data, name));
+    ar_before = u_fabric.ar_count;
+    core_cycles(1000);
+    if (u_fabric.ar_count != ar_before)
+      fail($sformatf("%0d AR issued while stopped after %s", u_fabric.ar_count - ar_before, name));
+    read_reg(REG_IRQ_STATUS, data);
+    if (data !== meta(name, META_IRQ)) fail($sformatf("IRQ_STATUS %h after %s, expected %h", data, name,
+                                                      meta(name, META_IRQ)));
+    pclk_cycles(IRQ_DELAY);
+    if (apb_irq !== 1'b1) fail("apb_irq low with header_error set");
+    check_reg(REG_FRAME_COUNT, frames_before, 32'hFFFF_FFFF, "FRAME_COUNT after the stop");
+    $display("[test] %s stopped the block, %0d descriptors sent before the stop", name, u_checker.unchecked_count);
+  endtask
+
   // Index overflow, then empty packets with the first fetch probed
   task automatic test_overflow();
     power_up();
@@ -1060,6 +1129,7 @@ module sacile_t2p_tb;
       "both_resets":  test_both_resets();
       "bus_error":    test_bus_error();
       "unsupported":  test_unsupported();
+      "malformed":    test_malformed();
       "overflow":     test_overflow();
       "backpressure": test_backpressure();
       "registers":    test_registers();

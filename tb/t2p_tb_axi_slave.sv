@@ -210,8 +210,14 @@ module t2p_tb_axi_slave #(
   // ===========================================================================
   // Block reset: bursts already accepted now belong to the old frame
   // ===========================================================================
+  // Nothing is judged or accepted until the fabric reset has been applied
+  // once, because the AR register powers up in any state
+  bit reset_seen;
+
   // The fabric is not reset with the block, so these bursts stay owed. Their
-  // beats are poisoned from here on, because the block must drop them.
+  // beats are poisoned from here on, because the block must drop them. An AR
+  // held at a core reset is owed only while the fabric runs out of reset,
+  // since a fabric reset clears the AR register.
   always @(negedge core_rst_n) begin
     stale_at_assert     = 0;
     stale_ids_at_assert = 0;
@@ -222,8 +228,8 @@ module t2p_tb_axi_slave #(
         stale_at_assert++;
       end
     end
-    held_ar         = arvalid;
-    held_at_assert  = arvalid;
+    held_ar         = reset_seen && aresetn && arvalid;
+    held_at_assert  = held_ar;
     stop_watch      = 0;
     error_countdown = 0;
   end
@@ -260,6 +266,7 @@ module t2p_tb_axi_slave #(
 
   always @(posedge clk or negedge aresetn) begin
     if (!aresetn) begin
+      reset_seen           = 1;
       fabric_release_cycle = cycle;
       for (int id = 0; id < 16; id++) queue[id].delete();
       held_ar         = 0;
@@ -275,11 +282,13 @@ module t2p_tb_axi_slave #(
       cycle = cycle + 1;
       reset_edges = core_rst_n ? 0 : reset_edges + 1;
 
-      check_address_channel();
-      if (arvalid && arready) accept_burst();
-      if (!rready && cycle > fabric_release_cycle + 4) report("m_axi_rready low");
-      if (rvalid && rready) retire_beat();
-      if (!rvalid || rready) offer_beat();
+      if (reset_seen) begin
+        check_address_channel();
+        if (arvalid && arready) accept_burst();
+        if (!rready && cycle > fabric_release_cycle + 4) report("m_axi_rready low");
+        if (rvalid && rready) retire_beat();
+        if (!rvalid || rready) offer_beat();
+      end
 
       if (ids_busy() > max_ids_busy) max_ids_busy = ids_busy();
       stall_active = cycle < stall_until;

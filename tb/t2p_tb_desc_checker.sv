@@ -28,6 +28,7 @@ module t2p_tb_desc_checker #(
   int burst_min  = 20;
   int burst_max  = 400;
   bit calm       = $test$plusargs("calm");
+  bit unchecked  = 0;
 
   // ===========================================================================
   // State seen by the test
@@ -38,6 +39,7 @@ module t2p_tb_desc_checker #(
   longint frames_done;
   longint last_accept_cycle;
   longint stall_cycles;
+  longint unchecked_count;
 
   // ===========================================================================
   // Frames queued for checking
@@ -165,7 +167,8 @@ module t2p_tb_desc_checker #(
     if (active && active_received != active_count) begin
       $display("[desc] frame %s dropped after %0d of %0d descriptors", active_path, active_received, active_count);
     end
-    active = 0;
+    active    = 0;
+    unchecked = 0;
     pending_path.delete();
     pending_base.delete();
     pending_parity.delete();
@@ -203,6 +206,10 @@ module t2p_tb_desc_checker #(
     int          key;
     accepted_total++;
     last_accept_cycle = cycle;
+    if (unchecked) begin
+      unchecked_count++;
+      return;
+    end
     if (!active) begin
       report($sformatf("unexpected descriptor, no frame open: %s", show(d)));
       return;
@@ -259,7 +266,7 @@ module t2p_tb_desc_checker #(
   logic        prev_valid;
   logic        prev_ready;
   logic [95:0] prev_data;
-  logic        prev_rst_n;
+  logic        prev_live;
   int          phase_left;
   bit          phase_high;
 
@@ -269,25 +276,35 @@ module t2p_tb_desc_checker #(
   // then still belong to the frame in flight, after that the port is idle
   int reset_edges;
 
+  // Nothing is judged until the core has seen its first reset. Before it the
+  // registers hold whatever state they powered up in, and the port rules do
+  // not apply.
+  bit reset_seen;
+  bit live;
+
   always @(posedge clk) begin
     cycle       = cycle + 1;
     reset_edges = core_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges == SAMPLE_EDGES + 1) drop_all();
+    if (reset_edges == SAMPLE_EDGES + 1) begin
+      reset_seen = 1;
+      drop_all();
+    end
+    live = reset_seen && reset_edges <= SAMPLE_EDGES;
     if (reset_edges > SAMPLE_EDGES && desc_valid)
       report("desc_valid high while the core is in reset");
-    if (reset_edges <= SAMPLE_EDGES && prev_rst_n && prev_valid && !prev_ready) begin
+    if (live && prev_live && prev_valid && !prev_ready) begin
       if (!desc_valid)
         report("desc_valid withdrawn before desc_ready");
       else if (desc_data !== prev_data)
         report("desc_data changed while waiting for desc_ready");
     end
-    if (reset_edges <= SAMPLE_EDGES && desc_valid && desc_ready) take(descriptor_t'(desc_data));
+    if (live && desc_valid && desc_ready) take(descriptor_t'(desc_data));
 
     if (!desc_ready) stall_cycles++;
     prev_valid <= desc_valid;
     prev_ready <= desc_ready;
     prev_data  <= desc_data;
-    prev_rst_n <= reset_edges <= SAMPLE_EDGES;
+    prev_live  <= live;
 
     if (long_stall && (stall_count > 0 || !phase_high)) begin
       if (phase_left <= 0) begin

@@ -106,6 +106,12 @@ SYNTHESIZED = {
     "short_qcd": (Layout(width=520, height=264, levels=3, layers=2,
                          qcd_style=2, guard=2, exponents=[13] * 10, qcd_values=9, tlm=0x60),
                   dict(include=0.3, more=0.5, longest=10), 6),
+    "bad_plt": (Layout(width=520, height=264, levels=3, layers=2, sop=True, eph=True,
+                       qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+                dict(include=0.5, more=0.5, longest=10), 7),
+    "bad_tlm": (Layout(width=520, height=264, levels=3, layers=2,
+                       qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+                dict(include=0.3, more=0.5, longest=10), 8),
     "stuffing": (Layout(width=256, height=256, levels=2, layers=20, sop=True, eph=True,
                         qcd_style=2, guard=2, exponents=[14] * 7, tlm=0x20,
                         tile_parts=[60, 60, 60], steer_ff=True),
@@ -115,17 +121,63 @@ SYNTHESIZED = {
 
 OPENJPEG = {"dci4k": dci.dci4k, "cprl2k": dci.cprl2k}
 
-# Main headers that the decoder cannot read, so it is not run on them
-MALFORMED = {"no_cod", "short_qcd"}
+
+# =============================================================================
+# Faults written into finished streams
+# =============================================================================
+def plt_entries(data):
+    # position and value of every Iplt entry of the first tile-part
+    start = data.index(b"\xff\x58")
+    length = int.from_bytes(data[start + 2:start + 4], "big")
+    entries = []
+    value = 0
+    first = start + 5
+    for position in range(start + 5, start + 2 + length):
+        value = (value << 7) | (data[position] & 0x7F)
+        if not data[position] & 0x80:
+            entries.append((first, position, value))
+            value = 0
+            first = position + 1
+    return entries
+
+
+def move_plt_byte(data):
+    # Packet 0 gains a byte that packet 1 loses, so the tile-part total still
+    # holds and only a header decoder can see the fault.
+    entries = plt_entries(data)
+    require(entries[0][0] == entries[0][1] and entries[1][0] == entries[1][1]
+            and entries[0][2] < 127 and entries[1][2] > 1, "bad_plt: first PLT entries not one byte each")
+    bad = bytearray(data)
+    bad[entries[0][0]] += 1
+    bad[entries[1][0]] -= 1
+    return bytes(bad)
+
+
+def change_tlm_length(data):
+    # low byte of the first tile-part's length in TLM (Ttlm of 16 bits, Ptlm of 32)
+    start = data.index(b"\xff\x55")
+    require(data[start + 5] == 0x60, "bad_tlm: TLM is not Stlm 0x60")
+    bad = bytearray(data)
+    bad[start + 6 + 2 + 3] ^= 0x04
+    return bytes(bad)
+
+
+FAULTS = {"bad_plt": move_plt_byte, "bad_tlm": change_tlm_length}
+
+# Main headers that the decoder cannot read, and streams with a written
+# fault, so it is not run on them
+MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm"}
 
 CASES = ["dci4k", "cprl2k", "syn42", "syn43", "overflow", "empty", "small",
-         "unsupported", "no_cod", "short_qcd", "stuffing"]
+         "unsupported", "no_cod", "short_qcd", "bad_plt", "bad_tlm", "stuffing"]
 
 
 def synthesized(name):
     layout, options, seed = SYNTHESIZED[name]
     start = time.monotonic()
     data, truth = synthesize(layout, random_plan(layout, seed, **options), seed)
+    if name in FAULTS:
+        data = FAULTS[name](data)
     return data, time.monotonic() - start, truth, layout
 
 
@@ -166,6 +218,7 @@ def check_case(name, result, truth):
     fault = type(result.fault).__name__ if result.fault else None
     expected_fault = {"syn43": "Unsupported", "unsupported": "Unsupported",
                       "no_cod": "Unsupported", "short_qcd": "Unsupported",
+                      "bad_plt": "HeaderError", "bad_tlm": "StreamError",
                       "overflow": "IndexOverflow"}.get(name)
     require(fault == expected_fault, f"{name}: model reports {fault} ({result.fault}),"
                                      f" {expected_fault} expected")
