@@ -260,7 +260,7 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # Sign-off entry points
 # =============================================================================
 test: cases
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 early: $(PLACED).odb
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early

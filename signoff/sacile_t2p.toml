@@ -98,6 +98,16 @@ reason = "held request and response words, taken only after the synchronized tog
 # Structure
 # =============================================================================
 [[allow]]
+what   = "constant_output"
+names  = ["m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_rready"]
+reason = "every burst is an 8-byte INCR burst with fixed attributes, and every beat has room reserved before its AR, so RREADY never falls"
+
+[[allow]]
+what   = "constant_output"
+names  = ["desc_data[79]", "desc_data[86]"]
+reason = "a band of a 4K frame is at most 2,048 samples or 64 code-blocks wide and high, so bit 6 of the descriptor's cb_x and cb_y is zero"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_penable", "apb_pprot"]
 reason = "a select opens a transfer by itself, and the access does not depend on its protection attributes"
