@@ -202,8 +202,8 @@ $(FINAL).gds: scripts/stream_gds.py $(FINAL).odb
 
 routed-picture: $(FLOW)/$(TOP)_routed.png
 
-$(FLOW)/$(TOP)_routed.png: scripts/picture.tcl $(ROUTED).odb
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(ROUTED).def PNG=$@ ROUTED=1 \
+$(FLOW)/$(TOP)_routed.png: scripts/picture.tcl $(FINAL).odb
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(FINAL).def PNG=$@ ROUTED=1 \
 	  $(PINNED) $(OPENROAD) -gui -exit scripts/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 	test -s $@
 

@@ -15,6 +15,10 @@ import flow_settings  # noqa: E402
 settings_path, floorplan_path, macros_path = sys.argv[1:4]
 lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
 defs = [path for path in sys.argv[4:] if path.endswith(".def")]
+# A final layout holds the tree, repair and antenna cells, so its utilization
+# and region densities are reported and not held to the placed design's
+# bounds, which apply before the tree.
+final = "--final" in sys.argv[4:]
 failures = []
 kinds = {}
 
@@ -111,7 +115,9 @@ note(f"starting utilization {start * 100:.1f}%, placed utilization {placed * 100
 # The plan sizes the L from the placed cell area after scan, so the target
 # is held to the placed design; the netlist's figure is only a first guess.
 target = settings["start_utilization"]
-if placed > target + 1e-6 or placed < target - 0.03:
+if final:
+    note("final layout: the utilization bound of the placed design is not judged")
+elif placed > target + 1e-6 or placed < target - 0.03:
     fail(f"placed utilization {placed * 100:.1f}% is not within 3 points under {target * 100:.0f}%")
 
 # =============================================================================
@@ -145,8 +151,10 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
+    # Some builds return the bounding box as an unreadable optional; the
+    # net's shapes are then all looked at.
     bound = wire.getBBox()
-    if bound is not None and overlap(box_of(bound), notch) == 0:
+    if hasattr(bound, "xMin") and overlap(box_of(bound), notch) == 0:
         continue
     for rect in wire_shapes(wire):
         if overlap(box_of(rect), notch) > 0:
@@ -281,7 +289,7 @@ for name, box in sorted(checked.items()):
         used += overlap(cell, box)
     density = used / free if free > 0 else 1.0
     note(f"{name:18s} {density * 100:5.1f}% of {free / 1e6:.3f} mm2")
-    if density > settings["region_density_max"] + 1e-6:
+    if not final and density > settings["region_density_max"] + 1e-6:
         fail(f"region {name} is {density * 100:.1f}% full, over {settings['region_density_max'] * 100:.0f}%")
 
 # =============================================================================

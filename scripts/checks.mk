@@ -81,7 +81,7 @@ check-final-shapes:
 check-final-floorplan:
 	mkdir -p $(CHECKS_OUT)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
-	  $(KIT_LEFS) $(FINAL_LAYOUT) 2>&1 | tee $(CHECKS_OUT)/final_floorplan.log | grep -v "^\[INFO ODB\|^OpenROAD\|^Features"
+	  $(KIT_LEFS) $(FINAL_LAYOUT) --final 2>&1 | tee $(CHECKS_OUT)/final_floorplan.log | grep -v "^\[INFO ODB\|^OpenROAD\|^Features"
 	grep -q "^floorplan check: PASS" $(CHECKS_OUT)/final_floorplan.log
 
 # =============================================================================
