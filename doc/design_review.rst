@@ -254,12 +254,14 @@ the same columns as the table above.
        and the RTL's POC check of a frame without COD reads counts left from
        an earlier frame.
      - minor
-     - Open: the RTL is to follow the specification's classes.
-     - Found by the mutant triage (survivor in the layer count).
+     - The marker reader raises unsupported for a stream without COD or with
+       a short QCD, as the specification's classes say.
+     - Bench run malformed (cases no_cod and short_qcd).
    * - DR-28
      - After the clock tree, reset removal into registers behind the decoders'
        clock gates misses hold by up to 0.84 ns, because the gated branches
        add about 2 ns of clock latency that the reset tree does not follow.
      - major
-     - Open: the reset tree must be timed against the gated branches.
-     - Flow check on the layout of 10ce630.
+     - The core reset synchronizers are clocked ahead of the register tree,
+       and hold repair after the tree covers removal at both corners.
+     - Sign-off run s02 (removal is part of the slack check).

@@ -380,13 +380,28 @@ Cell area (mm2)    A_L (mm2)   s (um)    Box (um)    Notch (um)         Source
                                          2,238
 2.1                6.42        1,134     3,401 x     1,134 x 1,134      estimate
                                          2,267
-2.70 placed        7.56        1,240     3,720 x     1,240 x 1,240      run r05
+2.69 placed        7.56        1,240     3,720 x     1,240 x 1,240      run r12
                                          2,480
 =================  ==========  ========  ==========  =================  ============
 
-The row of run r05 takes the placed cell area after scan (2.70 mm2; 2.54 mm2
-at synthesis) of commit 9408ae1; the starting utilization over that L is
-58.5 %. The outline is fixed at RTL freeze.
+The RTL is frozen at commit 76bbd05, and the outline with it. The row of run
+r12 takes the placed cell area after scan and repair (2.690 mm2; 2.115 mm2
+of cells and 0.426 mm2 of scan at synthesis). With the macros that needs an L
+of 4.573 / 0.62 = 7.376 mm2. The side is a multiple of the 30.24 um grid of
+rows and tracks, and the next step above that area is s = 1,239.84 um, so the
+outline is fixed as follows.
+
+=============================  ===========================
+Figure                         Value
+=============================  ===========================
+Bounding box                   3,719.52 x 2,479.68 um
+Notch at the northeast corner  1,239.84 x 1,239.84 um
+Core margin                    10.08 um
+L core area                    7.561 mm2
+Starting utilization           58.5 % at synthesis, 60.5 % placed (run r12)
+=============================  ===========================
+
+A later RTL change needs a reason from a report, a review or a failing test.
 
 8.2 Regions
 -----------

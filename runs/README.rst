@@ -14,9 +14,33 @@ r02    ea53f25    placement       -8.34      -6,720      -0.68   not run      n/
 r03    eccfa5d    synthesis       -0.65 est  n/a         n/a     n/a          n/a    122,763
 r04    10ce630    global route    -0.006     -0.006      +0.051  26,660       n/a    100,999
 r05    9408ae1    detailed route  +0.002     0           +0.002  446          0      101,012
+r06    922d7a6+   final stage     -0.819     -45.73      +0.080  221          0      101,012
+r07    67c99d3-   final stage     -0.126     -3.79       +0.080  286          0      100,868
+r08    67c99d3-   final stage     -1.926     -320.05     +0.004  142          0      100,868
+r09    67c99d3    final stage     -0.237     -2.52       +0.062  147          0      100,868
+r10    fade8ad-   final stage     -1.694     -1.69       +0.036  136          0      100,868
+r11    fade8ad    final stage     +0.482     0           +0.080  322          0      100,868
+r12    b692d43    final stage     +0.269     0           +0.078  433          0      100,868
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 The r04 WNS and hold are the clock-tree stage's; at placement the WNS was
 -0.79 ns, and the global-route timing is not read because of the overflow. The
 r05 figures are the route stage's, on extracted parasitics after the router's
 repair; its overflow is that of global routing, which the router resolved.
+
+From r06 on, the figures are the final stage's, on the flow's own extraction
+with the technology LEF's via resistance; r06 to r12 are described in
+r06_signoff_correlation.rst. A commit marked + or - is the working tree just
+after or just before it, with the change that the record names. Cells are those of
+synthesis.
+
+The whole sign-off runs are listed below; each ran ``make signoff`` from a
+clean checkout of its commit, which rebuilt the layout from synthesis. Their
+records are in s01_s02_signoff.rst.
+
+=====  =========  =======  ============================================================
+Run    Commit     Layout   Verdict
+=====  =========  =======  ============================================================
+s01    67c99d3    r09      SIGNOFF FAIL, 21 passed, 8 failed
+s02    b692d43    r12      see the record
+=====  =========  =======  ============================================================

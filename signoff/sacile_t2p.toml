@@ -129,3 +129,9 @@ min    = 500
 # run of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# The outline fixed at RTL freeze: a box of 3,719.52 x 2,479.68 um with the
+# notch at its northeast corner.
+[[goal]]
+figure = "die_area_um2"
+max    = 9223220
