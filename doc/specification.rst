@@ -89,8 +89,10 @@ packet. The owner's records bypass the pool when it has nothing buffered.
 
 The merge accepts one record per cycle and each decoder averages one record per
 eight busy cycles, so eight decoders saturate the merge. The workload run
-measures ``decoder_cycles_per_record`` and ``records_per_kcycle``, and the
-specification's limit on the first is 8.0. The second has no limit.
+measures ``decoder_cycles_per_record`` and ``records_per_kcycle``. The
+specification's limit on the first is 8.0 busy cycles. The second must be at
+least 500 records per 1,000 cycles: four decoders at one record per eight
+cycles each.
 
 4. Back End
 ===========
@@ -384,7 +386,8 @@ Cell area (mm2)    A_L (mm2)   s (um)    Box (um)    Notch (um)         Source
                                          2,480
 =================  ==========  ========  ==========  =================  ============
 
-The RTL is frozen at commit 76bbd05, and the outline with it. The row of run
+The RTL is frozen at commit 76bbd05, and the outline with it. The die area of
+the box, 9,223,220 um2 at most, is a limit of the specification from then on. The row of run
 r12 takes the placed cell area after scan and repair (2.690 mm2; 2.115 mm2
 of cells and 0.426 mm2 of scan at synthesis). With the macros that needs an L
 of 4.573 / 0.62 = 7.376 mm2. The side is a multiple of the 30.24 um grid of

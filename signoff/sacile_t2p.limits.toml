@@ -69,3 +69,10 @@ max = 8.0
 
 [[goal]]
 figure = "bench_records_per_kcycle"
+min = 500                               # four decoders at one record per eight cycles each
+
+# Outline fixed at RTL freeze: bounding box 3,719.52 x 2,479.68 um (3:2),
+# notch 1,239.84 x 1,239.84 um at the northeast corner
+[[goal]]
+figure = "die_area_um2"
+max = 9223220

@@ -113,25 +113,9 @@ names  = ["apb_penable", "apb_pprot"]
 reason = "a select opens a transfer by itself, and the access does not depend on its protection attributes"
 
 # =============================================================================
-# Goals beyond the specification's limits
-# =============================================================================
-# The limits record records_per_kcycle without a bound. Each decoder must
-# deliver one record per eight cycles, so four decoders feed the merge at
-# least 500 records per 1,000 cycles.
-[[goal]]
-figure = "bench_records_per_kcycle"
-min    = 500
-
-# =============================================================================
 # Decks
 # =============================================================================
 # The extra rules run on one core and take hours at this size; a release
 # run of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
-
-# The outline fixed at RTL freeze: a box of 3,719.52 x 2,479.68 um with the
-# notch at its northeast corner.
-[[goal]]
-figure = "die_area_um2"
-max    = 9223220
