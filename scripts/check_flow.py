@@ -36,47 +36,13 @@ def overflow_tracks(report):
     return tracks
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--database", required=True)
-    parser.add_argument("--stage", required=True, choices=["placed", "cts", "grouted", "routed"])
-    parser.add_argument("--kit", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--congestion", help="congestion report of global routing")
-    parser.add_argument("--drc", help="violation report of detailed routing")
-    parser.add_argument("--spef", help="extracted parasitics of a routed layout")
-    parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--openroad", default="openroad")
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--timeout", type=int, default=1800)
-    args = parser.parse_args()
-
-    for path in [args.database, args.sdc] + ([args.spef] if args.spef else []):
-        if not os.path.exists(path):
-            print(f"FAIL: {path} is missing")
-            return 1
-
-    env = dict(os.environ, KIT_DIR=args.kit, STAGE=args.stage, DATABASE=args.database, SDC=args.sdc,
-               SPEF=args.spef or "")
-    try:
-        run = subprocess.run([args.openroad, "-no_init", "-exit", "scripts/check_flow.tcl"], env=env,
-                             capture_output=True, text=True, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        print(f"FAIL: the session ran past {args.timeout} s")
-        return 1
-    text = run.stdout + run.stderr
-    open(args.log, "w").write(text)
-    if run.returncode != 0 or "flow-check done" not in text:
-        print(f"FAIL: the check session stopped (exit {run.returncode}); see {args.log}")
-        return 1
-
-    # ===========================================================================
-    # Findings
-    # ===========================================================================
+def parse(text, sdc_warnings, setup_lines):
+    """Findings of one session; its constraint warnings and check_setup lines
+    are added to the lists, once for all sessions."""
     findings = {}
     section = None
-    sdc_warnings = []
-    setup_lines = []
+    warnings = []
+    lines = []
     for line in text.splitlines():
         if line.startswith("flow-check-sdc ") or line.startswith("flow-check-setup "):
             name, state = line.split()
@@ -88,23 +54,94 @@ def main():
                 continue
             if len(parts) < 3:
                 print(f"FAIL: unparsed line '{line}'")
-                return 1
+                return None
             findings[parts[1]] = float(parts[2])
             continue
         if section == "flow-check-sdc" and re.search(r"\b(WARNING|Warning|ERROR|Error)\b", line):
-            sdc_warnings.append(line)
+            warnings.append(line)
         if line.startswith("flow-check-detail"):
             continue
         if section == "flow-check-setup" and line.strip():
+            lines.append(line)
+    for line in warnings:
+        if line not in sdc_warnings:
+            sdc_warnings.append(line)
+    for line in lines:
+        if line not in setup_lines:
             setup_lines.append(line)
+    return findings
 
-    for item in ("macros_illegal", "supplies_unconnected", "setup_slack", "hold_slack"):
-        if item not in findings:
-            print(f"FAIL: no figure for {item} in {args.log}")
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--stage", required=True, choices=["placed", "cts", "grouted", "routed"])
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--congestion", help="congestion report of global routing")
+    parser.add_argument("--drc", help="violation report of detailed routing")
+    parser.add_argument("--spef", help="extracted parasitics of a routed layout; {corner} stands for the corner")
+    parser.add_argument("--corners", default="slow fast", help="corners, one session each")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    for path in [args.database, args.sdc]:
+        if not os.path.exists(path):
+            print(f"FAIL: {path} is missing")
             return 1
-    if args.stage == "routed" and "nets_unrouted" not in findings:
-        print(f"FAIL: no figure for nets_unrouted in {args.log}")
-        return 1
+
+    # one session a corner, side by side
+    sessions = {}
+    for corner in args.corners.split():
+        spef = args.spef.replace("{corner}", corner) if args.spef else ""
+        if spef and not os.path.exists(spef):
+            print(f"FAIL: {spef} is missing")
+            return 1
+        env = dict(os.environ, KIT_DIR=args.kit, STAGE=args.stage, DATABASE=args.database, SDC=args.sdc,
+                   SPEF=spef, CORNER=corner)
+        sessions[corner] = subprocess.Popen([args.openroad, "-no_init", "-exit", "scripts/check_flow.tcl"], env=env,
+                                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    texts = {}
+    for corner, session in sessions.items():
+        try:
+            texts[corner], _ = session.communicate(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            for other in sessions.values():
+                other.kill()
+            print(f"FAIL: the {corner} session ran past {args.timeout} s")
+            return 1
+        log = args.log.replace(".log", f"_{corner}.log")
+        open(log, "w").write(texts[corner])
+        if session.returncode != 0 or "flow-check done" not in texts[corner]:
+            print(f"FAIL: the {corner} check session stopped (exit {session.returncode}); see {log}")
+            return 1
+
+    # ===========================================================================
+    # Findings
+    # ===========================================================================
+    findings = {}
+    sdc_warnings = []
+    setup_lines = []
+    for corner, text in texts.items():
+        corner_findings = parse(text, sdc_warnings, setup_lines)
+        if corner_findings is None:
+            return 1
+        for item in ("macros_illegal", "supplies_unconnected", "setup_slack", "hold_slack"):
+            if item not in corner_findings:
+                print(f"FAIL: no figure for {item} in the {corner} session")
+                return 1
+        if args.stage == "routed" and "nets_unrouted" not in corner_findings:
+            print(f"FAIL: no figure for nets_unrouted in the {corner} session")
+            return 1
+        for item, value in corner_findings.items():
+            if item in ("setup_slack", "hold_slack"):
+                findings[f"{item}_{corner}"] = value
+                findings[item] = min(value, findings.get(item, value))
+            else:
+                findings[item] = max(value, findings.get(item, value))
 
     failures = {}
     if sdc_warnings:

@@ -14,13 +14,21 @@ proc finding {item value text} {
 }
 
 # =============================================================================
-# Design and constraints
+# Design of one corner
 # =============================================================================
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach name [concat sg13g2_stdcell $shapes] {
-    read_liberty -corner $corner [lindex [glob $kit_dir/lib/${name}_${corner}_*.lib] 0]
+# One corner a session, as sign-off times them: with several corners loaded,
+# the reference register of the port budgets is chosen for all at once.
+set corner_patterns {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m*}
+set corner $::env(CORNER)
+if {![dict exists $corner_patterns $corner]} {
+  error "corner '$corner' is not slow, typical or fast"
+}
+foreach name [concat sg13g2_stdcell $shapes] {
+  set views [glob -nocomplain $kit_dir/lib/${name}_[dict get $corner_patterns $corner].lib]
+  if {[llength $views] != 1} {
+    error "[llength $views] $corner views of $name in $kit_dir/lib"
   }
+  read_liberty [lindex $views 0]
 }
 read_lef $kit_dir/lef/sg13g2_tech.lef
 read_lef $kit_dir/lef/sg13g2_stdcell.lef
@@ -29,7 +37,25 @@ foreach shape $shapes {
 }
 read_def $::env(DATABASE)
 set block [ord::get_db_block]
+source $kit_dir/platform/setRC.tcl
 
+# =============================================================================
+# Parasitics, then constraints
+# =============================================================================
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, so the wires come first.
+if {$stage eq "placed"} {
+  estimate_parasitics -placement
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file exists $::env(SPEF)]} {
+    error "the parasitics $::env(SPEF) are missing"
+  }
+  read_spef $::env(SPEF)
+} else {
+  # A DEF carries no global-route data, so a stage without extracted
+  # parasitics is timed on the placement estimate.
+  estimate_parasitics -placement
+}
 if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
@@ -37,7 +63,6 @@ set ::sdc_free_test_pins 0
 puts "flow-check-sdc begin"
 read_sdc $::env(SDC)
 puts "flow-check-sdc end"
-source $kit_dir/platform/setRC.tcl
 
 # =============================================================================
 # Constraints against the design
@@ -133,23 +158,9 @@ if {$stage eq "routed"} {
 # =============================================================================
 # Slack
 # =============================================================================
-if {$stage eq "placed"} {
-  estimate_parasitics -placement
-} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set_propagated_clock [all_clocks]
-  if {![file exists $::env(SPEF)]} {
-    error "the parasitics $::env(SPEF) are missing"
-  }
-  read_spef $::env(SPEF)
-} else {
-  set_propagated_clock [all_clocks]
-  # A DEF carries no global-route data, so a stage without extracted
-  # parasitics is timed on the placement estimate.
-  estimate_parasitics -placement
-}
 # the timer keeps seconds
-finding setup_slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] "ns, worst setup slack at either corner"
-finding hold_slack  [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] "ns, worst hold slack at either corner"
+finding setup_slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] "ns, worst setup slack at the $corner corner"
+finding hold_slack  [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] "ns, worst hold slack at the $corner corner"
 
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3

@@ -19,8 +19,9 @@ SCAN_DEF        ?= $(PLACED).def
 STITCH_LOG      ?= $(LOGS)/3_2_scan_stitch.log
 FINAL_GDS       ?= $(FLOW)/6_final.gds
 FINAL_LAYOUT    ?= $(FLOW)/6_final.def
-# one typical extraction serves every corner of the clock checks
-FINAL_SPEF       = $(FLOW)/6_final.spef
+# each corner reads the final extraction at its own capacitance scale
+FINAL_SPEF       = $(FLOW)/6_final_$(1).spef
+CLOCK_SPEFS      = $(if $(PARASITICS),,$(foreach corner,$(CORNERS),$(call FINAL_SPEF,$(corner))))
 # PARASITICS = placement reads a placed layout with the placement estimate
 PARASITICS      ?=
 
@@ -102,7 +103,10 @@ CLOCK_REPORT_LOGS := $(foreach corner,$(CORNERS),$(CHECKS_OUT)/clock_report_$(co
 check-clock-slew: $(CLOCK_SLEW_LOGS)
 check-clock-report: $(CLOCK_REPORT_LOGS)
 
-$(CHECKS_OUT)/clock_slew_%.log: FORCE
+$(FLOW)/6_final_%.spef: $(FLOW)/6_final.spef scripts/corner_spef.py
+	$(PYTHON) scripts/corner_spef.py $< $* $@
+
+$(CHECKS_OUT)/clock_slew_%.log: FORCE $(CLOCK_SPEFS)
 	mkdir -p $(CHECKS_OUT)
 	$(call CLOCK_ENV,$(word 1,$(subst _, ,$*))) CORNER=$(word 1,$(subst _, ,$*)) \
 	  SDC=constraints/$(TOP)_$(word 2,$(subst _, ,$*)).sdc \
@@ -110,7 +114,7 @@ $(CHECKS_OUT)/clock_slew_%.log: FORCE
 	  || { grep -v "^\[INFO ODB" $@.full | tail -30; exit 1; }
 	sed -n '/^setup:/,$$p' $@.full | tee $@
 
-$(CHECKS_OUT)/clock_report_%.log: FORCE
+$(CHECKS_OUT)/clock_report_%.log: FORCE $(CLOCK_SPEFS)
 	mkdir -p $(CHECKS_OUT)
 	$(call CLOCK_ENV,$*) CORNER=$* SDC=$(SDC_FUNC) \
 	  timeout --foreground $(CHECK_TIMEOUT) $(OPENROAD) -exit scripts/clock_report.tcl > $@.full 2>&1 \
@@ -171,15 +175,19 @@ check-selftest:
 FLOW_LAST       ?= $(FINAL)
 FLOW_STAGE      ?= routed
 FLOW_DRC        ?= $(FLOW)/reports/5_3_eco_drc.rpt
-FLOW_SPEF       ?= $(if $(filter routed,$(FLOW_STAGE)),$(FINAL).spef)
+# the routed layout is timed at the slow and fast corners, each in a session
+# of its own on its corner's copy of the final extraction
+FLOW_CORNERS    ?= slow fast
+FLOW_SPEF       ?= $(if $(filter routed,$(FLOW_STAGE)),$(call FINAL_SPEF,{corner}))
+FLOW_SPEFS       = $(if $(FLOW_SPEF),$(foreach corner,$(FLOW_CORNERS),$(subst {corner},$(corner),$(FLOW_SPEF))))
 
 .PHONY: check-flow check-flow-bad
 
-check-flow:
+check-flow: $(FLOW_SPEFS)
 	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_flow.py --database $(FLOW_LAST).def --stage $(FLOW_STAGE) --kit $(KIT) \
-	  --sdc $(SDC_FUNC) --congestion $(FLOW)/reports/congestion.rpt --drc $(FLOW_DRC) $(if $(FLOW_SPEF),--spef $(FLOW_SPEF)) \
-	  --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow.log
+	  --sdc $(SDC_FUNC) --congestion $(FLOW)/reports/congestion.rpt --drc $(FLOW_DRC) $(if $(FLOW_SPEF),--spef '$(FLOW_SPEF)') \
+	  --corners '$(FLOW_CORNERS)' --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow.log
 
 # The spoiled placed layout of check-floorplan-bad holds a macro turned 90
 # degrees: the check must refuse it.
@@ -190,3 +198,20 @@ check-flow-bad: $(PLACED).odb
 	  --sdc $(SDC_FUNC) --pending /dev/null --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow_bad.log \
 	  | tee $(CHECKS_OUT)/check_flow_bad.txt
 	grep -q "^FAIL flow-macros" $(CHECKS_OUT)/check_flow_bad.txt
+
+# =============================================================================
+# DRC with the kit's extra rules
+# =============================================================================
+# Sign-off leaves the extra rules out at this size. This run takes them in on
+# the final GDS; they run on one core, for an hour or more.
+KIT_DRC         ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_EXTRA_OUT   ?= $(CHECKS_OUT)/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra: $(FINAL_GDS)
+	rm -rf $(DRC_EXTRA_OUT)
+	mkdir -p $(DRC_EXTRA_OUT)
+	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(DRC_EXTRA_OUT)) \
+	  --mp=4 > $(DRC_EXTRA_OUT)/drc.log 2>&1 || { tail -20 $(DRC_EXTRA_OUT)/drc.log; exit 1; }
+	$(PYTHON) scripts/drc_summary.py $(DRC_EXTRA_OUT) | tee $(DRC_EXTRA_OUT)/summary.txt

@@ -78,13 +78,6 @@ switch -- [file extension $layout] {
   }
 }
 
-# The clock checks read the built tree, so clocks are propagated.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-if {[llength [all_clocks]] == 0} {
-  setup_fail "$sdc_file creates no clock"
-}
-
 # =============================================================================
 # Parasitics
 # =============================================================================
@@ -104,5 +97,17 @@ switch -- $parasitics {
     read_spef $parasitics
     set parasitics_note "extracted, [file tail $parasitics]"
   }
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+# The clock checks read the built tree, so clocks are propagated. The port
+# budgets choose their reference register by the clock arrivals, so the
+# constraints are read after the parasitics, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+if {[llength [all_clocks]] == 0} {
+  setup_fail "$sdc_file creates no clock"
 }
 puts "setup: [file tail $layout], corner $corner, [file tail $sdc_file], $parasitics_note"
