@@ -47,6 +47,7 @@ include tests/cases/Makefile.inc
 include model/murphi/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include scripts/views.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \

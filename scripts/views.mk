@@ -1,0 +1,193 @@
+# -----------------------------------------------------------------------------
+# views.mk : hand-off views of the final layout and their checks
+# -----------------------------------------------------------------------------
+
+# stem of the final database (.odb, .def, .v, .spef, .gds)
+VIEWS_FROM        ?= $(FINAL)
+VIEWS             ?= build/views
+VIEWS_WORK        := $(VIEWS)/work
+VIEW_MODES        := func shift
+# The models are written one corner a session, fast first.
+VIEW_CORNERS      := fast typ slow
+LIBERTY_TOLERANCE ?= 0.02
+
+# Corner names, the session's corner and the capacitance scale that sign-off
+# applies to the nominal extraction.
+CORNER_NAME_slow  := slow_1p08V_125C
+CORNER_NAME_typ   := typ_1p20V_25C
+CORNER_NAME_fast  := fast_1p32V_m40C
+CORNER_STA_slow   := slow
+CORNER_STA_typ    := typical
+CORNER_STA_fast   := fast
+CORNER_SCALE_slow := 1.12
+CORNER_SCALE_typ  := 1.0
+CORNER_SCALE_fast := 0.88
+
+VIEW_GDS     := $(VIEWS)/gds/$(TOP).gds
+VIEW_NETLIST := $(VIEWS)/netlist/$(TOP).v
+VIEW_PG      := $(VIEWS)/netlist/$(TOP).pg.v
+VIEW_LEF     := $(VIEWS)/lef/$(TOP).lef
+VIEW_PINS    := $(VIEWS)/pins/$(TOP)_pins.txt
+VIEW_RAW     := $(VIEWS_WORK)/abstract/raw.lef
+VIEW_OUTLINE := $(VIEWS_WORK)/abstract/outline.tsv
+VIEW_WRAPPER := $(VIEWS_WORK)/$(TOP)_top.v
+view_spef     = $(VIEWS)/spef/$(TOP)_$(CORNER_NAME_$(1)).spef
+view_sdc      = $(VIEWS)/sdc/$(TOP)_$(1)_$(CORNER_NAME_$(2)).sdc
+view_lib      = $(VIEWS)/lib/$(TOP)_$(CORNER_NAME_$(1)).lib
+
+VIEW_FILES := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LEF) $(VIEW_PINS) \
+              $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)) $(call view_lib,$(corner)) \
+                $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(corner))))
+VIEW_CHECKS := $(VIEWS)/checks/lef.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(corner).log)
+
+.PHONY: views views-files views-check views-check-bad
+
+views: views-files views-check
+
+views-files: $(VIEW_FILES)
+
+views-check: $(VIEW_CHECKS)
+
+# =============================================================================
+# GDS and netlists
+# =============================================================================
+$(VIEW_GDS): $(VIEWS_FROM).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_NETLIST): $(VIEWS_FROM).v
+	mkdir -p $(@D)
+	cp $< $@
+
+# =============================================================================
+# Abstract and pin order
+# =============================================================================
+# One session gives the raw abstract, the outline, the pin shapes and the
+# netlist with supply connections.
+$(VIEW_RAW) $(VIEW_OUTLINE) $(VIEWS_WORK)/abstract/pins.tsv $(VIEW_PG) &: scripts/views/abstract.tcl $(VIEWS_FROM).odb
+	mkdir -p $(VIEWS_WORK)/abstract $(dir $(VIEW_PG))
+	LAYOUT=$(VIEWS_FROM).odb WORK=$(VIEWS_WORK)/abstract NETLIST=$(VIEW_PG) \
+	  $(PINNED) $(PNR_RUN) scripts/views/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	grep "^abstract:" $(VIEWS_WORK)/abstract.log
+
+$(VIEW_LEF): scripts/views/abstract_lef.py $(VIEW_RAW) $(VIEW_OUTLINE)
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/views/abstract_lef.py --raw $(VIEW_RAW) --outline $(VIEW_OUTLINE) \
+	  --tech-lef $(KIT)/lef/sg13g2_tech.lef --out $@
+
+$(VIEW_PINS): scripts/views/pin_order.py $(VIEWS_WORK)/abstract/pins.tsv $(VIEW_OUTLINE)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/views/pin_order.py --pins $(VIEWS_WORK)/abstract/pins.tsv --outline $(VIEW_OUTLINE) \
+	  --source $(notdir $(VIEWS_FROM)).odb --out $@
+
+# =============================================================================
+# Parasitics, constraints and timing models by corner
+# =============================================================================
+# $(1) is the corner. The model of each corner waits for the one before it,
+# so that exactly one corner is loaded in each session and they run in order.
+define corner_views
+$(call view_spef,$(1)): scripts/views/scale_spef.py $(VIEWS_FROM).spef
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/views/scale_spef.py --scale $(CORNER_SCALE_$(1)) $(VIEWS_FROM).spef $$@
+
+# mean clock arrivals of each mode, from the committed SDC
+$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/arrivals_$(mode)_$(1).tsv): $(VIEWS_WORK)/arrivals_%_$(1).tsv: \
+    scripts/views/port_timing.tcl scripts/views/port_table.tcl constraints/$(TOP)_%.sdc $(SDC_ALL) $(call view_spef,$(1))
+	mkdir -p $(VIEWS_WORK)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=constraints/$(TOP)_$$*.sdc LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(1)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(1))): $(VIEWS)/sdc/$(TOP)_%_$(CORNER_NAME_$(1)).sdc: \
+    scripts/views/standalone_sdc.py $(VIEWS_WORK)/arrivals_%_$(1).tsv
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/views/standalone_sdc.py --sdc constraints/$(TOP)_$$*.sdc --arrivals $(VIEWS_WORK)/arrivals_$$*_$(1).tsv \
+	  --corner $(CORNER_NAME_$(1)) --out $$@
+
+$(call view_lib,$(1)): scripts/views/timing_model.tcl $(call view_sdc,func,$(1)) $(call view_spef,$(1)) $(VIEW_OUTLINE)
+	mkdir -p $$(@D)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(call view_sdc,func,$(1)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(1)) MODEL=$$@ LIBRARY=$(TOP)_$(CORNER_NAME_$(1)) OUTLINE=$(VIEW_OUTLINE) \
+	  MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc \
+	  $(PINNED) $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/model_$(1).log; exit 1; }
+	grep "^timing_model:" $(VIEWS_WORK)/model_$(1).log
+
+# full timing of the block with the stand-alone SDC, the model's reference
+$(VIEWS_WORK)/block_$(1).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(call view_sdc,func,$(1))
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(call view_sdc,func,$(1)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(1)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEWS_WORK)/model_$(1).tsv: scripts/views/model_timing.tcl scripts/views/port_table.tcl $(call view_lib,$(1)) $(VIEW_WRAPPER)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) MODEL=$(call view_lib,$(1)) WRAPPER=$(VIEW_WRAPPER) \
+	  SDC=$(call view_sdc,func,$(1)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEWS)/checks/liberty_$(1).log: scripts/views/compare_ports.py $(VIEWS_WORK)/block_$(1).tsv $(VIEWS_WORK)/model_$(1).tsv
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(1).tsv --model $(VIEWS_WORK)/model_$(1).tsv \
+	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_$(1)) > $$@.full || { cat $$@.full; exit 1; }
+	mv $$@.full $$@
+	cat $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+$(call view_lib,typ): | $(call view_lib,fast)
+$(call view_lib,slow): | $(call view_lib,typ)
+
+$(VIEW_WRAPPER): scripts/views/model_wrapper.py $(VIEWS_FROM).v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_FROM).v --out $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+$(VIEWS)/checks/lef.log: scripts/views/check_lef.py $(VIEW_LEF) $(VIEWS_FROM).def
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEW_LEF) --def $(VIEWS_FROM).def > $@.full || { cat $@.full; exit 1; }
+	mv $@.full $@
+	cat $@
+
+# =============================================================================
+# Checks on bad copies
+# =============================================================================
+# Each check must refuse a spoiled copy of the views: a pin on the notch's
+# edge, an obstruction touching it, a pin on TopMetal2, a statement it does
+# not read, a missing file, and a model with 0.1 ns more setup at desc_ready.
+VIEWS_BAD := $(VIEWS)/bad
+
+views-check-bad: $(VIEW_LEF) $(call view_lib,slow) $(VIEWS_WORK)/block_slow.tsv $(VIEW_WRAPPER)
+	mkdir -p $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views/spoil_views.py --lef $(VIEW_LEF) --liberty $(call view_lib,slow) --out $(VIEWS_BAD)
+	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/pin_on_notch.lef --def $(VIEWS_FROM).def \
+	  > $(VIEWS_BAD)/pin_on_notch.log
+	grep -q "pin apb_irq on Metal4 in the notch or on its edges" $(VIEWS_BAD)/pin_on_notch.log
+	grep -q "pin apb_irq is on the notch west edge, not the north" $(VIEWS_BAD)/pin_on_notch.log
+	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/obs_on_notch.lef --def $(VIEWS_FROM).def \
+	  > $(VIEWS_BAD)/obs_on_notch.log
+	grep -q "obstruction on Metal3 in the notch or on its edges" $(VIEWS_BAD)/obs_on_notch.log
+	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/pin_layer.lef --def $(VIEWS_FROM).def \
+	  > $(VIEWS_BAD)/pin_layer.log
+	grep -q "pin desc_valid on TopMetal2, outside Metal1 to TopMetal1" $(VIEWS_BAD)/pin_layer.log
+	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/unread.lef --def $(VIEWS_FROM).def \
+	  > $(VIEWS_BAD)/unread.log
+	grep -q "cannot read 'PROPERTY keepout 1 ;'" $(VIEWS_BAD)/unread.log
+	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/missing.lef --def $(VIEWS_FROM).def \
+	  > $(VIEWS_BAD)/missing_lef.log
+	grep -q "missing.lef is missing" $(VIEWS_BAD)/missing_lef.log
+	KIT_DIR=$(KIT) CORNER=slow MODEL=$(VIEWS_BAD)/setup_later.lib WRAPPER=$(VIEW_WRAPPER) \
+	  SDC=$(call view_sdc,func,slow) TABLE=$(VIEWS_BAD)/model_setup_later.tsv \
+	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $(VIEWS_BAD)/model_setup_later.tsv.log 2>&1
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/model_setup_later.tsv \
+	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/setup_later.log
+	grep -q "FAIL: desc_ready setup: model" $(VIEWS_BAD)/setup_later.log
+	sed '5s/\t/ /g' $(VIEWS_BAD)/model_setup_later.tsv > $(VIEWS_BAD)/unread.tsv
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/unread.tsv \
+	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/unread_table.log
+	grep -q "cannot read" $(VIEWS_BAD)/unread_table.log
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/missing.tsv \
+	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/missing_table.log
+	grep -q "missing.tsv is missing" $(VIEWS_BAD)/missing_table.log
+	@echo "views-check-bad: each view check refused its bad copy"
