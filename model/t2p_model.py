@@ -445,6 +445,8 @@ def read_main_header(data):
             read_tlm(frame, body, length)
         elif code in (COM, CRG):
             pass
+        elif code == SIZ:
+            raise StreamError("second SIZ in the main header")
         else:
             raise Unsupported(f"marker {code:#06x} in the main header")
         seen.add(code)

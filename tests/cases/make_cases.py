@@ -112,6 +112,13 @@ SYNTHESIZED = {
     "bad_tlm": (Layout(width=520, height=264, levels=3, layers=2,
                        qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
                 dict(include=0.3, more=0.5, longest=10), 8),
+    "second_siz": (Layout(width=520, height=264, levels=3, layers=2,
+                          qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+                   dict(include=0.3, more=0.5, longest=10), 9),
+    "past_end": (Layout(width=520, height=264, levels=3, layers=2,
+                        qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60,
+                        tile_parts=[20, 20, 20]),
+                 dict(include=0.3, more=0.5, longest=10), 10),
     "stuffing": (Layout(width=256, height=256, levels=2, layers=20, sop=True, eph=True,
                         qcd_style=2, guard=2, exponents=[14] * 7, tlm=0x20,
                         tile_parts=[60, 60, 60], steer_ff=True),
@@ -162,14 +169,34 @@ def change_tlm_length(data):
     return bytes(bad)
 
 
-FAULTS = {"bad_plt": move_plt_byte, "bad_tlm": change_tlm_length}
+def repeat_siz(data):
+    # a copy of SIZ right after the first one, so the main header holds two
+    require(data[2:4] == b"\xff\x51", "second_siz: SIZ does not follow SOC")
+    end = 4 + int.from_bytes(data[4:6], "big")
+    return data[:end] + data[2:end] + data[end:]
+
+
+def lengthen_last_packet(data):
+    # The last packet of the first tile-part grows by three bytes in PLT while
+    # Psot and TLM stay, so it runs past the end of its tile-part.
+    entries = plt_entries(data)
+    first, last, value = entries[-1]
+    require(first == last and value < 125, "past_end: last PLT entry is not one byte")
+    bad = bytearray(data)
+    bad[last] += 3
+    return bytes(bad)
+
+
+FAULTS = {"bad_plt": move_plt_byte, "bad_tlm": change_tlm_length, "second_siz": repeat_siz,
+          "past_end": lengthen_last_packet}
 
 # Main headers that the decoder cannot read, and streams with a written
 # fault, so it is not run on them
-MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm"}
+MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end"}
 
 CASES = ["dci4k", "cprl2k", "syn42", "syn43", "overflow", "empty", "small",
-         "unsupported", "no_cod", "short_qcd", "bad_plt", "bad_tlm", "stuffing"]
+         "unsupported", "no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end",
+         "stuffing"]
 
 
 def synthesized(name):
@@ -219,9 +246,13 @@ def check_case(name, result, truth):
     expected_fault = {"syn43": "Unsupported", "unsupported": "Unsupported",
                       "no_cod": "Unsupported", "short_qcd": "Unsupported",
                       "bad_plt": "HeaderError", "bad_tlm": "StreamError",
+                      "second_siz": "StreamError", "past_end": "StreamError",
                       "overflow": "IndexOverflow"}.get(name)
     require(fault == expected_fault, f"{name}: model reports {fault} ({result.fault}),"
                                      f" {expected_fault} expected")
+    cause = {"second_siz": "second SIZ", "past_end": "PLT of tile-part 0 covers"}.get(name)
+    require(cause is None or str(result.fault).startswith(cause),
+            f"{name}: model reports '{result.fault}', not the written fault")
     if fault:
         return
     frame = result.frame
