@@ -8,98 +8,337 @@ SACILE-T2P Integration Notes
 SACILE-T2P is placed once per chip, between the fabric's AXI4 router and the
 Tier-1 decoder array, with the control processor on APB. It is one hardened
 level, ``sacile_t2p``, with an L-shaped outline whose northeast notch holds the
-key store. Its ports, registers and formats are in the interface document
-(SACILE-T2P Interface), and its clocks, resets, floorplan and budgets in the
-specification (SACILE-T2P Tier-2 Packet Parser).
+key store. Its ports, registers and formats are given in the interface
+document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
+in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-2. Resets
+The block is not signed off yet. The figures below come from the layout of run
+r12 (commit b692d43), from its whole sign-off run s02, and from the views run
+v02 on that layout, whose record is in ``runs/``. Each table names its run.
+
+2. Hand-off Views
+=================
+
+2.1 Views
+---------
+
+``make views`` builds every view into ``build/views`` from the final database
+(``VIEWS_FROM``, by default the flow's ``6_final``). The following table lists
+the files.
+
+=============================================  ==================================================================
+File                                           Content
+=============================================  ==================================================================
+``gds/sacile_t2p.gds``                         layout merged with the standard cells and SRAM macros
+``lef/sacile_t2p.lef``                         abstract of the L with the notch free (section 3)
+``lib/sacile_t2p_CORNER.lib``                  timing model of the func mode, one per corner (section 6)
+``netlist/sacile_t2p.v``                       Verilog after the last routed repair, scan stitched
+``netlist/sacile_t2p.pg.v``                    the same with every cell's VDD and VSS connected, for LVS
+``spef/sacile_t2p_CORNER.spef``                parasitics of the routed block, one per corner
+``sdc/sacile_t2p_MODE_CORNER.sdc``             stand-alone constraints of func and shift (section 5.3)
+``pins/sacile_t2p_pins.txt``                   every pin by edge in order, with position, layer and width
+=============================================  ==================================================================
+
+The three corners are slow (``slow_1p08V_125C``), typical (``typ_1p20V_25C``)
+and fast (``fast_1p32V_m40C``). The netlist with supplies leaves out only the
+filler cells, which hold no device. The kit names its fast SRAM views at
+-55 C and its fast cell views at -40 C, and the block was timed with both.
+
+2.2 Parasitics
+--------------
+
+Each corner's SPEF is the nominal extraction of the final stage with its
+``*C_UNIT`` scaled by 1.12 at the slow corner and by 0.88 at the fast corner,
+which is how the sign-off command derives its corner parasitics. Resistance is
+the same in all three files. The corner SPEFs are therefore scaled estimates,
+not extractions with minimum and maximum RC rules.
+
+2.3 Checks
+----------
+
+Two checks run with ``make views`` and stop it on a miss. The LEF check
+compares the abstract with the final DEF: the size, the OVERLAP outline
+against the die less the notch, nothing in the notch or on its edges, every
+pin's shapes and layer, the pin edges of the specification and the supply pins
+on TopMetal1 alone. The Liberty check times the model of each corner in a
+wrapper with the stand-alone SDC of that corner, and compares the worst setup
+and hold slack at every AXI, descriptor, APB and scan port with the block's
+full timing at the same corner, with the same SDC and the corner's SPEF. The
+two must agree within 0.02 ns. ``make views-check-bad`` shows each check
+refusing a spoiled copy.
+
+The following table gives the results on the r12 layout (views run v02).
+
+==================  ========  =============================  =============================
+Check               Corner    Compared                       Largest difference
+==================  ========  =============================  =============================
+LEF                 all       360 pins, outline, notch       none
+Liberty             fast      662 slacks, 331 ports          2.9 ps (scan_out[14], setup)
+Liberty             typical   662 slacks, 331 ports          4.0 ps (scan_out[14], setup)
+Liberty             slow      662 slacks, 331 ports          9.9 ps (desc_data[28], setup)
+==================  ========  =============================  =============================
+
+The three reset pins are left out of the Liberty check, for the reason given
+in section 7.2.
+
+3. Outline, Notch and Pins
+==========================
+
+3.1 Outline and Notch
+---------------------
+
+The bounding box is 3,719.52 x 2,479.68 um and the notch at its northeast
+corner is 1,239.84 x 1,239.84 um. The L covers 7,686,016 um2, which is the
+model's cell area. The notch is a full keep-out in the block: no cell, wire,
+supply strap or pin. It belongs to the key store, which keeps its own fenced
+area there.
+
+The abstract describes the L by two OVERLAP rectangles, so a placer sees the
+notch as free. The obstructions on Metal1 to TopMetal1 cover the L but stop
+one minimum spacing of their layer short of the notch's two edges (0.18 um on
+Metal1, 0.21 um on Metal2 to Metal5 and 1.64 um on TopMetal1). The router kept
+that spacing to the notch's own obstructions, so the key store may abut the
+notch's edges on every layer. The abstract has no obstruction on TopVia2 or
+TopMetal2. Chip routing over the notch does not cross the block.
+
+3.2 Pins
+--------
+
+Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
+or Metal4. The following table gives the edge of each interface, with the
+extent of its pins in the r12 layout. The north pins lie west of the notch,
+and no pin is on the east edge or on the notch's two edges.
+
+=================================  ======  ==================================  ==============================
+Interface                          Edge    Pins (r12)                          Faces
+=================================  ======  ==================================  ==============================
+core_clk                           south   x = 1,603.68 um                     clock source
+AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,592 um               fabric router (3.5 ns budget)
+Descriptors                        west    y = 1,180 to 1,490 um, at the       Tier-1, which abuts (2.8 ns)
+                                           arms' junction
+APB, pclk, presetn, apb_irq        north   x = 11 to 442 um                    control processor (11 ns)
+Scan, scan_en, test_mode           north   x = 11 to 442 um                    test controller
+=================================  ======  ==================================  ==============================
+
+The pin order file lists all 358 signal pins by edge (135 south, 125 north,
+98 west) from the lower coordinate of each edge, and then the supply straps.
+It is written from the final database, so it follows the released layout.
+
+4. Power
+========
+
+The block's supply pins are its TopMetal1 straps over the whole L, 49 for VDD
+and 49 for VSS. Each strap is 3.2 um wide and runs north to south, VDD and VSS
+alternate 37.8 um apart, and each net repeats every 75.6 um. The straps of
+the southeast arm end 1.64 um below the notch. The chip's TopMetal2 grid lands
+on them by vias and must cover both nets over the whole L. The block draws no
+TopMetal2 and keeps all its signals at TopMetal1 and below.
+
+The chip grid must keep 5 um between TopMetal2 lines where one is wider than
+5 um and they run side by side for over 50 um (the kit's TM2.bR), in straps
+and rings too. The block adds no TopMetal2 shape that this rule could meet.
+
+The static drop limit of 3% per rail is the block's own share. The chip's
+drop up to the landing vias adds to it, so the chip's budget must leave the
+block its 3%. The following table gives the block's figures.
+
+==============================  ==========================  =========
+Figure                          Value                       Run
+==============================  ==========================  =========
+Static drop, worst rail         0.38 % (4.6 mV)             s02
+Limit, each rail                3 %
+Power on the workload           109.7 mW (clock 34.2 mW)    s02
+==============================  ==========================  =========
+
+The drop of s02 was computed with the supply fed over every TopMetal1
+strap, which is the best case of the chip's grid. A sparse TopMetal2 grid
+raises it.
+
+5. Clocks
 =========
+
+5.1 Clock Pins
+--------------
+
+``core_clk`` runs at 128 MHz (7.8125 ns) and ``pclk`` at 50 MHz (20 ns),
+asynchronous to each other. ``core_clk`` enters on the south edge and
+``pclk`` on the north edge with the APB pins. In scan shift both clock pins
+carry the tester's 25 MHz clock (40 ns). The block's trees balance their own
+sinks from the pin, and the SRAM clock pins are fed ahead of the register
+tree by design.
+
+The following table gives the clock arrivals at each corner. The mean is
+that of the register clock pins, midway between early and late, with 5% OCV
+(views run v02 on the r12 layout). The earliest and latest are the model's
+clock tree paths at the smallest input slew.
+
+=========  =================  ===================  =================  =================  ==============
+Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
+                              latest                                  latest             core_clk, pclk
+=========  =================  ===================  =================  =================  ==============
+slow       2.858 ns           1.685, 4.526 ns      0.638 ns           0.574, 0.593 ns    20.9, 19.6 fF
+typical    1.864 ns           1.139, 2.899 ns      0.413 ns           0.370, 0.388 ns    21.7, 20.5 fF
+fast       1.292 ns           0.820, 1.961 ns      0.288 ns           0.257, 0.276 ns    22.9, 21.9 fF
+=========  =================  ===================  =================  =================  ==============
+
+5.2 Port Budgets
+----------------
+
+The specification's port delays count from the mean clock arrival at the
+block's registers, not from the clock pin. Counted from the clock edge at the
+block's pin, an input may therefore arrive up to the budget plus the mean
+arrival after the edge, and an output leaves the outside logic the budget less
+the mean arrival before the next edge. The following table gives the budgets, which the
+specification derives in its section 12.
+
+==========================  ===============  ===============  =====================
+Interface                   Input delay      Output delay     Clock
+==========================  ===============  ===============  =====================
+AXI4 read master            3.5 ns, min 0    3.5 ns, min 0    core_clk
+Descriptors                 2.8 ns, min 0    2.8 ns, min 0    core_clk
+APB and apb_irq             11 ns, min 0     11 ns, min 0     pclk
+scan ports of chains 0-14   3.5 ns, min 0    3.5 ns, min 0    core_clk (func mode)
+scan ports of chain 15      11 ns, min 0     11 ns, min 0     pclk (func mode)
+Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
+==========================  ===============  ===============  =====================
+
+Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
+
+5.3 Stand-alone SDC
+-------------------
+
+The committed SDC finds the mean arrival with the sign-off command's helper,
+which integration does not have. Each file in ``build/views/sdc`` is that SDC
+with the helper left out and every port delay written as a number, the budget
+plus the mean arrival of its clock at that corner for inputs and the budget
+less it for outputs. The arrival stands in a comment above each interface.
+The func and shift modes gave the same arrivals.
+
+The committed SDC refers each delay to the register nearest the mean, whose
+early or late arrival it takes with the derates. The stand-alone SDC takes
+the mean itself, so its port slacks are up to 0.166 ns larger at the slow
+corner, 0.117 ns at typical and 0.085 ns at fast, and up to 0.045 ns smaller
+on a few outputs (views run v02). Sign-off judges the block with the
+committed SDC.
+
+6. Timing Model
+===============
+
+The model is one Liberty cell ``sacile_t2p`` for each corner, written from the
+routed layout and its corner SPEF in a session with that corner alone, from
+the stand-alone func SDC without its driving cells. It holds setup and hold
+checks at the inputs and clock-to-output arcs at the outputs against
+``core_clk`` and ``pclk``, the clock pins' load and pulse-width limits, and
+the L's area.
+
+The model must be timed with the chip's 5% cell derates on its instance, as
+the block was signed off. Its clock-to-output arcs are not derated, and its
+setup and hold checks already hold the block's own derates. The Liberty check
+of section 2.3 timed it so. Each arc appears twice, and the group with an
+``sdf_cond`` holds the early times. Test-mode pins (``scan_en``,
+``test_mode``) have no arc, because the func mode holds them, and
+``apb_penable``, ``apb_pprot`` and the constant outputs listed in the
+sign-off configuration have none either. A crossing exception that names a
+``-to`` clock is left out of the model, which can only make it tighter.
+
+7. Resets
+=========
+
+7.1 Reset Rules
+---------------
 
 The block has three resets, each active low and asserted asynchronously at the
 pin.
 
 * ``core_rst_n`` resets the core. The block samples it at core_clk edges, so
   ``core_clk`` must run while it is asserted.
-* ``m_axi_aresetn`` is a new input. It must be connected to the same ARESETn
-  that resets the fabric port this block reads from. It clears the AR output
-  register and the outstanding-burst counts, and resets the core as well.
+* ``m_axi_aresetn`` must be connected to the ARESETn that resets the fabric
+  port this block reads from. It clears the AR output register and the
+  outstanding-burst counts at once, and resets the core as well. The fabric
+  port must be reset whenever it is asserted, because the block then forgets
+  every burst it had outstanding, and a fabric that still returned data would
+  deliver beats that no requester expects.
 * ``presetn`` resets the APB side.
 
 Any order of assertion and release is allowed, and each reset may be asserted
-alone. Two rules hold for the chip:
+alone. ``core_rst_n`` asserted alone, with the fabric running, is safe in any
+cycle of any transfer: the block discards the beats it is still owed and holds
+a presented AR until the fabric accepts it. After ``core_rst_n`` is released,
+APB accesses wait with PREADY low until the core is seen ready, so software
+needs no delay of its own.
 
-* ``m_axi_aresetn`` must reset the fabric port whenever it is asserted. The
-  block then forgets every burst it had outstanding, so a fabric that still
-  returns data after this reset would deliver beats that no requester expects.
-* ``core_rst_n`` asserted alone, with the fabric running, is safe in any cycle
-  of any transfer. The block discards the beats it is still owed and holds a
-  presented AR until the fabric accepts it.
+The following table gives the minimum lengths, with both clocks running
+(SACILE-T2P Tier-2 Packet Parser, section 7.2, which also gives the release
+windows).
 
-Each reset has a minimum length in the specification (section 7.2). After
-``core_rst_n`` is released, APB accesses wait with PREADY low for a few pclk
-cycles until the core is seen ready, and software needs no delay of its own.
+==============  ==========  =================================================
+Reset           Minimum     Covers
+==============  ==========  =================================================
+core_rst_n      80 ns       4 pclk cycles (11 core_clk cycles)
+m_axi_aresetn   80 ns       as core_rst_n
+presetn         40 ns       2 pclk cycles (5 core_clk cycles)
+==============  ==========  =================================================
 
-3. Clocks
-=========
+7.2 Reset Timing
+----------------
 
-``core_clk`` runs at 128 MHz and ``pclk`` at 50 MHz, asynchronous to each
-other. In scan shift both clock pins run at 25 MHz. The block's clock tree
-balances its own sinks from the pin, and the block's Liberty model gives the
-insertion delay of each clock pin. ``core_clk`` enters on the south edge and
-``pclk`` on the north edge with the APB pins.
+Inside the block each reset is bounded to one core_clk period (7.8125 ns) from
+its pin to every synchronizer stage it reaches, without clock latency and
+without a hold check. The chip must give the path from its reset source to
+the pin the rest of that period. The following table gives the slack that the
+block's own paths leave in that bound (views run v02, committed SDC).
 
-4. Pins and Edges
-=================
+==============  ==========  ==========  ==========
+Reset           slow        typical     fast
+==============  ==========  ==========  ==========
+core_rst_n      6.913 ns    7.240 ns    7.434 ns
+m_axi_aresetn   7.239 ns    7.461 ns    7.580 ns
+presetn         7.464 ns    7.602 ns    7.674 ns
+==============  ==========  ==========  ==========
 
-The following table gives the edge of each interface. No pin is on the notch's
-two edges.
+The model gives each reset pin a setup check against its clock instead of
+this bound, and it reads 0.25 to 1.68 ns more slack than the block's full
+timing (views run v02). Those arcs must not be used to sign off the reset
+distribution; the chip bounds it with the figures above.
 
-=======================  ================================  ==========================================
-Interface                Edge                              Faces
-=======================  ================================  ==========================================
-AXI4 read master         south                             fabric router (3.5 ns external budget)
-core_clk, core_rst_n,    south
-m_axi_aresetn
-Descriptors              west, at the arms' junction       Tier-1, which abuts (2.8 ns)
-APB, pclk, presetn,      north, west of the notch          control processor across the die (11 ns)
-apb_irq
-Scan                     north, west of the notch          test controller
-=======================  ================================  ==========================================
+8. Test
+=======
 
-The pin order written by the flow is the hand-off's pin order file.
+The design has full scan with 16 chains, every flip-flop on a chain, and no
+chain crosses a clock domain or ends on a synchronizer's first stage. The
+following table gives the chains of the r12 netlist, as traced from
+``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` (trace only; the
+shift simulation of every chain passed in s02).
 
-5. Notch
-========
+============  ==========  =========  =============================
+Chains        Clock       Length     Pins
+============  ==========  =========  =============================
+0 to 14       core_clk    1,950 or   scan_in[0:14], scan_out[0:14]
+                          1,951
+15            pclk        99         scan_in[15], scan_out[15]
+============  ==========  =========  =============================
 
-The notch (one third of the bounding box's width by half its height, at the
-northeast corner) is a full keep-out in the block: no cell, wire, supply strap
-or pin. The LEF abstract describes the block as an L with an obstruction-free
-notch, so the key store and its own fence can be placed there. Routing of the
-chip over the notch does not cross the block.
+No chain is inverted. ``scan_en`` high makes every flip-flop take its scan
+input and enables every clock gate. ``test_mode`` high makes every reset
+synchronizer pass its pin directly, so the reset pins drive the flip-flops in
+test. Both must be held low in the func mode, and both are high in shift.
+The functional outputs are not held during shift.
 
-6. Power
-========
+The 13 SRAM macros have no test access. Their BIST inputs are tied inactive,
+the bit-mask inputs high and A_DLY (and B_DLY) high inside their wrappers, so
+scan covers the logic around them only and memory test is the chip's to add if
+it is needed.
 
-The block's supply pins are its TopMetal1 straps over the whole L, and the
-chip's TopMetal2 grid lands on them by vias. The block draws no TopMetal2 and
-keeps all its signals at TopMetal1 and below. The chip grid must keep 5 um
-between TopMetal2 lines where one is wider than 5 um and they run side by side
-for over 50 um. The block's static drop is limited to 3% per rail, its share of
-the chip's budget.
+9. Estimates
+============
 
-7. Hand-off Views
-=================
+The following figures rest on a model or a derivation rather than on the
+block's sign-off, and are estimates:
 
-The following views are delivered, all built by the repository's Makefile.
+* every timing figure read from the Liberty model, within 0.02 ns of the
+  block's full timing at the signal ports and not valid at the reset pins,
+* the slow and fast corner SPEFs, which scale the nominal extraction,
+* the static drop, which assumes the supply fed over every TopMetal1 strap.
 
-==========================  ================================================================
-View                        Content
-==========================  ================================================================
-GDS                         layout merged with the standard cells and SRAM macros
-LEF abstract                L outline with the notch, pins, TopMetal1 supply straps
-Liberty timing model        functional mode at the slow and fast corners
-Netlist                     Verilog after the last routed ECO, with scan stitched
-SPEF                        parasitics of the routed block
-SDC                         constraints by mode (func, shift)
-Pin order                   the flow's pin list by edge
-==========================  ================================================================
+No figure here rests on a typical-only view: every macro has slow, typical
+and fast Liberty views.
