@@ -44,3 +44,12 @@ Run    Commit     Layout   Verdict
 s01    67c99d3    r09      SIGNOFF FAIL, 21 passed, 8 failed
 s02    b692d43    r12      see the record
 =====  =========  =======  ============================================================
+
+The hand-off view runs are listed below, with their records beside this
+file.
+
+=====  =========  =======  ============================================================
+Run    Commit     Layout   Result
+=====  =========  =======  ============================================================
+v02    7cd7dfb    r12      views built, LEF and Liberty checks pass at every corner
+=====  =========  =======  ============================================================
