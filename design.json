@@ -80,7 +80,8 @@
    "+test=backpressure +seed=8",
    "+test=registers +seed=9",
    "+test=seek +seed=10",
-   "+test=malformed +seed=11"
+   "+test=malformed +seed=11",
+   "+test=test_mode +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

@@ -875,11 +875,12 @@ module sacile_t2p_tb;
     check_reg(REG_DESC_COUNT, meta("syn42", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");
   endtask
 
-  // Malformed streams. Without COD, with a QCD short of one subband and with
-  // a TLM length that disagrees with Psot, a frame is dropped without stopping
-  // the block, and the next frame runs. The QCD case is parsed while the frame
-  // before it is still dispatched. A PLT entry one byte longer than its packet
-  // stops the block until a core reset.
+  // Malformed streams. Without COD, with a QCD short of one subband, with a
+  // TLM length that disagrees with Psot, with a second SIZ and with a packet
+  // that runs past the end of its tile-part, a frame is dropped without
+  // stopping the block, and the next frame runs. The QCD case is parsed while
+  // the frame before it is still dispatched. A PLT entry one byte longer than
+  // its packet stops the block until a core reset.
   task automatic test_malformed();
     power_up();
     run_rejected_frame("no_cod", 0, BASE_A);
@@ -897,6 +898,10 @@ module sacile_t2p_tb;
 
     run_rejected_frame("bad_tlm", 0, BASE_A);
     check_running("bad_tlm");
+    run_rejected_frame("second_siz", 1, BASE_B);
+    check_running("second_siz");
+    run_rejected_frame("past_end", 0, BASE_A);
+    check_running("past_end");
     run_frame("small", 0, BASE_A);
     check_reg(REG_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF, "FRAME_COUNT");
     check_reg(REG_DESC_COUNT, 2 * meta("small", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");
@@ -942,6 +947,74 @@ module sacile_t2p_tb;
     if (apb_irq !== 1'b1) fail("apb_irq low with header_error set");
     check_reg(REG_FRAME_COUNT, frames_before, 32'hFFFF_FFFF, "FRAME_COUNT after the stop");
     $display("[test] %s stopped the block, %0d descriptors sent before the stop", name, u_checker.unchecked_count);
+  endtask
+
+  // test_mode rises in mid-frame with no reset and the frame completes. In
+  // test mode every reset pin drives its logic directly: a core reset, an APB
+  // reset swept across a crossing write and a core reset with bursts owed.
+  // Then test_mode falls and a frame runs in functional mode.
+  task automatic test_test_mode();
+    int length;
+    power_up();
+    measure_write(length);
+    queue_frame("stuffing", 0, BASE_A);
+    wait_received("stuffing", 4);
+    #($urandom_range(7000, 0) / 1000.0);
+    test_mode = 1;
+    wait_descriptors("frame with test_mode raised");
+    close_frames(meta("stuffing", META_IRQ), meta("stuffing", META_PACKETS));
+
+    queue_frame("stuffing", 1, BASE_B);
+    wait_received("stuffing", 4);
+    core_reset_at_once();
+    wait_core_ready();
+    configure();
+    run_frame("small", 0, BASE_A);
+
+    queue_frame("stuffing", 1, BASE_B);
+    wait_received("stuffing", 10);
+    sweep_apb_reset(length);
+    wait_descriptors("frame under APB resets in test mode");
+    close_frames(meta("stuffing", META_IRQ), meta("stuffing", META_PACKETS));
+
+    queue_frame("stuffing", 0, BASE_A);
+    wait_received("stuffing", 4);
+    reset_with_debt(1, 0, 0, 2);
+    wait_core_ready();
+    configure();
+    run_frame("small", 1, BASE_B);
+
+    #($urandom_range(7000, 0) / 1000.0);
+    test_mode = 0;
+    u_resets.pulse(1, 0, 0);
+    wait_core_ready();
+    configure();
+    run_frame("small", 0, BASE_A);
+  endtask
+
+  // With the core synchronizer passed by, the descriptor port falls idle
+  // within the cycle in which core_rst_n falls. Through the synchronizer it
+  // would stay valid for two more edges.
+  task automatic core_reset_at_once();
+    longint edges;
+    bit     found;
+    found = 0;
+    for (int n = 0; n < 20000 && !found; n++) begin
+      @(negedge core_clk);
+      found = desc_valid === 1'b1;
+    end
+    if (!found) fail("no descriptor offered to reset against in test mode");
+    #(1.0);
+    edges = core_cycle;
+    fork
+      u_resets.pulse(1, 0, 0);
+      begin
+        #(0.5);
+        if (core_cycle != edges) fail("a core_clk edge came before the test-mode reset was judged");
+        if (desc_valid !== 1'b0) fail("desc_valid still high 0.5 ns after core_rst_n fell in test mode");
+        else $display("[test] desc_valid low 0.5 ns after core_rst_n fell in test mode, cycle %0d", core_cycle);
+      end
+    join
   endtask
 
   // Index overflow, then empty packets with the first fetch probed
@@ -1134,6 +1207,7 @@ module sacile_t2p_tb;
       "backpressure": test_backpressure();
       "registers":    test_registers();
       "seek":         test_seek();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
