@@ -47,6 +47,7 @@ include tests/cases/Makefile.inc
 include model/murphi/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include tests/unit/unit.mk
 include scripts/views.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
@@ -260,7 +261,7 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases
+test: cases unit-test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 early: $(PLACED).odb

@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# unit.mk : back-end unit test of merge, queue and drain
+# -----------------------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk. The simulator is reached
+# through SIM_RUN_RTL, which takes the testbench top and then '-f FILES'.
+
+UNIT_OUT      ?= build/unit
+UNIT_SEED     ?= 1
+# the specification's merge rate, in records per cycle
+UNIT_MIN_RATE ?= 1.0
+# the source offers one record every UNIT_THROTTLE cycles
+UNIT_THROTTLE ?= 1
+UNIT_TIMEOUT  ?= 600
+
+UNIT_TB     := tests/unit/t2p_back_end_tb.sv
+UNIT_RTL    := rtl/t2p_pkg.sv rtl/t2p_hd_load_reg.sv rtl/t2p_clock_gate.sv rtl/t2p_sram_sp512x32.sv \
+               rtl/t2p_sram_sp512x64.sv rtl/t2p_sram_tp512x32.sv rtl/t2p_merge.sv rtl/t2p_queue.sv rtl/t2p_drain.sv
+UNIT_MODELS := sg13g2_udp sg13g2_stdcell RM_IHPSG13_1P_core_behavioral_bm_bist \
+               RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+.PHONY: unit-test unit-test-bad
+
+unit-test: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB)
+	$(if $(SIM_RUN_RTL),,$(error SIM_RUN_RTL is not set in tools/tools.mk))
+	mkdir -p $(UNIT_OUT)
+	{ echo "+define+FUNCTIONAL"; \
+	  $(foreach model,$(UNIT_MODELS),echo "-v $(KIT)/verilog/$(model).v";) \
+	  $(foreach file,$(UNIT_RTL) $(UNIT_TB),echo "$(file)";) } > $(UNIT_OUT)/files.f
+	$(PINNED) timeout $(UNIT_TIMEOUT) $(SIM_RUN_RTL) t2p_back_end_tb -f $(UNIT_OUT)/files.f \
+	  +seed=$(UNIT_SEED) +min_rate=$(UNIT_MIN_RATE) +throttle=$(UNIT_THROTTLE) > $(UNIT_OUT)/sim.log 2>&1 \
+	  || { grep -v "^ *Time:" $(UNIT_OUT)/sim.log | tail -30; exit 1; }
+	grep "^RATE\|^MISS" $(UNIT_OUT)/sim.log
+	grep -q "^UNIT PASS" $(UNIT_OUT)/sim.log
+
+# A source that offers one record every two cycles must fail the bound
+unit-test-bad:
+	! $(MAKE) --no-print-directory unit-test UNIT_THROTTLE=2 UNIT_OUT=$(UNIT_OUT)/bad
+	grep "below 1.000" $(UNIT_OUT)/bad/sim.log | head -3
