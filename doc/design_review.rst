@@ -151,7 +151,9 @@ come from the protocol models (specification, section 13).
      - major
      - Two code-blocks per 32-bit table word, at most one table access per
        record.
-     - One-layer 4K workload run (records_per_kcycle).
+     - One-layer 4K workload run (records_per_kcycle). Back-end unit test,
+       phase with one queued record a pair after a Tier-1 stall (1.003
+       records a cycle).
    * - DR-18
      - Walking linked segments took three cycles a node: a 2K 5-layer precinct
        of 240 records drains in 720 cycles against 240 for the merge.
@@ -265,3 +267,29 @@ the same columns as the table above.
      - The core reset synchronizers are clocked ahead of the register tree,
        and hold repair after the tree covers removal at both corners.
      - Sign-off run s02 (removal is part of the slack check).
+   * - DR-29
+     - The back end's unit test, with one record arriving a cycle, accepted
+       0.869 records a cycle with five layers in order, 0.971 with one layer
+       and 0.929 with five layers out of order across decoders, and 0.924
+       with five layers at 90 % desc_ready, against one a cycle.
+     - minor
+     - None in this release, because the RTL is frozen and four decoders
+       feed the merge at about half a record a cycle. The specification
+       lists the four phases as known limitations.
+     - Back-end unit test in make test, each phase held to a floor just
+       under its figure.
+   * - DR-30
+     - No run drove a second SIZ or a packet past the end of its tile-part,
+       and the reference model called a second SIZ unsupported while the
+       marker reader raises stream_error.
+     - minor
+     - The model raises a stream error for a second SIZ, as the marker
+       syntax class of the interface says.
+     - Bench run malformed (cases second_siz and past_end).
+   * - DR-31
+     - No run raised test_mode, so the reset synchronizers' bypass and the
+       block's traffic in test mode were never driven.
+     - minor
+     - None needed in the RTL.
+     - Bench run test_mode (descriptor port idle within the cycle of a core
+       reset in test mode, frames checked before and after).

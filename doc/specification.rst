@@ -44,8 +44,9 @@ decomposition levels, 1 to 42 layers, 32x32 code-blocks with style 0, and user
 precincts of 128x128 at resolution 0 and 256x256 above. SOP and EPH follow
 Scod. QCD styles 0, 1 and 2 are read. POC is either absent or exactly the DCI
 4K form, two CPRL entries split at one resolution. COM and CRG are skipped. TLM
-is read, and a length that disagrees with Psot is a stream error. Every
-tile-part header must hold PLT. A frame has at most 1,024 packets and a
+is read, and a length that disagrees with Psot is a stream error. A second
+SIZ in the main header, and PLT lengths that run a packet past the end of its
+tile-part, are stream errors too. Every tile-part header must hold PLT. A frame has at most 1,024 packets and a
 codestream is shorter than 16 MiB.
 
 COC, QCC, RGN, PPM, PPT and tile-part COD or QCD are not supported. A frame
@@ -93,6 +94,36 @@ measures ``decoder_cycles_per_record`` and ``records_per_kcycle``. The
 specification's limit on the first is 8.0 busy cycles. The second must be at
 least 500 records per 1,000 cycles: four decoders at one record per eight
 cycles each.
+
+The merge rate itself is measured by the back end's unit test, which feeds the
+merge, queue and drain alone with one record arriving a cycle (seed 1). The
+following table gives the accepted rate in each of its phases.
+
+=========================================  ================  ================
+Phase                                      Records a cycle   Status
+=========================================  ================  ================
+one layer, in order                        1.000             met
+five layers, in order                      0.869             known limitation
+one layer, out of order across decoders    0.971             known limitation
+five layers, out of order                  0.929             known limitation
+five layers, desc_ready high 90 %          0.924             known limitation
+five layers, after a 300-cycle stall       1.027             met
+one layer, one record a pair, after stall  1.003             met
+=========================================  ================  ================
+
+The four short phases are known limitations of this release. They do not
+touch the workload figure, which the four decoders bound at about half a
+record a cycle. In an instrumented run of an earlier plan of the five-layer
+in-order phase, 140 cycles passed without an accepted record over 340
+records. In 53 of them the queue held the merge's output back, 36 of those
+behind the sweep of the closing precinct (section 4.2). In the other 87 the
+queue was ready and the record waited in the merge. The cause was not traced
+further. The last phase is
+the design review's case of a table pair with one queued record, which costs
+a sweep write and a drain read. The following frame's one-layer records were
+queued while a five-layer frame's end waited in the drain, and the merge
+still accepted them at one a cycle. The sweep write wins the table port, so
+the second access delays only the drain's reads.
 
 4. Back End
 ===========
