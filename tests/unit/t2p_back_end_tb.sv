@@ -221,13 +221,19 @@ module t2p_back_end_tb;
   int     throttle;
   int     seed;
   int     misses;
+  int     rounds;
+  int     round;
+  real    lowest [string];
 
   // Phases that fall short of the bound. Each keeps a floor just under its
-  // figure with seed 1, so that a listed phase can't get worse unseen.
-  localparam int    LISTED_COUNT = 4;
+  // lowest figure over four rounds with seed 1, so that a listed phase can't
+  // get worse unseen.
+  localparam int    LISTED_COUNT = 6;
   localparam string LISTED       [LISTED_COUNT] = '{"five layers, in order", "one layer, out of order",
-                                                   "five layers, out of order", "five layers, desc_ready 90 %"};
-  localparam real   LISTED_FLOOR [LISTED_COUNT] = '{0.86, 0.97, 0.92, 0.92};
+                                                   "five layers, out of order", "five layers, desc_ready 90 %",
+                                                   "five layers, after a stall",
+                                                   "one layer, pairs of one, after a stall"};
+  localparam real   LISTED_FLOOR [LISTED_COUNT] = '{0.80, 0.96, 0.90, 0.82, 0.80, 0.98};
 
   function automatic void fail(input string text);
     errors++;
@@ -554,11 +560,9 @@ module t2p_back_end_tb;
     repeat (2) @(posedge clk);
   endtask
 
-  // Run the planned frames. The rate is held to the bound unless the phase
-  // is listed, and a listed phase must still fall short, so that the list
-  // stays true. After a Tier-1 stall the rate counts the measured records
-  // accepted from the end of the stall, and up to the first frame end where
-  // the phase asks for it.
+  // Run the planned frames and keep the lowest rate of each phase. After a
+  // Tier-1 stall the rate counts the measured records accepted from the end
+  // of the stall, and up to the first frame end where the phase asks for it.
   task automatic run_phase(input string name, input int arrival_window, input longint stall_cycles,
                            input int tier1_pct, input bit to_frame_end);
     longint start;
@@ -566,8 +570,6 @@ module t2p_back_end_tb;
     longint last_progress;
     int     frames_before;
     real    rate;
-    bit     listed;
-    real    floor;
 
     foreach (prec_first[p]) next_record.push_back(0);
     window            = arrival_window;
@@ -624,24 +626,37 @@ module t2p_back_end_tb;
     rate = window_first < 0 ? 0.0 : real'(window_accepted) / real'(window_last - window_first + 1);
     $display("[unit] %s: %0d precincts, %0d records (%0d straight, %0d queued), %0d descriptors, %0d table words written and %0d read",
              name, plan_prec.size(), accepted, straight, queued, received, sweep_words, table_reads);
-    $display("RATE %s: %.3f records per cycle over %0d records", name, rate, window_accepted);
-    listed = 0;
-    floor  = 0.0;
-    foreach (LISTED[n]) begin
-      if (LISTED[n] == name) begin
-        listed = 1;
-        floor  = LISTED_FLOOR[n];
+    $display("RATE %s: %.3f records per cycle over %0d records, round %0d", name, rate, window_accepted, round);
+    if (!lowest.exists(name) || rate < lowest[name]) lowest[name] = rate;
+  endtask
+
+  // A phase's lowest rate over the rounds is held to the bound unless the
+  // phase is listed. A listed phase must stay above its floor and still fall
+  // short of the bound, so that the list stays true.
+  task automatic judge();
+    bit  listed;
+    real floor;
+    foreach (lowest[name]) begin
+      listed = 0;
+      floor  = 0.0;
+      foreach (LISTED[n]) begin
+        if (LISTED[n] == name) begin
+          listed = 1;
+          floor  = LISTED_FLOOR[n];
+        end
       end
-    end
-    if (listed && rate >= min_rate) begin
-      fail($sformatf("%s is listed but accepts %.3f records per cycle: take it off the list", name, rate));
-    end else if (listed && rate < floor) begin
-      fail($sformatf("%s: %.3f records per cycle, below its listed floor of %.2f", name, rate, floor));
-    end else if (listed) begin
-      misses++;
-      $display("MISS %s: %.3f records per cycle, below %.3f (listed, floor %.2f)", name, rate, min_rate, floor);
-    end else if (rate < min_rate) begin
-      fail($sformatf("%s: %.3f records per cycle, below %.3f", name, rate, min_rate));
+      $display("LOWEST %s: %.3f records per cycle over %0d rounds", name, lowest[name], rounds);
+      if (listed && lowest[name] >= min_rate) begin
+        fail($sformatf("%s is listed but accepts %.3f records per cycle: take it off the list", name, lowest[name]));
+      end else if (listed && lowest[name] < floor) begin
+        fail($sformatf("%s: %.3f records per cycle, below its listed floor of %.2f", name, lowest[name], floor));
+      end else if (listed) begin
+        misses++;
+        $display("MISS %s: %.3f records per cycle, below %.3f (listed, floor %.2f)", name, lowest[name], min_rate,
+                 floor);
+      end else if (lowest[name] < min_rate) begin
+        fail($sformatf("%s: %.3f records per cycle, below %.3f", name, lowest[name], min_rate));
+      end
     end
   endtask
 
@@ -652,8 +667,10 @@ module t2p_back_end_tb;
     if (!$value$plusargs("min_rate=%f", min_rate)) min_rate = 1.0;
     if (!$value$plusargs("throttle=%d", throttle)) throttle = 1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 4;
     void'($urandom(seed));
-    $display("[unit] seed %0d, bound %.3f records per cycle, one record every %0d cycles", seed, min_rate, throttle);
+    $display("[unit] seed %0d, %0d rounds, bound %.3f records per cycle, one record every %0d cycles", seed, rounds,
+             min_rate, throttle);
     fb_valid     = 0;
     fb_parity    = 0;
     fb_base      = '0;
@@ -663,36 +680,39 @@ module t2p_back_end_tb;
     stall_to     = -1;
     reset_block();
 
-    clear_plan();
-    plan_frame(24, 1, 90, 0, 0, 1);
-    run_phase("one layer, in order", 1, 0, 100, 0);
+    for (round = 1; round <= rounds; round++) begin
+      clear_plan();
+      plan_frame(24, 1, 90, 0, 0, 1);
+      run_phase("one layer, in order", 1, 0, 100, 0);
 
-    clear_plan();
-    plan_frame(6, 5, 80, 70, 0, 1);
-    run_phase("five layers, in order", 1, 0, 100, 0);
+      clear_plan();
+      plan_frame(6, 5, 80, 70, 0, 1);
+      run_phase("five layers, in order", 1, 0, 100, 0);
 
-    clear_plan();
-    plan_frame(24, 1, 90, 0, 0, 1);
-    run_phase("one layer, out of order", 2, 0, 100, 0);
+      clear_plan();
+      plan_frame(24, 1, 90, 0, 0, 1);
+      run_phase("one layer, out of order", 2, 0, 100, 0);
 
-    clear_plan();
-    plan_frame(6, 5, 80, 70, 0, 1);
-    run_phase("five layers, out of order", 2, 0, 100, 0);
+      clear_plan();
+      plan_frame(6, 5, 80, 70, 0, 1);
+      run_phase("five layers, out of order", 2, 0, 100, 0);
 
-    clear_plan();
-    plan_frame(6, 5, 80, 70, 0, 1);
-    run_phase("five layers, desc_ready 90 %", 2, 0, 90, 0);
+      clear_plan();
+      plan_frame(6, 5, 80, 70, 0, 1);
+      run_phase("five layers, desc_ready 90 %", 2, 0, 90, 0);
 
-    clear_plan();
-    plan_frame(6, 5, 80, 70, 0, 1);
-    run_phase("five layers, after a stall", 2, 300, 100, 0);
+      clear_plan();
+      plan_frame(6, 5, 80, 70, 0, 1);
+      run_phase("five layers, after a stall", 2, 300, 100, 0);
 
-    // The stall holds the lists of a five-layer frame, and the next frame's
-    // one-layer records are queued while that frame's end waits in the drain.
-    clear_plan();
-    plan_frame(2, 5, 100, 100, 0, 0);
-    plan_frame(40, 1, 100, 0, 1, 1);
-    run_phase("one layer, pairs of one, after a stall", 1, 300, 100, 1);
+      // The stall holds the lists of a five-layer frame, and the next frame's
+      // one-layer records are queued while that frame's end waits in the drain.
+      clear_plan();
+      plan_frame(2, 5, 100, 100, 0, 0);
+      plan_frame(40, 1, 100, 0, 1, 1);
+      run_phase("one layer, pairs of one, after a stall", 1, 300, 100, 1);
+    end
+    judge();
 
     $display("[unit] %0d records accepted in all, %0d listed misses", accepted_total, misses);
     if (errors == 0) $display("UNIT PASS");

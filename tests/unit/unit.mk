@@ -6,6 +6,7 @@
 
 UNIT_OUT      ?= build/unit
 UNIT_SEED     ?= 1
+UNIT_ROUNDS   ?= 4
 # the specification's merge rate, in records per cycle
 UNIT_MIN_RATE ?= 1.0
 # the source offers one record every UNIT_THROTTLE cycles
@@ -28,9 +29,9 @@ unit-test: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB)
 	  $(foreach model,$(UNIT_MODELS),echo "-v $(KIT)/verilog/$(model).v";) \
 	  $(foreach file,$(UNIT_RTL) $(UNIT_TB),echo "$(file)";) } > $(UNIT_OUT)/files.f
 	$(PINNED) timeout $(UNIT_TIMEOUT) $(SIM_RUN_RTL) t2p_back_end_tb -f $(UNIT_OUT)/files.f \
-	  +seed=$(UNIT_SEED) +min_rate=$(UNIT_MIN_RATE) +throttle=$(UNIT_THROTTLE) > $(UNIT_OUT)/sim.log 2>&1 \
+	  +seed=$(UNIT_SEED) +rounds=$(UNIT_ROUNDS) +min_rate=$(UNIT_MIN_RATE) +throttle=$(UNIT_THROTTLE) > $(UNIT_OUT)/sim.log 2>&1 \
 	  || { grep -v "^ *Time:" $(UNIT_OUT)/sim.log | tail -30; exit 1; }
-	grep "^RATE\|^MISS" $(UNIT_OUT)/sim.log
+	grep "^LOWEST\|^MISS" $(UNIT_OUT)/sim.log
 	grep -q "^UNIT PASS" $(UNIT_OUT)/sim.log
 
 # A source that offers one record every two cycles must fail the bound
