@@ -152,8 +152,8 @@ come from the protocol models (specification, section 13).
      - Two code-blocks per 32-bit table word, at most one table access per
        record.
      - One-layer 4K workload run (records_per_kcycle). Back-end unit test,
-       phase with one queued record a pair after a Tier-1 stall (1.003
-       records a cycle).
+       phase with one queued record a pair after a Tier-1 stall (0.986
+       records a cycle at the lowest, a known limitation, DR-29).
    * - DR-18
      - Walking linked segments took three cycles a node: a 2K 5-layer precinct
        of 240 records drains in 720 cycles against 240 for the merge.
@@ -269,15 +269,17 @@ the same columns as the table above.
      - Sign-off run s02 (removal is part of the slack check).
    * - DR-29
      - The back end's unit test, with one record arriving a cycle, accepted
-       0.869 records a cycle with five layers in order, 0.971 with one layer
-       and 0.929 with five layers out of order across decoders, and 0.924
-       with five layers at 90 % desc_ready, against one a cycle.
+       at the lowest 0.805 records a cycle with five layers in order, 0.970
+       and 0.909 with one and five layers out of order across decoders,
+       0.825 at 90 % desc_ready, 0.807 with five layers after a Tier-1 stall
+       and 0.986 in the one-layer case of DR-17 after a stall, against one
+       a cycle.
      - minor
      - None in this release, because the RTL is frozen and four decoders
        feed the merge at about half a record a cycle. The specification
-       lists the four phases as known limitations.
+       lists the six phases as known limitations.
      - Back-end unit test in make test, each phase held to a floor just
-       under its figure.
+       under its lowest figure.
    * - DR-30
      - No run drove a second SIZ or a packet past the end of its tile-part,
        and the reference model called a second SIZ unsupported while the
@@ -293,3 +295,68 @@ the same columns as the table above.
      - None needed in the RTL.
      - Bench run test_mode (descriptor port idle within the cycle of a core
        reset in test mode, frames checked before and after).
+
+3. Surviving Mutants
+====================
+
+The sign-off command's mutant check caught 26 of 30 mutants over all modules and
+17 of 20 in control logic, in run s02 and again after the test_mode run and the
+new stream cases were added (run v01). Its survivors are listed below with the
+reason that none of the bench runs can catch them. Each reason comes from
+reading the RTL, and none is a proof. The sign-off command's own proof found
+none of them equivalent within its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 5
+     - t2p_merge.sv:248, ``bp_rel != bp_wr`` stuck at 0 in ``first_avail``
+     - The owner is cleared only at a precinct end with no later precinct
+       queued, which leaves ``bp_rel`` equal to ``bp_wr``, so the term is 0
+       whenever ``first_avail`` is used (the RTL's a_owner_queued states
+       this). Equivalent from reset.
+   * - 6
+     - t2p_queue.sv:262, ``scan_bits[1][7]`` stuck at 0 in the group scan
+     - The allocator skips one group of bank 3 in the highest word and
+       refills its pool at one group a cycle instead of two. Only timing
+       changes, and the top level is bound by its decoders. The back-end
+       unit test catches it on a patched copy (five layers after a stall
+       falls from 0.807 to 0.738 records a cycle, under its floor of 0.80),
+       but the sign-off command runs only the top-level bench.
+   * - 27
+     - t2p_marker_reader.sv:717, S_BODY case match stuck at 1 for
+       ``layers_q``
+     - ``layers_q`` is then not cleared at a frame start. A frame without
+       COD is unsupported whatever ``layers_q`` holds, and with COD the
+       value is rewritten before the main-header check, the packet count
+       and the frame result read it.
+   * - 28
+     - t2p_axi_read.sv:371, ``g_count[1].add_live_q`` never reset
+     - During a fabric reset the AR register is cleared, so the flag loads 0
+       at the first core_clk edge, and the counts it feeds stay in reset for
+       two more edges. Only a fabric reset shorter than one cycle in test
+       mode could show it, and the specification's minimum is 80 ns.
+   * - 91
+     - t2p_marker_reader.sv:774, TLM entry end stuck at 1 for ``tlm_len_q``
+     - Every byte of a TLM entry rewrites the slot of the entry in progress,
+       and its last byte writes the full length. A slot is read only for a
+       complete entry, and a ninth entry, whose bytes overwrite slot 0, is
+       unsupported.
+   * - 103
+     - t2p_dispatcher.sv:726, ``look_re_q`` stuck at 1
+     - The index bank of the last lookup is read every cycle. A marker
+       reader write to the same bank wins the address, and the read valid
+       that rises is used only with the lookup pipeline's own valid.
+   * - 108
+     - t2p_header_decoder.sv:302, ``disp_grant`` inverted in
+       ``disp_pending_d`` of decoder 1
+     - A refill may then start while the next packet's first fetch waits for
+       its grant. Both are on the decoder's own ID, and the burst-order FIFO
+       is loaded at the grant, so beats still reach the right buffer half in
+       order. Only the order of that decoder's requests on the AR channel
+       changes.
+

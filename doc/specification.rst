@@ -96,34 +96,33 @@ least 500 records per 1,000 cycles: four decoders at one record per eight
 cycles each.
 
 The merge rate itself is measured by the back end's unit test, which feeds the
-merge, queue and drain alone with one record arriving a cycle (seed 1). The
-following table gives the accepted rate in each of its phases.
+merge, queue and drain alone with one record arriving a cycle. Each phase runs
+four times with new random precincts (seed 1). The following table gives the
+lowest accepted rate of each phase.
 
 =========================================  ================  ================
 Phase                                      Records a cycle   Status
 =========================================  ================  ================
 one layer, in order                        1.000             met
-five layers, in order                      0.869             known limitation
-one layer, out of order across decoders    0.971             known limitation
-five layers, out of order                  0.929             known limitation
-five layers, desc_ready high 90 %          0.924             known limitation
-five layers, after a 300-cycle stall       1.027             met
-one layer, one record a pair, after stall  1.003             met
+five layers, in order                      0.805             known limitation
+one layer, out of order across decoders    0.970             known limitation
+five layers, out of order                  0.909             known limitation
+five layers, desc_ready high 90 %          0.825             known limitation
+five layers, after a 300-cycle stall       0.807             known limitation
+one layer, one record a pair, after stall  0.986             known limitation
 =========================================  ================  ================
 
-The four short phases are known limitations of this release. They do not
-touch the workload figure, which the four decoders bound at about half a
-record a cycle. In an instrumented run of an earlier plan of the five-layer
-in-order phase, 140 cycles passed without an accepted record over 340
-records. In 53 of them the queue held the merge's output back, 36 of those
-behind the sweep of the closing precinct (section 4.2). In the other 87 the
-queue was ready and the record waited in the merge. The cause was not traced
-further. The last phase is
-the design review's case of a table pair with one queued record, which costs
-a sweep write and a drain read. The following frame's one-layer records were
-queued while a five-layer frame's end waited in the drain, and the merge
-still accepted them at one a cycle. The sweep write wins the table port, so
-the second access delays only the drain's reads.
+The six short phases are known limitations of this release. They do not touch
+the workload figure, which the four decoders bound at about half a record a
+cycle. In an instrumented run of an earlier plan of the five-layer in-order
+phase, 140 cycles passed without an accepted record over 340 records. In 53 of
+them the queue held the merge's output back, 36 of those behind the sweep of
+the closing precinct (section 4.2). In the other 87 the queue was ready and the
+record waited in the merge. The cause was not traced further. The last phase
+is the design review's case of a table pair with one queued record, which costs
+a sweep write and a drain read. The following frame's one-layer records are
+queued while a five-layer frame's end waits in the drain. The merge took them
+at 0.986 to 1.003 records a cycle over the four rounds.
 
 4. Back End
 ===========
