@@ -14,14 +14,18 @@ create_clock -name pclk     -period $apb_period  [get_ports pclk]
 # =============================================================================
 # Mode
 # =============================================================================
-# The layout steps set ::sdc_free_test_pins to leave scan_en and test_mode
-# free, so that the shift paths get hold repair alongside the functional ones.
+# The layout steps set ::sdc_free_test_pins to leave scan_en free, so that
+# the shift paths get hold repair alongside the functional ones.
 if {![info exists ::sdc_free_test_pins] || !$::sdc_free_test_pins} {
-  # functional mode: scan enable and test mode held low
+  # functional mode: scan enable held low
   set_case_analysis 0 [get_ports scan_en]
-  # functional mode: reset synchronizers not bypassed
-  set_case_analysis 0 [get_ports test_mode]
 }
+# Functional mode: reset synchronizers not bypassed. Held in the layout steps
+# too, because the bypass's only paths run from the reset ports to the
+# reset pins, which the shift mode bounds at its own period and which have no
+# hold check. Left free, they held the layout's repair to the functional
+# period on a 27,820-pin tree (run r15, -0.97 ns).
+set_case_analysis 0 [get_ports test_mode]
 
 source constraints/sacile_t2p_common.sdc
 

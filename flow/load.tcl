@@ -46,8 +46,8 @@ if {[file extension $::env(START)] eq ".v"} {
   read_db $::env(START)
 }
 
-# The flow leaves scan_en and test_mode free, so that shift paths get hold
-# repair too; sign-off holds them by case analysis in each mode.
+# The flow leaves scan_en free, so that shift paths get hold repair too;
+# sign-off holds it by case analysis in each mode.
 set ::sdc_free_test_pins 1
 read_sdc $::env(SDC)
 source $kit_dir/platform/setRC.tcl
