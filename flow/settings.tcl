@@ -27,6 +27,8 @@ set all_layers             {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMeta
 set macro_halo             10.08
 set macro_gap              10.08
 set channel_min            90.0
+# routing channel between the lower reorder-buffer macros, in um
+set reorder_chimney        200.0
 # Horizontal routing in a channel: Metal3 and Metal5 at 0.42 um pitch.
 # Global routing keeps 70% of Metal3 and 85% of Metal5, and the channel's
 # nets may take 70% of both, so the rest is left for the capture registers
@@ -75,6 +77,7 @@ set cap_margin             20
 
 # planned trees of resets and test controls
 set tree_fanout            8
+set tree_upper_fanout      4
 set tree_min_loads         1000
 set tree_ports             {scan_en test_mode}
 set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

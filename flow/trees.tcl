@@ -7,7 +7,8 @@
 # and every other net with tree_min_loads loads behind buffers and inverters
 # are rebuilt here as balanced trees: the loads are split by place into
 # clusters of at most tree_fanout, each cluster gets a buffer at its centre,
-# and so on upwards. Buffers grow by level, from tree_buffers. Repair then
+# and so on upwards in groups of tree_upper_fanout. Buffers grow by level,
+# from tree_buffers. Repair then
 # sizes them and adds repeaters on the long upper wires, except in the trees
 # of the test ports: their nets are untimed in every mode, and repair shrank
 # such a tree to buf_1 and threaded 1,700 inverter pairs into it (2 to 34
@@ -91,16 +92,22 @@ proc split_groups {items size} {
 }
 
 # A tree from 'root' to the given load pins.
+# Leaves take tree_fanout loads each. Above them each buffer drives
+# tree_upper_fanout others, so that an upper net runs to a few far points,
+# which repair then splits into plain repeater chains. With eight at every
+# level, repair strung the upper nets' loads into chains of up to 55 buffers,
+# and the core reset's release missed its recovery check by 1.7 ns (run r16).
 proc build_tree {root pins label keep} {
-  global block buffers tree_fanout dbu made
+  global block buffers tree_fanout tree_upper_fanout dbu made
   set items [lmap pin $pins { concat [centre $pin] [list $pin] }]
   set kept {}
   set level 0
-  while {[llength $items] > $tree_fanout} {
+  while {[llength $items] > ($level ? $tree_upper_fanout : $tree_fanout)} {
+    set size [expr {$level ? $tree_upper_fanout : $tree_fanout}]
     incr level
     set buffer [lindex $buffers [expr {min($level, [llength $buffers]) - 1}]]
     set next {}
-    foreach group [split_groups $items $tree_fanout] {
+    foreach group [split_groups $items $size] {
       set x 0.0
       set y 0.0
       foreach item $group {
