@@ -267,8 +267,9 @@ test: cases unit-test
 early: $(PLACED).odb
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
 
-# The whole sign-off on the final GDS, then the project's own checks on the
-# same layout. Both run to the end, so that one run gives every miss.
+# The whole sign-off on the final GDS, then the project's own checks and the
+# hand-off views of the same layout. All run to the end, so that one run
+# gives every miss.
 SIGNOFF_LOG  ?= build/signoff_$(TOP).log
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -276,7 +277,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL).gds cases
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
+	$(MAKE) -k own-checks check-selftest check-flow views SCAN_DEF=$(FINAL).def || status=1; \
 	tail -1 $(SIGNOFF_LOG); \
 	exit $$status
 

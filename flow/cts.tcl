@@ -49,6 +49,27 @@ if {[llength [info commands tree_options]]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
 estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# clock arrival at a pin, midway between early and late, at one corner
+proc corner_arrival {name corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no $corner arrival of $clock at $name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# mean arrival of a clock's registers at each corner, as the port budgets count it
+proc corner_means {clock} {
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict set means $corner [::clock_arrival::mean $pins]
+  }
+  return $means
+}
 
 
 # =============================================================================
@@ -61,8 +82,9 @@ estimate_parasitics -placement
 # about half as slow at the fast corner, and repair moves it a little, so
 # the lead is chosen to keep 0.3 ns there. A larger lead would take more
 # setup time from the paths into the SRAMs than the read needs.
-set macro_clock_lead   0.8
-set macro_clock_window 0.4
+set macro_clock_lead      0.8
+set macro_clock_window    0.4
+set macro_clock_lead_fast 0.4
 proc branches {net parity} {
   global branch_nets
   if {!$parity} {
@@ -107,9 +129,13 @@ proc mean_register_latency {clock} {
   return [expr {$sum / $count}]
 }
 
+# The fast corner's tree is about half as slow, but not evenly: in run r12
+# two SRAM clocks led by only 0.22 and 0.28 ns there. A branch must also
+# lead by macro_clock_lead_fast at the fast corner.
 set branch_nets {}
 branches [[$block findBTerm core_clk] getNet] 0
 set tree_mean [mean_register_latency core_clk]
+set fast_mean [dict get [corner_means core_clk] fast]
 set candidates {}
 foreach net $branch_nets {
   set driver [driver_pin $net]
@@ -118,7 +144,10 @@ foreach net $branch_nets {
   }
   set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {$arrival <= $tree_mean - $macro_clock_lead && $arrival >= $tree_mean - $macro_clock_lead - $macro_clock_window} {
+  if {$arrival > $tree_mean - $macro_clock_lead || $arrival < $tree_mean - $macro_clock_lead - $macro_clock_window} {
+    continue
+  }
+  if {$fast_mean - [corner_arrival $name fast core_clk] >= $macro_clock_lead_fast} {
     lappend candidates [list $net $driver $arrival]
   }
 }
@@ -183,6 +212,94 @@ foreach inst [lsort -unique $early_drivers] {
 puts "cts: $early_resized drivers of early branches resized"
 
 # =============================================================================
+# Port registers at the mean arrival
+# =============================================================================
+# The port budgets count from the registers' mean clock arrival, so a port
+# register far ahead of it takes the difference from the outside's budget.
+# Registers near the clock port came 0.6 ns early in run r12. Each port
+# register that leads the mean by more than port_lead_max at the slow corner
+# gets delay cells ahead of its clock pin, until it leads by less. Hold from
+# the ports is repaired behind this, with data-path delay.
+set port_lead_max 0.2
+set port_lead_aim 0.05
+set port_delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1 0.1}
+set not_data {core_clk pclk core_rst_n m_axi_aresetn presetn scan_en test_mode}
+set data_inputs  [lmap port [all_inputs] { expr {[get_name $port] in $not_data ? [continue] : $port} }]
+set port_clock_pins {}
+foreach pin [concat [get_fanout -flat -from $data_inputs -endpoints_only] \
+                    [get_fanin -flat -to [all_outputs] -startpoints_only]] {
+  set inst [get_cells -quiet -of_objects $pin]
+  if {$inst eq "" || [get_property $inst is_macro] || [string match *lgcp* [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {$clock_pin ne "" && [lsearch [lmap clock [get_property $clock_pin clocks] { get_name $clock }] core_clk] >= 0} {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+set slow_mean [dict get [corner_means core_clk] slow]
+set delayed 0
+foreach name [dict keys $port_clock_pins] {
+  for {set step 0} {$step < 3} {incr step} {
+    set lead [expr {$slow_mean - [corner_arrival $name slow core_clk]}]
+    if {$lead <= $port_lead_max} {
+      break
+    }
+    set cell sg13g2_buf_1
+    foreach {candidate delay} $port_delay_cells {
+      if {$delay <= $lead - $port_lead_aim} {
+        set cell $candidate
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name port_clock_delay -net_name port_clock_delay
+    estimate_parasitics -placement
+    incr delayed
+  }
+}
+puts "cts: [dict size $port_clock_pins] port registers on core_clk, $delayed delay cells ahead of their clock pins"
+
+# =============================================================================
+# Leaf drivers sized for slew
+# =============================================================================
+# Sign-off holds clock pins to 150 ps at the typical corner. In run r12 the
+# decoders' gated branches had leaves of 200 to 500 um behind sg13g2_buf_2
+# and sg13g2_buf_4, whose routed wires reached 150.6 ps. The typical slew is
+# about half the slow one, and routing adds to the placement estimate, so a
+# leaf driver whose register pins see more than leaf_slew_max at the slow
+# corner here takes the next size up.
+set leaf_slew_max 0.20
+set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+                sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+for {set round 0} {$round < 3} {incr round} {
+  set slow_leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $leaf_slew_max} {
+      continue
+    }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set cell [get_cells -of_objects $other]
+        dict set slow_leaves [get_full_name $cell] [get_property $cell ref_name]
+      }
+    }
+  }
+  set resized 0
+  dict for {name master} $slow_leaves {
+    if {[dict exists $leaf_sizes $master]} {
+      replace_cell $name [dict get $leaf_sizes $master]
+      incr resized
+    }
+  }
+  puts "cts: round $round, [dict size $slow_leaves] leaf drivers over $leaf_slew_max ns of slew, $resized resized"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# =============================================================================
 # Repair behind the tree
 # =============================================================================
 # The constraints are read again with the tree built: clocks propagate, and
@@ -221,6 +338,19 @@ foreach corner $corners {
   report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 3
 }
 
+set means [corner_means core_clk]
+foreach corner {slow fast} {
+  set leads [lmap name [dict keys $port_clock_pins] {
+    expr {[dict get $means $corner] - [corner_arrival $name $corner core_clk]}
+  }]
+  puts [format "clock: core_clk port registers at %s lead the mean by %.3f to %.3f ns" $corner \
+          [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+foreach entry $early_clocks {
+  set name "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"
+  puts [format "clock: %-44s leads the fast mean by %.3f ns" $name \
+          [expr {[dict get $means fast] - [corner_arrival $name fast core_clk]}]]
+}
 set tree_mean [mean_register_latency core_clk]
 puts [format "clock: core_clk register tree mean latency %.3f ns (slow)" $tree_mean]
 foreach entry $early_clocks {

@@ -23,6 +23,12 @@ detailed_route -droute_end_iter 64 -verbose 1
 # extraction in rounds is a step of the router's own, so the options file
 # (PNR_OPTIONS) gives it as routed_repair; without it the route is reported
 # as it stands.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. They are read again on
+# extracted wires, as sign-off reads them, so that repair aims at the same
+# reference register.
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_sdc $::env(SDC)
 if {[llength [info commands routed_repair]]} {
   routed_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
 } else {

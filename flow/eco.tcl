@@ -16,6 +16,12 @@ set rc_rules $kit_dir/platform/rcx_patterns.rules
 # rounds of repair, route and extraction run once more from the routed
 # layout, as a step of the router's own (eco_repair in PNR_OPTIONS).
 remove_fillers
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. They are read again on
+# extracted wires, as sign-off reads them, so that repair aims at the same
+# reference register.
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_sdc $::env(SDC)
 if {![llength [info commands eco_repair]]} {
   error "eco: no last repair step is given in the options file"
 }

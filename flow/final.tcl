@@ -17,12 +17,14 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/6_final.v
 # =============================================================================
 # Parasitics
 # =============================================================================
-# The kit's extraction rules hold one typical process, so the same SPEF
-# serves the project's own clock checks at every corner. Sign-off extracts
-# its own at maximum and minimum RC.
+# The kit's extraction rules hold one typical process. The project's own
+# checks read this SPEF at 1.12 and 0.88 times its capacitance for the slow
+# and fast corners, as sign-off reads its own extraction.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/6_final.spef
 read_spef $flow_dir/6_final.spef
+# the port budgets' reference register, chosen again on the extracted wires
+read_sdc $::env(SDC)
 
 # =============================================================================
 # Reports

@@ -110,10 +110,39 @@ proc has_reset {inst} {
   return 0
 }
 
+# A flop behind a clock gate, traced back through buffers and inverters.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Scan out must be known in functional mode after reset, so a chain ends on
-# a flop that is reset and that takes its data in its own clock domain.
+# a flop that is reset and that takes its data in its own clock domain. The
+# first and last flops of a chain are port registers, which must sit near
+# the clock's mean arrival, so neither stands behind a clock gate, whose
+# branches came up to 0.85 ns late in run r14.
 proc good_end {inst clock} {
-  expr {[has_reset $inst] && ![first_stage $inst $clock]}
+  expr {[has_reset $inst] && ![first_stage $inst $clock] && ![gated $inst]}
+}
+
+proc good_start {inst clock} {
+  expr {![gated $inst]}
 }
 
 # =============================================================================
@@ -170,7 +199,24 @@ foreach entry $chains {
       }
     }
     if {!$found} {
-      error "scan_stitch: chain $chain has no reset flop outside a synchronizer's first stage to end on"
+      error "scan_stitch: chain $chain has no reset flop outside a synchronizer's first stage and a clock gate to end on"
+    }
+  }
+
+  # and the nearest flop outside a clock gate at the start
+  if {![good_start [lindex $members 0] $clock]} {
+    set found 0
+    for {set index 1} {$index < $end} {incr index} {
+      if {[good_start [lindex $members $index] $clock]} {
+        set swap [lindex $members $index]
+        lset members $index [lindex $members 0]
+        lset members 0 $swap
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "scan_stitch: chain $chain has no flop outside a clock gate to start on"
     }
   }
 
@@ -207,8 +253,8 @@ foreach entry $chains {
       odb::dbNet_destroy $old
     }
   }
-  puts [format "scan_stitch: chain %2d, %-8s %5d flops, ends on %s" $chain $clock [llength $members] \
-          [[lindex $members end] getName]]
+  puts [format "scan_stitch: chain %2d, %-8s %5d flops, starts on %s, ends on %s" $chain $clock [llength $members] \
+          [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 
 write_db $flow_dir/3_2_scan_stitch.odb
