@@ -85,6 +85,7 @@ proc corner_means {clock} {
 set macro_clock_lead      0.8
 set macro_clock_window    0.4
 set macro_clock_lead_fast 0.4
+set macro_clock_lead_fast_preferred 0.55
 proc branches {net parity} {
   global branch_nets
   if {!$parity} {
@@ -131,7 +132,9 @@ proc mean_register_latency {clock} {
 
 # The fast corner's tree is about half as slow, but not evenly: in run r12
 # two SRAM clocks led by only 0.22 and 0.28 ns there. A branch must also
-# lead by macro_clock_lead_fast at the fast corner.
+# lead by macro_clock_lead_fast at the fast corner, and one that leads by
+# macro_clock_lead_fast_preferred is taken first, since repair and routing
+# took up to 0.2 ns of the fast lead in run r17.
 set branch_nets {}
 branches [[$block findBTerm core_clk] getNet] 0
 set tree_mean [mean_register_latency core_clk]
@@ -147,8 +150,9 @@ foreach net $branch_nets {
   if {$arrival > $tree_mean - $macro_clock_lead || $arrival < $tree_mean - $macro_clock_lead - $macro_clock_window} {
     continue
   }
-  if {$fast_mean - [corner_arrival $name fast core_clk] >= $macro_clock_lead_fast} {
-    lappend candidates [list $net $driver $arrival]
+  set fast_lead [expr {$fast_mean - [corner_arrival $name fast core_clk]}]
+  if {$fast_lead >= $macro_clock_lead_fast} {
+    lappend candidates [list $net $driver $arrival $fast_lead]
   }
 }
 if {![llength $candidates]} {
@@ -162,12 +166,16 @@ foreach entry $early_clocks {
   set best ""
   set best_distance 1e30
   foreach candidate $candidates {
-    lassign $candidate net driver arrival
+    lassign $candidate net driver arrival fast_lead
     if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
       continue
     }
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    # a branch short of the preferred fast lead counts as 500 um further
+    if {$fast_lead < $macro_clock_lead_fast_preferred} {
+      set distance [expr {$distance + 500 * $dbu}]
+    }
     if {$distance < $best_distance} {
       set best $candidate
       set best_distance $distance
@@ -212,35 +220,133 @@ foreach inst [lsort -unique $early_drivers] {
 puts "cts: $early_resized drivers of early branches resized"
 
 # =============================================================================
+# Late port registers on earlier branches
+# =============================================================================
+# A port register can run late with its whole branch: in run r17 the
+# descriptor output registers behind their clock gate came 0.91 ns after the
+# mean arrival, and in run r18 ungated decoder registers at the end of long
+# branches 0.79 ns, over the port budgets' bound of 0.5 ns. Each port
+# register that lags the slow mean by more than port_lag_max moves the clock
+# pin of its clock gate, or its own where it has none, to the ungated branch
+# nearest to it that arrives early enough to take the lag off, and that has
+# room for one more load.
+set port_lag_max 0.3
+set port_lag_aim 0.1
+set not_data {core_clk pclk core_rst_n m_axi_aresetn presetn scan_en test_mode}
+set data_inputs  [lmap port [all_inputs] { expr {[get_name $port] in $not_data ? [continue] : $port} }]
+proc port_register_clock_pins {} {
+  global data_inputs
+  set found {}
+  foreach pin [concat [get_fanout -flat -from $data_inputs -endpoints_only] \
+                      [get_fanin -flat -to [all_outputs] -startpoints_only]] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq "" || [get_property $inst is_macro] || [string match *lgcp* [get_property $inst ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin ne "" && [lsearch [lmap clock [get_property $clock_pin clocks] { get_name $clock }] core_clk] >= 0} {
+      dict set found [get_full_name $clock_pin] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# the clock gate ahead of a register's clock pin, through buffers and inverters
+proc clock_gate_of {name} {
+  global block
+  set inst [$block findInst [lindex [split $name /] 0]]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return [$driver getInst]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set slow_mean [dict get [corner_means core_clk] slow]
+set late_pins {}
+foreach name [port_register_clock_pins] {
+  set lag [expr {[corner_arrival $name slow core_clk] - $slow_mean}]
+  if {$lag <= $port_lag_max} {
+    continue
+  }
+  set gate [clock_gate_of $name]
+  set inst [expr {$gate ne "" ? $gate : [$block findInst [lindex [split $name /] 0]]}]
+  dict lappend late_pins [$inst getName] $lag
+}
+set moved 0
+dict for {inst_name lags} $late_pins {
+  set inst [$block findInst $inst_name]
+  set clock_iterm [$inst findITerm CLK]
+  set lag [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+  set target [expr {[corner_arrival "$inst_name/CLK" slow core_clk] - $lag + $port_lag_aim}]
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach net $branch_nets {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $cts_cluster_size || $net eq [$clock_iterm getNet]} {
+      continue
+    }
+    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {$arrival > $target || $arrival < $target - 0.3} {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: no earlier branch for %s, %.3f ns late" $inst_name $lag]
+    continue
+  }
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  incr moved
+  puts [format "cts: %s, %d port registers %.3f ns late, moved to %s, %.0f um away" $inst_name [llength $lags] $lag \
+          [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+puts "cts: $moved clock pins of late port registers or their clock gates moved to earlier branches"
+
+# =============================================================================
 # Port registers at the mean arrival
 # =============================================================================
 # The port budgets count from the registers' mean clock arrival, so a port
 # register far ahead of it takes the difference from the outside's budget.
 # Registers near the clock port came 0.6 ns early in run r12. Each port
 # register that leads the mean by more than port_lead_max at the slow corner
-# gets delay cells ahead of its clock pin, until it leads by less. Hold from
-# the ports is repaired behind this, with data-path delay.
+# gets delay cells ahead of its clock pin, one step of 0.1 or 0.2 ns at a
+# time, until it leads by less. Hold from the ports is repaired behind this,
+# with data-path delay.
 set port_lead_max 0.2
 set port_lead_aim 0.05
-set port_delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1 0.1}
-set not_data {core_clk pclk core_rst_n m_axi_aresetn presetn scan_en test_mode}
-set data_inputs  [lmap port [all_inputs] { expr {[get_name $port] in $not_data ? [continue] : $port} }]
+set port_delay_cells {sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1 0.1}
 set port_clock_pins {}
-foreach pin [concat [get_fanout -flat -from $data_inputs -endpoints_only] \
-                    [get_fanin -flat -to [all_outputs] -startpoints_only]] {
-  set inst [get_cells -quiet -of_objects $pin]
-  if {$inst eq "" || [get_property $inst is_macro] || [string match *lgcp* [get_property $inst ref_name]]} {
-    continue
-  }
-  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-  if {$clock_pin ne "" && [lsearch [lmap clock [get_property $clock_pin clocks] { get_name $clock }] core_clk] >= 0} {
-    dict set port_clock_pins [get_full_name $clock_pin] 1
-  }
+foreach name [port_register_clock_pins] {
+  dict set port_clock_pins $name 1
 }
 set slow_mean [dict get [corner_means core_clk] slow]
 set delayed 0
 foreach name [dict keys $port_clock_pins] {
-  for {set step 0} {$step < 3} {incr step} {
+  for {set step 0} {$step < 6} {incr step} {
     set lead [expr {$slow_mean - [corner_arrival $name slow core_clk]}]
     if {$lead <= $port_lead_max} {
       break

@@ -156,22 +156,21 @@ put(TABLES["segment"][3], east_x, low_y, "MX")
 channels["segment"] = {"width": seg_channel, "nets": seg_nets}
 
 # The lower row stands on the decoders, whose records run north to the merge
-# in the reorder buffer's channel. Its two macros stand a chimney apart, a
-# routing channel with no cells, so that those nets need not cross the macros
-# on TopMetal1 alone.
+# in the reorder buffer's channel. The two macros of each row stand a chimney
+# apart, a routing channel with no cells, so that those nets and the ones on
+# to the segment store need not cross the macros on TopMetal1 alone.
 rob_width, rob_height = size(TABLES["reorder"][0])
 rob_channel, rob_nets = channel(TABLES["reorder"])
 rob_east_x = snap_x(keepout_x0 - rob_width - site_width)
-rob_west_x = snap_x(rob_east_x - gap - rob_width)
 rob_chimney_x = snap_x(rob_east_x - settings["reorder_chimney"] - rob_width)
 rob_top_y = snap_y(low_y - gap - rob_height)
 rob_low_y = snap_y(rob_top_y - rob_channel - rob_height)
 put(TABLES["reorder"][0], rob_east_x, rob_top_y, "R0")
-put(TABLES["reorder"][1], rob_west_x, rob_top_y, "R0")
+put(TABLES["reorder"][1], rob_chimney_x, rob_top_y, "R0")
 put(TABLES["reorder"][2], rob_east_x, rob_low_y, "MX")
 put(TABLES["reorder"][3], rob_chimney_x, rob_low_y, "MX")
 channels["reorder"] = {"width": rob_channel, "nets": rob_nets}
-chimney = [rob_chimney_x + rob_width, rob_low_y - halo, rob_east_x, rob_low_y + rob_height + halo]
+chimneys = [[rob_chimney_x + rob_width, y - halo, rob_east_x, y + rob_height + halo] for y in (rob_low_y, rob_top_y)]
 # A row that reaches into the southwest corner walls off the decoder regions
 # below it, so the stack must fit the arm, halo included.
 arm_floor = floorplan["side"]
@@ -204,8 +203,9 @@ for name, spot in sorted(placed.items()):
     lines.append(f"odb::dbBlockage_create $block {box[0]} {box[1]} {box[2]} {box[3]}")
 lines.append("")
 lines.append("# the reorder buffer's chimney: routing only")
-box = [round(value * dbu) for value in chimney]
-lines.append(f"odb::dbBlockage_create $block {box[0]} {box[1]} {box[2]} {box[3]}")
+for chimney in chimneys:
+    box = [round(value * dbu) for value in chimney]
+    lines.append(f"odb::dbBlockage_create $block {box[0]} {box[1]} {box[2]} {box[3]}")
 Path(out_tcl).write_text("\n".join(lines) + "\n")
 Path(out_json).write_text(json.dumps({"macros": placed, "channels": channels}, indent=2) + "\n")
 for label, entry in channels.items():
