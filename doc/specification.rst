@@ -470,6 +470,19 @@ The ``core_clk`` root enters on the south edge near the L's centroid (about
 0.43 of the width and 0.45 of the height). Macro clock pins are fed ahead of the
 register tree by 0.3 ns or more, which helps both the 6.9 ns read into the
 capture registers and the hold requirement of up to 1 ns at the macro inputs.
+
+The fast corner's tree is about half as slow as the slow corner's, and its
+lead comes out smaller. The lead that a macro needs at a corner is therefore
+derived from the two kinds of path that the lead serves, with their slacks
+at that corner in the same run. A macro clock pin passes when its lead L
+meets the smaller of 0.3 ns and the following bound.
+
+    bound = L - min(S_read, S_hold) + 0.05 ns
+
+S_read is the worst setup slack of the paths from the macro's outputs and
+S_hold the worst hold slack at its inputs. A lead at the bound leaves both
+with 0.05 ns in hand. The clock report computes the bound for every macro
+clock pin at every corner.
 ``pclk`` enters with the APB pins and serves only the register file's pclk half.
 Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``.
 

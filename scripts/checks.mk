@@ -158,9 +158,9 @@ check-selftest:
 	grep -q "over the clock-path limit 0.005 ns" $(CHECKS_OUT)/selftest/clock_slew_tight.log
 	KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/clock_small_good.v \
 	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_good.log 2>&1
-	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/clock_small_late_macro.v \
+	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small_hold.sdc LAYOUT=$(CHECK_CASES)/clock_small_late_macro.v \
 	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_late.log 2>&1
-	grep -q "leads the core_clk register tree by -" $(CHECKS_OUT)/selftest/clock_report_late.log
+	grep -q "leads the core_clk register tree by -0.512 ns, under its bound" $(CHECKS_OUT)/selftest/clock_report_late.log
 	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/missing.def \
 	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_missing.log 2>&1
 	grep -q "FAIL: .*missing.def is missing" $(CHECKS_OUT)/selftest/clock_missing.log

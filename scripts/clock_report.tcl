@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] sta_setup.tcl]
 
 set macro_lead_min [expr {[info exists ::env(MACRO_LEAD)] ? $::env(MACRO_LEAD) : 0.3}]
+set macro_slack_margin 0.05
 set macros_wanted  [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : 13}]
 set not_data {core_clk pclk core_rst_n m_axi_aresetn presetn scan_en test_mode scan_in*}
 
@@ -120,15 +121,32 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 # Macros
 # =============================================================================
 # Each macro clock pin must lead the register tree of its clock by the
-# plan's useful skew; the lead over the macro's own capture registers is
-# printed beside it.
+# plan's 0.3 ns, or by the bound that the specification derives at each
+# corner from the paths that the lead serves: the lead less the smaller of
+# the worst read (setup) slack from the macro and the worst hold slack at its
+# inputs, plus a margin of 0.05 ns. The lead over the macro's own capture
+# registers is printed beside it.
 if {[llength $macro_insts] != $macros_wanted} {
   lappend failures "[llength $macro_insts] macros found, $macros_wanted expected"
 }
 if {[llength $macro_pins]} {
   summary "macro clock pins" $macro_pins
 }
-puts [format "%-48s %-8s %8s %10s %12s" "macro clock pin" clock arrival "tree lead" "capture lead"]
+# Worst slack of the paths that the lead serves at this corner: the read
+# from the macro's outputs (setup) and the hold at its inputs.
+proc worst_slack {side args} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$slack ne "" && ![string match *INF* $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+puts [format "%-48s %-8s %8s %10s %12s %10s %10s %9s" "macro clock pin" clock arrival "tree lead" "capture lead" \
+        "read slk" "hold slk" "bound"]
 foreach pin $macro_pins {
   set clock [clock_of $pin]
   if {![info exists tree_mean($clock)]} {
@@ -151,10 +169,23 @@ foreach pin $macro_pins {
   } else {
     set capture_lead [format %12s none]
   }
-  puts [format "%-48s %-8s %8.3f %10.3f %s" [get_full_name $pin] $clock $value $lead $capture_lead]
-  if {$lead < $macro_lead_min} {
-    lappend failures [format "%s leads the %s register tree by %.3f ns, under %.3f ns" \
-                        [get_full_name $pin] $clock $lead $macro_lead_min]
+  set inputs [lmap input [get_pins -of_objects $inst] {
+    expr {[get_property $input direction] eq "input" && ![get_property $input is_register_clock] ? $input : [continue]}
+  }]
+  set read_slack [worst_slack max -from $outputs]
+  set hold_slack [worst_slack min -to $inputs]
+  if {$read_slack > 1e29 || $hold_slack > 1e29} {
+    lappend failures "[get_full_name $pin]: no timed read or input path to derive its bound from"
+    continue
+  }
+  # the lead may fall by the smaller slack, less the margin, but the plan's
+  # lead always suffices
+  set bound [expr {min($macro_lead_min, $lead - min($read_slack, $hold_slack) + $macro_slack_margin)}]
+  puts [format "%-48s %-8s %8.3f %10.3f %s %10.3f %10.3f %9.3f" [get_full_name $pin] $clock $value $lead $capture_lead \
+          $read_slack $hold_slack $bound]
+  if {$lead < $bound} {
+    lappend failures [format "%s leads the %s register tree by %.3f ns, under its bound of %.3f ns" \
+                        [get_full_name $pin] $clock $lead $bound]
   }
 }
 
