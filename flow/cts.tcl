@@ -8,6 +8,28 @@ set_thread_count $place_threads
 set dbu [$block getDbUnitsPerMicron]
 
 # =============================================================================
+# Decoder regions end
+# =============================================================================
+# The regions kept each decoder in its area through placement. From here on
+# they only fence out the buffers that repair adds for nets inside them:
+# in run r22 the legalizer pushed 25 such buffers of the core reset tree to
+# a region's edge, 600 um from their loads. Placed cells stay where they are.
+set regions 0
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} {
+    continue
+  }
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  incr regions
+}
+puts "cts: $regions placement regions removed"
+
+# =============================================================================
 # Early clock pins off the tree
 # =============================================================================
 # The tree builder would balance the SRAMs and the core reset synchronizers
@@ -84,8 +106,7 @@ proc corner_means {clock} {
 # setup time from the paths into the SRAMs than the read needs.
 set macro_clock_lead      0.8
 set macro_clock_window    0.4
-set macro_clock_lead_fast 0.4
-set macro_clock_lead_fast_preferred 0.55
+set macro_clock_lead_fast 0.3
 proc branches {net parity} {
   global branch_nets
   if {!$parity} {
@@ -132,32 +153,49 @@ proc mean_register_latency {clock} {
 
 # The fast corner's tree is about half as slow, but not evenly: in run r12
 # two SRAM clocks led by only 0.22 and 0.28 ns there. A branch must also
-# lead by macro_clock_lead_fast at the fast corner, and one that leads by
-# macro_clock_lead_fast_preferred is taken first, since repair and routing
-# took up to 0.2 ns of the fast lead in run r17.
+# lead by macro_clock_lead_fast at the fast corner. Preferring branches with
+# more fast lead sent the index table's clocks to branches 1.9 mm away in run
+# r23, so the nearest branch is taken, and the clock report holds each SRAM
+# to the bound that its paths need at each corner.
 set branch_nets {}
 branches [[$block findBTerm core_clk] getNet] 0
 set tree_mean [mean_register_latency core_clk]
 set fast_mean [dict get [corner_means core_clk] fast]
-set candidates {}
-foreach net $branch_nets {
-  set driver [driver_pin $net]
-  if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $cts_cluster_size} {
-    continue
+
+# branches that lead the slow mean by lead to lead + window and the fast
+# mean by fast_min, each as {net driver arrival fast_lead}
+proc branch_candidates {lead window fast_min} {
+  global branch_nets cts_cluster_size tree_mean fast_mean
+  set found {}
+  foreach net $branch_nets {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $cts_cluster_size} {
+      continue
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival > $tree_mean - $lead || $arrival < $tree_mean - $lead - $window} {
+      continue
+    }
+    set fast_lead [expr {$fast_mean - [corner_arrival $name fast core_clk]}]
+    if {$fast_lead >= $fast_min} {
+      lappend found [list $net $driver $arrival $fast_lead]
+    }
   }
-  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {$arrival > $tree_mean - $macro_clock_lead || $arrival < $tree_mean - $macro_clock_lead - $macro_clock_window} {
-    continue
+  if {![llength $found]} {
+    error "cts: no branch of core_clk arrives $lead to [expr {$lead + $window}] ns ahead of the register tree"
   }
-  set fast_lead [expr {$fast_mean - [corner_arrival $name fast core_clk]}]
-  if {$fast_lead >= $macro_clock_lead_fast} {
-    lappend candidates [list $net $driver $arrival $fast_lead]
-  }
+  return $found
 }
-if {![llength $candidates]} {
-  error "cts: no branch of core_clk arrives $macro_clock_lead to [expr {$macro_clock_lead + $macro_clock_window}] ns ahead of the register tree"
-}
+
+# The core reset synchronizers lead as the SRAMs do, on branches of their
+# own, since the fast corner does not bind them.
+set reset_clock_lead   0.8
+set reset_clock_window 0.4
+set early_span         300.0
+set early_buffer       sg13g2_buf_16
+set macro_candidates [branch_candidates $macro_clock_lead $macro_clock_window $macro_clock_lead_fast]
+set reset_candidates [branch_candidates $reset_clock_lead $reset_clock_window 0.0]
 
 # each early clock pin takes the nearest branch with room left
 foreach entry $early_clocks {
@@ -165,17 +203,14 @@ foreach entry $early_clocks {
   set pin_box [$iterm getBBox]
   set best ""
   set best_distance 1e30
-  foreach candidate $candidates {
+  set is_macro [[[$iterm getInst] getMaster] isBlock]
+  foreach candidate [expr {$is_macro ? $macro_candidates : $reset_candidates}] {
     lassign $candidate net driver arrival fast_lead
     if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
       continue
     }
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    # a branch short of the preferred fast lead counts as 500 um further
-    if {$fast_lead < $macro_clock_lead_fast_preferred} {
-      set distance [expr {$distance + 500 * $dbu}]
-    }
     if {$distance < $best_distance} {
       set best $candidate
       set best_distance $distance
@@ -191,6 +226,36 @@ foreach entry $early_clocks {
   puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
           [[$iterm getMTerm] getName] [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# An SRAM far from its branch gets a buffer of its own beside it: in run r24
+# the index table's clock pins hung 1.0 to 1.1 mm from their branch driver,
+# and their slew reached 0.60 ns at the slow corner, over the kit's limit.
+set far_pins {}
+foreach entry $early_clocks {
+  set iterm [lindex $entry 0]
+  set net [$iterm getNet]
+  set driver_box [[[driver_pin $net] getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
+  if {$distance > $early_span} {
+    dict lappend far_pins [$net getName] $iterm
+  }
+}
+dict for {net_name iterms} $far_pins {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set names [lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $early_buffer -load_pins $names -load_pins_on_diff_nets \
+    -location [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts "cts: [llength $iterms] early clock pins on $net_name take a buffer beside them"
+}
+estimate_parasitics -placement
 
 # =============================================================================
 # Strong drivers on the early branches
@@ -229,9 +294,10 @@ puts "cts: $early_resized drivers of early branches resized"
 # register that lags the slow mean by more than port_lag_max moves the clock
 # pin of its clock gate, or its own where it has none, to the ungated branch
 # nearest to it that arrives early enough to take the lag off, and that has
-# room for one more load.
-set port_lag_max 0.3
-set port_lag_aim 0.1
+# room for one more load. Routing added up to 0.37 ns to such lags after the
+# tree in run r19, so registers that lag by over 0.15 ns move, to the mean.
+set port_lag_max 0.15
+set port_lag_aim 0.0
 set not_data {core_clk pclk core_rst_n m_axi_aresetn presetn scan_en test_mode}
 set data_inputs  [lmap port [all_inputs] { expr {[get_name $port] in $not_data ? [continue] : $port} }]
 proc port_register_clock_pins {} {
@@ -331,13 +397,14 @@ puts "cts: $moved clock pins of late port registers or their clock gates moved t
 # =============================================================================
 # The port budgets count from the registers' mean clock arrival, so a port
 # register far ahead of it takes the difference from the outside's budget.
-# Registers near the clock port came 0.6 ns early in run r12. Each port
+# Registers near the clock port came 0.6 ns early in run r12, and routing
+# took another 0.2 ns from the tree's estimate in run r23. Each port
 # register that leads the mean by more than port_lead_max at the slow corner
 # gets delay cells ahead of its clock pin, one step of 0.1 or 0.2 ns at a
 # time, until it leads by less. Hold from the ports is repaired behind this,
 # with data-path delay.
-set port_lead_max 0.2
-set port_lead_aim 0.05
+set port_lead_max 0.05
+set port_lead_aim 0.0
 set port_delay_cells {sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1 0.1}
 set port_clock_pins {}
 foreach name [port_register_clock_pins] {
@@ -420,9 +487,6 @@ repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin_cts
 
 
-# clock and repair buffers of one decoder are legalized inside its region
-source flow/join_groups.tcl
-puts "cts: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

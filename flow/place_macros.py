@@ -158,10 +158,12 @@ channels["segment"] = {"width": seg_channel, "nets": seg_nets}
 # The lower row stands on the decoders, whose records run north to the merge
 # in the reorder buffer's channel. The two macros of each row stand a chimney
 # apart, a routing channel with no cells, so that those nets and the ones on
-# to the segment store need not cross the macros on TopMetal1 alone.
+# to the segment store need not cross the macros on TopMetal1 alone. The
+# rows also stand reorder_east_gap off the notch, where nets run north along
+# its edge (7 tracks of overflow there in run r23).
 rob_width, rob_height = size(TABLES["reorder"][0])
 rob_channel, rob_nets = channel(TABLES["reorder"])
-rob_east_x = snap_x(keepout_x0 - rob_width - site_width)
+rob_east_x = snap_x(keepout_x0 - rob_width - site_width - settings["reorder_east_gap"])
 rob_chimney_x = snap_x(rob_east_x - settings["reorder_chimney"] - rob_width)
 rob_top_y = snap_y(low_y - gap - rob_height)
 rob_low_y = snap_y(rob_top_y - rob_channel - rob_height)
@@ -171,6 +173,7 @@ put(TABLES["reorder"][2], rob_east_x, rob_low_y, "MX")
 put(TABLES["reorder"][3], rob_chimney_x, rob_low_y, "MX")
 channels["reorder"] = {"width": rob_channel, "nets": rob_nets}
 chimneys = [[rob_chimney_x + rob_width, y - halo, rob_east_x, y + rob_height + halo] for y in (rob_low_y, rob_top_y)]
+chimneys += [[rob_east_x + rob_width, y - halo, keepout_x0, y + rob_height + halo] for y in (rob_low_y, rob_top_y)]
 # A row that reaches into the southwest corner walls off the decoder regions
 # below it, so the stack must fit the arm, halo included.
 arm_floor = floorplan["side"]
@@ -202,7 +205,7 @@ for name, spot in sorted(placed.items()):
     box = [round(value * dbu) for value in box]
     lines.append(f"odb::dbBlockage_create $block {box[0]} {box[1]} {box[2]} {box[3]}")
 lines.append("")
-lines.append("# the reorder buffer's chimney: routing only")
+lines.append("# the reorder buffer's chimney and the strip along the notch: routing only")
 for chimney in chimneys:
     box = [round(value * dbu) for value in chimney]
     lines.append(f"odb::dbBlockage_create $block {box[0]} {box[1]} {box[2]} {box[3]}")

@@ -29,6 +29,8 @@ set macro_gap              10.08
 set channel_min            90.0
 # routing channel between the lower reorder-buffer macros, in um
 set reorder_chimney        200.0
+# routing strip between the reorder-buffer rows and the notch, in um
+set reorder_east_gap       20.0
 # Horizontal routing in a channel: Metal3 and Metal5 at 0.42 um pitch.
 # Global routing keeps 70% of Metal3 and 85% of Metal5, and the channel's
 # nets may take 70% of both, so the rest is left for the capture registers
@@ -82,6 +84,8 @@ set tree_min_loads         1000
 set tree_ports             {scan_en test_mode}
 set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_inverter          sg13g2_inv_4
+set tree_repeater          sg13g2_buf_8
+set tree_repeater_span     250.0
 
 # =============================================================================
 # Routing
