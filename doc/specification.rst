@@ -449,7 +449,8 @@ Southeast arm                  index table as two facing pairs against the east 
 Southwest corner               header decoders in placement regions, AXI read unit along the
                                south edge, dispatcher at its east side
 Northwest arm, east part       segment store as a facing pair of two-wide rows against the north
-                               and notch edges, reorder buffer as a facing pair below
+                               and notch edges, reorder buffer as a facing pair below, its two
+                               columns 200 um apart and 20 um off the notch
 Northwest arm, west part       head/tail table at the north edge, merge, queue and drain toward the
                                descriptor pins, register file and synchronizers below the APB pins
 =============================  ===================================================================
@@ -461,7 +462,15 @@ below 60% placement density before the clock tree, and decoders move into the
 arms' free strips where the southwest corner would exceed it. The descriptor
 pins sit on the west edge at the junction of the northwest arm and the southwest
 corner. AXI pins are on the south edge, APB and scan on the north edge west of
-the notch, and no pin is on a notch edge.
+the notch, and no pin is on a notch edge. The decoder regions hold their
+decoders through placement and end before the clock tree, so that the
+buffers that repair adds later stand beside their loads.
+
+The decoders' records run north to the merge in the reorder buffer's
+channel, across the reorder buffer's lower row. The two macros of each
+reorder row stand 200 um apart, a channel for routing only that the
+records and the nets to the segment store take, and the rows stand 20 um
+off the notch, where nets between the two arms run along its edge.
 
 9. Clocking
 ===========
@@ -485,6 +494,17 @@ with 0.05 ns in hand. The clock report computes the bound for every macro
 clock pin at every corner.
 ``pclk`` enters with the APB pins and serves only the register file's pclk half.
 Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``.
+
+The port budgets count from the registers' mean clock arrival, and sign-off
+holds the port registers within 0.5 ns of it at every corner. After the tree,
+a port register that leads the mean at the slow corner takes delay cells
+ahead of its clock pin until it is within 0.05 ns of it, and one that lags by
+more than 0.15 ns moves its clock pin, or its clock gate's, to an earlier
+branch. Scan chains start and end on flops outside clock gates, because
+their first and last flops are port registers too. The core reset
+synchronizers take an early branch like the SRAMs, and the reset trees take
+four loads per buffer above their leaves, so that the release reaches every
+reset pin within a cycle.
 
 10. Power Grid
 ==============

@@ -84,8 +84,6 @@ set tree_min_loads         1000
 set tree_ports             {scan_en test_mode}
 set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_inverter          sg13g2_inv_4
-set tree_repeater          sg13g2_buf_8
-set tree_repeater_span     250.0
 
 # =============================================================================
 # Routing

@@ -21,7 +21,24 @@ r09    67c99d3    final stage     -0.237     -2.52       +0.062  147          0 
 r10    fade8ad-   final stage     -1.694     -1.69       +0.036  136          0      100,868
 r11    fade8ad    final stage     +0.482     0           +0.080  322          0      100,868
 r12    b692d43    final stage     +0.269     0           +0.078  433          0      100,868
+r14    f7fc886+   final stage     +0.530     0           +0.080  298          0      100,868
+r15    f7fc886+   final stage     -0.965     -3,110      +0.070  358          0      100,868
+r16    556309b-   global route    -1.115     n/a         -0.610  120          n/a    100,868
+r17    556309b    final stage     +0.248     0           +0.080  116          0      100,868
+r18    fbcfd01-   final stage     +0.471     0           +0.080  12           0      100,868
+r19    fbcfd01    final stage     +0.484     0           +0.081  45           0      100,868
+r20    2871a28-   final stage     -0.122     n/a         +0.080  63           0      100,868
+r21    2871a28-   global route    -0.681     n/a         -0.957  24           n/a    100,868
+r22    2871a28-   global route    -0.266     n/a         -0.280  56           n/a    100,868
+r23    2871a28-   final stage     +0.486     0           +0.080  7            0      100,868
+r24    2871a28-   final stage     +0.567     0           +0.081  30           0      100,868
+r25    2871a28+   final stage     +0.913     0           +0.080  41           0      100,868
+r26    2871a28+   final stage     +0.790     0           +0.080  41           0      100,868
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
+
+Runs r14 to r26 are described in r14_r25_clock_closure.rst. Runs r22 to r26
+carried repeaters on the reset trees' upper nets that were not committed, so
+commit 2871a28 builds the layout of sign-off run s03, not that of r25.
 
 The r04 WNS and hold are the clock-tree stage's; at placement the WNS was
 -0.79 ns, and the global-route timing is not read because of the overflow. The
