@@ -12,9 +12,14 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-The block is not signed off yet. The figures below come from the layout of run
-r12 (commit b692d43), from its whole sign-off run s02, and from the views run
-v02 on that layout, whose record is in ``runs/``. Each table names its run.
+The block is not signed off yet. The figures below come from the layout of
+sign-off runs s03 and s04 (commits 2871a28 and 7e909ca build the same layout),
+from the whole sign-off run s03 and from the views run v03 on that layout,
+whose record is in ``runs/``. Each table names its run. Sign-off run s03 gave
+SIGNOFF FAIL on a single item, a pending row of the clocks check that no
+longer covered a miss, and every other check of s03 passed. The timing
+model's miss at four APB inputs (section 6.1) stands among the block's
+pending items.
 
 2. Hand-off Views
 =================
@@ -67,19 +72,27 @@ full timing at the same corner, with the same SDC and the corner's SPEF. The
 two must agree within 0.02 ns. ``make views-check-bad`` shows each check
 refusing a spoiled copy.
 
-The following table gives the results on the r12 layout (views run v02).
+The following table gives the results on the s03 layout (views run v03). The
+Liberty check fails at every corner, at APB inputs only, as section 6.1
+describes.
 
-==================  ========  =============================  =============================
-Check               Corner    Compared                       Largest difference
-==================  ========  =============================  =============================
-LEF                 all       360 pins, outline, notch       none
-Liberty             fast      662 slacks, 331 ports          2.9 ps (scan_out[14], setup)
-Liberty             typical   662 slacks, 331 ports          4.0 ps (scan_out[14], setup)
-Liberty             slow      662 slacks, 331 ports          9.9 ps (desc_data[28], setup)
-==================  ========  =============================  =============================
+==================  ========  ====================  =================================  ===============================
+Check               Corner    Compared              Largest difference                 Result
+==================  ========  ====================  =================================  ===============================
+LEF                 all       360 pins, outline,    none                               pass
+                              notch
+Liberty             fast      662 slacks,           21.7 ps (apb_paddr[0], setup)      fail, 1 miss
+                              331 ports
+Liberty             typical   662 slacks,           32.5 ps (apb_paddr[0], setup)      fail, 6 misses
+                              331 ports
+Liberty             slow      662 slacks,           39.4 ps (apb_paddr[0], setup)      fail, 8 misses
+                              331 ports
+==================  ========  ====================  =================================  ===============================
 
-The three reset pins are left out of the Liberty check, for the reason given
-in section 7.2.
+The AXI, descriptor and scan ports agreed within 0.02 ns at every corner. Of
+those, the largest difference was at ``scan_out[15]`` (16.5 ps of setup at the
+slow corner), whose chain is timed against ``pclk``. The three reset pins are
+left out of the Liberty check, for the reason given in section 7.2.
 
 3. Outline, Notch and Pins
 ==========================
@@ -101,23 +114,29 @@ that spacing to the notch's own obstructions, so the key store may abut the
 notch's edges on every layer. The abstract has no obstruction on TopVia2 or
 TopMetal2. Chip routing over the notch does not cross the block.
 
+Inside the block, the two reorder-buffer rows stand 20 um off the notch's
+west edge, where nets between the two arms run north along it, and the two
+macros of each row stand 200 um apart around a routing channel with a
+placement blockage. The decoders are held in placement regions only until
+placement ends. None of this changes the abstract.
+
 3.2 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the r12 layout. The north pins lie west of the notch,
+extent of its pins in the s03 layout (pin order file of views run v03). The north pins lie west of the notch,
 and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
-Interface                          Edge    Pins (r12)                          Faces
+Interface                          Edge    Pins (s03)                          Faces
 =================================  ======  ==================================  ==============================
 core_clk                           south   x = 1,603.68 um                     clock source
-AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,592 um               fabric router (3.5 ns budget)
-Descriptors                        west    y = 1,180 to 1,490 um, at the       Tier-1, which abuts (2.8 ns)
+AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,502 um               fabric router (3.5 ns budget)
+Descriptors                        west    y = 1,194 to 1,490 um, at the       Tier-1, which abuts (2.8 ns)
                                            arms' junction
-APB, pclk, presetn, apb_irq        north   x = 11 to 442 um                    control processor (11 ns)
-Scan, scan_en, test_mode           north   x = 11 to 442 um                    test controller
+APB, pclk, presetn, apb_irq        north   x = 19 to 442 um                    control processor (11 ns)
+Scan, scan_en, test_mode           north   x = 11 to 401 um                    test controller
 =================================  ======  ==================================  ==============================
 
 The pin order file lists all 358 signal pins by edge (135 south, 125 north,
@@ -127,10 +146,13 @@ It is written from the final database, so it follows the released layout.
 4. Power
 ========
 
-The block's supply pins are its TopMetal1 straps over the whole L, 49 for VDD
-and 49 for VSS. Each strap is 3.2 um wide and runs north to south, VDD and VSS
+The block's supply pins are its TopMetal1 straps over the whole L, 51 for VDD
+and 51 for VSS. Each strap is 3.2 um wide and runs north to south, VDD and VSS
 alternate 37.8 um apart, and each net repeats every 75.6 um. The straps of
-the southeast arm end 1.64 um below the notch. The chip's TopMetal2 grid lands
+the southeast arm end 1.64 um below the notch. Two of each net are short
+straps beside the notch's west edge (VDD at x = 2,461.64 um, VSS at
+2,468.20 um), level with the two reorder rows from y = 1,239 to 1,490 um and
+from 1,633 to 1,875 um. The chip's TopMetal2 grid lands
 on them by vias and must cover both nets over the whole L. The block draws no
 TopMetal2 and keeps all its signals at TopMetal1 and below.
 
@@ -145,14 +167,16 @@ block its 3%. The following table gives the block's figures.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-Static drop, worst rail         0.38 % (4.6 mV)             s02
+Static drop, VDD (worst rail)   0.063 % (0.754 mV)          s03
+Static drop, VSS                0.046 % (0.553 mV)          s03
 Limit, each rail                3 %
-Power on the workload           109.7 mW (clock 34.2 mW)    s02
+Power on the workload           103.2 mW (clock 28.3 mW)    s03
 ==============================  ==========================  =========
 
-The drop of s02 was computed with the supply fed over every TopMetal1
+The drop of s03 was computed with the supply fed over every TopMetal1
 strap, which is the best case of the chip's grid. A sparse TopMetal2 grid
-raises it.
+raises it. The power is that of the typical corner alone, with switching
+activity from a simulation without cell delays, so glitch power is left out.
 
 5. Clocks
 =========
@@ -164,22 +188,31 @@ raises it.
 asynchronous to each other. ``core_clk`` enters on the south edge and
 ``pclk`` on the north edge with the APB pins. In scan shift both clock pins
 carry the tester's 25 MHz clock (40 ns). The block's trees balance their own
-sinks from the pin, and the SRAM clock pins are fed ahead of the register
-tree by design.
+sinks from the pin. The SRAM clock pins are fed ahead of the register tree,
+by a lead whose bound the specification (section 9) derives at each corner
+from the read and hold paths that the lead serves. The block's clock report
+on the s03 layout found every SRAM clock pin within its bound at the three
+corners, with the smallest lead at the fast corner (0.239 ns against a bound
+of 0.227 ns, index table bank 0).
 
 The following table gives the clock arrivals at each corner. The mean is
 that of the register clock pins, midway between early and late, with 5% OCV
-(views run v02 on the r12 layout). The earliest and latest are the model's
-clock tree paths at the smallest input slew.
+(views run v03 on the s03 layout). The earliest and latest are the model's
+clock tree paths at the smallest input slew, rise and fall.
 
 =========  =================  ===================  =================  =================  ==============
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.858 ns           1.685, 4.526 ns      0.638 ns           0.574, 0.593 ns    20.9, 19.6 fF
-typical    1.864 ns           1.139, 2.899 ns      0.413 ns           0.370, 0.388 ns    21.7, 20.5 fF
-fast       1.292 ns           0.820, 1.961 ns      0.288 ns           0.257, 0.276 ns    22.9, 21.9 fF
+slow       2.093 ns           1.125, 2.300 ns      1.185 ns           0.993, 1.117 ns    19.1, 78.6 fF
+typical    1.364 ns           0.744, 1.489 ns      0.780 ns           0.669, 0.760 ns    20.2, 71.7 fF
+fast       0.949 ns           0.531, 1.047 ns      0.543 ns           0.478, 0.544 ns    21.5, 65.0 fF
 =========  =================  ===================  =================  =================  ==============
+
+Sign-off run s03 took its own mean over the same registers and read 2.082,
+1.355 and 0.942 ns for ``core_clk`` and 1.172, 0.773 and 0.539 ns for
+``pclk`` (slow, typical, fast), within 0.013 ns of the table. The func and
+shift modes gave the same means in both runs.
 
 5.2 Port Budgets
 ----------------
@@ -204,6 +237,15 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 
+The port registers are placed at the mean arrival. After the tree, early
+port registers take delay cells ahead of their clock pins and late ones move
+to an earlier branch, and every scan chain starts and ends on a flip-flop
+outside the clock gates, because those flip-flops are port registers too. In
+sign-off run s03 the port registers lay within 0.138 ns of the mean for
+``core_clk`` (limit 0.5 ns, 268 registers) and 0.060 ns for ``pclk`` (limit
+0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
+at most 61.8 ps of slew at the typical corner (limit 150 ps).
+
 5.3 Stand-alone SDC
 -------------------
 
@@ -216,10 +258,11 @@ The func and shift modes gave the same arrivals.
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself, so its port slacks are up to 0.166 ns larger at the slow
-corner, 0.117 ns at typical and 0.085 ns at fast, and up to 0.045 ns smaller
-on a few outputs (views run v02). Sign-off judges the block with the
-committed SDC.
+the mean itself, so its port slacks at the inputs are up to 0.129 ns larger
+at the slow corner, 0.090 ns at typical and 0.065 ns at fast. At the outputs
+they can be smaller, by up to 0.105 ns at the slow corner (``scan_out[8]``,
+hold), 0.031 ns at typical and 0.026 ns at fast (views run v03). Sign-off
+judges the block with the committed SDC.
 
 6. Timing Model
 ===============
@@ -240,6 +283,47 @@ of section 2.3 timed it so. Each arc appears twice, and the group with an
 ``apb_penable``, ``apb_pprot`` and the constant outputs listed in the
 sign-off configuration have none either. A crossing exception that names a
 ``-to`` clock is left out of the model, which can only make it tighter.
+
+6.1 APB Inputs
+--------------
+
+At four APB address inputs the model of the s03 layout differs from the
+block's full timing by more than the Liberty check's tolerance of 0.02 ns
+(views run v03). The model reads less setup slack than the block, which is
+safe, and more hold slack, which is not. The following table lists every
+miss. The difference is the model's slack less the block's.
+
+=========  ==============  =========================  =========================
+Corner     Port            Setup difference           Hold difference
+=========  ==============  =========================  =========================
+fast       apb_paddr[0]    -21.7 ps                   within tolerance (+15.1)
+typical    apb_paddr[0]    -32.5 ps                   +23.9 ps
+typical    apb_paddr[1]    -22.9 ps                   within tolerance
+typical    apb_paddr[2]    -27.5 ps                   +20.0 ps
+typical    apb_paddr[4]    -21.3 ps                   within tolerance
+slow       apb_paddr[0]    -39.4 ps                   +32.2 ps
+slow       apb_paddr[1]    -25.1 ps                   +21.8 ps
+slow       apb_paddr[2]    -32.0 ps                   +26.7 ps
+slow       apb_paddr[4]    -26.1 ps                   +21.8 ps
+=========  ==============  =========================  =========================
+
+The ``pclk`` insertion delay at the slow corner rose from 0.64 ns on the
+earlier layout of sign-off run s02 to 1.17 ns on this one, and the misses
+are at ``pclk`` ports alone. One explanation is that the 5% instance derate applied to the
+model also scales the ``pclk`` latency folded into its setup and hold arcs.
+It has not been tested, and the cause is not established.
+
+Until the model agrees, an integrator must do one of the following at the
+APB inputs:
+
+* time them with the model and add the measured hold difference as hold
+  margin at every APB input, 0.033 ns at the slow corner, 0.024 ns at
+  typical and 0.016 ns at fast, or
+* time them against the block's own netlist, committed SDC and SPEF rather
+  than the model.
+
+The setup differences need no margin, because the model is the more
+pessimistic side.
 
 7. Resets
 =========
@@ -286,37 +370,55 @@ Inside the block each reset is bounded to one core_clk period (7.8125 ns) from
 its pin to every synchronizer stage it reaches, without clock latency and
 without a hold check. The chip must give the path from its reset source to
 the pin the rest of that period. The following table gives the slack that the
-block's own paths leave in that bound (views run v02, committed SDC).
+block's own paths leave in that bound (views run v03, committed SDC).
 
 ==============  ==========  ==========  ==========
 Reset           slow        typical     fast
 ==============  ==========  ==========  ==========
-core_rst_n      6.913 ns    7.240 ns    7.434 ns
-m_axi_aresetn   7.239 ns    7.461 ns    7.580 ns
-presetn         7.464 ns    7.602 ns    7.674 ns
+core_rst_n      6.440 ns    6.981 ns    7.277 ns
+m_axi_aresetn   7.367 ns    7.545 ns    7.639 ns
+presetn         6.702 ns    7.130 ns    7.363 ns
 ==============  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock instead of
-this bound, and it reads 0.25 to 1.68 ns more slack than the block's full
-timing (views run v02). Those arcs must not be used to sign off the reset
+this bound, and it reads 0.47 to 1.39 ns more slack than the block's full
+timing (views run v03). Those arcs must not be used to sign off the reset
 distribution; the chip bounds it with the figures above.
 
 8. Test
 =======
 
-The design has full scan with 16 chains, every flip-flop on a chain, and no
-chain crosses a clock domain or ends on a synchronizer's first stage. The
-following table gives the chains of the r12 netlist, as traced from
-``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` (trace only; the
-shift simulation of every chain passed in s02).
+The design has full scan with 16 chains and 29,358 flip-flops, every
+flip-flop on a chain, and no chain crosses a clock domain or ends on a
+synchronizer's first stage. The following table gives the chains of the s03
+netlist, as traced from ``scan_in`` to ``scan_out`` by
+``scripts/scan_shift_sim.py`` in views run v03 (trace only). The trace agreed
+with the stitching log of s03, and the block's own shift simulation after
+sign-off run s03 flushed every chain with no error.
 
-============  ==========  =========  =============================
-Chains        Clock       Length     Pins
-============  ==========  =========  =============================
-0 to 14       core_clk    1,950 or   scan_in[0:14], scan_out[0:14]
-                          1,951
-15            pclk        99         scan_in[15], scan_out[15]
-============  ==========  =========  =============================
+=====  ========  ======  ===============================================  ==============================================
+Chain  Clock     Length  First flip-flop                                  Last flip-flop
+=====  ========  ======  ===============================================  ==============================================
+0      core_clk  1,950   u_marker_reader.u_fetch.beat_q[267]              u_marker_reader.tlm_len_q[199]
+1      core_clk  1,951   g_dec[0].u_dec.tw_low_q[4]                       g_dec[0].u_dec.pkt_mask_q[14]
+2      core_clk  1,950   g_dec[0].u_dec.cur_q[1]                          u_marker_reader.plt_seen_q
+3      core_clk  1,951   u_marker_reader.sod_past_q                       g_dec[0].u_dec.layer_q[0]
+4      core_clk  1,951   g_dec[0].u_dec.prec_nxt_valid_q                  g_dec[1].u_dec.cur_rem_q[3]
+5      core_clk  1,950   g_dec[1].u_dec.cur_rem_q[1]                      u_dispatcher.look_addr_q[5]
+6      core_clk  1,951   u_dispatcher.look_addr_q[4]                      g_dec[3].u_dec.track_bytes_q[2]
+7      core_clk  1,950   g_dec[2].u_dec.half_wr_q[1][1]                   g_dec[2].u_dec.track_bytes_q[9]
+8      core_clk  1,951   g_dec[3].u_dec.passes_q[0]                       u_merge.bp_wr[0]
+9      core_clk  1,951   u_index_table.capture_q[192]                     g_dec[3].u_dec.u_records.next_offset_q[6]
+10     core_clk  1,950   g_dec[3].u_dec.u_records.next_offset_q[4]        u_merge.released_last[14]
+11     core_clk  1,951   u_merge.released_last[13]                        u_merge.rel_off[2][5]
+12     core_clk  1,950   u_drain.tzbp[1][9]                               u_queue.sweep_mask[2]
+13     core_clk  1,951   u_queue.cb_live[36]                              u_queue.scan_mask[1]
+14     core_clk  1,951   u_queue.scan_mask[5]                             u_queue.s_we[1]
+15     pclk      99      u_apb_regs.u_port.apb_prdata[4]                  u_apb_reset_sync.stage_2
+=====  ========  ======  ===============================================  ==============================================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The flip-flop names are
+those of the netlist without the cell suffix the synthesis adds.
 
 No chain is inverted. ``scan_en`` high makes every flip-flop take its scan
 input and enables every clock gate. ``test_mode`` high makes every reset
@@ -336,9 +438,12 @@ The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
 * every timing figure read from the Liberty model, within 0.02 ns of the
-  block's full timing at the signal ports and not valid at the reset pins,
+  block's full timing at the AXI, descriptor and scan ports, off by up to
+  0.039 ns at four APB inputs (section 6.1) and not valid at the reset pins,
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 
-No figure here rests on a typical-only view: every macro has slow, typical
-and fast Liberty views.
+Two figures are of the typical corner alone: the power on the workload, with
+activity from a simulation without cell delays, and the clock-pin slew,
+which the specification limits at that corner. Every macro has slow, typical
+and fast Liberty views, so no timing figure rests on a typical-only view.

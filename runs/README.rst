@@ -69,4 +69,6 @@ file.
 Run    Commit     Layout   Result
 =====  =========  =======  ============================================================
 v02    7cd7dfb    r12      views built, LEF and Liberty checks pass at every corner
+v03    2871a28    s03      views built, LEF check passes, Liberty check fails at APB
+                           inputs at every corner (up to 39.4 ps)
 =====  =========  =======  ============================================================
