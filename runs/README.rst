@@ -53,13 +53,15 @@ synthesis.
 
 The whole sign-off runs are listed below; each ran ``make signoff`` from a
 clean checkout of its commit, which rebuilt the layout from synthesis. Their
-records are in s01_s02_signoff.rst.
+records are in s01_s02_signoff.rst and s03_s04_signoff.rst.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
 =====  =========  =======  ============================================================
 s01    67c99d3    r09      SIGNOFF FAIL, 21 passed, 8 failed
-s02    b692d43    r12      see the record
+s02    b692d43    r12      SIGNOFF FAIL, 28 passed, clocks failed
+s03    2871a28    s03      SIGNOFF FAIL, 28 passed, clocks failed on its stale pending row
+s04    7e909ca    s03      SIGNOFF PASS, 29 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
