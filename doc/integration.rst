@@ -12,14 +12,12 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-The block is not signed off yet. The figures below come from the layout of
-sign-off runs s03 and s04 (commits 2871a28 and 7e909ca build the same layout),
-from the whole sign-off run s03 and from the views run v03 on that layout,
-whose record is in ``runs/``. Each table names its run. Sign-off run s03 gave
-SIGNOFF FAIL on a single item, a pending row of the clocks check that no
-longer covered a miss, and every other check of s03 passed. The timing
-model's miss at four APB inputs (section 6.1) stands among the block's
-pending items.
+The block is signed off by the whole sign-off run s04 on commit 7e909ca
+(SIGNOFF PASS). The figures below come from its layout, which commit 2871a28
+(run s03) builds too, from the whole sign-off runs s03 and s04, whose figures
+are equal, and from the views run v03 on that layout, whose record is in
+``runs/``. Each table names its run. The timing model's miss at the APB
+inputs (section 6.1) stands among the block's pending items.
 
 2. Hand-off Views
 =================
