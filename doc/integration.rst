@@ -118,6 +118,11 @@ macros of each row stand 200 um apart around a routing channel with a
 placement blockage. The decoders are held in placement regions only until
 placement ends. None of this changes the abstract.
 
+The block carries no metal or active fill and no TopMetal2. The kit's
+density rules (minimum density of each layer over the block and filler
+density in windows) fail on the block alone, with 222 markers in DRC run d01,
+and are left to the chip's fill over the whole die.
+
 3.2 Pins
 --------
 

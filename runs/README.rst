@@ -62,6 +62,7 @@ s01    67c99d3    r09      SIGNOFF FAIL, 21 passed, 8 failed
 s02    b692d43    r12      SIGNOFF FAIL, 28 passed, clocks failed
 s03    2871a28    s03      SIGNOFF FAIL, 28 passed, clocks failed on its stale pending row
 s04    7e909ca    s03      SIGNOFF PASS, 29 passed
+rel    7e909ca    s03      ``--release`` on the build of s04: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -74,3 +75,7 @@ v02    7cd7dfb    r12      views built, LEF and Liberty checks pass at every cor
 v03    2871a28    s03      views built, LEF check passes, Liberty check fails at APB
                            inputs at every corner (up to 39.4 ps)
 =====  =========  =======  ============================================================
+
+The run of the kit's DRC with its extra rules on the release GDS is d01,
+recorded in d01_extra_rules_drc.rst: it did not finish its extra rules, and
+its other tables found only density markers.

@@ -75,3 +75,21 @@ Not done or not judged in these runs: the kit's extra DRC rules and metal
 density (recorded separately), a full proof of 8 of 92,023 equivalence
 compare points in the merge's free counts, which rest on 20,000 random
 cycles, and glitch power, which the activity without cell delays leaves out.
+
+Release run on commit 7e909ca
+=============================
+
+The release run is ``signoff run signoff/sacile_t2p.toml --release`` on the
+build that s04 made, with its own output folder. It judges every check again
+with the release bars and compares the figures with runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1831 s
+   PASS  rtl          7 of 7 items passed, 2078 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sacile_t2p: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks of s04 passed but for the views' Liberty check, which missed
+its tolerance at the APB inputs at every corner (views run v03; listed as
+pending). The extra-rule DRC on the release GDS is run d01.
