@@ -70,8 +70,45 @@ if {[llength [info commands tree_options]]} {
   set tree_args [tree_options $clock_slew_max]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
-estimate_parasitics -placement
 set ::clock_tree_built 1
+
+# =============================================================================
+# Roots beside the clock ports
+# =============================================================================
+# The tree builder put the root buffer of pclk 580 um from its pin in run
+# s03. The Liberty model gives that wire as a lumped pin capacitance
+# (0.079 pF), and every pclk port slack of the model missed the block's by
+# 12 to 16 ps at the slow corner. Each root moves beside its pin and takes
+# the largest buffer for the longer net behind it.
+set root_buffer    sg13g2_buf_16
+set root_span_max  20.0
+set core_box [$block getCoreArea]
+foreach clock_port {core_clk pclk} {
+  set bterm [$block findBTerm $clock_port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: $clock_port drives [llength $loads] pins, not its root buffer alone"
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set root_box [$root getBBox]
+  set span [expr {(abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)) / double($dbu)}]
+  if {$span <= $root_span_max} {
+    puts [format "cts: root of %s stays, %.0f um from its pin" $clock_port $span]
+    continue
+  }
+  replace_cell [$root getName] $root_buffer
+  set width  [[$root getMaster] getWidth]
+  set height [[$root getMaster] getHeight]
+  set x [expr {min(max($pin_x - $width / 2, [$core_box xMin]), [$core_box xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core_box yMin]), [$core_box yMax] - $height)}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts [format "cts: root of %s, %s, moved %.0f um to its pin" $clock_port [$root getName] $span]
+}
+estimate_parasitics -placement
 
 # clock arrival at a pin, midway between early and late, at one corner
 proc corner_arrival {name corner clock} {

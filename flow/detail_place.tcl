@@ -7,10 +7,63 @@ source flow/report_timing.tcl
 set_thread_count $place_threads
 
 # =============================================================================
-# Design repair
+# Port buffers
 # =============================================================================
+# Each port keeps a buffer beside its pin. Without one, the logic was driven
+# from the pin over up to a millimetre of wire (0.19 pF on apb_paddr[0] in
+# run s03), which the Liberty model can only give as a lumped pin
+# capacitance: its port slack then missed the block's by 39 ps. The port
+# buffer skips a port that timing-driven placement has already buffered, so
+# such a port gets one of its own at the pin. Each port net is then held,
+# and repair works behind the buffer. The clocks have their roots, scan_en
+# its own tree, and test_mode is a constant in every timed mode, as are the
+# outputs driven by tie cells.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set dbu          [$block getDbUnitsPerMicron]
+set port_buffer  sg13g2_buf_4
+set port_span    20.0
+set unbuffered   {core_clk pclk scan_en test_mode}
+set core_box     [$block getCoreArea]
+set held_ports   0
+set added_ports  0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $unbuffered} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set near 0
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    set inst_box [$inst getBBox]
+    set span [expr {(abs([$inst_box xMin] - $pin_x) + abs([$inst_box yMin] - $pin_y)) / double($dbu)}]
+    set near [expr {$span <= $port_span || [regexp {^(input|output)[0-9]+$} [$inst getName]]}]
+  }
+  if {[$bterm getIoType] ne "INPUT" && !$near} {
+    continue
+  }
+  if {!$near} {
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer
+    incr added_ports
+  }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "ports: $held_ports port nets held with their buffers, $added_ports buffers added at pins"
+
+# =============================================================================
+# Design repair
+# =============================================================================
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/join_groups.tcl
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
