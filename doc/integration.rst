@@ -12,12 +12,13 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-The block is signed off by the whole sign-off run s04 on commit 7e909ca
-(SIGNOFF PASS). The figures below come from its layout, which commit 2871a28
-(run s03) builds too, from the whole sign-off runs s03 and s04, whose figures
-are equal, and from the views run v03 on that layout, whose record is in
-``runs/``. Each table names its run. The timing model's miss at the APB
-inputs (section 6.1) stands among the block's pending items.
+The block is signed off by the whole sign-off run s05 on commit 97dd9d9
+(SIGNOFF PASS), which is release 1.1. The figures below come from that run
+and from the views that it built of the same layout (views run v04), whose
+records are in ``runs/``. Each table names its run. Release 1.0 (commit
+7e909ca, run s04) had a timing model that missed the block's timing at four
+APB inputs. Release 1.1 keeps a buffer at every port pin and each clock root
+beside its pin, and its model agrees within the tolerance at every port.
 
 2. Hand-off Views
 =================
@@ -70,27 +71,24 @@ full timing at the same corner, with the same SDC and the corner's SPEF. The
 two must agree within 0.02 ns. ``make views-check-bad`` shows each check
 refusing a spoiled copy.
 
-The following table gives the results on the s03 layout (views run v03). The
-Liberty check fails at every corner, at APB inputs only, as section 6.1
-describes.
+The following table gives the results on the layout of release 1.1 (views
+run v04, built by sign-off run s05).
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      662 slacks,           21.7 ps (apb_paddr[0], setup)      fail, 1 miss
+Liberty             fast      662 slacks,           2.2 ps (apb_prdata[12], setup)     pass
                               331 ports
-Liberty             typical   662 slacks,           32.5 ps (apb_paddr[0], setup)      fail, 6 misses
+Liberty             typical   662 slacks,           3.3 ps (apb_prdata[5], setup)      pass
                               331 ports
-Liberty             slow      662 slacks,           39.4 ps (apb_paddr[0], setup)      fail, 8 misses
+Liberty             slow      662 slacks,           7.4 ps (desc_data[85], setup)      pass
                               331 ports
 ==================  ========  ====================  =================================  ===============================
 
-The AXI, descriptor and scan ports agreed within 0.02 ns at every corner. Of
-those, the largest difference was at ``scan_out[15]`` (16.5 ps of setup at the
-slow corner), whose chain is timed against ``pclk``. The three reset pins are
-left out of the Liberty check, for the reason given in section 7.2.
+The three reset pins are left out of the Liberty check, for the reason given
+in section 7.2.
 
 3. Outline, Notch and Pins
 ==========================
@@ -120,19 +118,24 @@ placement ends. None of this changes the abstract.
 
 The block carries no metal or active fill and no TopMetal2. The kit's
 density rules (minimum density of each layer over the block and filler
-density in windows) fail on the block alone, with 222 markers in DRC run d01,
+density in windows) fail on the block alone, with 222 markers in DRC run d02,
 and are left to the chip's fill over the whole die.
+The kit's offgrid rule for Metal1 pins marks 8,704 points on the pin shapes
+of the nine single-port SRAM macros. The macros' own layouts from the kit
+give the same markers when checked alone, so a chip DRC will show them
+wherever these macros are used.
 
 3.2 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the s03 layout (pin order file of views run v03). The north pins lie west of the notch,
+extent of its pins in the s05 layout (pin order file of views run v04, the
+same as in v03). The north pins lie west of the notch,
 and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
-Interface                          Edge    Pins (s03)                          Faces
+Interface                          Edge    Pins (s05)                          Faces
 =================================  ======  ==================================  ==============================
 core_clk                           south   x = 1,603.68 um                     clock source
 AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,502 um               fabric router (3.5 ns budget)
@@ -170,13 +173,13 @@ block its 3%. The following table gives the block's figures.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-Static drop, VDD (worst rail)   0.063 % (0.754 mV)          s03
-Static drop, VSS                0.046 % (0.553 mV)          s03
+Static drop, VDD (worst rail)   0.051 % (0.612 mV)          s05
+Static drop, VSS                0.050 % (0.596 mV)          s05
 Limit, each rail                3 %
-Power on the workload           103.2 mW (clock 28.3 mW)    s03
+Power on the workload           103.5 mW (clock 28.5 mW)    s05
 ==============================  ==========================  =========
 
-The drop of s03 was computed with the supply fed over every TopMetal1
+The drop of s05 was computed with the supply fed over every TopMetal1
 strap, which is the best case of the chip's grid. A sparse TopMetal2 grid
 raises it. The power is that of the typical corner alone, with switching
 activity from a simulation without cell delays, so glitch power is left out.
@@ -194,26 +197,28 @@ carry the tester's 25 MHz clock (40 ns). The block's trees balance their own
 sinks from the pin. The SRAM clock pins are fed ahead of the register tree,
 by a lead whose bound the specification (section 9) derives at each corner
 from the read and hold paths that the lead serves. The block's clock report
-on the s03 layout found every SRAM clock pin within its bound at the three
-corners, with the smallest lead at the fast corner (0.239 ns against a bound
-of 0.227 ns, index table bank 0).
+on the s05 layout found every SRAM clock pin within its bound at the three
+corners, with the smallest margin at the fast corner (a lead of 0.295 ns
+against a bound of 0.286 ns, reorder buffer bank 0, low half). Each tree's
+root buffer stands beside its clock pin, so the pin's load is the root
+buffer and a short wire.
 
 The following table gives the clock arrivals at each corner. The mean is
 that of the register clock pins, midway between early and late, with 5% OCV
-(views run v03 on the s03 layout). The earliest and latest are the model's
+(views run v04 on the s05 layout). The earliest and latest are the model's
 clock tree paths at the smallest input slew, rise and fall.
 
 =========  =================  ===================  =================  =================  ==============
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.093 ns           1.125, 2.300 ns      1.185 ns           0.993, 1.117 ns    19.1, 78.6 fF
-typical    1.364 ns           0.744, 1.489 ns      0.780 ns           0.669, 0.760 ns    20.2, 71.7 fF
-fast       0.949 ns           0.531, 1.047 ns      0.543 ns           0.478, 0.544 ns    21.5, 65.0 fF
+slow       2.120 ns           0.946, 2.538 ns      1.222 ns           1.088, 1.422 ns    19.1, 19.6 fF
+typical    1.385 ns           0.635, 1.617 ns      0.798 ns           0.720, 0.941 ns    20.2, 20.5 fF
+fast       0.964 ns           0.457, 1.149 ns      0.559 ns           0.493, 0.660 ns    21.5, 21.9 fF
 =========  =================  ===================  =================  =================  ==============
 
-Sign-off run s03 took its own mean over the same registers and read 2.082,
-1.355 and 0.942 ns for ``core_clk`` and 1.172, 0.773 and 0.539 ns for
+Sign-off run s05 took its own mean over the same registers and read 2.115,
+1.383 and 0.964 ns for ``core_clk`` and 1.210, 0.790 and 0.555 ns for
 ``pclk`` (slow, typical, fast), within 0.013 ns of the table. The func and
 shift modes gave the same means in both runs.
 
@@ -239,15 +244,21 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 ==========================  ===============  ===============  =====================
 
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
+Every data and reset input reaches a single buffer beside its pin, and every
+output that logic drives leaves a buffer beside its pin, so the largest
+input load is 52 fF (``apb_psel``) at the slow corner. The exceptions are
+``test_mode`` (0.62 pF over five multiplexers), which must be a static
+level, and ``scan_en`` (0.20 pF into its own tree), which switches only
+in test.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
 to an earlier branch, and every scan chain starts and ends on a flip-flop
 outside the clock gates, because those flip-flops are port registers too. In
-sign-off run s03 the port registers lay within 0.138 ns of the mean for
-``core_clk`` (limit 0.5 ns, 268 registers) and 0.060 ns for ``pclk`` (limit
+sign-off run s05 the port registers lay within 0.162 ns of the mean for
+``core_clk`` (limit 0.5 ns, 268 registers) and 0.222 ns for ``pclk`` (limit
 0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
-at most 61.8 ps of slew at the typical corner (limit 150 ps).
+at most 62.8 ps of slew at the typical corner (limit 150 ps).
 
 5.3 Stand-alone SDC
 -------------------
@@ -261,10 +272,10 @@ The func and shift modes gave the same arrivals.
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself, so its port slacks at the inputs are up to 0.129 ns larger
-at the slow corner, 0.090 ns at typical and 0.065 ns at fast. At the outputs
-they can be smaller, by up to 0.105 ns at the slow corner (``scan_out[8]``,
-hold), 0.031 ns at typical and 0.026 ns at fast (views run v03). Sign-off
+the mean itself, so its port slacks at the inputs are up to 0.132 ns larger
+at the slow corner, 0.090 ns at typical and 0.066 ns at fast. At the outputs
+they can be smaller, by up to 0.059 ns at the slow corner (``apb_irq``,
+setup), 0.057 ns at typical and 0.025 ns at fast (views run v04). Sign-off
 judges the block with the committed SDC.
 
 6. Timing Model
@@ -287,46 +298,17 @@ of section 2.3 timed it so. Each arc appears twice, and the group with an
 sign-off configuration have none either. A crossing exception that names a
 ``-to`` clock is left out of the model, which can only make it tighter.
 
-6.1 APB Inputs
---------------
+6.1 Agreement with the Block
+----------------------------
 
-At four APB address inputs the model of the s03 layout differs from the
-block's full timing by more than the Liberty check's tolerance of 0.02 ns
-(views run v03). The model reads less setup slack than the block, which is
-safe, and more hold slack, which is not. The following table lists every
-miss. The difference is the model's slack less the block's.
-
-=========  ==============  =========================  =========================
-Corner     Port            Setup difference           Hold difference
-=========  ==============  =========================  =========================
-fast       apb_paddr[0]    -21.7 ps                   within tolerance (+15.1)
-typical    apb_paddr[0]    -32.5 ps                   +23.9 ps
-typical    apb_paddr[1]    -22.9 ps                   within tolerance
-typical    apb_paddr[2]    -27.5 ps                   +20.0 ps
-typical    apb_paddr[4]    -21.3 ps                   within tolerance
-slow       apb_paddr[0]    -39.4 ps                   +32.2 ps
-slow       apb_paddr[1]    -25.1 ps                   +21.8 ps
-slow       apb_paddr[2]    -32.0 ps                   +26.7 ps
-slow       apb_paddr[4]    -26.1 ps                   +21.8 ps
-=========  ==============  =========================  =========================
-
-The ``pclk`` insertion delay at the slow corner rose from 0.64 ns on the
-earlier layout of sign-off run s02 to 1.17 ns on this one, and the misses
-are at ``pclk`` ports alone. One explanation is that the 5% instance derate applied to the
-model also scales the ``pclk`` latency folded into its setup and hold arcs.
-It has not been tested, and the cause is not established.
-
-Until the model agrees, an integrator must do one of the following at the
-APB inputs:
-
-* time them with the model and add the measured hold difference as hold
-  margin at every APB input, 0.033 ns at the slow corner, 0.024 ns at
-  typical and 0.016 ns at fast, or
-* time them against the block's own netlist, committed SDC and SPEF rather
-  than the model.
-
-The setup differences need no margin, because the model is the more
-pessimistic side.
+The model agrees with the block's full timing within 7.4 ps at every AXI,
+descriptor, APB and scan port and every corner (section 2.3), against the
+check's tolerance of 0.02 ns. The tolerance holds because no port has a long
+net behind its pin. The model gives such a net only as a lumped pin
+capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF
+behind the pin, and the ``pclk`` pin with its root buffer 578 um away, made
+the model differ by up to 39 ps. A chip that times the block with the model
+needs no margin beyond its own for the model's error.
 
 7. Resets
 =========
@@ -373,19 +355,19 @@ Inside the block each reset is bounded to one core_clk period (7.8125 ns) from
 its pin to every synchronizer stage it reaches, without clock latency and
 without a hold check. The chip must give the path from its reset source to
 the pin the rest of that period. The following table gives the slack that the
-block's own paths leave in that bound (views run v03, committed SDC).
+block's own paths leave in that bound (views run v04, committed SDC).
 
 ==============  ==========  ==========  ==========
 Reset           slow        typical     fast
 ==============  ==========  ==========  ==========
-core_rst_n      6.440 ns    6.981 ns    7.277 ns
-m_axi_aresetn   7.367 ns    7.545 ns    7.639 ns
-presetn         6.702 ns    7.130 ns    7.363 ns
+core_rst_n      6.425 ns    6.971 ns    7.271 ns
+m_axi_aresetn   7.132 ns    7.401 ns    7.551 ns
+presetn         6.261 ns    6.871 ns    7.202 ns
 ==============  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock instead of
-this bound, and it reads 0.47 to 1.39 ns more slack than the block's full
-timing (views run v03). Those arcs must not be used to sign off the reset
+this bound, and it reads 0.48 to 1.23 ns more slack than the block's full
+timing (views run v04). Those arcs must not be used to sign off the reset
 distribution; the chip bounds it with the figures above.
 
 8. Test
@@ -393,11 +375,13 @@ distribution; the chip bounds it with the figures above.
 
 The design has full scan with 16 chains and 29,358 flip-flops, every
 flip-flop on a chain, and no chain crosses a clock domain or ends on a
-synchronizer's first stage. The following table gives the chains of the s03
-netlist, as traced from ``scan_in`` to ``scan_out`` by
-``scripts/scan_shift_sim.py`` in views run v03 (trace only). The trace agreed
-with the stitching log of s03, and the block's own shift simulation after
-sign-off run s03 flushed every chain with no error.
+synchronizer's first stage. The following table gives the chains, as traced
+from ``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
+netlist in views run v03 (trace only). Scan is stitched before the port
+buffers are placed, and the stitched layout of sign-off run s05 is identical
+to that of run s04, which builds the s03 layout, as is the chain table that
+the shift simulation of s05 generated from its own trace. That simulation flushed every chain with no
+error.
 
 =====  ========  ======  ===============================================  ==============================================
 Chain  Clock     Length  First flip-flop                                  Last flip-flop
@@ -440,9 +424,9 @@ it is needed.
 The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
-* every timing figure read from the Liberty model, within 0.02 ns of the
-  block's full timing at the AXI, descriptor and scan ports, off by up to
-  0.039 ns at four APB inputs (section 6.1) and not valid at the reset pins,
+* every timing figure read from the Liberty model, within 0.0074 ns of the
+  block's full timing at every AXI, descriptor, APB and scan port and not
+  valid at the reset pins,
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 

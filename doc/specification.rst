@@ -493,7 +493,13 @@ S_hold the worst hold slack at its inputs. A lead at the bound leaves both
 with 0.05 ns in hand. The clock report computes the bound for every macro
 clock pin at every corner.
 ``pclk`` enters with the APB pins and serves only the register file's pclk half.
-Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``.
+Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``. Each
+tree's root buffer stands beside its clock pin, and every data and reset
+input and every output driven by logic has a buffer beside its pin, with
+nothing else on the net between. The timing model of the hand-off gives a
+port's wiring only as a lumped pin capacitance, and a long net behind a pin
+would make it differ from the block's own timing. ``scan_en`` has a tree of
+its own from its pin, and ``test_mode`` is a constant in every timed mode.
 
 The port budgets count from the registers' mean clock arrival, and sign-off
 holds the port registers within 0.5 ns of it at every corner. After the tree,

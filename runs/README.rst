@@ -34,9 +34,15 @@ r23    2871a28-   final stage     +0.486     0           +0.080  7            0 
 r24    2871a28-   final stage     +0.567     0           +0.081  30           0      100,868
 r25    2871a28+   final stage     +0.913     0           +0.080  41           0      100,868
 r26    2871a28+   final stage     +0.790     0           +0.080  41           0      100,868
+p01    c075886+   final stage     +0.799     0           +0.080  83           0      100,868
+p02    c075886+   stopped         n/a        n/a         n/a     n/a          n/a    100,868
+p03    c075886+   final stage     +0.763     0           +0.080  15           0      100,868
+p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
-Runs r14 to r26 are described in r14_r25_clock_closure.rst. Runs r22 to r26
+Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
+which put a buffer at every port pin and the clock roots beside their pins,
+in p01_p04_port_buffers.rst. Commit 97dd9d9 builds the layout of p04. Runs r22 to r26
 carried repeaters on the reset trees' upper nets that were not committed, so
 commit 2871a28 builds the layout of sign-off run s03, not that of r25.
 
@@ -53,7 +59,7 @@ synthesis.
 
 The whole sign-off runs are listed below; each ran ``make signoff`` from a
 clean checkout of its commit, which rebuilt the layout from synthesis. Their
-records are in s01_s02_signoff.rst and s03_s04_signoff.rst.
+records are in s01_s02_signoff.rst, s03_s04_signoff.rst and s05_signoff.rst.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -63,6 +69,8 @@ s02    b692d43    r12      SIGNOFF FAIL, 28 passed, clocks failed
 s03    2871a28    s03      SIGNOFF FAIL, 28 passed, clocks failed on its stale pending row
 s04    7e909ca    s03      SIGNOFF PASS, 29 passed
 rel    7e909ca    s03      ``--release`` on the build of s04: SIGNOFF PASS, 30 passed
+s05    97dd9d9    p04      SIGNOFF PASS, 29 passed, own checks and views pass
+rel    97dd9d9    p04      ``--release`` on the build of s05: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -74,8 +82,10 @@ Run    Commit     Layout   Result
 v02    7cd7dfb    r12      views built, LEF and Liberty checks pass at every corner
 v03    2871a28    s03      views built, LEF check passes, Liberty check fails at APB
                            inputs at every corner (up to 39.4 ps)
+v04    97dd9d9    p04      built by s05, LEF and Liberty checks pass at every corner
+                           (within 7.4 ps)
 =====  =========  =======  ============================================================
 
-The run of the kit's DRC with its extra rules on the release GDS is d01,
-recorded in d01_extra_rules_drc.rst: it did not finish its extra rules, and
-its other tables found only density markers.
+The runs of the kit's DRC with its extra rules are d01, on the GDS of
+release 1.0, recorded in d01_extra_rules_drc.rst, and d02 and d03, on the
+GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst.

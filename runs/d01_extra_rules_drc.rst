@@ -38,3 +38,18 @@ No marker of a width, spacing, enclosure or antenna rule was found in the
 Open: the extra rules themselves (sg13g2_maximal) have no result on this
 GDS. A run of them alone needs more than two hours on this machine and was
 not made in this session.
+
+Correction
+==========
+
+The summary above was taken while the offgrid table was still running: it
+read 36 result databases, and the offgrid table's was not among them. The
+run later finished that table and merged every table into
+``6_final_sacile_t2p_full.lyrdb``, which holds 8,704 markers of
+``metal1_pin_Offgrid`` besides the 222 density markers. They lie in the
+Metal1 pin shapes of the nine single-port SRAM macros, 1,024 in each
+512x64 macro and 512 in the 512x32 macro, and the kit's layout of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` gives the same 1,024 markers when
+checked alone. Run d02 (d02_d03_extra_rules_drc.rst) found the same on the
+GDS of release 1.1. The statement that no offgrid marker was found was
+wrong.

@@ -203,9 +203,13 @@ check-flow-bad: $(PLACED).odb
 # DRC with the kit's extra rules
 # =============================================================================
 # Sign-off leaves the extra rules out at this size. This run takes them in on
-# the final GDS; they run on one core, for an hour or more.
+# the final GDS; they run on one core, for an hour or more. DRC_EXTRA_ARGS
+# passes the kit's switches, for example to run the extra rules alone with
+# "--no_feol --no_beol --no_offgrid --no_angle --no_density", since that
+# part alone needs over 10 GB.
 KIT_DRC         ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_EXTRA_OUT   ?= $(CHECKS_OUT)/drc_extra
+DRC_EXTRA_ARGS  ?=
 
 .PHONY: drc-extra
 
@@ -213,5 +217,5 @@ drc-extra: $(FINAL_GDS)
 	rm -rf $(DRC_EXTRA_OUT)
 	mkdir -p $(DRC_EXTRA_OUT)
 	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(DRC_EXTRA_OUT)) \
-	  --mp=4 > $(DRC_EXTRA_OUT)/drc.log 2>&1 || { tail -20 $(DRC_EXTRA_OUT)/drc.log; exit 1; }
+	  --mp=4 $(DRC_EXTRA_ARGS) > $(DRC_EXTRA_OUT)/drc.log 2>&1 || { tail -20 $(DRC_EXTRA_OUT)/drc.log; exit 1; }
 	$(PYTHON) scripts/drc_summary.py $(DRC_EXTRA_OUT) | tee $(DRC_EXTRA_OUT)/summary.txt
