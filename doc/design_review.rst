@@ -242,7 +242,8 @@ the same columns as the table above.
      - major
      - Such a record enters during the sweep once the closing precinct is
        latched, and writes no state.
-     - Back-end unit test late_owner_mixed; bench workload (largest sample 5).
+     - Bench workload (largest sample 5). No unit test aims at this case,
+       and whether the back-end unit test reaches it was not measured.
    * - DR-26
      - STATUS read 0 after reset and FRAME_START was refused while CTRL.enable
        was low, against the interface.
