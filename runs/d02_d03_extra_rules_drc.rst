@@ -22,13 +22,22 @@ d03 runs the extra rules alone (``DRC_EXTRA_ARGS="--no_feol --no_beol
 and pin tables beside them). d02a runs the angle table alone
 (``DRC_EXTRA_ARGS="--table=angle"``).
 
-d03 started at 04:05 and d02a at 04:43. Neither had finished when this
-record was written.
+d02a ran for 33 minutes, at up to 12 GB, and found no marker:
+
+.. code-block:: text
+
+   KLayout DRC run for tables 'angle' completed in 1985.43 seconds
+   drc summary: 0 markers in 1 result databases
+
+d03 started at 04:05. Its forbidden-layer and pin tables finished in two
+minutes with no marker; the extra rules had run for two hours, at about
+10 GB, without a result when this record was written.
 
 Markers
 =======
 
-The tables of d02 gave the following markers.
+The tables of d02 gave the following markers (``scripts/drc_summary.py`` on
+its merged result database, 8,926 markers).
 
 .. code-block:: text
 
@@ -61,6 +70,6 @@ tables that finished.
 Open
 ====
 
-* The extra rules (d03) and the angle table (d02a) have no result yet.
+* The extra rules (d03) have no result yet.
 * The density markers are left to the chip's fill, and the offgrid markers
   to the memory release.

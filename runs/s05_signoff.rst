@@ -80,8 +80,8 @@ agreed with the block within 7.4 ps (``desc_data[85]``, setup, slow corner),
 2.2 ps at the fast and 3.3 ps at the typical corner. The largest input pin
 load is 52 fF (``apb_psel``), ``test_mode`` and ``scan_en`` aside, and the
 clock pins load 19 to 22 fF. The pin order file is the same as that of v03.
-``make views-check-bad`` ran on the views of p04, whose layout is the same,
-and refused every bad copy.
+``make views-check-bad`` ran afterwards on these views, in the same
+checkout, and every check refused its bad copy.
 
 Open
 ====
