@@ -87,5 +87,5 @@ v04    97dd9d9    p04      built by s05, LEF and Liberty checks pass at every co
 =====  =========  =======  ============================================================
 
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
-release 1.0, recorded in d01_extra_rules_drc.rst, and d02 and d03, on the
+release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
 GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst.
