@@ -123,7 +123,9 @@ and are left to the chip's fill over the whole die.
 The kit's offgrid rule for Metal1 pins marks 8,704 points on the pin shapes
 of the nine single-port SRAM macros. The macros' own layouts from the kit
 give the same markers when checked alone, so a chip DRC will show them
-wherever these macros are used.
+wherever these macros are used. The kit's extra rules (run d03) add one
+Metal2 endcap marker (M2.c1) inside ``RM_IHPSG13_2P_ROWDEC7``, the row
+decoder cell of the two-port SRAM macros.
 
 3.2 Pins
 --------

@@ -30,8 +30,22 @@ d02a ran for 33 minutes, at up to 12 GB, and found no marker:
    drc summary: 0 markers in 1 result databases
 
 d03 started at 04:05. Its forbidden-layer and pin tables finished in two
-minutes with no marker; the extra rules had run for two hours, at about
-10 GB, without a result when this record was written.
+minutes with no marker. The extra rules ran alone for 3 hours 37 minutes,
+at up to 12 GB, and found one marker:
+
+.. code-block:: text
+
+   KLayout DRC run for maximum ruleSet completed in 13042.21 seconds
+   Violated rules are : {'M2.c1'}
+   M2.c1                            1
+   drc summary: 1 markers in 1 result databases
+
+The marker is a Metal2 endcap enclosure of a Via1 (M2.c1, 0.05 um) at
+(9.99, 5.14) to (10.18, 5.33) um inside the cell
+``RM_IHPSG13_2P_ROWDEC7``, the row decoder of the two-port SRAM macros,
+reported once in that cell's own coordinates. It lies in the kit's macro
+layout, not in the block's cells or wiring. The extra rules were not run on the macro's layout alone to
+confirm it.
 
 Markers
 =======
@@ -64,12 +78,13 @@ table, give 1,024 and 512 markers, and that of the two-port
 release's layout and cannot be fixed in the block, whose own cells and
 wires gave none. Run d01 had the same markers; its summary missed them.
 
-No marker of a width, spacing, enclosure or antenna rule was found in the
-tables that finished.
+No other marker of a width, spacing, enclosure or antenna rule was found,
+and every table and the extra rules have now run on this GDS.
 
 Open
 ====
 
-* The extra rules (d03) have no result yet.
+* The M2.c1 marker in the two-port SRAM's row decoder is left to the memory
+  release, since the block does not change the kit's layouts.
 * The density markers are left to the chip's fill, and the offgrid markers
   to the memory release.
