@@ -41,11 +41,17 @@ at up to 12 GB, and found one marker:
    drc summary: 1 markers in 1 result databases
 
 The marker is a Metal2 endcap enclosure of a Via1 (M2.c1, 0.05 um) at
-(9.99, 5.14) to (10.18, 5.33) um inside the cell
-``RM_IHPSG13_2P_ROWDEC7``, the row decoder of the two-port SRAM macros,
-reported once in that cell's own coordinates. It lies in the kit's macro
-layout, not in the block's cells or wiring. The extra rules were not run on the macro's layout alone to
-confirm it.
+(9.99, 5.14) to (10.18, 5.33) um inside ``RM_IHPSG13_2P_ROWDEC7:m90``, a
+mirrored variant of the row decoder cell of the two-port SRAM macros,
+reported once in that cell's coordinates. The macro's layout from the kit,
+checked alone with the extra rules in its own orientation, gives no marker
+(4 minutes). A GDS holding nothing but two instances of that layout, one as
+placed and one mirrored about the x axis (as FS in the block), gives four
+M2.c1 markers in variants of the same cell, at the same place (5 minutes).
+The marker therefore comes from the kit's macro layout once it is placed as
+an instance, with no cell or wire of the block near it. Why the rule fires
+on the instance and not on the macro checked as the top cell was not
+traced.
 
 Markers
 =======
@@ -85,6 +91,8 @@ Open
 ====
 
 * The M2.c1 marker in the two-port SRAM's row decoder is left to the memory
-  release, since the block does not change the kit's layouts.
+  release, since the block does not change the kit's layouts. The test GDS
+  of two macro instances was built by hand in a scratch folder and is not
+  part of the project.
 * The density markers are left to the chip's fill, and the offgrid markers
   to the memory release.
