@@ -45,12 +45,18 @@ precincts of 128x128 at resolution 0 and 256x256 above. SOP and EPH follow
 Scod. QCD styles 0, 1 and 2 are read. POC is either absent or exactly the DCI
 4K form, two CPRL entries split at one resolution. COM and CRG are skipped. TLM
 is read, and a length that disagrees with Psot is a stream error. A second
-SIZ in the main header, and PLT lengths that run a packet past the end of its
-tile-part, are stream errors too. Every tile-part header must hold PLT. A frame has at most 1,024 packets and a
-codestream is shorter than 16 MiB.
+SIZ, COD or QCD in the main header, and PLT lengths that run a packet past the
+end of its tile-part, are stream errors too. The codestream syntax allows
+exactly one COD and one QCD in the main header (JPEG 2000 core coding system,
+Rec. ITU-T T.800 | ISO/IEC 15444-1, clauses A.6.1 and A.6.4), so a repeated
+one is malformed even when it equals the first. Every tile-part header must
+hold PLT. A frame has at most 1,024 packets and a codestream is shorter than
+16 MiB.
 
-COC, QCC, RGN, PPM, PPT and tile-part COD or QCD are not supported. A frame
-outside this set raises ``unsupported`` and is dropped without any descriptor.
+COC, QCC, RGN, PPM, PPT and tile-part COD or QCD are not supported. A COD or
+QCD in a tile-part header raises ``unsupported`` at the first one, whether or
+not it is repeated. A frame outside this set raises ``unsupported`` and is
+dropped without any descriptor.
 More than 1,024 packets raise ``index_overflow`` and drop the frame the same way.
 
 Packets are indexed in codestream order. Layers are innermost, so precinct k of

@@ -433,6 +433,8 @@ def read_main_header(data):
         cursor.position = start
         code, body = cursor.segment()
         length = len(body.data)
+        if code in (COD, QCD) and code in seen:
+            raise StreamError(f"second {'COD' if code == COD else 'QCD'} in the main header")
         if code == COD:
             read_cod(frame, body)
         elif code == QCD:

@@ -242,6 +242,32 @@ def test_sop_sequence():
     expect_fault(bytes(bad), HeaderError)
 
 
+def test_second_cod_qcd():
+    data, _ = small_stream()
+    sot = data.index(b"\xff\x90")
+    for code in (b"\xff\x52", b"\xff\x5c"):
+        start = data.index(code)
+        end = start + 2 + int.from_bytes(data[start + 2:start + 4], "big")
+        copy = data[start:end]
+
+        # main header: next to the first one, and as its last segment
+        result = expect_fault(data[:end] + copy + data[end:], StreamError)
+        assert str(result.fault).startswith("second")
+        expect_fault(data[:sot] + copy + data[sot:], StreamError)
+
+        # tile-part header, with Psot and the TLM length grown to match
+        for segment, kind in ((b"\xff\x64" + copy[2:], None), (copy, Unsupported)):
+            bad = bytearray(data[:sot + 12] + 2 * segment + data[sot + 12:])
+            psot = int.from_bytes(bad[sot + 6:sot + 10], "big") + 2 * len(segment)
+            tlm = data.index(b"\xff\x55")
+            bad[sot + 6:sot + 10] = psot.to_bytes(4, "big")
+            bad[tlm + 8:tlm + 12] = psot.to_bytes(4, "big")
+            if kind is None:
+                parse(bytes(bad)).check()
+            else:
+                expect_fault(bytes(bad), kind)
+
+
 def test_unsupported_streams():
     layout = Layout(width=256, height=256, levels=5, layers=43, qcd_style=1, exponents=[20])
     expect_fault(synthesize(layout, random_plan(layout, 1, include=0.1), 1)[0], Unsupported)

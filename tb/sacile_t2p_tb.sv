@@ -528,14 +528,18 @@ module sacile_t2p_tb;
     close_frames(meta(name, META_IRQ), meta(name, META_PACKETS));
   endtask
 
-  // A frame that must end with an error and no descriptor
-  task automatic run_rejected_frame(input string name, input int slot, input logic [31:0] base);
+  // A frame that must end with an error and no descriptor. A nonzero
+  // irq_class is the one interrupt bit that the case must expect.
+  task automatic run_rejected_frame(input string name, input int slot, input logic [31:0] base,
+                                    input logic [31:0] irq_class = '0);
     longint count_before;
     load_meta(name);
     if (meta(name, META_DESCRIPTORS) != 0)
       fail($sformatf("case %s expects %0d descriptors", name, meta(name, META_DESCRIPTORS)));
     if (meta(name, META_IRQ) == 0 || meta(name, META_IRQ)[IRQ_FRAME_DONE])
       fail($sformatf("case %s expects interrupt bits %h", name, meta(name, META_IRQ)));
+    if (irq_class != 0 && meta(name, META_IRQ) != irq_class)
+      fail($sformatf("case %s expects interrupt bits %h, not %h", name, meta(name, META_IRQ), irq_class));
     count_before = u_checker.accepted_total;
     queue_frame(name, slot, base);
 
@@ -876,11 +880,12 @@ module sacile_t2p_tb;
   endtask
 
   // Malformed streams. Without COD, with a QCD short of one subband, with a
-  // TLM length that disagrees with Psot, with a second SIZ and with a packet
-  // that runs past the end of its tile-part, a frame is dropped without
-  // stopping the block, and the next frame runs. The QCD case is parsed while
-  // the frame before it is still dispatched. A PLT entry one byte longer than
-  // its packet stops the block until a core reset.
+  // TLM length that disagrees with Psot, with a second SIZ, with a packet
+  // that runs past the end of its tile-part, with a second COD or QCD in the
+  // main header and with two CODs or QCDs in a tile-part header, a frame is
+  // dropped without stopping the block, and the next frame runs. The short QCD
+  // case is parsed while the frame before it is still dispatched. A PLT entry
+  // one byte longer than its packet stops the block until a core reset.
   task automatic test_malformed();
     power_up();
     run_rejected_frame("no_cod", 0, BASE_A);
@@ -902,6 +907,18 @@ module sacile_t2p_tb;
     check_running("second_siz");
     run_rejected_frame("past_end", 0, BASE_A);
     check_running("past_end");
+
+    // second COD or QCD: stream error in the main header, unsupported in a
+    // tile-part header
+    run_rejected_frame("dup_cod", 1, BASE_B, 32'h1 << IRQ_STREAM_ERROR);
+    check_running("dup_cod");
+    run_rejected_frame("dup_qcd", 0, BASE_A, 32'h1 << IRQ_STREAM_ERROR);
+    check_running("dup_qcd");
+    run_rejected_frame("tile_cod", 1, BASE_B, 32'h1 << IRQ_UNSUPPORTED);
+    check_running("tile_cod");
+    run_rejected_frame("tile_qcd", 0, BASE_A, 32'h1 << IRQ_UNSUPPORTED);
+    check_running("tile_qcd");
+
     run_frame("small", 0, BASE_A);
     check_reg(REG_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF, "FRAME_COUNT");
     check_reg(REG_DESC_COUNT, 2 * meta("small", META_DESCRIPTORS), 32'hFFFF_FFFF, "DESC_COUNT");

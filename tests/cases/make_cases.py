@@ -119,6 +119,20 @@ SYNTHESIZED = {
                         qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60,
                         tile_parts=[20, 20, 20]),
                  dict(include=0.3, more=0.5, longest=10), 10),
+    "dup_cod": (Layout(width=520, height=264, levels=3, layers=2,
+                       qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+                dict(include=0.3, more=0.5, longest=10), 11),
+    "dup_qcd": (Layout(width=520, height=264, levels=3, layers=2,
+                       qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60),
+                dict(include=0.3, more=0.5, longest=10), 12),
+    "tile_cod": (Layout(width=520, height=264, levels=3, layers=2,
+                        qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60,
+                        tile_parts=[20, 20, 20]),
+                 dict(include=0.3, more=0.5, longest=10), 13),
+    "tile_qcd": (Layout(width=520, height=264, levels=3, layers=2,
+                        qcd_style=2, guard=2, exponents=[13] * 10, tlm=0x60,
+                        tile_parts=[20, 20, 20]),
+                 dict(include=0.3, more=0.5, longest=10), 14),
     "stuffing": (Layout(width=256, height=256, levels=2, layers=20, sop=True, eph=True,
                         qcd_style=2, guard=2, exponents=[14] * 7, tlm=0x20,
                         tile_parts=[60, 60, 60], steer_ff=True),
@@ -187,16 +201,81 @@ def lengthen_last_packet(data):
     return bytes(bad)
 
 
+def main_segments(data):
+    # code, start and end of every main header segment after SOC
+    segments = []
+    position = 2
+    while data[position:position + 2] != b"\xff\x90":
+        code = int.from_bytes(data[position:position + 2], "big")
+        end = position + 2 + int.from_bytes(data[position + 2:position + 4], "big")
+        segments.append((code, position, end))
+        position = end
+    return segments
+
+
+def main_segment(data, code):
+    found = [(start, end) for found_code, start, end in main_segments(data) if found_code == code]
+    require(len(found) == 1, f"{len(found)} main header segments {code:#06x}")
+    return found[0]
+
+
+def repeat_cod(data):
+    # a copy of COD right after the first one
+    start, end = main_segment(data, 0xFF52)
+    return data[:end] + data[start:end] + data[end:]
+
+
+def repeat_qcd(data):
+    # a copy of QCD as the last segment of the main header, after TLM
+    start, end = main_segment(data, 0xFF5C)
+    last = main_segments(data)[-1][2]
+    require(last > end, "dup_qcd: QCD is the last main header segment")
+    return data[:last] + data[start:end] + data[last:]
+
+
+def insert_in_tile_part(data, number, payload):
+    # Places the payload right after SOT of tile-part 'number' and grows its
+    # Psot and TLM length to match, so that nothing but the payload is wrong.
+    tlm, _ = main_segment(data, 0xFF55)
+    require(data[tlm + 5] == 0x60, "TLM is not Stlm 0x60")
+    position = main_segments(data)[-1][2]
+    for _ in range(number):
+        position += int.from_bytes(data[position + 6:position + 10], "big")
+    require(data[position:position + 2] == b"\xff\x90" and data[position + 10] == number,
+            f"no SOT of tile-part {number}")
+    psot = int.from_bytes(data[position + 6:position + 10], "big") + len(payload)
+    entry = tlm + 6 + 6 * number + 2
+    bad = bytearray(data)
+    bad[position + 6:position + 10] = psot.to_bytes(4, "big")
+    bad[entry:entry + 4] = psot.to_bytes(4, "big")
+    return bytes(bad[:position + 12]) + payload + bytes(bad[position + 12:])
+
+
+def twice_in_tile_part(data, code, number):
+    # Two copies of a main header segment in one tile-part header. The same
+    # bytes as COM segments must give a clean stream, which shows that Psot
+    # and TLM were grown correctly.
+    start, end = main_segment(data, code)
+    copy = data[start:end]
+    comment = b"\xff\x64" + copy[2:]
+    clean = t2p_model.parse(insert_in_tile_part(data, number, 2 * comment))
+    require(clean.fault is None, f"tile-part {number} with two COM segments: {clean.fault}")
+    return insert_in_tile_part(data, number, 2 * copy)
+
+
 FAULTS = {"bad_plt": move_plt_byte, "bad_tlm": change_tlm_length, "second_siz": repeat_siz,
-          "past_end": lengthen_last_packet}
+          "past_end": lengthen_last_packet, "dup_cod": repeat_cod, "dup_qcd": repeat_qcd,
+          "tile_cod": lambda data: twice_in_tile_part(data, 0xFF52, 1),
+          "tile_qcd": lambda data: twice_in_tile_part(data, 0xFF5C, 0)}
 
 # Main headers that the decoder cannot read, and streams with a written
 # fault, so it is not run on them
-MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end"}
+MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end",
+             "dup_cod", "dup_qcd", "tile_cod", "tile_qcd"}
 
 CASES = ["dci4k", "cprl2k", "syn42", "syn43", "overflow", "empty", "small",
          "unsupported", "no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end",
-         "stuffing"]
+         "dup_cod", "dup_qcd", "tile_cod", "tile_qcd", "stuffing"]
 
 
 def synthesized(name):
@@ -247,10 +326,15 @@ def check_case(name, result, truth):
                       "no_cod": "Unsupported", "short_qcd": "Unsupported",
                       "bad_plt": "HeaderError", "bad_tlm": "StreamError",
                       "second_siz": "StreamError", "past_end": "StreamError",
+                      "dup_cod": "StreamError", "dup_qcd": "StreamError",
+                      "tile_cod": "Unsupported", "tile_qcd": "Unsupported",
                       "overflow": "IndexOverflow"}.get(name)
     require(fault == expected_fault, f"{name}: model reports {fault} ({result.fault}),"
                                      f" {expected_fault} expected")
-    cause = {"second_siz": "second SIZ", "past_end": "PLT of tile-part 0 covers"}.get(name)
+    cause = {"second_siz": "second SIZ", "past_end": "PLT of tile-part 0 covers",
+             "dup_cod": "second COD in the main header", "dup_qcd": "second QCD in the main header",
+             "tile_cod": "marker 0xff52 in a tile-part header",
+             "tile_qcd": "marker 0xff5c in a tile-part header"}.get(name)
     require(cause is None or str(result.fault).startswith(cause),
             f"{name}: model reports '{result.fault}', not the written fault")
     if fault:
