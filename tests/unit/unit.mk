@@ -38,3 +38,29 @@ unit-test: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB)
 unit-test-bad:
 	! $(MAKE) --no-print-directory unit-test UNIT_THROTTLE=2 UNIT_OUT=$(UNIT_OUT)/bad
 	grep "below 1.000" $(UNIT_OUT)/bad/sim.log | head -3
+
+# Instrumented copy: the cause of every idle merge cycle, per phase and round
+UNIT_STALLS_OUT  ?= build/unit_stalls
+UNIT_STALLS_ARGS ?=
+UNIT_STALLS      := tests/unit/t2p_back_end_stalls.sv
+
+.PHONY: unit-stalls
+
+unit-stalls: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB) $(UNIT_STALLS)
+	$(if $(SIM_RUN_RTL),,$(error SIM_RUN_RTL is not set in tools/tools.mk))
+	mkdir -p $(UNIT_STALLS_OUT)
+	rm -f $(UNIT_STALLS_OUT)/stalls.csv $(UNIT_STALLS_OUT)/stalls.txt
+	{ echo "+define+FUNCTIONAL"; \
+	  $(foreach model,$(UNIT_MODELS),echo "-v $(KIT)/verilog/$(model).v";) \
+	  $(foreach file,$(UNIT_RTL) $(UNIT_TB) $(UNIT_STALLS),echo "$(file)";) } > $(UNIT_STALLS_OUT)/files.f
+	$(PINNED) timeout $(UNIT_TIMEOUT) $(SIM_RUN_RTL) t2p_back_end_tb -f $(UNIT_STALLS_OUT)/files.f \
+	  +seed=$(UNIT_SEED) +rounds=$(UNIT_ROUNDS) +min_rate=$(UNIT_MIN_RATE) +throttle=$(UNIT_THROTTLE) \
+	  +stalls_csv=$(UNIT_STALLS_OUT)/stalls.csv +stalls_table=$(UNIT_STALLS_OUT)/stalls.txt $(UNIT_STALLS_ARGS) \
+	  > $(UNIT_STALLS_OUT)/sim.log 2>&1 || { grep -v "^ *Time:" $(UNIT_STALLS_OUT)/sim.log | tail -30; exit 1; }
+	grep "^RATE" $(UNIT_STALLS_OUT)/sim.log | sed 's/^RATE/STALLRATE/' | sort > $(UNIT_STALLS_OUT)/rates_test.txt
+	grep "^STALLRATE" $(UNIT_STALLS_OUT)/sim.log | sort > $(UNIT_STALLS_OUT)/rates_stalls.txt
+	diff $(UNIT_STALLS_OUT)/rates_test.txt $(UNIT_STALLS_OUT)/rates_stalls.txt
+	grep -q "^UNIT PASS" $(UNIT_STALLS_OUT)/sim.log
+	cat $(UNIT_STALLS_OUT)/stalls.txt
+	grep "^STALLS" $(UNIT_STALLS_OUT)/sim.log
+	grep -q "^STALLS PASS" $(UNIT_STALLS_OUT)/sim.log
