@@ -276,11 +276,13 @@ the same columns as the table above.
        and 0.986 in the one-layer case of DR-17 after a stall, against one
        a cycle.
      - minor
-     - None in this release, because the RTL is frozen and four decoders
-       feed the merge at about half a record a cycle. The specification
-       lists the six phases as known limitations.
-     - Back-end unit test in make test, each phase held to a floor just
-       under its lowest figure.
+     - None in release 1.1, whose RTL is frozen. Release 1.2 carries ECO 1,
+       which changes the merge's write path (specification, section 4.4,
+       and section 4 below).
+     - Run e01 (cause of every lost cycle). Release 1.1: back-end unit
+       test, each phase held to a floor just under its lowest figure.
+       Release 1.2: the ECO's copy of the test, each phase held to its
+       derived rate.
    * - DR-30
      - No run drove a second SIZ or a packet past the end of its tile-part,
        and the reference model called a second SIZ unsupported while the
@@ -297,7 +299,75 @@ the same columns as the table above.
      - Bench run test_mode (descriptor port idle within the cycle of a core
        reset in test mode, frames checked before and after).
 
-3. Surviving Mutants
+3. Review of ECO 1
+==================
+
+The plan of ECO 1, the cause table of run e01 and the change to the merge's
+write path, was reviewed by a reviewer who had no part in it, given the
+specification and the plan. The change had first been tried on a scratch copy
+of the merge to measure its rates. The reviewer worked the six short phases and
+both fixed latencies through the patched RTL by hand, ran the unit test over
+seeds 1 to 100 with a monitor of record order and chunk accounting of the
+reviewer's own, and tried two mutants of the change. The rows below keep the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-32
+     - With the listed phases taken off, the phase after a Tier-1 stall
+       reads 0.994 to 0.996 records a cycle in 28 of 100 seeds (seed 29,
+       round 2: 207 records over 208 cycles). A record that arrives at a
+       decoder that holds no bank grant, because another waiting decoder of
+       its bank holds it or because it has no chunk, waits one cycle, which
+       is not made up at the end of the window.
+     - minor
+     - A choice of the chunk's bank that keeps two writing decoders apart
+       was tried and changed no figure at seeds 1 to 30, so it was not
+       kept. The remaining loss is stated in the specification, section 3.
+       Seed 1, which the unit test runs, gives 1.000 or more in every phase.
+     - ECO copy of the back-end unit test (seed 1). Seeds 1 to 30 on the
+       patch as released: 9 seeds at 0.995 or 0.996 in this phase.
+   * - DR-33
+     - The guard that keeps a list that empties from taking a chunk in the
+       same cycle is not reached by the unit test: a mutant without it
+       passes at every seed tried. The failing case needs a new owner whose
+       only buffered record sits in a chunk's last entry while the pool is
+       short.
+     - minor
+     - An assertion (a_empty_alone) now states the rule in the merge. A
+       phase that fills the chunk pool (five layers, chunk pool full) was
+       added to the ECO's unit test and empties the pool, but still does not
+       reach the case: the mutant survives, and the row stays open.
+     - ECO copy of the back-end unit test, phase five layers, chunk pool
+       full (no rate judgement, descriptors checked).
+   * - DR-34
+     - Fewer records take the bypass: the next owner's first record is
+       written into the reorder buffer while the current owner's end record
+       bypasses, and the owner then stays on the reorder-buffer path for
+       its whole precinct. The unit test's fresh latency samples fell from
+       4,193 to 1,366 over four rounds, each still 5 cycles.
+     - minor
+     - None. Such records take about five cycles more, and the fixed latency
+       of section 6 is defined for the bypass. The specification, section
+       4.4, states it.
+     - Sign-off bench on the ECO's RTL and gate-level netlist
+       (record_to_desc 5 cycles).
+   * - DR-35
+     - The change adds a chain of logic from the decoders' valid through
+       the chunk request, the allocation pick and the bank pick into the
+       registered ready. The review did not time it.
+     - minor
+     - Timed by the ECO's synthesis and layout at the slow corner.
+     - Sign-off of the ECO's layout (slack check).
+
+4. Surviving Mutants
 ====================
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules and

@@ -103,32 +103,56 @@ cycles each.
 
 The merge rate itself is measured by the back end's unit test, which feeds the
 merge, queue and drain alone with one record arriving a cycle. Each phase runs
-four times with new random precincts (seed 1). The following table gives the
-lowest accepted rate of each phase.
+four times with new random precincts (seed 1), and its rate is the number of
+records the merge takes over the cycles from the first to the last of them.
 
-=========================================  ================  ================
-Phase                                      Records a cycle   Status
-=========================================  ================  ================
-one layer, in order                        1.000             met
-five layers, in order                      0.805             known limitation
-one layer, out of order across decoders    0.970             known limitation
-five layers, out of order                  0.909             known limitation
-five layers, desc_ready high 90 %          0.825             known limitation
-five layers, after a 300-cycle stall       0.807             known limitation
-one layer, one record a pair, after stall  0.986             known limitation
-=========================================  ================  ================
+The rate that a phase's offered load allows follows from the arrivals and the
+drain. One record arrives a cycle, and the drain sends at most one descriptor
+in each cycle with ``desc_ready`` high, a share p of the cycles. A record gives
+one descriptor unless it is end-only. Over a phase of R records, E of them
+end-only, the merge can therefore be held to min(1, p + (H + E) / R), where H
+is what the back end holds ahead of the drain: the reorder buffer (1,024
+records), the return FIFOs (12), the release buffer (5), the queue's two stages
+and the drain's three registers, over 1,000 records in all. Every phase brings
+fewer than 1,200 records and its drain shortfall (1 - p) R is under 60, so
+every phase, the one with ``desc_ready`` high in 90 % of cycles included, is
+held to 1.000. After a Tier-1 stall the buffers hold the records taken during
+the stall (at most 320 in the unit test, far under H), and the phase counts
+the records taken after it.
 
-The six short phases are known limitations of this release. They do not touch
-the workload figure, which the four decoders bound at about half a record a
-cycle. In an instrumented run of an earlier plan of the five-layer in-order
-phase, 140 cycles passed without an accepted record over 340 records. In 53 of
-them the queue held the merge's output back, 36 of those behind the sweep of
-the closing precinct (section 4.2). In the other 87 the queue was ready and the
-record waited in the merge. The cause was not traced further. The last phase
-is the design review's case of a table pair with one queued record, which costs
-a sweep write and a drain read. The following frame's one-layer records are
-queued while a five-layer frame's end waits in the drain. The merge took them
-at 0.986 to 1.003 records a cycle over the four rounds.
+The following table gives the lowest rate of each phase over the four rounds,
+for release 1.1 and for release 1.2, which carries ECO 1 (section 14).
+
+=========================================  ========  ===========  ===========
+Phase                                      Derived   Release 1.1  Release 1.2
+=========================================  ========  ===========  ===========
+one layer, in order                        1.000     1.000        1.000
+five layers, in order                      1.000     0.805        1.000
+one layer, out of order across decoders    1.000     0.970        1.001
+five layers, out of order                  1.000     0.909        1.002
+five layers, desc_ready high 90 %          1.000     0.825        1.002
+five layers, after a 300-cycle stall       1.000     0.807        1.000
+one layer, one record a pair, after stall  1.000     0.986        1.000
+=========================================  ========  ===========  ===========
+
+A rate above 1.000 comes from cycles in which the merge takes two records. In
+release 1.1 most of the lost cycles came from the merge's write path into the
+reorder buffer, not from the queue (run e01). A decoder other than an owner
+with nothing buffered was granted at most every other cycle, because its grant
+is registered and the grant logic waited for the record to be taken. An owner
+that had records buffered stayed buffered while it kept sending, a full chunk
+took no new chunk while its owner released records, and an owner with nothing
+buffered could not write into the reorder buffer while the release buffer was
+full, so the queue's sweep of a closing precinct held it at its decoder. The
+owner change, the end count and bank conflicts cost no cycle. Section 4.2
+gives the write path of release 1.2. Over seeds 1 to 30 the phase after a
+stall reads 0.995 or 0.996 in 9 seeds, and every other phase 1.000 or more:
+a record that arrives at a decoder that holds no bank grant waits one cycle,
+which a later cycle with two records taken makes up, except at the end of the
+measured window. The ECO's copy of the test adds a phase that
+holds ``desc_ready`` low until the reorder buffer has no free chunk. It checks
+every descriptor, and its rate, which then shows the recovery of the whole
+back end, is not judged.
 
 4. Back End
 ===========
@@ -212,6 +236,33 @@ bit-planes and the band's Mb. It frees each group after its last needed node has
 been read. It raises ``frame_done`` after the last descriptor of a frame's last
 precinct. Descriptor order between code-blocks is free. All descriptors of a
 frame come before any of the next frame.
+
+4.4 Reorder-Buffer Writes
+-------------------------
+
+The merge takes a record through its decoder's ready, which is a register
+loaded one cycle ahead. An owner with nothing buffered is granted the bypass
+while the release buffer has two free entries. Every other decoder writes into
+the reorder buffer, one writer to a bank in a cycle. Release 1.2 grants these
+writes as follows.
+
+* A decoder whose record is taken is granted again for its next record in the
+  same cycle, so it writes every cycle. If it has no next record, the grant
+  goes unused.
+* A write into the last entry of a chunk asks for the next chunk in the same
+  cycle. The write still uses the old chunk, and the new one is linked behind
+  it before a read can reach it.
+* An owner with nothing buffered that finds no room for a bypass writes into
+  the reorder buffer instead of waiting. Its later records follow through the
+  reorder buffer, behind the bypassed ones already in the release buffer.
+* A bank slot that no decoder with a record wants goes to a decoder that waits
+  for a record and has room in its chunk, so a record arriving there is taken
+  in its first cycle.
+
+A list that empties takes no chunk in the same cycle. An owner that once
+buffered stays on the reorder-buffer path, about five cycles longer than the
+bypass, for as long as its records keep coming without a gap. The fixed
+latency of section 6 counts only records on the bypass.
 
 5. Memories
 ===========
@@ -676,4 +727,63 @@ takes the lowest free group at once), record gaps inside a packet, and more than
 one straight record in flight. It detects a pipeline that stops in one state,
 but not one that cycles without progress. The full sizes (48 code-blocks, 42
 layers, 680 groups, four banks) are covered by the testbench runs in the
-design review document (SACILE-T2P Design Review).
+design review document (SACILE-T2P Design Review). Both models describe the
+merge of release 1.1. The write path of ECO 1 (section 4.4), its spill into the
+reorder buffer and its chunk request in the cycle of a chunk's last write, are
+not in them.
+
+14. ECO 1 and Release 1.2
+=========================
+
+Release 1.2 is release 1.1 with ECO 1, a functional change to the merge made on
+the routed layout of release 1.1. The RTL of release 1.1 stays frozen, and the
+change is a patch that the build applies to a copy of it. ECO 1 changes
+``t2p_merge`` alone and adds no register, so the queue, the drain, every port,
+the abstract, the pin order and the floorplan stay those of release 1.1.
+
+14.1 How the ECO Is Built
+-------------------------
+
+The patched RTL is synthesized with the script and settings of release 1.1.
+Every register, clock-gate, macro input and output port whose fan-in cone
+differs from release 1.1's synthesis is a changed cone. Cones are compared by
+structure, then by random simulation with their leaves matched by name, and
+those that differ only in structure are proved equal by a miter. The changed
+cones are copied into the routed database, joined to the layout's own nets
+wherever a net is proved equal, and the gates that no longer drive anything are
+removed. The new cells are placed among the others, which stay locked, and
+repaired on extracted wires with every other cell and net held. The touched
+nets are routed again and the fill is renewed.
+
+The sign-off of release 1.2 compares its layout with release 1.1's and keeps
+the ports, pin shapes, pin order, outline and the place of every cell. The
+cells of the old cones that the ECO removes are listed as exceptions. The
+clock tree is not kept, because the repair below resizes one ``pclk`` buffer.
+
+14.2 Repairs at Their Causes
+----------------------------
+
+Three timing figures of release 1.1 were traced to their causes on its routed
+layout (run t01). The ECO's layout repairs those that a change on a routed
+database can reach, by resizing cells where they stand and by one
+reconnection.
+
+* The worst setup path of release 1.1, in the marker reader's fetch unit, ran
+  through size-1 buffers that drove 0.2 pF with up to 1.25 ns of slew. The
+  constraints set no slew limit on data nets, so the Liberty bound of 2.507 ns
+  (0.595 ns at the SRAM inputs) is the only one, and the layout's repair aims at
+  the nominal extraction. A buffer or inverter whose loads see more than 0.7 ns
+  is resized where the row has room, unless its paths come within 0.1 ns of a
+  hold miss.
+* Hold repair placed two delay cells on the core reset synchronizer's output
+  ahead of the fork to the next scan flop, so the whole core reset tree carried
+  1.26 ns. The reset tree now leaves from between the two cells: the second
+  serves the scan input alone, and the first still holds reset removal.
+* The ``pclk`` tree runs over 3 mm from its pin to the register file, in 8
+  levels, because 66 of its 99 registers sit about 3.3 mm from the pin. One
+  branch net was routed over 2,140 um to loads 640 um away and its registers
+  came 0.22 ns after the mean. That branch buffer is resized. The insertion
+  delay itself needs the registers moved toward the pin, which a routed
+  database cannot take.
+
+
