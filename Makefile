@@ -49,6 +49,7 @@ include scripts/checks.mk
 include tools/equiv.mk
 include tests/unit/unit.mk
 include scripts/views.mk
+include flow/eco1.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
@@ -261,24 +262,29 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases unit-test
+test: cases unit-test eco1-unit-test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage --out build/signoff_ci_eco1
 
 early: $(PLACED).odb
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
 
-# The whole sign-off on the final GDS, then the project's own checks and the
-# hand-off views of the same layout. All run to the end, so that one run
-# gives every miss.
-SIGNOFF_LOG  ?= build/signoff_$(TOP).log
+# The whole sign-off of release 1.1 and of ECO 1 on it (release 1.2), each
+# with the project's own checks on its layout, then the hand-off views of the
+# ECO's layout. All run to the end, so that one run gives every miss.
+SIGNOFF_LOG      ?= build/signoff_$(TOP).log
+SIGNOFF_ECO1_LOG ?= build/signoff_$(TOP)_eco1.log
 # --record renews runs/signoff.csv after a change that moves the main figures
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS     ?=
 
-signoff: $(FINAL).gds cases
+signoff: $(FINAL).gds cases eco1
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) -k own-checks check-selftest check-flow views SCAN_DEF=$(FINAL).def || status=1; \
+	signoff run signoff/$(TOP).toml 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_ECO1_LOG) || status=1; \
+	$(MAKE) -k eco1-own-checks eco1-equiv views VIEWS_FROM=$(ECO1)/6_final || status=1; \
 	tail -1 $(SIGNOFF_LOG); \
+	tail -1 $(SIGNOFF_ECO1_LOG); \
 	exit $$status
 
 clean-flow:
