@@ -180,3 +180,16 @@ eco1-own-checks: eco1-release-files
 
 eco1-check-flow: eco1-release-files
 	$(MAKE) --no-print-directory check-flow $(ECO1_CHECK_VARS)
+
+# =============================================================================
+# Picture
+# =============================================================================
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1)/$(TOP)_routed.png
+
+$(ECO1)/$(TOP)_routed.png: scripts/picture.tcl $(ECO1)/6_final.odb
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(ECO1)/6_final.def PNG=$@ ROUTED=1 \
+	  $(PINNED) $(OPENROAD) -gui -exit scripts/picture.tcl > $(ECO1_LOGS)/picture_routed.log 2>&1 \
+	  || { tail -20 $(ECO1_LOGS)/picture_routed.log; exit 1; }
+	test -s $@
