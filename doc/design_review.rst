@@ -299,6 +299,17 @@ the same columns as the table above.
      - Bench run test_mode (descriptor port idle within the cycle of a core
        reset in test mode, frames checked before and after).
 
+   * - DR-36
+     - A second COD or QCD in the main header was accepted by the reference
+       model and raised stream_error in the marker reader, and no run drove
+       either.
+     - minor
+     - The codestream syntax allows one COD and one QCD in the main header,
+       so the marker reader is right. The model raises a stream error too,
+       and a COD or QCD in a tile-part header stays unsupported.
+     - Bench run malformed (cases dup_cod, dup_qcd, tile_cod and tile_qcd),
+       and the model's own test.
+
 3. Review of ECO 1
 ==================
 

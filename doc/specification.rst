@@ -612,6 +612,15 @@ included, comes straight from a register or goes straight into one, and
 ``desc_ready`` loads only the skid buffer. Long paths are fixed in the RTL until
 placed timing at the slow corner is within about 5% of the period.
 
+The constraints set no slew limit on data nets, so at the slow corner a data
+net is held only to Liberty's max_transition of 2.507 ns (0.595 ns at the SRAM
+inputs). Release 1.2 resizes a buffer or inverter whose loads see more than
+0.7 ns where its row has room (section 14.2). Its worst data-net slew is
+2.044 ns, at a nand4_1 in the marker reader's fetch unit that has no stronger
+variant, and 3,646, 1,139, 295 and 68 of its 124,123 data nets exceed 0.5,
+0.75, 1.0 and 1.25 ns (run t02, with parasitics equal to sign-off's).
+Release 1.1 had 2.062 ns and 3,844, 1,430, 377 and 89 (run t01).
+
 13. Protocol Models
 ===================
 

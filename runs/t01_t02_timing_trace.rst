@@ -1,6 +1,6 @@
-=========================================
-t01: Timing Trace of Release 1.1 (s05)
-=========================================
+==================================================
+t01 and t02: Timing Trace of Releases 1.1 and 1.2
+==================================================
 
 Run t01 traces three figures of sign-off run s05 to their causes: the worst
 setup path at the slow corner, the recovery path of the core reset, and the
@@ -314,11 +314,127 @@ The following were not checked in the second trial.
 * The recovery fix of section 3 and a region for the ``pclk`` registers
   were not tried.
 
-8. Text for the Specification
-=============================
+8. Release 1.2 Layout (t02)
+===========================
 
-At the slow corner the block bounds no data-net slew below Liberty's
-``max_transition`` of 2.507 ns (0.595 ns at the SRAM inputs). The worst
-data-net slew of release 1.1 is 2.062 ns (``u_marker_reader.u_fetch._1002_``),
-and 3,844, 1,430, 377 and 89 data nets exceed 0.5, 0.75, 1.0 and 1.25 ns,
-measured in run t01 on the layout and parasitics of sign-off run s05.
+Release 1.2 is ECO 1 on release 1.1. Its route step sourced
+``flow/eco_timing.tcl``, which resized 307 data drivers and
+``clkbuf_3_1_0_pclk`` and moved the core reset tree off ``hold50164``.
+Run t02 measured the final layout of the ECO (``build/eco1/6_final``) with
+the method of section 1. The extraction gave slow and fast SPEF files that
+equal sign-off's SPEF files of the same layout byte for byte except for the
+date line, and the timer read the worst setup slack as +0.348 ns, within
+1 ps of sign-off's figure.
+
+The following table compares the two releases at the slow corner. The
+release 1.1 column is run t01's measurement of the s05 layout.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1 (t01)     Release 1.2 (t02)
+=====================================  ====================  ====================
+setup, worst                           +0.379 ns             +0.348 ns
+``out_byte_q[5]`` from                 +0.379 ns             +0.803 ns
+``read_ptr_q[2]`` (fetch)
+``out_byte_q[4]`` (fetch)              +0.387 ns             +0.758 ns
+``u_dispatcher.req_q[0]``              +0.531 ns             +0.529 ns
+recovery, worst (core reset)           +1.018 ns             +1.575 ns
+data nets                              123,548               124,123
+worst data-net slew                    2.062 ns              2.044 ns
+data nets over 0.5 ns                  3,844                 3,646
+data nets over 0.75 ns                 1,430                 1,139
+data nets over 1.0 ns                  377                   295
+data nets over 1.25 ns                 89                    68
+pclk arrival, mean                     1.210 ns              1.164 ns
+pclk arrival, latest register          1.433 ns              1.179 ns
+port skew, pclk                        0.222 ns              0.028 ns
+port skew, core_clk                    0.162 ns              0.161 ns
+=====================================  ====================  ====================
+
+9.1 Data-Net Slew
+-----------------
+
+The worst data net is the same net in both releases,
+``u_marker_reader.u_fetch._1002_``, driven by the nand4_1 ``_3722_`` with
+0.114 pF on 434 um of wire. The kit has no stronger nand4, so the resize
+cannot reach it. The counts fell by 5 % over 0.5 ns and by 20 to 24 % over
+0.75, 1.0 and 1.25 ns, close to the first trial of section 5, which
+resized 312 drivers on the s05 layout. Of the 1,139 nets over 0.75 ns,
+110 are still driven by buf_1, 52 by inv_1 and 42 by buf_2 (255, 117 and
+99 in release 1.1). The rest are driven by flip-flops (410) and by gates
+that no resize reaches (nand4_1 131, a22oi_1 104). The 575 data nets more
+than in release 1.1 match the cells that ECO 1 added, net of those it
+removed.
+
+9.2 Worst Setup Path
+--------------------
+
+The worst setup path runs from ``u_merge.own_dec[0]`` to
+``u_merge.last_write[1][1]`` (+0.348 ns), and the other three
+``last_write`` bits hold the next three places (up to +0.398 ns). None of
+these endpoints was among the ten worst of release 1.1, the tenth of which
+read +0.594 ns. The path has 31 cells after the launch register, in two
+parts, as the following table shows.
+
+=====================================  =====  =========  ==============  ==========
+Part                                   Cells  Wire (um)  Arrival (ns)    Delay (ns)
+=====================================  =====  =========  ==============  ==========
+launch clock and ``own_dec[0]/Q``      1      125        2.156 to 2.612  0.456
+release 1.1 logic, ``rebuffer34414``   9      1,456      2.612 to 5.394  2.782
+to ``rebuffer11530``
+ECO 1 logic, ``eco1_98`` to            22     892        5.394 to 8.950  3.556
+``eco1_591``
+=====================================  =====  =========  ==============  ==========
+
+The release 1.1 part loses its time where weak cells drive long wires.
+The nand2_1 ``u_merge._06284_`` takes 0.653 ns with 62 fF on 328 um
+(0.60 ns slew), the buf_1 ``fanout41883`` takes 0.447 ns with 83 fF on
+342 um, and the buf_1 ``rebuffer34414`` takes 0.391 ns. The ECO 1 part
+holds 19 copied gates (``eco1_*``) and 3 buffers that the ECO's repair
+added (``rebuffer53770``, ``rebuffer53771``, ``rebuffer53799``). It stands
+within 160 by 50 um at (668 to 824, 1329 to 1378) um, its stages average
+0.16 ns, and no slew on it exceeds 0.27 ns, so its delay comes from logic
+depth, not from wire. The launch register's clock arrives 0.240 ns after
+the capture register's (2.156 against 1.915 ns), and reconvergence
+pessimism removal gives back 0.167 ns of that.
+
+The fetch path of release 1.1 gained 0.424 ns, from +0.379 to +0.803 ns.
+The ECO's resize made ``rebuffer9577`` a buf_2, and the worst path from
+``read_ptr_q[2]`` to ``out_byte_q[5]`` now takes another branch of the
+byte multiplexer, through ``rebuffer9583`` (buf_2, 0.197 pF, 708 um) and
+the a22oi_1 ``_3917_`` (0.122 pF, 457 um, 1.58 ns slew, 1.52 ns delay).
+
+9.3 pclk Tree
+-------------
+
+The ``pclk`` figures are those of the first trial of section 5 within
+3 ps. ``clkbuf_3_1_0_pclk`` is a buf_16, and ``clknet_3_1_0_pclk`` now
+has 724 um of wire (2,140 um in release 1.1). The worst port register is
+``u_apb_regs.u_port.req_strb[1]``, which comes earliest at 1.136 ns. The
+mean insertion fell by only 0.046 ns, because it is set by the distance
+from the pin to the registers, as section 4 gives.
+
+9.4 What Was Run
+----------------
+
+The scripts are in ``build/trace4``, on CPU 14 with two threads.
+
+* ``or_time.tcl`` read ``6_final.def`` into the layout tool, extracted it
+  as section 1 gives and wrote the slow and fast SPEF files (90 s,
+  0.7 GB).
+* ``t4_slow.tcl`` read ``6_final.odb`` and the slow SPEF with sign-off's
+  cell library and the functional constraints, ran run t01's report
+  (``or_report.tcl``) with the data-net slews, and listed the stages of the
+  two paths above with place and wire length (18 s, 1.1 GB).
+* ``t4_count.tcl`` counted the data nets with a cell pin, as run t01 did,
+  and read the rerouted ``pclk`` branch.
+
+9.5 Not Checked
+---------------
+
+* The fast corner, the shift mode and the typical corner were not timed in
+  run t02. Hold and removal on release 1.2 were not measured.
+* The release 1.1 part of the worst setup path was not timed on the s05
+  layout, so its change between the releases is not known.
+* The split of the path into parts goes by cell name, from the ECO's edit
+  and repair lists. A cell that the ECO resized keeps its old name.
+* The wider launch-to-capture clock skew on this path was not traced.
