@@ -38,7 +38,15 @@ p01    c075886+   final stage     +0.799     0           +0.080  83           0 
 p02    c075886+   stopped         n/a        n/a         n/a     n/a          n/a    100,868
 p03    c075886+   final stage     +0.763     0           +0.080  15           0      100,868
 p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
+e02    6109cfc    ECO 1 final     +0.311     0           +0.070  47           0      100,920
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
+
+Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
+e02_eco1_stage.rst with the trials that led to it; its overflow is that of
+release 1.1's global routing, which the ECO keeps. Run e01, the cause of
+every idle merge cycle of the back end's unit test, is recorded in
+e01_merge_stall_causes.rst, and runs t01 and t02, the timing traces of the
+layouts of releases 1.1 and 1.2, in t01_t02_timing_trace.rst.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,

@@ -89,5 +89,10 @@ Open
 * Commit 97dd9d9 still lists the views-liberty row in ``signoff/pending``,
   which the views of s05 no longer support. The sign-off command does not
   read that row; the commit after it removes the row.
-* The setup and recovery losses are not traced to a cause.
+* The setup and recovery losses are not traced to a cause. Correction, from
+  run t01: the worst setup path was not new. The reports of s04 already
+  name ``read_ptr_q[2]`` to ``out_byte_q[4]`` of the same fetch unit as the
+  worst path (+0.570 ns). How the changed placement cost it 0.19 ns was not
+  traced. The recovery loss came from hold repair's delay cells on the core
+  reset synchronizer's output (t01, section 3).
 * The extra-rule DRC of this GDS is recorded in d02_d03_extra_rules_drc.rst.
