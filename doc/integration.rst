@@ -12,13 +12,19 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-The block is signed off by the whole sign-off run s05 on commit 97dd9d9
-(SIGNOFF PASS), which is release 1.1. The figures below come from that run
-and from the views that it built of the same layout (views run v04), whose
-records are in ``runs/``. Each table names its run. Release 1.0 (commit
-7e909ca, run s04) had a timing model that missed the block's timing at four
-APB inputs. Release 1.1 keeps a buffer at every port pin and each clock root
-beside its pin, and its model agrees within the tolerance at every port.
+These notes describe release 1.2, whose sign-off is the whole sign-off run
+s06 on commit 6109cfc. Release 1.2 is ECO 1 on the routed layout of release
+1.1 (commit 97dd9d9, sign-off run s05), a change to the merge alone that adds
+no register. Its outline, ports, pin shapes, pin order, floorplan, supply
+straps and the place of every cell that it keeps from release 1.1 stay, so
+the block's place
+in the chip's floorplan and the chip's wiring to its pins stay those of
+release 1.1, while every view is new. The figures below come from run s06 and
+from the views that it built of the ECO's layout (views run v05). Each table
+names its run. Release 1.0 (commit 7e909ca, run s04) had a timing model that
+missed the block's timing at four APB inputs. Releases 1.1 and 1.2 keep a
+buffer at every port pin and each clock root beside its pin, and their models
+agree within the tolerance at every port.
 
 2. Hand-off Views
 =================
@@ -27,8 +33,9 @@ beside its pin, and its model agrees within the tolerance at every port.
 ---------
 
 ``make views`` builds every view into ``build/views`` from the final database
-(``VIEWS_FROM``, by default the flow's ``6_final``). The following table lists
-the files.
+(``VIEWS_FROM``, by default the flow's ``6_final``). ``make signoff`` builds
+the views of release 1.2 from the ECO's final database
+(``VIEWS_FROM=build/eco1/6_final``). The following table lists the files.
 
 =============================================  ==================================================================
 File                                           Content
@@ -47,6 +54,52 @@ The three corners are slow (``slow_1p08V_125C``), typical (``typ_1p20V_25C``)
 and fast (``fast_1p32V_m40C``). The netlist with supplies leaves out only the
 filler cells, which hold no device. The kit names its fast SRAM views at
 -55 C and its fast cell views at -40 C, and the block was timed with both.
+
+The pin order file of views run v05 is identical to that of release 1.1 (views
+run v04), and the abstract differs from release 1.1's only in the antenna
+figures of five input pins. Pin shapes, layers, obstructions and the outline
+are unchanged. The port buffers of four APB inputs are among the weak data
+drivers that the ECO resized where they stand (``sg13g2_buf_1`` to
+``sg13g2_buf_2``), which raises their gate area, and the port nets of three of
+them were routed again. The port net of ``scan_in[12]`` was routed again with
+more Metal4 wire behind an unchanged buffer. The following table lists every
+changed figure of the abstract, with areas in um2 and the ratios rounded.
+
+====================  =====================================  ===================  =================
+Pin                   Figure                                 Release 1.1 (v04)    Release 1.2 (v05)
+====================  =====================================  ===================  =================
+``apb_paddr[9]``      ANTENNAGATEAREA, Metal4                0.1807               0.2132
+                      ANTENNAPARTIALMETALAREA, Metal4        4.137                0.053
+                      ANTENNAPARTIALMETALSIDEAREA, Metal4    18.7965              0.4185
+                      ANTENNAMAXAREACAR, Metal4              33.25                26.07
+                      ANTENNAMAXSIDEAREACAR, Metal4          152.55               119.98
+                      ANTENNAMAXCUTCAR, Via4                 0.5993               0.5080
+``apb_pstrb[1]``      ANTENNAGATEAREA, Metal3                0.1807               0.2132
+                      ANTENNAPARTIALMETALAREA, Metal2        2.7119               2.5439
+                      ANTENNAPARTIALMETALAREA, Metal3        1.210                0.922
+                      ANTENNAPARTIALMETALSIDEAREA, Metal2    12.3795              11.6235
+                      ANTENNAPARTIALMETALSIDEAREA, Metal3    5.625                4.329
+                      ANTENNAMAXAREACAR, Metal3              8.22                 5.69
+                      ANTENNAMAXSIDEAREACAR, Metal3          38.92                27.06
+                      ANTENNAMAXCUTCAR, Via3                 0.3996               0.3387
+``apb_pwdata[11]``    ANTENNAGATEAREA, Metal5                0.1807               0.2132
+                      ANTENNAMAXAREACAR, Metal5              63.15                52.70
+                      ANTENNAMAXSIDEAREACAR, Metal5          288.05               240.24
+                      ANTENNAMAXCUTCAR, TopVia1              0.7991               0.6773
+``apb_pwdata[22]``    ANTENNAGATEAREA, Metal4                0.1807               0.2132
+                      ANTENNAPARTIALMETALAREA, Metal4        6.153                6.321
+                      ANTENNAPARTIALMETALSIDEAREA, Metal4    27.8685              28.6245
+                      ANTENNAMAXAREACAR, Metal4              61.28                54.61
+                      ANTENNAMAXSIDEAREACAR, Metal4          278.66               247.73
+                      ANTENNAMAXCUTCAR, Via4                 0.5993               0.5080
+``scan_in[12]``       ANTENNAPARTIALMETALAREA, Metal4        2.961                12.511
+                      ANTENNAPARTIALMETALSIDEAREA, Metal4    13.5045              56.6595
+                      ANTENNAMAXAREACAR, Metal4              151.92               74.28
+                      ANTENNAMAXSIDEAREACAR, Metal4          687.52               338.18
+====================  =====================================  ===================  =================
+
+A chip that checks antennas with the abstract must read the figures of
+release 1.2.
 
 2.2 Parasitics
 --------------
@@ -71,19 +124,20 @@ full timing at the same corner, with the same SDC and the corner's SPEF. The
 two must agree within 0.02 ns. ``make views-check-bad`` shows each check
 refusing a spoiled copy.
 
-The following table gives the results on the layout of release 1.1 (views
-run v04, built by sign-off run s05).
+The following table gives the results on the layout of release 1.2 (views
+run v05, built by sign-off run s06). The largest differences of release 1.1
+(views run v04) were 2.2, 3.3 and 7.4 ps at the fast, typical and slow corners.
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      662 slacks,           2.2 ps (apb_prdata[12], setup)     pass
+Liberty             fast      662 slacks,           2.2 ps (apb_prdata[9], setup)      pass
                               331 ports
-Liberty             typical   662 slacks,           3.3 ps (apb_prdata[5], setup)      pass
+Liberty             typical   662 slacks,           3.0 ps (desc_data[63], setup)      pass
                               331 ports
-Liberty             slow      662 slacks,           7.4 ps (desc_data[85], setup)      pass
+Liberty             slow      662 slacks,           4.4 ps (desc_data[83], setup)      pass
                               331 ports
 ==================  ========  ====================  =================================  ===============================
 
@@ -116,28 +170,30 @@ macros of each row stand 200 um apart around a routing channel with a
 placement blockage. The decoders are held in placement regions only until
 placement ends. None of this changes the abstract.
 
-The block carries no metal or active fill and no TopMetal2. The kit's
-density rules (minimum density of each layer over the block and filler
-density in windows) fail on the block alone, with 222 markers in DRC run d02,
-and are left to the chip's fill over the whole die.
-The kit's offgrid rule for Metal1 pins marks 8,704 points on the pin shapes
-of the nine single-port SRAM macros. The macros' own layouts from the kit
-give the same markers when checked alone, so a chip DRC will show them
-wherever these macros are used. The kit's extra rules (run d03) add one
-Metal2 endcap marker (M2.c1) inside ``RM_IHPSG13_2P_ROWDEC7``, the row
-decoder cell of the two-port SRAM macros.
+The block carries no metal or active fill and no TopMetal2. The kit's density
+rules (minimum density of each layer over the block and filler density in
+windows) fail on the block alone, with 222 markers in DRC run d02 on the GDS
+of release 1.1, and are left to the chip's fill over the whole die. The kit's
+offgrid rule for Metal1 pins marks 8,704 points on the pin shapes of the nine
+single-port SRAM macros (run d02). The macros' own layouts from the kit give
+the same markers when checked alone, so a chip DRC will show them wherever
+these macros are used. The kit's extra rules (run d03) add one Metal2 endcap
+marker (M2.c1) inside ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the
+two-port SRAM macros. The kit's DRC with its extra rules, density among them,
+was not run on the GDS of release 1.2, whose filler cells the ECO renewed. Its
+standard DRC in sign-off run s06 found no violation.
 
 3.2 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the s05 layout (pin order file of views run v04, the
-same as in v03). The north pins lie west of the notch,
-and no pin is on the east edge or on the notch's two edges.
+extent of its pins in the layout of release 1.2 (pin order file of views run
+v05, identical to that of views run v04). The north pins lie west of the
+notch, and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
-Interface                          Edge    Pins (s05)                          Faces
+Interface                          Edge    Pins (s06)                          Faces
 =================================  ======  ==================================  ==============================
 core_clk                           south   x = 1,603.68 um                     clock source
 AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,502 um               fabric router (3.5 ns budget)
@@ -175,16 +231,18 @@ block its 3%. The following table gives the block's figures.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-Static drop, VDD (worst rail)   0.051 % (0.612 mV)          s05
-Static drop, VSS                0.050 % (0.596 mV)          s05
+Static drop, VDD (worst rail)   0.051 % (0.612 mV)          s06
+Static drop, VSS                0.050 % (0.596 mV)          s06
 Limit, each rail                3 %
-Power on the workload           103.5 mW (clock 28.5 mW)    s05
+Power on the workload           103.9 mW (clock 28.6 mW)    s06
 ==============================  ==========================  =========
 
-The drop of s05 was computed with the supply fed over every TopMetal1
+The drop of s06 was computed with the supply fed over every TopMetal1
 strap, which is the best case of the chip's grid. A sparse TopMetal2 grid
-raises it. The power is that of the typical corner alone, with switching
-activity from a simulation without cell delays, so glitch power is left out.
+raises it. It equals the drop of release 1.1 (run s05). The power is that of
+the typical corner alone, with switching activity from a simulation without
+cell delays, so glitch power is left out. Release 1.1 drew 103.5 mW (clock
+28.5 mW, run s05) on the same workload.
 
 5. Clocks
 =========
@@ -193,36 +251,41 @@ activity from a simulation without cell delays, so glitch power is left out.
 --------------
 
 ``core_clk`` runs at 128 MHz (7.8125 ns) and ``pclk`` at 50 MHz (20 ns),
-asynchronous to each other. ``core_clk`` enters on the south edge and
-``pclk`` on the north edge with the APB pins. In scan shift both clock pins
-carry the tester's 25 MHz clock (40 ns). The block's trees balance their own
-sinks from the pin. The SRAM clock pins are fed ahead of the register tree,
-by a lead whose bound the specification (section 9) derives at each corner
-from the read and hold paths that the lead serves. The block's clock report
-on the s05 layout found every SRAM clock pin within its bound at the three
+asynchronous to each other. ``core_clk`` enters on the south edge and ``pclk``
+on the north edge with the APB pins. In scan shift both clock pins carry the
+tester's 25 MHz clock (40 ns). The block's trees balance their own sinks from
+the pin. The SRAM clock pins are fed ahead of the register tree, by a lead
+whose bound the specification (section 9) derives at each corner from the read
+and hold paths that the lead serves. The block's clock report on the s05
+layout of release 1.1 found every SRAM clock pin within its bound at the three
 corners, with the smallest margin at the fast corner (a lead of 0.295 ns
 against a bound of 0.286 ns, reorder buffer bank 0, low half). Each tree's
-root buffer stands beside its clock pin, so the pin's load is the root
-buffer and a short wire.
+root buffer stands beside its clock pin, so the pin's load is the root buffer
+and a short wire.
 
 The following table gives the clock arrivals at each corner. The mean is
 that of the register clock pins, midway between early and late, with 5% OCV
-(views run v04 on the s05 layout). The earliest and latest are the model's
-clock tree paths at the smallest input slew, rise and fall.
+(views run v05 on the layout of release 1.2). The earliest and latest are the
+model's clock tree paths at the smallest input slew, rise and fall.
 
 =========  =================  ===================  =================  =================  ==============
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.120 ns           0.946, 2.538 ns      1.222 ns           1.088, 1.422 ns    19.1, 19.6 fF
-typical    1.385 ns           0.635, 1.617 ns      0.798 ns           0.720, 0.941 ns    20.2, 20.5 fF
-fast       0.964 ns           0.457, 1.149 ns      0.559 ns           0.493, 0.660 ns    21.5, 21.9 fF
+slow       2.122 ns           0.946, 2.544 ns      1.171 ns           1.082, 1.167 ns    19.1, 19.6 fF
+typical    1.387 ns           0.635, 1.627 ns      0.768 ns           0.700, 0.785 ns    20.2, 20.5 fF
+fast       0.965 ns           0.458, 1.154 ns      0.541 ns           0.480, 0.564 ns    21.5, 21.9 fF
 =========  =================  ===================  =================  =================  ==============
 
-Sign-off run s05 took its own mean over the same registers and read 2.115,
-1.383 and 0.964 ns for ``core_clk`` and 1.210, 0.790 and 0.555 ns for
-``pclk`` (slow, typical, fast), within 0.013 ns of the table. The func and
-shift modes gave the same means in both runs.
+Sign-off run s06 took its own mean over the same registers and read 2.117,
+1.385 and 0.965 ns for ``core_clk`` and 1.163, 0.764 and 0.539 ns for ``pclk``
+(slow, typical, fast), within 0.008 ns of the table. The func and shift modes
+gave the same means in both runs.
+
+The ECO resized one ``pclk`` branch buffer (``clkbuf_3_1_0_pclk``), whose
+registers came late in release 1.1. The ``pclk`` latest arrival at the slow
+corner fell from 1.422 to 1.167 ns and the mean from 1.222 to 1.171 ns (views
+runs v04 and v05). The ``core_clk`` figures moved by at most 0.010 ns.
 
 5.2 Port Budgets
 ----------------
@@ -247,20 +310,22 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 Every data and reset input reaches a single buffer beside its pin, and every
-output that logic drives leaves a buffer beside its pin, so the largest
-input load is 52 fF (``apb_psel``) at the slow corner. The exceptions are
-``test_mode`` (0.62 pF over five multiplexers), which must be a static
-level, and ``scan_en`` (0.20 pF into its own tree), which switches only
-in test.
+output that logic drives leaves a buffer beside its pin, so the largest input
+load is 41 fF (``apb_psel``) at the slow corner (views run v05, 52 fF in
+release 1.1). The exceptions are ``test_mode`` (0.62 pF over five
+multiplexers), which must be a static level, and ``scan_en`` (0.20 pF into its
+own tree), which switches only in test.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
 to an earlier branch, and every scan chain starts and ends on a flip-flop
 outside the clock gates, because those flip-flops are port registers too. In
-sign-off run s05 the port registers lay within 0.162 ns of the mean for
-``core_clk`` (limit 0.5 ns, 268 registers) and 0.222 ns for ``pclk`` (limit
+sign-off run s06 the port registers lay within 0.161 ns of the mean for
+``core_clk`` (limit 0.5 ns, 268 registers) and 0.028 ns for ``pclk`` (limit
 0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
-at most 62.8 ps of slew at the typical corner (limit 150 ps).
+at most 62.9 ps of slew at the typical corner (limit 150 ps). The ``pclk``
+port registers lay within 0.222 ns in release 1.1 (run s05), before the
+branch buffer of section 5.1 was resized.
 
 5.3 Stand-alone SDC
 -------------------
@@ -274,10 +339,10 @@ The func and shift modes gave the same arrivals.
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself, so its port slacks at the inputs are up to 0.132 ns larger
-at the slow corner, 0.090 ns at typical and 0.066 ns at fast. At the outputs
-they can be smaller, by up to 0.059 ns at the slow corner (``apb_irq``,
-setup), 0.057 ns at typical and 0.025 ns at fast (views run v04). Sign-off
+the mean itself, so its port slacks at the inputs are up to 0.133 ns larger
+at the slow corner, 0.091 ns at typical and 0.066 ns at fast. At the outputs
+they can be smaller, by up to 0.071 ns at the slow corner (``apb_prdata[24]``,
+setup), 0.056 ns at typical and 0.046 ns at fast (views run v05). Sign-off
 judges the block with the committed SDC.
 
 6. Timing Model
@@ -303,14 +368,14 @@ sign-off configuration have none either. A crossing exception that names a
 6.1 Agreement with the Block
 ----------------------------
 
-The model agrees with the block's full timing within 7.4 ps at every AXI,
-descriptor, APB and scan port and every corner (section 2.3), against the
-check's tolerance of 0.02 ns. The tolerance holds because no port has a long
-net behind its pin. The model gives such a net only as a lumped pin
-capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF
-behind the pin, and the ``pclk`` pin with its root buffer 578 um away, made
-the model differ by up to 39 ps. A chip that times the block with the model
-needs no margin beyond its own for the model's error.
+The model agrees with the block's full timing within 4.4 ps at every AXI,
+descriptor, APB and scan port and every corner (section 2.3, views run v05),
+against the check's tolerance of 0.02 ns. The tolerance holds because no port
+has a long net behind its pin. The model gives such a net only as a lumped pin
+capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF behind
+the pin, and the ``pclk`` pin with its root buffer 578 um away, made the model
+differ by up to 39 ps. A chip that times the block with the model needs no
+margin beyond its own for the model's error.
 
 7. Resets
 =========
@@ -357,19 +422,38 @@ Inside the block each reset is bounded to one core_clk period (7.8125 ns) from
 its pin to every synchronizer stage it reaches, without clock latency and
 without a hold check. The chip must give the path from its reset source to
 the pin the rest of that period. The following table gives the slack that the
-block's own paths leave in that bound (views run v04, committed SDC).
+block's own paths leave in that bound (views run v05, committed SDC, and for
+``m_axi_aresetn`` sign-off run s06). They moved by at most 0.004 ns from
+release 1.1. For ``m_axi_aresetn`` the views' port report gives 7.128, 7.399
+and 7.550 ns, but sign-off's timing finds a longer path from that pin through
+the test-mode multiplexer ahead of the core's fabric reset synchronizer, which
+leaves the figures in the table. Release 1.1 had the same path (5.358 ns at
+the slow corner), and its notes gave the larger figures.
 
 ==============  ==========  ==========  ==========
 Reset           slow        typical     fast
 ==============  ==========  ==========  ==========
-core_rst_n      6.425 ns    6.971 ns    7.271 ns
-m_axi_aresetn   7.132 ns    7.401 ns    7.551 ns
-presetn         6.261 ns    6.871 ns    7.202 ns
+core_rst_n      6.424 ns    6.971 ns    7.271 ns
+m_axi_aresetn   5.356 ns    6.342 ns    6.889 ns
+presetn         6.259 ns    6.869 ns    7.200 ns
+==============  ==========  ==========  ==========
+
+Behind the synchronizers, the reset of every register meets recovery and
+removal against its own clock. The ECO moved the core reset tree off the
+second of two hold delay cells at the core synchronizer's output, which
+carried it in release 1.1. The following table gives the worst slacks of the
+func mode (sign-off run s06).
+
+==============  ==========  ==========  ==========
+Check           slow        typical     fast
+==============  ==========  ==========  ==========
+recovery        1.564 ns    3.909 ns    5.210 ns
+removal         0.392 ns    0.202 ns    0.111 ns
 ==============  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock instead of
-this bound, and it reads 0.48 to 1.23 ns more slack than the block's full
-timing (views run v04). Those arcs must not be used to sign off the reset
+this bound, and it reads 0.47 to 1.23 ns more slack than the block's full
+timing (views run v05). Those arcs must not be used to sign off the reset
 distribution; the chip bounds it with the figures above.
 
 8. Test
@@ -382,8 +466,8 @@ from ``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
 netlist in views run v03 (trace only). Scan is stitched before the port
 buffers are placed, and the stitched layout of sign-off run s05 is identical
 to that of run s04, which builds the s03 layout, as is the chain table that
-the shift simulation of s05 generated from its own trace. That simulation flushed every chain with no
-error.
+the shift simulation of s05 generated from its own trace. That simulation
+flushed every chain with no error.
 
 =====  ========  ======  ===============================================  ==============================================
 Chain  Clock     Length  First flip-flop                                  Last flip-flop
@@ -409,6 +493,13 @@ Chain  Clock     Length  First flip-flop                                  Last f
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The flip-flop names are
 those of the netlist without the cell suffix the synthesis adds.
 
+ECO 1 adds no register and keeps every chain, so the stitched chains of
+release 1.2 are those of release 1.1. The same trace on the netlists of views
+runs v04 and v05 gives the same 16 chains, flip-flop for flip-flop in the
+same order, with 29,358 flip-flops and none inverted, and the shift
+simulation of sign-off run s06 on the ECO's layout flushed every chain with
+no error.
+
 No chain is inverted. ``scan_en`` high makes every flip-flop take its scan
 input and enables every clock gate. ``test_mode`` high makes every reset
 synchronizer pass its pin directly, so the reset pins drive the flip-flops in
@@ -426,7 +517,7 @@ it is needed.
 The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
-* every timing figure read from the Liberty model, within 0.0074 ns of the
+* every timing figure read from the Liberty model, within 0.0044 ns of the
   block's full timing at every AXI, descriptor, APB and scan port and not
   valid at the reset pins,
 * the slow and fast corner SPEFs, which scale the nominal extraction,
