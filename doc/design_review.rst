@@ -375,8 +375,11 @@ findings.
        the chunk request, the allocation pick and the bank pick into the
        registered ready. The review did not time it.
      - minor
-     - Timed by the ECO's synthesis and layout at the slow corner.
-     - Sign-off of the ECO's layout (slack check).
+     - The first layout of the patch missed setup by 0.249 ns on this
+       chain, through the zero test of the count's 11-bit sum. The test now
+       reads the count itself, which is the same while a release always has a
+       record buffered (assertion a_release_buffered).
+     - Run e02; sign-off run s06 (slack check, setup +0.348 ns).
 
 4. Surviving Mutants
 ====================

@@ -67,7 +67,8 @@ synthesis.
 
 The whole sign-off runs are listed below; each ran ``make signoff`` from a
 clean checkout of its commit, which rebuilt the layout from synthesis. Their
-records are in s01_s02_signoff.rst, s03_s04_signoff.rst and s05_signoff.rst.
+records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst and
+s06_signoff.rst.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -79,6 +80,9 @@ s04    7e909ca    s03      SIGNOFF PASS, 29 passed
 rel    7e909ca    s03      ``--release`` on the build of s04: SIGNOFF PASS, 30 passed
 s05    97dd9d9    p04      SIGNOFF PASS, 29 passed, own checks and views pass
 rel    97dd9d9    p04      ``--release`` on the build of s05: SIGNOFF PASS, 30 passed
+s06    6109cfc    e02      SIGNOFF PASS, 30 passed, for release 1.1 (layout p04) and for
+                           ECO 1, own checks, equivalence and views pass
+rel    6109cfc    e02      ``--release`` of ECO 1 on the build of s06: SIGNOFF PASS, 31 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -92,6 +96,8 @@ v03    2871a28    s03      views built, LEF check passes, Liberty check fails at
                            inputs at every corner (up to 39.4 ps)
 v04    97dd9d9    p04      built by s05, LEF and Liberty checks pass at every corner
                            (within 7.4 ps)
+v05    6109cfc    e02      built by s06 from ECO 1, LEF and Liberty checks pass at every
+                           corner (within 4.4 ps)
 =====  =========  =======  ============================================================
 
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
