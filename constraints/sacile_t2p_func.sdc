@@ -2,7 +2,12 @@
 # sacile_t2p_func.sdc : functional mode constraints
 # -----------------------------------------------------------------------------
 
-set core_period  7.8125
+# core_clk period of the speed grade: 144 MHz unless the mode sets CORE_PERIOD
+# (7.8125 ns for the 128 MHz grade), so that one layout is timed for both
+set core_period  6.944
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set apb_period   20.0
 
 # =============================================================================

@@ -1,10 +1,22 @@
 # -----------------------------------------------------------------------------
-# sacile_t2p.toml : sign-off configuration of the block
+# sacile_t2p.toml : sign-off of the block at 128 MHz
 # -----------------------------------------------------------------------------
 
-include = ["signoff/sacile_t2p.limits.toml", "signoff/sacile_t2p_block.toml"]
-design  = "design.json"
+include  = ["signoff/sacile_t2p.limits.toml", "signoff/sacile_t2p_block.toml"]
+design   = "design.json"
 patience = 3
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/sacile_t2p_func.sdc"]
+vars = { CORE_PERIOD = "7.8125" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sacile_t2p_shift.sdc"]
 
 # =============================================================================
 # Files

@@ -1,17 +1,6 @@
 # -----------------------------------------------------------------------------
-# sacile_t2p_block.toml : modes, macros and design rules of every release
+# sacile_t2p_block.toml : macros, scan, crossings and decks of both grades
 # -----------------------------------------------------------------------------
-
-# =============================================================================
-# Modes
-# =============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/sacile_t2p_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sacile_t2p_shift.sdc"]
 
 # =============================================================================
 # Views of the memory release
