@@ -49,11 +49,10 @@ include scripts/checks.mk
 include tools/equiv.mk
 include tests/unit/unit.mk
 include scripts/views.mk
-include flow/eco1.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
-        eco final signoff
+        eco final signoff design-grades
 
 all: flow checks
 
@@ -262,29 +261,38 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases unit-test eco1-unit-test
+test: cases unit-test design-grades
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage --out build/signoff_ci_eco1
+	signoff run signoff/$(TOP)_144.toml --only lock,design,bench --out build/signoff_ci_144
+
+# The design file of the 144 MHz grade differs from the 128 MHz one in the
+# core_clk period alone.
+design-grades:
+	@$(PYTHON) -c 'import json, sys; \
+	  a = json.load(open("design.json")); b = json.load(open("design_144.json")); \
+	  [c.update(period_ns=6.944, target_ns=6.944) for c in a["clocks"] if c["port"] == "core_clk"]; \
+	  sys.exit(0 if a == b else "design_144.json differs from design.json beyond the core_clk period")'
 
 early: $(PLACED).odb
+	signoff run signoff/$(TOP)_144.toml --early $(PLACED).def --out build/signoff_early_144
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
 
-# The whole sign-off of release 1.1 and of ECO 1 on it (release 1.2), each
-# with the project's own checks on its layout, then the hand-off views of the
-# ECO's layout. All run to the end, so that one run gives every miss.
-SIGNOFF_LOG      ?= build/signoff_$(TOP).log
-SIGNOFF_ECO1_LOG ?= build/signoff_$(TOP)_eco1.log
+# The whole sign-off of the layout at both grades, the project's own checks
+# on it and its hand-off views. All run to the end, so that one run gives
+# every miss.
+SIGNOFF_LOG     ?= build/signoff_$(TOP).log
+SIGNOFF_144_LOG ?= build/signoff_$(TOP)_144.log
 # --record renews runs/signoff.csv after a change that moves the main figures
-SIGNOFF_ARGS     ?=
+SIGNOFF_ARGS    ?=
 
-signoff: $(FINAL).gds cases eco1
+signoff: $(FINAL).gds cases
 	status=0; \
-	signoff run signoff/$(TOP).toml 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	signoff run signoff/$(TOP)_144.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_144_LOG) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_ECO1_LOG) || status=1; \
-	$(MAKE) -k eco1-own-checks eco1-equiv views VIEWS_FROM=$(ECO1)/6_final || status=1; \
+	$(MAKE) -k views VIEWS_FROM=$(FINAL) || status=1; \
+	tail -1 $(SIGNOFF_144_LOG); \
 	tail -1 $(SIGNOFF_LOG); \
-	tail -1 $(SIGNOFF_ECO1_LOG); \
 	exit $$status
 
 clean-flow:

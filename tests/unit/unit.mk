@@ -34,10 +34,13 @@ unit-test: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB)
 	grep "^LOWEST\|^MISS" $(UNIT_OUT)/sim.log
 	grep -q "^UNIT PASS" $(UNIT_OUT)/sim.log
 
-# A source that offers one record every two cycles must fail the bound
+# A source that offers one record every two cycles must fail, and only on
+# floors, so that a broken bench can't pass it
 unit-test-bad:
 	! $(MAKE) --no-print-directory unit-test UNIT_THROTTLE=2 UNIT_OUT=$(UNIT_OUT)/bad
-	grep "below 1.000" $(UNIT_OUT)/bad/sim.log | head -3
+	grep "below its floor" $(UNIT_OUT)/bad/sim.log | head -3
+	test "$$(grep -v '^MISS' $(UNIT_OUT)/bad/sim.log | grep -c 'below its floor')" \
+	  = "$$(sed -n 's/^UNIT FAIL (\([0-9]*\) errors)$$/\1/p' $(UNIT_OUT)/bad/sim.log)"
 
 # Instrumented copy: the cause of every idle merge cycle, per phase and round
 UNIT_STALLS_OUT  ?= build/unit_stalls
@@ -64,36 +67,3 @@ unit-stalls: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB) $(UNIT_STALLS)
 	cat $(UNIT_STALLS_OUT)/stalls.txt
 	grep "^STALLS" $(UNIT_STALLS_OUT)/sim.log
 	grep -q "^STALLS PASS" $(UNIT_STALLS_OUT)/sim.log
-
-# ECO 1: a copy of the test with eco/eco1_unit.patch applied, run on the
-# patched RTL copy. ECO1 is set here too because flow/eco1.mk is included later
-# and the prerequisites are expanded as they are read.
-ECO1            ?= build/eco1
-ECO1_UNIT_PATCH ?= eco/eco1_unit.patch
-ECO1_UNIT_OUT   ?= $(ECO1)/unit
-ECO1_UNIT_RTL   := $(patsubst rtl/%,$(ECO1)/rtl/%,$(UNIT_RTL))
-
-.PHONY: eco1-unit-test eco1-unit-test-bad
-
-eco1-unit-test: $(KIT_STAMP) $(ECO1)/design.json $(UNIT_TB) $(ECO1_UNIT_PATCH)
-	$(if $(SIM_RUN_RTL),,$(error SIM_RUN_RTL is not set in tools/tools.mk))
-	rm -rf $(ECO1_UNIT_OUT)/tests $(ECO1_UNIT_OUT)/files.f $(ECO1_UNIT_OUT)/sim.log
-	mkdir -p $(ECO1_UNIT_OUT)/$(dir $(UNIT_TB))
-	cp $(UNIT_TB) $(ECO1_UNIT_OUT)/$(UNIT_TB)
-	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO1_UNIT_OUT) -i $(abspath $(ECO1_UNIT_PATCH))
-	{ echo "+define+FUNCTIONAL"; \
-	  $(foreach model,$(UNIT_MODELS),echo "-v $(KIT)/verilog/$(model).v";) \
-	  $(foreach file,$(ECO1_UNIT_RTL) $(ECO1_UNIT_OUT)/$(UNIT_TB),echo "$(file)";) } > $(ECO1_UNIT_OUT)/files.f
-	$(PINNED) timeout $(UNIT_TIMEOUT) $(SIM_RUN_RTL) t2p_back_end_tb -f $(ECO1_UNIT_OUT)/files.f \
-	  +seed=$(UNIT_SEED) +rounds=$(UNIT_ROUNDS) +min_rate=$(UNIT_MIN_RATE) +throttle=$(UNIT_THROTTLE) > $(ECO1_UNIT_OUT)/sim.log 2>&1 \
-	  || { grep -v "^ *Time:" $(ECO1_UNIT_OUT)/sim.log | tail -30; exit 1; }
-	grep "^LOWEST\|^MISS" $(ECO1_UNIT_OUT)/sim.log
-	grep -q "^UNIT PASS" $(ECO1_UNIT_OUT)/sim.log
-
-# A source that offers one record every two cycles must fail, and only on
-# floors, so that a patch that does not apply or a broken bench can't pass it
-eco1-unit-test-bad:
-	! $(MAKE) --no-print-directory eco1-unit-test UNIT_THROTTLE=2 ECO1_UNIT_OUT=$(ECO1_UNIT_OUT)/bad
-	grep "below its floor" $(ECO1_UNIT_OUT)/bad/sim.log | head -3
-	test "$$(grep -v '^MISS' $(ECO1_UNIT_OUT)/bad/sim.log | grep -c 'below its floor')" \
-	  = "$$(sed -n 's/^UNIT FAIL (\([0-9]*\) errors)$$/\1/p' $(ECO1_UNIT_OUT)/bad/sim.log)"
