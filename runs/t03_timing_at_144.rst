@@ -75,8 +75,8 @@ owner compare and the grant logic of ECO 1.
 
 The index-fetch stage runs from ``u_index_table.read_bank_2_q[1]``, the
 registered bank select, to the dispatcher's request queue ``req_q``: 17
-stages, 7 of them buffers or inverters, with the launch 0.32 ns later than
-the capture (2.373 against 2.055 ns). The fetch unit's byte multiplexer
+stages, 7 of them buffers or inverters, with the launch 0.40 ns later than
+the capture (2.373 against 1.971 ns). The fetch unit's byte multiplexer
 runs from ``read_ptr_q[2]`` to ``out_byte_q[0]`` in 12 stages, the same
 path that runs t01 and t02 traced to long wires along the south edge. The
 reorder-buffer read has one stage: the macro's clock arrives at 1.629 ns
