@@ -381,7 +381,77 @@ findings.
        record buffered (assertion a_release_buffered).
      - Run e02; sign-off run s06 (slack check, setup +0.348 ns).
 
-4. Surviving Mutants
+4. Review of the 144 MHz Grade
+==============================
+
+The plan of the 144 MHz grade (specification, section 12) was reviewed
+before any design work by a reviewer who had no part in it, given the
+requirements, the plan, both limits files and the timing runs of release
+1.2. The reviewer recomputed the macro clock lead and the budgets at
+6.944 ns and worked the three stages that the plan names through release
+1.2's RTL. The rows below keep the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - SG-01
+     - The macro clock lead of 0.55 ns was sized on the single-port read
+       (6.89 ns derated) and a capture setup of 0.2 ns. The two-port
+       reorder-buffer macro reads in 6.62 ns (6.95 ns derated), a scan
+       flip-flop with reset needs about 0.32 ns of setup, and the 5 % derate
+       on the tree adds 0.10 to 0.16 ns, so the reorder buffer needs about
+       0.75 ns of lead and the single-port macros about 0.7 ns.
+     - major
+     - Each macro type's lead is set from release 1.2's measured read slack
+       (lead now + 0.87 - read slack now + 0.05 ns), the capture setup is
+       taken as the scan flip-flop's, and the macro input budget and hold are
+       checked again at the larger lead.
+     - Clock report at every corner on the 144 MHz layout, with the lead
+       bound of each macro clock pin; sign-off slack at 144 MHz.
+   * - SG-02
+     - Moving the decoder pick a cycle earlier gains nothing, because it is
+       already registered at edge 0. The index stage's worst path starts at
+       the registered bank select and ends at the first-beat count (4:1
+       select of 64 bits, start-byte add, length test, beat-count add, slot
+       select), and a 32-bit address no longer fits the 64-bit entry beside
+       the length and the decoders' offset.
+     - major
+     - The path is traced first (run t03: -0.338 ns at the dispatcher's
+       request queue). The first-beat count is computed in the marker reader
+       and stored in the entry, whose 24-bit length frees bits 63:56, the
+       bank select is registered once for each macro pair, and the slot
+       select leaves the path. The lookup keeps its four cycles.
+     - Path trace on release 1.2's layout (run t03); bench
+       ``index_to_ar_cycles`` = 4; sign-off slack at 144 MHz.
+   * - SG-03
+     - The merge's write grant fails by 0.52 ns at 144 MHz. It is a loop
+       closed within one cycle at edge 0, and the plan's only merge remedy,
+       a register on the record path, lies on edges 1 to 5. A register in
+       the loop brings back release 1.1's 0.805 to 0.986 records a cycle.
+     - major
+     - A placement region keeps the owner registers and the grant cells
+       together, the weak drivers on the loop are made stronger, and the
+       owner-dependent candidate masks are computed a cycle ahead.
+     - Unit test at the derived rates; sign-off slack at 144 MHz.
+   * - SG-04
+     - Keeping the latencies and adding one register to the merge or drain
+       contradict each other: the bench and ``LAT_RECORD_DESC`` would read 6
+       cycles where release 1.2 reads 5.
+     - minor
+     - The record path keeps 5 cycles. A sixth is used only where a report
+       shows that a stage cannot close, after a review, with the merge
+       pipeline model run again and the change listed in the integration
+       notes.
+     - Bench ``record_to_desc_cycles`` on the RTL and the gate-level
+       netlist.
+
+5. Surviving Mutants
 ====================
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules and
