@@ -356,16 +356,21 @@ on this path.
 7.1 Clocks and Modes
 --------------------
 
-Two clocks are asynchronous to each other: ``core_clk`` at 128 MHz (7.8125 ns)
-and ``pclk`` at 50 MHz (20 ns). The following table gives the two modes, whose
-names are fixed.
+Two clocks are asynchronous to each other: ``core_clk`` at 144 MHz (6.944 ns)
+in the fast grade and 128 MHz (7.8125 ns) in the standard grade, and ``pclk``
+at 50 MHz (20 ns). One layout serves both grades. The following table gives
+the two modes, whose names are fixed.
 
-========  ==============================  ==========  ========
-Mode      Case analysis                   core_clk    pclk
-========  ==============================  ==========  ========
-func      scan_en = 0, test_mode = 0      7.8125 ns   20 ns
-shift     scan_en = 1, test_mode = 1      40 ns       40 ns
-========  ==============================  ==========  ========
+========  ==============================  ======================  ========
+Mode      Case analysis                   core_clk                pclk
+========  ==============================  ======================  ========
+func      scan_en = 0, test_mode = 0      6.944 ns or 7.8125 ns   20 ns
+shift     scan_en = 1, test_mode = 1      40 ns                   40 ns
+========  ==============================  ======================  ========
+
+The functional constraints take the ``core_clk`` period from the variable
+``CORE_PERIOD``, which each grade's sign-off configuration sets and which
+defaults to 6.944 ns in the layout flow.
 
 Every crossing goes through the wrappers ``t2p_sync``, ``t2p_reset_sync`` and
 ``t2p_clock_gate``. APB accesses reach the core through a request toggle with
