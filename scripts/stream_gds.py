@@ -82,7 +82,12 @@ def main():
     if failures:
         return 1
 
-    result.write(args.out)
+    # No time stamps in the library and structure headers, so that the same
+    # DEF and cell layouts give the same file, byte for byte
+    save = kdb.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"stream: {args.out} with {instances} instances of {result.cells() - 1} cells")
     return 0
 
