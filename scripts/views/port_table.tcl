@@ -11,7 +11,15 @@ proc worst_port_slack {side direction port} {
   if {[llength $paths] == 0} {
     return [list none -]
   }
+
+  # One path comes back for each path group. A reset's worst end can lie in
+  # the unclocked group of its maximum delay, behind the recovery checks.
   set path [lindex $paths 0]
+  foreach other [lrange $paths 1 end] {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   set far [expr {$direction eq "input" ? "endpoint" : "startpoint"}]
   list [format %.4f [get_property $path slack]] [get_full_name [get_property $path $far]]
 }
