@@ -6,10 +6,16 @@
 VIEWS_FROM        ?= $(FINAL)
 VIEWS             ?= build/views
 VIEWS_WORK        := $(VIEWS)/work
-VIEW_MODES        := func shift
 # The models are written one corner a session, fast first.
 VIEW_CORNERS      := fast typ slow
 LIBERTY_TOLERANCE ?= 0.02
+
+# One layout serves both speed grades. The functional SDC and the timing
+# model are written for each grade, with its core_clk period.
+VIEW_GRADES       := 144 128
+GRADE_PERIOD_144  := 6.944
+GRADE_PERIOD_128  := 7.8125
+VIEW_RESETS       := core_rst_n m_axi_aresetn presetn
 
 # Corner names, the session's corner and the capacitance scale that sign-off
 # applies to the nominal extraction.
@@ -31,14 +37,16 @@ VIEW_PINS    := $(VIEWS)/pins/$(TOP)_pins.txt
 VIEW_RAW     := $(VIEWS_WORK)/abstract/raw.lef
 VIEW_OUTLINE := $(VIEWS_WORK)/abstract/outline.tsv
 VIEW_WRAPPER := $(VIEWS_WORK)/$(TOP)_top.v
-view_spef     = $(VIEWS)/spef/$(TOP)_$(CORNER_NAME_$(1)).spef
-view_sdc      = $(VIEWS)/sdc/$(TOP)_$(1)_$(CORNER_NAME_$(2)).sdc
-view_lib      = $(VIEWS)/lib/$(TOP)_$(CORNER_NAME_$(1)).lib
+view_spef      = $(VIEWS)/spef/$(TOP)_$(CORNER_NAME_$(1)).spef
+view_shift_sdc = $(VIEWS)/sdc/$(TOP)_shift_$(CORNER_NAME_$(1)).sdc
+view_func_sdc  = $(VIEWS)/sdc/$(TOP)_func_$(1)_$(CORNER_NAME_$(2)).sdc
+view_lib       = $(VIEWS)/lib/$(TOP)_$(1)_$(CORNER_NAME_$(2)).lib
 
 VIEW_FILES := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LEF) $(VIEW_PINS) \
-              $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)) $(call view_lib,$(corner)) \
-                $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(corner))))
-VIEW_CHECKS := $(VIEWS)/checks/lef.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(corner).log)
+              $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)) $(call view_shift_sdc,$(corner)) \
+                $(foreach grade,$(VIEW_GRADES),$(call view_func_sdc,$(grade),$(corner)) $(call view_lib,$(grade),$(corner))))
+VIEW_CHECKS := $(VIEWS)/checks/lef.log \
+               $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(grade)_$(corner).log))
 
 .PHONY: views views-files views-check views-check-bad
 
@@ -82,60 +90,84 @@ $(VIEW_PINS): scripts/views/pin_order.py $(VIEWS_WORK)/abstract/pins.tsv $(VIEW_
 	  --source $(notdir $(VIEWS_FROM)).odb --out $@
 
 # =============================================================================
-# Parasitics, constraints and timing models by corner
+# Parasitics and shift constraints by corner
 # =============================================================================
-# $(1) is the corner. The model of each corner waits for the one before it,
-# so that exactly one corner is loaded in each session and they run in order.
+# $(1) is the corner. The shift SDC does not depend on the grade.
 define corner_views
 $(call view_spef,$(1)): scripts/views/scale_spef.py $(VIEWS_FROM).spef
 	mkdir -p $$(@D)
 	$(PYTHON) scripts/views/scale_spef.py --scale $(CORNER_SCALE_$(1)) $(VIEWS_FROM).spef $$@
 
-# mean clock arrivals of each mode, from the committed SDC
-$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/arrivals_$(mode)_$(1).tsv): $(VIEWS_WORK)/arrivals_%_$(1).tsv: \
-    scripts/views/port_timing.tcl scripts/views/port_table.tcl constraints/$(TOP)_%.sdc $(SDC_ALL) $(call view_spef,$(1))
+# mean clock arrivals, from the committed SDC
+$(VIEWS_WORK)/arrivals_shift_$(1).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(SDC_SHIFT) $(SDC_ALL) \
+    $(call view_spef,$(1))
 	mkdir -p $(VIEWS_WORK)
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=constraints/$(TOP)_$$*.sdc LAYOUT=$(VIEWS_FROM).odb \
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(SDC_SHIFT) LAYOUT=$(VIEWS_FROM).odb \
 	  PARASITICS=$(call view_spef,$(1)) TABLE=$$@ \
 	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(1))): $(VIEWS)/sdc/$(TOP)_%_$(CORNER_NAME_$(1)).sdc: \
-    scripts/views/standalone_sdc.py $(VIEWS_WORK)/arrivals_%_$(1).tsv
+$(call view_shift_sdc,$(1)): scripts/views/standalone_sdc.py $(VIEWS_WORK)/arrivals_shift_$(1).tsv
 	mkdir -p $$(@D)
-	$(PYTHON) scripts/views/standalone_sdc.py --sdc constraints/$(TOP)_$$*.sdc --arrivals $(VIEWS_WORK)/arrivals_$$*_$(1).tsv \
+	$(PYTHON) scripts/views/standalone_sdc.py --sdc $(SDC_SHIFT) --arrivals $(VIEWS_WORK)/arrivals_shift_$(1).tsv \
 	  --corner $(CORNER_NAME_$(1)) --out $$@
-
-$(call view_lib,$(1)): scripts/views/timing_model.tcl $(call view_sdc,func,$(1)) $(call view_spef,$(1)) $(VIEW_OUTLINE)
-	mkdir -p $$(@D)
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(call view_sdc,func,$(1)) LAYOUT=$(VIEWS_FROM).odb \
-	  PARASITICS=$(call view_spef,$(1)) MODEL=$$@ LIBRARY=$(TOP)_$(CORNER_NAME_$(1)) OUTLINE=$(VIEW_OUTLINE) \
-	  MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc \
-	  $(PINNED) $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1 \
-	  || { tail -20 $(VIEWS_WORK)/model_$(1).log; exit 1; }
-	grep "^timing_model:" $(VIEWS_WORK)/model_$(1).log
-
-# full timing of the block with the stand-alone SDC, the model's reference
-$(VIEWS_WORK)/block_$(1).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(call view_sdc,func,$(1))
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(call view_sdc,func,$(1)) LAYOUT=$(VIEWS_FROM).odb \
-	  PARASITICS=$(call view_spef,$(1)) TABLE=$$@ \
-	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-
-$(VIEWS_WORK)/model_$(1).tsv: scripts/views/model_timing.tcl scripts/views/port_table.tcl $(call view_lib,$(1)) $(VIEW_WRAPPER)
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) MODEL=$(call view_lib,$(1)) WRAPPER=$(VIEW_WRAPPER) \
-	  SDC=$(call view_sdc,func,$(1)) TABLE=$$@ \
-	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-
-$(VIEWS)/checks/liberty_$(1).log: scripts/views/compare_ports.py $(VIEWS_WORK)/block_$(1).tsv $(VIEWS_WORK)/model_$(1).tsv
-	mkdir -p $$(@D)
-	$(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(1).tsv --model $(VIEWS_WORK)/model_$(1).tsv \
-	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_$(1)) > $$@.full || { cat $$@.full; exit 1; }
-	mv $$@.full $$@
-	cat $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
-$(call view_lib,typ): | $(call view_lib,fast)
-$(call view_lib,slow): | $(call view_lib,typ)
+# =============================================================================
+# Functional constraints and timing models by grade and corner
+# =============================================================================
+# $(1) is the grade, $(2) the corner. The model of each corner waits for the
+# one before it, so that exactly one corner is loaded in each session and
+# they run in order.
+define grade_views
+$(VIEWS_WORK)/arrivals_func_$(1)_$(2).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(SDC_FUNC) $(SDC_ALL) \
+    $(call view_spef,$(2))
+	mkdir -p $(VIEWS_WORK)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) SDC=$(SDC_FUNC) CORE_PERIOD=$(GRADE_PERIOD_$(1)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(2)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(call view_func_sdc,$(1),$(2)): scripts/views/standalone_sdc.py $(VIEWS_WORK)/arrivals_func_$(1)_$(2).tsv
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/views/standalone_sdc.py --sdc $(SDC_FUNC) --arrivals $(VIEWS_WORK)/arrivals_func_$(1)_$(2).tsv \
+	  --corner $(CORNER_NAME_$(2)) --grade "$(1) MHz" --env CORE_PERIOD=$(GRADE_PERIOD_$(1)) --out $$@
+
+$(call view_lib,$(1),$(2)): scripts/views/timing_model.tcl scripts/views/reset_arcs.py $(call view_func_sdc,$(1),$(2)) \
+    $(call view_spef,$(2)) $(VIEW_OUTLINE)
+	mkdir -p $$(@D)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) SDC=$(call view_func_sdc,$(1),$(2)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(2)) MODEL=$$@ LIBRARY=$(TOP)_$(1)_$(CORNER_NAME_$(2)) OUTLINE=$(VIEW_OUTLINE) \
+	  MODEL_SDC=$(VIEWS_WORK)/model_$(1)_$(2).sdc RESET_PORTS="$(VIEW_RESETS)" RESETS=$(VIEWS_WORK)/resets_$(1)_$(2).tsv \
+	  $(PINNED) $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+	grep "^timing_model:" $(VIEWS_WORK)/model_$(1)_$(2).log
+	$(PYTHON) scripts/views/reset_arcs.py --liberty $$@ --bounds $(VIEWS_WORK)/resets_$(1)_$(2).tsv
+
+# full timing of the block with the stand-alone SDC, the model's reference
+$(VIEWS_WORK)/block_$(1)_$(2).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(call view_func_sdc,$(1),$(2))
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) SDC=$(call view_func_sdc,$(1),$(2)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(2)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEWS_WORK)/model_$(1)_$(2).tsv: scripts/views/model_timing.tcl scripts/views/port_table.tcl $(call view_lib,$(1),$(2)) \
+    $(VIEW_WRAPPER)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) MODEL=$(call view_lib,$(1),$(2)) WRAPPER=$(VIEW_WRAPPER) \
+	  SDC=$(call view_func_sdc,$(1),$(2)) TABLE=$$@ \
+	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEWS)/checks/liberty_$(1)_$(2).log: scripts/views/compare_ports.py $(VIEWS_WORK)/block_$(1)_$(2).tsv \
+    $(VIEWS_WORK)/model_$(1)_$(2).tsv
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(1)_$(2).tsv \
+	  --model $(VIEWS_WORK)/model_$(1)_$(2).tsv --tolerance $(LIBERTY_TOLERANCE) \
+	  --corner "$(CORNER_NAME_$(2)), $(1) MHz" > $$@.full || { cat $$@.full; exit 1; }
+	mv $$@.full $$@
+	cat $$@
+endef
+$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_views,$(grade),$(corner)))))
+
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_lib,$(grade),typ): | $(call view_lib,$(grade),fast)))
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_lib,$(grade),slow): | $(call view_lib,$(grade),typ)))
 
 $(VIEW_WRAPPER): scripts/views/model_wrapper.py $(VIEWS_FROM).v
 	mkdir -p $(@D)
@@ -156,11 +188,12 @@ $(VIEWS)/checks/lef.log: scripts/views/check_lef.py $(VIEW_LEF) $(VIEWS_FROM).de
 # Each check must refuse a spoiled copy of the views: a pin on the notch's
 # edge, an obstruction touching it, a pin on TopMetal2, a statement it does
 # not read, a missing file, and a model with 0.1 ns more setup at desc_ready.
-VIEWS_BAD := $(VIEWS)/bad
+VIEWS_BAD   := $(VIEWS)/bad
+BAD_GRADE   := $(firstword $(VIEW_GRADES))
 
-views-check-bad: $(VIEW_LEF) $(call view_lib,slow) $(VIEWS_WORK)/block_slow.tsv $(VIEW_WRAPPER)
+views-check-bad: $(VIEW_LEF) $(call view_lib,$(BAD_GRADE),slow) $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv $(VIEW_WRAPPER)
 	mkdir -p $(VIEWS_BAD)
-	$(PYTHON) tests/cases/views/spoil_views.py --lef $(VIEW_LEF) --liberty $(call view_lib,slow) --out $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views/spoil_views.py --lef $(VIEW_LEF) --liberty $(call view_lib,$(BAD_GRADE),slow) --out $(VIEWS_BAD)
 	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/pin_on_notch.lef --def $(VIEWS_FROM).def \
 	  > $(VIEWS_BAD)/pin_on_notch.log
 	grep -q "pin apb_irq on Metal4 in the notch or on its edges" $(VIEWS_BAD)/pin_on_notch.log
@@ -178,16 +211,16 @@ views-check-bad: $(VIEW_LEF) $(call view_lib,slow) $(VIEWS_WORK)/block_slow.tsv 
 	  > $(VIEWS_BAD)/missing_lef.log
 	grep -q "missing.lef is missing" $(VIEWS_BAD)/missing_lef.log
 	KIT_DIR=$(KIT) CORNER=slow MODEL=$(VIEWS_BAD)/setup_later.lib WRAPPER=$(VIEW_WRAPPER) \
-	  SDC=$(call view_sdc,func,slow) TABLE=$(VIEWS_BAD)/model_setup_later.tsv \
+	  SDC=$(call view_func_sdc,$(BAD_GRADE),slow) TABLE=$(VIEWS_BAD)/model_setup_later.tsv \
 	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $(VIEWS_BAD)/model_setup_later.tsv.log 2>&1
-	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/model_setup_later.tsv \
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv --model $(VIEWS_BAD)/model_setup_later.tsv \
 	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/setup_later.log
 	grep -q "FAIL: desc_ready setup: model" $(VIEWS_BAD)/setup_later.log
 	sed '5s/\t/ /g' $(VIEWS_BAD)/model_setup_later.tsv > $(VIEWS_BAD)/unread.tsv
-	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/unread.tsv \
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv --model $(VIEWS_BAD)/unread.tsv \
 	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/unread_table.log
 	grep -q "cannot read" $(VIEWS_BAD)/unread_table.log
-	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_slow.tsv --model $(VIEWS_BAD)/missing.tsv \
+	! $(PYTHON) scripts/views/compare_ports.py --block $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv --model $(VIEWS_BAD)/missing.tsv \
 	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/missing_table.log
 	grep -q "missing.tsv is missing" $(VIEWS_BAD)/missing_table.log
 	@echo "views-check-bad: each view check refused its bad copy"

@@ -8,19 +8,13 @@ import fnmatch
 import sys
 from pathlib import Path
 
+# The resets come first, so that m_axi_aresetn is not taken for AXI.
 INTERFACES = {
+    "reset": ["core_rst_n", "m_axi_aresetn", "presetn"],
     "AXI": ["m_axi_*"],
     "descriptor": ["desc_*"],
     "APB": ["apb_*"],
     "scan": ["scan_in*", "scan_out*"],
-}
-
-# The resets are bounded by set_max_delay -ignore_clock_latency, which a
-# Liberty setup arc against the clock pin does not reproduce.
-EXCLUDED = {
-    "core_rst_n": "reset, bounded by a maximum delay that the model does not hold",
-    "m_axi_aresetn": "reset, bounded by a maximum delay that the model does not hold",
-    "presetn": "reset, bounded by a maximum delay that the model does not hold",
 }
 
 
@@ -82,9 +76,6 @@ def main():
             continue
         if block[port][0] != model[port][0]:
             failures.append(f"{port} is an {block[port][0]} of the block and an {model[port][0]} of the model")
-            continue
-        if port in EXCLUDED:
-            print(f"excluded {port}: {EXCLUDED[port]} (setup slack {block[port][1]} block, {model[port][1]} model)")
             continue
         group = interface(port)
         for side, index in (("setup", 1), ("hold", 2)):

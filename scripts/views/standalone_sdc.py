@@ -17,6 +17,9 @@ CONDITIONS = {
     "![info exists ::sdc_free_test_pins] || !$::sdc_free_test_pins": True,
 }
 
+ENV_EXISTS = re.compile(r"^\[info exists ::env\((\w+)\)\]$")
+ENV_SET = re.compile(r"^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$")
+PLAIN_SET = re.compile(r"^(\s*)set\s+(\w+)\s+(\S+)\s*$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 REFERENCE = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([0-9.]+)\s+(.*)$")
@@ -31,7 +34,7 @@ def is_banner(lines):
     return len(lines) >= 3 and lines[0].startswith("# ---") and " : " in lines[1] and lines[2].startswith("# ---")
 
 
-def expand(path, root, arrivals, references, depth=0):
+def expand(path, root, arrivals, references, environment, depth=0):
     if depth > 4:
         raise SdcError(f"{path}: sources nest too deep")
     if not path.exists():
@@ -41,6 +44,7 @@ def expand(path, root, arrivals, references, depth=0):
         lines = lines[3:]
     out = []
     skip = []
+    assigned = {}
     for number, line in enumerate(lines, 1):
         where = f"{path.relative_to(root) if path.is_relative_to(root) else path}:{number}"
         stripped = line.strip()
@@ -49,12 +53,19 @@ def expand(path, root, arrivals, references, depth=0):
         match = IF_OPEN.match(line)
         if match:
             condition = match.group(2).strip()
-            if condition not in CONDITIONS:
+            variable = ENV_EXISTS.match(condition)
+            if variable:
+                if variable.group(1) not in environment:
+                    raise SdcError(f"{where}: the SDC reads ::env({variable.group(1)}), which --env must give")
+                keep = True
+            elif condition in CONDITIONS:
+                keep = CONDITIONS[condition]
+            else:
                 raise SdcError(f"{where}: unknown condition '{condition}'")
             # the comment above a condition explains it, and goes with it
             while out and out[-1].lstrip().startswith("#") and not out[-1].lstrip().startswith("# ="):
                 out.pop()
-            skip.append(CONDITIONS[condition])
+            skip.append(keep)
             continue
         if stripped == "}" and skip:
             skip.pop()
@@ -66,6 +77,29 @@ def expand(path, root, arrivals, references, depth=0):
         if skip:
             line = line[2:] if line.startswith("  ") else line
 
+        # A value taken from the environment replaces the default set above it,
+        # so that the file holds the one value of its grade.
+        match = ENV_SET.match(line)
+        if match:
+            variable, name = match.groups()
+            if variable not in assigned:
+                raise SdcError(f"{where}: ${variable} takes ::env({name}) without a default above")
+            index = assigned[variable]
+            indent = PLAIN_SET.match(out[index]).group(1)
+            out[index] = f"{indent}set {variable} {environment[name]}"
+            first = index
+            while first > 0 and out[first - 1].lstrip().startswith("#") and not out[first - 1].lstrip().startswith("# ="):
+                first -= 1
+            out[first:index] = [f"{indent}# {variable} of this file's grade, given as {name}"]
+            assigned = {key: value - (index - first) + 1 if value >= index else value for key, value in assigned.items()}
+            continue
+        if "::env(" in line:
+            raise SdcError(f"{where}: the environment is used in a way this script does not rewrite")
+
+        match = PLAIN_SET.match(line)
+        if match and not skip:
+            assigned[match.group(2)] = len(out)
+
         match = SOURCE.match(line)
         if match:
             target = match.group(1)
@@ -75,7 +109,7 @@ def expand(path, root, arrivals, references, depth=0):
             out.append(f"# {'-' * 77}")
             out.append(f"# from {target}")
             out.append(f"# {'-' * 77}")
-            out.extend(expand(included, root, arrivals, references, depth + 1))
+            out.extend(expand(included, root, arrivals, references, environment, depth + 1))
             out.append(f"# {'-' * 77}")
             out.append(f"# end of {target}")
             out.append(f"# {'-' * 77}")
@@ -133,22 +167,32 @@ def main():
     parser.add_argument("--sdc", required=True, help="committed SDC of the mode")
     parser.add_argument("--arrivals", required=True, help="port_timing.tcl table of the mode and corner")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--grade", help="speed grade, for the title")
+    parser.add_argument("--env", action="append", default=[], metavar="NAME=VALUE",
+                        help="a variable that the SDC reads from the environment")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     root = Path(args.root).resolve()
     try:
+        environment = {}
+        for setting in args.env:
+            name, equals, value = setting.partition("=")
+            if not equals or not re.fullmatch(r"\w+", name) or not re.fullmatch(r"[0-9.]+", value):
+                raise SdcError(f"--env {setting} is not NAME=NUMBER")
+            environment[name] = value
         arrivals, header = read_arrivals(args.arrivals)
-        body = expand((root / args.sdc).resolve(), root, arrivals, {})
+        body = expand((root / args.sdc).resolve(), root, arrivals, {}, environment)
     except SdcError as error:
         print(f"FAIL: {error}")
         return 1
 
     name = Path(args.out).name
+    grade = f", {args.grade} grade" if args.grade else ""
     lines = [
         f"# {'-' * 77}",
-        f"# {name} : {Path(args.sdc).stem.split('_')[-1]} mode at {args.corner}, stand-alone",
+        f"# {name} : {Path(args.sdc).stem.split('_')[-1]} mode at {args.corner}{grade}, stand-alone",
         f"# {'-' * 77}",
         f"# Written by scripts/views/standalone_sdc.py from {args.sdc}",
         "# and the mean clock arrivals that the final layout gave in this session:",
