@@ -48,13 +48,15 @@ VIEW_FILES := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LEF) $(VIEW_PINS) \
 VIEW_CHECKS := $(VIEWS)/checks/lef.log \
                $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(grade)_$(corner).log))
 
-.PHONY: views views-files views-check views-check-bad
+.PHONY: views views-files views-check views-check-bad views-abstract views-compare views-compare-bad
 
 views: views-files views-check
 
 views-files: $(VIEW_FILES)
 
 views-check: $(VIEW_CHECKS)
+
+views-abstract: $(VIEW_LEF) $(VIEW_PINS)
 
 # =============================================================================
 # GDS and netlists
@@ -224,3 +226,49 @@ views-check-bad: $(VIEW_LEF) $(call view_lib,$(BAD_GRADE),slow) $(VIEWS_WORK)/bl
 	  --tolerance $(LIBERTY_TOLERANCE) --corner $(CORNER_NAME_slow) > $(VIEWS_BAD)/missing_table.log
 	grep -q "missing.tsv is missing" $(VIEWS_BAD)/missing_table.log
 	@echo "views-check-bad: each view check refused its bad copy"
+
+# =============================================================================
+# Abstract against a base release
+# =============================================================================
+# VIEWS_BASE names the views folder of the base release. Only the outline,
+# the pin shapes and places and the pin order fail the comparison; antenna
+# figures and obstructions are listed. The views of VIEWS are read as they
+# stand, so that a finished release is never built again by this target.
+VIEWS_BASE        ?=
+VIEWS_COMPARE_LOG ?= $(VIEWS)/checks/compare.log
+
+views-compare: scripts/views/compare_abstract.py
+	@test -n "$(VIEWS_BASE)" || { echo "FAIL: VIEWS_BASE names no views folder"; exit 1; }
+	mkdir -p $(dir $(VIEWS_COMPARE_LOG))
+	$(PYTHON) scripts/views/compare_abstract.py --lef $(VIEW_LEF) --pins $(VIEW_PINS) \
+	  --base-lef $(VIEWS_BASE)/lef/$(TOP).lef --base-pins $(VIEWS_BASE)/pins/$(TOP)_pins.txt \
+	  > $(VIEWS_COMPARE_LOG) || { cat $(VIEWS_COMPARE_LOG); exit 1; }
+	cat $(VIEWS_COMPARE_LOG)
+
+# A pin moved by one track, a pin on another layer, a wider box and two pins
+# swapped in the order must fail; a changed antenna figure is listed and
+# passes.
+VIEWS_COMPARE_BAD := $(VIEWS_BAD)/compare
+
+views-compare-bad: scripts/views/compare_abstract.py scripts/views/spoil_abstract.py
+	mkdir -p $(VIEWS_COMPARE_BAD)
+	$(PYTHON) scripts/views/spoil_abstract.py --lef $(VIEW_LEF) --pins $(VIEW_PINS) --out $(VIEWS_COMPARE_BAD)
+	! $(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS_COMPARE_BAD)/moved_pin.lef --pins $(VIEW_PINS) \
+	  --base-lef $(VIEW_LEF) --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/moved_pin.log
+	grep -q "FAIL: pin desc_valid: shape Metal3 .* not in the base" $(VIEWS_COMPARE_BAD)/moved_pin.log
+	! $(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS_COMPARE_BAD)/pin_layer.lef --pins $(VIEW_PINS) \
+	  --base-lef $(VIEW_LEF) --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/pin_layer.log
+	grep -q "FAIL: pin desc_valid: layers Metal2, base Metal3" $(VIEWS_COMPARE_BAD)/pin_layer.log
+	! $(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS_COMPARE_BAD)/outline.lef --pins $(VIEW_PINS) \
+	  --base-lef $(VIEW_LEF) --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/outline.log
+	grep -q "FAIL: outline: SIZE" $(VIEWS_COMPARE_BAD)/outline.log
+	! $(PYTHON) scripts/views/compare_abstract.py --lef $(VIEW_LEF) --pins $(VIEWS_COMPARE_BAD)/swapped_pins.txt \
+	  --base-lef $(VIEW_LEF) --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/swapped_pins.log
+	grep -q "FAIL: pin order, south edge: .* first difference at 2" $(VIEWS_COMPARE_BAD)/swapped_pins.log
+	$(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS_COMPARE_BAD)/antenna.lef --pins $(VIEW_PINS) \
+	  --base-lef $(VIEW_LEF) --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/antenna.log
+	grep -q "differs: pin apb_paddr\[9\]: ANTENNAGATEAREA, Metal4 9.999999" $(VIEWS_COMPARE_BAD)/antenna.log
+	! $(PYTHON) scripts/views/compare_abstract.py --lef $(VIEW_LEF) --pins $(VIEW_PINS) \
+	  --base-lef $(VIEWS_COMPARE_BAD)/missing.lef --base-pins $(VIEW_PINS) > $(VIEWS_COMPARE_BAD)/missing.log
+	grep -q "missing.lef is missing" $(VIEWS_COMPARE_BAD)/missing.log
+	@echo "views-compare-bad: the comparison refused a moved pin, a pin on another layer, a wider box, swapped pins and a missing file"
