@@ -10,8 +10,9 @@ VIEWS_WORK        := $(VIEWS)/work
 VIEW_CORNERS      := fast typ slow
 LIBERTY_TOLERANCE ?= 0.02
 
-# One layout serves both speed grades. The functional SDC and the timing
-# model are written for each grade, with its core_clk period.
+# One layout serves both speed grades. The functional SDC is written for
+# each grade, with its core_clk period. The timing model is written from the
+# first grade's and checked against the block at both.
 VIEW_GRADES       := 144 128
 GRADE_PERIOD_144  := 6.944
 GRADE_PERIOD_128  := 7.8125
@@ -40,11 +41,12 @@ VIEW_WRAPPER := $(VIEWS_WORK)/$(TOP)_top.v
 view_spef      = $(VIEWS)/spef/$(TOP)_$(CORNER_NAME_$(1)).spef
 view_shift_sdc = $(VIEWS)/sdc/$(TOP)_shift_$(CORNER_NAME_$(1)).sdc
 view_func_sdc  = $(VIEWS)/sdc/$(TOP)_func_$(1)_$(CORNER_NAME_$(2)).sdc
-view_lib       = $(VIEWS)/lib/$(TOP)_$(1)_$(CORNER_NAME_$(2)).lib
+view_lib       = $(VIEWS)/lib/$(TOP)_$(CORNER_NAME_$(1)).lib
+MODEL_GRADE   := $(firstword $(VIEW_GRADES))
 
 VIEW_FILES := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LEF) $(VIEW_PINS) \
               $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)) $(call view_shift_sdc,$(corner)) \
-                $(foreach grade,$(VIEW_GRADES),$(call view_func_sdc,$(grade),$(corner)) $(call view_lib,$(grade),$(corner))))
+                $(call view_lib,$(corner)) $(foreach grade,$(VIEW_GRADES),$(call view_func_sdc,$(grade),$(corner))))
 VIEW_CHECKS := $(VIEWS)/checks/lef.log \
                $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(grade)_$(corner).log))
 
@@ -116,11 +118,32 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # =============================================================================
-# Functional constraints and timing models by grade and corner
+# Timing models by corner
 # =============================================================================
-# $(1) is the grade, $(2) the corner. The model of each corner waits for the
-# one before it, so that exactly one corner is loaded in each session and
-# they run in order.
+# $(1) is the corner. The model of each corner waits for the one before it,
+# so that exactly one corner is loaded in each session and they run in
+# order.
+define model_views
+$(call view_lib,$(1)): scripts/views/timing_model.tcl scripts/views/reset_arcs.py $(call view_func_sdc,$(MODEL_GRADE),$(1)) \
+    $(call view_spef,$(1)) $(VIEW_OUTLINE)
+	mkdir -p $$(@D)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(1)) SDC=$(call view_func_sdc,$(MODEL_GRADE),$(1)) LAYOUT=$(VIEWS_FROM).odb \
+	  PARASITICS=$(call view_spef,$(1)) MODEL=$$@ LIBRARY=$(TOP)_$(CORNER_NAME_$(1)) OUTLINE=$(VIEW_OUTLINE) \
+	  MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc RESET_PORTS="$(VIEW_RESETS)" RESETS=$(VIEWS_WORK)/resets_$(1).tsv \
+	  $(PINNED) $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/model_$(1).log; exit 1; }
+	grep "^timing_model:" $(VIEWS_WORK)/model_$(1).log
+	$(PYTHON) scripts/views/reset_arcs.py --liberty $$@ --bounds $(VIEWS_WORK)/resets_$(1).tsv
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_views,$(corner))))
+
+$(call view_lib,typ): | $(call view_lib,fast)
+$(call view_lib,slow): | $(call view_lib,typ)
+
+# =============================================================================
+# Functional constraints and Liberty checks by grade and corner
+# =============================================================================
+# $(1) is the grade, $(2) the corner.
 define grade_views
 $(VIEWS_WORK)/arrivals_func_$(1)_$(2).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(SDC_FUNC) $(SDC_ALL) \
     $(call view_spef,$(2))
@@ -134,26 +157,15 @@ $(call view_func_sdc,$(1),$(2)): scripts/views/standalone_sdc.py $(VIEWS_WORK)/a
 	$(PYTHON) scripts/views/standalone_sdc.py --sdc $(SDC_FUNC) --arrivals $(VIEWS_WORK)/arrivals_func_$(1)_$(2).tsv \
 	  --corner $(CORNER_NAME_$(2)) --grade "$(1) MHz" --env CORE_PERIOD=$(GRADE_PERIOD_$(1)) --out $$@
 
-$(call view_lib,$(1),$(2)): scripts/views/timing_model.tcl scripts/views/reset_arcs.py $(call view_func_sdc,$(1),$(2)) \
-    $(call view_spef,$(2)) $(VIEW_OUTLINE)
-	mkdir -p $$(@D)
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) SDC=$(call view_func_sdc,$(1),$(2)) LAYOUT=$(VIEWS_FROM).odb \
-	  PARASITICS=$(call view_spef,$(2)) MODEL=$$@ LIBRARY=$(TOP)_$(1)_$(CORNER_NAME_$(2)) OUTLINE=$(VIEW_OUTLINE) \
-	  MODEL_SDC=$(VIEWS_WORK)/model_$(1)_$(2).sdc RESET_PORTS="$(VIEW_RESETS)" RESETS=$(VIEWS_WORK)/resets_$(1)_$(2).tsv \
-	  $(PINNED) $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
-	grep "^timing_model:" $(VIEWS_WORK)/model_$(1)_$(2).log
-	$(PYTHON) scripts/views/reset_arcs.py --liberty $$@ --bounds $(VIEWS_WORK)/resets_$(1)_$(2).tsv
-
 # full timing of the block with the stand-alone SDC, the model's reference
 $(VIEWS_WORK)/block_$(1)_$(2).tsv: scripts/views/port_timing.tcl scripts/views/port_table.tcl $(call view_func_sdc,$(1),$(2))
 	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) SDC=$(call view_func_sdc,$(1),$(2)) LAYOUT=$(VIEWS_FROM).odb \
 	  PARASITICS=$(call view_spef,$(2)) TABLE=$$@ \
 	  $(PINNED) $(PNR_RUN) scripts/views/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-$(VIEWS_WORK)/model_$(1)_$(2).tsv: scripts/views/model_timing.tcl scripts/views/port_table.tcl $(call view_lib,$(1),$(2)) \
-    $(VIEW_WRAPPER)
-	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) MODEL=$(call view_lib,$(1),$(2)) WRAPPER=$(VIEW_WRAPPER) \
+$(VIEWS_WORK)/model_$(1)_$(2).tsv: scripts/views/model_timing.tcl scripts/views/port_table.tcl $(call view_lib,$(2)) \
+    $(call view_func_sdc,$(1),$(2)) $(VIEW_WRAPPER)
+	KIT_DIR=$(KIT) CORNER=$(CORNER_STA_$(2)) MODEL=$(call view_lib,$(2)) WRAPPER=$(VIEW_WRAPPER) \
 	  SDC=$(call view_func_sdc,$(1),$(2)) TABLE=$$@ \
 	  $(PINNED) $(PNR_RUN) scripts/views/model_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
@@ -167,9 +179,6 @@ $(VIEWS)/checks/liberty_$(1)_$(2).log: scripts/views/compare_ports.py $(VIEWS_WO
 	cat $$@
 endef
 $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_views,$(grade),$(corner)))))
-
-$(foreach grade,$(VIEW_GRADES),$(eval $(call view_lib,$(grade),typ): | $(call view_lib,$(grade),fast)))
-$(foreach grade,$(VIEW_GRADES),$(eval $(call view_lib,$(grade),slow): | $(call view_lib,$(grade),typ)))
 
 $(VIEW_WRAPPER): scripts/views/model_wrapper.py $(VIEWS_FROM).v
 	mkdir -p $(@D)
@@ -193,9 +202,9 @@ $(VIEWS)/checks/lef.log: scripts/views/check_lef.py $(VIEW_LEF) $(VIEWS_FROM).de
 VIEWS_BAD   := $(VIEWS)/bad
 BAD_GRADE   := $(firstword $(VIEW_GRADES))
 
-views-check-bad: $(VIEW_LEF) $(call view_lib,$(BAD_GRADE),slow) $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv $(VIEW_WRAPPER)
+views-check-bad: $(VIEW_LEF) $(call view_lib,slow) $(VIEWS_WORK)/block_$(BAD_GRADE)_slow.tsv $(VIEW_WRAPPER)
 	mkdir -p $(VIEWS_BAD)
-	$(PYTHON) tests/cases/views/spoil_views.py --lef $(VIEW_LEF) --liberty $(call view_lib,$(BAD_GRADE),slow) --out $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views/spoil_views.py --lef $(VIEW_LEF) --liberty $(call view_lib,slow) --out $(VIEWS_BAD)
 	! $(KLAYOUT_PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD)/pin_on_notch.lef --def $(VIEWS_FROM).def \
 	  > $(VIEWS_BAD)/pin_on_notch.log
 	grep -q "pin apb_irq on Metal4 in the notch or on its edges" $(VIEWS_BAD)/pin_on_notch.log
