@@ -19,9 +19,10 @@ no register. Its outline, ports, pin shapes, pin order, floorplan, supply
 straps and the place of every cell that it keeps from release 1.1 stay, so
 the block's place
 in the chip's floorplan and the chip's wiring to its pins stay those of
-release 1.1, while every view is new. The figures below come from run s06 and
-from the views that it built of the ECO's layout (views run v05). Each table
-names its run. Release 1.0 (commit 7e909ca, run s04) had a timing model that
+release 1.1, while every view is new. The figures below come from run s06, from
+the views that it built of the ECO's layout (views run v05) and from the views
+of both speed grades built again from the same layout (views run v06). Each
+table names its run. Release 1.0 (commit 7e909ca, run s04) had a timing model that
 missed the block's timing at four APB inputs. Releases 1.1 and 1.2 keep a
 buffer at every port pin and each clock root beside its pin, and their models
 agree within the tolerance at every port.
@@ -34,21 +35,36 @@ agree within the tolerance at every port.
 
 ``make views`` builds every view into ``build/views`` from the final database
 (``VIEWS_FROM``, by default the flow's ``6_final``). ``make signoff`` builds
-the views of release 1.2 from the ECO's final database
-(``VIEWS_FROM=build/eco1/6_final``). The following table lists the files.
+the views of the release from its final database. The block is sold in two
+speed grades, 144 MHz and 128 MHz, which differ in the ``core_clk`` period
+alone and share one layout. The following table lists the files and the
+grades that each serves.
 
-=============================================  ==================================================================
-File                                           Content
-=============================================  ==================================================================
-``gds/sacile_t2p.gds``                         layout merged with the standard cells and SRAM macros
-``lef/sacile_t2p.lef``                         abstract of the L with the notch free (section 3)
-``lib/sacile_t2p_CORNER.lib``                  timing model of the func mode, one per corner (section 6)
-``netlist/sacile_t2p.v``                       Verilog after the last routed repair, scan stitched
-``netlist/sacile_t2p.pg.v``                    the same with every cell's VDD and VSS connected, for LVS
-``spef/sacile_t2p_CORNER.spef``                parasitics of the routed block, one per corner
-``sdc/sacile_t2p_MODE_CORNER.sdc``             stand-alone constraints of func and shift (section 5.3)
-``pins/sacile_t2p_pins.txt``                   every pin by edge in order, with position, layer and width
-=============================================  ==================================================================
+=============================================  ============================================================  ==========
+File                                           Content                                                       Grade
+=============================================  ============================================================  ==========
+``gds/sacile_t2p.gds``                         layout merged with the standard cells and SRAM macros          both
+``lef/sacile_t2p.lef``                         abstract of the L with the notch free (section 3)              both
+``lib/sacile_t2p_CORNER.lib``                  timing model of the func mode, one per corner (section 6)      both
+``netlist/sacile_t2p.v``                       Verilog after the last routed repair, scan stitched            both
+``netlist/sacile_t2p.pg.v``                    the same with every cell's VDD and VSS connected, for LVS      both
+``spef/sacile_t2p_CORNER.spef``                parasitics of the routed block, one per corner                 both
+``sdc/sacile_t2p_func_GRADE_CORNER.sdc``       stand-alone constraints of the func mode (section 5.3)         144, 128
+``sdc/sacile_t2p_shift_CORNER.sdc``            stand-alone constraints of the shift mode                      both
+``pins/sacile_t2p_pins.txt``                   every pin by edge in order, with position, layer and width     both
+=============================================  ============================================================  ==========
+
+Every view of the layout is common to the two grades, because the layout is
+one. The period enters only the functional constraints, as the ``core_clk``
+period and as the one-period bound of the crossings and resets, so the func
+SDC is written once for each grade (``GRADE`` is 144 or 128). In the shift
+mode both clocks carry the tester's 40 ns clock in either grade. The timing
+model holds delays and checks against the clock pins, none of which depends
+on the period: the models that views run v06 wrote from the two grades'
+SDCs were equal but for the library name at every corner. One model per
+corner is therefore delivered, written from the 144 MHz grade's SDC, and
+the Liberty check (section 2.3) times it against the block with each
+grade's SDC.
 
 The three corners are slow (``slow_1p08V_125C``), typical (``typ_1p20V_25C``)
 and fast (``fast_1p32V_m40C``). The netlist with supplies leaves out only the
@@ -57,7 +73,7 @@ filler cells, which hold no device. The kit names its fast SRAM views at
 
 The pin order file of views run v05 is identical to that of release 1.1 (views
 run v04), and the abstract differs from release 1.1's only in the antenna
-figures of five input pins. Pin shapes, layers, obstructions and the outline
+figures of five input pins (``make views-compare``, section 2.4). Pin shapes, layers, obstructions and the outline
 are unchanged. The port buffers of four APB inputs are among the weak data
 drivers that the ECO resized where they stand (``sg13g2_buf_1`` to
 ``sg13g2_buf_2``), which raises their gate area, and the port nets of three of
@@ -118,31 +134,61 @@ compares the abstract with the final DEF: the size, the OVERLAP outline
 against the die less the notch, nothing in the notch or on its edges, every
 pin's shapes and layer, the pin edges of the specification and the supply pins
 on TopMetal1 alone. The Liberty check times the model of each corner in a
-wrapper with the stand-alone SDC of that corner, and compares the worst setup
-and hold slack at every AXI, descriptor, APB and scan port with the block's
-full timing at the same corner, with the same SDC and the corner's SPEF. The
-two must agree within 0.02 ns. ``make views-check-bad`` shows each check
-refusing a spoiled copy.
+wrapper with the stand-alone func SDC of each grade at that corner, and
+compares the worst setup and hold slack at every AXI, descriptor, APB, scan
+and reset port with the block's full timing at the same corner, with the same
+SDC and the corner's SPEF. The two must agree within 0.02 ns. ``make
+views-check-bad`` shows each check refusing a spoiled copy.
 
 The following table gives the results on the layout of release 1.2 (views
-run v05, built by sign-off run s06). The largest differences of release 1.1
-(views run v04) were 2.2, 3.3 and 7.4 ps at the fast, typical and slow corners.
+run v06). Each Liberty row holds the checks of both grades, which gave the
+same differences. Views run v05 (sign-off run s06) compared the same 662
+slacks without the reset pins, with the same largest differences, and the
+largest differences of release 1.1 (views run v04) were 2.2, 3.3 and 7.4 ps
+at the fast, typical and slow corners.
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      662 slacks,           2.2 ps (apb_prdata[9], setup)      pass
-                              331 ports
-Liberty             typical   662 slacks,           3.0 ps (desc_data[63], setup)      pass
-                              331 ports
-Liberty             slow      662 slacks,           4.4 ps (desc_data[83], setup)      pass
-                              331 ports
+Liberty             fast      665 slacks,           2.2 ps (apb_prdata[9], setup)      pass at 144 and 128 MHz
+                              334 ports
+Liberty             typical   665 slacks,           3.0 ps (desc_data[63], setup)      pass at 144 and 128 MHz
+                              334 ports
+Liberty             slow      665 slacks,           4.4 ps (desc_data[83] at 128 MHz,  pass at 144 and 128 MHz
+                              334 ports             desc_data[26] at 144 MHz, setup)
 ==================  ========  ====================  =================================  ===============================
 
-The three reset pins are left out of the Liberty check, for the reason given
-in section 7.2.
+The reset pins have a setup slack only, and agreed within 1.1 ps (section
+7.2).
+
+2.4 Comparison with a Base Release
+----------------------------------
+
+``make views-compare VIEWS_BASE=FOLDER`` compares the abstract and the pin
+order file of ``build/views`` with those of an earlier release's views folder
+and lists every difference: the outline, each pin's shapes, layers and
+direction, the pin order and pin places on each edge, the supply straps,
+the antenna figures and the obstructions. A difference in the outline, in a
+pin's shape, layer or place or in the pin order fails it, because the chip's
+floorplan and wiring rest on them. Antenna figures and obstructions follow
+the routing inside the block and are listed only. ``make views-compare-bad``
+shows it refusing a pin moved by one track, a pin on another layer, a wider
+box, two swapped pins and a missing file.
+
+The following table gives the comparisons made so far. The base is release
+1.2 (views run v05), and release 1.1's abstract and pin order were rebuilt
+from its layout in sign-off run s06 by ``make views-abstract``.
+
+==============================  ============================================  ========
+Views                           Differences listed                            Result
+==============================  ============================================  ========
+release 1.2 (v05), itself       none                                          pass
+release 1.2 (v06)               none                                          pass
+release 1.1 (s06 layout)        28 antenna figures of five input pins         pass
+                                (section 2.1)
+==============================  ============================================  ========
 
 3. Outline, Notch and Pins
 ==========================
@@ -335,7 +381,10 @@ which integration does not have. Each file in ``build/views/sdc`` is that SDC
 with the helper left out and every port delay written as a number, the budget
 plus the mean arrival of its clock at that corner for inputs and the budget
 less it for outputs. The arrival stands in a comment above each interface.
-The func and shift modes gave the same arrivals.
+The committed func SDC takes the ``core_clk`` period from its mode, so each
+grade's func file states its own period (6.944 or 7.8125 ns) as a number.
+The func and shift modes and both grades gave the same arrivals (views run
+v06).
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
@@ -363,13 +412,21 @@ of section 2.3 timed it so. Each arc appears twice, and the group with an
 ``test_mode``) have no arc, because the func mode holds them, and
 ``apb_penable``, ``apb_pprot`` and the constant outputs listed in the
 sign-off configuration have none either. A crossing exception that names a
-``-to`` clock is left out of the model, which can only make it tighter.
+``-to`` clock is left out of the model, which can only make it tighter. The
+reset pins carry the block's own reset bound instead of a setup arc
+(section 7.2).
+
+The model carries a minimum ``core_clk`` period of 7.743 ns at the slow
+corner on the layout of release 1.2, the same in the models written from
+both grades' SDCs (views run v06). It is longer than the 144 MHz period, so a
+chip that times release 1.2's model at 144 MHz will report it.
 
 6.1 Agreement with the Block
 ----------------------------
 
 The model agrees with the block's full timing within 4.4 ps at every AXI,
-descriptor, APB and scan port and every corner (section 2.3, views run v05),
+descriptor, APB, scan and reset port, every corner and both grades (section
+2.3, views run v06),
 against the check's tolerance of 0.02 ns. The tolerance holds because no port
 has a long net behind its pin. The model gives such a net only as a lumped pin
 capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF behind
@@ -418,25 +475,35 @@ presetn         40 ns       2 pclk cycles (5 core_clk cycles)
 7.2 Reset Timing
 ----------------
 
-Inside the block each reset is bounded to one core_clk period (7.8125 ns) from
-its pin to every synchronizer stage it reaches, without clock latency and
-without a hold check. The chip must give the path from its reset source to
-the pin the rest of that period. The following table gives the slack that the
-block's own paths leave in that bound (views run v05, committed SDC, and for
-``m_axi_aresetn`` sign-off run s06). They moved by at most 0.004 ns from
-release 1.1. For ``m_axi_aresetn`` the views' port report gives 7.128, 7.399
-and 7.550 ns, but sign-off's timing finds a longer path from that pin through
-the test-mode multiplexer ahead of the core's fabric reset synchronizer, which
-leaves the figures in the table. Release 1.1 had the same path (5.358 ns at
-the slow corner), and its notes gave the larger figures.
+Inside the block each reset is bounded to one core_clk period (6.944 ns in
+the 144 MHz grade, 7.8125 ns in the 128 MHz grade) from its pin to every
+synchronizer stage it reaches, without clock latency and without a hold
+check. The chip must give the path from its reset source to the pin the rest
+of that period. The following table gives the slack that the block's own
+paths leave in that bound at 128 MHz (views run v06, stand-alone SDC). At
+144 MHz each figure is 0.8685 ns smaller. Sign-off run s06 gave the same
+ends, within 0.015 ns.
 
-==============  ==========  ==========  ==========
-Reset           slow        typical     fast
-==============  ==========  ==========  ==========
-core_rst_n      6.424 ns    6.971 ns    7.271 ns
-m_axi_aresetn   5.356 ns    6.342 ns    6.889 ns
-presetn         6.259 ns    6.869 ns    7.200 ns
-==============  ==========  ==========  ==========
+==============  ==========  ==========  ==========  ==========================================
+Reset           slow        typical     fast        Farthest end
+==============  ==========  ==========  ==========  ==========================================
+core_rst_n      6.424 ns    6.971 ns    7.271 ns    test-mode multiplexer of the core reset
+                                                    synchronizer
+m_axi_aresetn   5.341 ns    6.332 ns    6.882 ns    test-mode multiplexer of the core's fabric
+                                                    reset synchronizer
+presetn         6.259 ns    6.869 ns    7.200 ns    ``u_apb_reset_sync.stage_2``
+==============  ==========  ==========  ==========  ==========================================
+
+The farthest end of ``core_rst_n`` and ``m_axi_aresetn`` is the bypass input
+of a reset synchronizer's test-mode multiplexer. The func mode holds
+``test_mode`` low, which blocks that input, but the bound has no ``-to`` and
+the timer ends it at the blocked input, so the figures count it. The
+``m_axi_aresetn`` pin reaches it over about 2 ns of buffers. Of the ends that
+the func mode uses, the farthest leaves 7.020 ns at the slow corner (the
+first stage of the same synchronizer), and the recovery of
+``u_fabric_reset_sync`` leaves 7.128 ns. Release
+1.1 had the same path (5.358 ns at the slow corner in sign-off run s05),
+while the views of releases 1.1 and 1.2 up to run v05 gave the 7.128 ns end.
 
 Behind the synchronizers, the reset of every register meets recovery and
 removal against its own clock. The ECO moved the core reset tree off the
@@ -451,10 +518,16 @@ recovery        1.564 ns    3.909 ns    5.210 ns
 removal         0.392 ns    0.202 ns    0.111 ns
 ==============  ==========  ==========  ==========
 
-The model gives each reset pin a setup check against its clock instead of
-this bound, and it reads 0.47 to 1.23 ns more slack than the block's full
-timing (views run v05). Those arcs must not be used to sign off the reset
-distribution; the chip bounds it with the figures above.
+The model gives each reset pin a setup check against its clock whose value
+is the block's bound, the delay from the pin to its farthest end plus the
+check there, by the input slew of the pin. A chip that bounds each reset by
+a maximum delay without clock latency, as the block does, reads the figures
+above from the model, within 1.1 ps (views run v06). Timed as an ordinary
+setup check with clock latency, the arc is pessimistic by the block's
+internal clock latency. Views up to run v05 held the setup arc that the
+model writer derives, which read 0.47 to 1.23 ns more slack than their port
+report, and 2.89 ns more than the bound of ``m_axi_aresetn`` at the slow
+corner.
 
 8. Test
 =======
@@ -518,8 +591,9 @@ The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
 * every timing figure read from the Liberty model, within 0.0044 ns of the
-  block's full timing at every AXI, descriptor, APB and scan port and not
-  valid at the reset pins,
+  block's full timing at every AXI, descriptor, APB and scan port, and at
+  the reset pins within 0.0011 ns where the chip bounds them as the block
+  does (section 7.2),
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 

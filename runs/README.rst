@@ -98,7 +98,14 @@ v04    97dd9d9    p04      built by s05, LEF and Liberty checks pass at every co
                            (within 7.4 ps)
 v05    6109cfc    e02      built by s06 from ECO 1, LEF and Liberty checks pass at every
                            corner (within 4.4 ps)
+v06    48b39f8    e02      both grades, reset pins in the Liberty check, LEF and Liberty
+                           checks pass at every corner and grade (within 4.4 ps)
 =====  =========  =======  ============================================================
+
+Run v06 is recorded in v06_views_grades.rst, with the trace of the reset
+bound of ``m_axi_aresetn`` and the comparison with release 1.2's abstract.
+Run g01, two GDS streams of one DEF that now repeat byte for byte, is
+recorded in g01_gds_repeat.rst.
 
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
 release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
