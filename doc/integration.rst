@@ -399,7 +399,8 @@ judges the block with the committed SDC.
 
 The model is one Liberty cell ``sacile_t2p`` for each corner, written from the
 routed layout and its corner SPEF in a session with that corner alone, from
-the stand-alone func SDC without its driving cells. It holds setup and hold
+the stand-alone func SDC of the 144 MHz grade without its driving cells. The
+same file serves the 128 MHz grade (section 2.1). It holds setup and hold
 checks at the inputs and clock-to-output arcs at the outputs against
 ``core_clk`` and ``pclk``, the clock pins' load and pulse-width limits, and
 the L's area.
@@ -426,8 +427,8 @@ chip that times release 1.2's model at 144 MHz will report it.
 
 The model agrees with the block's full timing within 4.4 ps at every AXI,
 descriptor, APB, scan and reset port, every corner and both grades (section
-2.3, views run v06),
-against the check's tolerance of 0.02 ns. The tolerance holds because no port
+2.3, views run v06), against the check's tolerance of 0.02 ns. The tolerance
+holds because no port
 has a long net behind its pin. The model gives such a net only as a lumped pin
 capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF behind
 the pin, and the ``pclk`` pin with its root buffer 578 um away, made the model
