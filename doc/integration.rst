@@ -35,9 +35,9 @@ agree within the tolerance at every port.
 
 ``make views`` builds every view into ``build/views`` from the final database
 (``VIEWS_FROM``, by default the flow's ``6_final``). ``make signoff`` builds
-the views of the release from its final database. The block is sold in two
-speed grades, 144 MHz and 128 MHz, which differ in the ``core_clk`` period
-alone and share one layout. The following table lists the files and the
+the views of the release from its final database. The block has two speed
+grades, 144 MHz and 128 MHz, which differ in the ``core_clk`` period alone
+and share one layout. The following table lists the files and the
 grades that each serves.
 
 =============================================  ============================================================  ==========
@@ -54,8 +54,8 @@ File                                           Content                          
 ``pins/sacile_t2p_pins.txt``                   every pin by edge in order, with position, layer and width     both
 =============================================  ============================================================  ==========
 
-Every view of the layout is common to the two grades, because the layout is
-one. The period enters only the functional constraints, as the ``core_clk``
+Every view of the layout is common to the two grades, because both use the
+same layout. The period enters only the functional constraints, as the ``core_clk``
 period and as the one-period bound of the crossings and resets, so the func
 SDC is written once for each grade (``GRADE`` is 144 or 128). In the shift
 mode both clocks carry the tester's 40 ns clock in either grade. The timing
@@ -73,8 +73,8 @@ filler cells, which hold no device. The kit names its fast SRAM views at
 
 The pin order file of views run v05 is identical to that of release 1.1 (views
 run v04), and the abstract differs from release 1.1's only in the antenna
-figures of five input pins (``make views-compare``, section 2.4). Pin shapes, layers, obstructions and the outline
-are unchanged. The port buffers of four APB inputs are among the weak data
+figures of five input pins (``make views-compare``, section 2.4). Pin
+shapes, layers, obstructions and the outline are unchanged. The port buffers of four APB inputs are among the weak data
 drivers that the ECO resized where they stand (``sg13g2_buf_1`` to
 ``sg13g2_buf_2``), which raises their gate area, and the port nets of three of
 them were routed again. The port net of ``scan_in[12]`` was routed again with
@@ -171,8 +171,8 @@ order file of ``build/views`` with those of an earlier release's views folder
 and lists every difference: the outline, each pin's shapes, layers and
 direction, the pin order and pin places on each edge, the supply straps,
 the antenna figures and the obstructions. A difference in the outline, in a
-pin's shape, layer or place or in the pin order fails it, because the chip's
-floorplan and wiring rest on them. Antenna figures and obstructions follow
+pin's direction, shape, layer or place, in a supply strap or in the pin order
+fails it, because the chip's floorplan and wiring rest on them. Antenna figures and obstructions follow
 the routing inside the block and are listed only. ``make views-compare-bad``
 shows it refusing a pin moved by one track, a pin on another layer, a wider
 box, two swapped pins and a missing file.
