@@ -239,10 +239,11 @@ views-check-bad: $(VIEW_LEF) $(call view_lib,slow) $(VIEWS_WORK)/block_$(BAD_GRA
 # =============================================================================
 # Abstract against a base release
 # =============================================================================
-# VIEWS_BASE names the views folder of the base release. Only the outline,
-# the pin shapes and places and the pin order fail the comparison; antenna
-# figures and obstructions are listed. The views of VIEWS are read as they
-# stand, so that a finished release is never built again by this target.
+# VIEWS_BASE names the views folder of the base release. A change of the
+# outline, of a pin or supply strap or of the pin order fails the comparison,
+# while antenna figures and obstructions are only listed. The views of VIEWS
+# are read as they stand, so that this target never builds a finished
+# release again.
 VIEWS_BASE        ?=
 VIEWS_COMPARE_LOG ?= $(VIEWS)/checks/compare.log
 
