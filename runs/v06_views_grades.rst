@@ -146,7 +146,10 @@ failed, as it must, against a base folder holding a copy with ``desc_valid``
 moved by 0.48 um and two south pins swapped (5 differences listed).
 
 The whole build took 80 s on CPUs 8 to 11 with four jobs, the first build
-76 s.
+76 s. A second build with the scripts of commit c711717, which changed only
+comments, wrote the same Liberty, SDC, LEF, pin order, SPEF and netlist
+files byte for byte in 78 s, and ``make views-check-bad``, ``make
+views-compare-bad`` and the comparison with v05 passed on it again.
 
 Open
 ====
