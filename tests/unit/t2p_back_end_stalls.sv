@@ -9,75 +9,73 @@ module t2p_back_end_stalls #(
 );
 
   // ===========================================================================
-  // Phases in the order the unit test runs them
+  // Phases, named by the test and kept in the order they first run
   // ===========================================================================
-  localparam int    PHASES = 7;
-  localparam string PHASE_NAME [PHASES] = '{"one layer, in order", "five layers, in order", "one layer, out of order",
-                                            "five layers, out of order", "five layers, desc_ready 90 %",
-                                            "five layers, after a stall", "one layer, pairs of one, after a stall"};
+  localparam int PHASES = 16;
+
+  string phase_names [$];
+
+  function automatic int phase_index(input string name);
+    foreach (phase_names[p]) if (phase_names[p] == name) return p;
+    if (phase_names.size() == PHASES) $fatal(1, "[stalls] more than %0d phases", PHASES);
+    phase_names.push_back(name);
+    return phase_names.size() - 1;
+  endfunction
 
   // ===========================================================================
   // Causes, in the order of the table
   // ===========================================================================
-  localparam int NONE_OFFERED      = 0;
-  localparam int UNMEASURED        = 1;
-  localparam int NO_OWNER          = 2;
-  localparam int OWN_ALT_MOVING    = 3;
-  localparam int OWN_ALT_FIFO      = 4;
-  localparam int OWN_ALT_RB        = 5;
-  localparam int OWN_LATE          = 6;
-  localparam int OWN_CHUNK_RELEASE = 7;
-  localparam int OWN_CHUNK_ARB     = 8;
-  localparam int OWN_CHUNK_POOL    = 9;
-  localparam int OWN_BANK          = 10;
-  localparam int OTHER_ALT         = 11;
-  localparam int OTHER_LATE        = 12;
-  localparam int OTHER_CHUNK_ARB   = 13;
-  localparam int OTHER_CHUNK_POOL  = 14;
-  localparam int OTHER_BANK        = 15;
-  localparam int RB_FIRST          = 16;
-  localparam int RB_NONE           = 28;
-  localparam int UNCLASSIFIED      = 29;
-  localparam int CAUSES            = 30;
+  localparam int NONE_OFFERED     = 0;
+  localparam int UNMEASURED       = 1;
+  localparam int NO_OWNER         = 2;
+  localparam int OWN_LATE         = 3;
+  localparam int OWN_EMPTY        = 4;
+  localparam int OWN_CHUNK_ARB    = 5;
+  localparam int OWN_CHUNK_POOL   = 6;
+  localparam int OWN_NO_REQUEST   = 7;
+  localparam int OWN_BANK         = 8;
+  localparam int OTHER_LATE       = 9;
+  localparam int OTHER_CHUNK_ARB  = 10;
+  localparam int OTHER_CHUNK_POOL = 11;
+  localparam int OTHER_BANK       = 12;
+  localparam int RB_FIRST         = 13;
+  localparam int RB_LAST          = 24;
+  localparam int UNCLASSIFIED     = 25;
+  localparam int CAUSES           = 26;
 
   localparam string CAUSE_KEY [CAUSES] = '{
     "none_offered", "unmeasured", "no_owner",
-    "own_alt_moving", "own_alt_fifo", "own_alt_rb", "own_late",
-    "own_chunk_release", "own_chunk_arb", "own_chunk_pool", "own_bank",
-    "other_alt", "other_late", "other_chunk_arb", "other_chunk_pool", "other_bank",
+    "own_late", "own_empty", "own_chunk_arb", "own_chunk_pool", "own_no_request", "own_bank",
+    "other_late", "other_chunk_arb", "other_chunk_pool", "other_bank",
     "rb_end_stage", "rb_sweep", "rb_end_sweep", "rb_slot_ready", "rb_slot_store", "rb_slot_table", "rb_slot_drain",
-    "rb_groups", "rb_pass", "rb_direct_ready", "rb_direct_list", "rb_direct_end", "rb_none",
+    "rb_groups", "rb_pass", "rb_direct_ready", "rb_direct_list", "rb_direct_end",
     "unclassified"};
   localparam string CAUSE_TEXT [CAUSES] = '{
     "no record offered",
     "only a record outside the measured frame taken",
     "no owner known",
-    "buffered owner granted every other cycle, release draining",
-    "buffered owner granted every other cycle, release in read latency",
-    "buffered owner granted every other cycle, release buffer full",
-    "buffered owner, record just arrived",
-    "buffered owner, chunk full, no new chunk while releasing",
-    "buffered owner, chunk full, chunk went to another decoder",
-    "buffered owner, no free chunk",
-    "buffered owner, bank write conflict",
-    "owner has no record, other decoder granted every other cycle",
+    "owner's record just arrived, no bank slot held",
+    "owner's list empties, no chunk in that cycle",
+    "owner needs a chunk, the chunk went to another decoder",
+    "owner needs a chunk, none free",
+    "owner at its precinct end with nothing buffered, no chunk asked",
+    "owner lost its bank to another writer",
     "owner has no record, other decoder's record just arrived",
     "owner has no record, other decoder's chunk went elsewhere",
     "owner has no record, no free chunk for other decoder",
     "owner has no record, other decoder lost its bank",
-    "release buffer full, queue: precinct end in head/tail stage",
-    "release buffer full, queue: sweep of the closing precinct",
-    "release buffer full, queue: precinct end waits for previous sweep",
-    "release buffer full, queue: release slots full, desc_ready low",
-    "release buffer full, queue: release slots full, store bank conflict",
-    "release buffer full, queue: release slots full, table port conflict",
-    "release buffer full, queue: release slots full, drain walking",
-    "release buffer full, queue: allocator short of groups",
-    "release buffer full, queue: next-precinct record in stage",
-    "release buffer full, queue: straight record, drain output full",
-    "release buffer full, queue: straight record, drain sending a list",
-    "release buffer full, queue: straight record, drain at frame end",
-    "release buffer full, no queue refusal seen",
+    "queue: precinct end in head/tail stage",
+    "queue: sweep of the closing precinct",
+    "queue: precinct end waits for previous sweep",
+    "queue: release slots full, desc_ready low",
+    "queue: release slots full, store bank conflict",
+    "queue: release slots full, table port conflict",
+    "queue: release slots full, drain walking",
+    "queue: allocator short of groups",
+    "queue: next-precinct record in stage",
+    "queue: straight record, drain output full",
+    "queue: straight record, drain sending a list",
+    "queue: straight record, drain at frame end",
     "unclassified"};
 
   // queue refusal reasons, offsets from RB_FIRST
@@ -94,7 +92,6 @@ module t2p_back_end_stalls #(
   localparam int Q_DIRECT_LIST   = 10;
   localparam int Q_DIRECT_END    = 11;
   localparam int Q_UNKNOWN       = -1;
-  localparam int Q_NONE          = -2;
 
   // ===========================================================================
   // Options
@@ -174,36 +171,25 @@ module t2p_back_end_stalls #(
 
   // state of the previous cycle, which set this cycle's rec_ready
   logic [N-1:0] was_valid;
-  logic [N-1:0] was_taken;
-  logic [N-1:0] was_bypass_next;
   logic [N-1:0] was_space_next;
   logic [N-1:0] was_write_cand;
   logic [N-1:0] was_granted;
-  logic [N-1:0] was_push_from;
+  logic [N-1:0] was_empty_now;
   logic [N-1:0] was_need_chunk;
   logic [N-1:0] was_is_owner;
+  logic [N-1:0] was_count_zero;
   logic [4:0]   was_free_count;
   logic         was_alloc_any;
-  logic         was_push_rob;
-  logic         was_fifo_empty;
-  logic [2:0]   was_rb_count;
-  int           last_refusal;
-  int           refusal_then;
+  logic         was_bypass_room;
 
   // first matching write-path reason of decoder d in the previous cycle
   function automatic int write_reason(input int d, input bit owner);
     if (!was_valid[d]) return owner ? OWN_LATE : OTHER_LATE;
-    if (was_taken[d]) begin
-      if (!owner) return OTHER_ALT;
-      if (was_push_rob) return OWN_ALT_MOVING;
-      if (was_rb_count == 3'd5) return OWN_ALT_RB;
-      if (was_fifo_empty) return OWN_ALT_FIFO;
-      return UNCLASSIFIED;
-    end
     if (!was_space_next[d]) begin
-      if (was_push_from[d]) return owner ? OWN_CHUNK_RELEASE : UNCLASSIFIED;
+      if (was_empty_now[d]) return owner ? OWN_EMPTY : UNCLASSIFIED;
       if (was_need_chunk[d]) return owner ? OWN_CHUNK_ARB : OTHER_CHUNK_ARB;
       if (!was_alloc_any || (was_free_count < 5'd2 && !was_is_owner[d])) return owner ? OWN_CHUNK_POOL : OTHER_CHUNK_POOL;
+      if (was_is_owner[d] && was_count_zero[d] && was_bypass_room) return owner ? OWN_NO_REQUEST : UNCLASSIFIED;
       return UNCLASSIFIED;
     end
     if (was_write_cand[d] && !was_granted[d]) return owner ? OWN_BANK : OTHER_BANK;
@@ -228,11 +214,11 @@ module t2p_back_end_stalls #(
     if (!t2p_back_end_tb.u_merge.own_valid) return unless_dropped(NO_OWNER);
     owner = int'(t2p_back_end_tb.u_merge.own_dec);
 
+    // an owner with nothing buffered and no bypass room spills into the
+    // reorder buffer, so its record is judged on the write path too
     if (offered[owner]) begin
       if (was_granted[owner]) return UNCLASSIFIED;
-      if (!was_bypass_next[owner]) return unless_dropped(write_reason(owner, 1'b1));
-      if (was_rb_count <= 3'd3 || refusal_then == Q_UNKNOWN) return UNCLASSIFIED;
-      return unless_dropped(refusal_then == Q_NONE ? RB_NONE : RB_FIRST + refusal_then);
+      return unless_dropped(write_reason(owner, 1'b1));
     end
 
     best = UNCLASSIFIED;
@@ -252,6 +238,7 @@ module t2p_back_end_stalls #(
   longint       held_last;
   longint       held_accepted;
   int           held_round;
+  int           held_phase;
   int           phase_count;
   bit           phase_open;
   int           refusals [PHASES][CAUSES];
@@ -260,9 +247,7 @@ module t2p_back_end_stalls #(
   initial begin
     phase_open   = 0;
     phase_count  = 0;
-    last_refusal = Q_NONE;
     was_valid    = '0;
-    was_taken    = '0;
     was_granted  = '0;
   end
 
@@ -283,6 +268,7 @@ module t2p_back_end_stalls #(
         held_last     = t2p_back_end_tb.window_last;
         held_accepted = t2p_back_end_tb.window_accepted;
         held_round    = t2p_back_end_tb.round;
+        held_phase    = phase_index(t2p_back_end_tb.phase_name);
         phase_open    = 1;
       end else if (phase_open) begin
         close_phase();
@@ -309,7 +295,7 @@ module t2p_back_end_stalls #(
         held = 0;
         for (int d = 0; d < N; d++) held += int'(t2p_back_end_tb.u_merge.cnt_buf[d]);
         $display("STALLEND %s, round %0d: %0d records arrived, %0d accepted, %0d waiting at the decoders, %s",
-                 PHASE_NAME[phase_count % PHASES], t2p_back_end_tb.round,
+                 t2p_back_end_tb.phase_name, t2p_back_end_tb.round,
                  t2p_back_end_tb.plan_record.size() - t2p_back_end_tb.arrival_left, t2p_back_end_tb.accepted,
                  t2p_back_end_tb.plan_record.size() - t2p_back_end_tb.arrival_left - t2p_back_end_tb.accepted,
                  $sformatf("%0d in the reorder buffer, %0d in the return FIFOs, %0d in the release buffer, %s",
@@ -318,13 +304,12 @@ module t2p_back_end_stalls #(
                            $sformatf("%0d descriptors out", t2p_back_end_tb.received)));
       end
 
-      refusal_then = last_refusal;
       cause = measured == 0 ? classify(offered, unmeasured) : -1;
       log.push_back('{t2p_back_end_tb.cycle, measured, end_only, t2p_back_end_tb.desc_ready, cause});
       if (trace)
         $display({"[stalls] cycle %0d phase %0d offered %b ready %b taken %b owner %0d buffered %0d readable %0d",
                   " fifo %0d inflight %0d rb %0d mq_ready %b push %b/%b end %b %s"},
-                 t2p_back_end_tb.cycle, phase_count % PHASES, offered, t2p_back_end_tb.rec_ready, taken,
+                 t2p_back_end_tb.cycle, phase_index(t2p_back_end_tb.phase_name), offered, t2p_back_end_tb.rec_ready, taken,
                  t2p_back_end_tb.u_merge.own_dec,
                  t2p_back_end_tb.u_merge.cnt_buf[t2p_back_end_tb.u_merge.own_dec],
                  t2p_back_end_tb.u_merge.cnt_avail[t2p_back_end_tb.u_merge.own_dec],
@@ -336,30 +321,26 @@ module t2p_back_end_stalls #(
 
       if (t2p_back_end_tb.mq_valid && !t2p_back_end_tb.mq_ready) begin
         reason       = queue_reason();
-        last_refusal = reason;
         if (reason == Q_UNKNOWN) begin
           unknown_refusals++;
           if (unknown_refusals <= 20)
             $display("[stalls] queue refusal of unknown reason, cycle %0d", t2p_back_end_tb.cycle);
         end else begin
-          refusals[phase_count % PHASES][RB_FIRST + reason]++;
+          refusals[phase_index(t2p_back_end_tb.phase_name)][RB_FIRST + reason]++;
         end
       end
 
       was_valid       = t2p_back_end_tb.rec_valid;
-      was_taken       = taken;
-      was_bypass_next = t2p_back_end_tb.u_merge.bypass_next;
       was_space_next  = t2p_back_end_tb.u_merge.space_next;
       was_write_cand  = t2p_back_end_tb.u_merge.write_cand;
       was_granted     = t2p_back_end_tb.u_merge.grant_write | t2p_back_end_tb.u_merge.grant_bypass;
-      was_rb_count    = t2p_back_end_tb.u_merge.rb_count;
-      was_push_from   = t2p_back_end_tb.u_merge.push_from;
+      was_empty_now   = t2p_back_end_tb.u_merge.empty_now;
       was_need_chunk  = t2p_back_end_tb.u_merge.need_chunk;
       was_is_owner    = t2p_back_end_tb.u_merge.is_owner;
       was_free_count  = t2p_back_end_tb.u_merge.free_count;
       was_alloc_any   = t2p_back_end_tb.u_merge.alloc_any;
-      was_push_rob    = t2p_back_end_tb.u_merge.push_rob;
-      was_fifo_empty  = t2p_back_end_tb.u_merge.rf_count[t2p_back_end_tb.u_merge.main_sel] == '0;
+      was_bypass_room = t2p_back_end_tb.u_merge.bypass_room;
+      for (int d = 0; d < N; d++) was_count_zero[d] = t2p_back_end_tb.u_merge.cnt_buf[d] == '0;
     end
   end
 
@@ -388,7 +369,7 @@ module t2p_back_end_stalls #(
     int     count [CAUSES];
     real    rate;
 
-    phase = phase_count % PHASES;
+    phase = held_phase;
     foreach (count[c]) count[c] = 0;
     window   = 0;
     accepted = 0;
@@ -408,7 +389,7 @@ module t2p_back_end_stalls #(
         if (log[i].cause == UNCLASSIFIED) begin
           unclassified++;
           if (unclassified <= 20)
-            $display("[stalls] unclassified cycle %0d in %s, round %0d", log[i].cycle, PHASE_NAME[phase], held_round);
+            $display("[stalls] unclassified cycle %0d in %s, round %0d", log[i].cycle, phase_names[phase], held_round);
         end
       end
       if (log[i].measured > 1) extra += log[i].measured - 1;
@@ -417,14 +398,14 @@ module t2p_back_end_stalls #(
 
     if (accepted != held_accepted || window != held_last - held_first + 1 || window - accepted != idle - extra) begin
       mismatches++;
-      $display("[stalls] %s round %0d: %0d accepted over %0d cycles, the test counted %0d over %0d", PHASE_NAME[phase],
+      $display("[stalls] %s round %0d: %0d accepted over %0d cycles, the test counted %0d over %0d", phase_names[phase],
                held_round, accepted, window, held_accepted, held_last - held_first + 1);
     end
-    $display("STALLRATE %s: %.3f records per cycle over %0d records, round %0d", PHASE_NAME[phase], rate, accepted,
+    $display("STALLRATE %s: %.3f records per cycle over %0d records, round %0d", phase_names[phase], rate, accepted,
              held_round);
 
     foreach (count[c])
-      if (count[c] != 0) $fdisplay(csv, "%0d,\"%s\",%0d,%0d,%0d,%0d,%s,%0d", held_round, PHASE_NAME[phase], window,
+      if (count[c] != 0) $fdisplay(csv, "%0d,\"%s\",%0d,%0d,%0d,%0d,%s,%0d", held_round, phase_names[phase], window,
                                    accepted, idle, extra, CAUSE_KEY[c], count[c]);
     total_window[phase]   += window;
     total_accepted[phase] += accepted;
@@ -472,9 +453,9 @@ module t2p_back_end_stalls #(
     $fdisplay(table_file, "Written by tests/unit/t2p_back_end_stalls.sv (make unit-stalls). An idle cycle lies in the");
     $fdisplay(table_file, "phase's window and takes no measured record. Extra counts the records beyond the first");
     $fdisplay(table_file, "taken in one cycle, and lost = window - accepted = idle - extra.");
-    for (int p = 0; p < PHASES; p++) begin
+    foreach (phase_names[p]) begin
       $fdisplay(table_file, "");
-      $fdisplay(table_file, "%s: window %0d, accepted %0d, idle %0d, extra %0d, lost %0d", PHASE_NAME[p],
+      $fdisplay(table_file, "%s: window %0d, accepted %0d, idle %0d, extra %0d, lost %0d", phase_names[p],
                 total_window[p], total_accepted[p], total_idle[p], total_extra[p], total_window[p] - total_accepted[p]);
       row = {"  ", pad("rate", 72)};
       for (int r = 0; r < rounds_seen; r++) row = {row, $sformatf(" %6.3f", round_rate[p][r])};
@@ -497,7 +478,7 @@ module t2p_back_end_stalls #(
       end
       row = "  queue refusal cycles (mq_valid, not mq_ready) over the whole phase, all rounds:";
       sum = 0;
-      for (int c = RB_FIRST; c <= RB_NONE; c++) begin
+      for (int c = RB_FIRST; c <= RB_LAST; c++) begin
         if (refusals[p][c] == 0) continue;
         row = {row, sum == 0 ? " " : ", ", $sformatf("%s %0d", CAUSE_KEY[c].substr(3, CAUSE_KEY[c].len() - 1),
                                                      refusals[p][c])};

@@ -429,6 +429,7 @@ module t2p_back_end_tb;
   longint  window_accepted;
   longint  window_first;
   longint  window_last;
+  string   phase_name;
 
   // Next arrival: the next record of one of the first 'window' precincts that
   // still have records to send, so a window of 1 is codestream order. A
@@ -586,6 +587,7 @@ module t2p_back_end_tb;
     real    rate;
 
     foreach (prec_first[p]) next_record.push_back(0);
+    phase_name        = name;
     window            = arrival_window;
     gap_left          = 0;
     ready_pct         = tier1_pct;
