@@ -352,12 +352,21 @@ findings.
        only buffered record sits in a chunk's last entry while the pool is
        short.
      - minor
-     - An assertion (a_empty_alone) now states the rule in the merge. A
-       phase that fills the chunk pool (five layers, chunk pool full) was
-       added to the ECO's unit test and empties the pool, but still does not
-       reach the case: the mutant survives, and the row stays open.
-     - ECO copy of the back-end unit test, phase five layers, chunk pool
-       full (no rate judgement, descriptors checked).
+     - An assertion (a_empty_alone) states the rule in the merge. The unit
+       test now checks in every cycle that each chunk is either free or in
+       exactly one decoder's list, and that the pool is whole at the end of
+       every phase. Its phase five layers, last entry alone holds a
+       decoder's next record back while its tail chunk is full and more
+       than one record is left in its list, so that an owner releases its
+       last record in the cycle its next record asks for a chunk. The phase
+       reaches that case in 8 cycles over its four rounds at seed 1. With
+       the guard removed (stuck at 1) on a copy of the merge, the test fails
+       in that phase (chunk 12 neither free nor in a list, and
+       a_empty_alone), while the test before this phase passed the same
+       copy. With the guard inverted or stuck at 0 no decoder takes a
+       chunk, and six phases fall below their floors (0.558 to 0.940).
+     - Unit test, phase five layers, last entry alone (fails unless the
+       case is reached), and the per-cycle chunk check in every phase.
    * - DR-34
      - Fewer records take the bypass: the next owner's first record is
        written into the reorder buffer while the current owner's end record

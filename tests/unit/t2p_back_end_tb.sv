@@ -15,6 +15,7 @@ module t2p_back_end_tb;
   localparam real PERIOD_NS    = 7.8125;
   localparam int  HANG_CYCLES  = 20000;
   localparam int  PHASE_CYCLES = 200000;
+  localparam int  CHUNKS       = 16;
 
   // ===========================================================================
   // Clock, reset and stamp
@@ -241,7 +242,8 @@ module t2p_back_end_tb;
     "five layers, desc_ready 90 %"           : 1.000,
     "five layers, after a stall"             : 1.000,
     "one layer, pairs of one, after a stall" : 1.000,
-    "five layers, chunk pool full"           : 0.000
+    "five layers, chunk pool full"           : 0.000,
+    "five layers, last entry alone"          : 0.000
   };
 
   // A phase that misses its floor can be listed here with the lowest rate it
@@ -450,6 +452,20 @@ module t2p_back_end_tb;
     return open[$urandom_range(open.size() - 1, 0)];
   endfunction
 
+  // With hold_last set, a decoder whose tail chunk is full and whose next
+  // record is not yet presented gets that record only in the cycle in which a
+  // single record is left in its list. An owner then releases its last record
+  // in the cycle its next one asks for a chunk, which is the case that the
+  // pool's empty-list guard is for. A presented record is never withdrawn.
+  bit      hold_last;
+  longint  guard_cases;
+
+  function automatic bit arrives_late(input int d);
+    if (!hold_last || (rec_valid[d] && !rec_ready[d])) return 1'b0;
+    if (!u_merge.has_chunk[d] || !u_merge.wr_off[d][6]) return 1'b0;
+    return u_merge.cnt_buf[d] - 11'(u_merge.push_from[d]) >= 11'd2;
+  endfunction
+
   always @(posedge clk) begin
     int p;
     int index;
@@ -488,7 +504,7 @@ module t2p_back_end_tb;
       end
     end
     for (int d = 0; d < N; d++) begin
-      rec_valid[d] <= rst_n && source[d].size() != 0;
+      rec_valid[d] <= rst_n && source[d].size() != 0 && !arrives_late(d);
       rec_data[d]  <= source[d].size() != 0 ? source[d][0] : '0;
     end
     bprec_valid <= rst_n && prec_queue.size() != 0;
@@ -632,6 +648,9 @@ module t2p_back_end_tb;
       end
     end
     repeat (20) @(posedge clk);
+    if (u_merge.free_count != 5'(CHUNKS) || u_merge.has_chunk != '0)
+      fail($sformatf("%s: %0d chunks free at the end, decoders holding chunks %b", name, u_merge.free_count,
+                     u_merge.has_chunk));
     if (frames_done != frames_before + frame_bases.size())
       fail($sformatf("%s: %0d frame ends for %0d frames", name, frames_done - frames_before, frame_bases.size()));
     foreach (expect_desc[key])
@@ -735,6 +754,20 @@ module t2p_back_end_tb;
       plan_frame(24, 5, 80, 70, 0, 1);
       run_phase("five layers, chunk pool full", 4, 2500, 100, 0);
     end
+
+    // The pool phase again, with each decoder's next record held back while
+    // its tail chunk is full and more than one record is left in its list
+    guard_cases = 0;
+    hold_last   = 1;
+    for (round = 1; round <= rounds; round++) begin
+      clear_plan();
+      plan_frame(24, 5, 80, 70, 0, 1);
+      run_phase("five layers, last entry alone", 4, 2500, 100, 0);
+    end
+    hold_last = 0;
+    $display("[unit] five layers, last entry alone: %0d cycles in which a list that empties has a record asking for a chunk",
+             guard_cases);
+    if (guard_cases == 0) fail("five layers, last entry alone: the empty-list guard of the chunk pool was not reached");
     judge();
 
     $display("[unit] %0d records accepted in all, %0d listed misses", accepted_total, misses);
@@ -748,6 +781,46 @@ module t2p_back_end_tb;
     fail("watchdog");
     $display("UNIT FAIL (%0d errors)", errors);
     $finish;
+  end
+
+  // ===========================================================================
+  // Chunk pool: every chunk is free or in exactly one decoder's list
+  // ===========================================================================
+  // Placed after the other processes, so that their random streams and the
+  // phases' plans stay as they were.
+  always @(posedge clk) begin
+    int holder [CHUNKS];
+    int chunk;
+    bit reached;
+    if (rst_n) begin
+      foreach (holder[c]) holder[c] = -1;
+      for (int d = 0; d < N; d++) begin
+        if (!u_merge.has_chunk[d]) continue;
+        chunk   = int'(u_merge.rel_c[d]);
+        reached = 0;
+        for (int k = 0; k < CHUNKS && !reached; k++) begin
+          if (holder[chunk] >= 0)
+            fail($sformatf("cycle %0d: chunk %0d in the lists of decoders %0d and %0d", cycle, chunk, holder[chunk], d));
+          holder[chunk] = d;
+          reached       = chunk == int'(u_merge.tail_c[d]);
+          chunk         = int'(u_merge.next_chunk[chunk]);
+        end
+        if (!reached) fail($sformatf("cycle %0d: list of decoder %0d does not reach its tail chunk", cycle, d));
+      end
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (u_merge.chunk_free[c] && holder[c] >= 0)
+          fail($sformatf("cycle %0d: free chunk %0d in the list of decoder %0d", cycle, c, holder[c]));
+        if (!u_merge.chunk_free[c] && holder[c] < 0)
+          fail($sformatf("cycle %0d: chunk %0d neither free nor in a list", cycle, c));
+      end
+    end
+  end
+
+  // cases that reach the pool's empty-list guard
+  always @(posedge clk) begin
+    if (rst_n)
+      for (int d = 0; d < N; d++)
+        if (rec_valid[d] && u_merge.empty_now[d] && u_merge.full_after[d] && u_merge.alloc_any) guard_cases++;
   end
 
 endmodule
