@@ -149,10 +149,45 @@ gives the write path of release 1.2. Over seeds 1 to 30 the phase after a
 stall reads 0.995 or 0.996 in 9 seeds, and every other phase 1.000 or more:
 a record that arrives at a decoder that holds no bank grant waits one cycle,
 which a later cycle with two records taken makes up, except at the end of the
-measured window. The ECO's copy of the test adds a phase that
-holds ``desc_ready`` low until the reorder buffer has no free chunk. It checks
-every descriptor, and its rate, which then shows the recovery of the whole
-back end, is not judged.
+measured window.
+
+With the reorder buffer out of free chunks the merge runs at the drain's pace
+and a little below it. A chunk returns to the pool only when every record in
+it has been released, and while no chunk is free only the owner can take the
+next one, so a record enters the pool only after the owner's release has
+emptied a whole chunk. An entry of the pool either holds a record, lies in a
+free chunk, or holds none in a chunk that a list keeps: the released entries of
+the list's release chunk and the unwritten entries of its tail chunk, at most
+2 x 64 per decoder. Over a window of W cycles in which the merge releases S
+records into the release buffer, the records it takes are S plus the change in
+records held in the pool. The pool holds at most 1,024 records at the start,
+and at least 1,024 - 128 N when the window ends with no free chunk, so the
+merge takes at least
+
+    (S - 128 N) / W records a cycle    (N = 4 decoders: S - 512).
+
+Over long windows the held records stop changing and the merge takes what it
+releases, which the drain sets. The shortfall is the space that the lists
+leave partly used after the stall, when every chunk was full: in a trace of
+run u01 it grew to about 250 entries within 800 cycles of the stall and then
+stayed. The
+unit test's pool phase holds ``desc_ready`` low for 2,500 cycles with four
+precincts open and measures from the first record taken after the stall to
+the last cycle that ends with no free chunk. The following table gives its
+figures at seed 1 (run u01).
+
+=====  ======  ========  ========  ========  =============
+Round  Cycles  Released  Taken     Floor     Full window
+=====  ======  ========  ========  ========  =============
+1      1,442   0.797     0.641     0.442     0.626
+2      1,260   0.798     0.702     0.391     0.649
+3      1,220   0.779     0.615     0.359     0.592
+4      1,382   0.800     0.639     0.430     0.693
+=====  ======  ========  ========  ========  =============
+
+The full-window rate runs to the last record taken, when the lists empty and
+the pool drains, and it is not judged. The test also checks in every cycle
+with no free chunk that at most 128 N entries hold no record.
 
 4. Back End
 ===========

@@ -45,8 +45,10 @@ Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
 e02_eco1_stage.rst with the trials that led to it; its overflow is that of
 release 1.1's global routing, which the ECO keeps. Run e01, the cause of
 every idle merge cycle of the back end's unit test, is recorded in
-e01_merge_stall_causes.rst, and runs t01 and t02, the timing traces of the
-layouts of releases 1.1 and 1.2, in t01_t02_timing_trace.rst.
+e01_merge_stall_causes.rst. Run u01, the same monitor on the folded merge of
+release 2.0 and the merge's rate with the chunk pool exhausted, is recorded in
+u01_pool_recovery.rst. Runs t01 and t02, the timing traces of the
+layouts of releases 1.1 and 1.2, are recorded in t01_t02_timing_trace.rst.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,

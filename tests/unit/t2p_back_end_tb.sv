@@ -460,6 +460,18 @@ module t2p_back_end_tb;
   bit      hold_last;
   longint  guard_cases;
 
+  // Pool phase: records taken and released from the first record taken after
+  // the stall up to the last cycle that ends with no free chunk
+  localparam int POOL_SLACK = 2 * 64 * N;
+
+  bit      pool_window;
+  longint  pool_first;
+  longint  pool_taken;
+  longint  pool_released;
+  longint  full_last;
+  longint  full_taken;
+  longint  full_released;
+
   function automatic bit arrives_late(input int d);
     if (!hold_last || (rec_valid[d] && !rec_ready[d])) return 1'b0;
     if (!u_merge.has_chunk[d] || !u_merge.wr_off[d][6]) return 1'b0;
@@ -615,6 +627,10 @@ module t2p_back_end_tb;
     window_accepted   = 0;
     window_first      = -1;
     window_stop       = -1;
+    pool_first        = -1;
+    pool_taken        = 0;
+    pool_released     = 0;
+    full_last         = -1;
     straight          = 0;
     queued            = 0;
     sweep_words       = 0;
@@ -663,6 +679,31 @@ module t2p_back_end_tb;
              name, plan_prec.size(), accepted, straight, queued, received, sweep_words, table_reads);
     $display("RATE %s: %.3f records per cycle over %0d records, round %0d", name, rate, window_accepted, round);
     if (!lowest.exists(name) || rate < lowest[name]) lowest[name] = rate;
+    if (pool_window) judge_pool(name);
+  endtask
+
+  // With no free chunk, each decoder's list leaves at most its release
+  // chunk's released entries and its tail chunk's unwritten entries empty, so
+  // at most POOL_SLACK entries of the pool hold no record. Over a window that
+  // ends with no free chunk, the merge therefore takes at least the records it
+  // released less POOL_SLACK.
+  task automatic judge_pool(input string name);
+    longint cycles;
+    real    rate;
+    real    floor;
+    if (pool_first != window_first) fail($sformatf("%s: pool window opens at %0d, the phase's at %0d", name, pool_first,
+                                                   window_first));
+    if (full_last < pool_first) begin
+      fail($sformatf("%s: no cycle without a free chunk after the stall", name));
+      return;
+    end
+    cycles = full_last - pool_first + 1;
+    rate   = real'(full_taken) / real'(cycles);
+    floor  = real'(full_released - POOL_SLACK) / real'(cycles);
+    $display("POOL %s: %.3f records per cycle taken and %.3f released over %0d cycles, derived floor %.3f, round %0d",
+             name, rate, real'(full_released) / real'(cycles), cycles, floor, round);
+    if (rate < floor) fail($sformatf("%s: %.3f records per cycle with the pool full, below its derived floor of %.3f",
+                                     name, rate, floor));
   endtask
 
   // A phase's lowest rate over the rounds is held to its floor unless the
@@ -749,11 +790,13 @@ module t2p_back_end_tb;
     // Run the pool phase after the rounds, so that the other phases keep the
     // plans they had before it was added. Four decoders send at once through a
     // stall of 2,500 cycles, which leaves the reorder buffer without a free chunk.
+    pool_window = 1;
     for (round = 1; round <= rounds; round++) begin
       clear_plan();
       plan_frame(24, 5, 80, 70, 0, 1);
       run_phase("five layers, chunk pool full", 4, 2500, 100, 0);
     end
+    pool_window = 0;
 
     // The pool phase again, with each decoder's next record held back while
     // its tail chunk is full and more than one record is left in its list
@@ -821,6 +864,31 @@ module t2p_back_end_tb;
     if (rst_n)
       for (int d = 0; d < N; d++)
         if (rec_valid[d] && u_merge.empty_now[d] && u_merge.full_after[d] && u_merge.alloc_any) guard_cases++;
+  end
+
+
+  // Sampled between the edges. The window is closed before the cycle's own
+  // transfers are added, so that it ends in a state with no free chunk.
+  always @(negedge clk) begin
+    int occupied;
+    if (rst_n && u_merge.chunk_free == '0) begin
+      occupied = 0;
+      for (int d = 0; d < N; d++) occupied += int'(u_merge.cnt_buf[d]);
+      if (CHUNKS * 64 - occupied > POOL_SLACK)
+        fail($sformatf("cycle %0d: %0d pool entries hold no record with no chunk free", cycle, CHUNKS * 64 - occupied));
+      if (pool_window && pool_first >= 0) begin
+        full_last     = cycle - 1;
+        full_taken    = pool_taken;
+        full_released = pool_released;
+      end
+    end
+    if (rst_n && pool_window && stall_to >= 0 && cycle >= stall_to) begin
+      if (pool_first < 0 && (rec_valid & rec_ready) != '0) pool_first = cycle;
+      if (pool_first >= 0) begin
+        pool_taken    += $countones(rec_valid & rec_ready);
+        pool_released += longint'(u_merge.push);
+      end
+    end
   end
 
 endmodule
