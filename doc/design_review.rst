@@ -309,6 +309,24 @@ the same columns as the table above.
        and a COD or QCD in a tile-part header stays unsupported.
      - Bench run malformed (cases dup_cod, dup_qcd, tile_cod and tile_qcd),
        and the model's own test.
+   * - DR-37
+     - A main header with two POC segments, the second a copy of the first:
+       the reference model read the second and accepted the frame, and the
+       marker reader raises unsupported. The codestream syntax allows at
+       most one POC in the main header. The model also called a POC whose
+       length is not a whole number of entries a stream error, where the
+       marker reader raises unsupported for any POC of other than two
+       entries.
+     - minor
+     - A second POC in the main header is a stream error, equal or not, as
+       for COD and QCD (specification, section 2). The model follows, and
+       checks a POC's own fields where it stands and its layer and
+       resolution bounds at the end of the main header, as the marker
+       reader does. The marker reader needs a change to raise stream_error
+       in place of unsupported, and until it has it the RTL differs from
+       the specification on this case.
+     - The model's own test (test_second_poc). The locked bench has no case
+       with two POC segments, so no run drives the RTL with one.
 
 3. Review of ECO 1
 ==================

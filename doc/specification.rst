@@ -45,11 +45,17 @@ precincts of 128x128 at resolution 0 and 256x256 above. SOP and EPH follow
 Scod. QCD styles 0, 1 and 2 are read. POC is either absent or exactly the DCI
 4K form, two CPRL entries split at one resolution. COM and CRG are skipped. TLM
 is read, and a length that disagrees with Psot is a stream error. A second
-SIZ, COD or QCD in the main header, and PLT lengths that run a packet past the
-end of its tile-part, are stream errors too. The codestream syntax allows
-exactly one COD and one QCD in the main header (JPEG 2000 core coding system,
-Rec. ITU-T T.800 | ISO/IEC 15444-1, clauses A.6.1 and A.6.4), so a repeated
-one is malformed even when it equals the first. Every tile-part header must
+SIZ, COD, QCD or POC in the main header, and PLT lengths that run a packet past
+the end of its tile-part, are stream errors too. The codestream syntax allows
+exactly one COD and one QCD in the main header and at most one POC there
+(JPEG 2000 core coding system, Rec. ITU-T T.800 | ISO/IEC 15444-1, clauses
+A.6.1, A.6.4 and A.6.6), so a repeated one is malformed even when it equals the
+first. Several progression changes belong in one POC, and the DCI form is one
+POC of two entries. A POC of other than two entries, or whose component range,
+first resolution or progression order is not that of the DCI form, is
+unsupported at that segment. Its layer count and resolution bounds are checked
+against COD at the end of the main header. The first fault in codestream order
+decides the event. Every tile-part header must
 hold PLT. A frame has at most 1,024 packets and a codestream is shorter than
 16 MiB.
 

@@ -363,12 +363,21 @@ def read_qcd(frame, body, length):
                 raise Unsupported(f"Mb {frame.mb(res, band)} at resolution {res}")
 
 
-def read_poc(frame, body, length):
-    entries = []
-    while body.position < length:
-        entries.append((body.u8(), body.u8(), body.u16(), body.u8(), body.u8(), body.u8()))
-    if len(entries) != 2:
-        raise Unsupported(f"POC with {len(entries)} entries")
+def read_poc_entries(body, length):
+    # The fields that need no other segment are checked where the segment
+    # stands, as the marker reader checks them while it reads the bytes.
+    if length != 14:
+        raise Unsupported(f"POC of {length} bytes, not two entries")
+    entries = [(body.u8(), body.u8(), body.u16(), body.u8(), body.u8(), body.u8()) for _ in range(2)]
+    for _rs, cs, _lye, _re, ce, order in entries:
+        if cs != 0 or ce != COMPONENTS or order != PROGRESSION:
+            raise Unsupported(f"POC {entries} is not the DCI form")
+    if entries[0][0] != 0:
+        raise Unsupported(f"POC {entries} is not the DCI form")
+    return entries
+
+
+def read_poc(frame, entries):
     split = entries[0][3]
     expected = [(0, 0, frame.layers, split, COMPONENTS, PROGRESSION),
                 (split, 0, frame.layers, frame.levels + 1, COMPONENTS, PROGRESSION)]
@@ -433,16 +442,16 @@ def read_main_header(data):
         cursor.position = start
         code, body = cursor.segment()
         length = len(body.data)
-        if code in (COD, QCD) and code in seen:
-            raise StreamError(f"second {'COD' if code == COD else 'QCD'} in the main header")
+        if code in (COD, QCD, POC) and code in seen:
+            name = {COD: "COD", QCD: "QCD", POC: "POC"}[code]
+            raise StreamError(f"second {name} in the main header")
         if code == COD:
             read_cod(frame, body)
         elif code == QCD:
             seen.add(QCD)
             qcd = body
         elif code == POC:
-            seen.add(POC)
-            poc = body
+            poc = read_poc_entries(body, length)
         elif code == TLM:
             read_tlm(frame, body, length)
         elif code in (COM, CRG):
@@ -457,7 +466,7 @@ def read_main_header(data):
     read_qcd(frame, qcd, len(qcd.data))
     frame.poc_split = frame.levels + 1
     if POC in seen:
-        read_poc(frame, poc, len(poc.data))
+        read_poc(frame, poc)
     if frame.width > MAX_PRECINCTS * 256 or frame.height > MAX_PRECINCTS * 256:
         raise Unsupported(f"{frame.width}x{frame.height} needs more than {MAX_PRECINCTS} precincts")
     return frame, cursor.position

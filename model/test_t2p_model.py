@@ -268,6 +268,38 @@ def test_second_cod_qcd():
                 expect_fault(bytes(bad), kind)
 
 
+def test_second_poc():
+    data, _ = small_stream(poc_split=2)
+    assert parse(data).check().frame.poc_split == 2
+    sot = data.index(b"\xff\x90")
+    start = data.index(b"\xff\x5f")
+    end = start + 2 + int.from_bytes(data[start + 2:start + 4], "big")
+    copy = data[start:end]
+
+    # a repeated POC is malformed, equal or not, next to the first or last
+    result = expect_fault(data[:end] + copy + data[end:], StreamError)
+    assert str(result.fault) == "second POC in the main header"
+    expect_fault(data[:sot] + copy + data[sot:], StreamError)
+    other = bytearray(copy)
+    other[10] = 0
+    expect_fault(data[:sot] + bytes(other) + data[sot:], StreamError)
+
+    # The first fault in codestream order decides: a first POC whose own
+    # fields are unsupported ahead of the second, a layer count that only
+    # the end of the main header can check behind it.
+    first = bytearray(data)
+    first[start + 10] = 0
+    expect_fault(bytes(first[:end]) + copy + bytes(first[end:]), Unsupported)
+    first = bytearray(data)
+    first[start + 6] ^= 1
+    expect_fault(bytes(first[:end]) + copy + bytes(first[end:]), StreamError)
+    expect_fault(bytes(first), Unsupported)
+
+    # a POC of other than two entries
+    three = copy[:2] + (len(copy) + 5).to_bytes(2, "big") + copy[4:] + copy[4:11]
+    expect_fault(data[:start] + three + data[end:], Unsupported)
+
+
 def test_unsupported_streams():
     layout = Layout(width=256, height=256, levels=5, layers=43, qcd_style=1, exponents=[20])
     expect_fault(synthesize(layout, random_plan(layout, 1, include=0.1), 1)[0], Unsupported)
