@@ -309,6 +309,21 @@ the same columns as the table above.
        and a COD or QCD in a tile-part header stays unsupported.
      - Bench run malformed (cases dup_cod, dup_qcd, tile_cod and tile_qcd),
        and the model's own test.
+   * - DR-38
+     - Front model of the merge: a decoder whose record waits while the
+       owner's precinct ends, with nothing buffered and no chunk, asks for
+       a chunk as a non-owner and is granted the bypass as the new owner in
+       the same cycle. The chunk stays in its list unwritten, and the model
+       first reported the end of a frame with a chunk held as a stuck
+       pipeline. The unit test shows it 37 times in its 36 phases at seed 1.
+     - minor
+     - None in the RTL. A decoder holds at most one such chunk, it is used
+       at the decoder's next write, and the pool's reserve for the owner
+       still holds. The specification (section 4.4) states it, the model
+       allows it, and the unit test's end-of-phase check accepts one
+       unwritten chunk per decoder.
+     - Front model (make model); unit test, per-cycle chunk check and
+       end-of-phase check.
    * - DR-37
      - A main header with two POC segments, the second a copy of the first:
        the reference model read the second and accepted the frame, and the

@@ -300,7 +300,11 @@ writes as follows.
   for a record and has room in its chunk, so a record arriving there is taken
   in its first cycle.
 
-A list that empties takes no chunk in the same cycle. An owner that once
+A list that empties takes no chunk in the same cycle. A decoder that asks for
+a chunk in the cycle in which it becomes the owner with nothing buffered takes
+the chunk and is granted the bypass, and it keeps that chunk unwritten until it
+next writes into the reorder buffer, so at most one chunk per decoder can stand
+outside the pool with nothing in it. An owner that once
 buffered stays on the reorder-buffer path, about five cycles longer than the
 bypass, for as long as its records keep coming without a gap. The fixed
 latency of section 6 counts only records on the bypass.
@@ -673,7 +677,7 @@ Release 1.1 had 2.062 ns and 3,844, 1,430, 377 and 89 (run t01).
 13.1 Models and Results
 -----------------------
 
-Record order and reorder-buffer space are a main job of the block, so two Murphi
+Record order and reorder-buffer space are a main job of the block, so three Murphi
 models check the protocol at the smallest sizes at which requests collide.
 ``make model`` runs them outside CI with rumur, compiles the generated C with
 -O2 -mcx16 and runs each model on two threads with a limit of 300 s. It also
@@ -700,14 +704,33 @@ each code-block's segments come out once in layer order with correct first and
 last flags, every group is free and every segment sent at the end, and that the
 pipeline never stalls for good.
 
-The following table gives the results. The figures come from
-``make -f model/murphi/model.mk model`` on this machine with two threads.
+The front model runs the merge's write path and chunk pool cycle by cycle, as
+section 4.4 gives them: two decoders, three precincts of one layer with one to
+three records, three chunks of two entries in two banks, the registered grants
+with a decoder granted again in the cycle its record is taken, a bank slot
+granted to a decoder that waits for a record, the chunk request in the cycle
+of a chunk's last write, the bypass with two entries free in a release buffer
+of three and the spill into the pool without that room, the free count taken
+a cycle late with one chunk kept for the owner, the owner's reads through a
+write register, an address and a capture register and a return FIFO of two,
+and the rewind of an old owner's reads at its precinct end. Any precinct
+order between the decoders, any pattern of record arrival and any pattern of
+``mq_ready`` are explored. It checks that records are released in codestream
+order with nothing lost or taken twice, that a write lands in the writer's
+tail chunk on an entry that holds no record, that a read never passes a chunk
+without a successor or reads an entry never written, that the release pointer
+stands at the released record, that every chunk is free or in exactly one
+list, and that the frame completes from every state.
+
+The following table gives the results. The figures come from ``make model``
+on this machine with two threads.
 
 =======================  ===============  =========  ===================================================
 Model                    States           Time       Result
 =======================  ===============  =========  ===================================================
 t2p_message              1,031,121        48 s       no error, frame completion reachable from every state
-t2p_merge_pipeline       20,677,390       203 s      no error, no stuck state
+t2p_merge_pipeline       20,677,390       221 s      no error, no stuck state
+t2p_merge_front          190,767          27 s       no error, frame completion reachable from every state
 =======================  ===============  =========  ===================================================
 
 The following table lists the mutants and what each run found.
@@ -728,6 +751,13 @@ no bank arbitration        drain reads the first precinct (one code-block in all
                            while the next precinct appends on the same bank
 look-ahead always          one code-block in layers 0 to 3 and one in layer 2: the store       7
                            fills within the precinct and the merge never moves
+no empty-list guard        an owner releases its last record, the last entry of a full chunk,  8
+                           in the cycle its next record asks for a chunk: the chunk it takes
+                           is in no list
+no full-after              a decoder granted again after writing its chunk's last entry        5
+                           writes past the end of the chunk
+no rewind                  an owner's read of its next precinct's record is flushed at its     12
+                           precinct end and never issued again: the frame stops
 =========================  ==================================================================  =====
 
 13.2 Findings and Decisions
@@ -749,6 +779,14 @@ register that holds its value while the head/tail stage waits. Forwarding only
 from the cycle before loses the update when a record waits for a free group,
 and two segments then share a node. It also showed that the look-ahead rule is
 what keeps a precinct inside the store.
+
+The front model found no error in the write path of section 4.4. It showed
+that a decoder can keep one chunk with nothing written in it (section 4.4,
+and the design review's DR-38), and that the chunk asked for at a chunk's last
+write is linked before any read can reach it, because that read waits for the
+write register and the count of readable records. Without the empty-list
+guard, the full-after term of a last write or the rewind of an old owner's
+reads, it fails (table above).
 
 The writer of the models had to decide the following, and each is a rule of
 the design:
@@ -782,10 +820,19 @@ takes the lowest free group at once), record gaps inside a packet, and more than
 one straight record in flight. It detects a pipeline that stops in one state,
 but not one that cycles without progress. The full sizes (48 code-blocks, 42
 layers, 680 groups, four banks) are covered by the testbench runs in the
-design review document (SACILE-T2P Design Review). Both models describe the
-merge of release 1.1. The write path of ECO 1 (section 4.4), its spill into the
-reorder buffer and its chunk request in the cycle of a chunk's last write, are
-not in them.
+design review document (SACILE-T2P Design Review).
+
+The front model leaves out the read-ahead of the next owner's first records
+into a second return FIFO and the swap of the two FIFOs (the new owner's reads
+start at its change), the records' content beyond their identity, layers
+(each precinct is one packet), more than two decoders, the chunk and bank
+sizes of the design (64 entries, eight chunks a bank), the precinct FIFO (every
+precinct is known from the start), the latency probe's fresh flag and the
+queue behind the release buffer, which it replaces by any pattern of
+``mq_ready``. The front model and the pipeline model meet at the release
+buffer, but the pipeline model's source pauses only between packets, while the
+front end can pause inside one. Release 1.1's write path, one grant every
+other cycle and no spill, is no longer modelled.
 
 14. ECO 1 and Release 1.2
 =========================

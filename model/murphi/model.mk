@@ -13,10 +13,11 @@ MODEL_TIMEOUT ?= 300
 # =============================================================================
 # Models and the deadlock test each one uses
 # =============================================================================
-MODEL_NAMES := t2p_message t2p_merge_pipeline
+MODEL_NAMES := t2p_message t2p_merge_pipeline t2p_merge_front
 
 t2p_message_DEADLOCK        := stuck
 t2p_merge_pipeline_DEADLOCK := stuttering
+t2p_merge_front_DEADLOCK    := stuttering
 
 # Each mutant sets one constant of a model and must fail with the message given.
 MODEL_MUTANTS := \
@@ -25,7 +26,10 @@ MODEL_MUTANTS := \
   t2p_merge_pipeline:NO_FORWARD:node~overwritten \
   t2p_merge_pipeline:NO_STICKY:node~overwritten \
   t2p_merge_pipeline:NO_BANK_ARB:read~and~write~on~one~single-port~bank \
-  t2p_merge_pipeline:EAGER_AHEAD:deadlock
+  t2p_merge_pipeline:EAGER_AHEAD:deadlock \
+  t2p_merge_front:NO_EMPTY_GUARD:chunk~free~or~in~exactly~one~list \
+  t2p_merge_front:NO_FULL_AFTER:write~outside~the~tail~chunk \
+  t2p_merge_front:NO_REWIND:deadlock
 
 .PHONY: model model-clean
 
@@ -43,11 +47,12 @@ $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-# A model passes only on a clean exit with rumur's own "No error found".
+# A model passes only on a clean exit with rumur's own "No error found". The
+# shell runs with -e, so the exit status is caught before it is tested.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	@rm -f $@
-	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 ; \
-	status=$$? ; \
+	status=0 ; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$? ; \
 	echo "model $*:" ; \
 	grep -E "states, .* rules fired" $(MODEL_BUILD)/$*.log | tail -1 ; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log ; then \
@@ -71,8 +76,8 @@ $(MODEL_BUILD)/$(1)-$(2).c: $(MODEL_BUILD)/$(1)-$(2).m
 # A mutant counts as caught only when the verifier stops on the expected error.
 $(MODEL_BUILD)/$(1)-$(2).caught: $(MODEL_BUILD)/$(1)-$(2).verifier
 	@rm -f $$@
-	timeout $(MODEL_TIMEOUT) $$< > $(MODEL_BUILD)/$(1)-$(2).log 2>&1 ; \
-	status=$$$$? ; \
+	status=0 ; \
+	timeout $(MODEL_TIMEOUT) $$< > $(MODEL_BUILD)/$(1)-$(2).log 2>&1 || status=$$$$? ; \
 	if [ $$$$status -ne 1 ] || ! grep -q "$(subst ~, ,$(3))" $(MODEL_BUILD)/$(1)-$(2).log ; then \
 	  echo "mutant $(1) $(2): NOT CAUGHT (exit $$$$status)" ; exit 1 ; \
 	fi

@@ -664,9 +664,14 @@ module t2p_back_end_tb;
       end
     end
     repeat (20) @(posedge clk);
-    if (u_merge.free_count != 5'(CHUNKS) || u_merge.has_chunk != '0)
+    // A decoder that took a chunk in the cycle it was granted the bypass keeps
+    // it, unwritten, until it next writes.
+    if (u_merge.free_count + 5'($countones(u_merge.has_chunk)) != 5'(CHUNKS))
       fail($sformatf("%s: %0d chunks free at the end, decoders holding chunks %b", name, u_merge.free_count,
                      u_merge.has_chunk));
+    for (int d = 0; d < N; d++)
+      if (u_merge.cnt_buf[d] != 0 || (u_merge.has_chunk[d] && (u_merge.wr_off[d] != 0 || u_merge.rel_c[d] != u_merge.tail_c[d])))
+        fail($sformatf("%s: decoder %0d holds %0d records or a written chunk at the end", name, d, u_merge.cnt_buf[d]));
     if (frames_done != frames_before + frame_bases.size())
       fail($sformatf("%s: %0d frame ends for %0d frames", name, frames_done - frames_before, frame_bases.size()));
     foreach (expect_desc[key])
