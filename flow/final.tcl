@@ -17,12 +17,15 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/6_final.v
 # =============================================================================
 # Parasitics
 # =============================================================================
-# The kit's extraction rules hold one typical process. The project's own
-# checks read this SPEF at 1.12 and 0.88 times its capacitance for the slow
-# and fast corners, as sign-off reads its own extraction.
+# The kit's extraction rules hold one typical process. Sign-off reads its
+# extraction at 1.12 and 0.88 times the capacitance for the slow and fast
+# corners, so each corner here reads a copy at its own scale.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+foreach corner $corners {
+  exec python3 scripts/corner_spef.py $flow_dir/6_final.spef $corner $flow_dir/6_final_$corner.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $flow_dir/6_final_$corner.spef
+}
 # the port budgets' reference register, chosen again on the extracted wires
 read_sdc $::env(SDC)
 
@@ -34,6 +37,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3

@@ -42,6 +42,22 @@ proc path_kind {path_end} {
   return [list $clock $start $clock]
 }
 
+# worst setup and hold slack of each corner, one line each
+proc report_corner_slacks {corners} {
+  foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set worst {}
+    foreach side {max min} {
+      set slack 1e30
+      foreach path_end [find_timing_paths -path_delay $side {*}$corner_option -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path_end slack])}]
+      }
+      lappend worst $slack
+    }
+    puts [format "corner %-5s setup %.3f ns, hold %.3f ns" $corner {*}$worst]
+  }
+}
+
 proc write_timing {stage} {
   global flow_dir report_path_count report_slack_max
   file mkdir $flow_dir/reports

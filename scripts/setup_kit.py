@@ -58,9 +58,12 @@ def main():
     copy(cells / "gds" / "sg13g2_stdcell.gds", out / "gds" / "sg13g2_stdcell.gds")
     copy(cells / "verilog" / "sg13g2_stdcell.v", out / "verilog" / "sg13g2_stdcell.v")
     copy(cells / "verilog" / "sg13g2_udp.v", out / "verilog" / "sg13g2_udp.v")
+    # Sign-off times the cells with the open flow's platform Liberty. The kit's
+    # own revision gives pin capacitance ranges, whose upper ends read the same
+    # layout 0.12 ns slower, so every timing step takes the platform's copy.
     for corner in CORNERS.values():
         name = f"sg13g2_stdcell_{corner}.lib"
-        copy(cells / "lib" / name, out / "lib" / name)
+        copy(platform / "lib" / name, out / "lib" / name)
 
     # SRAM shapes of the new release: every 1,024-word shape is withdrawn
     shapes = sorted(path.stem for path in (srams / "lef").glob("RM_IHPSG13_*.lef"))
