@@ -30,3 +30,9 @@ proc tree_options {sink_slew} {
 proc routed_wiring_check {} {
   check_wiring
 }
+
+# Extraction engine of the layout tool's release e6c046fa. On release 1.2's
+# layout the current engine read 2.9% more wire capacitance than sign-off's
+# extraction and setup 69 ps worse; this one read 0.26% more and agreed
+# within 11 ps at the slow and fast corners (run c01).
+set_extraction_version e6c046fa
