@@ -39,6 +39,7 @@ p02    c075886+   stopped         n/a        n/a         n/a     n/a          n/
 p03    c075886+   final stage     +0.763     0           +0.080  15           0      100,868
 p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
 e02    6109cfc    ECO 1 final     +0.311     0           +0.070  47           0      100,920
+c01    9563d1f    final stage     -0.530     -18.16      +0.077  47           0      100,920
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -49,6 +50,12 @@ e01_merge_stall_causes.rst. Run u01, the same monitor on the folded merge of
 release 2.0 and the merge's rate with the chunk pool exhausted, is recorded in
 u01_pool_recovery.rst. Runs t01 and t02, the timing traces of the
 layouts of releases 1.1 and 1.2, are recorded in t01_t02_timing_trace.rst.
+
+Run c01 times release 1.2's final layout at 6.944 ns with the final stage
+alone, after the flow took sign-off's cell library and an extraction that
+agrees with sign-off's; it is recorded in c01_library_correlation.rst. From
+c01 on, figures are at 144 MHz and the final stage reads its extraction at
+sign-off's scale for each corner.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
