@@ -26,6 +26,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # =============================================================================
+# Data-net slew
+# =============================================================================
+# Every net, data included, at most 0.6 ns at its loads at every corner, so
+# that no cell is timed beyond the dense part of its tables. The SRAM inputs
+# keep their own Liberty limit of 0.595 ns.
+set_max_transition 0.6 [current_design]
+
+# =============================================================================
 # core_clk and pclk crossings
 # =============================================================================
 # The two clocks are asynchronous. Every crossing goes through a two-stage

@@ -662,14 +662,40 @@ included, comes straight from a register or goes straight into one, and
 ``desc_ready`` loads only the skid buffer. Long paths are fixed in the RTL until
 placed timing at the slow corner is within about 5% of the period.
 
-The constraints set no slew limit on data nets, so at the slow corner a data
-net is held only to Liberty's max_transition of 2.507 ns (0.595 ns at the SRAM
-inputs). Release 1.2 resizes a buffer or inverter whose loads see more than
-0.7 ns where its row has room (section 14.2). Its worst data-net slew is
-2.044 ns, at a nand4_1 in the marker reader's fetch unit that has no stronger
-variant, and 3,646, 1,139, 295 and 68 of its 124,123 data nets exceed 0.5,
-0.75, 1.0 and 1.25 ns (run t02, with parasitics equal to sign-off's).
-Release 1.1 had 2.062 ns and 3,844, 1,430, 377 and 89 (run t01).
+12.1 Data-Net Slew
+------------------
+
+Every net of the block, data nets included, is held to a transition of at
+most 0.6 ns at its loads at every corner (``set_max_transition`` in the
+constraints of both modes), and sign-off's electrical check holds the
+layout to it. The limit is derived from the tables that time the cells at
+the slow corner, which the following table gives.
+
+=========================================  ======================================  ============
+Table                                      Transition points (ns)                  Last point
+=========================================  ======================================  ============
+cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,      2.507
+                                           1.263, 2.507
+register setup and hold                    0.019, 0.516, 1.263, 2.507              2.507
+SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,     0.595
+                                           0.350, 0.595
+=========================================  ======================================  ============
+
+A net that reaches an SRAM input must stay within 0.595 ns, where its
+table ends. Above 0.641 ns the cells' delay is read from a step of
+0.62 ns between points, and a register's setup from one of 0.75 ns, so a
+slower edge is timed by interpolation over a coarse step. The limit for every net is the SRAM inputs' 0.595 ns,
+rounded to 0.6 ns, which lies inside the dense part of the cells' tables.
+The SRAM inputs keep their own Liberty limit of 0.595 ns. Design repair
+keeps 20 % of the limit in hand on the flow's extraction, and sign-off's
+slow corner reads about 12 % more wire capacitance.
+
+Without this limit, the Liberty bound of 2.507 ns was the only one, and
+release 1.2's worst data-net slew was 2.044 ns, at a nand4_1 in the marker
+reader's fetch unit, with 3,646, 1,139, 295 and 68 of its 124,123 data
+nets over 0.5, 0.75, 1.0 and 1.25 ns (run t02, with parasitics equal to
+sign-off's). Release 1.1 had 2.062 ns and 3,844, 1,430, 377 and 89 (run
+t01).
 
 13. Protocol Models
 ===================
