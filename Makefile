@@ -132,7 +132,7 @@ $(FLOW)/2_5_pdn.odb: flow/pdn.tcl $(FLOW)/2_4_scan.odb
 	  || { tail -20 $(LOGS)/2_5_pdn.log; exit 1; }
 	! grep -E "WARNING PDN|ERROR" $(LOGS)/2_5_pdn.log
 
-$(FLOW)/3_1_global_place.odb: flow/global_place.tcl flow/regions.tcl $(FLOW)/2_5_pdn.odb
+$(FLOW)/3_1_global_place.odb: flow/global_place.tcl flow/regions.tcl flow/groups.tcl $(FLOW)/2_5_pdn.odb
 	$(STAGE_ENV) START=$(FLOW)/2_5_pdn.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
 	grep "^regions" $(LOGS)/3_1_global_place.log

@@ -599,7 +599,46 @@ S_read is the worst setup slack of the paths from the macro's outputs and
 S_hold the worst hold slack at its inputs. A lead at the bound leaves both
 with 0.05 ns in hand. The clock report computes the bound for every macro
 clock pin at every corner.
-``pclk`` enters with the APB pins and serves only the register file's pclk half.
+
+The lead that the tree aims at is set for each SRAM type from release
+1.2's read slack at 144 MHz (sign-off slack run t03 on its final layout at
+6.944 ns). Release 1.2 aimed every SRAM at 0.8 ns ahead of the register
+tree's mean at the slow corner, with a window of 0.4 ns. The lead that a
+type needs is
+
+    lead = 0.8 + 0.05 - S_read
+
+with S_read the worst read setup slack of the type's macros at 144 MHz,
+which equals release 1.2's figure at 128 MHz less the 0.87 ns cut in the
+period. A type whose read needs less keeps 0.8 ns, because the lead also
+holds the SRAM inputs' hold, which binds at the fast corner (0.078 to
+0.235 ns in t03). The following table gives the leads. The reorder buffer
+needs 0.96 ns, but with that aim the branches that led by 0.96 to 1.36 ns
+stood 500 to 570 um from the reorder buffer's east macros, and the buffer
+that such a far pin takes gave the lead back (run f03: read slack
+-0.29 ns after the tree, against +0.04 ns at 0.8 ns in run f01). Its aim
+stays at 0.8 ns.
+
+=========================  =================  ============  ==========  =========
+SRAM type                  Macros             Worst S_read  Needed      Aim
+                                              (t03, ns)     lead (ns)   (ns)
+=========================  =================  ============  ==========  =========
+1P 512x64                  index table,       +0.162        0.69        0.80
+                           segment store
+2P 512x32                  reorder buffer     -0.106        0.96        0.80
+1P 512x32                  head/tail table    +0.650        0.20        0.80
+=========================  =================  ============  ==========  =========
+
+Every SRAM input must come from a register. In the 144 MHz layout's
+netlist 48 inputs come from logic (the index table's address and read
+enable behind its bank's select), and the other inputs come from 575
+registers. Moving the 468 of those that feed SRAM inputs alone in front of
+the pins (run f03) filled the segment store's channel and raised the
+global-route overflow from 30 to 776 tracks, so they stay where placement
+puts them, with 1.7 ns or more of slack at 144 MHz in release 1.2 (t03).
+``pclk`` enters with the APB pins and serves only the register file's pclk half,
+whose cells are held in a placement region below the APB pins until the
+clock tree, so that its tree stays short.
 Clock gates are the kit's scan clock gate behind ``t2p_clock_gate``. Each
 tree's root buffer stands beside its clock pin, and every data and reset
 input and every output driven by logic has a buffer beside its pin, with

@@ -86,13 +86,20 @@ set core_box [$block getCoreArea]
 foreach clock_port {core_clk pclk} {
   set bterm [$block findBTerm $clock_port]
   set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} {
-    error "cts: $clock_port drives [llength $loads] pins, not its root buffer alone"
-  }
-  set root [[lindex $loads 0] getInst]
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # With its registers below its pin, the pclk tree is shallow enough that
+  # the port drives its first buffers directly. They get a root beside the pin.
+  if {[llength $loads] > 1} {
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $root_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+    puts "cts: $clock_port drove [llength $loads] pins, a root buffer is put beside its pin"
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
   set root_box [$root getBBox]
   set span [expr {(abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)) / double($dbu)}]
   if {$span <= $root_span_max} {
@@ -136,12 +143,11 @@ proc corner_means {clock} {
 # =============================================================================
 # Branches are nets of the ungated part of each tree, reached from the clock
 # port through buffers and pairs of inverters, with room for one more load,
-# whose driver leads the registers' mean latency by macro_clock_lead to
-# macro_clock_lead + macro_clock_window at the slow corner. The tree is
-# about half as slow at the fast corner, and repair moves it a little, so
-# the lead is chosen to keep 0.3 ns there. A larger lead would take more
-# setup time from the paths into the SRAMs than the read needs.
-set macro_clock_lead      0.8
+# whose driver leads the registers' mean latency by the SRAM type's lead
+# (macro_clock_leads) to that lead + macro_clock_window at the slow corner.
+# The tree is about half as slow at the fast corner, and repair moves it a
+# little, so the lead is chosen to keep 0.3 ns there. A larger lead would
+# take more setup time from the paths into the SRAMs than the read needs.
 set macro_clock_window    0.4
 set macro_clock_lead_fast 0.3
 proc branches {net parity} {
@@ -231,7 +237,10 @@ set reset_clock_lead   0.8
 set reset_clock_window 0.4
 set early_span         300.0
 set early_buffer       sg13g2_buf_16
-set macro_candidates [branch_candidates $macro_clock_lead $macro_clock_window $macro_clock_lead_fast]
+set macro_candidates {}
+foreach {master lead} $macro_clock_leads {
+  dict set macro_candidates $master [branch_candidates $lead $macro_clock_window $macro_clock_lead_fast]
+}
 set reset_candidates [branch_candidates $reset_clock_lead $reset_clock_window 0.0]
 
 # each early clock pin takes the nearest branch with room left
@@ -240,8 +249,12 @@ foreach entry $early_clocks {
   set pin_box [$iterm getBBox]
   set best ""
   set best_distance 1e30
+  set master [[[$iterm getInst] getMaster] getName]
   set is_macro [[[$iterm getInst] getMaster] isBlock]
-  foreach candidate [expr {$is_macro ? $macro_candidates : $reset_candidates}] {
+  if {$is_macro && ![dict exists $macro_candidates $master]} {
+    error "cts: no clock lead is set for $master in macro_clock_leads"
+  }
+  foreach candidate [expr {$is_macro ? [dict get $macro_candidates $master] : $reset_candidates}] {
     lassign $candidate net driver arrival fast_lead
     if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
       continue

@@ -67,6 +67,11 @@ set region_density_max     0.60
 set decoder_region_fill    0.58
 set axi_strip              80.0
 set dispatcher_strip       150.0
+# fill of the regions of the fetch unit and the merge grant
+set group_region_fill      0.5
+# The APB port buffers and repair join the pclk half in its region: at 0.5
+# it reached 63% before the tree (run f04).
+set pclk_region_fill       0.35
 set place_threads          8
 
 # setup slack that repair aims for on placement estimates
@@ -99,6 +104,9 @@ set setup_margin_cts       0.4
 # register pins are held to 0.26 ns there.
 set clock_slew_max         0.26
 set hold_margin_cts        0.1
+# Clock lead of each SRAM type over the register tree at the slow corner,
+# from release 1.2's read slack at 144 MHz (specification, section 9)
+set macro_clock_leads      {RM_IHPSG13_1P_512x64_c2_bm_bist 0.80 RM_IHPSG13_2P_512x32_c2_bm_bist 0.80 RM_IHPSG13_1P_512x32_c2_bm_bist 0.80}
 set setup_margin_routed    0.45
 set hold_margin_routed     0.08
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
