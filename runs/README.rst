@@ -40,6 +40,11 @@ p03    c075886+   final stage     +0.763     0           +0.080  15           0 
 p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
 e02    6109cfc    ECO 1 final     +0.311     0           +0.070  47           0      100,920
 c01    9563d1f    final stage     -0.530     -18.16      +0.077  47           0      100,920
+f01    3e971ab    global route    -0.065     -1.21       -0.145  30           n/a    101,701
+f02    3e971ab+   clock tree      n/a        n/a         n/a     n/a          n/a    101,701
+f03    3e971ab+   global route    -0.743     -33.57      -0.543  776          n/a    101,701
+f04    3e971ab+   global route    -0.007     -0.05       -0.103  39           n/a    101,701
+f05    c4753ad    placement       -1.113     -267.90     n/a     n/a          n/a    101,701
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -55,7 +60,11 @@ Run c01 times release 1.2's final layout at 6.944 ns with the final stage
 alone, after the flow took sign-off's cell library and an extraction that
 agrees with sign-off's; it is recorded in c01_library_correlation.rst. From
 c01 on, figures are at 144 MHz and the final stage reads its extraction at
-sign-off's scale for each corner.
+sign-off's scale for each corner. Runs f01 to f05 take the flow at 144 MHz
+to global routing with the regions of the pclk half, the fetch unit and the
+merge grant, recorded in f01_f05_floorplan_144.rst; their WNS and hold are
+those of global routing on the nominal capacitance, f05's that of
+placement.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
