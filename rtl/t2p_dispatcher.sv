@@ -766,34 +766,23 @@ module t2p_dispatcher
   // ===========================================================================
   // Packet address and first fetch
   // ===========================================================================
-  // The first fetch covers at most eight beats from the beat holding the
-  // packet's first byte, and never reaches past the beat holding its last.
-  logic [31:0] entry_offset;
-  logic [31:0] entry_length;
-  logic [31:0] packet_addr;
-  logic [2:0]  start_byte;
-  logic [3:0]  span_beats;
-  logic [3:0]  first_beats;
+  // The marker reader stores the first fetch's beat count and the carries of
+  // base + offset in the entry, so only the bank select and 4-bit adds lie
+  // between the capture registers and the request queue.
+  index_entry_t entry;
+  logic [31:0]  packet_addr;
 
-  assign entry_offset = idx_rdata[31:0];
-  assign entry_length = idx_rdata[63:32];
-  assign packet_addr  = base_q + entry_offset;
-  assign start_byte   = base_q[2:0] + entry_offset[2:0];
-  assign span_beats   = 4'(({1'b0, entry_length[5:0]} + {4'b0000, start_byte} + 7'd7) >> 3);
-
-  always_comb begin
-    if ((entry_length[31:6] != 26'd0) || span_beats[3]) begin
-      first_beats = 4'd8;
-    end else if (span_beats[2:0] == 3'd0) begin
-      first_beats = 4'd1;
-    end else begin
-      first_beats = {1'b0, span_beats[2:0]};
-    end
-  end
+  assign entry       = index_entry_t'(idx_rdata);
+  assign packet_addr = entry_address(base_q, entry);
 
   // ===========================================================================
   // Fetch request queue
   // ===========================================================================
+  // The head stays in slot 0. Each slot loads through its own clock gate, so
+  // an entry bit passes at most one 2:1 choice between the bank select and the
+  // slot. The choice and the gate enables come from req_count_q, the push and
+  // the pop. The pop follows the AR grant of the same cycle, so the gate
+  // enables carry it to the clock-gate checks.
   typedef struct packed {
     logic [3:0] dec;
     logic       probe;
@@ -802,9 +791,12 @@ module t2p_dispatcher
   } request_t;
 
   request_t [REQ_DEPTH-1:0] req_q;
+  request_t [REQ_DEPTH-1:0] req_d;
   request_t                 req_new;
+  logic [REQ_DEPTH-1:0]     req_load;
   logic                     req_push;
   logic                     req_pop;
+  logic [2:0]               req_tail;
   logic                     head_load;
   logic [3:0]               head_dec;
 
@@ -814,30 +806,43 @@ module t2p_dispatcher
     req_new.probe           = look_probe_2_q;
     req_new.stamp           = look_stamp_2_q;
     req_new.pkt.addr        = packet_addr;
-    req_new.pkt.offset      = entry_offset[23:0];
-    req_new.pkt.length      = entry_length[23:0];
-    req_new.pkt.first_beats = first_beats;
+    req_new.pkt.offset      = entry.offset;
+    req_new.pkt.length      = entry.length;
+    req_new.pkt.first_beats = entry.first_beats;
   end
 
   assign req_push  = look_valid_2_q & idx_rvalid;
   assign req_pop   = (req_count_q != 3'd0) & disp_req_ready;
+  assign req_tail  = req_count_q - 3'(req_pop);
   assign head_load = (req_push & ((req_count_q == 3'd0) | (req_pop & (req_count_q == 3'd1)))) |
                      (req_pop & (req_count_q > 3'd1));
   assign head_dec  = (req_pop & (req_count_q > 3'd1)) ? req_q[1].dec : req_new.dec;
 
+  for (genvar i = 0; i < REQ_DEPTH; i++) begin : g_request
+    if (i < REQ_DEPTH - 1) begin : g_shift
+      assign req_d[i] = (req_push && (req_tail == 3'(i))) ? req_new : req_q[i+1];
+    end else begin : g_tail
+      assign req_d[i] = req_new;
+    end
+
+    assign req_load[i] = (req_push & (req_tail == 3'(i))) | (req_pop & (i < REQ_DEPTH - 1));
+
+    t2p_hd_load_reg #(
+      .WIDTH ($bits(request_t))
+    ) u_slot (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .load  (req_load[i]),
+      .d     (req_d[i]),
+      .q     (req_q[i])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_q       <= '0;
       req_count_q <= '0;
       pkt_valid_q <= '0;
     end else begin
-      for (int i = 0; i < REQ_DEPTH; i++) begin
-        if (req_push && (3'(i) == req_count_q - 3'(req_pop))) begin
-          req_q[i] <= req_new;
-        end else if (req_pop && (i < REQ_DEPTH - 1)) begin
-          req_q[i] <= req_q[i+1];
-        end
-      end
       req_count_q <= req_count_q + 3'(req_push) - 3'(req_pop);
       for (int d = 0; d < N; d++) begin
         pkt_valid_q[d] <= head_load & (head_dec == 4'(d));
@@ -894,6 +899,13 @@ module t2p_dispatcher
 
   a_capture_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     look_valid_2_q == idx_rvalid);
+
+  // The entry's derived fields must match this frame's base.
+  a_entry_address : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    req_push |-> (packet_addr == base_q + {8'd0, entry.offset}));
+
+  a_entry_beats : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    req_push |-> (entry.first_beats == index_entry(base_q, entry.offset, {4'd0, entry.length}).first_beats));
 
   // Frames reach the back end with alternating parity, so the oldest one in
   // flight is the last started unless two are in flight.

@@ -91,32 +91,54 @@ module t2p_index_table (
   // ===========================================================================
   // Bank select
   // ===========================================================================
-  logic       read_valid_1_q;
-  logic [1:0] read_bank_1_q;
-  logic       read_valid_2_q;
-  logic [1:0] read_bank_2_q;
+  // The select is one-hot, with a register copy for every bank and 16-bit
+  // lane of the entry, so that each copy can stand among its bank's capture
+  // registers and no decode or buffer tree lies ahead of the AND-OR, which
+  // feeds the dispatcher's request queue in the same cycle. The copies are
+  // equal registers on purpose. Without a read every copy is low and the
+  // data is 0.
+  localparam int LANES = 4;
+
+  logic                  read_valid_1_q;
+  logic [3:0]            read_hit_1_q;
+  logic                  read_valid_2_q;
+  logic [3:0][LANES-1:0] select_2_q;
+  logic [1:0][63:0]      pair_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1_q <= 1'b0;
-      read_bank_1_q  <= '0;
+      read_hit_1_q   <= '0;
       read_valid_2_q <= 1'b0;
-      read_bank_2_q  <= '0;
+      select_2_q     <= '0;
     end else begin
       read_valid_1_q <= idx_re;
-      read_bank_1_q  <= {idx_rparity, idx_raddr[9]};
+      read_hit_1_q   <= read_hit;
       read_valid_2_q <= read_valid_1_q;
-      read_bank_2_q  <= read_bank_1_q;
+      for (int b = 0; b < 4; b++) begin
+        select_2_q[b] <= {LANES{read_hit_1_q[b]}};
+      end
+    end
+  end
+
+  // banks 2p and 2p+1 form the macro pair of parity p
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign pair_rdata[p][16*l +: 16] = (capture_q[2*p][16*l +: 16] & {16{select_2_q[2*p][l]}}) |
+                                         (capture_q[2*p+1][16*l +: 16] & {16{select_2_q[2*p+1][l]}});
     end
   end
 
   assign idx_rvalid = read_valid_2_q;
-  assign idx_rdata  = capture_q[read_bank_2_q];
+  assign idx_rdata  = pair_rdata[0] | pair_rdata[1];
 
   // ===========================================================================
   // Checks
   // ===========================================================================
   a_bank_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write_hit & read_hit) == 4'b0000);
+
+  a_select_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(read_hit_1_q) && (read_valid_2_q == (select_2_q != '0)));
 
 endmodule

@@ -894,7 +894,9 @@ module t2p_marker_reader
   // Index write pipeline
   // ===========================================================================
   // Stage one adds the length to the packet position and writes the entry,
-  // stage two compares the new position with the tile-part end.
+  // stage two compares the new position with the tile-part end. Positions of
+  // a frame that reaches the dispatcher stay below 2^24, because SOT refuses
+  // a later tile-part end, so the entry keeps 24 bits of each.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_pos_q   <= '0;
@@ -920,7 +922,7 @@ module t2p_marker_reader
           end else begin
             idx_we_q    <= 1'b1;
             idx_addr_q  <= pkt_count_q[9:0];
-            idx_wdata_q <= {4'd0, len_q, pkt_pos_q};
+            idx_wdata_q <= index_entry(base_q, pkt_pos_q[23:0], len_q);
             pkt_pos_q   <= pkt_pos_q + {4'd0, len_q};
             pkt_count_q <= pkt_count_q + 11'd1;
           end

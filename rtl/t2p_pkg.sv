@@ -52,10 +52,64 @@ package t2p_pkg;
   // ===========================================================================
   // Index entry
   // ===========================================================================
+  // Offsets and lengths of a supported codestream fit 24 bits. The entry also
+  // holds what the lookup stage would otherwise derive from the frame base:
+  // the first fetch's beat count and carry[k], the carry of base + offset
+  // into address bit 4k+4.
   typedef struct packed {
-    logic [31:0] length;
-    logic [31:0] offset;
+    logic [3:0]  zero_high;
+    logic [3:0]  first_beats;
+    logic [23:0] length;
+    logic [1:0]  zero_low;
+    logic [5:0]  carry;
+    logic [23:0] offset;
   } index_entry_t;
+
+  // Entry of one packet, written by the marker reader. The first fetch covers
+  // at most eight beats from the beat holding the packet's first byte, and
+  // never reaches past the beat holding its last.
+  function automatic index_entry_t index_entry(input logic [31:0] base, input logic [23:0] offset,
+                                               input logic [27:0] length);
+    index_entry_t entry;
+    logic [24:0]  sum;
+    logic [2:0]   start_byte;
+    logic [3:0]   span_beats;
+
+    entry        = '0;
+    entry.offset = offset;
+    entry.length = length[23:0];
+
+    // carry into bit j of a sum is its bit j against both operands
+    sum = {1'b0, base[23:0]} + {1'b0, offset};
+    for (int k = 0; k < 5; k++) begin
+      entry.carry[k] = sum[4*k+4] ^ base[4*k+4] ^ offset[4*k+4];
+    end
+    entry.carry[5] = sum[24];
+
+    start_byte = base[2:0] + offset[2:0];
+    span_beats = 4'(({1'b0, length[5:0]} + {4'b0000, start_byte} + 7'd7) >> 3);
+    if ((length[27:6] != 22'd0) || span_beats[3]) begin
+      entry.first_beats = 4'd8;
+    end else if (span_beats[2:0] == 3'd0) begin
+      entry.first_beats = 4'd1;
+    end else begin
+      entry.first_beats = {1'b0, span_beats[2:0]};
+    end
+    return entry;
+  endfunction
+
+  // Packet address base + offset, in 4-bit parts that take their carry from
+  // the entry, so no carry runs further than one part.
+  function automatic logic [31:0] entry_address(input logic [31:0] base, input index_entry_t entry);
+    logic [31:0] address;
+
+    address[3:0] = base[3:0] + entry.offset[3:0];
+    for (int k = 1; k < 6; k++) begin
+      address[4*k +: 4] = base[4*k +: 4] + entry.offset[4*k +: 4] + 4'(entry.carry[k-1]);
+    end
+    address[31:24] = base[31:24] + 8'(entry.carry[5]);
+    return address;
+  endfunction
 
   // ===========================================================================
   // Frame parameters, marker reader to dispatcher
