@@ -48,6 +48,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include tests/unit/unit.mk
+include tests/entry/entry.mk
 include scripts/views.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
@@ -261,7 +262,7 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases unit-test design-grades
+test: cases unit-test entry-proof design-grades
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(TOP)_144.toml --only lock,design,bench --out build/signoff_ci_144
 

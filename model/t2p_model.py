@@ -539,6 +539,46 @@ def build_index(frame):
     return index
 
 
+@dataclass
+class IndexEntry:
+    offset: int
+    carry: int
+    length: int
+    first_beats: int
+
+    def pack(self):
+        return (self.first_beats << 56
+                | self.length << 32
+                | self.carry << 24
+                | self.offset)
+
+    def address(self, base):
+        # each 4-bit part of base + offset takes its carry from the entry
+        address = 0
+        for part in range(6):
+            carry_in = (self.carry >> (part - 1)) & 1 if part else 0
+            shift = 4 * part
+            address |= (((base >> shift) + (self.offset >> shift) + carry_in) & 0xF) << shift
+        address |= (((base >> 24) + (self.carry >> 5)) & 0xFF) << 24
+        return address
+
+
+def first_beats(address, length):
+    # from the beat holding the first byte to the one holding the last, at most 8
+    if length == 0:
+        return 1
+    return min(8, ((address % 8 + length - 1) >> 3) + 1)
+
+
+def index_entry(base, offset, length):
+    carry = 0
+    for part in range(6):
+        mask = (1 << (4 * part + 4)) - 1
+        carry |= (((base & mask) + (offset & mask)) >> (4 * part + 4)) << part
+    return IndexEntry(offset=offset, carry=carry, length=length,
+                      first_beats=first_beats(base + offset, length))
+
+
 # =============================================================================
 # Progression walk and precinct geometry
 # =============================================================================

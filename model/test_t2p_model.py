@@ -330,6 +330,34 @@ def test_index_overflow():
 
 
 # =============================================================================
+# Index entries
+# =============================================================================
+def test_index_entry_address():
+    # The testbench's bases never carry into address bit 24, so the corner
+    # bases below take the top byte through its carry and its wrap.
+    generator = random.Random(5)
+    bases = [0x1000_0F28, 0x2345_6A40, 0x00FF_F000, 0xFFFF_F000, 0x00FF_FFFF, 0xFFFF_FFF8]
+    offsets = [0, 1, 0xFFF, 0x1000, 0xFF_FFF8, 0xFF_FFFF] + [generator.randrange(1 << 24) for _ in range(2000)]
+    carried = 0
+    for base in bases:
+        for offset in offsets:
+            length = generator.choice([0, 1, 7, 8, 9, 63, 64, generator.randrange(1 << 24)])
+            entry = t2p_model.index_entry(base, offset, length)
+            assert entry.address(base) == (base + offset) & 0xFFFF_FFFF, (hex(base), hex(offset))
+            assert 1 <= entry.first_beats <= 8
+            carried += entry.carry >> 5
+    assert carried > 0, "no pair carried into address bit 24"
+
+
+def test_first_beats_rule():
+    # the beats that the first fetch would cover, counted byte by byte
+    for start in range(8):
+        for length in range(0, 80):
+            beats = len({(start + byte) >> 3 for byte in range(length)}) or 1
+            assert t2p_model.first_beats(start, length) == min(8, beats), (start, length)
+
+
+# =============================================================================
 # Field positions against the RTL package
 # =============================================================================
 def struct_fields(text, name):
@@ -349,8 +377,11 @@ def test_packing_matches_package():
     with open(os.path.join(ROOT, "rtl", "t2p_pkg.sv")) as source:
         text = source.read()
     for name, kind, rename in (("record_t", t2p_model.Record, {"layer_tag": "layer"}),
-                               ("descriptor_t", t2p_model.Descriptor, {})):
+                               ("descriptor_t", t2p_model.Descriptor, {}),
+                               ("index_entry_t", t2p_model.IndexEntry, {})):
         for field, (position, width) in struct_fields(text, name).items():
+            if field.startswith("zero_"):
+                continue
             attribute = rename.get(field, field)
             values = {key: 0 for key in kind.__dataclass_fields__}
             values[attribute] = (1 << width) - 1
