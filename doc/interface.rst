@@ -144,10 +144,30 @@ Bits     Field       Meaning
 2.3 Index Entry
 ---------------
 
-An index entry (64 bits) holds [31:0] the packet offset from the codestream's
-first byte and [63:32] the packet length from PLT. The table holds two frames
-of 1,024 entries, and parity p uses banks 2p (packets 0 to 511) and 2p+1 (512 to
-1,023).
+An index entry (64 bits) describes one packet. The marker reader writes it and
+the dispatcher reads it. The table holds two frames of 1,024 entries, and parity
+p uses banks 2p (packets 0 to 511) and 2p+1 (512 to 1,023). Offsets and lengths
+take 24 bits, because a supported codestream is shorter than 16 MiB.
+
+The entry also holds two fields that depend on the frame base (FRAME_ADDR at
+FRAME_START), so that the lookup needs no long add. The following table gives
+the fields.
+
+=======  ===========  ========================================================================
+Bits     Field        Meaning
+=======  ===========  ========================================================================
+23:0     offset       packet offset from the codestream's first byte
+29:24    carry        bit 24+k is the carry of base[23:0] + offset into address bit 4k+4
+31:30    zero_low     0
+55:32    length       packet length from PLT
+59:56    first_beats  beats of the packet's first fetch, 1 to 8
+63:60    zero_high    0
+=======  ===========  ========================================================================
+
+The packet address is base + offset, formed as six 4-bit parts with their
+carries from the entry and a top byte of base[31:24] + carry bit 5. The first
+fetch covers the beats from the one holding the packet's first byte to the one
+holding its last, at most 8, and one beat for an empty packet.
 
 3. Registers
 ============

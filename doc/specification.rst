@@ -365,12 +365,25 @@ where each cycle goes.
 =====  ============================================  ====================================================
 Edge   Register loaded                               Logic in the following cycle
 =====  ============================================  ====================================================
-0      lookup address and read enable                wire to the bank
-1      macro samples the address                     6.5 ns read
-2      bank capture register at the pins             bank select, 32-bit offset add, decoder pick
-3      fetch request                                 AR arbitration, 4 KB split
+0      lookup address, read enable and decoder       wire to the bank
+1      macro samples the address, bank hit           6.5 ns read
+2      bank capture register at the pins, bank       bank select, address in 4-bit parts, request slot
+       select copies                                 choice
+3      fetch request in slot 0 of the queue          AR arbitration, 4 KB split
 4      AR output register, ``m_axi_arvalid`` high
 =====  ============================================  ====================================================
+
+The decoder is picked in the cycle before edge 0. The cycle after edge 2
+crosses from the index table at the east edge to the dispatcher, so it holds
+no long logic. The marker reader stores the first fetch's beat count and the
+carries of the packet address in the entry (SACILE-T2P Interface, section
+2.3), so no add there is longer than four bits. The bank select is an AND-OR
+with a one-hot register copy for each bank and 16-bit lane of the entry, and
+each request slot loads through its own clock gate, so an entry bit passes at
+most one 2:1 choice before its slot. ``make entry-proof`` proves the stored
+fields against base + offset and the first-fetch rule for every base, offset
+and length, because the testbench's frame bases never carry into address bit
+24.
 
 An in-order record takes at most 6 cycles from the merge input to the
 descriptor output. A sample counts only for a record of the expected packet

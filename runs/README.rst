@@ -45,6 +45,8 @@ f02    3e971ab+   clock tree      n/a        n/a         n/a     n/a          n/
 f03    3e971ab+   global route    -0.743     -33.57      -0.543  776          n/a    101,701
 f04    3e971ab+   global route    -0.007     -0.05       -0.103  39           n/a    101,701
 f05    c4753ad    placement       -1.113     -267.90     n/a     n/a          n/a    101,701
+i01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    101,296
+i02    eb02cde    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -65,6 +67,10 @@ to global routing with the regions of the pclk half, the fetch unit and the
 merge grant, recorded in f01_f05_floorplan_144.rst; their WNS and hold are
 those of global routing on the nominal capacitance, f05's that of
 placement.
+
+Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
+clocks, before and after the change to the index-fetch stage, recorded in
+i01_i02_index_fetch_stage.rst.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
