@@ -605,3 +605,15 @@ below keep the findings.
      - The RTL comment says so, and the gate enables are timed as
        clock-gating checks.
      - Run i02: worst slot gate enable +3.52 ns at placement.
+   * - DR-39
+     - Found while showing the new assertions fail: an entry whose beat
+       count is 8 for every odd offset passes every run of the locked
+       testbench (67,582 cycles against 67,539). The decoders still gave
+       every expected descriptor, and no run checks burst lengths against
+       the packet.
+     - minor
+     - No change to the testbench, which is locked. The count is proved
+       against the rule written independently, and the dispatcher's
+       a_entry_beats catches a count that disagrees with its frame base
+       (seen to fire when the marker reader took base + 3).
+     - ``make entry-proof``; testbench with the assertion.
