@@ -493,7 +493,67 @@ requirements, the plan, both limits files and the timing runs of release
      - Bench ``record_to_desc_cycles`` on the RTL and the gate-level
        netlist.
 
-5. Surviving Mutants
+5. Review of the RTL Changes at 144 MHz
+======================================
+
+The change to the index-fetch stage (entry fields derived from the frame base,
+one-hot bank select copies, request slots behind clock gates) was reviewed
+before its RTL was written by a reviewer who had no part in it. The reviewer
+worked both fixed latencies through the plan edge by edge, recomputed the
+carries of every test case's packets at both testbench bases, and checked the
+six-part address against base + offset on random and corner values. The rows
+below keep the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RV-01
+     - The testbench's frame bases (0x1000_0F28 and 0x2345_6A40) never
+       carry into address bit 24 with any case's packets, so a fault in the
+       top byte of the address (base 0x00FF_F000, offset 0x1100 giving
+       0x0000_0100 instead of 0x0100_0100) passes every run.
+     - major
+     - The top byte is base[31:24] plus the stored carry, with no frame
+       register of its own. The entry's fields are proved for every base,
+       offset and length. The locked testbench cannot take a new base, so
+       the gap in simulation stays.
+     - ``make entry-proof`` (and ``entry-proof-bad``); the model's
+       address test at six bases, 0x00FF_F000 and 0xFFFF_F000 among them.
+   * - RV-02
+     - The interface document, the lookup table of the specification and
+       the test cases' description still gave the old entry format.
+     - minor
+     - All three updated. The test cases keep their offset and length file,
+       now described as such.
+     - This review.
+   * - RV-03
+     - The clock-gate enables of the request slots carry the AR grant of
+       the same cycle through the pop, so they are not settled a cycle
+       ahead as the plan said.
+     - minor
+     - The RTL comment says so, and the gate enables are timed as
+       clock-gating checks.
+     - Run i02: worst slot gate enable +3.52 ns at placement.
+   * - DR-39
+     - Found while showing the new assertions fail: an entry whose beat
+       count is 8 for every odd offset passes every run of the locked
+       testbench (67,582 cycles against 67,539). The decoders still gave
+       every expected descriptor, and no run checks burst lengths against
+       the packet.
+     - minor
+     - No change to the testbench, which is locked. The count is proved
+       against the rule written independently, and the dispatcher's
+       a_entry_beats catches a count that disagrees with its frame base
+       (seen to fire when the marker reader took base + 3).
+     - ``make entry-proof``; testbench with the assertion.
+
+6. Surviving Mutants
 ====================
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules and
@@ -556,64 +616,3 @@ none of them equivalent within its time.
        is loaded at the grant, so beats still reach the right buffer half in
        order. Only the order of that decoder's requests on the AR channel
        changes.
-
-
-5. Review of the Index-Fetch Stage at 144 MHz
-=============================================
-
-The change to the index-fetch stage (entry fields derived from the frame base,
-one-hot bank select copies, request slots behind clock gates) was reviewed
-before its RTL was written by a reviewer who had no part in it. The reviewer
-worked both fixed latencies through the plan edge by edge, recomputed the
-carries of every test case's packets at both testbench bases, and checked the
-six-part address against base + offset on random and corner values. The rows
-below keep the findings.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 30 26
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix or reason for none
-     - Test or run
-   * - DR-36
-     - The testbench's frame bases (0x1000_0F28 and 0x2345_6A40) never
-       carry into address bit 24 with any case's packets, so a fault in the
-       top byte of the address (base 0x00FF_F000, offset 0x1100 giving
-       0x0000_0100 instead of 0x0100_0100) passes every run.
-     - major
-     - The top byte is base[31:24] plus the stored carry, with no frame
-       register of its own. The entry's fields are proved for every base,
-       offset and length. The locked testbench cannot take a new base, so
-       the gap in simulation stays.
-     - ``make entry-proof`` (and ``entry-proof-bad``); the model's
-       address test at six bases, 0x00FF_F000 and 0xFFFF_F000 among them.
-   * - DR-37
-     - The interface document, the lookup table of the specification and
-       the test cases' description still gave the old entry format.
-     - minor
-     - All three updated. The test cases keep their offset and length file,
-       now described as such.
-     - This review.
-   * - DR-38
-     - The clock-gate enables of the request slots carry the AR grant of
-       the same cycle through the pop, so they are not settled a cycle
-       ahead as the plan said.
-     - minor
-     - The RTL comment says so, and the gate enables are timed as
-       clock-gating checks.
-     - Run i02: worst slot gate enable +3.52 ns at placement.
-   * - DR-39
-     - Found while showing the new assertions fail: an entry whose beat
-       count is 8 for every odd offset passes every run of the locked
-       testbench (67,582 cycles against 67,539). The decoders still gave
-       every expected descriptor, and no run checks burst lengths against
-       the packet.
-     - minor
-     - No change to the testbench, which is locked. The count is proved
-       against the rule written independently, and the dispatcher's
-       a_entry_beats catches a count that disagrees with its frame base
-       (seen to fire when the marker reader took base + 3).
-     - ``make entry-proof``; testbench with the assertion.
