@@ -494,7 +494,7 @@ requirements, the plan, both limits files and the timing runs of release
        netlist.
 
 5. Review of the RTL Changes at 144 MHz
-======================================
+=======================================
 
 The change to the index-fetch stage (entry fields derived from the frame base,
 one-hot bank select copies, request slots behind clock gates) was reviewed
