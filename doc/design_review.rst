@@ -337,11 +337,14 @@ the same columns as the table above.
        for COD and QCD (specification, section 2). The model follows, and
        checks a POC's own fields where it stands and its layer and
        resolution bounds at the end of the main header, as the marker
-       reader does. The marker reader needs a change to raise stream_error
-       in place of unsupported, and until it has it the RTL differs from
-       the specification on this case.
-     - The model's own test (test_second_poc). The locked bench has no case
-       with two POC segments, so no run drives the RTL with one.
+       reader does. The marker reader now raises stream_error at the
+       second POC marker in the main header, as at a second COD or QCD.
+     - The model's own test (test_second_poc). The locked testbench has no
+       case with two POC segments and cannot take a new one, so no
+       committed run drives the RTL with one. A one-off run of its
+       malformed test with the dup_cod stream swapped for one whose POC is
+       repeated (case folder outside the repository) raised stream_error
+       on this RTL and unsupported on the RTL before the change.
 
 3. Review of ECO 1
 ==================

@@ -318,7 +318,7 @@ module t2p_marker_reader
             M_SIZ: marker_fault = 1'b1;
             M_COD: marker_fault = cod_seen_q;
             M_QCD: marker_fault = qcd_seen_q;
-            M_POC: marker_unsupported = poc_seen_q;
+            M_POC: marker_fault = poc_seen_q;
             M_TLM, M_COM, M_CRG, M_SOT: ;
             M_SOC, M_SOD, M_EOC, M_PLT, M_PPT, M_SOP, M_EPH: marker_fault = 1'b1;
             default: marker_unsupported = 1'b1;
