@@ -52,7 +52,7 @@ include tests/entry/entry.mk
 include scripts/views.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
-        check-release check-release-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
+        check-release check-release-bad check-sram-inputs check-sram-inputs-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
         eco final signoff design-grades
 
 all: flow checks
@@ -216,7 +216,7 @@ times:
 # =============================================================================
 # Checks
 # =============================================================================
-checks: check-release check-floorplan picture
+checks: check-release check-sram-inputs check-floorplan picture
 
 check-release: $(NETLIST)
 	$(PYTHON) scripts/check_release_shapes.py --kit $(KIT) $(NETLIST)
@@ -227,6 +227,16 @@ check-release-bad: $(KIT_STAMP)
 	! $(PYTHON) scripts/check_release_shapes.py --kit $(KIT) tests/cases/flow/release_shape_withdrawn.v \
 	  | tee $(LOGS)/check_release_bad.log
 	grep -q "RM_IHPSG13_1P_1024x64_c2_bm_bist, which the release does not hold" $(LOGS)/check_release_bad.log
+
+# Every SRAM address, enable and data input must come from a register, a
+# tie, or an inverter after a register.
+check-sram-inputs: $(NETLIST)
+	$(PYTHON) scripts/sram_inputs.py $(NETLIST)
+
+check-sram-inputs-bad:
+	mkdir -p $(LOGS)
+	! $(PYTHON) scripts/sram_inputs.py tests/cases/flow/sram_input_from_logic.v | tee $(LOGS)/check_sram_inputs_bad.log
+	grep -q "from logic: u_macro A_ADDR\[0\] <- u_gate" $(LOGS)/check_sram_inputs_bad.log
 
 check-floorplan: $(PLACED).odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
