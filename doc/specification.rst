@@ -313,7 +313,11 @@ latency of section 6 counts only records on the bypass.
 ===========
 
 The netlist uses only 512-word shapes. Each macro sits behind a wrapper with
-BIST inputs tied off, A_DLY tied high and all bit-mask inputs high. A read at
+BIST inputs tied off, A_DLY tied high and all bit-mask inputs high. The
+single-port wrapper enables a read only on cycles without a write, except at
+the index table, whose banks have the read enable tied high. A write there
+also drives its word to the output, which the index table never selects,
+because it uses a bank's data only in the cycle after a read. A read at
 the slow corner takes 6.4 to 6.6 ns from the macro clock, about 6.9 ns with 5%
 derate, so every read bus goes into a capture register placed at the macro pins,
 and bank select happens in the next stage. The following table lists the
@@ -341,7 +345,12 @@ Head/tail table     one sweep word per queued pair    one drain read per word   
 ==================  ================================  ============================  ====================
 
 The index table never conflicts, because the marker reader writes the free
-parity's banks while the dispatcher reads the other parity's. In the segment
+parity's banks while the dispatcher reads the other parity's. Each bank's
+address, enable and write enable are registers of that bank, loaded from the
+marker reader's write and the dispatcher's lookup of the cycle before, and a
+write would win the address over a read of the same bank. Entries are
+written one a cycle in packet order, and the entry register of the marker
+reader loads at the same edge as the bank registers. In the segment
 store an append wins over a drain read on one bank, and the read waits a cycle.
 In the head/tail table a sweep write wins over a drain read. A one-layer frame
 gives each code-block one record, so the table sees half a write and half a read
@@ -365,7 +374,8 @@ where each cycle goes.
 =====  ============================================  ====================================================
 Edge   Register loaded                               Logic in the following cycle
 =====  ============================================  ====================================================
-0      lookup address, read enable and decoder       wire to the bank
+0      bank address and enables at each macro,       macro input setup
+       decoder
 1      macro samples the address, bank hit           6.5 ns read
 2      bank capture register at the pins, bank       bank select, address in 4-bit parts, request slot
        select copies                                 choice
@@ -373,9 +383,10 @@ Edge   Register loaded                               Logic in the following cycl
 4      AR output register, ``m_axi_arvalid`` high
 =====  ============================================  ====================================================
 
-The decoder is picked in the cycle before edge 0. The cycle after edge 2
-crosses from the index table at the east edge to the dispatcher, so it holds
-no long logic. The marker reader stores the first fetch's beat count and the
+The decoder is picked and the bank chosen in the cycle before edge 0, so
+every index-table macro input comes straight from a register. The cycle
+after edge 2 crosses from the index table at the east edge to the
+dispatcher, so it holds no long logic. The marker reader stores the first fetch's beat count and the
 carries of the packet address in the entry (SACILE-T2P Interface, section
 2.3), so no add there is longer than four bits. The bank select is an AND-OR
 with a one-hot register copy for each bank and 16-bit lane of the entry, and
@@ -643,10 +654,12 @@ SRAM type                  Macros             Worst S_read  Needed      Aim
 =========================  =================  ============  ==========  =========
 
 Every SRAM input must come from a register. In the 144 MHz layout's
-netlist 48 inputs come from logic (the index table's address and read
-enable behind its bank's select), and the other inputs come from 575
-registers. Moving the 468 of those that feed SRAM inputs alone in front of
-the pins (run f03) filled the segment store's channel and raised the
+netlist of runs f01 to f05, 48 inputs came from logic (the index table's
+address and enables behind its bank's select), and the other inputs came
+from 575 registers. The index table's bank registers now drive its pins
+(section 6), and the back end's single-port macros take their read enable
+through one inverter after the write-enable register. Moving the 468
+registers that feed SRAM inputs alone in front of the pins (run f03) filled the segment store's channel and raised the
 global-route overflow from 30 to 776 tracks, so they stay where placement
 puts them, with 1.7 ns or more of slack at 144 MHz in release 1.2 (t03).
 ``pclk`` enters with the APB pins and serves only the register file's pclk half,

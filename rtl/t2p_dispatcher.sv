@@ -706,11 +706,9 @@ module t2p_dispatcher
   // ===========================================================================
   // Lookup pipeline
   // ===========================================================================
-  // Edge 0 loads the lookup register, the macro samples at edge 1 and its
-  // data is captured at edge 2. The request register loads at edge 3.
-  logic       look_re_q;
-  logic       look_parity_q;
-  logic [9:0] look_addr_q;
+  // The index table's bank registers load at edge 0 from the pick, the
+  // macro samples at edge 1 and its data is captured at edge 2. The request
+  // register loads at edge 3.
   logic [3:0] look_dec_0_q;
   logic [3:0] look_dec_1_q;
   logic [3:0] look_dec_2_q;
@@ -725,9 +723,6 @@ module t2p_dispatcher
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      look_re_q      <= 1'b0;
-      look_parity_q  <= 1'b0;
-      look_addr_q    <= '0;
       look_valid_0_q <= 1'b0;
       look_valid_1_q <= 1'b0;
       look_valid_2_q <= 1'b0;
@@ -740,11 +735,8 @@ module t2p_dispatcher
       look_stamp_1_q <= '0;
       look_stamp_2_q <= '0;
     end else begin
-      look_re_q      <= lookup_fire;
       look_valid_0_q <= lookup_fire;
       if (lookup_fire) begin
-        look_parity_q  <= parity_q;
-        look_addr_q    <= pick_packet[9:0];
         look_dec_0_q   <= pick_dec;
         look_probe_0_q <= probe_ok;
       end
@@ -759,9 +751,9 @@ module t2p_dispatcher
     end
   end
 
-  assign idx_re     = look_re_q;
-  assign idx_parity = look_parity_q;
-  assign idx_addr   = look_addr_q;
+  assign idx_re     = lookup_fire;
+  assign idx_parity = parity_q;
+  assign idx_addr   = pick_packet[9:0];
 
   // ===========================================================================
   // Packet address and first fetch

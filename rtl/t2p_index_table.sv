@@ -6,13 +6,13 @@ module t2p_index_table (
   input  logic        clk,
   input  logic        rst_n,
 
-  // write port, marker reader
+  // write port, marker reader, for the next edge
   input  logic        idx_we,
   input  logic        idx_wparity,
   input  logic [9:0]  idx_waddr,
   input  logic [63:0] idx_wdata,
 
-  // lookup port, dispatcher
+  // lookup port, dispatcher, for the next edge
   input  logic        idx_re,
   input  logic        idx_rparity,
   input  logic [9:0]  idx_raddr,
@@ -21,58 +21,97 @@ module t2p_index_table (
 );
 
   // ===========================================================================
-  // Bank enables
+  // Bank choice
   // ===========================================================================
-  // Bank 2p+h holds packets h*512 .. h*512+511 of buffer p. The lookup
-  // register in the dispatcher drives these pins with only the decode below.
-  logic [3:0]       write_hit;
-  logic [3:0]       read_hit;
-  logic [3:0]       bank_en;
-  logic [3:0][8:0]  bank_addr;
-  logic [3:0][63:0] bank_rdata;
+  // Bank 2p+h holds packets h*512 .. h*512+511 of buffer p. The bank is
+  // chosen before the edge that loads its registers, so each macro input
+  // comes straight from a register of its own bank. A write wins the
+  // address over a read of the same bank.
+  logic [3:0] write_hit;
+  logic [3:0] read_hit;
 
   for (genvar b = 0; b < 4; b++) begin : g_decode
     assign write_hit[b] = idx_we & (idx_wparity == 1'(b / 2)) & (idx_waddr[9] == 1'(b % 2));
     assign read_hit[b]  = idx_re & (idx_rparity == 1'(b / 2)) & (idx_raddr[9] == 1'(b % 2));
-    assign bank_en[b]   = write_hit[b] | read_hit[b];
-    assign bank_addr[b] = write_hit[b] ? idx_waddr[8:0] : idx_raddr[8:0];
+  end
+
+  // ===========================================================================
+  // Bank registers
+  // ===========================================================================
+  // The write data register is the marker reader's own, loaded at the same
+  // edge, and the read enable is tied high in the wrapper.
+  logic [3:0]       bank_en_q;
+  logic [3:0]       bank_we_q;
+  logic [3:0][8:0]  bank_addr_q;
+  logic [3:0]       read_hit_0_q;
+  logic             read_valid_0_q;
+  logic [3:0][63:0] bank_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_en_q      <= '0;
+      bank_we_q      <= '0;
+      bank_addr_q    <= '0;
+      read_hit_0_q   <= '0;
+      read_valid_0_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_en_q[b] <= write_hit[b] | read_hit[b];
+        bank_we_q[b] <= write_hit[b];
+        if (write_hit[b]) begin
+          bank_addr_q[b] <= idx_waddr[8:0];
+        end else if (read_hit[b]) begin
+          bank_addr_q[b] <= idx_raddr[8:0];
+        end
+      end
+      read_hit_0_q   <= read_hit;
+      read_valid_0_q <= idx_re;
+    end
   end
 
   // ===========================================================================
   // Banks
   // ===========================================================================
-  t2p_sram_sp512x64 u_bank_0 (
+  t2p_sram_sp512x64 #(
+    .WRITE_THROUGH (1'b1)
+  ) u_bank_0 (
     .clk   (clk),
-    .en    (bank_en[0]),
-    .we    (write_hit[0]),
-    .addr  (bank_addr[0]),
+    .en    (bank_en_q[0]),
+    .we    (bank_we_q[0]),
+    .addr  (bank_addr_q[0]),
     .wdata (idx_wdata),
     .rdata (bank_rdata[0])
   );
 
-  t2p_sram_sp512x64 u_bank_1 (
+  t2p_sram_sp512x64 #(
+    .WRITE_THROUGH (1'b1)
+  ) u_bank_1 (
     .clk   (clk),
-    .en    (bank_en[1]),
-    .we    (write_hit[1]),
-    .addr  (bank_addr[1]),
+    .en    (bank_en_q[1]),
+    .we    (bank_we_q[1]),
+    .addr  (bank_addr_q[1]),
     .wdata (idx_wdata),
     .rdata (bank_rdata[1])
   );
 
-  t2p_sram_sp512x64 u_bank_2 (
+  t2p_sram_sp512x64 #(
+    .WRITE_THROUGH (1'b1)
+  ) u_bank_2 (
     .clk   (clk),
-    .en    (bank_en[2]),
-    .we    (write_hit[2]),
-    .addr  (bank_addr[2]),
+    .en    (bank_en_q[2]),
+    .we    (bank_we_q[2]),
+    .addr  (bank_addr_q[2]),
     .wdata (idx_wdata),
     .rdata (bank_rdata[2])
   );
 
-  t2p_sram_sp512x64 u_bank_3 (
+  t2p_sram_sp512x64 #(
+    .WRITE_THROUGH (1'b1)
+  ) u_bank_3 (
     .clk   (clk),
-    .en    (bank_en[3]),
-    .we    (write_hit[3]),
-    .addr  (bank_addr[3]),
+    .en    (bank_en_q[3]),
+    .we    (bank_we_q[3]),
+    .addr  (bank_addr_q[3]),
     .wdata (idx_wdata),
     .rdata (bank_rdata[3])
   );
@@ -112,8 +151,8 @@ module t2p_index_table (
       read_valid_2_q <= 1'b0;
       select_2_q     <= '0;
     end else begin
-      read_valid_1_q <= idx_re;
-      read_hit_1_q   <= read_hit;
+      read_valid_1_q <= read_valid_0_q;
+      read_hit_1_q   <= read_hit_0_q;
       read_valid_2_q <= read_valid_1_q;
       for (int b = 0; b < 4; b++) begin
         select_2_q[b] <= {LANES{read_hit_1_q[b]}};

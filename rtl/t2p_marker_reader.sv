@@ -165,7 +165,6 @@ module t2p_marker_reader
   logic [31:0] pkt_pos_q;
   logic [10:0] pkt_count_q;
   logic        idx_we_q;
-  logic [9:0]  idx_addr_q;
   logic [63:0] idx_wdata_q;
   logic        overflow_q;
   logic        past_end_q;
@@ -902,7 +901,6 @@ module t2p_marker_reader
       pkt_pos_q   <= '0;
       pkt_count_q <= '0;
       idx_we_q    <= 1'b0;
-      idx_addr_q  <= '0;
       idx_wdata_q <= '0;
       overflow_q  <= 1'b0;
       past_end_q  <= 1'b0;
@@ -921,7 +919,6 @@ module t2p_marker_reader
             overflow_q <= 1'b1;
           end else begin
             idx_we_q    <= 1'b1;
-            idx_addr_q  <= pkt_count_q[9:0];
             idx_wdata_q <= index_entry(base_q, pkt_pos_q[23:0], len_q);
             pkt_pos_q   <= pkt_pos_q + {4'd0, len_q};
             pkt_count_q <= pkt_count_q + 11'd1;
@@ -934,9 +931,12 @@ module t2p_marker_reader
     end
   end
 
-  assign idx_we     = idx_we_q;
+  // The index table registers the write at its banks on the edge that loads
+  // idx_wdata_q, so it takes the condition of that load, not idx_we_q.
+  assign idx_we     = (state_q != S_IDLE) & (state_q != S_FAIL) & len_valid_q &
+                      (pkt_count_q != 11'(MAX_PACKETS));
   assign idx_parity = parity_q;
-  assign idx_addr   = idx_addr_q;
+  assign idx_addr   = pkt_count_q[9:0];
   assign idx_wdata  = idx_wdata_q;
 
   // ===========================================================================
@@ -1018,5 +1018,12 @@ module t2p_marker_reader
   // ===========================================================================
   a_write_free_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     idx_we_q |-> !buf_busy_q[parity_q]);
+
+  // The bank registers load from idx_we and this cycle's parity.
+  a_write_decided : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    1'b1 |=> (idx_we_q == $past(idx_we)));
+
+  a_write_parity_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    idx_we |=> (parity_q == $past(parity_q)));
 
 endmodule

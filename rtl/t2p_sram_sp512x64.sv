@@ -2,7 +2,9 @@
 // t2p_sram_sp512x64.sv : single-port 512x64 SRAM macro wrapper
 // -----------------------------------------------------------------------------
 
-module t2p_sram_sp512x64 (
+module t2p_sram_sp512x64 #(
+  parameter bit WRITE_THROUGH = 1'b0
+) (
   input  logic        clk,
   input  logic        en,
   input  logic        we,
@@ -12,12 +14,14 @@ module t2p_sram_sp512x64 (
 );
 
   // A read is enabled only on cycles without a write, so the output keeps
-  // the last read word across writes.
+  // the last read word across writes. With WRITE_THROUGH the read enable is
+  // tied high and a write also drives its word out, for a user that never
+  // reads the output after a write and wants no logic on the pin.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (en),
     .A_WEN       (we),
-    .A_REN       (~we),
+    .A_REN       (WRITE_THROUGH ? 1'b1 : ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
