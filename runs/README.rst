@@ -47,6 +47,8 @@ f04    3e971ab+   global route    -0.007     -0.05       -0.103  39           n/
 f05    c4753ad    placement       -1.113     -267.90     n/a     n/a          n/a    101,701
 i01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    101,296
 i02    eb02cde    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
+i03    39bb0ae    placement       -0.523     -257.28     -0.677  not run      n/a    101,462
+i04    17da7b8    placement       -0.997     -257.92     -0.670  not run      n/a    101,103
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -70,7 +72,9 @@ placement.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
-i01_i02_index_fetch_stage.rst.
+i01_i02_index_fetch_stage.rst. Runs i03 and i04 are the same before and
+after the index table's bank registers, recorded in
+i03_i04_index_bank_registers.rst.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
