@@ -610,7 +610,10 @@ none of them equivalent within its time.
      - t2p_dispatcher.sv:726, ``look_re_q`` stuck at 1
      - The index bank of the last lookup is read every cycle. A marker
        reader write to the same bank wins the address, and the read valid
-       that rises is used only with the lookup pipeline's own valid.
+       that rises is used only with the lookup pipeline's own valid. The
+       register is gone since the index table's bank registers load from
+       the dispatcher's pick (run i04), so this mutant no longer exists,
+       and no mutant run has been made on that RTL.
    * - 108
      - t2p_header_decoder.sv:302, ``disp_grant`` inverted in
        ``disp_pending_d`` of decoder 1
