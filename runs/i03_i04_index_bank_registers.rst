@@ -77,6 +77,14 @@ lead will come off the paths into the macro inputs. The design's WNS of i04 is a
 4,674 um from its pin (-0.997 ns), which the tree stage moves; i03's is the
 reorder buffer's macro read (-0.523 ns), which is -0.524 ns in i04.
 
+A variant that loads each bank's address register every cycle, so that the
+lookup address passes only the write choice and not the bank hit, was
+placed the same way (trial i05, not committed). The pick path gained
+0.09 ns (+1.427 ns), but the write choice then selects all 36 address bits
+every cycle, and the marker reader's path into them fell to +1.009 ns
+through a chain of small inverters, so i04's registers, loaded only when
+their bank is enabled, stay.
+
 Not Checked
 ===========
 
