@@ -172,7 +172,7 @@ $(GROUTED).odb: flow/global_route.tcl flow/report_timing.tcl $(CTS).odb
 
 # Detailed routing takes tens of minutes at this size: it is a target of its
 # own, outside 'flow'.
-$(ROUTED).odb: flow/detail_route.tcl flow/report_timing.tcl $(GROUTED).odb
+$(ROUTED).odb: flow/detail_route.tcl flow/routed_repair.tcl flow/report_timing.tcl $(GROUTED).odb
 	$(STAGE_ENV) START=$(GROUTED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 	grep "^route:" $(LOGS)/5_2_route.log
@@ -181,7 +181,7 @@ $(ROUTED).odb: flow/detail_route.tcl flow/report_timing.tcl $(GROUTED).odb
 	  --title "Late paths at detailed route: slow corner, propagated clocks, extracted" > /dev/null
 
 # The last repair runs as a stage of its own on the routed database.
-$(ECO).odb: flow/eco.tcl flow/report_timing.tcl $(ROUTED).odb
+$(ECO).odb: flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ROUTED).odb
 	$(STAGE_ENV) START=$(ROUTED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
 	grep "^eco:" $(LOGS)/5_3_eco.log
@@ -189,7 +189,7 @@ $(ECO).odb: flow/eco.tcl flow/report_timing.tcl $(ROUTED).odb
 
 # The final stage starts from the repaired database; the GDS takes every
 # cell's and memory's drawn layout from the kit.
-$(FINAL).odb: flow/final.tcl flow/report_timing.tcl $(ECO).odb
+$(FINAL).odb: flow/final.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ECO).odb
 	$(STAGE_ENV) START=$(ECO).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	grep -A6 "^timing" $(LOGS)/6_final.log

@@ -530,7 +530,7 @@ for {set round 0} {$round < 3} {incr round} {
 # Hold into the SRAMs' inputs needs a margin of 0.1 ns.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $kit_dir/platform/setRC.tcl
+wire_rc
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_cts

@@ -18,22 +18,11 @@ detailed_route -droute_end_iter 64 -verbose 1
 # =============================================================================
 # Repair on extracted parasitics
 # =============================================================================
-# The first route missed setup by 0.83 ns in the decoders and hold by
-# 0.37 ns on scan shift paths at the fast corner. Repair, route and
-# extraction in rounds is a step of the router's own, so the options file
-# (PNR_OPTIONS) gives it as routed_repair; without it the route is reported
-# as it stands.
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints choose when they are read. They are read again on
-# extracted wires, as sign-off reads them, so that repair aims at the same
-# reference register.
-extract_parasitics -for_timing -ext_model_file $rc_rules
-read_sdc $::env(SDC)
-if {[llength [info commands routed_repair]]} {
-  routed_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
-} else {
-  puts "route: no routed repair step is given; timing is reported as routed"
-}
+# The first route of release 1.1 missed setup by 0.83 ns in the decoders and
+# hold by 0.37 ns on scan shift paths at the fast corner, so repair follows
+# on the corner parasitics.
+source flow/routed_repair.tcl
+repair_rounds route $route_repair_rounds
 
 # =============================================================================
 # Antennas
@@ -77,12 +66,13 @@ write_def $flow_dir/5_2_route.def
 # =============================================================================
 # Reports
 # =============================================================================
-extract_parasitics -for_timing -ext_model_file $rc_rules
-puts "timing at detailed route, propagated clocks, extracted, corners $corners"
+corner_parasitics 5_2_route
+puts "timing at detailed route, propagated clocks, extracted at each corner's scale, corners $corners"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3

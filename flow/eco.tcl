@@ -13,19 +13,11 @@ set rc_rules $kit_dir/platform/rcx_patterns.rules
 # Repair
 # =============================================================================
 # The fillers come out so that repair finds room beside its paths, and the
-# rounds of repair, route and extraction run once more from the routed
-# layout, as a step of the router's own (eco_repair in PNR_OPTIONS).
+# rounds of repair, route and extraction run once more on the corner
+# parasitics of the routed layout.
 remove_fillers
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints choose when they are read. They are read again on
-# extracted wires, as sign-off reads them, so that repair aims at the same
-# reference register.
-extract_parasitics -for_timing -ext_model_file $rc_rules
-read_sdc $::env(SDC)
-if {![llength [info commands eco_repair]]} {
-  error "eco: no last repair step is given in the options file"
-}
-eco_repair $rc_rules $setup_margin_routed $hold_margin_routed $slew_margin $cap_margin
+source flow/routed_repair.tcl
+repair_rounds eco $eco_repair_rounds
 
 # =============================================================================
 # Antennas
@@ -65,12 +57,13 @@ write_def $flow_dir/5_3_eco.def
 # =============================================================================
 # Reports
 # =============================================================================
-extract_parasitics -for_timing -ext_model_file $rc_rules
-puts "timing after the routed repair, propagated clocks, extracted, corners $corners"
+corner_parasitics 5_3_eco
+puts "timing after the routed repair, propagated clocks, extracted at each corner's scale, corners $corners"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3

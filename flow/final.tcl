@@ -18,16 +18,10 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/6_final.v
 # Parasitics
 # =============================================================================
 # The kit's extraction rules hold one typical process. Sign-off reads its
-# extraction at 1.12 and 0.88 times the capacitance for the slow and fast
-# corners, so each corner here reads a copy at its own scale.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $flow_dir/6_final.spef
-foreach corner $corners {
-  exec python3 scripts/corner_spef.py $flow_dir/6_final.spef $corner $flow_dir/6_final_$corner.spef
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $flow_dir/6_final_$corner.spef
-}
-# the port budgets' reference register, chosen again on the extracted wires
-read_sdc $::env(SDC)
+# extraction at each corner's capacitance scale, so each corner here reads
+# a copy at its own.
+source flow/routed_repair.tcl
+corner_parasitics 6_final
 
 # =============================================================================
 # Reports

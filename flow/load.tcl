@@ -50,7 +50,30 @@ if {[file extension $::env(START)] eq ".v"} {
 # sign-off holds it by case analysis in each mode.
 set ::sdc_free_test_pins 1
 read_sdc $::env(SDC)
-source $kit_dir/platform/setRC.tcl
+
+# =============================================================================
+# Wire values by corner
+# =============================================================================
+# The platform's layer and wire values are typical. Each corner's estimates
+# take them at that corner's capacitance scale: at the slow corner the
+# nominal values read the worst setup path after the tree 0.19 ns better
+# than the scaled ones.
+proc wire_rc {} {
+  global kit_dir corners corner_capacitance
+  set script $kit_dir/platform/setRC.tcl
+  source $script
+  set lines [lsearch -all -inline -regexp [split [read [open $script]] "\n"] {^\s*(set_layer_rc\s+-layer|set_wire_rc)\s}]
+  foreach corner $corners {
+    set scale [dict get $corner_capacitance $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach line $lines {
+      regexp -- {-capacitance\s+(\S+)} $line -> capacitance
+      regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}]" line
+      eval $line $corner_option
+    }
+  }
+}
+wire_rc
 set block [ord::get_db_block]
 
 # =============================================================================

@@ -4,6 +4,13 @@
 # Plain 'set NAME VALUE' lines only: the Python steps read this file too.
 
 # =============================================================================
+# Corners
+# =============================================================================
+# Sign-off reads its one extraction at these capacitance scales, resistance
+# unchanged, so every stage estimates or extracts each corner at its own.
+set corner_capacitance     {slow 1.12 typical 1.0 fast 0.88}
+
+# =============================================================================
 # Floorplan
 # =============================================================================
 # Width of the L's bounding box in um. "auto" sizes it from the synthesized
@@ -107,6 +114,11 @@ set hold_margin_cts        0.1
 # Clock lead of each SRAM type over the register tree at the slow corner,
 # from release 1.2's read slack at 144 MHz (specification, section 9)
 set macro_clock_leads      {RM_IHPSG13_1P_512x64_c2_bm_bist 0.80 RM_IHPSG13_2P_512x32_c2_bm_bist 0.80 RM_IHPSG13_1P_512x32_c2_bm_bist 0.80}
-set setup_margin_routed    0.45
-set hold_margin_routed     0.08
+# The routed repairs time each corner on sign-off's scale of the extraction,
+# which the final stage read within 11 ps of sign-off (run c01), so their
+# margins only cover the last route round the fillers and diodes.
+set setup_margin_routed    0.05
+set hold_margin_routed     0.05
+set route_repair_rounds    3
+set eco_repair_rounds      3
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
