@@ -751,9 +751,11 @@ table ends. Above 0.641 ns the cells' delay is read from a step of
 0.62 ns between points, and a register's setup from one of 0.75 ns, so a
 slower edge is timed by interpolation over a coarse step. The limit for every net is the SRAM inputs' 0.595 ns,
 rounded to 0.6 ns, which lies inside the dense part of the cells' tables.
-The SRAM inputs keep their own Liberty limit of 0.595 ns. Design repair
-keeps 20 % of the limit in hand on the flow's extraction, and sign-off's
-slow corner reads about 12 % more wire capacitance.
+The SRAM inputs keep their own Liberty limit of 0.595 ns. Every layout
+stage estimates or extracts each corner's wires at sign-off's capacitance
+scale (1.12 at the slow corner, 0.88 at the fast one), and design repair
+keeps 20 % of the limit in hand for the difference between the estimates
+and the routed wires.
 
 Without this limit, the Liberty bound of 2.507 ns was the only one, and
 release 1.2's worst data-net slew was 2.044 ns, at a nand4_1 in the marker

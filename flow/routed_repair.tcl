@@ -32,6 +32,13 @@ proc repair_rounds {stage max_rounds} {
     if {$setup >= $setup_margin_routed && $hold >= $hold_margin_routed} {
       break
     }
+    # A miss that sizing and buffering cannot reach, such as an SRAM read
+    # into its capture register, stays as it is: stop once a round gains
+    # nothing.
+    if {$round > 1 && $setup <= $last_setup + 0.001 && $hold >= $hold_margin_routed} {
+      break
+    }
+    set last_setup $setup
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin_routed

@@ -84,8 +84,9 @@ set place_threads          8
 # setup slack that repair aims for on placement estimates
 set setup_margin_placed    0.0
 
-# Sign-off reads wire load about 12% over the flow's extraction, so design
-# repair keeps more than that in hand.
+# Estimates read each corner at sign-off's scale, and the margin covers the
+# routed wires' difference from them. At 10% the repair after placement found
+# 1,690 slew misses instead of 2,125 and added as much area (run f07).
 set slew_margin            20
 set cap_margin             20
 
@@ -102,9 +103,10 @@ set tree_inverter          sg13g2_inv_4
 # =============================================================================
 set route_threads          8
 
-# Margins of the repairs behind the tree. Sign-off extracts at maximum and
-# minimum RC and read setup 0.25 to 0.41 ns under the flow's figure on the
-# layouts of runs r05 and r09, and hold 0.12 ns under it at the fast corner.
+# Margins of the repairs behind the tree. On nominal estimates sign-off read
+# setup 0.25 to 0.41 ns under the flow's figure on the layouts of runs r05
+# and r09, and hold 0.12 ns under it at the fast corner. Of that, the slow
+# corner's capacitance scale, which the estimates now hold, took 0.19 ns.
 set setup_margin_cts       0.4
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. The
 # slow corner reads about 1.9 times the typical slew on this tree, so the
