@@ -49,6 +49,9 @@ i01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/
 i02    eb02cde    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
 i03    39bb0ae    placement       -0.523     -257.28     -0.677  not run      n/a    101,462
 i04    17da7b8    placement       -0.997     -257.92     -0.670  not run      n/a    101,103
+f06    d890355+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
+f07    81f94c9    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
+f08    1cf1ad3    final stage     -0.380     -22.84      +0.094  49           0      101,054
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -69,6 +72,12 @@ to global routing with the regions of the pclk half, the fetch unit and the
 merge grant, recorded in f01_f05_floorplan_144.rst; their WNS and hold are
 those of global routing on the nominal capacitance, f05's that of
 placement.
+
+Runs f06 to f08 time every stage after the tree on each corner's
+capacitance scale and take the flow to the final stage at 144 MHz, f08 on
+the merged index-fetch stage; they are recorded in f06_f08_routed_144.rst.
+Their WNS is at the slow corner and hold at the fast one, on the scaled
+estimates or parasitics of the stage reached (f07's of placement).
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
