@@ -39,19 +39,19 @@ p02    c075886+   stopped         n/a        n/a         n/a     n/a          n/
 p03    c075886+   final stage     +0.763     0           +0.080  15           0      100,868
 p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
 e02    6109cfc    ECO 1 final     +0.311     0           +0.070  47           0      100,920
-c01    9563d1f    final stage     -0.530     -18.16      +0.077  47           0      100,920
-f01    3e971ab    global route    -0.065     -1.21       -0.145  30           n/a    101,701
-f02    3e971ab+   clock tree      n/a        n/a         n/a     n/a          n/a    101,701
-f03    3e971ab+   global route    -0.743     -33.57      -0.543  776          n/a    101,701
-f04    3e971ab+   global route    -0.007     -0.05       -0.103  39           n/a    101,701
-f05    c4753ad    placement       -1.113     -267.90     n/a     n/a          n/a    101,701
+c01    7ecb7b5    final stage     -0.530     -18.16      +0.077  47           0      100,920
+f01    b4542b6    global route    -0.065     -1.21       -0.145  30           n/a    101,701
+f02    b4542b6+   clock tree      n/a        n/a         n/a     n/a          n/a    101,701
+f03    b4542b6+   global route    -0.743     -33.57      -0.543  776          n/a    101,701
+f04    b4542b6+   global route    -0.007     -0.05       -0.103  39           n/a    101,701
+f05    b6f2516    placement       -1.113     -267.90     n/a     n/a          n/a    101,701
 i01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    101,296
-i02    eb02cde    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
+i02    78049e1    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
 i03    39bb0ae    placement       -0.523     -257.28     -0.677  not run      n/a    101,462
-i04    17da7b8    placement       -0.997     -257.92     -0.670  not run      n/a    101,103
-f06    d890355+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
-f07    81f94c9    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
-f08    1cf1ad3    final stage     -0.380     -22.84      +0.094  49           0      101,054
+i04    6d11553    placement       -0.997     -257.92     -0.670  not run      n/a    101,103
+f06    818eed1+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
+f07    fc83458    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
+f08    fc83458*   final stage     -0.380     -22.84      +0.094  49           0      101,054
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -99,7 +99,9 @@ repair; its overflow is that of global routing, which the router resolved.
 From r06 on, the figures are the final stage's, on the flow's own extraction
 with the technology LEF's via resistance; r06 to r12 are described in
 r06_signoff_correlation.rst. A commit marked + or - is the working tree just
-after or just before it, with the change that the record names. Cells are those of
+after or just before it, with the change that the record names, and one
+marked * is that commit's flow on another commit's RTL, which its record
+names. Cells are those of
 synthesis.
 
 The whole sign-off runs are listed below; each ran ``make signoff`` from a
@@ -135,7 +137,7 @@ v04    97dd9d9    p04      built by s05, LEF and Liberty checks pass at every co
                            (within 7.4 ps)
 v05    6109cfc    e02      built by s06 from ECO 1, LEF and Liberty checks pass at every
                            corner (within 4.4 ps)
-v06    48b39f8    e02      both grades, reset pins in the Liberty check, LEF and Liberty
+v06    50e8689    e02      both grades, reset pins in the Liberty check, LEF and Liberty
                            checks pass at every corner and grade (within 4.4 ps)
 =====  =========  =======  ============================================================
 

@@ -8,8 +8,10 @@ times each corner on sign-off's capacitance scale: estimates take the
 platform's layer values at 1.12 (slow) and 0.88 (fast) times the
 capacitance, and the routed stages extract once, read a scaled copy for
 each corner and repair in rounds of their own. Each run used eight threads.
-f06 and f07 ran on the RTL of f05, f08 on the merged index-fetch stage
-(commit 1cf1ad3, 101,054 cells at synthesis).
+f06 and f07 ran on the RTL of f05, f08 on the flow of commit fc83458 with
+the RTL of the shortened index-fetch stage (commit 39bb0ae), before the
+index table's bank registers (101,054 cells at synthesis). No single commit
+holds that pair.
 
 1. Runs
 =======
@@ -30,7 +32,7 @@ f08    f07 with the index-fetch stage of main      2.851        -0.524      -0.0
 =====  ==========================================  ===========  ==========  =========  =========  =========  ========
 
 f07 is the placement of a trial copy of the flow (the same scripts as
-commit 81f94c9) that was stopped after placement, when the index-fetch
+commit fc83458) that was stopped after placement, when the index-fetch
 stage reached main.
 
 2. Corner Parasitics

@@ -32,7 +32,7 @@ Fix
 ===
 
 ``scripts/stream_gds.py`` now writes the GDS with the writer's time stamps
-switched off (commit ea73cbf), so every date field is zero. Two streams of
+switched off (commit 4aeab66), so every date field is zero. Two streams of
 the same DEF, started 18 s apart, gave the same file:
 
 ==========================  ====================================  =========

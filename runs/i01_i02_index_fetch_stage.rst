@@ -4,7 +4,7 @@ Runs i01 and i02: index-fetch stage at 144 MHz
 
 Both runs are trial placements at 6.944 ns (``make place``, slow corner, ideal
 clocks, placement parasitics, scan flip-flops and clock gates in), i01 of
-commit 4ae18d5 and i02 of commit eb02cde. The paths below were read with
+commit 4ae18d5 and i02 of commit 78049e1. The paths below were read with
 ``report_checks`` on each placed database.
 
 Cause

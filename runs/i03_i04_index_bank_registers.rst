@@ -4,7 +4,7 @@ Runs i03 and i04: index-table bank registers
 
 Both runs are trial placements at 6.944 ns (``make synth place``, slow
 corner, ideal clocks, placement parasitics, scan flip-flops and clock gates
-in), i03 of commit 39bb0ae and i04 of commit 17da7b8, made one after the
+in), i03 of commit 39bb0ae and i04 of commit 6d11553, made one after the
 other with the same flow. The paths below were read with
 ``find_timing_paths`` and ``report_checks`` on each placed database.
 

@@ -5,9 +5,9 @@ v06 Hand-off Views of Both Grades (release 1.2)
 The views were built from release 1.2's signed-off layout, the final files
 of ECO 1 in sign-off run s06, by ``make views
 VIEWS_FROM=build/s06/eco1/6_final KIT=build/s06/kit CPUS=8-11 THREADS=4 -j4``
-with the scripts of commit 48b39f8. ``make views-check-bad``, ``make
+with the scripts of commit 50e8689. ``make views-check-bad``, ``make
 views-compare VIEWS_BASE=build/s06/views`` and ``make views-compare-bad``
-ran on the same views. A first build with the scripts of commit e66e4ef,
+ran on the same views. A first build with the scripts of commit 2fb9476,
 which wrote one model for each grade, went to ``build/views_pergrade``.
 
 Reset Bound of m_axi_aresetn
@@ -52,7 +52,7 @@ The cause lay in the views' port report alone: it took the first path that
 the timer returned, which for ``m_axi_aresetn`` was the recovery check of
 the asynchronous group. For ``core_rst_n`` the blocked input of its own
 multiplexer (``_5529_/A1``) came first, so that port already showed it.
-The report now takes the worst path over all groups (commit 22dc4e2). Only
+The report now takes the worst path over all groups (commit 2e691b6). Only
 ``m_axi_aresetn`` moved in the port tables.
 
 The model's setup arc at each reset pin read 0.47 to 1.23 ns more slack than
@@ -146,7 +146,7 @@ failed, as it must, against a base folder holding a copy with ``desc_valid``
 moved by 0.48 um and two south pins swapped (5 differences listed).
 
 The whole build took 80 s on CPUs 8 to 11 with four jobs, the first build
-76 s. A second build with the scripts of commit c711717, which changed only
+76 s. A second build with the scripts of commit 693b1da, which changed only
 comments, wrote the same Liberty, SDC, LEF, pin order, SPEF and netlist
 files byte for byte in 78 s, and ``make views-check-bad``, ``make
 views-compare-bad`` and the comparison with v05 passed on it again.
