@@ -142,14 +142,10 @@ proc corner_means {clock} {
 # Early branches
 # =============================================================================
 # Branches are nets of the ungated part of each tree, reached from the clock
-# port through buffers and pairs of inverters, with room for one more load,
-# whose driver leads the registers' mean latency by the SRAM type's lead
-# (macro_clock_leads) to that lead + macro_clock_window at the slow corner.
-# The tree is about half as slow at the fast corner, and repair moves it a
-# little, so the lead is chosen to keep 0.3 ns there. A larger lead would
-# take more setup time from the paths into the SRAMs than the read needs.
-set macro_clock_window    0.4
-set macro_clock_lead_fast 0.3
+# port through buffers and pairs of inverters. An SRAM clock pin leads the
+# registers' mean latency by its type's lead (macro_clock_leads) to that
+# lead + macro_clock_window at the slow corner. A larger lead would take
+# more setup time from the paths into the SRAMs than the read needs.
 proc branches {net parity} {
   global branch_nets
   if {!$parity} {
@@ -195,34 +191,26 @@ proc mean_register_latency {clock} {
 }
 
 # The fast corner's tree is about half as slow, but not evenly: in run r12
-# two SRAM clocks led by only 0.22 and 0.28 ns there. A branch must also
-# lead by macro_clock_lead_fast at the fast corner. Preferring branches with
-# more fast lead sent the index table's clocks to branches 1.9 mm away in run
-# r23, so the nearest branch is taken, and the clock report holds each SRAM
-# to the bound that its paths need at each corner.
+# two SRAM clocks led by only 0.22 and 0.28 ns there, so every SRAM clock pin
+# must also lead the fast mean by macro_clock_lead_fast.
 set branch_nets {}
 branches [[$block findBTerm core_clk] getNet] 0
 set tree_mean [mean_register_latency core_clk]
 set fast_mean [dict get [corner_means core_clk] fast]
 
-# branches that lead the slow mean by lead to lead + window and the fast
-# mean by fast_min, each as {net driver arrival fast_lead}
-proc branch_candidates {lead window fast_min} {
-  global branch_nets cts_cluster_size tree_mean fast_mean
+# branches with room for one more load whose driver leads the slow mean by
+# lead to lead + window, each as {net driver}
+proc branch_candidates {lead window} {
+  global branch_nets cts_cluster_size tree_mean
   set found {}
   foreach net $branch_nets {
     set driver [driver_pin $net]
     if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $cts_cluster_size} {
       continue
     }
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival > $tree_mean - $lead || $arrival < $tree_mean - $lead - $window} {
-      continue
-    }
-    set fast_lead [expr {$fast_mean - [corner_arrival $name fast core_clk]}]
-    if {$fast_lead >= $fast_min} {
-      lappend found [list $net $driver $arrival $fast_lead]
+    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {$arrival <= $tree_mean - $lead && $arrival >= $tree_mean - $lead - $window} {
+      lappend found [list $net $driver]
     }
   }
   if {![llength $found]} {
@@ -231,62 +219,200 @@ proc branch_candidates {lead window fast_min} {
   return $found
 }
 
-# The core reset synchronizers lead as the SRAMs do, on branches of their
-# own, since the fast corner does not bind them.
+proc pin_distance {iterm inst} {
+  set pin_box [$iterm getBBox]
+  set box [$inst getBBox]
+  expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}
+}
+
+set early_span   300.0
+set early_buffer sg13g2_buf_16
+set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+                  sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8}
+
+# =============================================================================
+# SRAM clocks on branches that give the lead at the pin
+# =============================================================================
+# The lead counts at the macro's clock pin, after the wire and buffer that a
+# far branch takes. In run f08 the nearest branch in the window stood 479 um
+# from the segment store's bank 1, behind a buf_1 that took 0.42 ns to drive
+# the wire, and the pin led by 0.38 ns instead of 0.8. Each macro therefore
+# tries the branches from the nearest on: its clock pins join the branch
+# (over a buffer of their own where it is over early_span away, and with
+# the branch driver sized up), and the first branch whose arrival at the
+# pins leads by the aim to the aim + window at the slow corner, and by
+# macro_clock_lead_fast at the fast one, is kept. The branches reach
+# further ahead of the aim than the window, since the wire and buffer take
+# up to 0.5 ns back.
+set macro_clock_window   0.4
+set macro_clock_lead_fast 0.3
+set macro_branch_reach   0.6
+set macro_trials_max     12
+set macro_pins {}
+foreach entry $early_clocks {
+  set iterm [lindex $entry 0]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  }
+}
+
+# joins the pins to a branch and returns what undo_branch needs
+proc try_branch {iterms net distance} {
+  global block early_span early_buffer early_strong dbu
+  set driver [[driver_pin $net] getInst]
+  set old_master [[$driver getMaster] getName]
+  if {[dict exists $early_strong $old_master]} {
+    replace_cell [$driver getName] [dict get $early_strong $old_master]
+  }
+  set buffer NULL
+  set buffer_net NULL
+  if {$distance > $early_span} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+    }
+    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    set net $buffer_net
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  list $driver $old_master $buffer $buffer_net
+}
+
+proc undo_branch {iterms trial} {
+  lassign $trial driver old_master buffer buffer_net
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  if {$buffer ne "NULL"} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+  if {[[$driver getMaster] getName] ne $old_master} {
+    replace_cell [$driver getName] $old_master
+  }
+}
+
+# the smallest lead of a macro's clock pins over the slow and fast means
+proc pin_leads {iterms} {
+  global tree_mean fast_mean
+  set slow 1e9
+  set fast 1e9
+  foreach iterm $iterms {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slow [expr {min($slow, $tree_mean - [get_property [get_pins $name] arrival_max_rise])}]
+    set fast [expr {min($fast, $fast_mean - [corner_arrival $name fast core_clk])}]
+  }
+  list $slow $fast
+}
+
+dict for {inst_name iterms} $macro_pins {
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![dict exists $macro_clock_leads [$master getName]]} {
+    error "cts: no clock lead is set for [$master getName] in macro_clock_leads"
+  }
+  set lead [dict get $macro_clock_leads [$master getName]]
+  set tried {}
+  foreach candidate [branch_candidates $lead [expr {$macro_clock_window + $macro_branch_reach}]] {
+    lassign $candidate net driver
+    lappend tried [list [pin_distance [lindex $iterms 0] [$driver getInst]] $net]
+  }
+  set best ""
+  set best_miss 1e9
+  set trials 0
+  foreach entry [lsort -real -index 0 $tried] {
+    lassign $entry distance net
+    set room [expr {$distance > $early_span * $dbu ? 1 : [llength $iterms]}]
+    if {[llength [$net getITerms]] - 1 + $room > $cts_cluster_size} {
+      continue
+    }
+    if {[incr trials] > $macro_trials_max} {
+      break
+    }
+    set trial [try_branch $iterms $net [expr {$distance / double($dbu)}]]
+    lassign [pin_leads $iterms] slow fast
+    set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast)}]
+    undo_branch $iterms $trial
+    if {$miss < $best_miss} {
+      set best [list $net $distance $slow $fast]
+      set best_miss $miss
+    }
+    if {$miss == 0.0} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no branch with room left for $inst_name"
+  }
+  lassign $best net distance slow fast
+  try_branch $iterms $net [expr {$distance / double($dbu)}]
+  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast)%s" $inst_name \
+          [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast \
+          [expr {$best_miss > 0.0 ? ", outside the aim" : ""}]]
+}
+
+# =============================================================================
+# Reset synchronizers on early branches
+# =============================================================================
+# The core reset synchronizers lead as the SRAMs do, each on the nearest
+# branch with room, since the fast corner does not bind them.
 set reset_clock_lead   0.8
 set reset_clock_window 0.4
-set early_span         300.0
-set early_buffer       sg13g2_buf_16
-set macro_candidates {}
-foreach {master lead} $macro_clock_leads {
-  dict set macro_candidates $master [branch_candidates $lead $macro_clock_window $macro_clock_lead_fast]
-}
-set reset_candidates [branch_candidates $reset_clock_lead $reset_clock_window 0.0]
-
-# each early clock pin takes the nearest branch with room left
+set reset_candidates [branch_candidates $reset_clock_lead $reset_clock_window]
+set reset_clocks {}
 foreach entry $early_clocks {
   lassign $entry iterm old_net
-  set pin_box [$iterm getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lappend reset_clocks $entry
   set best ""
   set best_distance 1e30
-  set master [[[$iterm getInst] getMaster] getName]
-  set is_macro [[[$iterm getInst] getMaster] isBlock]
-  if {$is_macro && ![dict exists $macro_candidates $master]} {
-    error "cts: no clock lead is set for $master in macro_clock_leads"
-  }
-  foreach candidate [expr {$is_macro ? [dict get $macro_candidates $master] : $reset_candidates}] {
-    lassign $candidate net driver arrival fast_lead
+  foreach candidate $reset_candidates {
+    lassign $candidate net driver
     if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
       continue
     }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    set distance [pin_distance $iterm [$driver getInst]]
     if {$distance < $best_distance} {
-      set best $candidate
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "cts: no branch with room left for [[$iterm getInst] getName]"
   }
-  $iterm connect [lindex $best 0]
-  if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
+  $iterm connect $best
   puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}]]
+          [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# An SRAM far from its branch gets a buffer of its own beside it: in run r24
-# the index table's clock pins hung 1.0 to 1.1 mm from their branch driver,
-# and their slew reached 0.60 ns at the slow corner, over the kit's limit.
+# nets that the early pins left, once empty
+foreach name [lsort -unique [lmap entry $early_clocks { [lindex $entry 1] getName }]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# A reset synchronizer far from its branch gets a buffer of its own beside it.
 set far_pins {}
-foreach entry $early_clocks {
+foreach entry $reset_clocks {
   set iterm [lindex $entry 0]
   set net [$iterm getNet]
-  set driver_box [[[driver_pin $net] getInst] getBBox]
-  set pin_box [$iterm getBBox]
-  set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
+  set distance [expr {[pin_distance $iterm [[driver_pin $net] getInst]] / double($dbu)}]
   if {$distance > $early_span} {
     dict lappend far_pins [$net getName] $iterm
   }
@@ -315,10 +441,8 @@ estimate_parasitics -placement
 # capture registers' clock in run r07, and the slow edge lengthened the read
 # as well. The driver of each early branch takes a larger buffer or inverter;
 # the drivers ahead of it stay, because they feed registers as well.
-set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
-                  sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8}
 set early_drivers {}
-foreach entry $early_clocks {
+foreach entry $reset_clocks {
   set driver [driver_pin [[lindex $entry 0] getNet]]
   if {$driver ne "NULL"} {
     lappend early_drivers [$driver getInst]
