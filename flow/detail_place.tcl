@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/report_timing.tcl
 set_thread_count $place_threads
+ideal_sram_leads
 
 # =============================================================================
 # Port buffers

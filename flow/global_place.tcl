@@ -14,6 +14,7 @@ source flow/groups.tcl
 # 34,000 um2 less in all when placement saw only the Liberty bound (run f07).
 # The constraints hold the limit again from the next stage on.
 set_max_transition 2.507 [current_design]
+ideal_sram_leads
 
 # The first placement finds where the merge's write grant settles, and the
 # second keeps its cells together there.

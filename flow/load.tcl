@@ -96,6 +96,33 @@ foreach line [split [read [open $kit_dir/lef/sg13g2_tech.lef]] "\n"] {
   }
 }
 
+# =============================================================================
+# SRAM clock leads on ideal clocks
+# =============================================================================
+# The tree stage hangs every SRAM clock pin on a branch that leads the
+# register tree by its type's lead. The placement stages, on ideal clocks,
+# see that lead as a negative latency on the SRAM clock pins, so that their
+# repair leaves the reads, which only the lead can mend, to the tree (642 of
+# the 662 late ends at placement in run f08). The later stages never set it.
+proc ideal_sram_leads {} {
+  global block macro_clock_leads
+  set pins 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set lead [dict get $macro_clock_leads [$master getName]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+        set_clock_latency [expr {-$lead}] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        incr pins
+      }
+    }
+  }
+  puts "sram leads: $pins SRAM clock pins lead the ideal clock"
+}
+
 if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
   source $::env(PNR_OPTIONS)
 }
