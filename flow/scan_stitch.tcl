@@ -2,7 +2,8 @@
 # scan_stitch.tcl : scan chains by location after global placement
 # -----------------------------------------------------------------------------
 # Chains 0 to 14 hold the core_clk flops, cut into equal lengths along a
-# serpentine over the die; chain 15 holds the pclk flops.
+# serpentine over the die; chain 15 holds the pclk flops. Each chain starts
+# and ends beside its own scan pins.
 
 source flow/load.tcl
 
@@ -158,67 +159,101 @@ foreach inst [$block getInsts] {
   if {$clock ni {core_clk pclk}} {
     error "scan_stitch: [$inst getName] is clocked from '$clock', not from core_clk or pclk"
   }
-  lassign [$inst getLocation] x y
-  set band [expr {int($y * $bands / $die_height)}]
-  set key  [expr {$band % 2 ? -$x : $x}]
-  lappend flops($clock) [list $band $key $inst]
+  lappend flops($clock) $inst
 }
 
-set order(core_clk) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(core_clk)]] { lindex $entry 2 }]
-set order(pclk)     [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(pclk)]] { lindex $entry 2 }]
+# =============================================================================
+# Chain ends at the scan pins
+# =============================================================================
+# The functional mode times scan_in and scan_out at the port budgets, and
+# chains that ended on flops up to 4.7 mm from their scan_out pins made
+# placement resize 19,456 cells for them (run f08). Each chain therefore
+# starts on the flop nearest its scan_in pin and ends on the nearest flop
+# to its scan_out pin that may end a chain; the rest of the chain runs
+# between them.
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+# the flop of a clock nearest to a pin that passes a test and is not taken
+proc nearest_flop {clock pin test} {
+  global flops taken
+  set point [pin_centre $pin]
+  set ranked [lsort -integer -index 0 [lmap inst $flops($clock) {
+    expr {[info exists taken([$inst getName])] ? [continue] : [list [distance $inst $point] $inst]}
+  }]]
+  foreach entry $ranked {
+    set inst [lindex $entry 1]
+    if {[$test $inst $clock]} {
+      set taken([$inst getName]) 1
+      return $inst
+    }
+  }
+  error "scan_stitch: no flop of $clock may stand at $pin"
+}
+
+set chain_clocks {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chain_clocks $chain core_clk
+}
+lappend chain_clocks $core_chains pclk
+foreach {chain clock} $chain_clocks {
+  set last_flop($chain)  [nearest_flop $clock "scan_out\[$chain\]" good_end]
+  set first_flop($chain) [nearest_flop $clock "scan_in\[$chain\]" good_start]
+}
+
+# =============================================================================
+# Chain bodies along a serpentine
+# =============================================================================
+foreach clock {core_clk pclk} {
+  set ranked {}
+  foreach inst $flops($clock) {
+    if {[info exists taken([$inst getName])]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {int($y * $bands / $die_height)}]
+    lappend ranked [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set order($clock) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] { lindex $entry 2 }]
+}
+
+# Each body runs in the direction that keeps the links to its first and
+# last flops shorter.
+proc link_length {from to} {
+  lassign [$to getLocation] x y
+  distance $from [list $x $y]
+}
 
 set chains {}
 set total [llength $order(core_clk)]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [list $chain core_clk [lrange $order(core_clk) $first $last]]
+foreach {chain clock} $chain_clocks {
+  if {$clock eq "core_clk"} {
+    set body [lrange $order(core_clk) [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]]
+  } else {
+    set body $order(pclk)
+  }
+  set first $first_flop($chain)
+  set last  $last_flop($chain)
+  if {[llength $body] > 1 && [link_length $first [lindex $body end]] + [link_length [lindex $body 0] $last]
+                           < [link_length $first [lindex $body 0]] + [link_length [lindex $body end] $last]} {
+    set body [lreverse $body]
+  }
+  lappend chains [list $chain $clock [concat [list $first] $body [list $last]]]
 }
-lappend chains [list $core_chains pclk $order(pclk)]
 
 # =============================================================================
 # Stitch
 # =============================================================================
 foreach entry $chains {
   lassign $entry chain clock members
-  if {![llength $members]} {
-    error "scan_stitch: chain $chain has no flop"
-  }
-
-  # swap in the nearest good end before the last flop
-  set end [expr {[llength $members] - 1}]
-  if {![good_end [lindex $members $end] $clock]} {
-    set found 0
-    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-      if {[good_end [lindex $members $index] $clock]} {
-        set swap [lindex $members $index]
-        lset members $index [lindex $members $end]
-        lset members $end $swap
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      error "scan_stitch: chain $chain has no reset flop outside a synchronizer's first stage and a clock gate to end on"
-    }
-  }
-
-  # and the nearest flop outside a clock gate at the start
-  if {![good_start [lindex $members 0] $clock]} {
-    set found 0
-    for {set index 1} {$index < $end} {incr index} {
-      if {[good_start [lindex $members $index] $clock]} {
-        set swap [lindex $members $index]
-        lset members $index [lindex $members 0]
-        lset members 0 $swap
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      error "scan_stitch: chain $chain has no flop outside a clock gate to start on"
-    }
-  }
 
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous $scan_in
@@ -253,8 +288,10 @@ foreach entry $chains {
       odb::dbNet_destroy $old
     }
   }
-  puts [format "scan_stitch: chain %2d, %-8s %5d flops, starts on %s, ends on %s" $chain $clock [llength $members] \
-          [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts [format "scan_stitch: chain %2d, %-8s %5d flops, starts on %s, ends on %s, %.0f and %.0f um from its pins" \
+          $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName] \
+          [expr {[distance [lindex $members 0] [pin_centre "scan_in\[$chain\]"]] / double($dbu)}] \
+          [expr {[distance [lindex $members end] [pin_centre "scan_out\[$chain\]"]] / double($dbu)}]]
 }
 
 write_db $flow_dir/3_2_scan_stitch.odb
