@@ -91,6 +91,24 @@ proc split_groups {items size} {
          [split_groups [lrange $sorted $cut end] $size]
 }
 
+# Repair leaves the test ports' trees as built, so a leaf whose loads spread
+# over more than 250 um takes a larger buffer here, to keep the 0.6 ns slew
+# limit at its loads.
+set leaf_spans {250.0 sg13g2_buf_2 500.0 sg13g2_buf_4}
+set leaf_far   sg13g2_buf_8
+proc leaf_buffer {group} {
+  global db leaf_spans leaf_far
+  set xs [lmap item $group { lindex $item 0 }]
+  set ys [lmap item $group { lindex $item 1 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  foreach {limit name} $leaf_spans {
+    if {$span <= $limit} {
+      return [$db findMaster $name]
+    }
+  }
+  return [$db findMaster $leaf_far]
+}
+
 # A tree from 'root' to the given load pins.
 # Leaves take tree_fanout loads each. Above them each buffer drives
 # tree_upper_fanout others, so that an upper net runs to a few far points,
@@ -105,7 +123,6 @@ proc build_tree {root pins label keep} {
   while {[llength $items] > ($level ? $tree_upper_fanout : $tree_fanout)} {
     set size [expr {$level ? $tree_upper_fanout : $tree_fanout}]
     incr level
-    set buffer [lindex $buffers [expr {min($level, [llength $buffers]) - 1}]]
     set next {}
     foreach group [split_groups $items $size] {
       set x 0.0
@@ -116,6 +133,10 @@ proc build_tree {root pins label keep} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
+      set buffer [lindex $buffers [expr {min($level, [llength $buffers]) - 1}]]
+      if {$keep && $level == 1} {
+        set buffer [leaf_buffer $group]
+      }
       incr made
       set name "tree_${label}_$made"
       set inst [odb::dbInst_create $block $buffer $name]
@@ -141,6 +162,77 @@ proc build_tree {root pins label keep} {
   }
   return $level
 }
+
+# =============================================================================
+# SRAM capture registers
+# =============================================================================
+# An SRAM read leaves about 0.5 ns for wire at the slow corner, so each
+# register that an SRAM output drives, with its enable multiplexer where it
+# has one, is moved in front of its pin, just past the halo, and buffers
+# between the pin and the register are taken out. Legalization then finds
+# their sites in the channel. They move before the trees are planned, so
+# that the trees' clusters follow them: planned after the move, a leaf of
+# the scan_en tree spanned 870 um between the segment store's two capture
+# rows and reached 0.97 ns of slew at its loads (run f09).
+set moved 0
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    set cells {}
+    set ports 0
+    collect $net 0
+    if {[llength $loads] != 1 || $ports || [lindex $loads 0 1] != 0} {
+      continue
+    }
+    # the load is the register's D pin, or the enable multiplexer before it
+    set data [lindex $loads 0 0]
+    set movers [list [$data getInst]]
+    if {[[$data getMTerm] getName] ne "D"} {
+      set gate_net [output_net [$data getInst]]
+      if {$gate_net eq "NULL" || [llength [$gate_net getITerms]] != 2 || [llength [$gate_net getBTerms]]} {
+        continue
+      }
+      set register ""
+      foreach gate_load [$gate_net getITerms] {
+        if {![$gate_load isOutputSignal] && [[$gate_load getMTerm] getName] eq "D"} {
+          set register [$gate_load getInst]
+        }
+      }
+      if {$register eq ""} {
+        continue
+      }
+      lappend movers $register
+    }
+    foreach cell $cells {
+      set cell_net [output_net $cell]
+      odb::dbInst_destroy $cell
+      if {$cell_net ne "NULL" && [llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] == 0} {
+        odb::dbNet_destroy $cell_net
+      }
+    }
+    $data disconnect
+    $data connect $net
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {([$pin_box yMin] + [$pin_box yMax]) / 2 < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[$macro_box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+    } else {
+      set y [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
+    }
+    foreach cell $movers {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr moved
+  }
+}
+puts "trees: $moved SRAM capture registers moved to their pins"
 
 # =============================================================================
 # Nets to plan
@@ -247,74 +339,6 @@ puts "trees: $made buffers and inverters placed"
 # tree buffers stay inside the decoder regions whose flops they serve
 source flow/join_groups.tcl
 puts "trees: [join_groups $block] tree buffers joined the region that they stand in"
-
-# =============================================================================
-# SRAM capture registers
-# =============================================================================
-# An SRAM read leaves about 0.5 ns for wire at the slow corner, so each
-# register that an SRAM output drives, with its enable multiplexer where it
-# has one, is moved in front of its pin, just past the halo, and buffers
-# between the pin and the register are taken out. Legalization then finds
-# their sites in the channel.
-set moved 0
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $macros {
-  set macro_box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set loads {}
-    set cells {}
-    set ports 0
-    collect $net 0
-    if {[llength $loads] != 1 || $ports || [lindex $loads 0 1] != 0} {
-      continue
-    }
-    # the load is the register's D pin, or the enable multiplexer before it
-    set data [lindex $loads 0 0]
-    set movers [list [$data getInst]]
-    if {[[$data getMTerm] getName] ne "D"} {
-      set gate_net [output_net [$data getInst]]
-      if {$gate_net eq "NULL" || [llength [$gate_net getITerms]] != 2 || [llength [$gate_net getBTerms]]} {
-        continue
-      }
-      set register ""
-      foreach gate_load [$gate_net getITerms] {
-        if {![$gate_load isOutputSignal] && [[$gate_load getMTerm] getName] eq "D"} {
-          set register [$gate_load getInst]
-        }
-      }
-      if {$register eq ""} {
-        continue
-      }
-      lappend movers $register
-    }
-    foreach cell $cells {
-      set cell_net [output_net $cell]
-      odb::dbInst_destroy $cell
-      if {$cell_net ne "NULL" && [llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] == 0} {
-        odb::dbNet_destroy $cell_net
-      }
-    }
-    $data disconnect
-    $data connect $net
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {([$pin_box yMin] + [$pin_box yMax]) / 2 < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
-      set y [expr {[$macro_box yMin] - round(($macro_halo + $row_height) * $dbu)}]
-    } else {
-      set y [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
-    }
-    foreach cell $movers {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
-    incr moved
-  }
-}
-puts "trees: $moved SRAM capture registers moved to their pins"
 
 write_db $flow_dir/3_2_trees.odb
 write_def $flow_dir/3_2_trees.def
