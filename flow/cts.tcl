@@ -660,6 +660,97 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin_cts
 
+# =============================================================================
+# Test trees after repair
+# =============================================================================
+# Repair leaves the test ports' trees as built, but its setup repair moves
+# their loads: in run f10 it took the drain's clock gates and the segment
+# store's input registers up to 1.1 mm away from their scan_en leaves, and 56
+# pins of that tree read up to 0.77 ns of slew at the final stage. Loads over
+# tree_load_span from their leaf buffer get a buffer of their own, halfway
+# between the leaf and their centre, and a buffer of those trees whose pins
+# still exceed the limit less the slew margin takes the next size up.
+set tree_slew_max  [expr {0.6 * (1.0 - $slew_margin / 100.0)}]
+set tree_load_span 250.0
+set tree_far_buffer sg13g2_buf_4
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                sg13g2_buf_8 sg13g2_buf_16}
+proc test_tree_buffers {} {
+  global block tree_sizes
+  lmap inst [$block getInsts] {
+    expr {[$inst isDoNotTouch] && [string match tree_* [$inst getName]]
+          && [dict exists $tree_sizes [[$inst getMaster] getName]] ? $inst : [continue]}
+  }
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set far_buffers 0
+foreach inst [test_tree_buffers] {
+  set net [[$inst findITerm X] getNet]
+  set far {}
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if {[string match tree_* [[$iterm getInst] getName]] && ![$iterm isOutputSignal]} {
+      set upper 1
+    } elseif {![$iterm isOutputSignal] && [pin_distance $iterm $inst] > $tree_load_span * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {$upper || ![llength $far]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x [expr {$load_x / [llength $far]}]
+    incr y [expr {$load_y / [llength $far]}]
+  }
+  set x [expr {$x / 2}]
+  set y [expr {$y / 2}]
+  set name "[$inst getName]_far"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_far_buffer] $name]
+  set buffer_net [odb::dbNet_create $block $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  foreach object [list $net $buffer $buffer_net] {
+    $object setDoNotTouch 1
+  }
+  incr far_buffers
+}
+puts "cts: $far_buffers leaves of the test trees take a buffer for their far loads"
+estimate_parasitics -placement
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach inst [test_tree_buffers] {
+    if {[net_slew [[$inst findITerm X] getNet]] <= $tree_slew_max} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] [dict get $tree_sizes [[$inst getMaster] getName]]
+    $inst setDoNotTouch 1
+    incr resized
+  }
+  puts "cts: round $round, $resized buffers of the test trees over $tree_slew_max ns of slew resized"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 detailed_placement
 optimize_mirroring
