@@ -11,7 +11,7 @@ packet of a frame, decodes packet headers in parallel header decoders, puts the
 code-block segment records back into codestream order and hands them to the
 Tier-1 decoder array as 96-bit descriptors. Control and status use a 32-bit
 APB4 port on its own clock. The block is one flat level, ``sacile_t2p``, in
-IHP SG13G2 at 128 MHz. Ports, registers and formats are given in the interface
+IHP SG13G2, and one layout serves two speed grades, 144 MHz and 128 MHz. Ports, registers and formats are given in the interface
 document (SACILE-T2P Interface).
 
 The units below are the RTL modules. Cell counts are planning estimates until
