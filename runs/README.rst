@@ -52,6 +52,9 @@ i04    6d11553    placement       -0.997     -257.92     -0.670  not run      n/
 f06    818eed1+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
 f07    fc83458    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
 f08    fc83458*   final stage     -0.380     -22.84      +0.094  49           0      101,054
+f09    6ecee90    final stage     +0.205     0           +0.094  277          0      101,116
+f10    9011b89    final stage     +0.278     0           +0.097  66           0      101,116
+f11    d551206    final stage     +0.273     0           +0.097  74           0      101,116
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -78,6 +81,12 @@ capacitance scale and take the flow to the final stage at 144 MHz, f08 on
 the merged index-fetch stage; they are recorded in f06_f08_routed_144.rst.
 Their WNS is at the slow corner and hold at the fast one, on the scaled
 estimates or parasitics of the stage reached (f07's of placement).
+
+Runs f09 to f11 hang each SRAM clock on a branch that gives the lead at its
+pin, let placement see the leads, start and end every scan chain beside its
+scan pins and mend the test trees' leaves; they are recorded in
+f09_f11_sram_leads_scan_ends.rst, with the same kind of figures as f06 to
+f08.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
