@@ -264,6 +264,40 @@ buffered stays on the reorder-buffer path, about five cycles longer than the
 bypass, for as long as its records keep coming without a gap. The fixed
 latency of section 6 counts only records on the bypass.
 
+The grant is one cycle of logic from the decoders' valid to ``ready_q``, and
+release 2.0 keeps that cycle short without changing any grant. Every term of
+the grant that depends on registers alone is itself a register, loaded one
+cycle ahead from the next-state values, as the following table lists. The
+merge's assertions check each of them against the expression it stands for.
+
+==================  ===========================================================
+Register            Equals
+==================  ===========================================================
+``is_owner``        owner decode, ``own_valid`` and ``own_dec``
+``after_hot``       decoder of the precinct after the release pointer (with
+                    ``after_held``, ``after_dec_q`` and ``after_layers_q``)
+``buf_zero``        no record buffered (``cnt_buf`` zero), one per decoder
+``buf_one``         one record buffered
+``write_q``         write grant, ``ready_q`` without ``bypass_q``
+``wr_last``         next write goes into the last entry of the tail chunk
+``avail_any``       records buffered and not yet read (``cnt_avail`` nonzero)
+``alloc_any``       a free chunk exists
+``free_two``        ``free_count`` of two or more
+``push_rob``        release from the reorder buffer in this cycle
+``bypass_room``     release buffer with two free entries
+``bprec_ready``     precinct FIFO with a free entry
+``reserve``         return FIFO entries plus reads in flight to it, per FIFO
+==================  ===========================================================
+
+The chunk allocation and the bank grant work side by side. A decoder that
+needs a chunk can join a bank's candidates only through the allocation, and
+then in the bank of its new chunk, which depends on the decoder's parity and
+the free chunks alone. Each bank orders its other candidates beside the
+allocation, and the allocated decoder wins the bank when no other candidate
+comes before it in the round-robin order. The grants for a cycle with and
+without a precinct end of the owner are both formed, and the end selects
+between them last.
+
 5. Memories
 ===========
 

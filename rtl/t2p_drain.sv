@@ -563,6 +563,7 @@ module t2p_drain
   logic        dreg_load_ok;
   logic        take_direct;
   logic        take_node;
+  logic        direct_sel;
   logic        take_marker;
   logic        quiet;
   logic [3:0]  ready_run;
@@ -574,6 +575,10 @@ module t2p_drain
                       & ~end_wait;
   assign take_marker  = ~take_direct & (nb_count != '0) & nb_head.marker & ~end_wait;
   assign nb_pop       = take_node | take_marker;
+
+  // Whenever the drain register loads, this select equals take_direct, and
+  // it does not wait for the output and skid registers.
+  assign direct_sel   = dq_valid & ~mid_list;
 
   // probe conditions: nothing waiting in the drain, no list under way
   // desc_ready enters only as its registered run length, so the port input
@@ -607,7 +612,7 @@ module t2p_drain
     .clk   (clk),
     .rst_n (rst_n),
     .load  (take_direct | take_node),
-    .d     (take_direct ? {direct_item, dq_stamp} : {nb_head.item, dreg_stamp}),
+    .d     (direct_sel ? {direct_item, dq_stamp} : {nb_head.item, dreg_stamp}),
     .q     ({dreg, dreg_stamp})
   );
 
@@ -766,5 +771,11 @@ module t2p_drain
       end
     end
   end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_direct_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (take_direct | take_node) |-> (direct_sel == take_direct));
 
 endmodule

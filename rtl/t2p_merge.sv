@@ -61,35 +61,35 @@ module t2p_merge
   } release_t;
 
   // ===========================================================================
-  // Round-robin pick of one request, starting after the last winner
+  // Round-robin order, starting after the last winner
   // ===========================================================================
+  // first[d] is set when no request comes before decoder d in the order, so
+  // the pick is request & first. Written as one flat term a decoder, which
+  // does not wait for a priority chain.
+  function automatic logic [N-1:0] rr_first(input logic [N-1:0] request,
+                                            input logic [N-1:0] last_grant);
+    logic [N-1:0] after;
+    logic [N-1:0] first;
+    after = '0;
+    for (int i = 1; i < N; i++) begin
+      after[i] = after[i-1] | last_grant[i-1];
+    end
+    for (int d = 0; d < N; d++) begin
+      first[d] = 1'b1;
+      for (int e = 0; e < N; e++) begin
+        if (e < d) begin
+          first[d] = first[d] & ~(request[e] & (after[e] | ~after[d]));
+        end else if (e > d) begin
+          first[d] = first[d] & ~(request[e] & after[e] & ~after[d]);
+        end
+      end
+    end
+    return first;
+  endfunction
+
   function automatic logic [N-1:0] rr_pick(input logic [N-1:0] request,
                                            input logic [N-1:0] last_grant);
-    logic [N-1:0] mask_after;
-    logic [N-1:0] masked;
-    logic [N-1:0] pick;
-    mask_after = '0;
-    for (int i = 1; i < N; i++) begin
-      mask_after[i] = mask_after[i-1] | last_grant[i-1];
-    end
-    masked = request & mask_after;
-    pick = '0;
-    if (masked != '0) begin
-      for (int i = N - 1; i >= 0; i--) begin
-        if (masked[i]) begin
-          pick = '0;
-          pick[i] = 1'b1;
-        end
-      end
-    end else begin
-      for (int i = N - 1; i >= 0; i--) begin
-        if (request[i]) begin
-          pick = '0;
-          pick[i] = 1'b1;
-        end
-      end
-    end
-    return pick;
+    return request & rr_first(request, last_grant);
   endfunction
 
   // ===========================================================================
@@ -100,10 +100,13 @@ module t2p_merge
   logic [4:0]  bp_rel;
   logic [4:0]  bp_q;
   logic        bp_push;
+  logic [4:0]  bp_wr_next;
+  logic [4:0]  bp_q_next;
 
-  assign bprec_ready = (bp_wr - bp_q) != 5'(BP_DEPTH);
-  assign bp_push     = bprec_valid & bprec_ready;
-  assign mq_prec     = bp_mem[bp_q[3:0]];
+  assign bp_push    = bprec_valid & bprec_ready;
+  assign bp_wr_next = bp_wr + 5'(bp_push);
+  assign bp_q_next  = bp_q + 5'(mq_prec_pop);
+  assign mq_prec    = bp_mem[bp_q[3:0]];
 
   for (genvar i = 0; i < BP_DEPTH; i++) begin : g_bp
     t2p_hd_load_reg #(
@@ -127,10 +130,20 @@ module t2p_merge
   logic [5:0]           cur_layer;
   logic                 last_layer_q;
   logic                 at_prec_start;
+  logic [N-1:0]         is_owner;
+
+  // entry after the release pointer: the next owner, or a later precinct of
+  // the same decoder
+  logic                 after_held;
+  logic [3:0]           after_dec_q;
+  logic [N-1:0]         after_hot;
+  logic [5:0]           after_layers_q;
 
   // chunk pool
   logic [CHUNKS-1:0]    chunk_free;
   logic [4:0]           free_count;
+  logic                 alloc_any;
+  logic                 free_two;
   logic [3:0]           next_chunk [CHUNKS];
 
   // per-decoder chunk lists
@@ -146,6 +159,11 @@ module t2p_merge
   logic [N-1:0]         prev_wait;
   logic [N-1:0]         ready_q;
   logic [N-1:0]         bypass_q;
+  logic [N-1:0]         write_q;
+  logic [N-1:0]         buf_zero;
+  logic [N-1:0]         buf_one;
+  logic [N-1:0]         wr_last;
+  logic [N-1:0]         avail_any;
   logic [N-1:0]         last_write [2];
   logic [N-1:0]         last_alloc;
 
@@ -168,6 +186,7 @@ module t2p_merge
   logic [2:0]           rf_rp    [2];
   logic [2:0]           rf_wp    [2];
   logic [2:0]           rf_count [2];
+  logic [2:0]           reserve  [2];
 
   // write registers, one per bank
   logic [1:0]           w_valid;
@@ -180,6 +199,11 @@ module t2p_merge
   logic [2:0]           rb_wp;
   logic [2:0]           rb_count;
 
+  // release from the reorder buffer, and room for a bypass record, in this
+  // cycle
+  logic                 push_rob;
+  logic                 bypass_room;
+
   assign rec_ready = ready_q;
 
   // ===========================================================================
@@ -190,68 +214,69 @@ module t2p_merge
   logic [N-1:0]  xfer_bypass;
 
   assign xfer        = rec_valid & ready_q;
-  assign xfer_bypass = xfer & bypass_q;
-  assign xfer_write  = xfer & ~bypass_q;
+  assign xfer_bypass = rec_valid & bypass_q;
+  assign xfer_write  = rec_valid & write_q;
 
   // ===========================================================================
   // Release push: bypass record or reorder-buffer read data
   // ===========================================================================
   record_t       bypass_record;
   logic          bypass_fresh;
+  logic          bypass_last;
   record_t       rob_record;
   logic          push;
-  logic          push_rob;
   record_t       push_record;
   logic          push_last_layer;
   logic          push_prec_end;
   logic          owner_same;
   logic          flush;
 
+  // owner's record, an AND-OR over the decoders
   always_comb begin
-    bypass_record = rec_data[own_dec[$clog2(N)-1:0]];
-    bypass_fresh  = ~prev_wait[own_dec[$clog2(N)-1:0]];
+    bypass_record = '0;
+    bypass_fresh  = 1'b0;
+    bypass_last   = 1'b0;
+    for (int d = 0; d < N; d++) begin
+      bypass_record = bypass_record | (rec_data[d] & {$bits(record_t){is_owner[d]}});
+      bypass_fresh  = bypass_fresh | (is_owner[d] & ~prev_wait[d]);
+      bypass_last   = bypass_last | (xfer_bypass[d] & rec_data[d].last);
+    end
   end
 
   assign rob_record      = rf_mem[main_sel][rf_rp[main_sel]];
-  assign push_rob        = own_valid & (rf_count[main_sel] != '0) & (rb_count < 3'(RB_DEPTH));
   assign push            = push_rob | (xfer_bypass != '0);
   assign push_record     = push_rob ? rob_record : bypass_record;
   assign push_last_layer = last_layer_q;
-  assign push_prec_end   = push & push_record.last & push_last_layer;
 
-  // Owner of the next cycle. Both candidates, the precinct at the release
-  // pointer and the one after it, are looked up ahead of the push, so that
-  // the precinct end only selects between them.
-  logic [4:0]    after_rel;
+  // only the owner is granted the bypass, so bypass_last is the owner's flag
+  assign push_prec_end   = last_layer_q & (push_rob ? rob_record.last : bypass_last);
+
+  // Owner of the next cycle. The entry after the release pointer is held in
+  // registers, so the precinct end only selects between it and the owner now.
+  // Without an owner the FIFO is empty at the release pointer, so the next
+  // owner can only come from the dispatcher's input.
   logic          after_avail;
   logic [3:0]    after_decoder;
   logic [5:0]    after_layers;
-  logic          first_avail;
-  logic [3:0]    first_decoder;
-  logic [5:0]    first_layers;
+  logic [N-1:0]  after_pick;
+  logic [N-1:0]  stay_pick;
   logic          own_valid_next;
   logic [3:0]    own_dec_next;
   logic [5:0]    own_layers_next;
   logic [4:0]    bp_rel_next;
 
-  assign after_rel = bp_rel + 5'd1;
-
   always_comb begin
-    after_avail = (after_rel != bp_wr) | bp_push;
-    if (after_rel != bp_wr) begin
-      after_decoder = bp_mem[after_rel[3:0]].decoder;
-      after_layers  = bp_mem[after_rel[3:0]].layers;
+    after_avail = after_held | bp_push;
+    if (after_held) begin
+      after_decoder = after_dec_q;
+      after_layers  = after_layers_q;
     end else begin
       after_decoder = bprec.decoder;
       after_layers  = bprec.layers;
     end
-    first_avail = (bp_rel != bp_wr) | bp_push;
-    if (bp_rel != bp_wr) begin
-      first_decoder = bp_mem[bp_rel[3:0]].decoder;
-      first_layers  = bp_mem[bp_rel[3:0]].layers;
-    end else begin
-      first_decoder = bprec.decoder;
-      first_layers  = bprec.layers;
+    for (int d = 0; d < N; d++) begin
+      after_pick[d] = after_held ? after_hot[d] : (bp_push & (bprec.decoder == 4'(d)));
+      stay_pick[d]  = own_valid ? is_owner[d] : (bp_push & (bprec.decoder == 4'(d)));
     end
   end
 
@@ -261,19 +286,39 @@ module t2p_merge
     own_dec_next    = own_dec;
     own_layers_next = own_layers;
     if (push_prec_end) begin
-      bp_rel_next     = after_rel;
+      bp_rel_next     = bp_rel + 5'd1;
       own_valid_next  = after_avail;
       own_dec_next    = after_decoder;
       own_layers_next = after_layers;
     end else if (~own_valid) begin
-      own_valid_next  = first_avail;
-      own_dec_next    = first_decoder;
-      own_layers_next = first_layers;
+      own_valid_next  = bp_push;
+      own_dec_next    = bprec.decoder;
+      own_layers_next = bprec.layers;
     end
   end
 
   assign owner_same = after_decoder == own_dec;
   assign flush      = push_prec_end & ~(after_avail & owner_same);
+
+  // Entry after the release pointer in the next cycle, taken from the FIFO as
+  // it will stand, for both places of the pointer
+  bprec_t        after_stay;
+  bprec_t        after_move;
+  logic          after_held_next;
+  bprec_t        after_next;
+
+  always_comb begin
+    after_stay = bp_mem[4'(bp_rel[3:0] + 4'd1)];
+    after_move = bp_mem[4'(bp_rel[3:0] + 4'd2)];
+    if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'd1))) begin
+      after_stay = bprec;
+    end
+    if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'd2))) begin
+      after_move = bprec;
+    end
+    after_next      = push_prec_end ? after_move : after_stay;
+    after_held_next = (bp_rel_next + 5'd1) != bp_wr_next;
+  end
 
   // layer count of the next cycle and its last-layer flag
   logic [5:0]    cur_layer_next;
@@ -306,29 +351,22 @@ module t2p_merge
   // ===========================================================================
   // Per-decoder next state
   // ===========================================================================
-  logic [3:0]           o;
-  assign o = own_dec;
-
-  logic [N-1:0]         is_owner;
   logic [N-1:0]         push_from;
   logic [N-1:0]         read_issue;
   logic [N-1:0]         empty_now;
   logic [N-1:0]         alloc_now;
   logic [N-1:0]         need_chunk;
+  logic [N-1:0]         keep_chunk;
   logic [N-1:0]         space_next;
   logic [N-1:0]         bypass_next;
   logic [N-1:0]         write_cand;
   logic [N-1:0]         idle_cand;
   logic [N-1:0]         zero_next;
   logic [N-1:0]         full_after;
-  logic [N-1:0]         spill_next;
-  logic                 bypass_room;
-  logic [N-1:0]         write_bank;
   logic [N-1:0]         grant_write;
   logic [N-1:0]         grant_bypass;
   logic [CNT_BITS-1:0]  cnt_buf_next [N];
   logic [3:0]           alloc_chunk;
-  logic                 alloc_any;
   logic [N-1:0]         alloc_pick;
   logic [CHUNKS-1:0]    chunk_release;
   logic [2:0]           inflight [2];
@@ -337,10 +375,10 @@ module t2p_merge
   logic [9:0]           rd_pos;
   logic [9:0]           ahead_pos;
   logic [9:0]           rel_pos;
-  logic [3:0]           ahead_dec;
   logic                 ahead_valid;
   logic [CNT_BITS-1:0]  rewind_count;
 
+  // reads in flight to each return FIFO, for the checks
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       inflight[f] = '0;
@@ -352,45 +390,68 @@ module t2p_merge
     end
   end
 
+  // owner's and next owner's pointers, AND-OR selects by their one-hot masks
+  logic [3:0]  own_rd_c;
+  logic [6:0]  own_rd_off;
+  logic [3:0]  own_rel_c;
+  logic [6:0]  own_rel_off;
+  logic [3:0]  ahead_rd_c;
+  logic [6:0]  ahead_rd_off;
+  logic        own_avail;
+  logic        ahead_avail;
+
+  always_comb begin
+    own_rd_c     = '0;
+    own_rd_off   = '0;
+    own_rel_c    = '0;
+    own_rel_off  = '0;
+    ahead_rd_c   = '0;
+    ahead_rd_off = '0;
+    own_avail    = 1'b0;
+    ahead_avail  = 1'b0;
+    for (int d = 0; d < N; d++) begin
+      own_rd_c     = own_rd_c | (rd_c[d] & {4{is_owner[d]}});
+      own_rd_off   = own_rd_off | (rd_off[d] & {7{is_owner[d]}});
+      own_rel_c    = own_rel_c | (rel_c[d] & {4{is_owner[d]}});
+      own_rel_off  = own_rel_off | (rel_off[d] & {7{is_owner[d]}});
+      ahead_rd_c   = ahead_rd_c | (rd_c[d] & {4{after_hot[d]}});
+      ahead_rd_off = ahead_rd_off | (rd_off[d] & {7{after_hot[d]}});
+      own_avail    = own_avail | (is_owner[d] & avail_any[d]);
+      ahead_avail  = ahead_avail | (after_hot[d] & avail_any[d]);
+    end
+  end
+
   // owner of the next precinct, read ahead when it is another decoder
-  assign ahead_dec   = bp_mem[4'(bp_rel[3:0] + 4'd1)].decoder;
-  assign ahead_valid = own_valid & ((bp_rel + 5'd1) != bp_wr) & (ahead_dec != own_dec);
+  assign ahead_valid = own_valid & after_held & (after_dec_q != own_dec);
 
-  assign rd_pos    = resolve(rd_c[o[$clog2(N)-1:0]], rd_off[o[$clog2(N)-1:0]],
-                             next_chunk[rd_c[o[$clog2(N)-1:0]]]);
-  assign ahead_pos = resolve(rd_c[ahead_dec[$clog2(N)-1:0]], rd_off[ahead_dec[$clog2(N)-1:0]],
-                             next_chunk[rd_c[ahead_dec[$clog2(N)-1:0]]]);
+  assign rd_pos    = resolve(own_rd_c, own_rd_off, next_chunk[own_rd_c]);
+  assign ahead_pos = resolve(ahead_rd_c, ahead_rd_off, next_chunk[ahead_rd_c]);
 
-  assign can_issue = own_valid & ~flush
-                   & (cnt_avail[o[$clog2(N)-1:0]] != '0)
-                   & ((rf_count[main_sel] + inflight[main_sel]) < 3'(RF_DEPTH));
-  assign can_ahead = ahead_valid & ~flush
-                   & (cnt_avail[ahead_dec[$clog2(N)-1:0]] != '0)
-                   & ((rf_count[~main_sel] + inflight[~main_sel]) < 3'(RF_DEPTH))
+  assign can_issue = own_avail & ~flush & (reserve[main_sel] < 3'(RF_DEPTH));
+  assign can_ahead = ahead_valid & ~flush & ahead_avail
+                   & (reserve[~main_sel] < 3'(RF_DEPTH))
                    & ~(can_issue & (rd_pos[9] == ahead_pos[9]));
 
   // reads of the old owner that were not released go back to it
-  assign rewind_count = CNT_BITS'(inflight[main_sel]) + CNT_BITS'(rf_count[main_sel])
-                      - CNT_BITS'(push_rob);
-  assign rel_pos = resolve(rel_c[o[$clog2(N)-1:0]], rel_off[o[$clog2(N)-1:0]],
-                           next_chunk[rel_c[o[$clog2(N)-1:0]]]);
+  assign rewind_count = CNT_BITS'(reserve[main_sel]) - CNT_BITS'(push_rob);
+  assign rel_pos      = resolve(own_rel_c, own_rel_off, next_chunk[own_rel_c]);
 
   always_comb begin
     for (int d = 0; d < N; d++) begin
-      is_owner[d]   = own_valid & (o == 4'(d));
       push_from[d]  = is_owner[d] & push_rob;
-      read_issue[d] = (is_owner[d] & can_issue)
-                    | (ahead_valid & (ahead_dec == 4'(d)) & can_ahead);
+      read_issue[d] = (is_owner[d] & can_issue) | (ahead_valid & after_hot[d] & can_ahead);
     end
   end
 
   // Free chunk choice: even decoders take chunks of bank 0 and odd decoders of
   // bank 1 while there are any, so the owner and the next owner, which are
-  // seldom the same decoder, mostly read from different banks.
+  // seldom the same decoder, mostly read from different banks. The chunk
+  // that each parity would get is found from the free mask alone.
   logic [2:0] free_in_bank [2];
   logic [1:0] bank_has_free;
+  logic [1:0] new_bank;
+  logic [3:0] new_chunk [2];
   logic       alloc_odd;
-  logic       alloc_bank;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -403,23 +464,19 @@ module t2p_merge
         end
       end
     end
+    for (int p = 0; p < 2; p++) begin
+      new_bank[p]  = bank_has_free[p] ? 1'(p) : ~1'(p);
+      new_chunk[p] = {new_bank[p], free_in_bank[new_bank[p]]};
+    end
   end
 
-  assign alloc_any = bank_has_free != '0;
-
   always_comb begin
-    alloc_odd  = 1'b0;
+    alloc_odd = 1'b0;
     for (int d = 1; d < N; d += 2) begin
       alloc_odd = alloc_odd | alloc_pick[d];
     end
-    alloc_bank  = bank_has_free[alloc_odd] ? alloc_odd : ~alloc_odd;
-    alloc_chunk = {alloc_bank, free_in_bank[alloc_bank]};
+    alloc_chunk = new_chunk[alloc_odd];
   end
-
-  // The release buffer takes a bypass record granted now only with two
-  // entries free. Without that room an owner with nothing buffered spills
-  // into the reorder buffer instead of waiting at its decoder.
-  assign bypass_room = rb_count <= 3'(RB_DEPTH - 2);
 
   // Chunk requests: one allocation a cycle, the owner may take the last
   // chunk. A write into the last entry of a chunk asks for the next chunk in
@@ -428,65 +485,97 @@ module t2p_merge
     for (int d = 0; d < N; d++) begin
       cnt_buf_next[d] = cnt_buf[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(push_from[d]);
 
-      // the count reaches zero, read from the count itself rather than from
-      // the sum, because a release always has a record buffered
-      zero_next[d]    = ~xfer_write[d] & ((cnt_buf[d] == '0) | ((cnt_buf[d] == CNT_BITS'(1)) & push_from[d]));
+      // a release always has a record buffered, so the count reaches zero
+      // only from one
+      zero_next[d]    = ~xfer_write[d] & (buf_zero[d] | (buf_one[d] & push_from[d]));
       empty_now[d]    = push_from[d] & zero_next[d];
-      full_after[d]   = wr_off[d][6] | (xfer_write[d] & (wr_off[d][5:0] == 6'd63));
+      full_after[d]   = wr_off[d][6] | (xfer_write[d] & wr_last[d]);
+      keep_chunk[d]   = has_chunk[d] & ~full_after[d] & ~empty_now[d];
       need_chunk[d]   = rec_valid[d] & ~empty_now[d]
                       & (~has_chunk[d] | full_after[d])
-                      & ~(is_owner[d] & (cnt_buf[d] == '0) & bypass_room)
+                      & ~(is_owner[d] & buf_zero[d] & bypass_room)
                       & alloc_any
-                      & ((free_count >= 5'd2) | is_owner[d]);
+                      & (free_two | is_owner[d]);
     end
   end
 
   assign alloc_pick = rr_pick(need_chunk, last_alloc);
 
+  // One writer per bank, decoders with a record first, then those waiting for
+  // one. A decoder that needs a chunk is a candidate only if the allocation
+  // picks it, and then in the bank of its new chunk. The candidates that keep
+  // their chunk are ordered beside the allocation, and the picked decoder
+  // wins the bank if it comes before all of them.
+  //
+  // Both outcomes of the owner's precinct end (index 1: it ends now) are
+  // worked out, and the end only selects between them at the last step, so
+  // the bypass record's last flag does not wait for the bank picks.
+  logic [N-1:0] owner_case [2];
+  logic [N-1:0] bypass_case [2];
+  logic [N-1:0] bypass_grant_case [2];
+  logic [N-1:0] held     [2][2];
+  logic [N-1:0] gains    [2][2];
+  logic [N-1:0] waiting  [2][2];
+  logic [N-1:0] first    [2][2];
+  logic [N-1:0] added    [2][2];
+  logic [N-1:0] add_wins [2][2];
+  logic [N-1:0] bank_case [2][2];
+  logic [N-1:0] grant_bank [2];
+
+  assign owner_case[0] = stay_pick;
+  assign owner_case[1] = after_pick;
+
   always_comb begin
-    for (int d = 0; d < N; d++) begin
-      alloc_now[d]   = alloc_pick[d];
-      space_next[d]  = alloc_now[d] | (has_chunk[d] & ~full_after[d] & ~empty_now[d]);
-      if (alloc_now[d]) begin
-        write_bank[d] = alloc_chunk[3];
-      end else begin
-        write_bank[d] = tail_c[d][3];
+    for (int e = 0; e < 2; e++) begin
+      bypass_case[e]       = owner_case[e] & zero_next;
+      bypass_grant_case[e] = bypass_case[e] & {N{bypass_room}};
+      for (int b = 0; b < 2; b++) begin
+        for (int d = 0; d < N; d++) begin
+          held[e][b][d]    = rec_valid[d] & keep_chunk[d] & ~bypass_grant_case[e][d]
+                           & (tail_c[d][3] == 1'(b));
+          gains[e][b][d]   = rec_valid[d] & ~bypass_grant_case[e][d] & (new_bank[d % 2] == 1'(b));
+          waiting[e][b][d] = ~rec_valid[d] & has_chunk[d] & ~wr_off[d][6] & ~empty_now[d]
+                           & ~bypass_case[e][d] & (tail_c[d][3] == 1'(b));
+        end
+        first[e][b]    = rr_first(held[e][b], last_write[b]);
+        added[e][b]    = alloc_pick & gains[e][b];
+        add_wins[e][b] = added[e][b] & first[e][b];
+        if ((held[e][b] != '0) | (added[e][b] != '0)) begin
+          bank_case[e][b] = add_wins[e][b] | (held[e][b] & first[e][b] & {N{add_wins[e][b] == '0}});
+        end else begin
+          bank_case[e][b] = rr_pick(waiting[e][b], last_write[b]);
+        end
       end
-      bypass_next[d] = own_valid_next & (own_dec_next == 4'(d)) & zero_next[d];
-      spill_next[d]  = bypass_next[d] & ~bypass_room;
-
-      // A decoder whose record is taken now is granted again for its next
-      // one, so the grant of a decoder with nothing more to send goes unused.
-      write_cand[d]  = rec_valid[d] & space_next[d] & (~bypass_next[d] | spill_next[d]);
-
-      // a decoder without a record is granted a free bank slot ahead of its
-      // next record, so that record is taken in the cycle it arrives
-      idle_cand[d]   = ~rec_valid[d] & has_chunk[d] & ~wr_off[d][6] & ~empty_now[d] & ~bypass_next[d];
     end
   end
 
-  // one writer per bank
-  logic [N-1:0] grant_bank [2];
-
-  // decoders with a record first, then those waiting for one
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if ((write_cand & (b == 1 ? write_bank : ~write_bank)) != '0) begin
-        grant_bank[b] = rr_pick(write_cand & (b == 1 ? write_bank : ~write_bank), last_write[b]);
-      end else begin
-        grant_bank[b] = rr_pick(idle_cand & (b == 1 ? write_bank : ~write_bank), last_write[b]);
-      end
+      grant_bank[b] = push_prec_end ? bank_case[1][b] : bank_case[0][b];
+    end
+    bypass_next  = push_prec_end ? bypass_case[1] : bypass_case[0];
+    grant_bypass = push_prec_end ? bypass_grant_case[1] : bypass_grant_case[0];
+  end
+
+  // the candidates as a whole, for the checks
+  always_comb begin
+    for (int d = 0; d < N; d++) begin
+      alloc_now[d]  = alloc_pick[d];
+      space_next[d] = alloc_now[d] | keep_chunk[d];
+
+      // A decoder whose record is taken now is granted again for its next
+      // one, so the grant of a decoder with nothing more to send goes unused.
+      // Without room in the release buffer an owner with nothing buffered
+      // spills into the reorder buffer instead of waiting at its decoder.
+      write_cand[d] = rec_valid[d] & space_next[d] & ~grant_bypass[d];
+
+      // a decoder without a record is granted a free bank slot ahead of its
+      // next record, so that record is taken in the cycle it arrives
+      idle_cand[d]  = ~rec_valid[d] & has_chunk[d] & ~wr_off[d][6] & ~empty_now[d] & ~bypass_next[d];
     end
   end
 
   assign grant_write = grant_bank[0] | grant_bank[1];
-
-  // bypass slot for the owner of the next cycle
-  always_comb begin
-    for (int d = 0; d < N; d++) begin
-      grant_bypass[d] = bypass_next[d] & bypass_room;
-    end
-  end
 
   // ===========================================================================
   // Chunk pool update
@@ -518,17 +607,27 @@ module t2p_merge
     end
   end
 
+  logic [CHUNKS-1:0] chunk_free_next;
+  logic [4:0]        free_count_next;
+
+  assign chunk_free_next = (chunk_free & ~(alloc_pick != '0 ? (CHUNKS'(1) << alloc_chunk) : '0))
+                         | chunk_release;
+  assign free_count_next = free_count - 5'(alloc_pick != '0) + released_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_free    <= '1;
       free_count    <= 5'(CHUNKS);
+      alloc_any     <= 1'b1;
+      free_two      <= 1'b1;
       last_alloc    <= '0;
       released_last <= '0;
     end else begin
       released_last <= chunk_release;
-      chunk_free <= (chunk_free & ~(alloc_pick != '0 ? (CHUNKS'(1) << alloc_chunk) : '0))
-                  | chunk_release;
-      free_count <= free_count - 5'(alloc_pick != '0) + released_count;
+      chunk_free    <= chunk_free_next;
+      free_count    <= free_count_next;
+      alloc_any     <= chunk_free_next != '0;
+      free_two      <= free_count_next >= 5'd2;
       if (alloc_pick != '0) begin
         last_alloc <= alloc_pick;
       end
@@ -546,12 +645,37 @@ module t2p_merge
   // ===========================================================================
   // Per-decoder pointers and counts
   // ===========================================================================
+  logic [CNT_BITS-1:0] cnt_avail_next [N];
+  logic [6:0]          wr_off_next    [N];
+
+  always_comb begin
+    for (int d = 0; d < N; d++) begin
+      if (alloc_now[d]) begin
+        wr_off_next[d] = '0;
+      end else begin
+        wr_off_next[d] = wr_off[d] + 7'(xfer_write[d]);
+      end
+
+      // rewind after a precinct end of another owner
+      if (flush & push_from[d]) begin
+        cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) + rewind_count;
+      end else begin
+        cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(read_issue[d]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       has_chunk  <= '0;
       prev_wait  <= '0;
       ready_q    <= '0;
       bypass_q   <= '0;
+      write_q    <= '0;
+      buf_zero   <= '1;
+      buf_one    <= '0;
+      wr_last    <= '0;
+      avail_any  <= '0;
       last_write <= '{default: '0};
       for (int d = 0; d < N; d++) begin
         tail_c[d]    <= '0;
@@ -567,6 +691,7 @@ module t2p_merge
       prev_wait <= rec_valid & ~xfer;
       ready_q   <= grant_write | grant_bypass;
       bypass_q  <= grant_bypass;
+      write_q   <= grant_write;
       if (grant_bank[0] != '0) begin
         last_write[0] <= grant_bank[0];
       end
@@ -575,12 +700,17 @@ module t2p_merge
       end
 
       for (int d = 0; d < N; d++) begin
-        cnt_buf[d] <= cnt_buf_next[d];
+        cnt_buf[d]   <= cnt_buf_next[d];
+        buf_zero[d]  <= zero_next[d];
+        buf_one[d]   <= cnt_buf_next[d] == CNT_BITS'(1);
+        cnt_avail[d] <= cnt_avail_next[d];
+        avail_any[d] <= cnt_avail_next[d] != '0;
+        wr_off[d]    <= wr_off_next[d];
+        wr_last[d]   <= wr_off_next[d][5:0] == 6'd63;
 
         // write side
         if (alloc_now[d]) begin
           tail_c[d] <= alloc_chunk;
-          wr_off[d] <= '0;
           if (!has_chunk[d]) begin
             has_chunk[d] <= 1'b1;
             rd_c[d]      <= alloc_chunk;
@@ -588,8 +718,6 @@ module t2p_merge
             rel_c[d]     <= alloc_chunk;
             rel_off[d]   <= '0;
           end
-        end else if (xfer_write[d]) begin
-          wr_off[d] <= wr_off[d] + 7'd1;
         end
 
         // read side
@@ -612,11 +740,8 @@ module t2p_merge
 
         // rewind after a precinct end of another owner
         if (flush & push_from[d]) begin
-          rd_c[d]      <= rel_pos[9:6];
-          rd_off[d]    <= {1'b0, rel_pos[5:0]} + 7'd1;
-          cnt_avail[d] <= cnt_avail[d] + CNT_BITS'(xfer_write[d]) + rewind_count;
-        end else begin
-          cnt_avail[d] <= cnt_avail[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(read_issue[d]);
+          rd_c[d]   <= rel_pos[9:6];
+          rd_off[d] <= {1'b0, rel_pos[5:0]} + 7'd1;
         end
       end
     end
@@ -681,6 +806,30 @@ module t2p_merge
     rf_pop[main_sel] = push_rob;
   end
 
+  // Each FIFO's entries and the reads in flight to it, counted at the issue
+  // so that the room test is a register. A flush clears the main FIFO and
+  // kills its reads, and no read issues in that cycle.
+  logic [2:0] rf_count_next [2];
+  logic [2:0] reserve_next  [2];
+  logic [1:0] rf_issue;
+  logic       main_sel_next;
+
+  always_comb begin
+    rf_issue = '0;
+    rf_issue[main_sel]  = can_issue;
+    rf_issue[~main_sel] = can_ahead;
+    for (int f = 0; f < 2; f++) begin
+      if (flush & (main_sel == 1'(f))) begin
+        rf_count_next[f] = '0;
+        reserve_next[f]  = '0;
+      end else begin
+        rf_count_next[f] = rf_count[f] + 3'(rf_push[f]) - 3'(rf_pop[f]);
+        reserve_next[f]  = reserve[f] + 3'(rf_issue[f]) - 3'(rf_pop[f]);
+      end
+    end
+    main_sel_next = main_sel ^ flush;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid_a <= '0;
@@ -694,6 +843,7 @@ module t2p_merge
       rf_rp      <= '{default: '0};
       rf_wp      <= '{default: '0};
       rf_count   <= '{default: '0};
+      reserve    <= '{default: '0};
     end else begin
       for (int b = 0; b < 2; b++) begin
         rd_valid_a[b] <= 1'b0;
@@ -713,10 +863,11 @@ module t2p_merge
       end
 
       for (int f = 0; f < 2; f++) begin
+        rf_count[f] <= rf_count_next[f];
+        reserve[f]  <= reserve_next[f];
         if (flush & (main_sel == 1'(f))) begin
-          rf_rp[f]    <= '0;
-          rf_wp[f]    <= '0;
-          rf_count[f] <= '0;
+          rf_rp[f] <= '0;
+          rf_wp[f] <= '0;
         end else begin
           if (rf_push[f]) begin
             rf_wp[f] <= (rf_wp[f] == 3'(RF_DEPTH - 1)) ? 3'd0 : rf_wp[f] + 3'd1;
@@ -724,12 +875,9 @@ module t2p_merge
           if (rf_pop[f]) begin
             rf_rp[f] <= (rf_rp[f] == 3'(RF_DEPTH - 1)) ? 3'd0 : rf_rp[f] + 3'd1;
           end
-          rf_count[f] <= rf_count[f] + 3'(rf_push[f]) - 3'(rf_pop[f]);
         end
       end
-      if (flush) begin
-        main_sel <= ~main_sel;
-      end
+      main_sel <= main_sel_next;
     end
   end
 
@@ -831,30 +979,48 @@ module t2p_merge
   // ===========================================================================
   // Owner and layer count
   // ===========================================================================
+  // release buffer count of the next cycle, for the release and bypass tests
+  logic [2:0] rb_count_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bp_wr         <= '0;
-      bp_rel        <= '0;
-      bp_q          <= '0;
-      own_valid     <= 1'b0;
-      own_dec       <= '0;
-      own_layers    <= '0;
-      cur_layer     <= '0;
-      last_layer_q  <= 1'b0;
-      at_prec_start <= 1'b1;
-      merge_rec     <= 1'b0;
+      bp_wr          <= '0;
+      bp_rel         <= '0;
+      bp_q           <= '0;
+      bprec_ready    <= 1'b1;
+      own_valid      <= 1'b0;
+      own_dec        <= '0;
+      own_layers     <= '0;
+      is_owner       <= '0;
+      after_held     <= 1'b1;
+      after_dec_q    <= '0;
+      after_hot      <= N'(1);
+      after_layers_q <= '0;
+      push_rob       <= 1'b0;
+      bypass_room    <= 1'b1;
+      cur_layer      <= '0;
+      last_layer_q   <= 1'b0;
+      at_prec_start  <= 1'b1;
+      merge_rec      <= 1'b0;
     end else begin
-      if (bp_push) begin
-        bp_wr <= bp_wr + 5'd1;
+      bp_wr          <= bp_wr_next;
+      bp_q           <= bp_q_next;
+      bprec_ready    <= (bp_wr_next - bp_q_next) != 5'(BP_DEPTH);
+      bp_rel         <= bp_rel_next;
+      own_valid      <= own_valid_next;
+      own_dec        <= own_dec_next;
+      own_layers     <= own_layers_next;
+      is_owner       <= push_prec_end ? after_pick : stay_pick;
+      after_held     <= after_held_next;
+      after_dec_q    <= after_next.decoder;
+      after_layers_q <= after_next.layers;
+      for (int d = 0; d < N; d++) begin
+        after_hot[d] <= after_next.decoder == 4'(d);
       end
-      if (mq_prec_pop) begin
-        bp_q <= bp_q + 5'd1;
-      end
-      bp_rel     <= bp_rel_next;
-      own_valid  <= own_valid_next;
-      own_dec    <= own_dec_next;
-      own_layers <= own_layers_next;
-      merge_rec  <= push;
+      push_rob       <= own_valid_next & (rf_count_next[main_sel_next] != '0)
+                      & (rb_count_next < 3'(RB_DEPTH));
+      bypass_room    <= rb_count_next <= 3'(RB_DEPTH - 2);
+      merge_rec      <= push;
       cur_layer    <= cur_layer_next;
       last_layer_q <= last_layer_next;
       if (push) begin
@@ -880,7 +1046,8 @@ module t2p_merge
                      & ((rb_count == '0) | ((rb_count == 3'd1) & mq_ready));
   end
 
-  assign rb_pop = mq_valid & mq_ready;
+  assign rb_pop        = mq_valid & mq_ready;
+  assign rb_count_next = rb_count + 3'(push) - 3'(rb_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -894,7 +1061,7 @@ module t2p_merge
       if (rb_pop) begin
         rb_rp <= (rb_rp == 3'(RB_DEPTH - 1)) ? 3'd0 : rb_rp + 3'd1;
       end
-      rb_count <= rb_count + 3'(push) - 3'(rb_pop);
+      rb_count <= rb_count_next;
     end
   end
 
@@ -943,5 +1110,54 @@ module t2p_merge
 
   a_last_layer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     last_layer_q == (cur_layer == own_layers - 6'd1));
+
+  // registers that hold a test of other registers, loaded a cycle ahead
+  logic [N-1:0] owner_decoded;
+  logic [N-1:0] after_decoded;
+  logic [N-1:0] zero_counts;
+  logic [N-1:0] one_counts;
+  logic [N-1:0] last_entries;
+  logic [N-1:0] avail_counts;
+
+  always_comb begin
+    for (int d = 0; d < N; d++) begin
+      owner_decoded[d] = own_valid & (own_dec == 4'(d));
+      after_decoded[d] = bp_mem[4'(bp_rel[3:0] + 4'd1)].decoder == 4'(d);
+      zero_counts[d]   = cnt_buf[d] == '0;
+      one_counts[d]    = cnt_buf[d] == CNT_BITS'(1);
+      last_entries[d]  = wr_off[d][5:0] == 6'd63;
+      avail_counts[d]  = cnt_avail[d] != '0;
+    end
+  end
+
+  a_owner_mask : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    is_owner == owner_decoded);
+
+  a_after_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (after_held == ((bp_rel + 5'd1) != bp_wr))
+    & (after_dec_q == bp_mem[4'(bp_rel[3:0] + 4'd1)].decoder)
+    & (after_layers_q == bp_mem[4'(bp_rel[3:0] + 4'd1)].layers)
+    & (after_hot == after_decoded));
+
+  a_count_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (buf_zero == zero_counts) & (buf_one == one_counts) & (wr_last == last_entries)
+    & (avail_any == avail_counts));
+
+  a_pool_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (alloc_any == (chunk_free != '0)) & (free_two == (free_count >= 5'd2)));
+
+  a_release_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (push_rob == (own_valid & (rf_count[main_sel] != '0) & (rb_count < 3'(RB_DEPTH))))
+    & (bypass_room == (rb_count <= 3'(RB_DEPTH - 2)))
+    & (bprec_ready == ((bp_wr - bp_q) != 5'(BP_DEPTH))));
+
+  a_write_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (write_q == (ready_q & ~bypass_q)) & ((bypass_q & ~is_owner) == '0));
+
+  a_reserve : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (reserve[0] == rf_count[0] + inflight[0]) & (reserve[1] == rf_count[1] + inflight[1]));
+
+  a_grant_cand : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((grant_write & ~(write_cand | idle_cand)) == '0));
 
 endmodule

@@ -284,6 +284,7 @@ module t2p_queue
   logic [5:0]           pick_word [2];
   logic [1:0]           pick_valid;
   logic                 pick_high;
+  logic                 pick_seen;
 
   always_comb begin
     if (prefer_high) begin
@@ -307,8 +308,14 @@ module t2p_queue
         pick_word[1] = 6'(w);
       end
     end
+    // a second word exists when two or more words hold a free group
     pick_valid[0] = nonzero_pick != '0;
-    pick_valid[1] = pick_valid[0] & (pick_word[1] != pick_word[0]);
+    pick_valid[1] = 1'b0;
+    pick_seen     = 1'b0;
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      pick_valid[1] = pick_valid[1] | (nonzero_pick[w] & pick_seen);
+      pick_seen     = pick_seen | nonzero_pick[w];
+    end
   end
 
   // frees from the drain, takes into the pool
@@ -530,7 +537,8 @@ module t2p_queue
     dq_desc.seg_addr   = {8'd0, a_node[23:0]};
   end
 
-  assign dq_valid = a_valid & a_direct;
+  // a straight record always has a valid append register
+  assign dq_valid = a_direct;
   assign dq_stamp = a_stamp;
   assign dq_fresh = a_fresh;
 
@@ -892,5 +900,11 @@ module t2p_queue
     .wdata (s_wdata[3]),
     .rdata (s_rdata[3])
   );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_straight_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_direct |-> a_valid);
 
 endmodule
