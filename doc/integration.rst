@@ -26,6 +26,15 @@ missed the block's timing at four APB inputs. Releases 1.1 and 1.2 keep a
 buffer at every port pin and each clock root beside its pin, and their models
 agree within the tolerance at every port.
 
+Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
+lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
+``LAT_INDEX_AR`` and ``LAT_RECORD_DESC`` read them). Inside the block its
+merge takes the owner of the expected packet from its own precinct FIFO only,
+so a precinct that the dispatcher hands over while no later precinct is
+queued owns one cycle later than in release 1.2 (specification, section
+4.4). At the ports this can only delay the first records of such a precinct
+by a cycle, and the largest ``LAT_RECORD_DESC`` sample does not change.
+
 2. Hand-off Views
 =================
 

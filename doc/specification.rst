@@ -121,19 +121,20 @@ the stall (at most 320 in the unit test, far under H), and the phase counts
 the records taken after it.
 
 The following table gives the lowest rate of each phase over the four rounds,
-for release 1.1 and for release 1.2, which carries ECO 1 (section 14).
+for release 1.1, for release 1.2, which carries ECO 1 (section 14), and for
+release 2.0 (section 4.4).
 
-=========================================  ========  ===========  ===========
-Phase                                      Derived   Release 1.1  Release 1.2
-=========================================  ========  ===========  ===========
-one layer, in order                        1.000     1.000        1.000
-five layers, in order                      1.000     0.805        1.000
-one layer, out of order across decoders    1.000     0.970        1.001
-five layers, out of order                  1.000     0.909        1.002
-five layers, desc_ready high 90 %          1.000     0.825        1.002
-five layers, after a 300-cycle stall       1.000     0.807        1.000
-one layer, one record a pair, after stall  1.000     0.986        1.000
-=========================================  ========  ===========  ===========
+=========================================  ========  ===========  ===========  ===========
+Phase                                      Derived   Release 1.1  Release 1.2  Release 2.0
+=========================================  ========  ===========  ===========  ===========
+one layer, in order                        1.000     1.000        1.000        1.000
+five layers, in order                      1.000     0.805        1.000        1.000
+one layer, out of order across decoders    1.000     0.970        1.001        1.001
+five layers, out of order                  1.000     0.909        1.002        1.002
+five layers, desc_ready high 90 %          1.000     0.825        1.002        1.002
+five layers, after a 300-cycle stall       1.000     0.807        1.000        1.000
+one layer, one record a pair, after stall  1.000     0.986        1.000        1.000
+=========================================  ========  ===========  ===========  ===========
 
 A rate above 1.000 comes from cycles in which the merge takes two records. In
 release 1.1 most of the lost cycles came from the merge's write path into the
@@ -274,8 +275,13 @@ merge's assertions check each of them against the expression it stands for.
 Register            Equals
 ==================  ===========================================================
 ``is_owner``        owner decode, ``own_valid`` and ``own_dec``
-``after_hot``       decoder of the precinct after the release pointer (with
-                    ``after_held``, ``after_dec_q`` and ``after_layers_q``)
+``owner_stay``      owner decode of the next cycle without a precinct end
+``owner_after``     owner decode of the next cycle with a precinct end
+``first_held``      precinct FIFO entry at the release pointer (with
+                    ``first_dec_q`` and ``first_layers_q``)
+``after_hot``       decoder of the entry after the release pointer (with
+                    ``after_held``, ``after_dec_q``, ``after_layers_q``)
+``after_same``      that entry's decoder is the owner's
 ``buf_zero``        no record buffered (``cnt_buf`` zero), one per decoder
 ``buf_one``         one record buffered
 ``write_q``         write grant, ``ready_q`` without ``bypass_q``
@@ -297,6 +303,20 @@ allocation, and the allocated decoder wins the bank when no other candidate
 comes before it in the round-robin order. The grants for a cycle with and
 without a precinct end of the owner are both formed, and the end selects
 between them last.
+
+The owner comes from the merge's precinct FIFO alone, never straight from the
+dispatcher's input, so that no input of the dispatcher lies in the grant. A
+precinct written into the FIFO owns from the next cycle when the merge has no
+owner, and at the precinct end of the owner before it. A precinct handed over
+while the FIFO holds nothing at or after the release pointer therefore owns
+two cycles after the handover, one cycle later than in release 1.2, and a
+record of its decoder that arrives in between is written into the reorder
+buffer. A precinct end flushes the return FIFO unless the FIFO already holds
+a later precinct of the same decoder. In the block the dispatcher hands a
+precinct over a header fetch ahead of its first record, so the rule costs no
+cycle there. In the back end's unit test, which hands precincts over as their
+records start, seven rounds of two phases change by a few records, and no
+phase's lowest rate changes.
 
 5. Memories
 ===========
@@ -744,7 +764,9 @@ the design:
 * Records carry no sequence number. The merge learns the owner of the expected
   packet from the precinct order and finds packet ends by the last flag.
 * While no precinct is expected (the next one not yet assigned), no decoder is
-  the owner, so every decoder needs two free chunks to take one.
+  the owner, so every decoder needs two free chunks to take one. From release
+  2.0 a precinct owns only once it stands in the merge's precinct FIFO
+  (section 4.4).
 * A core reset is taken as one step that clears the whole core at once. Its
   release windows belong to the crossing and are tested on the bench.
 * A group's pointer is in its first node and the look-ahead group is taken

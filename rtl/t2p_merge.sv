@@ -132,12 +132,20 @@ module t2p_merge
   logic                 at_prec_start;
   logic [N-1:0]         is_owner;
 
-  // entry after the release pointer: the next owner, or a later precinct of
-  // the same decoder
+  // entry at the release pointer, which owns when there is no owner, and the
+  // entry after it: the next owner, or a later precinct of the same decoder
+  logic                 first_held;
+  logic [3:0]           first_dec_q;
+  logic [5:0]           first_layers_q;
   logic                 after_held;
   logic [3:0]           after_dec_q;
   logic [N-1:0]         after_hot;
   logic [5:0]           after_layers_q;
+  logic                 after_same;
+
+  // owner of the next cycle without and with a precinct end now
+  logic [N-1:0]         owner_stay;
+  logic [N-1:0]         owner_after;
 
   // chunk pool
   logic [CHUNKS-1:0]    chunk_free;
@@ -228,7 +236,6 @@ module t2p_merge
   record_t       push_record;
   logic          push_last_layer;
   logic          push_prec_end;
-  logic          owner_same;
   logic          flush;
 
   // owner's record, an AND-OR over the decoders
@@ -251,73 +258,65 @@ module t2p_merge
   // only the owner is granted the bypass, so bypass_last is the owner's flag
   assign push_prec_end   = last_layer_q & (push_rob ? rob_record.last : bypass_last);
 
-  // Owner of the next cycle. The entry after the release pointer is held in
-  // registers, so the precinct end only selects between it and the owner now.
-  // Without an owner the FIFO is empty at the release pointer, so the next
-  // owner can only come from the dispatcher's input.
-  logic          after_avail;
-  logic [3:0]    after_decoder;
-  logic [5:0]    after_layers;
-  logic [N-1:0]  after_pick;
-  logic [N-1:0]  stay_pick;
+  // Owner of the next cycle, from the precinct FIFO alone, so that the
+  // dispatcher's input ends at registers. The entries at the release pointer
+  // and after it are held in registers, and the precinct end only selects
+  // between the owners that they give. A precinct handed over while the FIFO
+  // holds nothing at or after the release pointer owns from the cycle after
+  // next.
   logic          own_valid_next;
   logic [3:0]    own_dec_next;
   logic [5:0]    own_layers_next;
+  logic [N-1:0]  is_owner_next;
   logic [4:0]    bp_rel_next;
-
-  always_comb begin
-    after_avail = after_held | bp_push;
-    if (after_held) begin
-      after_decoder = after_dec_q;
-      after_layers  = after_layers_q;
-    end else begin
-      after_decoder = bprec.decoder;
-      after_layers  = bprec.layers;
-    end
-    for (int d = 0; d < N; d++) begin
-      after_pick[d] = after_held ? after_hot[d] : (bp_push & (bprec.decoder == 4'(d)));
-      stay_pick[d]  = own_valid ? is_owner[d] : (bp_push & (bprec.decoder == 4'(d)));
-    end
-  end
 
   always_comb begin
     bp_rel_next     = bp_rel;
     own_valid_next  = own_valid;
     own_dec_next    = own_dec;
     own_layers_next = own_layers;
+    is_owner_next   = owner_stay;
     if (push_prec_end) begin
       bp_rel_next     = bp_rel + 5'd1;
-      own_valid_next  = after_avail;
-      own_dec_next    = after_decoder;
-      own_layers_next = after_layers;
+      own_valid_next  = after_held;
+      own_dec_next    = after_dec_q;
+      own_layers_next = after_layers_q;
+      is_owner_next   = owner_after;
     end else if (~own_valid) begin
-      own_valid_next  = bp_push;
-      own_dec_next    = bprec.decoder;
-      own_layers_next = bprec.layers;
+      own_valid_next  = first_held;
+      own_dec_next    = first_dec_q;
+      own_layers_next = first_layers_q;
     end
   end
 
-  assign owner_same = after_decoder == own_dec;
-  assign flush      = push_prec_end & ~(after_avail & owner_same);
+  // a precinct end without a later precinct of the same decoder in the FIFO
+  assign flush = push_prec_end & ~(after_held & after_same);
 
-  // Entry after the release pointer in the next cycle, taken from the FIFO as
-  // it will stand, for both places of the pointer
-  bprec_t        after_stay;
-  bprec_t        after_move;
-  logic          after_held_next;
+  // FIFO entries at the release pointer and after it in the next cycle, taken
+  // from the FIFO as it will stand, for both places of the pointer
+  bprec_t        entry_next [3];
+  bprec_t        first_next;
   bprec_t        after_next;
+  logic          first_held_next;
+  logic          after_held_next;
+  logic [N-1:0]  first_hot_next;
+  logic [N-1:0]  after_hot_next;
 
   always_comb begin
-    after_stay = bp_mem[4'(bp_rel[3:0] + 4'd1)];
-    after_move = bp_mem[4'(bp_rel[3:0] + 4'd2)];
-    if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'd1))) begin
-      after_stay = bprec;
+    for (int i = 0; i < 3; i++) begin
+      entry_next[i] = bp_mem[4'(bp_rel[3:0] + 4'(i))];
+      if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'(i)))) begin
+        entry_next[i] = bprec;
+      end
     end
-    if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'd2))) begin
-      after_move = bprec;
-    end
-    after_next      = push_prec_end ? after_move : after_stay;
+    first_next      = push_prec_end ? entry_next[1] : entry_next[0];
+    after_next      = push_prec_end ? entry_next[2] : entry_next[1];
+    first_held_next = bp_rel_next != bp_wr_next;
     after_held_next = (bp_rel_next + 5'd1) != bp_wr_next;
+    for (int d = 0; d < N; d++) begin
+      first_hot_next[d] = first_next.decoder == 4'(d);
+      after_hot_next[d] = after_next.decoder == 4'(d);
+    end
   end
 
   // layer count of the next cycle and its last-layer flag
@@ -422,7 +421,7 @@ module t2p_merge
   end
 
   // owner of the next precinct, read ahead when it is another decoder
-  assign ahead_valid = own_valid & after_held & (after_dec_q != own_dec);
+  assign ahead_valid = own_valid & after_held & ~after_same;
 
   assign rd_pos    = resolve(own_rd_c, own_rd_off, next_chunk[own_rd_c]);
   assign ahead_pos = resolve(ahead_rd_c, ahead_rd_off, next_chunk[ahead_rd_c]);
@@ -522,8 +521,8 @@ module t2p_merge
   logic [N-1:0] bank_case [2][2];
   logic [N-1:0] grant_bank [2];
 
-  assign owner_case[0] = stay_pick;
-  assign owner_case[1] = after_pick;
+  assign owner_case[0] = owner_stay;
+  assign owner_case[1] = owner_after;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -992,10 +991,16 @@ module t2p_merge
       own_dec        <= '0;
       own_layers     <= '0;
       is_owner       <= '0;
+      owner_stay     <= '0;
+      owner_after    <= N'(1);
+      first_held     <= 1'b0;
+      first_dec_q    <= '0;
+      first_layers_q <= '0;
       after_held     <= 1'b1;
       after_dec_q    <= '0;
       after_hot      <= N'(1);
       after_layers_q <= '0;
+      after_same     <= 1'b1;
       push_rob       <= 1'b0;
       bypass_room    <= 1'b1;
       cur_layer      <= '0;
@@ -1010,13 +1015,17 @@ module t2p_merge
       own_valid      <= own_valid_next;
       own_dec        <= own_dec_next;
       own_layers     <= own_layers_next;
-      is_owner       <= push_prec_end ? after_pick : stay_pick;
+      is_owner       <= is_owner_next;
+      owner_stay     <= own_valid_next ? is_owner_next : (first_hot_next & {N{first_held_next}});
+      owner_after    <= after_hot_next & {N{after_held_next}};
+      first_held     <= first_held_next;
+      first_dec_q    <= first_next.decoder;
+      first_layers_q <= first_next.layers;
       after_held     <= after_held_next;
       after_dec_q    <= after_next.decoder;
+      after_hot      <= after_hot_next;
       after_layers_q <= after_next.layers;
-      for (int d = 0; d < N; d++) begin
-        after_hot[d] <= after_next.decoder == 4'(d);
-      end
+      after_same     <= after_next.decoder == own_dec_next;
       push_rob       <= own_valid_next & (rf_count_next[main_sel_next] != '0)
                       & (rb_count_next < 3'(RB_DEPTH));
       bypass_room    <= rb_count_next <= 3'(RB_DEPTH - 2);
@@ -1092,8 +1101,21 @@ module t2p_merge
   // ===========================================================================
   // Checks
   // ===========================================================================
+  // Without an owner, a precinct in the FIFO owns in the next cycle. A
+  // precinct handed over while the FIFO holds nothing at or after the release
+  // pointer owns two cycles later.
   a_owner_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !own_valid |-> (bp_rel == bp_wr));
+    (!own_valid & (bp_rel != bp_wr)) |=> own_valid);
+
+  logic handed_alone;
+
+  assign handed_alone = bp_push & ((~own_valid & (bp_rel == bp_wr)) | (push_prec_end & ~after_held));
+
+  a_owner_handed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    handed_alone |=> (own_valid == 1'b0));
+
+  a_owner_later : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(handed_alone, 2) |-> (own_valid & (own_dec == $past(bprec.decoder, 2))));
 
   // a write lands inside its decoder's tail chunk, a list that empties
   // takes no chunk in the same cycle, and a release has a record buffered
@@ -1113,6 +1135,7 @@ module t2p_merge
 
   // registers that hold a test of other registers, loaded a cycle ahead
   logic [N-1:0] owner_decoded;
+  logic [N-1:0] first_decoded;
   logic [N-1:0] after_decoded;
   logic [N-1:0] zero_counts;
   logic [N-1:0] one_counts;
@@ -1122,6 +1145,7 @@ module t2p_merge
   always_comb begin
     for (int d = 0; d < N; d++) begin
       owner_decoded[d] = own_valid & (own_dec == 4'(d));
+      first_decoded[d] = bp_mem[bp_rel[3:0]].decoder == 4'(d);
       after_decoded[d] = bp_mem[4'(bp_rel[3:0] + 4'd1)].decoder == 4'(d);
       zero_counts[d]   = cnt_buf[d] == '0;
       one_counts[d]    = cnt_buf[d] == CNT_BITS'(1);
@@ -1133,11 +1157,21 @@ module t2p_merge
   a_owner_mask : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     is_owner == owner_decoded);
 
+  a_first_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (first_held == (bp_rel != bp_wr))
+    & (first_dec_q == bp_mem[bp_rel[3:0]].decoder)
+    & (first_layers_q == bp_mem[bp_rel[3:0]].layers));
+
   a_after_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (after_held == ((bp_rel + 5'd1) != bp_wr))
     & (after_dec_q == bp_mem[4'(bp_rel[3:0] + 4'd1)].decoder)
     & (after_layers_q == bp_mem[4'(bp_rel[3:0] + 4'd1)].layers)
-    & (after_hot == after_decoded));
+    & (after_hot == after_decoded)
+    & (after_same == (after_dec_q == own_dec)));
+
+  a_owner_cases : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (owner_after == (after_decoded & {N{after_held}}))
+    & (owner_stay == (own_valid ? owner_decoded : (first_decoded & {N{first_held}}))));
 
   a_count_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (buf_zero == zero_counts) & (buf_one == one_counts) & (wr_last == last_entries)
