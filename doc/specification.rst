@@ -293,7 +293,18 @@ Register            Equals
 ``bypass_room``     release buffer with two free entries
 ``bprec_ready``     precinct FIFO with a free entry
 ``reserve``         return FIFO entries plus reads in flight to it, per FIFO
+``rel_last``        the owner releases its last buffered record
+``chunk_ok``        the pool can give the decoder a chunk now
+``keep_write``      the decoder keeps its tail chunk if it writes now
+``keep_still``      the decoder keeps its tail chunk if it does not write
+``need_write``      the decoder needs a chunk for a record if it writes now
+``need_still``      the decoder needs a chunk for a record if it does not write
+``zero_still``      no record buffered after this cycle without a write
 ==================  ===========================================================
+
+With these, a decoder's valid meets the rest of its terms in one gate before
+the allocation and the bank order, and the decoders' valids, which come from
+the far side of the block, arrive last.
 
 The chunk allocation and the bank grant work side by side. A decoder that
 needs a chunk can join a bank's candidates only through the allocation, and

@@ -172,6 +172,17 @@ module t2p_merge
   logic [N-1:0]         buf_one;
   logic [N-1:0]         wr_last;
   logic [N-1:0]         avail_any;
+
+  // Per-decoder terms of the grant, loaded a cycle ahead, so that a decoder's
+  // valid meets them one gate before the allocation and the bank order. The
+  // write and still forms apply with and without a write of the decoder now.
+  logic [N-1:0]         rel_last;
+  logic [N-1:0]         chunk_ok;
+  logic [N-1:0]         keep_write;
+  logic [N-1:0]         keep_still;
+  logic [N-1:0]         need_write;
+  logic [N-1:0]         need_still;
+  logic [N-1:0]         zero_still;
   logic [N-1:0]         last_write [2];
   logic [N-1:0]         last_alloc;
 
@@ -211,6 +222,9 @@ module t2p_merge
   // cycle
   logic                 push_rob;
   logic                 bypass_room;
+  logic                 push_rob_next;
+  logic                 bypass_room_next;
+  logic                 bprec_ready_next;
 
   assign rec_ready = ready_q;
 
@@ -293,14 +307,19 @@ module t2p_merge
   assign flush = push_prec_end & ~(after_held & after_same);
 
   // FIFO entries at the release pointer and after it in the next cycle, taken
-  // from the FIFO as it will stand, for both places of the pointer
+  // from the FIFO as it will stand. The owner registers are worked out for
+  // both places of the pointer (index 1: after a precinct end), so that the
+  // precinct end selects them last.
   bprec_t        entry_next [3];
+  logic [N-1:0]  entry_hot  [3];
+  logic [2:0]    entry_held;
+  logic [N-1:0]  stay_case  [2];
+  logic [N-1:0]  after_case [2];
+  logic [1:0]    same_case;
   bprec_t        first_next;
   bprec_t        after_next;
   logic          first_held_next;
   logic          after_held_next;
-  logic [N-1:0]  first_hot_next;
-  logic [N-1:0]  after_hot_next;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -308,15 +327,23 @@ module t2p_merge
       if (bp_push & (bp_wr[3:0] == 4'(bp_rel[3:0] + 4'(i)))) begin
         entry_next[i] = bprec;
       end
+      entry_held[i] = (bp_rel + 5'(i)) != bp_wr_next;
+      for (int d = 0; d < N; d++) begin
+        entry_hot[i][d] = entry_next[i].decoder == 4'(d);
+      end
     end
+
+    stay_case[0]  = own_valid ? owner_stay : (entry_hot[0] & {N{entry_held[0]}});
+    stay_case[1]  = after_held ? owner_after : (entry_hot[1] & {N{entry_held[1]}});
+    after_case[0] = entry_hot[1] & {N{entry_held[1]}};
+    after_case[1] = entry_hot[2] & {N{entry_held[2]}};
+    same_case[0]  = entry_next[1].decoder == (own_valid ? own_dec : first_dec_q);
+    same_case[1]  = entry_next[2].decoder == after_dec_q;
+
     first_next      = push_prec_end ? entry_next[1] : entry_next[0];
     after_next      = push_prec_end ? entry_next[2] : entry_next[1];
-    first_held_next = bp_rel_next != bp_wr_next;
-    after_held_next = (bp_rel_next + 5'd1) != bp_wr_next;
-    for (int d = 0; d < N; d++) begin
-      first_hot_next[d] = first_next.decoder == 4'(d);
-      after_hot_next[d] = after_next.decoder == 4'(d);
-    end
+    first_held_next = push_prec_end ? entry_held[1] : entry_held[0];
+    after_held_next = push_prec_end ? entry_held[2] : entry_held[1];
   end
 
   // layer count of the next cycle and its last-layer flag
@@ -486,15 +513,11 @@ module t2p_merge
 
       // a release always has a record buffered, so the count reaches zero
       // only from one
-      zero_next[d]    = ~xfer_write[d] & (buf_zero[d] | (buf_one[d] & push_from[d]));
-      empty_now[d]    = push_from[d] & zero_next[d];
+      zero_next[d]    = ~xfer_write[d] & zero_still[d];
+      empty_now[d]    = ~xfer_write[d] & rel_last[d];
       full_after[d]   = wr_off[d][6] | (xfer_write[d] & wr_last[d]);
-      keep_chunk[d]   = has_chunk[d] & ~full_after[d] & ~empty_now[d];
-      need_chunk[d]   = rec_valid[d] & ~empty_now[d]
-                      & (~has_chunk[d] | full_after[d])
-                      & ~(is_owner[d] & buf_zero[d] & bypass_room)
-                      & alloc_any
-                      & (free_two | is_owner[d]);
+      keep_chunk[d]   = xfer_write[d] ? keep_write[d] : keep_still[d];
+      need_chunk[d]   = rec_valid[d] & (write_q[d] ? need_write[d] : need_still[d]);
     end
   end
 
@@ -524,17 +547,25 @@ module t2p_merge
   assign owner_case[0] = owner_stay;
   assign owner_case[1] = owner_after;
 
+  // terms of a decoder with a record, which then writes if write_q is set
+  logic [N-1:0] keep_valid;
+  logic [N-1:0] zero_valid;
+
+  assign keep_valid = (write_q & keep_write) | (~write_q & keep_still);
+  assign zero_valid = ~write_q & zero_still;
+
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       bypass_case[e]       = owner_case[e] & zero_next;
       bypass_grant_case[e] = bypass_case[e] & {N{bypass_room}};
       for (int b = 0; b < 2; b++) begin
         for (int d = 0; d < N; d++) begin
-          held[e][b][d]    = rec_valid[d] & keep_chunk[d] & ~bypass_grant_case[e][d]
+          held[e][b][d]    = rec_valid[d] & keep_valid[d] & ~(owner_case[e][d] & zero_valid[d] & bypass_room)
                            & (tail_c[d][3] == 1'(b));
-          gains[e][b][d]   = rec_valid[d] & ~bypass_grant_case[e][d] & (new_bank[d % 2] == 1'(b));
-          waiting[e][b][d] = ~rec_valid[d] & has_chunk[d] & ~wr_off[d][6] & ~empty_now[d]
-                           & ~bypass_case[e][d] & (tail_c[d][3] == 1'(b));
+          gains[e][b][d]   = rec_valid[d] & ~(owner_case[e][d] & zero_valid[d] & bypass_room)
+                           & (new_bank[d % 2] == 1'(b));
+          waiting[e][b][d] = ~rec_valid[d] & keep_still[d] & ~(owner_case[e][d] & zero_still[d])
+                           & (tail_c[d][3] == 1'(b));
         end
         first[e][b]    = rr_first(held[e][b], last_write[b]);
         added[e][b]    = alloc_pick & gains[e][b];
@@ -613,6 +644,12 @@ module t2p_merge
                          | chunk_release;
   assign free_count_next = free_count - 5'(alloc_pick != '0) + released_count;
 
+  logic alloc_any_next;
+  logic free_two_next;
+
+  assign alloc_any_next = chunk_free_next != '0;
+  assign free_two_next  = free_count_next >= 5'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_free    <= '1;
@@ -625,8 +662,8 @@ module t2p_merge
       released_last <= chunk_release;
       chunk_free    <= chunk_free_next;
       free_count    <= free_count_next;
-      alloc_any     <= chunk_free_next != '0;
-      free_two      <= free_count_next >= 5'd2;
+      alloc_any     <= alloc_any_next;
+      free_two      <= free_two_next;
       if (alloc_pick != '0) begin
         last_alloc <= alloc_pick;
       end
@@ -646,7 +683,18 @@ module t2p_merge
   // ===========================================================================
   logic [CNT_BITS-1:0] cnt_avail_next [N];
   logic [6:0]          wr_off_next    [N];
+  logic [N-1:0]        has_chunk_next;
+  logic [N-1:0]        wr_last_next;
+  logic [N-1:0]        buf_one_next;
+  logic [N-1:0]        avail_any_next;
+  logic [N-1:0]        rel_last_next;
+  logic [N-1:0]        chunk_ok_next;
+  logic                rewind_any;
 
+  assign rewind_any = reserve[main_sel] > 3'(push_rob);
+
+  // The flags follow from the counts' flags and this cycle's events, so they
+  // do not wait for the sums.
   always_comb begin
     for (int d = 0; d < N; d++) begin
       if (alloc_now[d]) begin
@@ -654,13 +702,30 @@ module t2p_merge
       end else begin
         wr_off_next[d] = wr_off[d] + 7'(xfer_write[d]);
       end
+      wr_last_next[d]   = ~alloc_now[d] & (xfer_write[d] ? (wr_off[d][5:0] == 6'd62) : wr_last[d]);
+      has_chunk_next[d] = ~empty_now[d] & (has_chunk[d] | alloc_now[d]);
+
+      if (xfer_write[d] == push_from[d]) begin
+        buf_one_next[d] = buf_one[d];
+      end else if (xfer_write[d]) begin
+        buf_one_next[d] = buf_zero[d];
+      end else begin
+        buf_one_next[d] = cnt_buf[d] == CNT_BITS'(2);
+      end
 
       // rewind after a precinct end of another owner
       if (flush & push_from[d]) begin
         cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) + rewind_count;
+        avail_any_next[d] = avail_any[d] | xfer_write[d] | rewind_any;
       end else begin
         cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(read_issue[d]);
+        avail_any_next[d] = xfer_write[d]
+                          | (avail_any[d] & ~(read_issue[d] & (cnt_avail[d] == CNT_BITS'(1))));
       end
+
+      rel_last_next[d] = is_owner_next[d] & push_rob_next & buf_one_next[d];
+      chunk_ok_next[d] = ~(is_owner_next[d] & zero_next[d] & bypass_room_next) & alloc_any_next
+                       & (free_two_next | is_owner_next[d]);
     end
   end
 
@@ -675,6 +740,13 @@ module t2p_merge
       buf_one    <= '0;
       wr_last    <= '0;
       avail_any  <= '0;
+      rel_last   <= '0;
+      chunk_ok   <= '1;
+      keep_write <= '0;
+      keep_still <= '0;
+      need_write <= '1;
+      need_still <= '1;
+      zero_still <= '1;
       last_write <= '{default: '0};
       for (int d = 0; d < N; d++) begin
         tail_c[d]    <= '0;
@@ -699,13 +771,20 @@ module t2p_merge
       end
 
       for (int d = 0; d < N; d++) begin
-        cnt_buf[d]   <= cnt_buf_next[d];
-        buf_zero[d]  <= zero_next[d];
-        buf_one[d]   <= cnt_buf_next[d] == CNT_BITS'(1);
-        cnt_avail[d] <= cnt_avail_next[d];
-        avail_any[d] <= cnt_avail_next[d] != '0;
-        wr_off[d]    <= wr_off_next[d];
-        wr_last[d]   <= wr_off_next[d][5:0] == 6'd63;
+        cnt_buf[d]    <= cnt_buf_next[d];
+        buf_zero[d]   <= zero_next[d];
+        buf_one[d]    <= buf_one_next[d];
+        cnt_avail[d]  <= cnt_avail_next[d];
+        avail_any[d]  <= avail_any_next[d];
+        wr_off[d]     <= wr_off_next[d];
+        wr_last[d]    <= wr_last_next[d];
+        rel_last[d]   <= rel_last_next[d];
+        chunk_ok[d]   <= chunk_ok_next[d];
+        keep_write[d] <= has_chunk_next[d] & ~wr_off_next[d][6] & ~wr_last_next[d];
+        keep_still[d] <= has_chunk_next[d] & ~wr_off_next[d][6] & ~rel_last_next[d];
+        need_write[d] <= (~has_chunk_next[d] | wr_off_next[d][6] | wr_last_next[d]) & chunk_ok_next[d];
+        need_still[d] <= ~rel_last_next[d] & (~has_chunk_next[d] | wr_off_next[d][6]) & chunk_ok_next[d];
+        zero_still[d] <= zero_next[d] | rel_last_next[d];
 
         // write side
         if (alloc_now[d]) begin
@@ -978,7 +1057,6 @@ module t2p_merge
   // ===========================================================================
   // Owner and layer count
   // ===========================================================================
-  // release buffer count of the next cycle, for the release and bypass tests
   logic [2:0] rb_count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1010,25 +1088,24 @@ module t2p_merge
     end else begin
       bp_wr          <= bp_wr_next;
       bp_q           <= bp_q_next;
-      bprec_ready    <= (bp_wr_next - bp_q_next) != 5'(BP_DEPTH);
+      bprec_ready    <= bprec_ready_next;
       bp_rel         <= bp_rel_next;
       own_valid      <= own_valid_next;
       own_dec        <= own_dec_next;
       own_layers     <= own_layers_next;
       is_owner       <= is_owner_next;
-      owner_stay     <= own_valid_next ? is_owner_next : (first_hot_next & {N{first_held_next}});
-      owner_after    <= after_hot_next & {N{after_held_next}};
+      owner_stay     <= push_prec_end ? stay_case[1] : stay_case[0];
+      owner_after    <= push_prec_end ? after_case[1] : after_case[0];
       first_held     <= first_held_next;
       first_dec_q    <= first_next.decoder;
       first_layers_q <= first_next.layers;
       after_held     <= after_held_next;
       after_dec_q    <= after_next.decoder;
-      after_hot      <= after_hot_next;
+      after_hot      <= push_prec_end ? entry_hot[2] : entry_hot[1];
       after_layers_q <= after_next.layers;
-      after_same     <= after_next.decoder == own_dec_next;
-      push_rob       <= own_valid_next & (rf_count_next[main_sel_next] != '0)
-                      & (rb_count_next < 3'(RB_DEPTH));
-      bypass_room    <= rb_count_next <= 3'(RB_DEPTH - 2);
+      after_same     <= push_prec_end ? same_case[1] : same_case[0];
+      push_rob       <= push_rob_next;
+      bypass_room    <= bypass_room_next;
       merge_rec      <= push;
       cur_layer    <= cur_layer_next;
       last_layer_q <= last_layer_next;
@@ -1057,6 +1134,21 @@ module t2p_merge
 
   assign rb_pop        = mq_valid & mq_ready;
   assign rb_count_next = rb_count + 3'(push) - 3'(rb_pop);
+
+  // Release and room tests of the next cycle. The queue's ready and the
+  // flush arrive late, so each only selects between tests of early values.
+  logic [3:0] rb_sum;
+  logic       rb_room_next;
+  logic       rob_any_next;
+
+  assign rb_sum           = 4'(rb_count) + 4'(push);
+  assign rb_room_next     = rb_pop ? (rb_sum < 4'(RB_DEPTH + 1)) : (rb_sum < 4'(RB_DEPTH));
+  assign bypass_room_next = rb_pop ? (rb_sum <= 4'(RB_DEPTH - 1)) : (rb_sum <= 4'(RB_DEPTH - 2));
+  assign rob_any_next     = flush ? ((rf_count[~main_sel] != '0) | rf_push[~main_sel])
+                                  : ((rf_count[main_sel] + 3'(rf_push[main_sel]) - 3'(rf_pop[main_sel])) != '0);
+  assign push_rob_next    = own_valid_next & rob_any_next & rb_room_next;
+  assign bprec_ready_next = mq_prec_pop
+                          | (bp_push ? ((bp_wr + 5'd1 - bp_q) != 5'(BP_DEPTH)) : ((bp_wr - bp_q) != 5'(BP_DEPTH)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1141,6 +1233,7 @@ module t2p_merge
   logic [N-1:0] one_counts;
   logic [N-1:0] last_entries;
   logic [N-1:0] avail_counts;
+  logic [N-1:0] last_room;
 
   always_comb begin
     for (int d = 0; d < N; d++) begin
@@ -1151,6 +1244,7 @@ module t2p_merge
       one_counts[d]    = cnt_buf[d] == CNT_BITS'(1);
       last_entries[d]  = wr_off[d][5:0] == 6'd63;
       avail_counts[d]  = cnt_avail[d] != '0;
+      last_room[d]     = wr_off[d][6];
     end
   end
 
@@ -1172,6 +1266,22 @@ module t2p_merge
   a_owner_cases : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (owner_after == (after_decoded & {N{after_held}}))
     & (owner_stay == (own_valid ? owner_decoded : (first_decoded & {N{first_held}}))));
+
+  logic [N-1:0] chunk_free_ok;
+
+  always_comb begin
+    for (int d = 0; d < N; d++) begin
+      chunk_free_ok[d] = ~(is_owner[d] & buf_zero[d] & bypass_room) & alloc_any & (free_two | is_owner[d]);
+    end
+  end
+
+  a_decoder_terms : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (rel_last == (push_from & buf_one)) & (chunk_ok == chunk_free_ok)
+    & (keep_write == (has_chunk & ~last_room & ~wr_last))
+    & (keep_still == (has_chunk & ~last_room & ~rel_last))
+    & (need_write == ((~has_chunk | last_room | wr_last) & chunk_ok))
+    & (need_still == (~rel_last & (~has_chunk | last_room) & chunk_ok))
+    & (zero_still == (buf_zero | rel_last)));
 
   a_count_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (buf_zero == zero_counts) & (buf_one == one_counts) & (wr_last == last_entries)

@@ -279,12 +279,18 @@ module t2p_queue
     end
   end
 
-  // first two words holding a free group of the chosen banks
-  logic [MAP_WORDS-1:0] nonzero_pick;
+  // First two words holding a free group of the chosen banks. Both bank
+  // sets are scanned, and the choice between them selects the results.
+  logic [MAP_WORDS-1:0] nonzero_set [2];
+  logic [5:0]           set_word    [2][2];
+  logic [1:0]           set_valid   [2];
+  logic                 set_seen;
   logic [5:0]           pick_word [2];
   logic [1:0]           pick_valid;
   logic                 pick_high;
-  logic                 pick_seen;
+
+  assign nonzero_set[0] = nonzero_low;
+  assign nonzero_set[1] = nonzero_high;
 
   always_comb begin
     if (prefer_high) begin
@@ -292,30 +298,33 @@ module t2p_queue
     end else begin
       pick_high = nonzero_low == '0;
     end
-    nonzero_pick = pick_high ? nonzero_high : nonzero_low;
   end
 
-  // lowest and highest such word, two plain priority encoders
+  // lowest and highest such word of each set, plain priority encoders
   always_comb begin
-    pick_word = '{default: '0};
-    for (int w = MAP_WORDS - 1; w >= 0; w--) begin
-      if (nonzero_pick[w]) begin
-        pick_word[0] = 6'(w);
+    for (int s = 0; s < 2; s++) begin
+      set_word[s] = '{default: '0};
+      for (int w = MAP_WORDS - 1; w >= 0; w--) begin
+        if (nonzero_set[s][w]) begin
+          set_word[s][0] = 6'(w);
+        end
+      end
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        if (nonzero_set[s][w]) begin
+          set_word[s][1] = 6'(w);
+        end
+      end
+      // a second word exists when two or more words hold a free group
+      set_valid[s][0] = nonzero_set[s] != '0;
+      set_valid[s][1] = 1'b0;
+      set_seen        = 1'b0;
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        set_valid[s][1] = set_valid[s][1] | (nonzero_set[s][w] & set_seen);
+        set_seen        = set_seen | nonzero_set[s][w];
       end
     end
-    for (int w = 0; w < MAP_WORDS; w++) begin
-      if (nonzero_pick[w]) begin
-        pick_word[1] = 6'(w);
-      end
-    end
-    // a second word exists when two or more words hold a free group
-    pick_valid[0] = nonzero_pick != '0;
-    pick_valid[1] = 1'b0;
-    pick_seen     = 1'b0;
-    for (int w = 0; w < MAP_WORDS; w++) begin
-      pick_valid[1] = pick_valid[1] | (nonzero_pick[w] & pick_seen);
-      pick_seen     = pick_seen | nonzero_pick[w];
-    end
+    pick_word  = set_word[pick_high];
+    pick_valid = set_valid[pick_high];
   end
 
   // frees from the drain, takes into the pool
