@@ -170,7 +170,8 @@ module t2p_drain
   // table read delay line: port register, macro, capture
   logic [2:0]   tv;
   logic [4:0]   tpair  [3];
-  logic [9:0]   tzbp   [3];
+  logic [1:0]   tslot;
+  logic [9:0]   tzbp   [1:2];
   logic         tfe    [3];
   table_prec_t  tprec  [3];
 
@@ -192,8 +193,11 @@ module t2p_drain
 
   assign tq_valid = rq_valid & (tr_pending != '0) & tr_room;
   assign tq_addr  = {2'd0, rq_slot, tr_pair};
-  assign zq_slot  = rq_slot;
-  assign zq_pair  = tr_pair;
+  // The zero bit-planes are looked up a cycle after the table read issues,
+  // from registers, to keep the pair pick out of the lookup. The queue can
+  // sweep into a popped slot two cycles after the pop at the earliest.
+  assign zq_slot  = tslot;
+  assign zq_pair  = tpair[0];
 
   logic lq_marker_push;
 
@@ -216,7 +220,9 @@ module t2p_drain
 
   always_ff @(posedge clk) begin
     tpair[0] <= tr_pair;
-    tzbp[0]  <= zq_zero_bp;
+    tslot    <= rq_slot;
+    tzbp[1]  <= zq_zero_bp;
+    tzbp[2]  <= tzbp[1];
     tfe[0]   <= tr_last_pair & rq_prec.last;
     tprec[0].comp   <= rq_prec.comp;
     tprec[0].res    <= rq_prec.res;
@@ -226,7 +232,6 @@ module t2p_drain
     tprec[0].parity <= rq_prec.parity;
     for (int i = 1; i < 3; i++) begin
       tpair[i] <= tpair[i-1];
-      tzbp[i]  <= tzbp[i-1];
       tfe[i]   <= tfe[i-1];
       tprec[i] <= tprec[i-1];
     end

@@ -164,6 +164,7 @@ module t2p_queue
   logic [3:0]  h_stamp;
   logic        h_fresh;
   logic        h_new;
+  logic        h_ahead_room;
   cb_state_t   h_state;
   cb_state_t   in_state;
 
@@ -182,6 +183,12 @@ module t2p_queue
                   | (prec_closing & ~in_swept & ~in_pass);
 
   assign mq_ready    = (~h_valid | h_adv) & ~in_stall;
+
+  // A later layer can still reach a look-ahead group, tested on the way in
+  // against the precinct that the record will find active.
+  logic in_ahead_room;
+
+  assign in_ahead_room = (7'(mq_layer) + 7'd4) <= 7'(mq_prec_start ? mq_prec.layers : active_prec.layers);
   assign in_take     = mq_valid & mq_ready;
   assign mq_prec_pop = in_take & mq_prec_start;
 
@@ -204,7 +211,7 @@ module t2p_queue
   end
 
   t2p_hd_load_reg #(
-    .WIDTH ($bits(segment_t) + 6 + 6 + 1 + 1 + 4 + 1 + 1 + $bits(cb_state_t))
+    .WIDTH ($bits(segment_t) + 6 + 6 + 1 + 1 + 4 + 1 + 1 + 1 + $bits(cb_state_t))
   ) u_head_stage (
     .clk   (clk),
     .rst_n (rst_n),
@@ -212,8 +219,8 @@ module t2p_queue
     .d     ({mq_record.empty, mq_record.cb_x, mq_record.cb_y, mq_record.band, mq_record.zero_bp,
              mq_record.passes, mq_record.seg_length, mq_record.seg_offset,
              in_cb, mq_layer, mq_last_layer, mq_prec_end, mq_stamp, mq_fresh,
-             prec_closing & ~in_swept, in_state}),
-    .q     ({h_rec, h_cb, h_layer, h_last_layer, h_prec_end, h_stamp, h_fresh, h_new, h_state})
+             prec_closing & ~in_swept, in_ahead_room, in_state}),
+    .q     ({h_rec, h_cb, h_layer, h_last_layer, h_prec_end, h_stamp, h_fresh, h_new, h_ahead_room, h_state})
   );
 
   t2p_hd_load_reg #(
@@ -433,8 +440,7 @@ module t2p_queue
   assign h_append       = h_nonempty & ~h_direct;
   assign need_head      = h_append & (cur.count == '0);
   assign parked         = need_head & cur.next_valid;
-  assign need_ahead     = h_append & (cur.pos == 2'd0)
-                        & ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers));
+  assign need_ahead     = h_append & (cur.pos == 2'd0) & h_ahead_room;
   assign pool_head      = need_head & ~parked;
   assign groups_needed  = 2'(pool_head) + 2'(need_ahead);
   assign store_stall    = 3'(groups_needed) > pool_count;
@@ -915,5 +921,8 @@ module t2p_queue
   // ===========================================================================
   a_straight_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     a_direct |-> a_valid);
+
+  a_ahead_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    h_valid |-> (h_ahead_room == ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers))));
 
 endmodule
