@@ -172,6 +172,8 @@ module t2p_merge
   logic [N-1:0]         buf_one;
   logic [N-1:0]         wr_last;
   logic [N-1:0]         avail_any;
+  logic [N-1:0]         last_write [2];
+  logic [N-1:0]         last_alloc;
 
   // Per-decoder terms of the grant, loaded a cycle ahead, so that a decoder's
   // valid meets them one gate before the allocation and the bank order. The
@@ -183,8 +185,6 @@ module t2p_merge
   logic [N-1:0]         need_write;
   logic [N-1:0]         need_still;
   logic [N-1:0]         zero_still;
-  logic [N-1:0]         last_write [2];
-  logic [N-1:0]         last_alloc;
 
   // read pipeline per bank: address, macro, capture, each read tagged with
   // the return FIFO it fills
@@ -218,8 +218,8 @@ module t2p_merge
   logic [2:0]           rb_wp;
   logic [2:0]           rb_count;
 
-  // release from the reorder buffer, and room for a bypass record, in this
-  // cycle
+  // release from the reorder buffer, room for a bypass record and room in
+  // the precinct FIFO, in this cycle and the next
   logic                 push_rob;
   logic                 bypass_room;
   logic                 push_rob_next;

@@ -39,6 +39,11 @@ p02    c075886+   stopped         n/a        n/a         n/a     n/a          n/
 p03    c075886+   final stage     +0.763     0           +0.080  15           0      100,868
 p04    c075886+   final stage     +0.656     0           +0.081  47           0      100,868
 e02    6109cfc    ECO 1 final     +0.311     0           +0.070  47           0      100,920
+m01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    n/r
+m02    0e22b8b    placement       -0.523     -266.72     n/r     not run      n/a    n/r
+m03    e7638c1    placement       -0.629     -272.67     n/r     not run      n/a    n/r
+m04    03c856e    placement       -0.524     -268.86     n/r     not run      n/a    n/r
+m05    58f3553    placement       -0.523     -266.44     -0.675  not run      n/a    102,336
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -47,6 +52,12 @@ release 1.1's global routing, which the ECO keeps. Run e01, the cause of
 every idle merge cycle of the back end's unit test, is recorded in
 e01_merge_stall_causes.rst, and runs t01 and t02, the timing traces of the
 layouts of releases 1.1 and 1.2, in t01_t02_timing_trace.rst.
+
+Runs m01 to m05 are trial placements at 144 MHz (ideal clocks, 6.944 ns)
+of the back end's RTL steps for release 2.0, recorded in
+m01_m05_back_end_144.rst. Their WNS is the whole block's, set by a scan
+input port in m01 and by the reorder-buffer reads, which have no clock lead
+at placement, from m02 on; n/r marks a figure that was not read.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
