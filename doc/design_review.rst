@@ -445,3 +445,65 @@ none of them equivalent within its time.
        order. Only the order of that decoder's requests on the AR channel
        changes.
 
+5. Review of the Back End at 144 MHz
+====================================
+
+The plan of the back end's RTL changes for 144 MHz (specification, section
+4.4) was reviewed by a reviewer who had no part in it, given the
+specification, the unit test and the RTL of release 1.2. The reviewer worked
+the seven unit-test phases and both fixed latencies through it, built parts
+of it on scratch copies of the RTL and ran them in the unit test. The rows
+below keep the findings. The reviewer found the grant rewrite, the queue and
+drain changes and the latencies sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RV-04
+     - Taking the owner from the precinct FIFO only changes when a precinct
+       handed over to an empty FIFO owns (the first records of the unit
+       test's first phase go through the reorder buffer, five cycles later),
+       while the plan still claimed equal outputs in every cycle and a
+       lockstep check against release 1.2. The unit test passes either way,
+       so it could not tell that change from a fault.
+     - major
+     - The work was staged: the changes that keep every output were made
+       and checked first, in lockstep with release 1.2, and the owner rule
+       came in a step of its own, with assertions of the rule, stated in
+       section 4.4.
+     - Runs m02 and m04 (lockstep, no difference); run m03 (lockstep fails
+       as expected, release order checked, assertions a_owner_queued,
+       a_owner_handed and a_owner_later).
+   * - RV-05
+     - A precinct end with the same decoder's next precinct handed over in
+       the same cycle: release 1.2 keeps the return FIFO, while a FIFO-only
+       view of the next owner flushes it and reads the records again.
+     - minor
+     - The flush takes the FIFO-only view too, so the records are read
+       again and come out in order, one owner change later. Section 4.4
+       states it.
+     - Run m03: 198 such cases in the in-order check of the merge, no
+       error. The unit test, which hands its precincts over at the start,
+       does not reach the case.
+   * - RV-06
+     - The registers loaded a cycle ahead must reset to their expressions'
+       values on the reset state (several to 1), or their assertions fail in
+       the first cycle after a reset.
+     - minor
+     - Each such register resets to that value.
+     - Assertions of every such register in the merge, unit test and bench.
+   * - RV-07
+     - The owner branch of the grant (precinct end, next owner, bypass
+       grant, bank order) waited for the precinct end and was not, as the
+       plan said, ready before the allocation.
+     - minor
+     - Both outcomes of the precinct end are formed and the end selects
+       between them last, and the owner registers are worked out for both
+       places of the release pointer.
+     - Runs m02 to m05 (grant loop from 29 to 18 cells).

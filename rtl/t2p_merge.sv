@@ -509,7 +509,14 @@ module t2p_merge
   // the same cycle, so a decoder that keeps sending is granted every cycle.
   always_comb begin
     for (int d = 0; d < N; d++) begin
-      cnt_buf_next[d] = cnt_buf[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(push_from[d]);
+      // the count's step is chosen last, because a write arrives late
+      if (xfer_write[d] & ~push_from[d]) begin
+        cnt_buf_next[d] = cnt_buf[d] + CNT_BITS'(1);
+      end else if (~xfer_write[d] & push_from[d]) begin
+        cnt_buf_next[d] = cnt_buf[d] - CNT_BITS'(1);
+      end else begin
+        cnt_buf_next[d] = cnt_buf[d];
+      end
 
       // a release always has a record buffered, so the count reaches zero
       // only from one
@@ -713,12 +720,19 @@ module t2p_merge
         buf_one_next[d] = cnt_buf[d] == CNT_BITS'(2);
       end
 
-      // rewind after a precinct end of another owner
+      // Rewind after a precinct end of another owner. The sums are formed
+      // ahead of the write and the read, which only select among them.
       if (flush & push_from[d]) begin
-        cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) + rewind_count;
+        cnt_avail_next[d] = cnt_avail[d] + rewind_count + CNT_BITS'(xfer_write[d]);
         avail_any_next[d] = avail_any[d] | xfer_write[d] | rewind_any;
       end else begin
-        cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(xfer_write[d]) - CNT_BITS'(read_issue[d]);
+        if (xfer_write[d] & ~read_issue[d]) begin
+          cnt_avail_next[d] = cnt_avail[d] + CNT_BITS'(1);
+        end else if (~xfer_write[d] & read_issue[d]) begin
+          cnt_avail_next[d] = cnt_avail[d] - CNT_BITS'(1);
+        end else begin
+          cnt_avail_next[d] = cnt_avail[d];
+        end
         avail_any_next[d] = xfer_write[d]
                           | (avail_any[d] & ~(read_issue[d] & (cnt_avail[d] == CNT_BITS'(1))));
       end

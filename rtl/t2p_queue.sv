@@ -258,8 +258,10 @@ module t2p_queue
   logic [15:0]                scan_mask;
   logic [15:0]                scan_bits [2];
   logic [3:0]                 scan_bit  [2];
+  logic [15:0]                scan_pick [2];
   logic [1:0]                 scan_found;
 
+  // lowest free group of each scanned word, as an index and one-hot
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       scan_bits[i]  = free_map[scan_word[i]*16 +: 16] & scan_mask;
@@ -270,6 +272,9 @@ module t2p_queue
           scan_bit[i]   = 4'(b);
           scan_found[i] = 1'b1;
         end
+      end
+      for (int b = 0; b < 16; b++) begin
+        scan_pick[i][b] = scan_bits[i][b] & ((scan_bits[i] & ((16'd1 << b) - 16'd1)) == '0);
       end
     end
     pool_push[0] = scan_valid[0] & scan_found[0] & (pool_count < 3'(POOL_DEPTH));
@@ -291,7 +296,8 @@ module t2p_queue
   logic [MAP_WORDS-1:0] nonzero_set [2];
   logic [5:0]           set_word    [2][2];
   logic [1:0]           set_valid   [2];
-  logic                 set_seen;
+  logic [63:0]          set_any     [7];
+  logic [63:0]          set_two     [7];
   logic [5:0]           pick_word [2];
   logic [1:0]           pick_valid;
   logic                 pick_high;
@@ -321,14 +327,21 @@ module t2p_queue
           set_word[s][1] = 6'(w);
         end
       end
-      // a second word exists when two or more words hold a free group
-      set_valid[s][0] = nonzero_set[s] != '0;
-      set_valid[s][1] = 1'b0;
-      set_seen        = 1'b0;
-      for (int w = 0; w < MAP_WORDS; w++) begin
-        set_valid[s][1] = set_valid[s][1] | (nonzero_set[s][w] & set_seen);
-        set_seen        = set_seen | nonzero_set[s][w];
+      // A second word exists when two or more words hold a free group,
+      // found by a tree of pairs: any word, and two words, under each node.
+      set_any[0] = 64'(nonzero_set[s]);
+      set_two[0] = '0;
+      for (int l = 1; l < 7; l++) begin
+        set_any[l] = '0;
+        set_two[l] = '0;
+        for (int n = 0; n < (64 >> l); n++) begin
+          set_any[l][n] = set_any[l-1][2*n] | set_any[l-1][2*n+1];
+          set_two[l][n] = set_two[l-1][2*n] | set_two[l-1][2*n+1]
+                        | (set_any[l-1][2*n] & set_any[l-1][2*n+1]);
+        end
       end
+      set_valid[s][0] = nonzero_set[s] != '0;
+      set_valid[s][1] = set_two[6][0];
     end
     pick_word  = set_word[pick_high];
     pick_valid = set_valid[pick_high];
@@ -344,9 +357,12 @@ module t2p_queue
     if (fq_valid) begin
       map_set[fq_group] = 1'b1;
     end
+    // a take clears its group by the scanned word and the one-hot pick, so
+    // the group number is not decoded again
     for (int i = 0; i < 2; i++) begin
-      if (pool_push[i]) begin
-        map_clear[pool_in[i]] = 1'b1;
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        map_clear[w*16 +: 16] = map_clear[w*16 +: 16]
+                              | (scan_pick[i] & {16{pool_push[i] & (scan_word[i] == 6'(w))}});
       end
     end
   end
@@ -921,6 +937,23 @@ module t2p_queue
   // ===========================================================================
   a_straight_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     a_direct |-> a_valid);
+
+  logic [MAP_WORDS*16-1:0] take_groups;
+
+  always_comb begin
+    take_groups = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (pool_push[i]) begin
+        take_groups[pool_in[i]] = 1'b1;
+      end
+    end
+  end
+
+  a_take_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    map_clear == take_groups);
+
+  a_second_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (set_valid[0][1] == ($countones(nonzero_low) >= 2)) & (set_valid[1][1] == ($countones(nonzero_high) >= 2)));
 
   a_ahead_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     h_valid |-> (h_ahead_room == ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers))));
