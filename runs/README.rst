@@ -44,6 +44,7 @@ m02    0e22b8b    placement       -0.523     -266.72     n/r     not run      n/
 m03    e7638c1    placement       -0.629     -272.67     n/r     not run      n/a    n/r
 m04    03c856e    placement       -0.524     -268.86     n/r     not run      n/a    n/r
 m05    58f3553    placement       -0.523     -266.44     -0.675  not run      n/a    102,336
+m06    f8b1661    placement       -0.531     -267.44     -0.678  not run      n/a    102,306
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -53,9 +54,9 @@ every idle merge cycle of the back end's unit test, is recorded in
 e01_merge_stall_causes.rst, and runs t01 and t02, the timing traces of the
 layouts of releases 1.1 and 1.2, in t01_t02_timing_trace.rst.
 
-Runs m01 to m05 are trial placements at 144 MHz (ideal clocks, 6.944 ns)
+Runs m01 to m06 are trial placements at 144 MHz (ideal clocks, 6.944 ns)
 of the back end's RTL steps for release 2.0, recorded in
-m01_m05_back_end_144.rst. Their WNS is the whole block's, set by a scan
+m01_m06_back_end_144.rst. Their WNS is the whole block's, set by a scan
 input port in m01 and by the reorder-buffer reads, which have no clock lead
 at placement, from m02 on; n/r marks a figure that was not read.
 
