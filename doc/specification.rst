@@ -266,7 +266,8 @@ bypass, for as long as its records keep coming without a gap. The fixed
 latency of section 6 counts only records on the bypass.
 
 The grant is one cycle of logic from the decoders' valid to ``ready_q``, and
-release 2.0 keeps that cycle short without changing any grant. Every term of
+release 2.0 keeps that cycle short. Its grants are those of release 1.2 but
+for the owner rule at the end of this section. Every term of
 the grant that depends on registers alone is itself a register, loaded one
 cycle ahead from the next-state values, as the following table lists. The
 merge's assertions check each of them against the expression it stands for.
@@ -325,7 +326,8 @@ record of its decoder that arrives in between is written into the reorder
 buffer. A precinct end flushes the return FIFO unless the FIFO already holds
 a later precinct of the same decoder. In the block the dispatcher hands a
 precinct over a header fetch ahead of its first record, so the rule costs no
-cycle there. In the back end's unit test, which hands precincts over as their
+cycle there, and the testbench's runs take the same number of cycles as
+with release 1.2. In the back end's unit test, which hands precincts over as their
 records start, seven rounds of two phases change by a few records, and no
 phase's lowest rate changes.
 
