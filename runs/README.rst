@@ -52,6 +52,12 @@ i04    6d11553    placement       -0.997     -257.92     -0.670  not run      n/
 f06    818eed1+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
 f07    fc83458    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
 f08    fc83458*   final stage     -0.380     -22.84      +0.094  49           0      101,054
+m01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    n/r
+m02    0e22b8b    placement       -0.523     -266.72     n/r     not run      n/a    n/r
+m03    e7638c1    placement       -0.629     -272.67     n/r     not run      n/a    n/r
+m04    03c856e    placement       -0.524     -268.86     n/r     not run      n/a    n/r
+m05    58f3553    placement       -0.523     -266.44     -0.675  not run      n/a    102,336
+m06    f8b1661    placement       -0.531     -267.44     -0.678  not run      n/a    102,306
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -84,6 +90,12 @@ clocks, before and after the change to the index-fetch stage, recorded in
 i01_i02_index_fetch_stage.rst. Runs i03 and i04 are the same before and
 after the index table's bank registers, recorded in
 i03_i04_index_bank_registers.rst.
+
+Runs m01 to m06 are trial placements at 144 MHz (ideal clocks, 6.944 ns)
+of the back end's RTL steps for release 2.0, recorded in
+m01_m06_back_end_144.rst. Their WNS is the whole block's, set by a scan
+input port in m01 and by the reorder-buffer reads, which have no clock lead
+at placement, from m02 on; n/r marks a figure that was not read.
 
 Runs r14 to r26 are described in r14_r25_clock_closure.rst, and p01 to p04,
 which put a buffer at every port pin and the clock roots beside their pins,
