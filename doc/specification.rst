@@ -803,15 +803,15 @@ constraints of both modes), and sign-off's electrical check holds the
 layout to it. The limit is derived from the tables that time the cells at
 the slow corner, which the following table gives.
 
-=========================================  ======================================  ============
-Table                                      Transition points (ns)                  Last point
-=========================================  ======================================  ============
-cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,      2.507
+=========================================  =======================================  ============
+Table                                      Transition points (ns)                   Last point
+=========================================  =======================================  ============
+cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,       2.507
                                            1.263, 2.507
-register setup and hold                    0.019, 0.516, 1.263, 2.507              2.507
-SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,     0.595
+register setup and hold                    0.019, 0.516, 1.263, 2.507               2.507
+SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,      0.595
                                            0.350, 0.595
-=========================================  ======================================  ============
+=========================================  =======================================  ============
 
 A net that reaches an SRAM input must stay within 0.595 ns, where its
 table ends. Above 0.641 ns the cells' delay is read from a step of
