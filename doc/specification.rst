@@ -809,7 +809,7 @@ Table                                      Transition points (ns)               
 cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,       2.507
                                            1.263, 2.507
 register setup and hold                    0.019, 0.516, 1.263, 2.507               2.507
-SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,      0.595
+SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,       0.595
                                            0.350, 0.595
 =========================================  =======================================  ============
 
