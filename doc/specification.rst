@@ -127,19 +127,20 @@ the stall (at most 320 in the unit test, far under H), and the phase counts
 the records taken after it.
 
 The following table gives the lowest rate of each phase over the four rounds,
-for release 1.1 and for release 1.2, which carries ECO 1 (section 14).
+for release 1.1, for release 1.2, which carries ECO 1 (section 14), and for
+release 2.0 (section 4.4).
 
-=========================================  ========  ===========  ===========
-Phase                                      Derived   Release 1.1  Release 1.2
-=========================================  ========  ===========  ===========
-one layer, in order                        1.000     1.000        1.000
-five layers, in order                      1.000     0.805        1.000
-one layer, out of order across decoders    1.000     0.970        1.001
-five layers, out of order                  1.000     0.909        1.002
-five layers, desc_ready high 90 %          1.000     0.825        1.002
-five layers, after a 300-cycle stall       1.000     0.807        1.000
-one layer, one record a pair, after stall  1.000     0.986        1.000
-=========================================  ========  ===========  ===========
+=========================================  ========  ===========  ===========  ===========
+Phase                                      Derived   Release 1.1  Release 1.2  Release 2.0
+=========================================  ========  ===========  ===========  ===========
+one layer, in order                        1.000     1.000        1.000        1.000
+five layers, in order                      1.000     0.805        1.000        1.000
+one layer, out of order across decoders    1.000     0.970        1.001        1.001
+five layers, out of order                  1.000     0.909        1.002        1.002
+five layers, desc_ready high 90 %          1.000     0.825        1.002        1.002
+five layers, after a 300-cycle stall       1.000     0.807        1.000        1.000
+one layer, one record a pair, after stall  1.000     0.986        1.000        1.000
+=========================================  ========  ===========  ===========  ===========
 
 A rate above 1.000 comes from cycles in which the merge takes two records. In
 release 1.1 most of the lost cycles came from the merge's write path into the
@@ -308,6 +309,72 @@ outside the pool with nothing in it. An owner that once
 buffered stays on the reorder-buffer path, about five cycles longer than the
 bypass, for as long as its records keep coming without a gap. The fixed
 latency of section 6 counts only records on the bypass.
+
+The grant is one cycle of logic from the decoders' valid to ``ready_q``, and
+release 2.0 keeps that cycle short. Its grants are those of release 1.2 but
+for the owner rule at the end of this section. Every term of
+the grant that depends on registers alone is itself a register, loaded one
+cycle ahead from the next-state values, as the following table lists. The
+merge's assertions check each of them against the expression it stands for.
+
+==================  ===========================================================
+Register            Equals
+==================  ===========================================================
+``is_owner``        owner decode, ``own_valid`` and ``own_dec``
+``owner_stay``      owner decode of the next cycle without a precinct end
+``owner_after``     owner decode of the next cycle with a precinct end
+``first_held``      precinct FIFO entry at the release pointer (with
+                    ``first_dec_q`` and ``first_layers_q``)
+``after_hot``       decoder of the entry after the release pointer (with
+                    ``after_held``, ``after_dec_q``, ``after_layers_q``)
+``after_same``      that entry's decoder is the owner's
+``buf_zero``        no record buffered (``cnt_buf`` zero), one per decoder
+``buf_one``         one record buffered
+``write_q``         write grant, ``ready_q`` without ``bypass_q``
+``wr_last``         next write goes into the last entry of the tail chunk
+``avail_any``       records buffered and not yet read (``cnt_avail`` nonzero)
+``alloc_any``       a free chunk exists
+``free_two``        ``free_count`` of two or more
+``push_rob``        release from the reorder buffer in this cycle
+``bypass_room``     release buffer with two free entries
+``bprec_ready``     precinct FIFO with a free entry
+``reserve``         return FIFO entries plus reads in flight to it, per FIFO
+``rel_last``        the owner releases its last buffered record
+``chunk_ok``        the pool can give the decoder a chunk now
+``keep_write``      the decoder keeps its tail chunk if it writes now
+``keep_still``      the decoder keeps its tail chunk if it does not write
+``need_write``      the decoder needs a chunk for a record if it writes now
+``need_still``      the decoder needs a chunk for a record if it does not write
+``zero_still``      no record buffered after this cycle without a write
+==================  ===========================================================
+
+With these, a decoder's valid meets the rest of its terms in one gate before
+the allocation and the bank order, and the decoders' valids, which come from
+the far side of the block, arrive last.
+
+The chunk allocation and the bank grant work side by side. A decoder that
+needs a chunk can join a bank's candidates only through the allocation, and
+then in the bank of its new chunk, which depends on the decoder's parity and
+the free chunks alone. Each bank orders its other candidates beside the
+allocation, and the allocated decoder wins the bank when no other candidate
+comes before it in the round-robin order. The grants for a cycle with and
+without a precinct end of the owner are both formed, and the end selects
+between them last.
+
+The owner comes from the merge's precinct FIFO alone, never straight from the
+dispatcher's input, so that no input of the dispatcher lies in the grant. A
+precinct written into the FIFO owns from the next cycle when the merge has no
+owner, and at the precinct end of the owner before it. A precinct handed over
+while the FIFO holds nothing at or after the release pointer therefore owns
+two cycles after the handover, one cycle later than in release 1.2, and a
+record of its decoder that arrives in between is written into the reorder
+buffer. A precinct end flushes the return FIFO unless the FIFO already holds
+a later precinct of the same decoder. In the block the dispatcher hands a
+precinct over a header fetch ahead of its first record, so the rule costs no
+cycle there, and the testbench's runs take the same number of cycles as
+with release 1.2. In the back end's unit test, which hands precincts over as their
+records start, seven rounds of two phases change by a few records, and no
+phase's lowest rate changes.
 
 5. Memories
 ===========
@@ -736,15 +803,15 @@ constraints of both modes), and sign-off's electrical check holds the
 layout to it. The limit is derived from the tables that time the cells at
 the slow corner, which the following table gives.
 
-=========================================  ======================================  ============
-Table                                      Transition points (ns)                  Last point
-=========================================  ======================================  ============
-cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,      2.507
+=========================================  =======================================  ============
+Table                                      Transition points (ns)                   Last point
+=========================================  =======================================  ============
+cell delay and output slew                 0.019, 0.097, 0.174, 0.329, 0.641,       2.507
                                            1.263, 2.507
-register setup and hold                    0.019, 0.516, 1.263, 2.507              2.507
-SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,     0.595
+register setup and hold                    0.019, 0.516, 1.263, 2.507               2.507
+SRAM inputs (both 512-word shapes)         0.008, 0.029, 0.062, 0.107, 0.192,       0.595
                                            0.350, 0.595
-=========================================  ======================================  ============
+=========================================  =======================================  ============
 
 A net that reaches an SRAM input must stay within 0.595 ns, where its
 table ends. Above 0.641 ns the cells' delay is read from a step of
@@ -887,7 +954,9 @@ the design:
 * Records carry no sequence number. The merge learns the owner of the expected
   packet from the precinct order and finds packet ends by the last flag.
 * While no precinct is expected (the next one not yet assigned), no decoder is
-  the owner, so every decoder needs two free chunks to take one.
+  the owner, so every decoder needs two free chunks to take one. From release
+  2.0 a precinct owns only once it stands in the merge's precinct FIFO
+  (section 4.4).
 * A core reset is taken as one step that clears the whole core at once. Its
   release windows belong to the crossing and are tested on the bench.
 * A group's pointer is in its first node and the look-ahead group is taken

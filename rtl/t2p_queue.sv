@@ -164,6 +164,7 @@ module t2p_queue
   logic [3:0]  h_stamp;
   logic        h_fresh;
   logic        h_new;
+  logic        h_ahead_room;
   cb_state_t   h_state;
   cb_state_t   in_state;
 
@@ -182,6 +183,12 @@ module t2p_queue
                   | (prec_closing & ~in_swept & ~in_pass);
 
   assign mq_ready    = (~h_valid | h_adv) & ~in_stall;
+
+  // A later layer can still reach a look-ahead group, tested on the way in
+  // against the precinct that the record will find active.
+  logic in_ahead_room;
+
+  assign in_ahead_room = (7'(mq_layer) + 7'd4) <= 7'(mq_prec_start ? mq_prec.layers : active_prec.layers);
   assign in_take     = mq_valid & mq_ready;
   assign mq_prec_pop = in_take & mq_prec_start;
 
@@ -204,7 +211,7 @@ module t2p_queue
   end
 
   t2p_hd_load_reg #(
-    .WIDTH ($bits(segment_t) + 6 + 6 + 1 + 1 + 4 + 1 + 1 + $bits(cb_state_t))
+    .WIDTH ($bits(segment_t) + 6 + 6 + 1 + 1 + 4 + 1 + 1 + 1 + $bits(cb_state_t))
   ) u_head_stage (
     .clk   (clk),
     .rst_n (rst_n),
@@ -212,8 +219,8 @@ module t2p_queue
     .d     ({mq_record.empty, mq_record.cb_x, mq_record.cb_y, mq_record.band, mq_record.zero_bp,
              mq_record.passes, mq_record.seg_length, mq_record.seg_offset,
              in_cb, mq_layer, mq_last_layer, mq_prec_end, mq_stamp, mq_fresh,
-             prec_closing & ~in_swept, in_state}),
-    .q     ({h_rec, h_cb, h_layer, h_last_layer, h_prec_end, h_stamp, h_fresh, h_new, h_state})
+             prec_closing & ~in_swept, in_ahead_room, in_state}),
+    .q     ({h_rec, h_cb, h_layer, h_last_layer, h_prec_end, h_stamp, h_fresh, h_new, h_ahead_room, h_state})
   );
 
   t2p_hd_load_reg #(
@@ -251,8 +258,10 @@ module t2p_queue
   logic [15:0]                scan_mask;
   logic [15:0]                scan_bits [2];
   logic [3:0]                 scan_bit  [2];
+  logic [15:0]                scan_pick [2];
   logic [1:0]                 scan_found;
 
+  // lowest free group of each scanned word, as an index and one-hot
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       scan_bits[i]  = free_map[scan_word[i]*16 +: 16] & scan_mask;
@@ -263,6 +272,9 @@ module t2p_queue
           scan_bit[i]   = 4'(b);
           scan_found[i] = 1'b1;
         end
+      end
+      for (int b = 0; b < 16; b++) begin
+        scan_pick[i][b] = scan_bits[i][b] & ((scan_bits[i] & ((16'd1 << b) - 16'd1)) == '0);
       end
     end
     pool_push[0] = scan_valid[0] & scan_found[0] & (pool_count < 3'(POOL_DEPTH));
@@ -279,11 +291,19 @@ module t2p_queue
     end
   end
 
-  // first two words holding a free group of the chosen banks
-  logic [MAP_WORDS-1:0] nonzero_pick;
+  // First two words holding a free group of the chosen banks. Both bank
+  // sets are scanned, and the choice between them selects the results.
+  logic [MAP_WORDS-1:0] nonzero_set [2];
+  logic [5:0]           set_word    [2][2];
+  logic [1:0]           set_valid   [2];
+  logic [63:0]          set_any     [7];
+  logic [63:0]          set_two     [7];
   logic [5:0]           pick_word [2];
   logic [1:0]           pick_valid;
   logic                 pick_high;
+
+  assign nonzero_set[0] = nonzero_low;
+  assign nonzero_set[1] = nonzero_high;
 
   always_comb begin
     if (prefer_high) begin
@@ -291,24 +311,40 @@ module t2p_queue
     end else begin
       pick_high = nonzero_low == '0;
     end
-    nonzero_pick = pick_high ? nonzero_high : nonzero_low;
   end
 
-  // lowest and highest such word, two plain priority encoders
+  // lowest and highest such word of each set, plain priority encoders
   always_comb begin
-    pick_word = '{default: '0};
-    for (int w = MAP_WORDS - 1; w >= 0; w--) begin
-      if (nonzero_pick[w]) begin
-        pick_word[0] = 6'(w);
+    for (int s = 0; s < 2; s++) begin
+      set_word[s] = '{default: '0};
+      for (int w = MAP_WORDS - 1; w >= 0; w--) begin
+        if (nonzero_set[s][w]) begin
+          set_word[s][0] = 6'(w);
+        end
       end
-    end
-    for (int w = 0; w < MAP_WORDS; w++) begin
-      if (nonzero_pick[w]) begin
-        pick_word[1] = 6'(w);
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        if (nonzero_set[s][w]) begin
+          set_word[s][1] = 6'(w);
+        end
       end
+      // A second word exists when two or more words hold a free group,
+      // found by a tree of pairs: any word, and two words, under each node.
+      set_any[0] = 64'(nonzero_set[s]);
+      set_two[0] = '0;
+      for (int l = 1; l < 7; l++) begin
+        set_any[l] = '0;
+        set_two[l] = '0;
+        for (int n = 0; n < (64 >> l); n++) begin
+          set_any[l][n] = set_any[l-1][2*n] | set_any[l-1][2*n+1];
+          set_two[l][n] = set_two[l-1][2*n] | set_two[l-1][2*n+1]
+                        | (set_any[l-1][2*n] & set_any[l-1][2*n+1]);
+        end
+      end
+      set_valid[s][0] = nonzero_set[s] != '0;
+      set_valid[s][1] = set_two[6][0];
     end
-    pick_valid[0] = nonzero_pick != '0;
-    pick_valid[1] = pick_valid[0] & (pick_word[1] != pick_word[0]);
+    pick_word  = set_word[pick_high];
+    pick_valid = set_valid[pick_high];
   end
 
   // frees from the drain, takes into the pool
@@ -321,9 +357,12 @@ module t2p_queue
     if (fq_valid) begin
       map_set[fq_group] = 1'b1;
     end
+    // a take clears its group by the scanned word and the one-hot pick, so
+    // the group number is not decoded again
     for (int i = 0; i < 2; i++) begin
-      if (pool_push[i]) begin
-        map_clear[pool_in[i]] = 1'b1;
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        map_clear[w*16 +: 16] = map_clear[w*16 +: 16]
+                              | (scan_pick[i] & {16{pool_push[i] & (scan_word[i] == 6'(w))}});
       end
     end
   end
@@ -417,8 +456,7 @@ module t2p_queue
   assign h_append       = h_nonempty & ~h_direct;
   assign need_head      = h_append & (cur.count == '0);
   assign parked         = need_head & cur.next_valid;
-  assign need_ahead     = h_append & (cur.pos == 2'd0)
-                        & ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers));
+  assign need_ahead     = h_append & (cur.pos == 2'd0) & h_ahead_room;
   assign pool_head      = need_head & ~parked;
   assign groups_needed  = 2'(pool_head) + 2'(need_ahead);
   assign store_stall    = 3'(groups_needed) > pool_count;
@@ -530,7 +568,8 @@ module t2p_queue
     dq_desc.seg_addr   = {8'd0, a_node[23:0]};
   end
 
-  assign dq_valid = a_valid & a_direct;
+  // a straight record always has a valid append register
+  assign dq_valid = a_direct;
   assign dq_stamp = a_stamp;
   assign dq_fresh = a_fresh;
 
@@ -892,5 +931,31 @@ module t2p_queue
     .wdata (s_wdata[3]),
     .rdata (s_rdata[3])
   );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_straight_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_direct |-> a_valid);
+
+  logic [MAP_WORDS*16-1:0] take_groups;
+
+  always_comb begin
+    take_groups = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (pool_push[i]) begin
+        take_groups[pool_in[i]] = 1'b1;
+      end
+    end
+  end
+
+  a_take_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    map_clear == take_groups);
+
+  a_second_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (set_valid[0][1] == ($countones(nonzero_low) >= 2)) & (set_valid[1][1] == ($countones(nonzero_high) >= 2)));
+
+  a_ahead_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    h_valid |-> (h_ahead_room == ((7'(h_layer) + 7'd4) <= 7'(active_prec.layers))));
 
 endmodule
