@@ -61,6 +61,7 @@ m06    f8b1661    placement       -0.531     -267.44     -0.678  not run      n/
 f09    6ecee90    final stage     +0.205     0           +0.094  277          0      101,116
 f10    9011b89    final stage     +0.278     0           +0.097  66           0      101,116
 f11    d551206    final stage     +0.273     0           +0.097  74           0      101,116
+f12    16941ab    final stage     +0.133     0           +0.093  40           0      102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -90,9 +91,9 @@ estimates or parasitics of the stage reached (f07's of placement).
 
 Runs f09 to f11 hang each SRAM clock on a branch that gives the lead at its
 pin, let placement see the leads, start and end every scan chain beside its
-scan pins and mend the test trees' leaves; they are recorded in
-f09_f11_sram_leads_scan_ends.rst, with the same kind of figures as f06 to
-f08.
+scan pins and mend the test trees' leaves, and f12 is the same flow on the
+back end's RTL; they are recorded in f09_f12_sram_leads_back_end.rst, with
+the same kind of figures as f06 to f08.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in

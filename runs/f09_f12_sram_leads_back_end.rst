@@ -1,13 +1,15 @@
-=======================================================
-f09 to f11: SRAM Clock Leads, Scan Ends and Test Trees
-=======================================================
+=================================================================
+f09 to f12: SRAM Clock Leads, Scan Ends, Test Trees and Back End
+=================================================================
 
 Runs f09 to f11 take the whole flow at 144 MHz (``CORE_PERIOD`` 6.944 ns)
 to the final stage on the front end's RTL of main (the index-fetch stage and
 the index table's bank registers, 101,116 cells at synthesis), before the
 back end's merge grant. Each ran ``make final`` on eight threads in 5.4 to
 7.1 minutes. f09 ran on commit 6ecee90, f10 on commit 9011b89 and f11 on
-commit d551206.
+commit d551206. f12 is the same flow on commit 16941ab, which merged the
+back end's RTL of main (the merge's write grant, 102,008 cells at
+synthesis), in 8.3 minutes.
 
 1. Runs
 =======
@@ -29,6 +31,7 @@ f09    SRAM branch by the lead at the pin, SRAM     62.8 %       +0.269    +0.27
        at the scan pins
 f10    capture registers moved before the trees     62.7 %       +0.265    not kept -0.138   +0.278 / +0.097 66
 f11    far loads of the test trees buffered         62.7 %       +0.265    +0.081   -0.138   +0.273 / +0.097 74
+f12    f11 with the back end's RTL                  62.5 %       -0.004    +0.257   -0.268   +0.133 / +0.093 40
 =====  ===========================================  ===========  ========  =======  =======  ==============  ========
 
 Every run routed with 0 violations and 0 antenna violations. The tree
@@ -106,10 +109,12 @@ reads no slew, capacitance or fanout violation at the final stage.
 The 20 um strip along the notch held 34 of f08's overflowing edges and 7
 of f11's. The segment store's channel took 197 edges in f09, 48 in f10 and
 55 in f11, one or two tracks each, most of them data nets of the queue and
-repeaters along the channel. No fix was tried. signoff/pending carries
-f11's figure.
+repeaters along the channel. No fix was tried.
 
-.. image:: ../doc/figures/f11_congestion.png
+In f12, with the back end's RTL, the strip held 25 of 35 edges and the
+channel three. signoff/pending carries f12's figure.
+
+.. image:: ../doc/figures/f12_congestion.png
 
 6. Checks on f11
 ================
@@ -139,11 +144,41 @@ constant load on local tie cells after design repair was undone by the
 setup repair's own handling of ties, which added 2,440 buffers behind them
 again, and was not kept.
 
-7. Not Run or Open
+7. Back End's RTL (f12)
+=======================
+
+With the merge's write grant, the final stage of f12 reads +0.133 ns of
+setup at the slow corner and +0.093 ns of hold at the fast one, after one
+round of the routed repair and the repair stage on the routed database.
+Placement found 135 late ends before its setup repair (-0.004 ns after
+it), and the cells came to 2.841 mm2, 62.5 % placed utilization. The
+macro pins led the register tree by 0.69 to 1.31 ns after the tree's
+repair. ``make check-flow`` passed with the overflow pending, the
+equivalence of the final DEF with the RTL passed (94,914 points, 0
+differences), ``make check-sram-inputs`` read no SRAM input from logic,
+and ``make check-floorplan`` failed on utilization alone. Sign-off's slack
+and electrical checks gave::
+
+    FAIL  electrical   15 of 19 items passed, 215 s
+            fail slew/func/slow_1p08V_125C: 81 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6)
+            fail slew/func/typ_1p20V_25C: 18 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6)
+            fail slew/shift/slow_1p08V_125C: 81 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6)
+            fail slew/shift/typ_1p20V_25C: 18 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6)
+    PASS  slack        39 of 39 items passed, 216 s
+
+78 of the 81 pins lie on constant nets behind tie-high cells, as in f11.
+The others trace back to a port, one of them the input of the buffer that
+the tree stage put beside an SRAM clock pin (``sram_clock_62302/A``,
+0.672 ns), which the layout's own check also reads over the limit: the
+trial of branches judges the lead and not the slew of the wire to that
+buffer.
+
+8. Not Run or Open
 ==================
 
-* The back end's RTL had not reached main, so no run has the merge grant.
-* Sign-off's electrical check fails on the constant nets of section 6.
-* The floorplan check fails on placed utilization (62.7 % against 62 %).
-* The overflow of the segment store's channel was not worked on.
-* The clock report was run on f09's layout, not on f11's.
+* Sign-off's electrical check fails on the constant nets of sections 6 and
+  7 and on one SRAM clock buffer's input.
+* The floorplan check fails on placed utilization (62.5 % against 62 %).
+* The overflow of the segment store's channel and the strip was not worked
+  on.
+* The clock report was run on f09's layout, not on f11's or f12's.
