@@ -156,8 +156,8 @@ macro pins led the register tree by 0.69 to 1.31 ns after the tree's
 repair. ``make check-flow`` passed with the overflow pending, the
 equivalence of the final DEF with the RTL passed (94,914 points, 0
 differences), ``make check-sram-inputs`` read no SRAM input from logic,
-and ``make check-floorplan`` failed on utilization alone. Sign-off's slack
-and electrical checks gave::
+and ``make check-floorplan`` failed on utilization alone. Sign-off's slack,
+clocks and electrical checks gave::
 
     FAIL  electrical   15 of 19 items passed, 215 s
             fail slew/func/slow_1p08V_125C: 81 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6)
@@ -165,6 +165,8 @@ and electrical checks gave::
             fail slew/shift/slow_1p08V_125C: 81 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 1.466 ns (at most 0.6)
             fail slew/shift/typ_1p20V_25C: 18 pins over; worst u_apb_regs.u_core.resp_rdata[13]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6), u_apb_regs.u_core.resp_rdata[12]$_DFFE_PP_/RESET_B 0.8926 ns (at most 0.6)
     PASS  slack        39 of 39 items passed, 216 s
+    PASS  clocks       16 of 16 items passed, 508 s
+    figures: period_ns=6.944 setup_slack_ns=0.12919 hold_slack_ns=0.092989
 
 78 of the 81 pins lie on constant nets behind tie-high cells, as in f11.
 The others trace back to a port, one of them the input of the buffer that
