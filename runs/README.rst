@@ -58,6 +58,10 @@ m03    e7638c1    placement       -0.629     -272.67     n/r     not run      n/
 m04    03c856e    placement       -0.524     -268.86     n/r     not run      n/a    n/r
 m05    58f3553    placement       -0.523     -266.44     -0.675  not run      n/a    102,336
 m06    f8b1661    placement       -0.531     -267.44     -0.678  not run      n/a    102,306
+f09    6ecee90    final stage     +0.205     0           +0.094  277          0      101,116
+f10    9011b89    final stage     +0.278     0           +0.097  66           0      101,116
+f11    d551206    final stage     +0.273     0           +0.097  74           0      101,116
+f12    16941ab    final stage     +0.133     0           +0.093  40           0      102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -84,6 +88,12 @@ capacitance scale and take the flow to the final stage at 144 MHz, f08 on
 the merged index-fetch stage; they are recorded in f06_f08_routed_144.rst.
 Their WNS is at the slow corner and hold at the fast one, on the scaled
 estimates or parasitics of the stage reached (f07's of placement).
+
+Runs f09 to f11 hang each SRAM clock on a branch that gives the lead at its
+pin, let placement see the leads, start and end every scan chain beside its
+scan pins and mend the test trees' leaves, and f12 is the same flow on the
+back end's RTL; they are recorded in f09_f12_sram_leads_back_end.rst, with
+the same kind of figures as f06 to f08.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
