@@ -996,58 +996,42 @@ buffer, but the pipeline model's source pauses only between packets, while the
 front end can pause inside one. Release 1.1's write path, one grant every
 other cycle and no spill, is no longer modelled.
 
-14. ECO 1 and Release 1.2
-=========================
+14. Releases
+============
 
-Release 1.2 is release 1.1 with ECO 1, a functional change to the merge made on
-the routed layout of release 1.1. The RTL of release 1.1 stays frozen, and the
-change is a patch that the build applies to a copy of it. ECO 1 changes
-``t2p_merge`` alone and adds no register, so the queue, the drain, every port,
-the abstract, the pin order and the floorplan stay those of release 1.1.
+The following table gives the block's releases. Each release is built from
+its own commit by ``make signoff`` in a clean checkout with a build folder of
+its own (``git worktree add ../rel12 6109cfc``, a link from ``build`` to an
+empty folder, then ``make signoff``).
 
-14.1 How the ECO Is Built
--------------------------
+=======  =======  ======================  ==========================================
+Release  Commit   core_clk                Layout
+=======  =======  ======================  ==========================================
+1.0      7e909ca  128 MHz                 first layout (sign-off run s04)
+1.1      97dd9d9  128 MHz                 a buffer at every port pin, clock roots at
+                                          their pins (sign-off run s05)
+1.2      6109cfc  128 MHz                 ECO 1 on the routed layout of release 1.1
+                                          (sign-off run s06)
+2.0      main     144 MHz and 128 MHz     new layout of the RTL below
+=======  =======  ======================  ==========================================
 
-The patched RTL is synthesized with the script and settings of release 1.1.
-Every register, clock-gate, macro input and output port whose fan-in cone
-differs from release 1.1's synthesis is a changed cone. Cones are compared by
-structure, then by random simulation with their leaves matched by name, and
-those that differ only in structure are proved equal by a miter. The changed
-cones are copied into the routed database, joined to the layout's own nets
-wherever a net is proved equal, and the gates that no longer drive anything are
-removed. The new cells are placed among the others, which stay locked, and
-repaired on extracted wires with every other cell and net held. The touched
-nets are routed again and the fill is renewed.
+ECO 1 brought the merge to one record a cycle (section 3) as a patch on the
+frozen RTL of release 1.1, which its build applied to a copy and copied into
+the routed layout of release 1.1 cone by cone. It also resized weak data
+drivers, one ``pclk`` branch buffer and the core reset tree's delay cells on
+that layout. Release 2.0 starts from release 1.2's function: the patch is
+part of the RTL, so the ECO stage is gone from the build, and the layout is
+made anew. Its changes for 144 MHz are the following.
 
-The sign-off of release 1.2 compares its layout with release 1.1's and keeps
-the ports, pin shapes, pin order, outline and the place of every cell. The
-cells of the old cones that the ECO removes are listed as exceptions. The
-clock tree is not kept, because the repair below resizes one ``pclk`` buffer.
-
-14.2 Repairs at Their Causes
-----------------------------
-
-Three timing figures of release 1.1 were traced to their causes on its routed
-layout (run t01). The ECO's layout repairs those that a change on a routed
-database can reach, by resizing cells where they stand and by one
-reconnection.
-
-* The worst setup path of release 1.1, in the marker reader's fetch unit, ran
-  through size-1 buffers that drove 0.2 pF with up to 1.25 ns of slew. The
-  constraints set no slew limit on data nets, so the Liberty bound of 2.507 ns
-  (0.595 ns at the SRAM inputs) is the only one, and the layout's repair aims at
-  the nominal extraction. A buffer or inverter whose loads see more than 0.7 ns
-  is resized where the row has room, unless its paths come within 0.1 ns of a
-  hold miss.
-* Hold repair placed two delay cells on the core reset synchronizer's output
-  ahead of the fork to the next scan flop, so the whole core reset tree carried
-  1.26 ns. The reset tree now leaves from between the two cells: the second
-  serves the scan input alone, and the first still holds reset removal.
-* The ``pclk`` tree runs over 3 mm from its pin to the register file, in 8
-  levels, because 66 of its 99 registers sit about 3.3 mm from the pin. One
-  branch net was routed over 2,140 um to loads 640 um away and its registers
-  came 0.22 ns after the mean. That branch buffer is resized. The insertion
-  delay itself needs the registers moved toward the pin, which a routed
-  database cannot take.
-
-
+* The index-fetch stage takes the first fetch's beat count and the address
+  carries from the index entry, selects the banks by one-hot copies of the
+  bank select, and loads the request slots through clock gates (sections 5
+  and 6). Every index-table SRAM input comes from a register of its bank.
+* The merge forms its write grant from terms loaded a cycle ahead and takes
+  the owner of the expected packet from its own precinct FIFO only
+  (section 4.4). The drain and the queue lose logic on two paths.
+* A second POC in the main header is a stream error (section 2).
+* The constraints bound the slew of every net (section 12.1), the SRAM
+  clocks lead by macro type at each pin (section 9), the register file's
+  ``pclk`` half, the fetch unit and the merge's write grant have placement
+  regions, and the scan chains start and end beside their pins.
