@@ -597,8 +597,13 @@ drain changes and the latencies sound.
        again and come out in order, one owner change later. Section 4.4
        states it.
      - Run m03: 198 such cases in the in-order check of the merge, no
-       error. The unit test, which hands its precincts over at the start,
-       does not reach the case.
+       error. Unit test, phase two layers, handed over one at a time: 17
+       such cases at seed 1, each with records read again, under the
+       test's release-order check and the merge's assertions. The phase
+       fails unless the case occurs. A copy of the merge that keeps the
+       return FIFO in this case, as release 1.2 did, passes too, as
+       expected, and a copy that does not rewind its read pointer at a
+       flush fails the release-order check.
    * - RV-06
      - The registers loaded a cycle ahead must reset to their expressions'
        values on the reset state (several to 1), or their assertions fail in

@@ -372,9 +372,29 @@ buffer. A precinct end flushes the return FIFO unless the FIFO already holds
 a later precinct of the same decoder. In the block the dispatcher hands a
 precinct over a header fetch ahead of its first record, so the rule costs no
 cycle there, and the testbench's runs take the same number of cycles as
-with release 1.2. In the back end's unit test, which hands precincts over as their
-records start, seven rounds of two phases change by a few records, and no
-phase's lowest rate changes.
+with release 1.2. In the back end's unit test, whose first seven phases hand
+every precinct over at the start of the phase, seven rounds of two phases
+change by a few records, and no phase's lowest rate changes.
+
+A precinct handed over late costs no records a cycle, because the merge takes
+records into the reorder buffer whether or not their precinct owns yet. With
+records arriving in codestream order, one a cycle, only a decoder's first
+record of a precinct can wait. A decoder whose list has emptied, and that is
+not the owner with nothing buffered, asks for a chunk in that record's first
+cycle and is granted for the next, or one cycle later if the decoder before
+it takes that cycle's allocation. It then wins its bank, because the decoder
+before it won that bank last and comes last in its order, and from then on it
+is granted again in every cycle. Every record is therefore taken at most two
+cycles after it arrives, and over R records, with ``desc_ready`` high
+(section 3), the merge takes at least
+
+    R / (R + 2) records a cycle.
+
+The unit test's handover phase, which hands each precinct over only when at
+most three records of the one before are left to release, is held to this
+floor in every round and fails on a record that waits more than two cycles.
+At seed 1 (``make unit-test``) it reads 1.000 to 1.001 against floors of
+0.998, and no record waits more than one cycle.
 
 5. Memories
 ===========

@@ -243,7 +243,8 @@ module t2p_back_end_tb;
     "five layers, after a stall"             : 1.000,
     "one layer, pairs of one, after a stall" : 1.000,
     "five layers, chunk pool full"           : 0.000,
-    "five layers, last entry alone"          : 0.000
+    "five layers, last entry alone"          : 0.000,
+    "two layers, handed over one at a time"  : 0.000
   };
 
   // A phase that misses its floor can be listed here with the lowest rate it
@@ -263,6 +264,9 @@ module t2p_back_end_tb;
   record_t     plan_record [$];
   int          plan_owner [$];
   bit          plan_measured [$];
+  int          plan_layer [$];
+  bit          plan_start [$];
+  bit          plan_end [$];
   bit          measure_next;
   int          prec_first [$];
   int          prec_count [$];
@@ -273,6 +277,23 @@ module t2p_back_end_tb;
   logic [31:0] frame_base;
   bit          frame_parity;
   logic [32:0] frame_bases [$];
+
+  // Handover phase: each precinct is handed over when the merge has up to
+  // HANDOVER_LEAD records of the precinct before it left to release, and half
+  // of the precincts go to the decoder of the precinct before
+  localparam int HANDOVER_LEAD    = 3;
+  localparam int SAME_DECODER_PCT = 50;
+
+  bit          one_at_a_time;
+  int          forced_decoder = -1;
+  int          handover_lead [$];
+  int          handed;
+  longint      pushed;
+  longint      ends_alone;
+  longint      handed_empty;
+  longint      same_handover;
+  longint      same_reread;
+  int          released;
 
   function automatic int cb_key(input logic [1:0] comp, input logic [2:0] res, input logic [1:0] band,
                                 input logic [6:0] cb_x, input logic [6:0] cb_y);
@@ -306,6 +327,7 @@ module t2p_back_end_tb;
     for (int s = 0; s < 3; s++) prec.mb[s] = 5'($urandom_range(31, 1));
     prec.last    = last;
     prec.parity  = frame_parity;
+    if (forced_decoder >= 0) prec.decoder = 4'(forced_decoder);
     slots        = prec.res == 0 ? 1 : 3;
 
     for (int cb = 0; cb < 48; cb++) begin
@@ -344,6 +366,9 @@ module t2p_back_end_tb;
         plan_record.push_back(record);
         plan_owner.push_back(int'(prec.decoder));
         plan_measured.push_back(measure_next);
+        plan_layer.push_back(l);
+        plan_start.push_back(plan_record.size() == prec_first[$] + 1);
+        plan_end.push_back(1'b0);
         in_packet++;
 
         want            = '0;
@@ -377,10 +402,14 @@ module t2p_back_end_tb;
         plan_record.push_back(record);
         plan_owner.push_back(int'(prec.decoder));
         plan_measured.push_back(measure_next);
+        plan_layer.push_back(l);
+        plan_start.push_back(plan_record.size() == prec_first[$] + 1);
+        plan_end.push_back(1'b0);
       end else begin
         plan_record[$].last = 1'b1;
       end
     end
+    plan_end[$] = 1'b1;
     prec_count.push_back(plan_record.size() - prec_first[$]);
     plan_prec.push_back(prec);
   endtask
@@ -393,8 +422,15 @@ module t2p_back_end_tb;
     next_offset  = 24'($urandom_range(1000, 0));
     frame_bases.push_back({frame_parity, frame_base});
     measure_next = measured;
-    for (int p = 0; p < precincts; p++)
+    for (int p = 0; p < precincts; p++) begin
+      if (one_at_a_time) begin
+        if (forced_decoder < 0 || $urandom_range(99, 0) >= SAME_DECODER_PCT)
+          forced_decoder = $urandom_range(N - 1, 0);
+        handover_lead.push_back($urandom_range(HANDOVER_LEAD, 0));
+      end
       plan_precinct(plan_prec.size(), layers, include_pct, more_pct, pairs_of_one, p == precincts - 1);
+    end
+    forced_decoder = -1;
   endtask
 
   task automatic clear_plan();
@@ -403,6 +439,10 @@ module t2p_back_end_tb;
     plan_record.delete();
     plan_owner.delete();
     plan_measured.delete();
+    plan_layer.delete();
+    plan_start.delete();
+    plan_end.delete();
+    handover_lead.delete();
     plan_prec.delete();
     prec_first.delete();
     prec_count.delete();
@@ -415,6 +455,8 @@ module t2p_back_end_tb;
   // ===========================================================================
   record_t source [N][$];
   bit      source_measured [N][$];
+  longint  source_arrival [N][$];
+  longint  longest_wait;
   bprec_t  prec_queue [$];
   int      window;
   int      arrived;
@@ -485,6 +527,8 @@ module t2p_back_end_tb;
       for (int d = 0; d < N; d++) begin
         if (rec_valid[d] && rec_ready[d]) begin
           void'(source[d].pop_front());
+          if (cycle - source_arrival[d][0] > longest_wait) longest_wait = cycle - source_arrival[d][0];
+          void'(source_arrival[d].pop_front());
           accepted++;
           accepted_total++;
           if (first_accept < 0) first_accept = cycle;
@@ -508,10 +552,19 @@ module t2p_back_end_tb;
             index = prec_first[p] + next_record[p];
             source[plan_owner[index]].push_back(plan_record[index]);
             source_measured[plan_owner[index]].push_back(plan_measured[index]);
+            source_arrival[plan_owner[index]].push_back(cycle + 1);
             next_record[p]++;
             arrival_left--;
           end
           gap_left = throttle - 1;
+        end
+      end
+      if (one_at_a_time) begin
+        pushed += longint'(u_merge.push);
+        if (handed < plan_prec.size()
+            && pushed + handover_lead[handed] >= prec_first[handed - 1] + prec_count[handed - 1]) begin
+          prec_queue.push_back(plan_prec[handed]);
+          handed++;
         end
       end
     end
@@ -635,6 +688,8 @@ module t2p_back_end_tb;
     queued            = 0;
     sweep_words       = 0;
     table_reads       = 0;
+    released          = 0;
+    longest_wait      = 0;
     foreach (frame_bases[f]) begin
       @(posedge clk);
       fb_valid             <= 1'b1;
@@ -642,7 +697,14 @@ module t2p_back_end_tb;
     end
     @(posedge clk);
     fb_valid <= 1'b0;
-    foreach (plan_prec[p]) prec_queue.push_back(plan_prec[p]);
+    if (one_at_a_time) begin
+      pushed = 0;
+      prec_queue.push_back(plan_prec[0]);
+      handed = 1;
+    end else begin
+      foreach (plan_prec[p]) prec_queue.push_back(plan_prec[p]);
+      handed = plan_prec.size();
+    end
     start         = cycle;
     stall_from    = stall_cycles > 0 ? start + 20 : -1;
     stall_to      = stall_cycles > 0 ? start + 20 + stall_cycles : -1;
@@ -677,14 +739,40 @@ module t2p_back_end_tb;
     foreach (expect_desc[key])
       if (expect_desc[key].size() != 0)
         fail($sformatf("%s: %0d descriptors missing for a code-block", name, expect_desc[key].size()));
+    if (released != plan_record.size())
+      fail($sformatf("%s: %0d of %0d records released to the queue", name, released, plan_record.size()));
 
     // figures
     rate = window_first < 0 ? 0.0 : real'(window_accepted) / real'(window_last - window_first + 1);
     $display("[unit] %s: %0d precincts, %0d records (%0d straight, %0d queued), %0d descriptors, %0d table words written and %0d read",
              name, plan_prec.size(), accepted, straight, queued, received, sweep_words, table_reads);
     $display("RATE %s: %.3f records per cycle over %0d records, round %0d", name, rate, window_accepted, round);
+    $display("WAIT %s: every record taken within %0d cycles of its arrival, round %0d", name, longest_wait, round);
     if (!lowest.exists(name) || rate < lowest[name]) lowest[name] = rate;
     if (pool_window) judge_pool(name);
+    if (one_at_a_time) judge_handover(name);
+  endtask
+
+  // Records arrive in consecutive cycles, one decoder at a time. Only a
+  // decoder's first record of a precinct can wait: one cycle for a chunk, and
+  // one more where the decoder before it takes the cycle's allocation. So
+  // every record is taken within HANDOVER_LATE cycles, and the window exceeds
+  // the records by at most that.
+  localparam int HANDOVER_LATE = 2;
+
+  task automatic judge_handover(input string name);
+    real rate;
+    real floor;
+    if (window_first < 0) begin
+      fail($sformatf("%s: no record taken", name));
+      return;
+    end
+    rate  = real'(window_accepted) / real'(window_last - window_first + 1);
+    floor = real'(window_accepted) / real'(window_accepted + HANDOVER_LATE);
+    $display("HANDOVER %s: %.4f records per cycle, derived floor %.4f, round %0d", name, rate, floor, round);
+    if (rate < floor) fail($sformatf("%s: %.4f records per cycle, below its floor of %.4f, round %0d", name, rate, floor, round));
+    if (longest_wait > HANDOVER_LATE)
+      fail($sformatf("%s: a record waited %0d cycles after it arrived", name, longest_wait));
   endtask
 
   // With no free chunk, each decoder's list leaves at most its release
@@ -816,6 +904,29 @@ module t2p_back_end_tb;
     $display("[unit] five layers, last entry alone: %0d cycles in which a list that empties has a record asking for a chunk",
              guard_cases);
     if (guard_cases == 0) fail("five layers, last entry alone: the empty-list guard of the chunk pool was not reached");
+
+    // Precincts handed over one at a time, so that an owner's precinct end
+    // meets the handover of its decoder's next precinct and owners change
+    // with nothing queued behind them
+    ends_alone    = 0;
+    handed_empty  = 0;
+    same_handover = 0;
+    same_reread   = 0;
+    one_at_a_time = 1;
+    for (round = 1; round <= rounds; round++) begin
+      clear_plan();
+      plan_frame(24, 2, 80, 70, 0, 1);
+      run_phase("two layers, handed over one at a time", 1, 0, 100, 0);
+    end
+    one_at_a_time = 0;
+    $display("[unit] two layers, handed over one at a time: %0d precinct ends with nothing queued, %0d precincts handed to an empty FIFO",
+             ends_alone, handed_empty);
+    $display("[unit] two layers, handed over one at a time: %0d ends met the handover of the same decoder's next precinct, %0d with records to read again",
+             same_handover, same_reread);
+    if (ends_alone == 0 || handed_empty == 0)
+      fail("two layers, handed over one at a time: an owner change with an empty precinct FIFO was not reached");
+    if (same_reread == 0)
+      fail("two layers, handed over one at a time: a precinct end with the same decoder's next precinct handed over and records to read again was not reached");
     judge();
 
     $display("[unit] %0d records accepted in all, %0d listed misses", accepted_total, misses);
@@ -893,6 +1004,39 @@ module t2p_back_end_tb;
         pool_taken    += $countones(rec_valid & rec_ready);
         pool_released += longint'(u_merge.push);
       end
+    end
+  end
+
+  // ===========================================================================
+  // Release order: every record leaves the merge in codestream order
+  // ===========================================================================
+  always @(posedge clk) begin
+    if (rst_n && mq_valid && mq_ready) begin
+      if (released >= plan_record.size()) begin
+        fail($sformatf("%s: record released beyond the plan's %0d", phase_name, plan_record.size()));
+      end else if (mq_record !== plan_record[released] || mq_layer != 6'(plan_layer[released])
+                   || mq_prec_start !== plan_start[released] || mq_prec_end !== plan_end[released]) begin
+        fail($sformatf("%s: record %0d released out of order (layer %0d, start %b, end %b, want layer %0d, start %b, end %b)",
+                       phase_name, released, mq_layer, mq_prec_start, mq_prec_end, plan_layer[released],
+                       plan_start[released], plan_end[released]));
+      end
+      released++;
+    end
+  end
+
+  // ===========================================================================
+  // Owner changes of the handover phase
+  // ===========================================================================
+  always @(posedge clk) begin
+    if (rst_n && one_at_a_time) begin
+      if (u_merge.push_prec_end && !u_merge.after_held) begin
+        ends_alone++;
+        if (u_merge.bp_push && bprec.decoder == u_merge.own_dec) begin
+          same_handover++;
+          if (u_merge.rewind_any) same_reread++;
+        end
+      end
+      if (u_merge.bp_push && !u_merge.own_valid && u_merge.bp_rel == u_merge.bp_wr) handed_empty++;
     end
   end
 

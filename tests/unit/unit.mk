@@ -35,11 +35,12 @@ unit-test: $(KIT_STAMP) $(UNIT_RTL) $(UNIT_TB)
 	grep -q "^UNIT PASS" $(UNIT_OUT)/sim.log
 
 # A source that offers one record every two cycles must fail, and only on
-# floors, so that a broken bench can't pass it
+# floors and on the handover cases that its gaps leave unreached, so that a
+# broken bench can't pass it
 unit-test-bad:
 	! $(MAKE) --no-print-directory unit-test UNIT_THROTTLE=2 UNIT_OUT=$(UNIT_OUT)/bad
 	grep "below its floor" $(UNIT_OUT)/bad/sim.log | head -3
-	test "$$(grep -v '^MISS' $(UNIT_OUT)/bad/sim.log | grep -c 'below its floor')" \
+	test "$$(grep -v '^MISS' $(UNIT_OUT)/bad/sim.log | grep -c -E 'below its floor|handed over one at a time: .* was not reached')" \
 	  = "$$(sed -n 's/^UNIT FAIL (\([0-9]*\) errors)$$/\1/p' $(UNIT_OUT)/bad/sim.log)"
 
 # Instrumented copy: the cause of every idle merge cycle, per phase and round
