@@ -32,21 +32,23 @@ module t2p_back_end_stalls #(
   localparam int OWN_EMPTY        = 4;
   localparam int OWN_CHUNK_ARB    = 5;
   localparam int OWN_CHUNK_POOL   = 6;
-  localparam int OWN_NO_REQUEST   = 7;
-  localparam int OWN_BANK         = 8;
-  localparam int OTHER_LATE       = 9;
-  localparam int OTHER_CHUNK_ARB  = 10;
-  localparam int OTHER_CHUNK_POOL = 11;
-  localparam int OTHER_BANK       = 12;
-  localparam int RB_FIRST         = 13;
-  localparam int RB_LAST          = 24;
-  localparam int UNCLASSIFIED     = 25;
-  localparam int CAUSES           = 26;
+  localparam int OWN_CHUNK_KEPT   = 7;
+  localparam int OWN_NO_REQUEST   = 8;
+  localparam int OWN_BANK         = 9;
+  localparam int OTHER_LATE       = 10;
+  localparam int OTHER_CHUNK_ARB  = 11;
+  localparam int OTHER_CHUNK_POOL = 12;
+  localparam int OTHER_CHUNK_KEPT = 13;
+  localparam int OTHER_BANK       = 14;
+  localparam int RB_FIRST         = 15;
+  localparam int RB_LAST          = 26;
+  localparam int UNCLASSIFIED     = 27;
+  localparam int CAUSES           = 28;
 
   localparam string CAUSE_KEY [CAUSES] = '{
     "none_offered", "unmeasured", "no_owner",
-    "own_late", "own_empty", "own_chunk_arb", "own_chunk_pool", "own_no_request", "own_bank",
-    "other_late", "other_chunk_arb", "other_chunk_pool", "other_bank",
+    "own_late", "own_empty", "own_chunk_arb", "own_chunk_pool", "own_chunk_kept", "own_no_request", "own_bank",
+    "other_late", "other_chunk_arb", "other_chunk_pool", "other_chunk_kept", "other_bank",
     "rb_end_stage", "rb_sweep", "rb_end_sweep", "rb_slot_ready", "rb_slot_store", "rb_slot_table", "rb_slot_drain",
     "rb_groups", "rb_pass", "rb_direct_ready", "rb_direct_list", "rb_direct_end",
     "unclassified"};
@@ -58,11 +60,13 @@ module t2p_back_end_stalls #(
     "owner's list empties, no chunk in that cycle",
     "owner needs a chunk, the chunk went to another decoder",
     "owner needs a chunk, none free",
+    "new owner needs a chunk, the one free chunk kept for an owner",
     "owner at its precinct end with nothing buffered, no chunk asked",
     "owner lost its bank to another writer",
     "owner has no record, other decoder's record just arrived",
     "owner has no record, other decoder's chunk went elsewhere",
     "owner has no record, no free chunk for other decoder",
+    "owner has no record, the one free chunk kept for the owner",
     "owner has no record, other decoder lost its bank",
     "queue: precinct end in head/tail stage",
     "queue: sweep of the closing precinct",
@@ -188,7 +192,8 @@ module t2p_back_end_stalls #(
     if (!was_space_next[d]) begin
       if (was_empty_now[d]) return owner ? OWN_EMPTY : UNCLASSIFIED;
       if (was_need_chunk[d]) return owner ? OWN_CHUNK_ARB : OTHER_CHUNK_ARB;
-      if (!was_alloc_any || (was_free_count < 5'd2 && !was_is_owner[d])) return owner ? OWN_CHUNK_POOL : OTHER_CHUNK_POOL;
+      if (!was_alloc_any) return owner ? OWN_CHUNK_POOL : OTHER_CHUNK_POOL;
+      if (was_free_count < 5'd2 && !was_is_owner[d]) return owner ? OWN_CHUNK_KEPT : OTHER_CHUNK_KEPT;
       if (was_is_owner[d] && was_count_zero[d] && was_bypass_room) return owner ? OWN_NO_REQUEST : UNCLASSIFIED;
       return UNCLASSIFIED;
     end
