@@ -625,11 +625,17 @@ drain changes and the latencies sound.
 ====================
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules and
-17 of 20 in control logic, in run s02 and again after the test_mode run and the
-new stream cases were added (run v01). Its survivors are listed below with the
-reason that none of the bench runs can catch them. Each reason comes from
-reading the RTL, and none is a proof. The sign-off command's own proof found
-none of them equivalent within its time.
+17 of 20 in control logic on release 1.1's RTL, in run s02 and again after the
+test_mode run and the new stream cases were added (run v01). On release 2.0's
+RTL (main at commit 05d7801) it caught 27 of 30 and 18 of 20, with two mutants
+proved equivalent and two set aside as changing only a memory's idle pins
+(``signoff run signoff/sacile_t2p.toml --only lock,design,bench,coverage,mutants``
+on three cores, 1,426 s). The same run read 98.9 % of lines and 98.0 % of
+branches. Its survivors are listed below with the reason that none of the
+bench runs can catch them, at the line numbers of that RTL. Each reason comes
+from reading the RTL, and none is a proof. The sign-off command's own proof
+found none of them equivalent within its time. Rows 5 and 103 of release 1.1
+name code that is gone, and are kept at the end of the table.
 
 .. list-table::
    :header-rows: 1
@@ -639,46 +645,37 @@ none of them equivalent within its time.
      - Change
      - Reason it survives
    * - 5
-     - t2p_merge.sv:248, ``bp_rel != bp_wr`` stuck at 0 in ``first_avail``
-     - The owner is cleared only at a precinct end with no later precinct
-       queued, which leaves ``bp_rel`` equal to ``bp_wr``, so the term is 0
-       whenever ``first_avail`` is used (the RTL's a_owner_queued states
-       this). Equivalent from reset.
-   * - 6
-     - t2p_queue.sv:262, ``scan_bits[1][7]`` stuck at 0 in the group scan
-     - The allocator skips one group of bank 3 in the highest word and
-       refills its pool at one group a cycle instead of two. Only timing
-       changes, and the top level is bound by its decoders. The back-end
-       unit test catches it on a patched copy (five layers after a stall
-       falls from 0.807 to 0.738 records a cycle, under its floor of 0.80),
-       but the sign-off command runs only the top-level bench.
-   * - 27
-     - t2p_marker_reader.sv:717, S_BODY case match stuck at 1 for
-       ``layers_q``
-     - ``layers_q`` is then not cleared at a frame start. A frame without
-       COD is unsupported whatever ``layers_q`` holds, and with COD the
-       value is rewritten before the main-header check, the packet count
-       and the frame result read it.
+     - t2p_queue.sv:271, ``scan_bits[i][7]`` stuck at 0 in the condition
+       that sets ``scan_found`` and ``scan_bit`` in the group scan
+     - When bit 7 is the lowest free group of a scanned word and a higher
+       bit is free too, the pool takes the higher group while ``scan_pick``
+       clears bit 7 in the free map, so a group can be given out twice. The
+       back-end unit test catches it on a patched copy (descriptors differ,
+       and the queue's a_take_clear fails at line 952), but the sign-off
+       command runs only the top-level bench, which does not catch it.
+       Whether its runs ever reach that pattern was not measured. Release
+       1.1's row 6 named another bit of the same scan.
    * - 28
+     - t2p_marker_reader.sv:716, S_BODY case match stuck at 1 for
+       ``layers_q``
+     - ``layers_q`` is then not cleared at a frame start (line 620). A frame
+       without COD is unsupported whatever ``layers_q`` holds, and with COD
+       the value is rewritten (line 736) before the main-header check, the
+       packet count and the frame result read it. Release 1.1's row 27.
+   * - 29
      - t2p_axi_read.sv:371, ``g_count[1].add_live_q`` never reset
      - During a fabric reset the AR register is cleared, so the flag loads 0
        at the first core_clk edge, and the counts it feeds stay in reset for
        two more edges. Only a fabric reset shorter than one cycle in test
        mode could show it, and the specification's minimum is 80 ns.
-   * - 91
-     - t2p_marker_reader.sv:774, TLM entry end stuck at 1 for ``tlm_len_q``
-     - Every byte of a TLM entry rewrites the slot of the entry in progress,
-       and its last byte writes the full length. A slot is read only for a
-       complete entry, and a ninth entry, whose bytes overwrite slot 0, is
-       unsupported.
-   * - 103
-     - t2p_dispatcher.sv:726, ``look_re_q`` stuck at 1
-     - The index bank of the last lookup is read every cycle. A marker
-       reader write to the same bank wins the address, and the read valid
-       that rises is used only with the lookup pipeline's own valid. The
-       register is gone since the index table's bank registers load from
-       the dispatcher's pick (run i04), so this mutant no longer exists,
-       and no mutant run has been made on that RTL.
+       Release 1.1's row 28.
+   * - 92
+     - t2p_marker_reader.sv:773, TLM entry end stuck at 1 for
+       ``tlm_len_q``
+     - Every byte of a TLM entry rewrites the slot of the entry in progress
+       (line 776), and its last byte writes the full length. A slot is read
+       only for a complete entry (line 411), and a ninth entry, whose bytes
+       overwrite slot 0, is unsupported. Release 1.1's row 91.
    * - 108
      - t2p_header_decoder.sv:302, ``disp_grant`` inverted in
        ``disp_pending_d`` of decoder 1
@@ -687,3 +684,12 @@ none of them equivalent within its time.
        is loaded at the grant, so beats still reach the right buffer half in
        order. Only the order of that decoder's requests on the AR channel
        changes.
+   * - 5 (release 1.1)
+     - t2p_merge.sv:248, ``bp_rel != bp_wr`` stuck at 0 in ``first_avail``
+     - Gone. The merge of release 2.0 takes its owner from the precinct
+       FIFO's registers (``first_held``), and ``first_avail`` no longer
+       exists.
+   * - 103 (release 1.1)
+     - t2p_dispatcher.sv:726, ``look_re_q`` stuck at 1
+     - Gone. The register went with the index table's bank registers (run
+       i04), so this mutant no longer exists.
