@@ -148,7 +148,7 @@ $(FLOW)/3_2_trees.odb: flow/trees.tcl flow/join_groups.tcl $(FLOW)/3_2_scan_stit
 	  || { tail -20 $(LOGS)/3_2_trees.log; exit 1; }
 	grep "^trees" $(LOGS)/3_2_trees.log
 
-$(PLACED).odb: flow/detail_place.tcl flow/join_groups.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
+$(PLACED).odb: flow/detail_place.tcl flow/ties.tcl flow/join_groups.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
 	$(STAGE_ENV) START=$(FLOW)/3_2_trees.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_3_detail_place.log; exit 1; }
 	grep -A4 "^timing" $(LOGS)/3_3_detail_place.log
@@ -181,7 +181,7 @@ $(ROUTED).odb: flow/detail_route.tcl flow/routed_repair.tcl flow/report_timing.t
 	  --title "Late paths at detailed route: slow corner, propagated clocks, extracted" > /dev/null
 
 # The last repair runs as a stage of its own on the routed database.
-$(ECO).odb: flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ROUTED).odb
+$(ECO).odb: flow/eco.tcl flow/ties.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ROUTED).odb
 	$(STAGE_ENV) START=$(ROUTED).odb CORNERS="slow fast" $(TIMED) $(PINNED) $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
 	grep "^eco:" $(LOGS)/5_3_eco.log

@@ -63,6 +63,12 @@ foreach bterm [$block getBTerms] {
 puts "ports: $held_ports port nets held with their buffers, $added_ports buffers added at pins"
 
 # =============================================================================
+# Local ties
+# =============================================================================
+source flow/ties.tcl
+rebuild_ties
+
+# =============================================================================
 # Design repair
 # =============================================================================
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -20,6 +20,18 @@ source flow/routed_repair.tcl
 repair_rounds eco $eco_repair_rounds
 
 # =============================================================================
+# Local ties
+# =============================================================================
+# Placement already puts the constant loads on held local ties. The tree
+# stage's cells and any constant net that a repair reached since are swept
+# up here, after the last repair, and their nets routed with the rest.
+source flow/ties.tcl
+global_route -start_incremental
+rebuild_ties
+detailed_placement
+global_route -end_incremental
+
+# =============================================================================
 # Antennas
 # =============================================================================
 # Sign-off's antenna check found an SRAM address net at a ratio of 215
