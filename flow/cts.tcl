@@ -248,6 +248,11 @@ set macro_clock_window   0.4
 set macro_clock_lead_fast 0.3
 set macro_branch_reach   0.6
 set macro_trials_max     12
+# The wire to a far branch's buffer counts too: in run f12 the input of the
+# buffer beside the index table's bank read 0.672 ns at sign-off, over the
+# 0.6 ns limit, with the lead met. The slew at that input is held to the
+# limit less the slew margin, as the test trees are.
+set macro_wire_slew_max  [expr {0.6 * (1.0 - $slew_margin / 100.0)}]
 set macro_pins {}
 foreach entry $early_clocks {
   set iterm [lindex $entry 0]
@@ -305,6 +310,15 @@ proc undo_branch {iterms trial} {
   }
 }
 
+# slew at the input of a far branch's buffer, 0 without one
+proc buffer_slew {buffer} {
+  if {$buffer eq "NULL"} {
+    return 0.0
+  }
+  set pin [get_pins "[$buffer getName]/A"]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
 # the smallest lead of a macro's clock pins over the slow and fast means
 proc pin_leads {iterms} {
   global tree_mean fast_mean
@@ -343,10 +357,12 @@ dict for {inst_name iterms} $macro_pins {
     }
     set trial [try_branch $iterms $net [expr {$distance / double($dbu)}]]
     lassign [pin_leads $iterms] slow fast
-    set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast)}]
+    set slew [buffer_slew [lindex $trial 2]]
+    set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast,
+                        $slew - $macro_wire_slew_max)}]
     undo_branch $iterms $trial
     if {$miss < $best_miss} {
-      set best [list $net $distance $slow $fast]
+      set best [list $net $distance $slow $fast $slew]
       set best_miss $miss
     }
     if {$miss == 0.0} {
@@ -356,10 +372,10 @@ dict for {inst_name iterms} $macro_pins {
   if {$best eq ""} {
     error "cts: no branch with room left for $inst_name"
   }
-  lassign $best net distance slow fast
+  lassign $best net distance slow fast slew
   try_branch $iterms $net [expr {$distance / double($dbu)}]
-  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast)%s" $inst_name \
-          [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast \
+  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns%s" \
+          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew \
           [expr {$best_miss > 0.0 ? ", outside the aim" : ""}]]
 }
 
