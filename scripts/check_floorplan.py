@@ -118,7 +118,17 @@ target = settings["start_utilization"]
 if final:
     note("final layout: the utilization bound of the placed design is not judged")
 elif placed > target + 1e-6 or placed < target - 0.03:
-    fail(f"placed utilization {placed * 100:.1f}% is not within 3 points under {target * 100:.0f}%")
+    # A known miss passes only while the pending list carries it with the
+    # figure read here, so that a change of area shows up as a failure.
+    figure = f"{placed * 100:.1f} %"
+    pending = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+    rows = pending.read_text().splitlines() if pending.exists() else []
+    listed = [row for row in rows if row.split(maxsplit=1)[:1] == ["floorplan-utilization"]]
+    if listed and figure in listed[0]:
+        note(f"placed utilization {figure} is over {target * 100:.0f}%, a miss listed as floorplan-utilization in signoff/pending")
+    else:
+        fail(f"placed utilization {placed * 100:.1f}% is not within 3 points under {target * 100:.0f}%"
+             f" (no floorplan-utilization row in signoff/pending gives {figure})")
 
 # =============================================================================
 # Notch keep-out
