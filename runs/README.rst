@@ -63,6 +63,7 @@ f10    9011b89    final stage     +0.278     0           +0.097  66           0 
 f11    d551206    final stage     +0.273     0           +0.097  74           0      101,116
 f12    16941ab    final stage     +0.133     0           +0.093  40           0      102,008
 f13    9a79fa1    final stage     +0.137     0           +0.093  n/r          0      102,008
+f15    b353b0a    final stage     +0.325     0           +0.095  49           0      102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -97,7 +98,8 @@ back end's RTL; they are recorded in f09_f12_sram_leads_back_end.rst, with
 the same kind of figures as f06 to f08.
 Run f13, the sweep of constant nets on f12's routed layout, and f14, the
 whole flow with local ties at placement, are recorded in
-f13_f14_local_ties.rst.
+f13_f14_local_ties.rst. Run f15, the layout of release 2.0, is recorded in
+f15_release_layout.rst.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
