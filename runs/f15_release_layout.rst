@@ -62,9 +62,10 @@ agree within 3 ps at 144 MHz.
 The floorplan is that of release 1.2 with the regions of the ``pclk``
 half (312 cells, 33 % full, below the APB pins), the fetch unit (3,370
 cells, west of the index table) and the merge's write grant. The last now
-finds only 10 cells by its query, because the write grant's registers were
-renamed by the RTL change. Timing is met without it, and the query was not
-brought to the new names.
+finds only 10 cells, because its query takes the owner registers, the
+write-grant registers and the cells on the paths between them, and with
+the grant terms loaded a cycle ahead few cells remain on those paths. The
+region was left as it is, since no path of the merge is near failing.
 
 4. Not Run or Open
 ==================
