@@ -88,6 +88,7 @@ proc rebuild_ties {} {
   }
 
   set made 0
+  set created 0
   set loads 0
   dict for {key iterms} $bins {
     set value [lindex $key 0]
@@ -100,9 +101,14 @@ proc rebuild_ties {} {
         incr x [expr {$load_x / [llength $group]}]
         incr y [expr {$load_y / [llength $group]}]
       }
-      set name "local_tie_$made"
-      set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tie_cells $value]] $name]
-      set tie_net [odb::dbNet_create $block $name]
+      while {[$block findInst "local_tie_$made"] ne "NULL"} {
+        incr made
+      }
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tie_cells $value]] "local_tie_$made"]
+
+      # A net named like its instance makes the SPEF's node names point at
+      # the cell, so the timer drops the net's parasitics.
+      set tie_net [odb::dbNet_create $block "local_tie_${made}_net"]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       [$tie findITerm [dict get $tie_outputs $value]] connect $tie_net
@@ -112,8 +118,9 @@ proc rebuild_ties {} {
       }
       $tie_net setDoNotTouch 1
       incr made
+      incr created
     }
   }
   global_connect
-  puts "ties: $loads constant loads on $made local tie cells, $removed buffers and inverters removed, $kept tie nets held as they were"
+  puts "ties: $loads constant loads on $created local tie cells, $removed buffers and inverters removed, $kept tie nets held as they were"
 }
