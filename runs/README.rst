@@ -176,4 +176,5 @@ recorded in g01_gds_repeat.rst.
 
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
 release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
-GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst.
+GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst. Run d04, every table but the extra rules on the GDS of the 144 MHz layout
+f11, is recorded in d04_extra_rules_drc_144.rst.
