@@ -196,7 +196,8 @@ $(FINAL).odb: flow/final.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ECO
 	$(PYTHON) flow/path_report.py --reports $(REPORTS) --stage final --out $(REPORTS)/final_paths.txt \
 	  --title "Late paths at the final stage: slow corner, propagated clocks, extracted" > /dev/null
 
-$(FINAL).gds: scripts/stream_gds.py $(FINAL).odb
+$(FINAL).gds: scripts/stream_gds.py scripts/check_names.py $(FINAL).odb
+	$(PYTHON) scripts/check_names.py $(FINAL).def
 	$(PINNED) $(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL).def --top $(TOP) --map $(KIT)/platform/sg13g2.map \
 	  $(addprefix --lef ,$(KIT_LEFS)) --gds $(KIT)/gds/sg13g2_stdcell.gds \
 	  $(addprefix --gds $(KIT)/gds/,$(addsuffix .gds,$(shell cat $(KIT_STAMP) 2>/dev/null))) \

@@ -95,7 +95,7 @@ foreach clock_port {core_clk pclk} {
     set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
     insert_buffer -buffer_cell $root_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root_net
     puts "cts: $clock_port drove [llength $loads] pins, a root buffer is put beside its pin"
     continue
   }
@@ -281,7 +281,7 @@ proc try_branch {iterms net distance} {
     }
     set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
-    set buffer_net [odb::dbNet_create $block $name]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
     $buffer_net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -444,7 +444,7 @@ dict for {net_name iterms} $far_pins {
   set names [lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
   insert_buffer -buffer_cell $early_buffer -load_pins $names -load_pins_on_diff_nets \
     -location [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]] \
-    -buffer_name sram_clock -net_name sram_clock
+    -buffer_name sram_clock -net_name sram_clock_net
   puts "cts: [llength $iterms] early clock pins on $net_name take a buffer beside them"
 }
 estimate_parasitics -placement
@@ -615,7 +615,7 @@ foreach name [dict keys $port_clock_pins] {
         break
       }
     }
-    insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name port_clock_delay -net_name port_clock_delay
+    insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name port_clock_delay -net_name port_clock_delay_net
     estimate_parasitics -placement
     incr delayed
   }
@@ -732,7 +732,7 @@ foreach inst [test_tree_buffers] {
   set y [expr {$y / 2}]
   set name "[$inst getName]_far"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_far_buffer] $name]
-  set buffer_net [odb::dbNet_create $block $name]
+  set buffer_net [odb::dbNet_create $block "${name}_net"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $net setDoNotTouch 0

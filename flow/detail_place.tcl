@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
     insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -location [list $x $y] \
-      -buffer_name port_buffer -net_name port_buffer
+      -buffer_name port_buffer -net_name port_buffer_net
     incr added_ports
   }
   $net setDoNotTouch 1
