@@ -115,7 +115,7 @@ $(FLOW)/2_2_macros.odb: flow/macros.tcl $(FLOW)/macro_placement.tcl
 	$(STAGE_ENV) START=$(FLOW)/2_1_floorplan.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/macros.tcl > $(LOGS)/2_2_macros.log 2>&1 \
 	  || { tail -20 $(LOGS)/2_2_macros.log; exit 1; }
 
-$(FLOW)/pin_placement.tcl: flow/place_pins.py $(FLOW)/2_2_macros.odb
+$(FLOW)/pin_placement.tcl: flow/place_pins.py flow/pins_release_1_2.txt $(SETTINGS) $(FLOW)/2_2_macros.odb
 	$(PYTHON) flow/place_pins.py --settings $(SETTINGS) --floorplan $(FLOW)/floorplan.json \
 	  --macros $(FLOW)/macros.json --tcl $@
 

@@ -51,6 +51,9 @@ set channel_fill           0.7
 # =============================================================================
 set pin_layer_vertical     Metal2
 set pin_layer_horizontal   Metal3
+# Release 2.0 is a drop-in for release 1.2, so every signal pin keeps the
+# place, layer and shape that release 1.2's layout gave it.
+set pin_table              flow/pins_release_1_2.txt
 set core_clk_position      0.43
 
 # =============================================================================
