@@ -28,6 +28,36 @@ repair_rounds eco $eco_repair_rounds
 source flow/ties.tcl
 global_route -start_incremental
 rebuild_ties
+
+# =============================================================================
+# SRAM address diodes
+# =============================================================================
+# Sign-off's antenna check read SRAM address nets at ratios of 215 and 239
+# against 200 where the router's own check passed, because an address pin
+# has little gate area and its net runs far on Metal2. Every SRAM address
+# pin therefore takes a diode of its own, put on the pin and moved to the
+# nearest free site by the legalizer. Held tie nets are short and keep none.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || ![$iterm isInputSignal] || ![string match {*_ADDR*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "sram_address_diode_$diodes"]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+puts "eco: $diodes SRAM address pins take a diode"
 detailed_placement
 global_route -end_incremental
 

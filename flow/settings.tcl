@@ -127,3 +127,4 @@ set hold_margin_routed     0.05
 set route_repair_rounds    3
 set eco_repair_rounds      3
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode          sg13g2_antennanp
