@@ -20,6 +20,57 @@ source flow/routed_repair.tcl
 repair_rounds eco $eco_repair_rounds
 
 # =============================================================================
+# Slew misses left by the rounds
+# =============================================================================
+# Design repair can leave a long net behind a small buffer over the slew
+# limit (one at 0.64 ns in run s10's layout, after three rounds). The
+# driving buffer or inverter of each such pin takes the largest size of its
+# kind where it stands, and the nets are routed again.
+corner_parasitics eco_slew
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+file delete {*}[glob -nocomplain $flow_dir/eco_slew*.spef]
+set resized {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    set stronger sg13g2_buf_16
+  } elseif {[string match sg13g2_inv_* $master]} {
+    set stronger sg13g2_inv_16
+  } else {
+    continue
+  }
+  if {$master ne $stronger && [$inst getName] ni $resized} {
+    global_route -start_incremental
+    replace_cell [$inst getName] $stronger
+    detailed_placement
+    global_route -end_incremental
+    lappend resized [$inst getName]
+  }
+}
+if {[llength $resized]} {
+  detailed_route -droute_end_iter 64 -verbose 0
+}
+puts "eco: [llength $resized] drivers of slew misses resized ([join $resized { }])"
+
+# =============================================================================
 # Local ties
 # =============================================================================
 # Placement already puts the constant loads on held local ties. The tree

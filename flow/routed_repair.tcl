@@ -27,15 +27,16 @@ proc repair_rounds {stage max_rounds} {
     corner_parasitics ${stage}_round
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
-    puts [format "$stage: round %d reads setup %.3f ns, hold %.3f ns" $round $setup $hold]
+    set slews [sta::max_slew_violation_count]
+    puts [format "$stage: round %d reads setup %.3f ns, hold %.3f ns, %d slew violations" $round $setup $hold $slews]
     report_corner_slacks $corners
-    if {$setup >= $setup_margin_routed && $hold >= $hold_margin_routed} {
+    if {$setup >= $setup_margin_routed && $hold >= $hold_margin_routed && $slews == 0} {
       break
     }
     # A miss that sizing and buffering cannot reach, such as an SRAM read
     # into its capture register, stays as it is: stop once a round gains
     # nothing.
-    if {$round > 1 && $setup <= $last_setup + 0.001 && $hold >= $hold_margin_routed} {
+    if {$round > 1 && $setup <= $last_setup + 0.001 && $hold >= $hold_margin_routed && $slews == 0} {
       break
     }
     set last_setup $setup
