@@ -1055,3 +1055,7 @@ made anew. Its changes for 144 MHz are the following.
   clocks lead by macro type at each pin (section 9), the register file's
   ``pclk`` half, the fetch unit and the merge's write grant have placement
   regions, and the scan chains start and end beside their pins.
+* Every signal pin is placed from a table of release 1.2's pins, so that
+  the abstract and the pin order stay those of release 1.2, constant loads
+  take local tie cells, and every SRAM address pin carries an antenna
+  diode.
