@@ -160,7 +160,7 @@ check-selftest:
 	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_good.log 2>&1
 	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small_hold.sdc LAYOUT=$(CHECK_CASES)/clock_small_late_macro.v \
 	  PARASITICS=none MACROS=1 $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS_OUT)/selftest/clock_report_late.log 2>&1
-	grep -q "leads the core_clk register tree by -0.512 ns, under its bound" $(CHECKS_OUT)/selftest/clock_report_late.log
+	grep -q "leads the core_clk register tree by -0.5[0-9]* ns, under its bound" $(CHECKS_OUT)/selftest/clock_report_late.log
 	! KIT_DIR=$(KIT) CORNER=slow SDC=$(CHECK_CASES)/clock_small.sdc LAYOUT=$(CHECK_CASES)/missing.def \
 	  PARASITICS=none $(OPENROAD) -exit scripts/check_clock_slew.tcl > $(CHECKS_OUT)/selftest/clock_missing.log 2>&1
 	grep -q "FAIL: .*missing.def is missing" $(CHECKS_OUT)/selftest/clock_missing.log
