@@ -12,20 +12,17 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-These notes describe release 1.2, whose sign-off is the whole sign-off run
-s06 on commit 6109cfc. Release 1.2 is ECO 1 on the routed layout of release
-1.1 (commit 97dd9d9, sign-off run s05), a change to the merge alone that adds
-no register. Its outline, ports, pin shapes, pin order, floorplan, supply
-straps and the place of every cell that it keeps from release 1.1 stay, so
-the block's place
-in the chip's floorplan and the chip's wiring to its pins stay those of
-release 1.1, while every view is new. The figures below come from run s06, from
-the views that it built of the ECO's layout (views run v05) and from the views
-of both speed grades built again from the same layout (views run v06). Each
-table names its run. Release 1.0 (commit 7e909ca, run s04) had a timing model that
-missed the block's timing at four APB inputs. Releases 1.1 and 1.2 keep a
-buffer at every port pin and each clock root beside its pin, and their models
-agree within the tolerance at every port.
+These notes describe release 2.0, the block at 144 MHz, whose layout is
+signed off at 144 MHz and at 128 MHz by sign-off run s11 on commit 8bb3d44
+and whose hand-off views of both grades are views run v07, built from that
+layout. Release 2.0 is a drop-in for release 1.2 (commit 6109cfc, run s06):
+its outline, ports, pin shapes, pin layers, pin order and supply straps
+equal release 1.2's (section 2.4), so the block's place in the chip's
+floorplan and the chip's wiring to its pins stay, while every view is new.
+Sections 3 to 7 give release 1.2's figures from run s06 and views runs v05
+and v06 where a table names those runs. Release 2.0's views pass the same
+LEF and Liberty checks at every corner and both grades (v07), and its
+figures at both grades stand in the README's table of targets.
 
 Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
 lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
@@ -197,6 +194,8 @@ release 1.2 (v05), itself       none                                          pa
 release 1.2 (v06)               none                                          pass
 release 1.1 (s06 layout)        28 antenna figures of five input pins         pass
                                 (section 2.1)
+release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pass
+                                outline, pin shapes and pin order are equal
 ==============================  ============================================  ========
 
 3. Outline, Notch and Pins
