@@ -133,9 +133,10 @@ names. Cells are those of
 synthesis.
 
 The whole sign-off runs are listed below; each ran ``make signoff`` from a
-clean checkout of its commit, which rebuilt the layout from synthesis. Their
-records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst and
-s06_signoff.rst.
+clean checkout of its commit, which rebuilt the layout from synthesis (s11
+ran the same steps one by one, as its record says). Their
+records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst,
+s06_signoff.rst, and s07 to s11 in s07_s11_signoff.rst.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -150,6 +151,12 @@ rel    97dd9d9    p04      ``--release`` on the build of s05: SIGNOFF PASS, 30 p
 s06    6109cfc    e02      SIGNOFF PASS, 30 passed, for release 1.1 (layout p04) and for
                            ECO 1, own checks, equivalence and views pass
 rel    6109cfc    e02      ``--release`` of ECO 1 on the build of s06: SIGNOFF PASS, 31 passed
+s07    43994d4    s07      stopped: 753 tie nets without parasitics, final netlist unread
+s08    5bfe44a    s08      stopped: net and cell names shared in the final netlist
+s09    059d71a    s09      SIGNOFF PASS at 144 MHz, 29 passed; pins not those of release
+                           1.2, stopped in its 128 MHz run
+s10    c0d205f    s10      stopped: one antenna ratio of 238.5, two pins over 0.6 ns
+s11    8bb3d44    s11      release 2.0, see s07_s11_signoff.rst
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -167,6 +174,8 @@ v05    6109cfc    e02      built by s06 from ECO 1, LEF and Liberty checks pass 
                            corner (within 4.4 ps)
 v06    50e8689    e02      both grades, reset pins in the Liberty check, LEF and Liberty
                            checks pass at every corner and grade (within 4.4 ps)
+v07    8bb3d44    s11      release 2.0, both grades, LEF and Liberty checks pass at every
+                           corner and grade, abstract and pin order equal to v05's
 =====  =========  =======  ============================================================
 
 Run v06 is recorded in v06_views_grades.rst, with the trace of the reset
