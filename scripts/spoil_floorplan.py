@@ -20,7 +20,7 @@ notch_x0, notch_y0, notch_x1, notch_y1 = (round(value * dbu) for value in floorp
 text, turned = re.subn(r"(u_queue\.u_ht_table\.u_macro RM_\w+ \+ FIXED \( \d+ \d+ \)) N ;", r"\1 E ;", text, count=1)
 text, moved = re.subn(r"(\n    - \S+ sg13g2_\w+ \+ (?:SOURCE \w+ \+ )?PLACED) \( \d+ \d+ \) (\w+) ;",
                       rf"\1 ( {(notch_x0 + notch_x1) // 2} {(notch_y0 + notch_y1) // 2} ) \2 ;", text, count=1)
-text, shifted = re.subn(r"(- apb_psel \+ NET apb_psel .*?\+ PLACED) \( \d+ (\d+) \)",
+text, shifted = re.subn(r"(- apb_psel \+ NET apb_psel .*?\+ (?:PLACED|FIXED)) \( \d+ (\d+) \)",
                         rf"\1 ( {(notch_x0 + notch_x1) // 2} \2 )", text, count=1, flags=re.DOTALL)
 # last flop of chain 0: the driver of scan_out[0], through buffers
 start, end = text.index("\nNETS "), text.index("\nEND NETS")
