@@ -156,7 +156,9 @@ s08    5bfe44a    s08      stopped: net and cell names shared in the final netli
 s09    059d71a    s09      SIGNOFF PASS at 144 MHz, 29 passed; pins not those of release
                            1.2, stopped in its 128 MHz run
 s10    c0d205f    s10      stopped: one antenna ratio of 238.5, two pins over 0.6 ns
-s11    8bb3d44    s11      release 2.0, see s07_s11_signoff.rst
+s11    8bb3d44    s11      SIGNOFF PASS at 144 MHz and at 128 MHz, 29 passed each, own
+                           checks and views pass
+rel    8bb3d44    s11      ``--release`` at 144 MHz on the build of s11: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this

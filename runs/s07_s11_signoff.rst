@@ -120,3 +120,15 @@ antenna and obstruction figures listed.
 * The kit's DRC with its extra rules (see run d04).
 * A second whole build of the same commit, to show that the layout repeats;
   the flow's figures equal those of the repair trial on s10's layout.
+
+4. Release Run
+==============
+
+``signoff run signoff/sacile_t2p_144.toml --release`` on the build of s11
+gave the following last lines. A first release run stopped with two checks
+in error while the disk was full, and was run again.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sacile_t2p_144: 30 passed; not applicable: frozen, rebuilt, levels, faults
