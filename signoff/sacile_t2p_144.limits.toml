@@ -76,3 +76,8 @@ min = 500                               # four decoders at one record per eight 
 [[goal]]
 figure = "die_area_um2"
 max = 9223220
+
+# Power on the workload at 144 MHz: 10 % below release 2.0's 118.3 mW
+[[goal]]
+figure = "power_mw"
+max = 106.0
