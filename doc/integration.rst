@@ -19,10 +19,8 @@ layout. Release 2.0 is a drop-in for release 1.2 (commit 6109cfc, run s06):
 its outline, ports, pin shapes, pin layers, pin order and supply straps
 equal release 1.2's (section 2.4), so the block's place in the chip's
 floorplan and the chip's wiring to its pins stay, while every view is new.
-Sections 3 to 7 give release 1.2's figures from run s06 and views runs v05
-and v06 where a table names those runs. Release 2.0's views pass the same
-LEF and Liberty checks at every corner and both grades (v07), and its
-figures at both grades stand in the README's table of targets.
+Sections 3 to 7 give release 2.0's figures, read from views run v07 and
+sign-off run s11, and each table names its run once.
 
 Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
 lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
@@ -206,7 +204,8 @@ release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pa
 
 The bounding box is 3,719.52 x 2,479.68 um and the notch at its northeast
 corner is 1,239.84 x 1,239.84 um. The L covers 7,686,016 um2, which is the
-model's cell area. The notch is a full keep-out in the block: no cell, wire,
+timing model's cell area. These figures, and the obstructions below, are
+those of the abstract of views run v07. The notch is a full keep-out in the block: no cell, wire,
 supply strap or pin. It belongs to the key store, which keeps its own fenced
 area there.
 
@@ -218,36 +217,38 @@ that spacing to the notch's own obstructions, so the key store may abut the
 notch's edges on every layer. The abstract has no obstruction on TopVia2 or
 TopMetal2. Chip routing over the notch does not cross the block.
 
-Inside the block, the two reorder-buffer rows stand 20 um off the notch's
-west edge, where nets between the two arms run north along it, and the two
+Inside the block, the two reorder-buffer rows stand 30.6 um off the notch's
+west edge (final layout of sign-off run s11), where nets between the two arms run north along it, and the two
 macros of each row stand 200 um apart around a routing channel with a
 placement blockage. The decoders are held in placement regions only until
 placement ends. None of this changes the abstract.
 
 The block carries no metal or active fill and no TopMetal2. The kit's density
 rules (minimum density of each layer over the block and filler density in
-windows) fail on the block alone, with 222 markers in DRC run d02 on the GDS
-of release 1.1, and are left to the chip's fill over the whole die. The kit's
-offgrid rule for Metal1 pins marks 8,704 points on the pin shapes of the nine
-single-port SRAM macros (run d02). The macros' own layouts from the kit give
-the same markers when checked alone, so a chip DRC will show them wherever
-these macros are used. The kit's extra rules (run d03) add one Metal2 endcap
-marker (M2.c1) inside ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the
-two-port SRAM macros. The kit's DRC with its extra rules, density among them,
-was not run on the GDS of release 1.2, whose filler cells the ECO renewed. Its
-standard DRC in sign-off run s06 found no violation.
+windows) fail on the block alone and are left to the chip's fill over the
+whole die. DRC run d02 gave 222 such markers on the GDS of release 1.1, and
+run d04 gave 219 on the GDS of run f11, a 144 MHz layout that came before
+release 2.0's. The kit's offgrid rule for Metal1 pins marks 8,704 points on
+the pin shapes of the nine single-port SRAM macros (runs d02 and d04). The
+macros' own layouts from the kit give the same markers when checked alone,
+so a chip DRC will show them wherever these macros are used. The kit's extra
+rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
+``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
+The kit's DRC tables were not run on the GDS of release 2.0, and the extra
+rules were left out of run d04 as well. The standard DRC of sign-off run s11
+found no violation on release 2.0's GDS.
 
 3.2 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the layout of release 1.2 (pin order file of views run
-v05, identical to that of views run v04). The north pins lie west of the
+extent of its pins in the layout of release 2.0 (pin order file of views run
+v07, equal to that of release 1.2). The north pins lie west of the
 notch, and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
-Interface                          Edge    Pins (s06)                          Faces
+Interface                          Edge    Pins                                Faces
 =================================  ======  ==================================  ==============================
 core_clk                           south   x = 1,603.68 um                     clock source
 AXI4, core_rst_n, m_axi_aresetn    south   x = 1,761 to 2,502 um               fabric router (3.5 ns budget)
@@ -265,7 +266,7 @@ It is written from the final database, so it follows the released layout.
 ========
 
 The block's supply pins are its TopMetal1 straps over the whole L, 51 for VDD
-and 51 for VSS. Each strap is 3.2 um wide and runs north to south, VDD and VSS
+and 51 for VSS (pin order file of views run v07). Each strap is 3.2 um wide and runs north to south, VDD and VSS
 alternate 37.8 um apart, and each net repeats every 75.6 um. The straps of
 the southeast arm end 1.64 um below the notch. Two of each net are short
 straps beside the notch's west edge (VDD at x = 2,461.64 um, VSS at
@@ -280,23 +281,23 @@ and rings too. The block adds no TopMetal2 shape that this rule could meet.
 
 The static drop limit of 3% per rail is the block's own share. The chip's
 drop up to the landing vias adds to it, so the chip's budget must leave the
-block its 3%. The following table gives the block's figures.
+block its 3%. The following table gives the block's figures at each grade
+(sign-off run s11).
 
-==============================  ==========================  =========
-Figure                          Value                       Run
-==============================  ==========================  =========
-Static drop, VDD (worst rail)   0.051 % (0.612 mV)          s06
-Static drop, VSS                0.050 % (0.596 mV)          s06
-Limit, each rail                3 %
-Power on the workload           103.9 mW (clock 28.6 mW)    s06
-==============================  ==========================  =========
+==============================  ==========================  ==========================
+Figure                          144 MHz                     128 MHz
+==============================  ==========================  ==========================
+Static drop, VDD (worst rail)   0.068 % (0.817 mV)          0.061 % (0.726 mV)
+Static drop, VSS                0.060 % (0.722 mV)          0.053 % (0.641 mV)
+Limit, each rail                3 %                         3 %
+Power on the workload           118.3 mW (clock 34.7 mW)    105.2 mW (clock 30.9 mW)
+==============================  ==========================  ==========================
 
-The drop of s06 was computed with the supply fed over every TopMetal1
-strap, which is the best case of the chip's grid. A sparse TopMetal2 grid
-raises it. It equals the drop of release 1.1 (run s05). The power is that of
-the typical corner alone, with switching activity from a simulation without
-cell delays, so glitch power is left out. Release 1.1 drew 103.5 mW (clock
-28.5 mW, run s05) on the same workload.
+The drop was computed with the supply fed over every TopMetal1 strap, which
+is the best case of the chip's grid. A sparse TopMetal2 grid raises it. The
+power is that of the typical corner alone, with switching activity from a
+simulation without cell delays, so glitch power is left out. Release 1.2
+drew 103.9 mW (clock 28.6 mW, run s06) on the same workload at 128 MHz.
 
 5. Clocks
 =========
@@ -304,42 +305,39 @@ cell delays, so glitch power is left out. Release 1.1 drew 103.5 mW (clock
 5.1 Clock Pins
 --------------
 
-``core_clk`` runs at 128 MHz (7.8125 ns) and ``pclk`` at 50 MHz (20 ns),
+``core_clk`` runs at 144 MHz (6.944 ns) or 128 MHz (7.8125 ns) by grade and
+``pclk`` at 50 MHz (20 ns),
 asynchronous to each other. ``core_clk`` enters on the south edge and ``pclk``
 on the north edge with the APB pins. In scan shift both clock pins carry the
 tester's 25 MHz clock (40 ns). The block's trees balance their own sinks from
 the pin. The SRAM clock pins are fed ahead of the register tree, by a lead
 whose bound the specification (section 9) derives at each corner from the read
-and hold paths that the lead serves. The block's clock report on the s05
-layout of release 1.1 found every SRAM clock pin within its bound at the three
-corners, with the smallest margin at the fast corner (a lead of 0.295 ns
-against a bound of 0.286 ns, reorder buffer bank 0, low half). Each tree's
+and hold paths that the lead serves. The block's clock report on the final
+layout of sign-off run s11 found every SRAM clock pin within its bound at the
+three corners, with the smallest margin at the fast corner (a lead of
+0.328 ns against a bound of 0.287 ns, segment store bank 3). Each tree's
 root buffer stands beside its clock pin, so the pin's load is the root buffer
 and a short wire.
 
-The following table gives the clock arrivals at each corner. The mean is
-that of the register clock pins, midway between early and late, with 5% OCV
-(views run v05 on the layout of release 1.2). The earliest and latest are the
-model's clock tree paths at the smallest input slew, rise and fall.
+The following table gives the clock arrivals at each corner (views run v07).
+The mean is that of the register clock pins, midway between early and late,
+with 5% OCV, as the stand-alone SDC states it. The earliest and latest are
+the model's clock tree paths at the smallest input slew, rise and fall, and
+the pin load is the model's pin capacitance.
 
 =========  =================  ===================  =================  =================  ==============
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.122 ns           0.946, 2.544 ns      1.171 ns           1.082, 1.167 ns    19.1, 19.6 fF
-typical    1.387 ns           0.635, 1.627 ns      0.768 ns           0.700, 0.785 ns    20.2, 20.5 fF
-fast       0.965 ns           0.458, 1.154 ns      0.541 ns           0.480, 0.564 ns    21.5, 21.9 fF
+slow       2.3237 ns          1.207, 2.578 ns      0.4105 ns          0.349, 0.374 ns    18.5, 21.5 fF
+typical    1.4785 ns          0.778, 1.637 ns      0.2650 ns          0.228, 0.251 ns    19.4, 22.0 fF
+fast       1.0044 ns          0.537, 1.101 ns      0.1849 ns          0.160, 0.179 ns    20.4, 22.7 fF
 =========  =================  ===================  =================  =================  ==============
 
-Sign-off run s06 took its own mean over the same registers and read 2.117,
-1.385 and 0.965 ns for ``core_clk`` and 1.163, 0.764 and 0.539 ns for ``pclk``
-(slow, typical, fast), within 0.008 ns of the table. The func and shift modes
-gave the same means in both runs.
-
-The ECO resized one ``pclk`` branch buffer (``clkbuf_3_1_0_pclk``), whose
-registers came late in release 1.1. The ``pclk`` latest arrival at the slow
-corner fell from 1.422 to 1.167 ns and the mean from 1.222 to 1.171 ns (views
-runs v04 and v05). The ``core_clk`` figures moved by at most 0.010 ns.
+Sign-off run s11 took its own mean over the port registers and read 2.349,
+1.495 and 1.015 ns for ``core_clk`` and 0.410, 0.265 and 0.185 ns for
+``pclk`` (slow, typical, fast), within 0.026 ns of the table. The func and
+shift modes gave the same means in both runs.
 
 5.2 Port Budgets
 ----------------
@@ -364,22 +362,20 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 Every data and reset input reaches a single buffer beside its pin, and every
-output that logic drives leaves a buffer beside its pin, so the largest input
-load is 41 fF (``apb_psel``) at the slow corner (views run v05, 52 fF in
-release 1.1). The exceptions are ``test_mode`` (0.62 pF over five
-multiplexers), which must be a static level, and ``scan_en`` (0.20 pF into its
-own tree), which switches only in test.
+output that logic drives leaves a buffer beside its pin. The model of views
+run v07 gives the largest data input load at the slow corner as 22.5 fF
+(``m_axi_rdata[48]``). The largest of all is ``scan_en`` with 47.1 fF, which
+switches only in test, and ``test_mode``, which must be a static level, loads
+its pin with 8.1 fF.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
 to an earlier branch, and every scan chain starts and ends on a flip-flop
 outside the clock gates, because those flip-flops are port registers too. In
-sign-off run s06 the port registers lay within 0.161 ns of the mean for
-``core_clk`` (limit 0.5 ns, 268 registers) and 0.028 ns for ``pclk`` (limit
-0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
-at most 62.9 ps of slew at the typical corner (limit 150 ps). The ``pclk``
-port registers lay within 0.222 ns in release 1.1 (run s05), before the
-branch buffer of section 5.1 was resized.
+sign-off run s11 the port registers lay within 0.101 ns of the mean for
+``core_clk`` (limit 0.5 ns, 268 registers) and 0.004 ns for ``pclk`` (limit
+0.6 ns, 87 registers) at the slow corner, and the register clock pins saw
+at most 55.15 ps of slew at the typical corner (limit 150 ps).
 
 5.3 Stand-alone SDC
 -------------------
@@ -392,15 +388,15 @@ less it for outputs. The arrival stands in a comment above each interface.
 The committed func SDC takes the ``core_clk`` period from its mode, so each
 grade's func file states its own period (6.944 or 7.8125 ns) as a number.
 The func and shift modes and both grades gave the same arrivals (views run
-v06).
+v07).
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself, so its port slacks at the inputs are up to 0.133 ns larger
-at the slow corner, 0.091 ns at typical and 0.066 ns at fast. At the outputs
-they can be smaller, by up to 0.071 ns at the slow corner (``apb_prdata[24]``,
-setup), 0.056 ns at typical and 0.046 ns at fast (views run v05). Sign-off
-judges the block with the committed SDC.
+the mean itself. In views run v07 its port slacks at the inputs were up to
+0.116 ns larger than those of the committed SDC at the slow corner, 0.074 ns
+at typical and 0.050 ns at fast, and at the outputs up to 0.020 ns smaller
+at the slow corner (``apb_prdata[27]``, setup), 0.014 ns at typical and at
+fast, at both grades. Sign-off judges the block with the committed SDC.
 
 6. Timing Model
 ===============
@@ -425,22 +421,22 @@ sign-off configuration have none either. A crossing exception that names a
 reset pins carry the block's own reset bound instead of a setup arc
 (section 7.2).
 
-The model carries a minimum ``core_clk`` period of 7.743 ns at the slow
-corner on the layout of release 1.2, the same in the models written from
-both grades' SDCs (views run v06). It is longer than the 144 MHz period, so a
-chip that times release 1.2's model at 144 MHz will report it.
+The model of views run v07 carries a minimum ``core_clk`` period of
+6.717 ns at the slow corner, 4.115 ns at typical and 2.801 ns at fast, so the
+144 MHz period of 6.944 ns meets it at every corner. Release 1.2's model
+carried 7.743 ns at the slow corner (views run v06), longer than the 144 MHz
+period.
 
 6.1 Agreement with the Block
 ----------------------------
 
-The model agrees with the block's full timing within 4.4 ps at every AXI,
+The model agrees with the block's full timing within 6.0 ps at every AXI,
 descriptor, APB, scan and reset port, every corner and both grades (section
-2.3, views run v06), against the check's tolerance of 0.02 ns. The tolerance
-holds because no port
-has a long net behind its pin. The model gives such a net only as a lumped pin
-capacitance, and in release 1.0 eight APB inputs with 0.11 to 0.19 pF behind
-the pin, and the ``pclk`` pin with its root buffer 578 um away, made the model
-differ by up to 39 ps. A chip that times the block with the model needs no
+2.3, views run v07), against the check's tolerance of 0.02 ns. The tolerance
+holds because no port has a long net behind its pin. The model gives such a
+net only as a lumped pin capacitance, and in release 1.0 eight APB inputs
+with 0.11 to 0.19 pF behind the pin, and the ``pclk`` pin with its root
+buffer 578 um away, made the model differ by up to 39.4 ps (views run v03). A chip that times the block with the model needs no
 margin beyond its own for the model's error.
 
 7. Resets
@@ -489,49 +485,38 @@ the 144 MHz grade, 7.8125 ns in the 128 MHz grade) from its pin to every
 synchronizer stage it reaches, without clock latency and without a hold
 check. The chip must give the path from its reset source to the pin the rest
 of that period. The following table gives the slack that the block's own
-paths leave in that bound at 128 MHz (views run v06, stand-alone SDC). At
-144 MHz each figure is 0.8685 ns smaller. Sign-off run s06 gave the same
-ends, within 0.015 ns.
+paths leave in that bound at 128 MHz (views run v07, stand-alone SDC). At
+144 MHz each figure is 0.8685 ns smaller. Sign-off run s11 gave the same
+ends, within 0.005 ns.
 
 ==============  ==========  ==========  ==========  ==========================================
 Reset           slow        typical     fast        Farthest end
 ==============  ==========  ==========  ==========  ==========================================
-core_rst_n      6.424 ns    6.971 ns    7.271 ns    test-mode multiplexer of the core reset
-                                                    synchronizer
-m_axi_aresetn   5.341 ns    6.332 ns    6.882 ns    test-mode multiplexer of the core's fabric
-                                                    reset synchronizer
-presetn         6.259 ns    6.869 ns    7.200 ns    ``u_apb_reset_sync.stage_2``
+core_rst_n      6.840 ns    7.216 ns    7.419 ns    ``u_core_reset_sync.stage_1``, D
+m_axi_aresetn   6.814 ns    7.206 ns    7.414 ns    ``u_core_fabric_reset_sync.stage_1``, D
+presetn         7.233 ns    7.465 ns    7.589 ns    ``u_apb_reset_sync.stage_1``, RESET_B
 ==============  ==========  ==========  ==========  ==========================================
 
-The farthest end of ``core_rst_n`` and ``m_axi_aresetn`` is the bypass input
-of a reset synchronizer's test-mode multiplexer. The func mode holds
-``test_mode`` low, which blocks that input, but the bound has no ``-to`` and
-the timer ends it at the blocked input, so the figures count it. The
-``m_axi_aresetn`` pin reaches it over about 2 ns of buffers. Of the ends that
-the func mode uses, the farthest leaves 7.020 ns at the slow corner (the
-first stage of the same synchronizer), and the recovery of
-``u_fabric_reset_sync`` leaves 7.128 ns. Release
-1.1 had the same path (5.358 ns at the slow corner in sign-off run s05),
-while the views of releases 1.1 and 1.2 up to run v05 gave the 7.128 ns end.
+Every farthest end is the first stage of a reset synchronizer, which the
+func mode uses.
 
 Behind the synchronizers, the reset of every register meets recovery and
-removal against its own clock. The ECO moved the core reset tree off the
-second of two hold delay cells at the core synchronizer's output, which
-carried it in release 1.1. The following table gives the worst slacks of the
-func mode (sign-off run s06).
+removal against its own clock. The following table gives the worst slacks of
+the func mode at each grade (sign-off run s11).
 
-==============  ==========  ==========  ==========
-Check           slow        typical     fast
-==============  ==========  ==========  ==========
-recovery        1.564 ns    3.909 ns    5.210 ns
-removal         0.392 ns    0.202 ns    0.111 ns
-==============  ==========  ==========  ==========
+==================  ==========  ==========  ==========
+Check               slow        typical     fast
+==================  ==========  ==========  ==========
+recovery, 144 MHz   1.388 ns    3.372 ns    4.531 ns
+recovery, 128 MHz   2.257 ns    4.241 ns    5.400 ns
+removal             0.707 ns    0.403 ns    0.250 ns
+==================  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock whose value
 is the block's bound, the delay from the pin to its farthest end plus the
 check there, by the input slew of the pin. A chip that bounds each reset by
 a maximum delay without clock latency, as the block does, reads the figures
-above from the model, within 1.1 ps (views run v06). Timed as an ordinary
+above from the model, within 0.4 ps (views run v07). Timed as an ordinary
 setup check with clock latency, the arc is pessimistic by the block's
 internal clock latency. Views up to run v05 held the setup arc that the
 model writer derives, which read 0.47 to 1.23 ns more slack than their port
