@@ -49,8 +49,8 @@ i01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/
 i02    78049e1    placement       -0.522     -257.13     -0.676  not run      n/a    101,054
 i03    39bb0ae    placement       -0.523     -257.28     -0.677  not run      n/a    101,462
 i04    6d11553    placement       -0.997     -257.92     -0.670  not run      n/a    101,103
-f06    818eed1+   global route    -0.228     -4.06       -0.041  23           n/a    101,701
-f07    fc83458    placement       -0.525     -266.57     n/a     n/a          n/a    101,701
+f06    818eed1*   global route    -0.228     -4.06       -0.041  23           n/a    101,701
+f07    fc83458*   placement       -0.525     -266.57     n/a     n/a          n/a    101,701
 f08    fc83458*   final stage     -0.380     -22.84      +0.094  49           0      101,054
 m01    4ae18d5    placement       -1.400     -269.60     -0.684  not run      n/a    n/r
 m02    0e22b8b    placement       -0.523     -266.72     n/r     not run      n/a    n/r
@@ -89,7 +89,13 @@ Runs f06 to f08 time every stage after the tree on each corner's
 capacitance scale and take the flow to the final stage at 144 MHz, f08 on
 the merged index-fetch stage; they are recorded in f06_f08_routed_144.rst.
 Their WNS is at the slow corner and hold at the fast one, on the scaled
-estimates or parasitics of the stage reached (f07's of placement).
+estimates or parasitics of the stage reached (f07's of placement). No single
+commit on main holds the flow and RTL of any of the three. f06 ran the flow
+of commit 818eed1 (whose layout tool part is commit e6421c2) and f07 that of
+commit fc83458, both on the RTL of f05 (commit b6f2516). f08 ran the flow of
+commit fc83458 on the RTL of commit 39bb0ae, the RTL of run i02 (commit
+78049e1) unchanged. Every commit of main from 6d11553 on, 818eed1 and
+fc83458 among them, carries the index table's bank registers in its RTL.
 
 Runs f09 to f11 hang each SRAM clock on a branch that gives the lead at its
 pin, let placement see the leads, start and end every scan chain beside its

@@ -8,10 +8,11 @@ times each corner on sign-off's capacitance scale: estimates take the
 platform's layer values at 1.12 (slow) and 0.88 (fast) times the
 capacitance, and the routed stages extract once, read a scaled copy for
 each corner and repair in rounds of their own. Each run used eight threads.
-f06 and f07 ran on the RTL of f05, f08 on the flow of commit fc83458 with
+f06 ran the flow of commit 818eed1 and f07 that of commit fc83458, both on
+the RTL of f05 (commit b6f2516). f08 ran the flow of commit fc83458 with
 the RTL of the shortened index-fetch stage (commit 39bb0ae), before the
 index table's bank registers (101,054 cells at synthesis). No single commit
-holds that pair.
+holds any of these pairs.
 
 1. Runs
 =======
