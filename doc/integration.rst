@@ -24,7 +24,8 @@ sign-off run s11, and each table names its run once.
 
 Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
 lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
-``LAT_INDEX_AR`` and ``LAT_RECORD_DESC`` read them). Inside the block its
+``LAT_INDEX_AR`` and ``LAT_RECORD_DESC`` read them in the testbench of
+sign-off run s11). Inside the block its
 merge takes the owner of the expected packet from its own precinct FIFO only,
 so a precinct that the dispatcher hands over while no later precinct is
 queued owns one cycle later than in release 1.2 (specification, section
@@ -119,7 +120,8 @@ Pin                   Figure                                 Release 1.1 (v04)  
 ====================  =====================================  ===================  =================
 
 A chip that checks antennas with the abstract must read the figures of
-release 1.2.
+release 2.0 (views run v07), which differ from release 1.2's in 1,819
+antenna and obstruction figures (section 2.4).
 
 2.2 Parasitics
 --------------
@@ -144,27 +146,25 @@ and reset port with the block's full timing at the same corner, with the same
 SDC and the corner's SPEF. The two must agree within 0.02 ns. ``make
 views-check-bad`` shows each check refusing a spoiled copy.
 
-The following table gives the results on the layout of release 1.2 (views
-run v06). Each Liberty row holds the checks of both grades, which gave the
-same differences. Views run v05 (sign-off run s06) compared the same 662
-slacks without the reset pins, with the same largest differences, and the
-largest differences of release 1.1 (views run v04) were 2.2, 3.3 and 7.4 ps
-at the fast, typical and slow corners.
+The following table gives the results on the layout of release 2.0 (views
+run v07). Each Liberty row holds the checks of both grades, which gave the
+same differences. The largest differences of release 1.2 (views run v06)
+were 2.2, 3.0 and 4.4 ps at the fast, typical and slow corners.
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      665 slacks,           2.2 ps (apb_prdata[9], setup)      pass at 144 and 128 MHz
+Liberty             fast      665 slacks,           3.9 ps (apb_irq, setup)            pass at 144 and 128 MHz
                               334 ports
-Liberty             typical   665 slacks,           3.0 ps (desc_data[63], setup)      pass at 144 and 128 MHz
+Liberty             typical   665 slacks,           5.0 ps (apb_prdata[14], setup)     pass at 144 and 128 MHz
                               334 ports
-Liberty             slow      665 slacks,           4.4 ps (desc_data[83] at 128 MHz,  pass at 144 and 128 MHz
-                              334 ports             desc_data[26] at 144 MHz, setup)
+Liberty             slow      665 slacks,           6.0 ps (apb_prdata[29], setup)     pass at 144 and 128 MHz
+                              334 ports
 ==================  ========  ====================  =================================  ===============================
 
-The reset pins have a setup slack only, and agreed within 1.1 ps (section
+The reset pins have a setup slack only, and agreed within 0.4 ps (section
 7.2).
 
 2.4 Comparison with a Base Release
@@ -549,10 +549,14 @@ corner.
 8. Test
 =======
 
-The design has full scan with 16 chains and 29,358 flip-flops, every
-flip-flop on a chain, and no chain crosses a clock domain or ends on a
-synchronizer's first stage. The following table gives the chains, as traced
-from ``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
+The design has full scan with 16 chains, every flip-flop on a chain, and no
+chain crosses a clock domain or ends on a synchronizer's first stage. In
+release 2.0 the chains hold 29,462 flip-flops, 1,957 or 1,958 on each of
+chains 0 to 14 and 99 on chain 15, and the shift simulation of sign-off run
+s11 flushed every chain with no error. The first and last flip-flops of
+release 2.0's chains were not traced for these notes. The following table
+gives the chains of release 1.1, with 29,358 flip-flops, as traced from
+``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
 netlist in views run v03 (trace only). Scan is stitched before the port
 buffers are placed, and the stitched layout of sign-off run s05 is identical
 to that of run s04, which builds the s03 layout, as is the chain table that
@@ -607,10 +611,10 @@ it is needed.
 The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
-* every timing figure read from the Liberty model, within 0.0044 ns of the
+* every timing figure read from the Liberty model, within 0.0060 ns of the
   block's full timing at every AXI, descriptor, APB and scan port, and at
-  the reset pins within 0.0011 ns where the chip bounds them as the block
-  does (section 7.2),
+  the reset pins within 0.0004 ns where the chip bounds them as the block
+  does (views run v07, section 7.2),
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 
