@@ -219,3 +219,43 @@ drc-extra: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(DRC_EXTRA_OUT)) \
 	  --mp=4 $(DRC_EXTRA_ARGS) > $(DRC_EXTRA_OUT)/drc.log 2>&1 || { tail -20 $(DRC_EXTRA_OUT)/drc.log; exit 1; }
 	$(PYTHON) scripts/drc_summary.py $(DRC_EXTRA_OUT) | tee $(DRC_EXTRA_OUT)/summary.txt
+
+# =============================================================================
+# Power breakdown
+# =============================================================================
+# POWER_DIR is the sign-off folder of the 144 MHz grade, whose power table
+# and workload activity are broken down; POWER_DIR_128 gives its groups only.
+POWER_DIR       ?= build/signoff/$(TOP)_144
+POWER_DIR_128   ?= build/signoff/$(TOP)
+POWER_OUT       ?= $(CHECKS_OUT)/power
+POWER_ARGS       = --flow $(FLOW) $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS)))
+POWER_BAD       := $(POWER_OUT)/bad
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_DIR) $(POWER_ARGS) --gates $(POWER_OUT)/gates.tsv \
+	  > $(POWER_OUT)/power_breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_DIR_128) --groups-only >> $(POWER_OUT)/power_breakdown.txt
+	cat $(POWER_OUT)/power_breakdown.txt
+
+# A power table cut short inside a row, and an activity file that lacks the
+# section applying it: the breakdown must refuse each.
+power-breakdown-bad:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/cut/power $(POWER_BAD)/cut/activity $(POWER_BAD)/open/power $(POWER_BAD)/open/activity
+	cp $(POWER_DIR)/report.json $(POWER_BAD)/cut/
+	cp $(POWER_DIR)/report.json $(POWER_BAD)/open/
+	head -n 200000 $(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/cut/power/instances.tsv
+	sed -n 200001p $(POWER_DIR)/power/instances.tsv | cut -f1-3 >> $(POWER_BAD)/cut/power/instances.tsv
+	cp $(POWER_DIR)/activity/activity.tcl $(POWER_BAD)/cut/activity/
+	cp $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/open/power/
+	sed '/^foreach/,$$d' $(POWER_DIR)/activity/activity.tcl > $(POWER_BAD)/open/activity/activity.tcl
+	! $(PYTHON) scripts/power_breakdown.py --signoff $(POWER_BAD)/cut $(POWER_ARGS) > $(POWER_BAD)/cut.txt
+	cat $(POWER_BAD)/cut.txt
+	grep -q "FAIL: .*instances.tsv:200001: 3 fields, 6 expected" $(POWER_BAD)/cut.txt
+	! $(PYTHON) scripts/power_breakdown.py --signoff $(POWER_BAD)/open $(POWER_ARGS) > $(POWER_BAD)/open.txt
+	cat $(POWER_BAD)/open.txt
+	grep -q "FAIL: .*the section that applies the activity is missing" $(POWER_BAD)/open.txt
+	@echo "power-breakdown-bad: the breakdown refused both bad inputs"
