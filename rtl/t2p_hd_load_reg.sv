@@ -16,6 +16,7 @@ module t2p_hd_load_reg #(
 
   t2p_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (load),
     .test_en (1'b0),
     .gclk    (gated_clk)

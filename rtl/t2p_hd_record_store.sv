@@ -35,6 +35,7 @@ module t2p_hd_record_store
 
     t2p_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .en      (slot_en),
       .test_en (1'b0),
       .gclk    (slot_clk)

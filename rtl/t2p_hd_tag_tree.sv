@@ -89,6 +89,7 @@ module t2p_hd_tag_tree #(
 
         t2p_clock_gate u_gate (
           .clk     (clk),
+          .rst_n   (rst_n),
           .en      (leaf_en),
           .test_en (1'b0),
           .gclk    (leaf_clk)
@@ -125,6 +126,7 @@ module t2p_hd_tag_tree #(
 
       t2p_clock_gate u_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .en      (mid_en),
         .test_en (1'b0),
         .gclk    (mid_clk)
@@ -155,6 +157,7 @@ module t2p_hd_tag_tree #(
 
       t2p_clock_gate u_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .en      (root_en),
         .test_en (1'b0),
         .gclk    (root_clk)

@@ -417,6 +417,7 @@ module t2p_header_decoder
 
     t2p_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .en      (beat_en),
       .test_en (1'b0),
       .gclk    (beat_clk)
