@@ -693,3 +693,122 @@ name code that is gone, and are kept at the end of the table.
      - t2p_dispatcher.sv:726, ``look_re_q`` stuck at 1
      - Gone. The register went with the index table's bank registers (run
        i04), so this mutant no longer exists.
+
+7. Review of the Power and Area Changes
+=======================================
+
+The plan of release 2.1 (specification, section 15) was reviewed before its
+design work by reviewers who had no part in it. Rows PR-01 to PR-05 come from
+the review of the plan's power, area and spare-cell parts. The clock-gating
+change of the RTL was then written up bank by bank, and that write-up was
+reviewed by one more reviewer, given the specification and the write-up, who
+worked both fixed latencies, the merge's seven unit-test phases, each reset
+alone in mid-traffic and the shift mode through it. Rows RV-2.1-01 to
+RV-2.1-06 keep those findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - PR-01
+     - A spare scan flip-flop with its clock tied low and dont_touch stops
+       the scan stitch, leaves 140 flops off the chains with their scan
+       enables off ``scan_en``, leaves 140 register pins unclocked for the
+       constrained check and stops the tree builder.
+     - critical
+     - Each group's flip-flop is clocked through its own clock gate (enable
+       tied low, test enable on ``scan_en``), is on a chain 0 to 14 and
+       never a chain's end, and is not dont_touch.
+     - Floorplan check with spares, scan shift simulation through every
+       chain, sign-off constrained and electrical checks.
+   * - PR-02
+     - A coarse decoder gate closed on "no precinct" freezes the record
+       store while it still sends up to 48 records, so the merge repeats a
+       record and the frame hangs, and an equivalence check against the
+       same RTL passes.
+     - critical
+     - No coarse gate was built. The breakdown of release 2.0 (run b01)
+       shows each decoder holding a precinct in about 93 % of cycles, so a
+       coarse gate would save at most 1.1 mW for all four, and the marker
+       reader's coarse gate at most 0.9 mW once its banks have fine gates.
+       Every fine gate's enable is exactly its bank's load enable.
+     - Run b01; the equivalence proof of the gated RTL against release
+       2.0's RTL with registers paired by name.
+   * - PR-03
+     - Leaf clusters filled to the fanout limit of 8 leave no room for a
+       metal-only ECO that joins a spare flop's clock to a leaf.
+     - major
+     - Each group's own clock gate is a sink of the tree from the start, so
+       an ECO changes only its enable.
+     - Electrical check of the release.
+   * - PR-04
+     - Spares legalized while the placement regions stand are pushed out
+       of them, so about half the groups leave the decoders.
+     - major
+     - A spare in a region joins the region's group before each
+       legalization, and the region's fill bound allows for it.
+     - Floorplan check counting groups per region; the integration notes'
+       list of groups.
+   * - PR-05
+     - The spare area left out most tie cells: 25 input pins a group need
+       four ties.
+     - minor
+     - The sum was redone with the ties and the group's gate, about 210 um2
+       a group and 0.030 mm2 in all.
+     - Placed utilization of the release with spares.
+   * - RV-2.1-01
+     - ``u_axi_read.ar_len_q`` drives ``m_axi_arlen`` and was counted among
+       the gated bits. With the gate open in a core reset, it would load a
+       new length while ARVALID is high and ARREADY low, which breaks the
+       AXI rule that a presented request holds.
+     - major
+     - Port registers stay off the gates. A bank whose asynchronous reset is
+       not the reset that opens its gate keeps its load condition or gets no
+       gate.
+     - Locked testbench on RTL and gates; the equivalence proof.
+   * - RV-2.1-02
+     - The 15 gates that synthesis puts into ``u_axi_read`` and the spare
+       groups' gates do not pass through the wrapper, so a structural check
+       of every gate's reset term fails on them. A bank that keeps its load
+       condition behind a hand gate could also get a second gate from
+       synthesis.
+     - minor
+     - Structural checks cover the wrapper's instances and list the others
+       by name. Synthesis puts no gate behind a hand gate.
+     - Synthesis log; the equivalence proof.
+   * - RV-2.1-03
+     - The reset term costs one two-input cell per gate (about 0.010 mm2)
+       and each new gate 30.8 um2, which the area sum left out.
+     - minor
+     - Kept for the reset rule, inside the clock-gate wrapper. The net cell
+       area of the first synthesis is compared with release 2.0's.
+     - Synthesis cell table; placed utilization.
+   * - RV-2.1-04
+     - The enable margins left out the reset term's cell and the tree below
+       a gate of more than eight bits. A bank whose enable is its critical
+       input at 0.45 ns of slack would miss by about 0.1 ns.
+     - minor
+     - A bank is gated only where its enable path keeps about 1 ns of slack
+       in release 2.0, or where its enable comes from registers through a
+       few cells. The merge's chunk counters stay on free clocks.
+     - Placement and sign-off timing of the release.
+   * - RV-2.1-05
+     - The index table's bank address registers share enables across banks
+       in the plan, so an idle bank would load a new address and differ
+       from release 2.0 in a register that equivalence pairs by name.
+     - minor
+     - One gate per bank, on that bank's own enable.
+     - The equivalence proof.
+   * - RV-2.1-06
+     - The record masks of each decoder load once per record (duty about
+       0.14), not once per precinct, and the spares' gates toggle on the
+       clock, so the estimate was about 0.5 mW high.
+     - minor
+     - Estimate corrected. The queue's free map, loaded every cycle with an
+       unchanged value, also gets an exact enable and a gate.
+     - Power of the release on the workload.
