@@ -93,9 +93,26 @@ module t2p_fe_byte_fetch #(
   assign load_byte = (count_q != '0) & (~out_valid_q | byte_take) & ~seek;
   assign beat_out  = load_byte & (byte_sel_q == 3'd7);
 
-  always_ff @(posedge clk) begin
-    if (beat_in) begin
-      beat_q[write_ptr_q] <= rd_data;
+  // The entries have no reset, so each keeps its load under the gate, which
+  // stays open while rst_n is asserted.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_beat
+    logic beat_q_load;
+    logic beat_q_clk;
+
+    assign beat_q_load = beat_in & (write_ptr_q == PTR_BITS'(i));
+
+    t2p_clock_gate u_beat_q_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (beat_q_load),
+      .test_en (1'b0),
+      .gclk    (beat_q_clk)
+    );
+
+    always_ff @(posedge beat_q_clk) begin
+      if (beat_q_load) begin
+        beat_q[i] <= rd_data;
+      end
     end
   end
 
@@ -114,10 +131,8 @@ module t2p_fe_byte_fetch #(
       fetch_beat_q <= '0;
       req_valid_q  <= 1'b0;
       req_stale_q  <= 1'b0;
-      req_beat_q   <= '0;
       req_beats_q  <= '0;
       out_valid_q  <= 1'b0;
-      out_byte_q   <= '0;
     end else begin
       // request register
       if (req_fire) begin
@@ -125,7 +140,6 @@ module t2p_fe_byte_fetch #(
       end else if (issue) begin
         req_valid_q  <= 1'b1;
         req_stale_q  <= 1'b0;
-        req_beat_q   <= fetch_beat_q;
         req_beats_q  <= want;
         fetch_beat_q <= fetch_beat_q + 29'(want);
       end
@@ -160,12 +174,56 @@ module t2p_fe_byte_fetch #(
                     - 8'(beat_drop);
         if (load_byte) begin
           out_valid_q <= 1'b1;
-          out_byte_q  <= head_beat[8*byte_sel_q +: 8];
           byte_sel_q  <= byte_sel_q + 3'd1;
         end else if (byte_take) begin
           out_valid_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // ===========================================================================
+  // Gated banks
+  // ===========================================================================
+  logic        req_beat_q_load;
+  logic        req_beat_q_clk;
+  logic        out_byte_q_load;
+  logic [7:0]  out_byte_q_next;
+  logic        out_byte_q_clk;
+
+  assign req_beat_q_load = ~req_fire & issue;
+  assign out_byte_q_load = ~seek & load_byte;
+  assign out_byte_q_next = head_beat[8*byte_sel_q +: 8];
+
+  t2p_clock_gate u_req_beat_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (req_beat_q_load),
+    .test_en (1'b0),
+    .gclk    (req_beat_q_clk)
+  );
+
+  always_ff @(posedge req_beat_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_beat_q <= '0;
+    end else begin
+      req_beat_q <= fetch_beat_q;
+    end
+  end
+
+  t2p_clock_gate u_out_byte_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (out_byte_q_load),
+    .test_en (1'b0),
+    .gclk    (out_byte_q_clk)
+  );
+
+  always_ff @(posedge out_byte_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_byte_q <= '0;
+    end else begin
+      out_byte_q <= out_byte_q_next;
     end
   end
 
