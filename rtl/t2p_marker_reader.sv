@@ -541,62 +541,35 @@ module t2p_marker_reader
       phase_q      <= PH_MAIN;
       kind_q       <= K_SKIP;
       pos_q        <= '0;
-      mark_pos_q   <= '0;
-      mark_next_q  <= '0;
-      mark_body_q  <= '0;
-      seg_len_q    <= '0;
-      seg_idx_q    <= '0;
-      shift_q      <= '0;
-      base_q       <= '0;
       parity_q     <= 1'b0;
       siz_seen_q   <= 1'b0;
       cod_seen_q   <= 1'b0;
       qcd_seen_q   <= 1'b0;
       poc_seen_q   <= 1'b0;
       tlm_seen_q   <= 1'b0;
-      width_q      <= '0;
-      height_q     <= '0;
       layers_q     <= '0;
       levels_q     <= '0;
       sop_q        <= 1'b0;
       eph_q        <= 1'b0;
       guard_q      <= '0;
       qstyle_q     <= '0;
-      qcd_body_q   <= '0;
-      exponent_q   <= '0;
-      poc_re1_q    <= '0;
-      poc_rs2_q    <= '0;
-      poc_re2_q    <= '0;
-      poc_lye1_q   <= '0;
-      poc_lye2_q   <= '0;
       tlm_st_q     <= '0;
       tlm_sp_q     <= 1'b0;
       tlm_byte_q   <= '0;
       tlm_count_q  <= '0;
-      tlm_len_q    <= '0;
-      psot_q       <= '0;
-      tp_end_q     <= '0;
-      resume_pos_q <= '0;
-      tp_count_q   <= '0;
       plt_seen_q   <= 1'b0;
-      plt_acc_q    <= '0;
       plt_groups_q <= '0;
       len_valid_q  <= 1'b0;
-      len_q        <= '0;
       limit_on_q   <= 1'b0;
-      limit_pos_q  <= '0;
       cnt_nx_q     <= '0;
       cnt_ny_q     <= '0;
       cnt_left_q   <= '0;
       cnt_res_q    <= '0;
-      cnt_sum_q    <= '0;
-      cnt_prod_q   <= '0;
       cnt_layers_q <= '0;
     end else begin
       len_valid_q <= 1'b0;
       if (byte_take) begin
-        pos_q   <= pos_q + 32'd1;
-        shift_q <= {shift_q[15:0], byte_data};
+        pos_q <= pos_q + 32'd1;
       end
       if (seek) begin
         pos_q <= seek_pos;
@@ -611,7 +584,6 @@ module t2p_marker_reader
             if (start_valid && start_ready) begin
               state_q     <= S_SOC0;
               phase_q     <= PH_MAIN;
-              base_q      <= start_addr;
               parity_q    <= next_parity_q;
               siz_seen_q  <= 1'b0;
               cod_seen_q  <= 1'b0;
@@ -621,10 +593,7 @@ module t2p_marker_reader
               levels_q    <= '0;
               tlm_seen_q  <= 1'b0;
               tlm_count_q <= '0;
-              exponent_q  <= '0;
-              tp_count_q  <= '0;
               limit_on_q  <= 1'b0;
-              plt_acc_q   <= '0;
               plt_groups_q <= '0;
             end
           end
@@ -644,10 +613,7 @@ module t2p_marker_reader
           // -------------------------------------------------------------------
           S_MARK0: begin
             if (have_byte) begin
-              state_q     <= S_MARK1;
-              mark_pos_q  <= pos_q;
-              mark_next_q <= pos_q + 32'd11;
-              mark_body_q <= pos_q + 32'd12;
+              state_q <= S_MARK1;
             end
           end
 
@@ -666,9 +632,6 @@ module t2p_marker_reader
               endcase
               if ((byte_data == M_SOT) && (phase_q == PH_MAIN)) begin
                 state_q <= S_MAIN_CHECK;
-              end
-              if (byte_data == M_SOT) begin
-                limit_pos_q <= mark_next_q;
               end
               if (byte_data == M_SOD) begin
                 state_q <= (phase_q == PH_TILE1) ? S_SOD1 : S_SOD2;
@@ -692,17 +655,12 @@ module t2p_marker_reader
 
           S_LEN1: begin
             if (have_byte) begin
-              seg_len_q  <= half;
-              seg_idx_q  <= '0;
               tlm_byte_q <= '0;
               state_q    <= (half == 16'd2) ? S_MARK0 : S_BODY;
               case (kind_q)
                 K_SIZ: siz_seen_q <= 1'b1;
                 K_COD: cod_seen_q <= 1'b1;
-                K_QCD: begin
-                  qcd_seen_q <= 1'b1;
-                  qcd_body_q <= half - 16'd2;
-                end
+                K_QCD: qcd_seen_q <= 1'b1;
                 K_POC: poc_seen_q <= 1'b1;
                 K_TLM: tlm_seen_q <= 1'b1;
                 K_PLT: plt_seen_q <= 1'b1;
@@ -714,19 +672,10 @@ module t2p_marker_reader
           // -------------------------------------------------------------------
           S_BODY: begin
             if (have_byte) begin
-              seg_idx_q <= seg_idx_q + 16'd1;
               if (body_last) begin
                 state_q <= S_MARK0;
               end
               case (kind_q)
-                K_SIZ: begin
-                  if (seg_idx_q == 16'd5) begin
-                    width_q <= word[15:0];
-                  end
-                  if (seg_idx_q == 16'd9) begin
-                    height_q <= word[15:0];
-                  end
-                end
                 K_COD: begin
                   if (seg_idx_q == 16'd0) begin
                     sop_q <= byte_data[1];
@@ -744,26 +693,6 @@ module t2p_marker_reader
                     guard_q  <= byte_data[7:5];
                     qstyle_q <= byte_data[1:0];
                   end
-                  if (qcd_write) begin
-                    exponent_q[qcd_index] <= byte_data[7:3];
-                  end
-                end
-                K_POC: begin
-                  if (seg_idx_q == 16'd3) begin
-                    poc_lye1_q <= half;
-                  end
-                  if (seg_idx_q == 16'd4) begin
-                    poc_re1_q <= byte_data;
-                  end
-                  if (seg_idx_q == 16'd7) begin
-                    poc_rs2_q <= byte_data;
-                  end
-                  if (seg_idx_q == 16'd10) begin
-                    poc_lye2_q <= half;
-                  end
-                  if (seg_idx_q == 16'd11) begin
-                    poc_re2_q <= byte_data;
-                  end
                 end
                 K_TLM: begin
                   if (seg_idx_q == 16'd1) begin
@@ -773,34 +702,24 @@ module t2p_marker_reader
                     if ({1'b0, tlm_byte_q} == tlm_entry_last) begin
                       tlm_byte_q <= '0;
                       tlm_count_q <= tlm_count_q + 4'd1;
-                      tlm_len_q[tlm_count_q[2:0]] <= tlm_sp_q ? word : {16'd0, half};
                     end else begin
                       tlm_byte_q <= tlm_byte_q + 3'd1;
                     end
                   end
                 end
                 K_SOT: begin
-                  if (seg_idx_q == 16'd5) begin
-                    psot_q   <= word;
-                    tp_end_q <= mark_pos_q + word;
-                  end
                   if (body_last) begin
-                    phase_q      <= PH_TILE1;
-                    plt_seen_q   <= 1'b0;
-                    resume_pos_q <= mark_body_q;
-                    limit_on_q   <= 1'b1;
-                    limit_pos_q  <= tp_end_next_q;
+                    phase_q    <= PH_TILE1;
+                    plt_seen_q <= 1'b0;
+                    limit_on_q <= 1'b1;
                   end
                 end
                 K_PLT: begin
                   if ((phase_q == PH_TILE2) && (seg_idx_q != 16'd0)) begin
                     if (byte_data[7]) begin
-                      plt_acc_q    <= {plt_acc_q[13:0], byte_data[6:0]};
                       plt_groups_q <= plt_groups_q + 2'd1;
                     end else begin
                       len_valid_q  <= 1'b1;
-                      len_q        <= {plt_acc_q, byte_data[6:0]};
-                      plt_acc_q    <= '0;
                       plt_groups_q <= '0;
                     end
                   end
@@ -817,10 +736,8 @@ module t2p_marker_reader
           end
 
           S_SOD2: begin
-            state_q     <= S_MARK0;
-            phase_q     <= PH_NEXT;
-            tp_count_q  <= tp_count_q + 8'd1;
-            limit_pos_q <= tp_end_next_q;
+            state_q <= S_MARK0;
+            phase_q <= PH_NEXT;
           end
 
           S_EOC_CHECK: begin
@@ -836,13 +753,10 @@ module t2p_marker_reader
             cnt_ny_q     <= 5'((height_q + 16'd255) >> 8);
             cnt_left_q   <= 5'((width_q + 16'd255) >> 8);
             cnt_res_q    <= levels_q;
-            cnt_sum_q    <= '0;
-            cnt_prod_q   <= '0;
             cnt_layers_q <= layers_q;
           end
 
           S_COUNT_RES: begin
-            cnt_sum_q <= cnt_sum_q + {5'd0, cnt_ny_q};
             if (cnt_left_q == 5'd1) begin
               if (cnt_res_q == 3'd0) begin
                 state_q <= S_COUNT_MUL;
@@ -860,7 +774,6 @@ module t2p_marker_reader
           end
 
           S_COUNT_MUL: begin
-            cnt_prod_q   <= cnt_prod_q + {6'd0, cnt_sum_q} + {5'd0, cnt_sum_q, 1'b0};
             cnt_layers_q <= cnt_layers_q - 6'd1;
             if (cnt_layers_q == 6'd1) begin
               state_q <= S_COUNT_CHECK;
@@ -890,38 +803,678 @@ module t2p_marker_reader
   end
 
   // ===========================================================================
+  // Gated parser banks
+  // ===========================================================================
+  // Each bank loads exactly where the parser block above would have loaded
+  // it, behind a gate of its own.
+  logic frame_take;
+  logic mark_byte;
+  logic mark_type_byte;
+  logic len_byte;
+  logic body_byte;
+  logic plt_byte;
+  logic tlm_entry_end;
+
+  assign frame_take     = ~fail & (state_q == S_IDLE) & start_valid & start_ready;
+  assign mark_byte      = ~fail & (state_q == S_MARK0) & have_byte;
+  assign mark_type_byte = ~fail & (state_q == S_MARK1) & have_byte;
+  assign len_byte       = ~fail & (state_q == S_LEN1) & have_byte;
+  assign body_byte      = ~fail & (state_q == S_BODY) & have_byte;
+  assign plt_byte       = body_byte & (kind_q == K_PLT) & (phase_q == PH_TILE2) & (seg_idx_q != 16'd0);
+  assign tlm_entry_end  = body_byte & (kind_q == K_TLM) & (seg_idx_q > 16'd1) & ({1'b0, tlm_byte_q} == tlm_entry_last);
+
+  // byte history
+  logic        shift_q_load;
+  logic [23:0] shift_q_next;
+  logic        shift_q_clk;
+
+  assign shift_q_load = byte_take;
+  assign shift_q_next = {shift_q[15:0], byte_data};
+
+  t2p_clock_gate u_shift_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (shift_q_load),
+    .test_en (1'b0),
+    .gclk    (shift_q_clk)
+  );
+
+  always_ff @(posedge shift_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_q <= '0;
+    end else begin
+      shift_q <= shift_q_next;
+    end
+  end
+
+  // frame base
+  logic        base_q_load;
+  logic [31:0] base_q_next;
+  logic        base_q_clk;
+
+  assign base_q_load = frame_take;
+  assign base_q_next = start_addr;
+
+  t2p_clock_gate u_base_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (base_q_load),
+    .test_en (1'b0),
+    .gclk    (base_q_clk)
+  );
+
+  always_ff @(posedge base_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= base_q_next;
+    end
+  end
+
+  // marker position and sums
+  logic        mark_pos_q_load;
+  logic [31:0] mark_pos_q_next;
+  logic        mark_pos_q_clk;
+
+  assign mark_pos_q_load = mark_byte;
+  assign mark_pos_q_next = pos_q;
+
+  t2p_clock_gate u_mark_pos_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (mark_pos_q_load),
+    .test_en (1'b0),
+    .gclk    (mark_pos_q_clk)
+  );
+
+  always_ff @(posedge mark_pos_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_pos_q <= '0;
+    end else begin
+      mark_pos_q <= mark_pos_q_next;
+    end
+  end
+
+  logic        mark_next_q_load;
+  logic [31:0] mark_next_q_next;
+  logic        mark_next_q_clk;
+
+  assign mark_next_q_load = mark_byte;
+  assign mark_next_q_next = pos_q + 32'd11;
+
+  t2p_clock_gate u_mark_next_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (mark_next_q_load),
+    .test_en (1'b0),
+    .gclk    (mark_next_q_clk)
+  );
+
+  always_ff @(posedge mark_next_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_next_q <= '0;
+    end else begin
+      mark_next_q <= mark_next_q_next;
+    end
+  end
+
+  logic        mark_body_q_load;
+  logic [31:0] mark_body_q_next;
+  logic        mark_body_q_clk;
+
+  assign mark_body_q_load = mark_byte;
+  assign mark_body_q_next = pos_q + 32'd12;
+
+  t2p_clock_gate u_mark_body_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (mark_body_q_load),
+    .test_en (1'b0),
+    .gclk    (mark_body_q_clk)
+  );
+
+  always_ff @(posedge mark_body_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_body_q <= '0;
+    end else begin
+      mark_body_q <= mark_body_q_next;
+    end
+  end
+
+  // segment length and index
+  logic        seg_len_q_load;
+  logic [15:0] seg_len_q_next;
+  logic        seg_len_q_clk;
+
+  assign seg_len_q_load = len_byte;
+  assign seg_len_q_next = half;
+
+  t2p_clock_gate u_seg_len_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (seg_len_q_load),
+    .test_en (1'b0),
+    .gclk    (seg_len_q_clk)
+  );
+
+  always_ff @(posedge seg_len_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_len_q <= '0;
+    end else begin
+      seg_len_q <= seg_len_q_next;
+    end
+  end
+
+  logic        seg_idx_q_load;
+  logic [15:0] seg_idx_q_next;
+  logic        seg_idx_q_clk;
+
+  assign seg_idx_q_load = len_byte | body_byte;
+  assign seg_idx_q_next = (state_q == S_LEN1) ? 16'd0 : seg_idx_q + 16'd1;
+
+  t2p_clock_gate u_seg_idx_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (seg_idx_q_load),
+    .test_en (1'b0),
+    .gclk    (seg_idx_q_clk)
+  );
+
+  always_ff @(posedge seg_idx_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_idx_q <= '0;
+    end else begin
+      seg_idx_q <= seg_idx_q_next;
+    end
+  end
+
+  logic        qcd_body_q_load;
+  logic [15:0] qcd_body_q_next;
+  logic        qcd_body_q_clk;
+
+  assign qcd_body_q_load = len_byte & (kind_q == K_QCD);
+  assign qcd_body_q_next = half - 16'd2;
+
+  t2p_clock_gate u_qcd_body_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (qcd_body_q_load),
+    .test_en (1'b0),
+    .gclk    (qcd_body_q_clk)
+  );
+
+  always_ff @(posedge qcd_body_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qcd_body_q <= '0;
+    end else begin
+      qcd_body_q <= qcd_body_q_next;
+    end
+  end
+
+  // image size
+  logic        width_q_load;
+  logic [15:0] width_q_next;
+  logic        width_q_clk;
+
+  assign width_q_load = body_byte & (kind_q == K_SIZ) & (seg_idx_q == 16'd5);
+  assign width_q_next = word[15:0];
+
+  t2p_clock_gate u_width_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (width_q_load),
+    .test_en (1'b0),
+    .gclk    (width_q_clk)
+  );
+
+  always_ff @(posedge width_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_q <= '0;
+    end else begin
+      width_q <= width_q_next;
+    end
+  end
+
+  logic        height_q_load;
+  logic [15:0] height_q_next;
+  logic        height_q_clk;
+
+  assign height_q_load = body_byte & (kind_q == K_SIZ) & (seg_idx_q == 16'd9);
+  assign height_q_next = word[15:0];
+
+  t2p_clock_gate u_height_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (height_q_load),
+    .test_en (1'b0),
+    .gclk    (height_q_clk)
+  );
+
+  always_ff @(posedge height_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      height_q <= '0;
+    end else begin
+      height_q <= height_q_next;
+    end
+  end
+
+  // progression order change
+  logic        poc_lye1_q_load;
+  logic [15:0] poc_lye1_q_next;
+  logic        poc_lye1_q_clk;
+
+  assign poc_lye1_q_load = body_byte & (kind_q == K_POC) & (seg_idx_q == 16'd3);
+  assign poc_lye1_q_next = half;
+
+  t2p_clock_gate u_poc_lye1_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (poc_lye1_q_load),
+    .test_en (1'b0),
+    .gclk    (poc_lye1_q_clk)
+  );
+
+  always_ff @(posedge poc_lye1_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poc_lye1_q <= '0;
+    end else begin
+      poc_lye1_q <= poc_lye1_q_next;
+    end
+  end
+
+  logic        poc_re1_q_load;
+  logic [7:0]  poc_re1_q_next;
+  logic        poc_re1_q_clk;
+
+  assign poc_re1_q_load = body_byte & (kind_q == K_POC) & (seg_idx_q == 16'd4);
+  assign poc_re1_q_next = byte_data;
+
+  t2p_clock_gate u_poc_re1_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (poc_re1_q_load),
+    .test_en (1'b0),
+    .gclk    (poc_re1_q_clk)
+  );
+
+  always_ff @(posedge poc_re1_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poc_re1_q <= '0;
+    end else begin
+      poc_re1_q <= poc_re1_q_next;
+    end
+  end
+
+  logic        poc_rs2_q_load;
+  logic [7:0]  poc_rs2_q_next;
+  logic        poc_rs2_q_clk;
+
+  assign poc_rs2_q_load = body_byte & (kind_q == K_POC) & (seg_idx_q == 16'd7);
+  assign poc_rs2_q_next = byte_data;
+
+  t2p_clock_gate u_poc_rs2_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (poc_rs2_q_load),
+    .test_en (1'b0),
+    .gclk    (poc_rs2_q_clk)
+  );
+
+  always_ff @(posedge poc_rs2_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poc_rs2_q <= '0;
+    end else begin
+      poc_rs2_q <= poc_rs2_q_next;
+    end
+  end
+
+  logic        poc_lye2_q_load;
+  logic [15:0] poc_lye2_q_next;
+  logic        poc_lye2_q_clk;
+
+  assign poc_lye2_q_load = body_byte & (kind_q == K_POC) & (seg_idx_q == 16'd10);
+  assign poc_lye2_q_next = half;
+
+  t2p_clock_gate u_poc_lye2_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (poc_lye2_q_load),
+    .test_en (1'b0),
+    .gclk    (poc_lye2_q_clk)
+  );
+
+  always_ff @(posedge poc_lye2_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poc_lye2_q <= '0;
+    end else begin
+      poc_lye2_q <= poc_lye2_q_next;
+    end
+  end
+
+  logic        poc_re2_q_load;
+  logic [7:0]  poc_re2_q_next;
+  logic        poc_re2_q_clk;
+
+  assign poc_re2_q_load = body_byte & (kind_q == K_POC) & (seg_idx_q == 16'd11);
+  assign poc_re2_q_next = byte_data;
+
+  t2p_clock_gate u_poc_re2_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (poc_re2_q_load),
+    .test_en (1'b0),
+    .gclk    (poc_re2_q_clk)
+  );
+
+  always_ff @(posedge poc_re2_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poc_re2_q <= '0;
+    end else begin
+      poc_re2_q <= poc_re2_q_next;
+    end
+  end
+
+  // tile-part
+  logic        psot_q_load;
+  logic [31:0] psot_q_next;
+  logic        psot_q_clk;
+
+  assign psot_q_load = body_byte & (kind_q == K_SOT) & (seg_idx_q == 16'd5);
+  assign psot_q_next = word;
+
+  t2p_clock_gate u_psot_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (psot_q_load),
+    .test_en (1'b0),
+    .gclk    (psot_q_clk)
+  );
+
+  always_ff @(posedge psot_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      psot_q <= '0;
+    end else begin
+      psot_q <= psot_q_next;
+    end
+  end
+
+  logic        tp_end_q_load;
+  logic [31:0] tp_end_q_next;
+  logic        tp_end_q_clk;
+
+  assign tp_end_q_load = body_byte & (kind_q == K_SOT) & (seg_idx_q == 16'd5);
+  assign tp_end_q_next = mark_pos_q + word;
+
+  t2p_clock_gate u_tp_end_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (tp_end_q_load),
+    .test_en (1'b0),
+    .gclk    (tp_end_q_clk)
+  );
+
+  always_ff @(posedge tp_end_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tp_end_q <= '0;
+    end else begin
+      tp_end_q <= tp_end_q_next;
+    end
+  end
+
+  logic        resume_pos_q_load;
+  logic [31:0] resume_pos_q_next;
+  logic        resume_pos_q_clk;
+
+  assign resume_pos_q_load = body_byte & (kind_q == K_SOT) & body_last;
+  assign resume_pos_q_next = mark_body_q;
+
+  t2p_clock_gate u_resume_pos_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (resume_pos_q_load),
+    .test_en (1'b0),
+    .gclk    (resume_pos_q_clk)
+  );
+
+  always_ff @(posedge resume_pos_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_pos_q <= '0;
+    end else begin
+      resume_pos_q <= resume_pos_q_next;
+    end
+  end
+
+  logic        tp_count_q_load;
+  logic [7:0]  tp_count_q_next;
+  logic        tp_count_q_clk;
+
+  assign tp_count_q_load = frame_take | (~fail & (state_q == S_SOD2));
+  assign tp_count_q_next = (state_q == S_IDLE) ? 8'd0 : tp_count_q + 8'd1;
+
+  t2p_clock_gate u_tp_count_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (tp_count_q_load),
+    .test_en (1'b0),
+    .gclk    (tp_count_q_clk)
+  );
+
+  always_ff @(posedge tp_count_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tp_count_q <= '0;
+    end else begin
+      tp_count_q <= tp_count_q_next;
+    end
+  end
+
+  // fetch limit
+  logic        limit_pos_q_load;
+  logic [31:0] limit_pos_q_next;
+  logic        limit_pos_q_clk;
+
+  assign limit_pos_q_load = (mark_type_byte & (byte_data == M_SOT)) | (body_byte & (kind_q == K_SOT) & body_last) | (~fail & (state_q == S_SOD2));
+  assign limit_pos_q_next = (state_q == S_MARK1) ? mark_next_q : tp_end_next_q;
+
+  t2p_clock_gate u_limit_pos_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (limit_pos_q_load),
+    .test_en (1'b0),
+    .gclk    (limit_pos_q_clk)
+  );
+
+  always_ff @(posedge limit_pos_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_pos_q <= '0;
+    end else begin
+      limit_pos_q <= limit_pos_q_next;
+    end
+  end
+
+  // packet lengths
+  logic        plt_acc_q_load;
+  logic [20:0] plt_acc_q_next;
+  logic        plt_acc_q_clk;
+
+  assign plt_acc_q_load = frame_take | plt_byte;
+  assign plt_acc_q_next = ((state_q == S_BODY) & byte_data[7]) ? {plt_acc_q[13:0], byte_data[6:0]} : 21'd0;
+
+  t2p_clock_gate u_plt_acc_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (plt_acc_q_load),
+    .test_en (1'b0),
+    .gclk    (plt_acc_q_clk)
+  );
+
+  always_ff @(posedge plt_acc_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plt_acc_q <= '0;
+    end else begin
+      plt_acc_q <= plt_acc_q_next;
+    end
+  end
+
+  logic        len_q_load;
+  logic [27:0] len_q_next;
+  logic        len_q_clk;
+
+  assign len_q_load = plt_byte & ~byte_data[7];
+  assign len_q_next = {plt_acc_q, byte_data[6:0]};
+
+  t2p_clock_gate u_len_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (len_q_load),
+    .test_en (1'b0),
+    .gclk    (len_q_clk)
+  );
+
+  always_ff @(posedge len_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len_q <= '0;
+    end else begin
+      len_q <= len_q_next;
+    end
+  end
+
+  // packet count check
+  logic        cnt_sum_q_load;
+  logic [9:0]  cnt_sum_q_next;
+  logic        cnt_sum_q_clk;
+
+  assign cnt_sum_q_load = ~fail & ((state_q == S_COUNT_INIT) | (state_q == S_COUNT_RES));
+  assign cnt_sum_q_next = (state_q == S_COUNT_INIT) ? 10'd0 : cnt_sum_q + {5'd0, cnt_ny_q};
+
+  t2p_clock_gate u_cnt_sum_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cnt_sum_q_load),
+    .test_en (1'b0),
+    .gclk    (cnt_sum_q_clk)
+  );
+
+  always_ff @(posedge cnt_sum_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_sum_q <= '0;
+    end else begin
+      cnt_sum_q <= cnt_sum_q_next;
+    end
+  end
+
+  logic        cnt_prod_q_load;
+  logic [15:0] cnt_prod_q_next;
+  logic        cnt_prod_q_clk;
+
+  assign cnt_prod_q_load = ~fail & ((state_q == S_COUNT_INIT) | (state_q == S_COUNT_MUL));
+  assign cnt_prod_q_next = (state_q == S_COUNT_INIT) ? 16'd0 : cnt_prod_q + {6'd0, cnt_sum_q} + {5'd0, cnt_sum_q, 1'b0};
+
+  t2p_clock_gate u_cnt_prod_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cnt_prod_q_load),
+    .test_en (1'b0),
+    .gclk    (cnt_prod_q_clk)
+  );
+
+  always_ff @(posedge cnt_prod_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_prod_q <= '0;
+    end else begin
+      cnt_prod_q <= cnt_prod_q_next;
+    end
+  end
+
+  // Quantization exponents and TLM lengths are written at one index, so
+  // every entry has its own gate.
+  for (genvar i = 0; i < NUM_SUBBANDS; i++) begin : g_exponent
+    logic       exponent_q_load;
+    logic [4:0] exponent_q_next;
+    logic       exponent_q_clk;
+
+    assign exponent_q_load = frame_take | (body_byte & (kind_q == K_QCD) & qcd_write & (qcd_index == 5'(i)));
+    assign exponent_q_next = (state_q == S_BODY) ? byte_data[7:3] : 5'd0;
+
+    t2p_clock_gate u_exponent_q_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (exponent_q_load),
+      .test_en (1'b0),
+      .gclk    (exponent_q_clk)
+    );
+
+    always_ff @(posedge exponent_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        exponent_q[i] <= '0;
+      end else begin
+        exponent_q[i] <= exponent_q_next;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < TLM_ENTRIES; i++) begin : g_tlm_len
+    logic        tlm_len_q_load;
+    logic [31:0] tlm_len_q_next;
+    logic        tlm_len_q_clk;
+
+    assign tlm_len_q_load = tlm_entry_end & (tlm_count_q[2:0] == 3'(i));
+    assign tlm_len_q_next = tlm_sp_q ? word : {16'd0, half};
+
+    t2p_clock_gate u_tlm_len_q_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (tlm_len_q_load),
+      .test_en (1'b0),
+      .gclk    (tlm_len_q_clk)
+    );
+
+    always_ff @(posedge tlm_len_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tlm_len_q[i] <= '0;
+      end else begin
+        tlm_len_q[i] <= tlm_len_q_next;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Index write pipeline
   // ===========================================================================
   // Stage one adds the length to the packet position and writes the entry,
   // stage two compares the new position with the tile-part end. Positions of
   // a frame that reaches the dispatcher stay below 2^24, because SOT refuses
   // a later tile-part end, so the entry keeps 24 bits of each.
+  logic        index_run;
+  logic        index_add;
+  logic        pkt_pos_q_load;
+  logic [31:0] pkt_pos_q_next;
+  logic        pkt_pos_q_clk;
+  logic        pkt_count_q_load;
+  logic [10:0] pkt_count_q_next;
+  logic        pkt_count_q_clk;
+  logic        idx_wdata_q_load;
+  logic [63:0] idx_wdata_q_next;
+  logic        idx_wdata_q_clk;
+
+  assign index_run = (state_q != S_IDLE) & (state_q != S_FAIL);
+  assign index_add = len_valid_q & (pkt_count_q != 11'(MAX_PACKETS));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pkt_pos_q   <= '0;
-      pkt_count_q <= '0;
-      idx_we_q    <= 1'b0;
-      idx_wdata_q <= '0;
-      overflow_q  <= 1'b0;
-      past_end_q  <= 1'b0;
+      idx_we_q   <= 1'b0;
+      overflow_q <= 1'b0;
+      past_end_q <= 1'b0;
     end else begin
       idx_we_q <= 1'b0;
-      if ((state_q == S_IDLE) || (state_q == S_FAIL)) begin
-        pkt_count_q <= '0;
-        overflow_q  <= 1'b0;
-        past_end_q  <= 1'b0;
+      if (!index_run) begin
+        overflow_q <= 1'b0;
+        past_end_q <= 1'b0;
       end else begin
-        if (state_q == S_SOD1) begin
-          pkt_pos_q <= pos_q;
-        end
         if (len_valid_q) begin
           if (pkt_count_q == 11'(MAX_PACKETS)) begin
             overflow_q <= 1'b1;
           end else begin
-            idx_we_q    <= 1'b1;
-            idx_wdata_q <= index_entry(base_q, pkt_pos_q[23:0], len_q);
-            pkt_pos_q   <= pkt_pos_q + {4'd0, len_q};
-            pkt_count_q <= pkt_count_q + 11'd1;
+            idx_we_q <= 1'b1;
           end
         end
         if (idx_we_q && (pkt_pos_q > tp_end_q)) begin
@@ -931,10 +1484,69 @@ module t2p_marker_reader
     end
   end
 
+  // packet position
+  assign pkt_pos_q_load = index_run & ((state_q == S_SOD1) | index_add);
+  assign pkt_pos_q_next = index_add ? pkt_pos_q + {4'd0, len_q} : pos_q;
+
+  t2p_clock_gate u_pkt_pos_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (pkt_pos_q_load),
+    .test_en (1'b0),
+    .gclk    (pkt_pos_q_clk)
+  );
+
+  always_ff @(posedge pkt_pos_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_pos_q <= '0;
+    end else begin
+      pkt_pos_q <= pkt_pos_q_next;
+    end
+  end
+
+  // packet count
+  assign pkt_count_q_load = ~index_run | index_add;
+  assign pkt_count_q_next = index_run ? pkt_count_q + 11'd1 : 11'd0;
+
+  t2p_clock_gate u_pkt_count_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (pkt_count_q_load),
+    .test_en (1'b0),
+    .gclk    (pkt_count_q_clk)
+  );
+
+  always_ff @(posedge pkt_count_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_count_q <= '0;
+    end else begin
+      pkt_count_q <= pkt_count_q_next;
+    end
+  end
+
+  // entry
+  assign idx_wdata_q_load = idx_we;
+  assign idx_wdata_q_next = index_entry(base_q, pkt_pos_q[23:0], len_q);
+
+  t2p_clock_gate u_idx_wdata_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (idx_wdata_q_load),
+    .test_en (1'b0),
+    .gclk    (idx_wdata_q_clk)
+  );
+
+  always_ff @(posedge idx_wdata_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idx_wdata_q <= '0;
+    end else begin
+      idx_wdata_q <= idx_wdata_q_next;
+    end
+  end
+
   // The index table registers the write at its banks on the edge that loads
   // idx_wdata_q, so it takes the condition of that load, not idx_we_q.
-  assign idx_we     = (state_q != S_IDLE) & (state_q != S_FAIL) & len_valid_q &
-                      (pkt_count_q != 11'(MAX_PACKETS));
+  assign idx_we     = index_run & index_add;
   assign idx_parity = parity_q;
   assign idx_addr   = pkt_count_q[9:0];
   assign idx_wdata  = idx_wdata_q;
@@ -969,11 +1581,53 @@ module t2p_marker_reader
     info.exponent[0] = exponent_q[0];
   end
 
+  logic        frame_info_q_load;
+  frame_info_t frame_info_q_next;
+  logic        frame_info_q_clk;
+  logic        last_packets_q_load;
+  logic [10:0] last_packets_q_next;
+  logic        last_packets_q_clk;
+
+  assign frame_info_q_load   = (state_q == S_COUNT_CHECK) & ~fail;
+  assign frame_info_q_next   = info;
+  assign last_packets_q_load = (state_q == S_COUNT_CHECK) & ~fail;
+  assign last_packets_q_next = pkt_count_q;
+
+  t2p_clock_gate u_frame_info_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (frame_info_q_load),
+    .test_en (1'b0),
+    .gclk    (frame_info_q_clk)
+  );
+
+  always_ff @(posedge frame_info_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_info_q <= '0;
+    end else begin
+      frame_info_q <= frame_info_q_next;
+    end
+  end
+
+  t2p_clock_gate u_last_packets_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (last_packets_q_load),
+    .test_en (1'b0),
+    .gclk    (last_packets_q_clk)
+  );
+
+  always_ff @(posedge last_packets_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_packets_q <= '0;
+    end else begin
+      last_packets_q <= last_packets_q_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid_q     <= 1'b0;
-      frame_info_q      <= '0;
-      last_packets_q    <= '0;
       next_parity_q     <= 1'b0;
       buf_busy_q        <= '0;
       evt_unsupported_q <= 1'b0;
@@ -985,9 +1639,7 @@ module t2p_marker_reader
       evt_stream_q      <= fail & ~fail_overflow & ~fail_unsupported;
 
       if ((state_q == S_COUNT_CHECK) && !fail) begin
-        frame_valid_q  <= 1'b1;
-        frame_info_q   <= info;
-        last_packets_q <= pkt_count_q;
+        frame_valid_q <= 1'b1;
       end else if (frame_valid_q && frame_ready) begin
         frame_valid_q <= 1'b0;
       end
