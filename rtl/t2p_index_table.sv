@@ -51,21 +51,41 @@ module t2p_index_table (
     if (!rst_n) begin
       bank_en_q      <= '0;
       bank_we_q      <= '0;
-      bank_addr_q    <= '0;
       read_hit_0_q   <= '0;
       read_valid_0_q <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_en_q[b] <= write_hit[b] | read_hit[b];
         bank_we_q[b] <= write_hit[b];
-        if (write_hit[b]) begin
-          bank_addr_q[b] <= idx_waddr[8:0];
-        end else if (read_hit[b]) begin
-          bank_addr_q[b] <= idx_raddr[8:0];
-        end
       end
       read_hit_0_q   <= read_hit;
       read_valid_0_q <= idx_re;
+    end
+  end
+
+  // bank addresses, gated per bank
+  for (genvar b = 0; b < 4; b++) begin : g_addr
+    logic       bank_addr_q_load;
+    logic [8:0] bank_addr_q_next;
+    logic       bank_addr_q_clk;
+
+    assign bank_addr_q_load = write_hit[b] | read_hit[b];
+    assign bank_addr_q_next = write_hit[b] ? idx_waddr[8:0] : idx_raddr[8:0];
+
+    t2p_clock_gate u_bank_addr_q_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (bank_addr_q_load),
+      .test_en (1'b0),
+      .gclk    (bank_addr_q_clk)
+    );
+
+    always_ff @(posedge bank_addr_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_addr_q[b] <= '0;
+      end else begin
+        bank_addr_q[b] <= bank_addr_q_next;
+      end
     end
   end
 
