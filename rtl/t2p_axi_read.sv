@@ -415,8 +415,28 @@ module t2p_axi_read
 
   always_ff @(posedge clk) begin
     if (r_valid_q) begin
-      rd_data_q <= r_data_q;
       rd_last_q <= r_last_q;
+    end
+  end
+
+  // The data word has no reset, so it keeps its load under the gate. The gate
+  // takes the core reset, never fabric_rst_n, as its open term.
+  logic rd_data_q_load;
+  logic rd_data_q_clk;
+
+  assign rd_data_q_load = r_valid_q;
+
+  t2p_clock_gate u_rd_data_q_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (rd_data_q_load),
+    .test_en (1'b0),
+    .gclk    (rd_data_q_clk)
+  );
+
+  always_ff @(posedge rd_data_q_clk) begin
+    if (rd_data_q_load) begin
+      rd_data_q <= r_data_q;
     end
   end
 
