@@ -302,7 +302,6 @@ module t2p_apb_core #(
     if (!rst_n) begin
       enable     <= 1'b0;
       irq_enable <= '0;
-      frame_addr <= '0;
     end else begin
       if (write_ctrl) begin
         enable <= req_wdata[0];
@@ -310,16 +309,52 @@ module t2p_apb_core #(
       if (write_irq_enable) begin
         irq_enable <= req_wdata[5:0];
       end
-      if (write_frame_addr) begin
-        frame_addr <= req_wdata;
-      end
     end
   end
 
-  // The queued frame keeps the address it was started with
-  always_ff @(posedge clk) begin
-    if (write_frame_start) begin
-      start_addr <= frame_addr;
+  logic        frame_addr_load;
+  logic [31:0] frame_addr_next;
+  logic        frame_addr_clk;
+
+  assign frame_addr_load = write_frame_addr;
+  assign frame_addr_next = req_wdata;
+
+  t2p_clock_gate u_frame_addr_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (frame_addr_load),
+    .test_en (1'b0),
+    .gclk    (frame_addr_clk)
+  );
+
+  always_ff @(posedge frame_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_addr <= '0;
+    end else begin
+      frame_addr <= frame_addr_next;
+    end
+  end
+
+  // The queued frame keeps the address it was started with. The register has
+  // no reset, so it keeps its load under the gate.
+  logic        start_addr_load;
+  logic [31:0] start_addr_next;
+  logic        start_addr_clk;
+
+  assign start_addr_load = write_frame_start;
+  assign start_addr_next = frame_addr;
+
+  t2p_clock_gate u_start_addr_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start_addr_load),
+    .test_en (1'b0),
+    .gclk    (start_addr_clk)
+  );
+
+  always_ff @(posedge start_addr_clk) begin
+    if (start_addr_load) begin
+      start_addr <= start_addr_next;
     end
   end
 
@@ -363,17 +398,34 @@ module t2p_apb_core #(
   // ===========================================================================
   // Frame and descriptor counts
   // ===========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        frame_count_load;
+  logic [31:0] frame_count_next;
+  logic        frame_count_clk;
+
+  assign frame_count_load = evt_frame_done;
+  assign frame_count_next = frame_count + 32'd1;
+
+  t2p_clock_gate u_frame_count_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (frame_count_load),
+    .test_en (1'b0),
+    .gclk    (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-      desc_count  <= '0;
     end else begin
-      if (evt_frame_done) begin
-        frame_count <= frame_count + 32'd1;
-      end
-      if (desc_sent_q) begin
-        desc_count <= desc_count + 32'd1;
-      end
+      frame_count <= frame_count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_count <= '0;
+    end else if (desc_sent_q) begin
+      desc_count <= desc_count + 32'd1;
     end
   end
 
@@ -454,30 +506,90 @@ module t2p_apb_core #(
   // ===========================================================================
   // Latency probes
   // ===========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        lat_ia_count_load;
+  logic [23:0] lat_ia_count_next;
+  logic        lat_ia_count_clk;
+  logic        lat_ia_max_load;
+  logic [7:0]  lat_ia_max_next;
+  logic        lat_ia_max_clk;
+  logic        lat_rd_count_load;
+  logic [23:0] lat_rd_count_next;
+  logic        lat_rd_count_clk;
+  logic        lat_rd_max_load;
+  logic [7:0]  lat_rd_max_next;
+  logic        lat_rd_max_clk;
+
+  assign lat_ia_count_load = perf_clear | lat_ia_valid_q;
+  assign lat_ia_count_next = perf_clear ? 24'd0 : lat_ia_count + 24'd1;
+  assign lat_ia_max_load   = perf_clear | (lat_ia_valid_q & ({4'd0, lat_ia_cycles_q} > lat_ia_max));
+  assign lat_ia_max_next   = perf_clear ? 8'd0 : {4'd0, lat_ia_cycles_q};
+
+  assign lat_rd_count_load = perf_clear | lat_rd_valid_q;
+  assign lat_rd_count_next = perf_clear ? 24'd0 : lat_rd_count + 24'd1;
+  assign lat_rd_max_load   = perf_clear | (lat_rd_valid_q & ({4'd0, lat_rd_cycles_q} > lat_rd_max));
+  assign lat_rd_max_next   = perf_clear ? 8'd0 : {4'd0, lat_rd_cycles_q};
+
+  t2p_clock_gate u_lat_ia_count_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (lat_ia_count_load),
+    .test_en (1'b0),
+    .gclk    (lat_ia_count_clk)
+  );
+
+  always_ff @(posedge lat_ia_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lat_ia_max   <= '0;
       lat_ia_count <= '0;
-      lat_rd_max   <= '0;
-      lat_rd_count <= '0;
-    end else if (perf_clear) begin
-      lat_ia_max   <= '0;
-      lat_ia_count <= '0;
-      lat_rd_max   <= '0;
+    end else begin
+      lat_ia_count <= lat_ia_count_next;
+    end
+  end
+
+  t2p_clock_gate u_lat_ia_max_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (lat_ia_max_load),
+    .test_en (1'b0),
+    .gclk    (lat_ia_max_clk)
+  );
+
+  always_ff @(posedge lat_ia_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_ia_max <= '0;
+    end else begin
+      lat_ia_max <= lat_ia_max_next;
+    end
+  end
+
+  t2p_clock_gate u_lat_rd_count_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (lat_rd_count_load),
+    .test_en (1'b0),
+    .gclk    (lat_rd_count_clk)
+  );
+
+  always_ff @(posedge lat_rd_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lat_rd_count <= '0;
     end else begin
-      if (lat_ia_valid_q) begin
-        lat_ia_count <= lat_ia_count + 24'd1;
-        if ({4'd0, lat_ia_cycles_q} > lat_ia_max) begin
-          lat_ia_max <= {4'd0, lat_ia_cycles_q};
-        end
-      end
-      if (lat_rd_valid_q) begin
-        lat_rd_count <= lat_rd_count + 24'd1;
-        if ({4'd0, lat_rd_cycles_q} > lat_rd_max) begin
-          lat_rd_max <= {4'd0, lat_rd_cycles_q};
-        end
-      end
+      lat_rd_count <= lat_rd_count_next;
+    end
+  end
+
+  t2p_clock_gate u_lat_rd_max_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (lat_rd_max_load),
+    .test_en (1'b0),
+    .gclk    (lat_rd_max_clk)
+  );
+
+  always_ff @(posedge lat_rd_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_rd_max <= '0;
+    end else begin
+      lat_rd_max <= lat_rd_max_next;
     end
   end
 
