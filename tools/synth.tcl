@@ -32,7 +32,7 @@ set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* 
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -not_behind_gates
 set_keep_hierarchy -all -across
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
