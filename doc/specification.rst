@@ -771,6 +771,32 @@ synchronizers take an early branch like the SRAMs, and the reset trees take
 four loads per buffer above their leaves, so that the release reaches every
 reset pin within a cycle.
 
+Every register bank of 8 bits or more that loads under an enable stands
+behind a clock gate of its own in its unit, and keeps its register names. The
+gate's enable is exactly the bank's load condition. Each gate is open while
+the core reset is asserted, so a reset clears every bank as on a free clock.
+A bank with an asynchronous reset loads its next value at every edge of its
+gated clock. A bank without a reset keeps its load condition under the gate,
+because the open gate would otherwise load it during reset. In shift mode the
+test enable of every gate is joined to ``scan_en``. Port registers, the
+crossing's held words and toggles, and the synchronizers have no gate. A bank
+whose enable reaches its gate too late at 144 MHz stays on the free clock.
+The following table gives the gated banks of each unit.
+
+=====================  ===============================================  ======  =====  =================================================
+Unit                   Gated banks                                      Bits    Gates  On the free clock
+=====================  ===============================================  ======  =====  =================================================
+t2p_marker_reader      frame result, index entry, packet position and   1,206   56     ``pos_q``, whose enable holds the parse fault,
+                       count, TLM lengths and exponents by entry,                      and state, phase and fields below 8 bits
+                       positions, lengths and header fields
+t2p_fe_byte_fetch      beat buffer by entry (no reset), request beat,   549     10     ``fetch_beat_q``, whose enable holds the distance
+                       output byte                                                     subtract and room compare
+t2p_index_table        bank address, one gate per bank                  36      4      bank enables and capture registers
+t2p_axi_read           routed read data (no reset)                      64      1      AR and R port registers, burst counts
+t2p_apb_core           frame address, start address (no reset), frame   160     7      descriptor count, span counters, held response
+                       count, latency counts and maxima                                word, toggles and synchronizers
+=====================  ===============================================  ======  =====  =================================================
+
 10. Power Grid
 ==============
 
