@@ -250,7 +250,10 @@ module t2p_queue
   logic [9:0]                 pool_in [2];
   logic                       prefer_high;
 
+  // written a word at a time on the words' own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [MAP_WORDS*16-1:0]    free_map;
+  /* verilator lint_on MULTIDRIVEN */
   logic [MAP_WORDS-1:0]       nonzero_low;
   logic [MAP_WORDS-1:0]       nonzero_high;
   logic [5:0]                 scan_word [2];
@@ -367,16 +370,54 @@ module t2p_queue
     end
   end
 
+  // free map, one gated word each
+  localparam logic [MAP_WORDS*16-1:0] MAP_RESET = {{(MAP_WORDS*16-GROUPS){1'b0}}, {GROUPS{1'b1}}};
+
+  logic [MAP_WORDS*16-1:0] free_map_next;
+  logic [1:0]              take_room;
+
+  assign free_map_next = (free_map & ~map_clear) | map_set;
+  assign take_room[0]  = scan_valid[0] & (pool_count < 3'(POOL_DEPTH));
+  assign take_room[1]  = scan_valid[1] & (pool_count < 3'(POOL_DEPTH - 1));
+
+  // A word opens on a free from the drain or a take from it. The take is
+  // found from the word's own bits rather than through the scan mux, which
+  // is too deep for a gate enable.
+  for (genvar w = 0; w < MAP_WORDS; w++) begin : g_free_word
+    logic free_map_load;
+    logic free_map_clk;
+    logic word_found;
+
+    assign word_found    = (free_map[w*16 +: 16] & scan_mask) != '0;
+    assign free_map_load = (fq_valid & (fq_group[9:4] == 6'(w))) |
+                           (take_room[0] & word_found & (scan_word[0] == 6'(w))) |
+                           (take_room[1] & word_found & (scan_word[1] == 6'(w)));
+
+    t2p_clock_gate u_free_map_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (free_map_load),
+      .test_en (1'b0),
+      .gclk    (free_map_clk)
+    );
+
+    always_ff @(posedge free_map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_map[w*16 +: 16] <= MAP_RESET[w*16 +: 16];
+      end else begin
+        free_map[w*16 +: 16] <= free_map_next[w*16 +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_map     <= {{(MAP_WORDS*16-GROUPS){1'b0}}, {GROUPS{1'b1}}};
       nonzero_low  <= '0;
       nonzero_high <= '0;
       scan_word    <= '{default: '0};
       scan_valid   <= '0;
       scan_mask    <= LOW_BANKS;
     end else begin
-      free_map <= (free_map & ~map_clear) | map_set;
       for (int w = 0; w < MAP_WORDS; w++) begin
         nonzero_low[w]  <= (free_map[w*16 +: 16] & LOW_BANKS) != '0;
         nonzero_high[w] <= (free_map[w*16 +: 16] & HIGH_BANKS) != '0;
@@ -611,17 +652,36 @@ module t2p_queue
   end
 
   // an append wins over the sweep, which never meets it on one code-block
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic           cb_live_load;
+  logic [CBS-1:0] cb_live_next;
+  logic           cb_live_clk;
+
+  assign cb_live_load = bank_write | sweep_step;
+
+  always_comb begin
+    cb_live_next = cb_live;
+    for (int c = 0; c < CBS; c++) begin
+      if (bank_write & (h_cb == 6'(c))) begin
+        cb_live_next[c] = 1'b1;
+      end else if (sweep_step & (sweep_pair == 5'(c / 2))) begin
+        cb_live_next[c] = 1'b0;
+      end
+    end
+  end
+
+  t2p_clock_gate u_cb_live_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cb_live_load),
+    .test_en (1'b0),
+    .gclk    (cb_live_clk)
+  );
+
+  always_ff @(posedge cb_live_clk or negedge rst_n) begin
     if (!rst_n) begin
       cb_live <= '0;
     end else begin
-      for (int c = 0; c < CBS; c++) begin
-        if (bank_write & (h_cb == 6'(c))) begin
-          cb_live[c] <= 1'b1;
-        end else if (sweep_step & (sweep_pair == 5'(c / 2))) begin
-          cb_live[c] <= 1'b0;
-        end
-      end
+      cb_live <= cb_live_next;
     end
   end
 
@@ -675,12 +735,43 @@ module t2p_queue
   assign sweep_step = sweep_active & (sweep_mask != '0);
   assign sweep_done = sweep_active & (sweep_mask == '0);
 
+  logic        sweep_mask_load;
+  logic [23:0] sweep_mask_next;
+  logic        sweep_mask_clk;
+
+  assign sweep_mask_load = sweep_start | sweep_step;
+
+  always_comb begin
+    sweep_mask_next = sweep_mask;
+    if (sweep_start) begin
+      sweep_mask_next = queued_pairs;
+    end
+    if (sweep_step) begin
+      sweep_mask_next[sweep_pair] = 1'b0;
+    end
+  end
+
+  t2p_clock_gate u_sweep_mask_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (sweep_mask_load),
+    .test_en (1'b0),
+    .gclk    (sweep_mask_clk)
+  );
+
+  always_ff @(posedge sweep_mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_mask <= '0;
+    end else begin
+      sweep_mask <= sweep_mask_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prec_closing <= 1'b0;
       closing_last <= 1'b0;
       sweep_active <= 1'b0;
-      sweep_mask   <= '0;
       sweep_ptr    <= '0;
       sweep_slot   <= '0;
       rel_full     <= '0;
@@ -697,12 +788,10 @@ module t2p_queue
       end
       if (sweep_start) begin
         sweep_active <= 1'b1;
-        sweep_mask   <= queued_pairs;
         sweep_slot   <= rel_wp;
       end
       if (sweep_step) begin
-        sweep_mask[sweep_pair] <= 1'b0;
-        sweep_ptr              <= sweep_pair + 5'd1;
+        sweep_ptr <= sweep_pair + 5'd1;
       end
       if (sweep_done) begin
         sweep_active <= 1'b0;
