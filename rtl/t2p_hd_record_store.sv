@@ -138,11 +138,83 @@ module t2p_hd_record_store
   // ===========================================================================
   // Pick and output stages
   // ===========================================================================
+  logic        packet_load;
+  logic        pick_take;
+  logic        offset_step;
+
+  assign packet_load = load_valid && load_ready;
+  assign pick_take   = pick_advance && !empty_pending_q && pick_found;
+  assign offset_step = out_advance && pick_valid_q && !pick_empty_q;
+
+  // pending slot mask
+  logic        mask_load;
+  logic [47:0] mask_next;
+  logic        mask_clk;
+
+  assign mask_load = packet_load || pick_take;
+
+  always_comb begin
+    mask_next = mask_q;
+    if (packet_load) begin
+      mask_next = load_mask;
+    end
+    if (pick_take) begin
+      mask_next = mask_left;
+    end
+  end
+
+  t2p_clock_gate u_mask_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (mask_load),
+    .test_en (1'b0),
+    .gclk    (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_q <= '0;
+    end else begin
+      mask_q <= mask_next;
+    end
+  end
+
+  // segment offset of the next record
+  logic        next_offset_load;
+  logic [23:0] next_offset_next;
+  logic        next_offset_clk;
+
+  assign next_offset_load = packet_load || offset_step;
+
+  always_comb begin
+    next_offset_next = next_offset_q;
+    if (packet_load) begin
+      next_offset_next = load_base;
+    end
+    if (offset_step) begin
+      next_offset_next = next_offset_q + {8'd0, pick_data[15:0]};
+    end
+  end
+
+  t2p_clock_gate u_next_offset_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (next_offset_load),
+    .test_en (1'b0),
+    .gclk    (next_offset_clk)
+  );
+
+  always_ff @(posedge next_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_offset_q <= '0;
+    end else begin
+      next_offset_q <= next_offset_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mask_q          <= '0;
       empty_pending_q <= 1'b0;
-      next_offset_q   <= '0;
       layer_q         <= '0;
       res0_q          <= 1'b0;
       pick_valid_q    <= 1'b0;
@@ -152,10 +224,8 @@ module t2p_hd_record_store
       rec_valid       <= 1'b0;
     end else begin
       // hand-over of a decoded packet
-      if (load_valid && load_ready) begin
-        mask_q          <= load_mask;
+      if (packet_load) begin
         empty_pending_q <= (load_mask == '0);
-        next_offset_q   <= load_base;
         layer_q         <= load_layer;
         res0_q          <= load_res0;
       end
@@ -173,7 +243,6 @@ module t2p_hd_record_store
           pick_empty_q <= 1'b0;
           pick_last_q  <= (mask_left == '0);
           pick_index_q <= pick_index;
-          mask_q       <= mask_left;
         end else begin
           pick_valid_q <= 1'b0;
         end
@@ -182,9 +251,6 @@ module t2p_hd_record_store
       // record register
       if (out_advance) begin
         rec_valid <= pick_valid_q;
-        if (pick_valid_q && !pick_empty_q) begin
-          next_offset_q <= next_offset_q + {8'd0, pick_data[15:0]};
-        end
       end
     end
   end

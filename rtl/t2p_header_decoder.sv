@@ -309,8 +309,6 @@ module t2p_header_decoder
       pkt_nxt_half_q   <= 1'b0;
       pkt_cur_valid_q  <= 1'b0;
       cur_half_q       <= 1'b0;
-      cur_fetch_q      <= '0;
-      cur_rem_q        <= '0;
       half_used_q      <= '0;
       for (int h = 0; h < 2; h++) begin
         half_inflight_q[h] <= '0;
@@ -356,10 +354,6 @@ module t2p_header_decoder
       if (refill_issue) begin
         req_beats_q <= refill_beats;
       end
-      if (promote || req_accept) begin
-        cur_fetch_q <= fetch_base + {25'd0, fetch_step};
-        cur_rem_q   <= rem_base - {18'd0, fetch_step};
-      end
       req_valid_q <= req_valid_d;
 
       // slot accounting of both halves
@@ -400,6 +394,51 @@ module t2p_header_decoder
                     !refill_want &&
                     ((!half_used_d[0] && (half_inflight_d[0] == 4'd0)) ||
                      (!half_used_d[1] && (half_inflight_d[1] == 4'd0)));
+    end
+  end
+
+  // fetch address and beats left
+  logic        cur_fetch_load;
+  logic [28:0] cur_fetch_next;
+  logic        cur_fetch_clk;
+  logic        cur_rem_load;
+  logic [21:0] cur_rem_next;
+  logic        cur_rem_clk;
+
+  assign cur_fetch_load = promote || req_accept;
+  assign cur_fetch_next = fetch_base + {25'd0, fetch_step};
+  assign cur_rem_load   = promote || req_accept;
+  assign cur_rem_next   = rem_base - {18'd0, fetch_step};
+
+  t2p_clock_gate u_cur_fetch_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cur_fetch_load),
+    .test_en (1'b0),
+    .gclk    (cur_fetch_clk)
+  );
+
+  always_ff @(posedge cur_fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_fetch_q <= '0;
+    end else begin
+      cur_fetch_q <= cur_fetch_next;
+    end
+  end
+
+  t2p_clock_gate u_cur_rem_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cur_rem_load),
+    .test_en (1'b0),
+    .gclk    (cur_rem_clk)
+  );
+
+  always_ff @(posedge cur_rem_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_rem_q <= '0;
+    end else begin
+      cur_rem_q <= cur_rem_next;
     end
   end
 
@@ -523,30 +562,25 @@ module t2p_header_decoder
       fb_valid_q    <= 1'b0;
       fb_pos_q      <= '0;
       first_beat_q  <= 1'b0;
-      bytes_left_q  <= '0;
       byte_index_q  <= '0;
       prev_ff_q     <= 1'b0;
       byte0_ff_q    <= 1'b0;
       sop_found_q   <= 1'b0;
       sop_decided_q <= 1'b0;
-      s_bits_q      <= '0;
       s_count_q     <= '0;
       s_valid_q     <= 1'b0;
     end else if (pkt_begin) begin
       fb_valid_q    <= 1'b0;
       first_beat_q  <= 1'b1;
-      bytes_left_q  <= cur_length_q;
       byte_index_q  <= '0;
       prev_ff_q     <= 1'b0;
       byte0_ff_q    <= 1'b0;
       sop_found_q   <= 1'b0;
       sop_decided_q <= !prec_cur_q.sop;
-      s_bits_q      <= '0;
       s_count_q     <= '0;
       s_valid_q     <= 1'b0;
     end else begin
       if (take) begin
-        bytes_left_q <= bytes_left_d;
         fb_pos_q     <= fb_pos_q + (take_two ? 3'd2 : 3'd1);
         prev_ff_q    <= take_two ? (byte_b == 8'hFF) : (byte_a == 8'hFF);
         if (byte_index_q != 3'd7) begin
@@ -566,12 +600,10 @@ module t2p_header_decoder
         if (bytes_left_d == 24'd0) begin
           sop_decided_q <= 1'b1;
         end
-        s_bits_q  <= s_bits_d;
         s_count_q <= s_count_d;
         s_valid_q <= 1'b1;
       end else if (merge) begin
         s_valid_q <= 1'b0;
-        s_bits_q  <= '0;
         s_count_q <= '0;
       end
 
@@ -582,6 +614,54 @@ module t2p_header_decoder
       end else if (take && (beat_done || (bytes_left_d == 24'd0))) begin
         fb_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // bytes left in the packet
+  logic        bytes_left_load;
+  logic [23:0] bytes_left_next;
+  logic        bytes_left_clk;
+
+  assign bytes_left_load = pkt_begin || take;
+  assign bytes_left_next = pkt_begin ? cur_length_q : bytes_left_d;
+
+  t2p_clock_gate u_bytes_left_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (bytes_left_load),
+    .test_en (1'b0),
+    .gclk    (bytes_left_clk)
+  );
+
+  always_ff @(posedge bytes_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes_left_q <= '0;
+    end else begin
+      bytes_left_q <= bytes_left_next;
+    end
+  end
+
+  // unstuffed bits waiting for the window
+  logic        s_bits_load;
+  logic [15:0] s_bits_next;
+  logic        s_bits_clk;
+
+  assign s_bits_load = pkt_begin || take || merge;
+  assign s_bits_next = (!pkt_begin && take) ? s_bits_d : '0;
+
+  t2p_clock_gate u_s_bits_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (s_bits_load),
+    .test_en (1'b0),
+    .gclk    (s_bits_clk)
+  );
+
+  always_ff @(posedge s_bits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_bits_q <= '0;
+    end else begin
+      s_bits_q <= s_bits_next;
     end
   end
 
@@ -1467,9 +1547,7 @@ module t2p_header_decoder
       passes_q       <= '0;
       lblk_q         <= '0;
       nbits_q        <= '0;
-      pkt_mask_q     <= '0;
       end_amount_q   <= '0;
-      body_left_q    <= '0;
       error_q        <= 1'b0;
       header_error_q <= 1'b0;
       lp1_valid_q    <= 1'b0;
@@ -1495,9 +1573,7 @@ module t2p_header_decoder
       end
 
       if (pkt_begin) begin
-        thr_q      <= layer_q + 6'd1;
-        pkt_mask_q <= '0;
-        body_left_q <= {1'b0, cur_length_q};
+        thr_q <= layer_q + 6'd1;
       end
 
       // working path
@@ -1536,17 +1612,77 @@ module t2p_header_decoder
 
       // length field: capture, align, then commit
       lp1_valid_q <= (phase_q == PH_LEN) && go;
-      if ((phase_q == PH_LEN) && go) begin
-        pkt_mask_q[cur_q] <= 1'b1;
-      end
-      if (lp1_valid_q) begin
-        body_left_q <= body_left_q - {9'd0, lp1_value};
-      end
 
       // header end
       if (phase_q == PH_END_A) begin
         end_amount_q <= end_amount_d;
       end
+    end
+  end
+
+  // included code-blocks of the packet
+  logic        pkt_mask_load;
+  logic [47:0] pkt_mask_next;
+  logic        pkt_mask_clk;
+
+  assign pkt_mask_load = pkt_begin || ((phase_q == PH_LEN) && go);
+
+  always_comb begin
+    pkt_mask_next = pkt_mask_q;
+    if (pkt_begin) begin
+      pkt_mask_next = '0;
+    end
+    if ((phase_q == PH_LEN) && go) begin
+      pkt_mask_next[cur_q] = 1'b1;
+    end
+  end
+
+  t2p_clock_gate u_pkt_mask_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (pkt_mask_load),
+    .test_en (1'b0),
+    .gclk    (pkt_mask_clk)
+  );
+
+  always_ff @(posedge pkt_mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_mask_q <= '0;
+    end else begin
+      pkt_mask_q <= pkt_mask_next;
+    end
+  end
+
+  // body bytes left after the committed lengths
+  logic        body_left_load;
+  logic [24:0] body_left_next;
+  logic        body_left_clk;
+
+  assign body_left_load = pkt_begin || lp1_valid_q;
+
+  always_comb begin
+    body_left_next = body_left_q;
+    if (pkt_begin) begin
+      body_left_next = {1'b0, cur_length_q};
+    end
+    if (lp1_valid_q) begin
+      body_left_next = body_left_q - {9'd0, lp1_value};
+    end
+  end
+
+  t2p_clock_gate u_body_left_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (body_left_load),
+    .test_en (1'b0),
+    .gclk    (body_left_clk)
+  );
+
+  always_ff @(posedge body_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      body_left_q <= '0;
+    end else begin
+      body_left_q <= body_left_next;
     end
   end
 
