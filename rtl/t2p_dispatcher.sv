@@ -151,47 +151,282 @@ module t2p_dispatcher
   logic [4:0]        pos_x_count_q;
   logic [4:0]        pos_y_count_q;
 
+  logic frame_take;
+  logic setup_split;
+  logic setup_count;
+
+  assign frame_take  = frame_valid && frame_ready;
+  assign setup_split = !frame_take && (frame_state_q == F_SETUP) && !setup_phase_q;
+  assign setup_count = !frame_take && (frame_state_q == F_SETUP) && setup_phase_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_level_q <= '0;
       setup_phase_q <= 1'b0;
-      ext_x_q       <= '0;
-      ext_y_q       <= '0;
-      low_x_q       <= '0;
-      high_x_q      <= '0;
-      low_y_q       <= '0;
-      high_y_q      <= '0;
-      cb_low_x_q    <= '0;
-      cb_high_x_q   <= '0;
-      cb_low_y_q    <= '0;
-      cb_high_y_q   <= '0;
       pos_x_count_q <= '0;
       pos_y_count_q <= '0;
-    end else if (frame_valid && frame_ready) begin
+    end else if (frame_take) begin
       setup_level_q <= 3'd1;
       setup_phase_q <= 1'b0;
-      ext_x_q       <= frame_info.width;
-      ext_y_q       <= frame_info.height;
       pos_x_count_q <= 5'((frame_info.width + 16'd255) >> 8);
       pos_y_count_q <= 5'((frame_info.height + 16'd255) >> 8);
     end else if (frame_state_q == F_SETUP) begin
       setup_phase_q <= ~setup_phase_q;
-      if (!setup_phase_q) begin
-        low_x_q  <= (ext_x_q + 16'd1) >> 1;
-        high_x_q <= ext_x_q >> 1;
-        low_y_q  <= (ext_y_q + 16'd1) >> 1;
-        high_y_q <= ext_y_q >> 1;
-      end else begin
-        cb_low_x_q[setup_level_q]  <= 7'((low_x_q + 16'd31) >> 5);
-        cb_high_x_q[setup_level_q] <= 7'((high_x_q + 16'd31) >> 5);
-        cb_low_y_q[setup_level_q]  <= 7'((low_y_q + 16'd31) >> 5);
-        cb_high_y_q[setup_level_q] <= 7'((high_y_q + 16'd31) >> 5);
-        ext_x_q                    <= low_x_q;
-        ext_y_q                    <= low_y_q;
-        setup_level_q              <= setup_level_q + 3'd1;
+      if (setup_phase_q) begin
+        setup_level_q <= setup_level_q + 3'd1;
       end
     end
   end
+
+  // extent of the band being split
+  logic        ext_x_load;
+  logic [15:0] ext_x_next;
+  logic        ext_x_clk;
+
+  assign ext_x_load = frame_take || setup_count;
+  assign ext_x_next = frame_take ? frame_info.width : low_x_q;
+
+  t2p_clock_gate u_ext_x_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (ext_x_load),
+    .test_en (1'b0),
+    .gclk    (ext_x_clk)
+  );
+
+  always_ff @(posedge ext_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_x_q <= '0;
+    end else begin
+      ext_x_q <= ext_x_next;
+    end
+  end
+
+  logic        ext_y_load;
+  logic [15:0] ext_y_next;
+  logic        ext_y_clk;
+
+  assign ext_y_load = frame_take || setup_count;
+  assign ext_y_next = frame_take ? frame_info.height : low_y_q;
+
+  t2p_clock_gate u_ext_y_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (ext_y_load),
+    .test_en (1'b0),
+    .gclk    (ext_y_clk)
+  );
+
+  always_ff @(posedge ext_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_y_q <= '0;
+    end else begin
+      ext_y_q <= ext_y_next;
+    end
+  end
+
+  // low and high halves
+  logic        low_x_load;
+  logic [15:0] low_x_next;
+  logic        low_x_clk;
+
+  assign low_x_load = setup_split;
+  assign low_x_next = (ext_x_q + 16'd1) >> 1;
+
+  t2p_clock_gate u_low_x_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (low_x_load),
+    .test_en (1'b0),
+    .gclk    (low_x_clk)
+  );
+
+  always_ff @(posedge low_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_x_q <= '0;
+    end else begin
+      low_x_q <= low_x_next;
+    end
+  end
+
+  logic        high_x_load;
+  logic [15:0] high_x_next;
+  logic        high_x_clk;
+
+  assign high_x_load = setup_split;
+  assign high_x_next = ext_x_q >> 1;
+
+  t2p_clock_gate u_high_x_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (high_x_load),
+    .test_en (1'b0),
+    .gclk    (high_x_clk)
+  );
+
+  always_ff @(posedge high_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_x_q <= '0;
+    end else begin
+      high_x_q <= high_x_next;
+    end
+  end
+
+  logic        low_y_load;
+  logic [15:0] low_y_next;
+  logic        low_y_clk;
+
+  assign low_y_load = setup_split;
+  assign low_y_next = (ext_y_q + 16'd1) >> 1;
+
+  t2p_clock_gate u_low_y_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (low_y_load),
+    .test_en (1'b0),
+    .gclk    (low_y_clk)
+  );
+
+  always_ff @(posedge low_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_y_q <= '0;
+    end else begin
+      low_y_q <= low_y_next;
+    end
+  end
+
+  logic        high_y_load;
+  logic [15:0] high_y_next;
+  logic        high_y_clk;
+
+  assign high_y_load = setup_split;
+  assign high_y_next = ext_y_q >> 1;
+
+  t2p_clock_gate u_high_y_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (high_y_load),
+    .test_en (1'b0),
+    .gclk    (high_y_clk)
+  );
+
+  always_ff @(posedge high_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_y_q <= '0;
+    end else begin
+      high_y_q <= high_y_next;
+    end
+  end
+
+  // code-blocks per level
+  logic            cb_low_x_load;
+  logic [6:1][6:0] cb_low_x_next;
+  logic            cb_low_x_clk;
+
+  assign cb_low_x_load = setup_count;
+
+  always_comb begin
+    cb_low_x_next = cb_low_x_q;
+    cb_low_x_next[setup_level_q] = 7'((low_x_q + 16'd31) >> 5);
+  end
+
+  t2p_clock_gate u_cb_low_x_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cb_low_x_load),
+    .test_en (1'b0),
+    .gclk    (cb_low_x_clk)
+  );
+
+  always_ff @(posedge cb_low_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cb_low_x_q <= '0;
+    end else begin
+      cb_low_x_q <= cb_low_x_next;
+    end
+  end
+
+  logic            cb_high_x_load;
+  logic [6:1][6:0] cb_high_x_next;
+  logic            cb_high_x_clk;
+
+  assign cb_high_x_load = setup_count;
+
+  always_comb begin
+    cb_high_x_next = cb_high_x_q;
+    cb_high_x_next[setup_level_q] = 7'((high_x_q + 16'd31) >> 5);
+  end
+
+  t2p_clock_gate u_cb_high_x_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cb_high_x_load),
+    .test_en (1'b0),
+    .gclk    (cb_high_x_clk)
+  );
+
+  always_ff @(posedge cb_high_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cb_high_x_q <= '0;
+    end else begin
+      cb_high_x_q <= cb_high_x_next;
+    end
+  end
+
+  logic            cb_low_y_load;
+  logic [6:1][6:0] cb_low_y_next;
+  logic            cb_low_y_clk;
+
+  assign cb_low_y_load = setup_count;
+
+  always_comb begin
+    cb_low_y_next = cb_low_y_q;
+    cb_low_y_next[setup_level_q] = 7'((low_y_q + 16'd31) >> 5);
+  end
+
+  t2p_clock_gate u_cb_low_y_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cb_low_y_load),
+    .test_en (1'b0),
+    .gclk    (cb_low_y_clk)
+  );
+
+  always_ff @(posedge cb_low_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cb_low_y_q <= '0;
+    end else begin
+      cb_low_y_q <= cb_low_y_next;
+    end
+  end
+
+  logic            cb_high_y_load;
+  logic [6:1][6:0] cb_high_y_next;
+  logic            cb_high_y_clk;
+
+  assign cb_high_y_load = setup_count;
+
+  always_comb begin
+    cb_high_y_next = cb_high_y_q;
+    cb_high_y_next[setup_level_q] = 7'((high_y_q + 16'd31) >> 5);
+  end
+
+  t2p_clock_gate u_cb_high_y_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (cb_high_y_load),
+    .test_en (1'b0),
+    .gclk    (cb_high_y_clk)
+  );
+
+  always_ff @(posedge cb_high_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cb_high_y_q <= '0;
+    end else begin
+      cb_high_y_q <= cb_high_y_next;
+    end
+  end
+
 
   // ===========================================================================
   // Frame registers
@@ -199,15 +434,12 @@ module t2p_dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state_q    <= F_IDLE;
-      base_q           <= '0;
       levels_q         <= '0;
       layers_q         <= '0;
       sop_q            <= 1'b0;
       eph_q            <= 1'b0;
       split_q          <= '0;
-      packets_q        <= '0;
       parity_q         <= 1'b0;
-      mb_q             <= '0;
       backend_frames_q <= '0;
       started_parity_q <= 1'b0;
     end else begin
@@ -215,17 +447,12 @@ module t2p_dispatcher
         F_IDLE: begin
           if (frame_valid) begin
             frame_state_q <= F_SETUP;
-            base_q        <= frame_info.base;
             levels_q      <= frame_info.levels;
             layers_q      <= frame_info.layers;
             sop_q         <= frame_info.sop;
             eph_q         <= frame_info.eph;
             split_q       <= frame_info.poc_split;
-            packets_q     <= frame_info.packets;
             parity_q      <= frame_info.parity;
-            for (int i = 0; i < NUM_SUBBANDS; i++) begin
-              mb_q[i] <= {2'b00, frame_info.guard} + frame_info.exponent[i] - 5'd1;
-            end
           end
         end
         F_SETUP: begin
@@ -255,6 +482,81 @@ module t2p_dispatcher
       if (walk_start) begin
         started_parity_q <= parity_q;
       end
+    end
+  end
+
+  // frame set-up words, loaded once a frame
+  logic        base_load;
+  logic [31:0] base_next;
+  logic        base_clk;
+
+  assign base_load = frame_take;
+  assign base_next = frame_info.base;
+
+  t2p_clock_gate u_base_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (base_load),
+    .test_en (1'b0),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= base_next;
+    end
+  end
+
+  logic        packets_load;
+  logic [10:0] packets_next;
+  logic        packets_clk;
+
+  assign packets_load = frame_take;
+  assign packets_next = frame_info.packets;
+
+  t2p_clock_gate u_packets_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (packets_load),
+    .test_en (1'b0),
+    .gclk    (packets_clk)
+  );
+
+  always_ff @(posedge packets_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packets_q <= '0;
+    end else begin
+      packets_q <= packets_next;
+    end
+  end
+
+  logic                         mb_load;
+  logic [NUM_SUBBANDS-1:0][4:0] mb_next;
+  logic                         mb_clk;
+
+  assign mb_load = frame_take;
+
+  always_comb begin
+    for (int i = 0; i < NUM_SUBBANDS; i++) begin
+      mb_next[i] = {2'b00, frame_info.guard} + frame_info.exponent[i] - 5'd1;
+    end
+  end
+
+  t2p_clock_gate u_mb_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (mb_load),
+    .test_en (1'b0),
+    .gclk    (mb_clk)
+  );
+
+  always_ff @(posedge mb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_q <= '0;
+    end else begin
+      mb_q <= mb_next;
     end
   end
 
@@ -532,27 +834,120 @@ module t2p_dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assign_valid_q <= 1'b0;
-      assign_prec_q  <= '0;
-      assign_bprec_q <= '0;
-      assign_first_q <= '0;
-      next_first_q   <= '0;
       walk_packets_q <= '0;
     end else begin
-      if (walk_start) begin
-        next_first_q <= '0;
-      end
       if (geo_take) begin
         assign_valid_q <= 1'b1;
-        assign_prec_q  <= geo_prec;
-        assign_bprec_q <= geo_bprec;
-        assign_first_q <= next_first_q;
-        next_first_q   <= next_first_q + {5'd0, layers_q};
       end else if (assign_fire) begin
         assign_valid_q <= 1'b0;
       end
       walk_packets_q <= next_first_q;
     end
   end
+
+  // precinct on offer
+  logic  assign_prec_load;
+  prec_t assign_prec_next;
+  logic  assign_prec_clk;
+
+  assign assign_prec_load = geo_take;
+  assign assign_prec_next = geo_prec;
+
+  t2p_clock_gate u_assign_prec_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (assign_prec_load),
+    .test_en (1'b0),
+    .gclk    (assign_prec_clk)
+  );
+
+  always_ff @(posedge assign_prec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_prec_q <= '0;
+    end else begin
+      assign_prec_q <= assign_prec_next;
+    end
+  end
+
+  logic   assign_bprec_load;
+  bprec_t assign_bprec_next;
+  logic   assign_bprec_clk;
+
+  assign assign_bprec_load = geo_take;
+  assign assign_bprec_next = geo_bprec;
+
+  t2p_clock_gate u_assign_bprec_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (assign_bprec_load),
+    .test_en (1'b0),
+    .gclk    (assign_bprec_clk)
+  );
+
+  always_ff @(posedge assign_bprec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_bprec_q <= '0;
+    end else begin
+      assign_bprec_q <= assign_bprec_next;
+    end
+  end
+
+  logic        assign_first_load;
+  logic [10:0] assign_first_next;
+  logic        assign_first_clk;
+
+  assign assign_first_load = geo_take;
+  assign assign_first_next = next_first_q;
+
+  t2p_clock_gate u_assign_first_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (assign_first_load),
+    .test_en (1'b0),
+    .gclk    (assign_first_clk)
+  );
+
+  always_ff @(posedge assign_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_first_q <= '0;
+    end else begin
+      assign_first_q <= assign_first_next;
+    end
+  end
+
+  // first packet of the next precinct
+  logic        next_first_load;
+  logic [10:0] next_first_next;
+  logic        next_first_clk;
+
+  assign next_first_load = walk_start || geo_take;
+
+  always_comb begin
+    next_first_next = next_first_q;
+    if (walk_start) begin
+      next_first_next = '0;
+    end
+    if (geo_take) begin
+      next_first_next = next_first_q + {5'd0, layers_q};
+    end
+  end
+
+  t2p_clock_gate u_next_first_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (next_first_load),
+    .test_en (1'b0),
+    .gclk    (next_first_clk)
+  );
+
+  always_ff @(posedge next_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_first_q <= '0;
+    end else begin
+      next_first_q <= next_first_next;
+    end
+  end
+
 
   assign all_assigned = ~geo_valid_q & ~assign_valid_q & (walk_state_q == W_IDLE);
 
@@ -602,21 +997,46 @@ module t2p_dispatcher
 
   assign bprec_pop = (bprec_count_q != 2'd0) & bprec_ready;
 
+  logic                     bprec_load;
+  bprec_t [BPREC_DEPTH-1:0] bprec_next;
+  logic                     bprec_clk;
+
+  assign bprec_load = bprec_pop || assign_fire;
+
+  always_comb begin
+    bprec_next = bprec_q;
+    if (bprec_pop) begin
+      bprec_next[0] = bprec_q[1];
+    end
+    if (assign_fire) begin
+      if (bprec_pop) begin
+        bprec_next[bprec_count_q - 2'd1] = bprec_new;
+      end else begin
+        bprec_next[bprec_count_q[0]] = bprec_new;
+      end
+    end
+  end
+
+  t2p_clock_gate u_bprec_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (bprec_load),
+    .test_en (1'b0),
+    .gclk    (bprec_clk)
+  );
+
+  always_ff @(posedge bprec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bprec_q <= '0;
+    end else begin
+      bprec_q <= bprec_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bprec_q       <= '0;
       bprec_count_q <= '0;
     end else begin
-      if (bprec_pop) begin
-        bprec_q[0] <= bprec_q[1];
-      end
-      if (assign_fire) begin
-        if (bprec_pop) begin
-          bprec_q[bprec_count_q - 2'd1] <= bprec_new;
-        end else begin
-          bprec_q[bprec_count_q[0]] <= bprec_new;
-        end
-      end
       bprec_count_q <= bprec_count_q + 2'(assign_fire) - 2'(bprec_pop);
     end
   end
@@ -669,22 +1089,107 @@ module t2p_dispatcher
     end
   end
 
+  logic slot_step;
+
+  assign slot_step = assign_fire || lookup_fire;
+
+  // packet slots
+  logic               slot_next_load;
+  logic [N-1:0][10:0] slot_next_next;
+  logic               slot_next_clk;
+
+  assign slot_next_load = slot_step;
+
+  always_comb begin
+    slot_next_next = slot_next_q;
+    for (int d = 0; d < N; d++) begin
+      if (taken_q[d]) begin
+        slot_next_next[d] = assign_first_q;
+      end else if (lookup_pick[d]) begin
+        slot_next_next[d] = slot_next_q[d] + 11'd1;
+      end
+    end
+  end
+
+  t2p_clock_gate u_slot_next_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_next_load),
+    .test_en (1'b0),
+    .gclk    (slot_next_clk)
+  );
+
+  always_ff @(posedge slot_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_next_q <= '0;
+    end else begin
+      slot_next_q <= slot_next_next;
+    end
+  end
+
+  logic              slot_left_load;
+  logic [N-1:0][5:0] slot_left_next;
+  logic              slot_left_clk;
+
+  assign slot_left_load = slot_step;
+
+  always_comb begin
+    slot_left_next = slot_left_q;
+    for (int d = 0; d < N; d++) begin
+      if (taken_q[d]) begin
+        slot_left_next[d] = layers_q;
+      end else if (lookup_pick[d]) begin
+        slot_left_next[d] = slot_left_q[d] - 6'd1;
+      end
+    end
+  end
+
+  t2p_clock_gate u_slot_left_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_left_load),
+    .test_en (1'b0),
+    .gclk    (slot_left_clk)
+  );
+
+  always_ff @(posedge slot_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_left_q <= '0;
+    end else begin
+      slot_left_q <= slot_left_next;
+    end
+  end
+
+  // lookups of the frame
+  logic        lookups_load;
+  logic [10:0] lookups_next;
+  logic        lookups_clk;
+
+  assign lookups_load = walk_start || lookup_fire;
+  assign lookups_next = walk_start ? 11'd0 : lookups_q + 11'd1;
+
+  t2p_clock_gate u_lookups_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (lookups_load),
+    .test_en (1'b0),
+    .gclk    (lookups_clk)
+  );
+
+  always_ff @(posedge lookups_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookups_q <= '0;
+    end else begin
+      lookups_q <= lookups_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_next_q   <= '0;
-      slot_left_q   <= '0;
-      inflight_q    <= '0;
+      inflight_q     <= '0;
       lookup_after_q <= ~N'(1);
-      lookups_q      <= '0;
     end else begin
       for (int d = 0; d < N; d++) begin
-        if (taken_q[d]) begin
-          slot_next_q[d] <= assign_first_q;
-          slot_left_q[d] <= layers_q;
-        end else if (lookup_pick[d]) begin
-          slot_next_q[d] <= slot_next_q[d] + 11'd1;
-          slot_left_q[d] <= slot_left_q[d] - 6'd1;
-        end
         // Room is stale until the decoder has sampled pkt_valid.
         if (lookup_pick[d]) begin
           inflight_q[d] <= 1'b1;
@@ -694,11 +1199,6 @@ module t2p_dispatcher
       end
       if (lookup_fire) begin
         lookup_after_q <= behind(lookup_pick);
-      end
-      if (walk_start) begin
-        lookups_q <= '0;
-      end else if (lookup_fire) begin
-        lookups_q <= lookups_q + 11'd1;
       end
     end
   end
