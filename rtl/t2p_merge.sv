@@ -152,7 +152,10 @@ module t2p_merge
   logic [4:0]           free_count;
   logic                 alloc_any;
   logic                 free_two;
+  // written a chunk at a time on the chunks' own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0]           next_chunk [CHUNKS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // per-decoder chunk lists
   logic [N-1:0]         has_chunk;
@@ -677,10 +680,32 @@ module t2p_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < N; d++) begin
-      if (alloc_now[d] & has_chunk[d]) begin
-        next_chunk[tail_c[d]] <= alloc_chunk;
+  // Chunk links, one gate a chunk. They have no reset, so the load stays
+  // in the register as well, because the gate is open during reset.
+  for (genvar c = 0; c < CHUNKS; c++) begin : g_next_chunk
+    logic next_chunk_load;
+    logic next_chunk_clk;
+
+    always_comb begin
+      next_chunk_load = 1'b0;
+      for (int d = 0; d < N; d++) begin
+        if (alloc_now[d] & has_chunk[d] & (tail_c[d] == 4'(c))) begin
+          next_chunk_load = 1'b1;
+        end
+      end
+    end
+
+    t2p_clock_gate u_next_chunk_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (next_chunk_load),
+      .test_en (1'b0),
+      .gclk    (next_chunk_clk)
+    );
+
+    always_ff @(posedge next_chunk_clk) begin
+      if (next_chunk_load) begin
+        next_chunk[c] <= alloc_chunk;
       end
     end
   end
@@ -845,14 +870,46 @@ module t2p_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid <= '0;
-      w_addr  <= '{default: '0};
     end else begin
       w_valid <= '0;
       for (int d = 0; d < N; d++) begin
         if (xfer_write[d]) begin
           w_valid[tail_c[d][3]] <= 1'b1;
-          w_addr[tail_c[d][3]]  <= {tail_c[d][2:0], wr_off[d][5:0]};
         end
+      end
+    end
+  end
+
+  // write address, one gate a bank
+  for (genvar b = 0; b < 2; b++) begin : g_write_addr
+    logic       w_addr_load;
+    logic [8:0] w_addr_next;
+    logic       w_addr_clk;
+
+    always_comb begin
+      w_addr_load = 1'b0;
+      w_addr_next = w_addr[b];
+      for (int d = 0; d < N; d++) begin
+        if (xfer_write[d] & (tail_c[d][3] == 1'(b))) begin
+          w_addr_load = 1'b1;
+          w_addr_next = {tail_c[d][2:0], wr_off[d][5:0]};
+        end
+      end
+    end
+
+    t2p_clock_gate u_w_addr_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (w_addr_load),
+      .test_en (1'b0),
+      .gclk    (w_addr_clk)
+    );
+
+    always_ff @(posedge w_addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w_addr[b] <= '0;
+      end else begin
+        w_addr[b] <= w_addr_next;
       end
     end
   end
@@ -884,6 +941,32 @@ module t2p_merge
   // ===========================================================================
   // Read pipeline and return FIFOs
   // ===========================================================================
+  // read address, one gate a bank
+  for (genvar b = 0; b < 2; b++) begin : g_read_addr
+    logic       rd_addr_a_load;
+    logic [8:0] rd_addr_a_next;
+    logic       rd_addr_a_clk;
+
+    assign rd_addr_a_load = (can_issue & (rd_pos[9] == 1'(b))) | (can_ahead & (ahead_pos[9] == 1'(b)));
+    assign rd_addr_a_next = (can_issue & (rd_pos[9] == 1'(b))) ? rd_pos[8:0] : ahead_pos[8:0];
+
+    t2p_clock_gate u_rd_addr_a_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (rd_addr_a_load),
+      .test_en (1'b0),
+      .gclk    (rd_addr_a_clk)
+    );
+
+    always_ff @(posedge rd_addr_a_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_addr_a[b] <= '0;
+      end else begin
+        rd_addr_a[b] <= rd_addr_a_next;
+      end
+    end
+  end
+
   logic [1:0] rf_push;
   logic [1:0] rf_pop;
 
@@ -926,7 +1009,6 @@ module t2p_merge
     if (!rst_n) begin
       rd_valid_a <= '0;
       rd_fifo_a  <= '0;
-      rd_addr_a  <= '{default: '0};
       rd_valid_b <= '0;
       rd_fifo_b  <= '0;
       cap_valid  <= '0;
@@ -942,11 +1024,9 @@ module t2p_merge
         if (can_issue & (rd_pos[9] == 1'(b))) begin
           rd_valid_a[b] <= 1'b1;
           rd_fifo_a[b]  <= main_sel;
-          rd_addr_a[b]  <= rd_pos[8:0];
         end else if (can_ahead & (ahead_pos[9] == 1'(b))) begin
           rd_valid_a[b] <= 1'b1;
           rd_fifo_a[b]  <= ~main_sel;
-          rd_addr_a[b]  <= ahead_pos[8:0];
         end
         rd_valid_b[b] <= rd_valid_a[b] & ~(flush & (rd_fifo_a[b] == main_sel));
         rd_fifo_b[b]  <= rd_fifo_a[b];
