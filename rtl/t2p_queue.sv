@@ -380,18 +380,16 @@ module t2p_queue
   assign take_room[0]  = scan_valid[0] & (pool_count < 3'(POOL_DEPTH));
   assign take_room[1]  = scan_valid[1] & (pool_count < 3'(POOL_DEPTH - 1));
 
-  // A word opens on a free from the drain or a take from it. The take is
-  // found from the word's own bits rather than through the scan mux, which
-  // is too deep for a gate enable.
+  // A word opens on a free from the drain or on a take that may fall in it.
+  // The take term leaves out scan_found, which lies deep in the scan mux, so
+  // a word opened by a scan that found nothing loads its own value.
   for (genvar w = 0; w < MAP_WORDS; w++) begin : g_free_word
     logic free_map_load;
     logic free_map_clk;
-    logic word_found;
 
-    assign word_found    = (free_map[w*16 +: 16] & scan_mask) != '0;
     assign free_map_load = (fq_valid & (fq_group[9:4] == 6'(w))) |
-                           (take_room[0] & word_found & (scan_word[0] == 6'(w))) |
-                           (take_room[1] & word_found & (scan_word[1] == 6'(w)));
+                           (take_room[0] & (scan_word[0] == 6'(w))) |
+                           (take_room[1] & (scan_word[1] == 6'(w)));
 
     t2p_clock_gate u_free_map_gate (
       .clk     (clk),
