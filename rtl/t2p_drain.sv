@@ -413,12 +413,9 @@ module t2p_drain
       wk_node        <= '0;
       wk_left        <= '0;
       wk_first       <= 1'b0;
-      wk_group       <= '0;
-      wk_ptr         <= '0;
       wk_ptr_valid   <= 1'b0;
     end else begin
       if (ptr_arrive) begin
-        wk_ptr       <= ptr_value;
         wk_ptr_valid <= 1'b1;
       end
       if (lq_pop) begin
@@ -438,21 +435,86 @@ module t2p_drain
           // next group from the first node's pointer, latched or arriving now
           wk_node        <= '0;
           wk_ptr_valid   <= 1'b0;
-          wk_group       <= wk_ptr_valid ? wk_ptr : ptr_value;
           wk_group_valid <= wk_ptr_valid | ptr_arrive;
         end else begin
           wk_node        <= wk_node + 2'd1;
-          wk_group       <= issue_group;
           wk_group_valid <= 1'b1;
           if (wk_node == 2'd0) begin
             wk_ptr_valid <= 1'b0;
           end
         end
       end else if (ptr_arrive & ~wk_group_valid) begin
-        wk_group       <= ptr_value;
         wk_group_valid <= 1'b1;
         wk_ptr_valid   <= 1'b0;
       end
+    end
+  end
+
+  // pointer of the next group
+  logic       wk_ptr_load;
+  logic [9:0] wk_ptr_next;
+  logic       wk_ptr_clk;
+
+  assign wk_ptr_load = ptr_arrive;
+  assign wk_ptr_next = ptr_value;
+
+  t2p_clock_gate u_wk_ptr_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (wk_ptr_load),
+    .test_en (1'b0),
+    .gclk    (wk_ptr_clk)
+  );
+
+  always_ff @(posedge wk_ptr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wk_ptr <= '0;
+    end else begin
+      wk_ptr <= wk_ptr_next;
+    end
+  end
+
+  // group being walked, in the walker's order of arms
+  logic       wk_group_hold;
+  logic       wk_group_step;
+  logic       wk_group_arrive;
+
+  assign wk_group_hold   = lq_pop | (wk_step & wk_end);
+  assign wk_group_step   = ~wk_group_hold & wk_issue;
+  assign wk_group_arrive = ~wk_group_hold & ~wk_issue & ptr_arrive & ~wk_group_valid;
+
+  logic       wk_group_load;
+  logic [9:0] wk_group_next;
+  logic       wk_group_clk;
+
+  assign wk_group_load = wk_group_step || wk_group_arrive;
+
+  always_comb begin
+    wk_group_next = wk_group;
+    if (wk_group_step) begin
+      if (wk_node == 2'd2) begin
+        wk_group_next = wk_ptr_valid ? wk_ptr : ptr_value;
+      end else begin
+        wk_group_next = issue_group;
+      end
+    end else if (wk_group_arrive) begin
+      wk_group_next = ptr_value;
+    end
+  end
+
+  t2p_clock_gate u_wk_group_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (wk_group_load),
+    .test_en (1'b0),
+    .gclk    (wk_group_clk)
+  );
+
+  always_ff @(posedge wk_group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wk_group <= '0;
+    end else begin
+      wk_group <= wk_group_next;
     end
   end
 
