@@ -196,6 +196,22 @@ The full-window rate runs to the last record taken, when the lists empty and
 the pool drains, and it is not judged. The test also checks in every cycle
 with no free chunk that at most 128 N entries hold no record.
 
+In release 2.1 the register banks of the decoders and the dispatcher that load
+with an enable load through clock gates, each opened by the bank's load enable
+of release 2.0. The following table lists them. Banks under 8 bits and single
+flags stay on the free clock.
+
+==============  ====================================================  ======  =====
+Unit            Banks behind gates                                    Bits    Gates
+==============  ====================================================  ======  =====
+each decoder    record store mask and segment offset, packet mask,    236     8
+                body bytes left, fetch address, beats left, feeder
+                bytes left, unstuffed bits
+dispatcher      frame base, packet count, Mb per subband, band        633     21
+                extents and halves, code-block tables, assign stage,
+                back-end precinct queue, packet slots, lookup count
+==============  ====================================================  ======  =====
+
 4. Back End
 ===========
 
@@ -241,6 +257,13 @@ head group in the next precinct, so the sweep frees nothing. The zero bit-planes
 with the release slot in registers, because the table word has no room for them.
 The released precinct, its pair mask and its slot go to the drain.
 
+The free map of the 680 groups is held in 43 words of 16 bits, each behind a
+clock gate of its own. A word's gate opens in a cycle in which the drain frees
+a group of the word or a scan aimed at the word may take a group into the pool,
+so the map holds in every cycle what a register on the free clock would hold.
+The live flags of the 48 code-blocks and the sweep's pair mask load through
+clock gates too.
+
 4.2 Merge Pipeline
 ------------------
 
@@ -268,6 +291,11 @@ bypasses are the following.
   odd ones, so the drain reading one precinct seldom meets the appends of the
   next in a bank.
 
+The links of the 16 reorder-buffer chunks load through one clock gate a chunk,
+and the write and read addresses through one a bank. The chunk counts and
+pointers of each decoder stay on the free clock, because their enables come
+from the allocation and the grant late in the cycle.
+
 4.3 Drain
 ---------
 
@@ -278,6 +306,10 @@ bit-planes and the band's Mb. It frees each group after its last needed node has
 been read. It raises ``frame_done`` after the last descriptor of a frame's last
 precinct. Descriptor order between code-blocks is free. All descriptors of a
 frame come before any of the next frame.
+
+The walker's group and next-group pointer load through clock gates. The mask
+of pairs done stays on the free clock, because its enable comes from the
+queue's release slots late in the cycle.
 
 4.4 Reorder-Buffer Writes
 -------------------------
