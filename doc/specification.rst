@@ -196,22 +196,6 @@ The full-window rate runs to the last record taken, when the lists empty and
 the pool drains, and it is not judged. The test also checks in every cycle
 with no free chunk that at most 128 N entries hold no record.
 
-In release 2.1 the register banks of the decoders and the dispatcher that load
-with an enable load through clock gates, each opened by the bank's load enable
-of release 2.0. The following table lists them. Banks under 8 bits and single
-flags stay on the free clock.
-
-==============  ====================================================  ======  =====
-Unit            Banks behind gates                                    Bits    Gates
-==============  ====================================================  ======  =====
-each decoder    record store mask and segment offset, packet mask,    236     8
-                body bytes left, fetch address, beats left, feeder
-                bytes left, unstuffed bits
-dispatcher      frame base, packet count, Mb per subband, band        633     21
-                extents and halves, code-block tables, assign stage,
-                back-end precinct queue, packet slots, lookup count
-==============  ====================================================  ======  =====
-
 4. Back End
 ===========
 
@@ -827,6 +811,17 @@ t2p_index_table        bank address, one gate per bank                  36      
 t2p_axi_read           routed read data (no reset)                      64      1      AR and R port registers, burst counts
 t2p_apb_core           frame address, start address (no reset), frame   160     7      descriptor count, span counters, held response
                        count, latency counts and maxima                                word, toggles and synchronizers
+t2p_header_decoder     record store mask and segment offset, packet     236     8      tag-tree walk registers, which load in most
+(each of four)         mask, body bytes left, fetch address, beats                     busy cycles, and fields below 8 bits
+                       left, feeder bytes left, unstuffed bits
+t2p_dispatcher         frame base, packet count, Mb per subband, band   633     21     walk registers below 8 bits
+                       extents and halves, code-block tables, assign
+                       stage, precinct queue, packet slots, lookups
+t2p_queue              free map by 16-bit word, live code-block flags,  760     45     release slots and pipeline registers
+                       sweep mask
+t2p_merge              chunk links by chunk (no reset), write and       100     20     chunk counts and pointers, write grant
+                       read addresses by bank
+t2p_drain              walker group and next-group pointer              20      2      mask of pairs done
 =====================  ===============================================  ======  =====  =================================================
 
 10. Power Grid
