@@ -138,17 +138,30 @@ $(FLOW)/3_1_global_place.odb: flow/global_place.tcl flow/regions.tcl flow/groups
 	  || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
 	grep "^regions" $(LOGS)/3_1_global_place.log
 
-$(FLOW)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW)/3_1_global_place.odb
-	$(STAGE_ENV) START=$(FLOW)/3_1_global_place.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/scan_stitch.tcl > $(LOGS)/3_2_scan_stitch.log 2>&1 \
+# Spare groups follow the placed logic, and their flops must exist before
+# the stitch puts them on chains.
+$(FLOW)/spare_places.tcl: flow/place_spares.py flow/flow_settings.py $(SETTINGS) $(FLOW)/3_1_global_place.odb
+	$(PINNED) $(OPENROAD) -python -exit flow/place_spares.py $(SETTINGS) $(FLOW)/floorplan.json $@ \
+	  $(KIT_LEFS) $(FLOW)/3_1_global_place.def > $(LOGS)/3_1_place_spares.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_1_place_spares.log; exit 1; }
+	grep "^place_spares" $(LOGS)/3_1_place_spares.log
+
+$(FLOW)/3_1_spares.odb: flow/spares.tcl flow/ties.tcl $(FLOW)/spare_places.tcl
+	$(STAGE_ENV) START=$(FLOW)/3_1_global_place.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/spares.tcl > $(LOGS)/3_1_spares.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_1_spares.log; exit 1; }
+	grep "^spares" $(LOGS)/3_1_spares.log
+
+$(FLOW)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW)/3_1_spares.odb
+	$(STAGE_ENV) START=$(FLOW)/3_1_spares.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/scan_stitch.tcl > $(LOGS)/3_2_scan_stitch.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_2_scan_stitch.log; exit 1; }
 	grep "^scan_stitch" $(LOGS)/3_2_scan_stitch.log
 
-$(FLOW)/3_2_trees.odb: flow/trees.tcl flow/join_groups.tcl $(FLOW)/3_2_scan_stitch.odb
+$(FLOW)/3_2_trees.odb: flow/trees.tcl flow/join_groups.tcl flow/spares_join.tcl $(FLOW)/3_2_scan_stitch.odb
 	$(STAGE_ENV) START=$(FLOW)/3_2_scan_stitch.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/trees.tcl > $(LOGS)/3_2_trees.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_2_trees.log; exit 1; }
 	grep "^trees" $(LOGS)/3_2_trees.log
 
-$(PLACED).odb: flow/detail_place.tcl flow/ties.tcl flow/join_groups.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
+$(PLACED).odb: flow/detail_place.tcl flow/ties.tcl flow/join_groups.tcl flow/spares_join.tcl flow/report_timing.tcl $(FLOW)/3_2_trees.odb
 	$(STAGE_ENV) START=$(FLOW)/3_2_trees.odb $(TIMED) $(PINNED) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_3_detail_place.log; exit 1; }
 	grep -A4 "^timing" $(LOGS)/3_3_detail_place.log

@@ -9,7 +9,10 @@
 # of that group; passes repeat until the upper levels of the trees have
 # joined too. Repair rewires the trees, so membership is judged afresh each
 # time. Joining by loads alone pulled buffers that repair had put at the
-# driver's end into the loads' region, up to 2.7 mm away.
+# driver's end into the loads' region, up to 2.7 mm away. Spare cells join
+# by their group's place instead, in join_spares.
+
+source flow/spares_join.tcl
 
 proc join_groups {block} {
   set boxes {}
@@ -29,7 +32,7 @@ proc join_groups {block} {
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
       continue
     }
-    if {[regexp {^g_dec\\?\[\d+\\?\]\.u_dec\.} [$inst getName]]} {
+    if {[regexp {^g_dec\\?\[\d+\\?\]\.u_dec\.} [$inst getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set group [$inst getGroup]
@@ -83,5 +86,6 @@ proc join_groups {block} {
     }
     set candidates $left
   }
+  join_spares $block
   return $joined
 }

@@ -102,6 +102,19 @@ set tree_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_inverter          sg13g2_inv_4
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+# One group for each square of spare_pitch um of free rows. The floorplan
+# check holds spare_reach_share of the logic cells within spare_reach um of
+# a group's centre, and every one within spare_reach_max. Port buffers at the
+# die's edge and SRAM capture registers in the macro channels stand up to
+# 250 um from the nearest group (run sp03).
+set spare_pitch            200.0
+set spare_reach            150.0
+set spare_reach_share      0.99
+set spare_reach_max        275.0
+
+# =============================================================================
 # Routing
 # =============================================================================
 set route_threads          8
