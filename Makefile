@@ -258,8 +258,9 @@ check-floorplan: $(PLACED).odb
 	grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
 
 # A copy of the placed DEF with a macro turned 90 degrees, a cell in the notch,
-# a pin on a notch edge and a chain that ends on a flop without reset: the
-# check must fail on each.
+# a pin on a notch edge, a chain that ends on a flop without reset, no spare
+# groups in the region decoder_1, a spare group without its mux2 and one with
+# its clock gate's enable open: the check must fail on each.
 check-floorplan-bad: $(PLACED).odb
 	$(PYTHON) scripts/spoil_floorplan.py $(FLOW)/floorplan.json $(PLACED).def $(FLOW)/spoiled.def
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
@@ -268,6 +269,10 @@ check-floorplan-bad: $(PLACED).odb
 	grep -q "in the notch" $(LOGS)/check_floorplan_bad.log
 	grep -q "on a notch edge" $(LOGS)/check_floorplan_bad.log
 	grep -q "ends on .*, a flop without reset" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare groups, the free rows call for .* are missing" $(LOGS)/check_floorplan_bad.log
+	grep -q "of logic cells lie within 150 um of a spare group, under" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare group .*: lacks its mux2" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare group .*: clock gate enable GATE is not tied low" $(LOGS)/check_floorplan_bad.log
 
 picture: $(FLOW)/$(TOP)_placed.png $(FLOW)/$(TOP)_congestion.png
 

@@ -4,9 +4,11 @@
 # Run as: openroad -python -exit scripts/check_floorplan.py SETTINGS FLOORPLAN_JSON MACROS_JSON LEF.. DEF
 
 import json
+import re
 import sys
 from pathlib import Path
 
+import numpy
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
@@ -422,6 +424,7 @@ def has_reset(inst):
 
 
 on_chain = set()
+chain_of = {}
 lengths = []
 for chain in range(16):
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
@@ -440,6 +443,7 @@ for chain in range(16):
             fail(f"chain {chain} loops at {inst.getName()}")
             break
         on_chain.add(inst.getName())
+        chain_of[inst.getName()] = (chain, length)
         length += 1
         last = inst
         clock = clock_root(inst.findITerm("CLK").getNet())
@@ -459,6 +463,175 @@ if len(on_chain) != len(flops):
 core_lengths = [length for length in lengths[:15] if length]
 if not core_lengths or max(core_lengths) > 1.1 * min(core_lengths):
     fail(f"chains 0 to 14 are not balanced within 10%: {lengths[:15]}")
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+print("spares")
+SPARE_GATES = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1",
+               "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+               "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1", "buf": "sg13g2_buf_4"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+
+
+def driver_of(net):
+    """The instance that drives a net, or None."""
+    if net is None:
+        return None
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return drivers[0] if drivers else None
+
+
+def source_of(net, depth=0):
+    """The first driver behind a net that is no buffer or inverter, with the parity on the way."""
+    parity = 0
+    for _ in range(256):
+        driver = driver_of(net)
+        if net is None or net.getBTerms() or driver is None:
+            return (net.getName() if net is not None else None), parity
+        master = driver.getMaster().getName()
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return net.getName(), parity
+        parity ^= master.startswith("sg13g2_inv_")
+        net = driver.findITerm("A").getNet()
+    return None, parity
+
+
+def loads_of(net):
+    return [] if net is None else [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()] + \
+        [bterm for bterm in net.getBTerms()]
+
+
+# The core reset is the one that most flops take, as the flow chooses it.
+reset_roots = {}
+for inst in flops:
+    root = source_of(inst.findITerm("RESET_B").getNet())
+    reset_roots[root] = reset_roots.get(root, 0) + 1
+core_reset = max(reset_roots, key=reset_roots.get) if reset_roots else None
+
+spare_groups = {}
+for inst in std_cells:
+    match = SPARE_NAME.match(inst.getName())
+    if match:
+        spare_groups.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+logic_cells = [inst for inst in std_cells if not inst.getName().startswith("spare_")]
+
+
+def spare_fail(index, message):
+    fail(f"spare group {index}: {message}", "spare group")
+
+
+def tied_low(iterm, prefix):
+    """An input on one of its group's own tie-low cells."""
+    driver = driver_of(iterm.getNet())
+    return driver is not None and driver.getName().startswith(prefix) and driver.getMaster().getName() == "sg13g2_tielo"
+
+
+centres = {}
+for index, cells in sorted(spare_groups.items()):
+    prefix = f"spare_{index:03d}_"
+    boxes = [box_of(inst.getBBox()) for inst in cells.values()]
+    centres[index] = (sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes),
+                      sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes))
+    ties = [role for role in cells if re.fullmatch(r"tie_\d+", role)]
+    for role in sorted(set(cells) - set(SPARE_GATES) - {"flop", "clock_gate"} - set(ties)):
+        spare_fail(index, f"holds {prefix}{role}, which is no spare cell")
+    for role in sorted(set(SPARE_GATES) - set(cells)) + [role for role in ("flop", "clock_gate") if role not in cells]:
+        spare_fail(index, f"lacks its {role}")
+    if not ties:
+        spare_fail(index, "has no tie cell")
+    for role, master in SPARE_GATES.items():
+        inst = cells.get(role)
+        if inst is None:
+            continue
+        if inst.getMaster().getName() != master:
+            spare_fail(index, f"{role} is {inst.getMaster().getName()}, not {master}")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            if iterm.isOutputSignal():
+                if loads_of(iterm.getNet()):
+                    spare_fail(index, f"output {role}/{pin} drives a load")
+            elif not tied_low(iterm, prefix):
+                spare_fail(index, f"input {role}/{pin} is not on a tie cell of the group")
+
+    gate = cells.get("clock_gate")
+    flop = cells.get("flop")
+    if gate is not None:
+        if not gate.getMaster().getName().startswith("sg13g2_slgcp_"):
+            spare_fail(index, f"clock gate is {gate.getMaster().getName()}")
+        elif not tied_low(gate.findITerm("GATE"), prefix):
+            spare_fail(index, "clock gate enable GATE is not tied low")
+        elif gate.findITerm("SCE").getNet() is None or gate.findITerm("SCE").getNet().getId() not in scan_en:
+            spare_fail(index, "clock gate test enable SCE is off scan_en")
+        elif clock_root(gate.findITerm("CLK").getNet()) != "core_clk":
+            spare_fail(index, "clock gate CLK is not on core_clk")
+    if flop is not None and gate is not None:
+        gated = gate.findITerm("GCLK").getNet()
+        position = chain_of.get(flop.getName())
+        if not flop.getMaster().getName().startswith("sg13g2_sdfrbp"):
+            spare_fail(index, f"flop is {flop.getMaster().getName()}, not a scan flop with reset")
+        elif gated is None or source_of(flop.findITerm("CLK").getNet()) != (gated.getName(), 0):
+            spare_fail(index, "flop CLK is not on its clock gate's GCLK")
+        elif not tied_low(flop.findITerm("D"), prefix):
+            spare_fail(index, "flop D is not on a tie cell of the group")
+        elif source_of(flop.findITerm("RESET_B").getNet()) != core_reset:
+            spare_fail(index, "flop RESET_B is not on the core reset")
+        elif position is None:
+            spare_fail(index, "flop is on no scan chain")
+        elif position[0] > 14 or position[1] == 0 or position[1] == lengths[position[0]] - 1:
+            spare_fail(index, f"flop is flop {position[1]} of chain {position[0]} of {lengths[position[0]]}")
+
+# one group for each square of spare_pitch of free rows, numbered from 0
+free = l_core - sum(overlap(box, core) - overlap(box, keepout) for box in blocked_boxes)
+wanted = round(free / settings["spare_pitch"] ** 2)
+missing = sorted(set(range(wanted)) - set(spare_groups))
+note(f"{len(spare_groups)} spare groups, {sum(len(cells) for cells in spare_groups.values())} cells; "
+     f"{free / 1e6:.3f} mm2 of free rows call for {wanted}")
+if len(spare_groups) != wanted or missing:
+    fail(f"{len(spare_groups)} spare groups, the free rows call for {wanted}"
+         + (f" (groups {missing[:8]} are missing)" if missing else ""))
+
+# groups by area of the floorplan and by placement region
+areas = dict(regions)
+placement_regions = {}
+for region in block.getRegions():
+    for region_box in region.getBoundaries():
+        areas[region.getName()] = box_of(region_box)
+        placement_regions[region.getName()] = box_of(region_box)
+members = {group.getName(): {inst.getName() for inst in group.getInsts()} for group in block.getGroups()}
+for name, box in sorted(areas.items()):
+    inside = [index for index, (x, y) in centres.items() if box[0] <= x < box[2] and box[1] <= y < box[3]]
+    note(f"{name:18s} {len(inside):4d} spare groups")
+    if name not in placement_regions:
+        continue
+    for index in inside:
+        outside = [inst.getName() for inst in spare_groups[index].values() if inst.getName() not in members.get(name, set())]
+        if outside:
+            spare_fail(index, f"stands in region {name}, but {len(outside)} of its cells are not in its group")
+
+# reach from every logic cell to the nearest group centre
+if centres and logic_cells:
+    points = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2]
+                          for box in (box_of(inst.getBBox()) for inst in logic_cells)])
+    targets = numpy.array(list(centres.values()))
+    nearest = numpy.concatenate([numpy.sqrt(((chunk[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+                                 for chunk in numpy.array_split(points, max(1, len(points) // 4096))])
+    far = int(nearest.argmax())
+    note(f"logic cells to the nearest spare group centre: mean {nearest.mean():.0f} um, "
+         f"largest {nearest[far]:.0f} um ({logic_cells[far].getName()})")
+    within = float((nearest <= settings["spare_reach"]).mean())
+    note(f"{within * 100:.1f}% of logic cells lie within {settings['spare_reach']:.0f} um of a spare group")
+    if within < settings["spare_reach_share"]:
+        fail(f"{within * 100:.1f}% of logic cells lie within {settings['spare_reach']:.0f} um of a spare group,"
+             f" under {settings['spare_reach_share'] * 100:.0f}%")
+    beyond = int((nearest > settings["spare_reach_max"]).sum())
+    if beyond:
+        fail(f"{beyond} logic cells lie over {settings['spare_reach_max']:.0f} um from a spare group, "
+             f"up to {nearest[far]:.0f} um ({logic_cells[far].getName()})")
+elif not centres:
+    fail("the layout holds no spare group")
 
 print(f"floorplan check: {'FAIL (' + str(len(failures)) + ')' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)
