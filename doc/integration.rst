@@ -237,7 +237,34 @@ two-port SRAM macros. The kit's DRC with its extra rules, density among them,
 was not run on the GDS of release 1.2, whose filler cells the ECO renewed. Its
 standard DRC in sign-off run s06 found no violation.
 
-3.2 Pins
+3.2 Spare Cells
+---------------
+
+The block holds 137 groups of spare cells for metal-only ECOs, named
+``spare_NNN_*``, as the specification's section on spare cells describes. The
+following table gives the groups by area of the floorplan and by placement
+region, from the placed layout of run sp03. A group counts where its centre
+stands, and the decoder and fetch-unit regions lie inside the southwest corner
+and the southeast arm.
+
+=============================  ======
+Area or placement region       Groups
+=============================  ======
+Southwest corner               75
+Southeast arm                  25
+Northwest arm, west part       26
+Northwest arm, east part       11
+Whole block                    137
+decoder_0                      19
+decoder_1                      16
+decoder_2                      14
+decoder_3                      17
+fetch_unit                     4
+merge_grant                    0
+pclk_half                      0
+=============================  ======
+
+3.3 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3

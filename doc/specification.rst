@@ -690,6 +690,55 @@ reorder row stand 200 um apart, a channel for routing only that the
 records and the nets to the segment store take, and the rows stand 20 um
 off the notch, where nets between the two arms run along its edge.
 
+8.3 Spare Cells
+---------------
+
+Release 2.1 carries groups of spare cells, so that a later fix can be made
+in the metal layers alone. The following table gives the cells of one group.
+Every group is named ``spare_NNN_`` with its index, numbered in bands of
+200 um from the south-west corner (for example ``spare_017_nand2_0``).
+
+=====================  ===================  ============================================
+Cell                   Kit cell             Connections
+=====================  ===================  ============================================
+nand2_0, nand2_1       sg13g2_nand2_1       inputs tied low, output open
+nor2_0, nor2_1         sg13g2_nor2_1        inputs tied low, output open
+inv_0, inv_1           sg13g2_inv_1         input tied low, output open
+a21oi                  sg13g2_a21oi_1       inputs tied low, output open
+o21ai                  sg13g2_o21ai_1       inputs tied low, output open
+mux2                   sg13g2_mux2_1        inputs tied low, output open
+buf                    sg13g2_buf_4         input tied low, output open
+clock_gate             sg13g2_slgcp_1       CLK on the core_clk tree, GATE tied low,
+                                            SCE on ``scan_en``, GCLK to the flop
+flop                   sg13g2_sdfrbpq_1     CLK from its gate, RESET_B on the core
+                                            reset, D tied low, on a scan chain
+tie_0 to tie_2         sg13g2_tielo         eight loads each at most
+=====================  ===================  ============================================
+
+The logic gates and the tie cells are dont_touch, so that no repair sizes or
+removes them. The flop and its gate are not, because the tree builder stops on
+a dont_touch flop. The gate is a sink of the core_clk tree from the start, so
+in the functional mode only its clock pin toggles, and in shift mode
+``scan_en`` opens it.
+
+A metal-only ECO drives the gate's enable high (from a spare inverter of the
+group whose input stays on its tie, or from logic), which clocks the flop
+without a change to the tree's leaf fanout. It then moves the inputs of the
+gates it uses from their tie to the logic, and their outputs to the loads.
+
+There is one group for each 200 x 200 um of free rows, 137 groups over the
+5.47 mm2 of rows outside the macros and their halos. The groups are placed
+after the first global placement by the logic's cell count: the cells are cut
+into parts of equal count, whose centres are then moved as in k-means, and
+each group stands at the logic cell nearest its centre. A group that stands
+in a placement region joins the region's group before each legalization. A
+group takes 206.8 um2, and the 137 groups take 2,055 cells and 0.028 mm2, which
+count in the placed utilization. On the placed layout of run sp03, 99.6% of
+the logic cells lie within 150 um of a group's centre, and none more than
+250 um away (port buffers at the die's edge and SRAM capture registers in the
+macro channels). The floorplan check holds 99% within 150 um and every cell
+within 275 um.
+
 9. Clocking
 ===========
 
@@ -788,7 +837,9 @@ flip-flops and are balanced within 10%. Chain 15 holds the pclk flip-flops at
 its own length, because the pclk domain has a few hundred flip-flops, so no
 chain crosses a clock domain. Clock gates take their test enable from
 ``scan_en``. A chain never ends on a synchronizer's first stage. A scan shift
-simulation flushes every chain.
+simulation flushes every chain. Each spare group's flip-flop (section 8.3)
+is on one of chains 0 to 14, counted in their balance, and never starts or
+ends a chain, since a chain starts and ends on ungated flip-flops.
 
 12. Timing Budgets
 ==================

@@ -64,6 +64,9 @@ f11    d551206    final stage     +0.273     0           +0.097  74           0 
 f12    16941ab    final stage     +0.133     0           +0.093  40           0      102,008
 f13    9a79fa1    final stage     +0.137     0           +0.093  n/r          0      102,008
 f15    b353b0a    final stage     +0.325     0           +0.095  49           0      102,008
+sp01   48f1644    global route    -0.426     -3.30       -0.024  92           n/a    102,008
+sp02   a741032-   global route    -0.124     -0.71       -0.129  154          n/a    102,008
+sp03   a741032    global route    -0.223     -0.78       -0.031  38           n/a    102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -100,6 +103,12 @@ Run f13, the sweep of constant nets on f12's routed layout, and f14, the
 whole flow with local ties at placement, are recorded in
 f13_f14_local_ties.rst. Run f15, the layout of release 2.0, is recorded in
 f15_release_layout.rst.
+
+Runs sp01 to sp03 take release 2.0's RTL at 128 MHz to global routing
+without spare cells and with release 2.1's spare groups, placed by equal
+cell count (sp02) and then with k-means rounds (sp03); they are recorded in
+sp01_sp03_spare_cells.rst. Their WNS and hold are those of global routing at
+the slow corner.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
