@@ -71,6 +71,8 @@ if {[llength [info commands tree_options]]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
 set ::clock_tree_built 1
+puts "area: after the tree"
+report_design_area
 
 # =============================================================================
 # Roots beside the clock ports
@@ -672,9 +674,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 wire_rc
 estimate_parasitics -placement
+puts "area: before repair"
+report_design_area
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+puts "area: after design repair"
+report_design_area
 repair_timing -setup -setup_margin $setup_margin_cts
+puts "area: after setup repair"
+report_design_area
 repair_timing -hold -hold_margin $hold_margin_cts
+puts "area: after hold repair"
+report_design_area
 
 # =============================================================================
 # Test trees after repair

@@ -67,6 +67,8 @@ puts "ports: $held_ports port nets held with their buffers, $added_ports buffers
 # =============================================================================
 source flow/ties.tcl
 rebuild_ties
+puts "area: before design repair"
+report_design_area
 
 # =============================================================================
 # Design repair
@@ -75,6 +77,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/join_groups.tcl
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
+puts "area: after design repair"
+report_design_area
 
 # =============================================================================
 # Setup repair
@@ -87,6 +91,8 @@ puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+puts "area: after setup repair"
+report_design_area
 
 # =============================================================================
 # Reports
