@@ -3,11 +3,33 @@
 # -----------------------------------------------------------------------------
 # Sourced by every layout stage after the constraints (PNR_OPTIONS).
 
-# Options of the tree builder: a slew limit at the register clock pins. A
-# clock-path max transition in its place set a looser aim (0.41 ns reached).
-proc tree_options {sink_slew} {
-  list -max_sink_slew $sink_slew
+# Options of the tree builder: a slew limit at the register clock pins, and
+# the slew that the leaves aim at. A clock-path max transition in place of
+# the limit set a looser aim (0.41 ns reached). Without -max_slew the
+# builder aims at its libraries' pace (LPN-0154: 83.6 ps) however far the
+# limit lies, and sizes the leaves for it.
+proc tree_options {sink_slew {aim ""}} {
+  set options [list -max_sink_slew $sink_slew]
+  if {$aim ne ""} {
+    lappend options -max_slew $aim
+  }
+  return $options
 }
+
+# Setup repair at placement changes the cells of late paths alone. Without
+# -few_cells the repair's first step sizes every cell together, whichever
+# ends fail (RSZ-9969): on release 2.0's placement that step resized 13,190
+# cells for 42,200 um2, while the tree stage's repair sizes them all again
+# on propagated clocks (21,802 cells in trial t2 of run a01).
+proc placed_setup_options {} {
+  list -few_cells
+}
+
+# The repairs also cure nets that switching neighbours could disturb
+# (RSZ-9970, RSZ-9972), which no limit of the specification or of sign-off
+# asks for. Turned off, the design repair at placement added 56,200 um2
+# instead of 60,900 (292 buffers fewer) on release 2.0's placement.
+set_signoff_parts -noise_cures 0
 
 # opens, shorts and dangling wires of the routed design
 proc routed_wiring_check {} {
