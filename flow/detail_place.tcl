@@ -84,9 +84,16 @@ report_design_area
 # Setup repair
 # =============================================================================
 # Slow corner with ideal clocks, scan flops and clock gates in place. Recovery
-# of the core reset counts here as any other setup check.
+# of the core reset counts here as any other setup check. The repair keeps
+# to the cells of late paths: the tree stage sizes the whole design on
+# propagated clocks, and a whole-design sizing here added 42,200 um2 to the
+# placed area of release 2.0, which is what the utilization bound reads.
+set setup_args {}
+if {[llength [info commands placed_setup_options]]} {
+  set setup_args [placed_setup_options]
+}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_placed
+repair_timing -setup -setup_margin $setup_margin_placed {*}$setup_args
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
