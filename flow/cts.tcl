@@ -67,7 +67,7 @@ puts "cts: [llength $early_clocks] clock pins of SRAMs and reset synchronizers t
 set cts_cluster_size 8
 set tree_args {}
 if {[llength [info commands tree_options]]} {
-  set tree_args [tree_options $clock_slew_max]
+  set tree_args [tree_options $clock_slew_max $clock_slew_aim]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
 set ::clock_tree_built 1
@@ -255,6 +255,13 @@ set macro_trials_max     12
 # 0.6 ns limit, with the lead met. The slew at that input is held to the
 # limit less the slew margin, as the test trees are.
 set macro_wire_slew_max  [expr {0.6 * (1.0 - $slew_margin / 100.0)}]
+# So does the slew at the macro's clock pins. In trial t2 of run a01 the
+# segment store's bank 2 joined an upper net of the tree 148 um away and
+# read 0.372 ns at the slow corner and 0.278 ns at the typical one, over
+# the 0.15 ns that sign-off allows there. A slew that the wire sets falls
+# little from the slow corner to the typical one, so the pins are held to
+# the typical limit at the slow corner.
+set macro_pin_slew_max   0.15
 set macro_pins {}
 foreach entry $early_clocks {
   set iterm [lindex $entry 0]
@@ -321,6 +328,16 @@ proc buffer_slew {buffer} {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
+# the largest slew at a macro's clock pins
+proc pin_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 # the smallest lead of a macro's clock pins over the slow and fast means
 proc pin_leads {iterms} {
   global tree_mean fast_mean
@@ -360,11 +377,12 @@ dict for {inst_name iterms} $macro_pins {
     set trial [try_branch $iterms $net [expr {$distance / double($dbu)}]]
     lassign [pin_leads $iterms] slow fast
     set slew [buffer_slew [lindex $trial 2]]
+    set clock_slew [pin_slew $iterms]
     set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast,
-                        $slew - $macro_wire_slew_max)}]
+                        $slew - $macro_wire_slew_max, $clock_slew - $macro_pin_slew_max)}]
     undo_branch $iterms $trial
     if {$miss < $best_miss} {
-      set best [list $net $distance $slow $fast $slew]
+      set best [list $net $distance $slow $fast $slew $clock_slew]
       set best_miss $miss
     }
     if {$miss == 0.0} {
@@ -374,10 +392,10 @@ dict for {inst_name iterms} $macro_pins {
   if {$best eq ""} {
     error "cts: no branch with room left for $inst_name"
   }
-  lassign $best net distance slow fast slew
+  lassign $best net distance slow fast slew clock_slew
   try_branch $iterms $net [expr {$distance / double($dbu)}]
-  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns%s" \
-          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew \
+  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns, clock pins %.3f ns%s" \
+          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew $clock_slew \
           [expr {$best_miss > 0.0 ? ", outside the aim" : ""}]]
 }
 
