@@ -245,7 +245,12 @@ set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf
 # pins leads by the aim to the aim + window at the slow corner, and by
 # macro_clock_lead_fast at the fast one, is kept. The branches reach
 # further ahead of the aim than the window, since the wire and buffer take
-# up to 0.5 ns back.
+# up to 0.5 ns back. A far branch also takes a feed buffer beside its
+# driver, so that the long wire loads no trunk net: with leaves filled to
+# eight, the branches that lead by the aim lie 700 um or more from the
+# index table (run a02), and four such wires on one trunk net (0.64 pF)
+# made it 0.37 ns slower at global route, which took hold at the fast
+# corner to -0.484 ns behind it.
 set macro_clock_window   0.4
 set macro_clock_lead_fast 0.3
 set macro_branch_reach   0.6
@@ -280,7 +285,18 @@ proc try_branch {iterms net distance} {
   }
   set buffer NULL
   set buffer_net NULL
+  set feed NULL
+  set feed_net NULL
   if {$distance > $early_span} {
+    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] "${name}_feed"]
+    set feed_net [odb::dbNet_create $block "${name}_feed_net"]
+    $feed_net setSigType CLOCK
+    $feed setLocation {*}[$driver getLocation]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm A] connect $net
+    [$feed findITerm X] connect $feed_net
+    set net $feed_net
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -288,7 +304,6 @@ proc try_branch {iterms net distance} {
       incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
     }
-    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
     set buffer_net [odb::dbNet_create $block "${name}_net"]
     $buffer_net setSigType CLOCK
@@ -302,17 +317,19 @@ proc try_branch {iterms net distance} {
     $iterm connect $net
   }
   estimate_parasitics -placement
-  list $driver $old_master $buffer $buffer_net
+  list $driver $old_master $buffer $buffer_net $feed $feed_net
 }
 
 proc undo_branch {iterms trial} {
-  lassign $trial driver old_master buffer buffer_net
+  lassign $trial driver old_master buffer buffer_net feed feed_net
   foreach iterm $iterms {
     $iterm disconnect
   }
   if {$buffer ne "NULL"} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $buffer_net
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
   }
   if {[[$driver getMaster] getName] ne $old_master} {
     replace_cell [$driver getName] $old_master
