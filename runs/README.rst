@@ -64,6 +64,8 @@ f11    d551206    final stage     +0.273     0           +0.097  74           0 
 f12    16941ab    final stage     +0.133     0           +0.093  40           0      102,008
 f13    9a79fa1    final stage     +0.137     0           +0.093  n/r          0      102,008
 f15    b353b0a    final stage     +0.325     0           +0.095  49           0      102,008
+a02    41c412b    global route    -0.446     -6.16       -0.484  42           n/a    102,008
+a03    ffab5f5    global route    -0.227     -1.15       -0.083  57           n/a    102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -100,6 +102,12 @@ Run f13, the sweep of constant nets on f12's routed layout, and f14, the
 whole flow with local ties at placement, are recorded in
 f13_f14_local_ties.rst. Run f15, the layout of release 2.0, is recorded in
 f15_release_layout.rst.
+Runs a02 and a03 take release 2.0's flow to global routing with placement's
+setup repair kept to late paths, clock tree leaves aimed at 0.18 ns of
+slew and no merge write-grant region, and a01 is the set of single-stage
+trials on the databases of sign-off run s11 that chose them; all three
+are recorded in a01_a03_repair_and_tree_area.rst, with the global-route
+figures of a02 and a03 on the scaled estimates.
 
 Runs i01 and i02 are trial placements of release 2.0 at 144 MHz with ideal
 clocks, before and after the change to the index-fetch stage, recorded in
