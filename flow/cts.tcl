@@ -67,10 +67,12 @@ puts "cts: [llength $early_clocks] clock pins of SRAMs and reset synchronizers t
 set cts_cluster_size 8
 set tree_args {}
 if {[llength [info commands tree_options]]} {
-  set tree_args [tree_options $clock_slew_max]
+  set tree_args [tree_options $clock_slew_max $clock_slew_aim]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew 0 {*}$tree_args
 set ::clock_tree_built 1
+puts "area: after the tree"
+report_design_area
 
 # =============================================================================
 # Roots beside the clock ports
@@ -243,7 +245,12 @@ set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf
 # pins leads by the aim to the aim + window at the slow corner, and by
 # macro_clock_lead_fast at the fast one, is kept. The branches reach
 # further ahead of the aim than the window, since the wire and buffer take
-# up to 0.5 ns back.
+# up to 0.5 ns back. A far branch also takes a feed buffer beside its
+# driver, so that the long wire loads no trunk net: with leaves filled to
+# eight, the branches that lead by the aim lie 700 um or more from the
+# index table (run a02), and four such wires on one trunk net (0.64 pF)
+# made it 0.37 ns slower at global route, which took hold at the fast
+# corner to -0.484 ns behind it.
 set macro_clock_window   0.4
 set macro_clock_lead_fast 0.3
 set macro_branch_reach   0.6
@@ -253,6 +260,13 @@ set macro_trials_max     12
 # 0.6 ns limit, with the lead met. The slew at that input is held to the
 # limit less the slew margin, as the test trees are.
 set macro_wire_slew_max  [expr {0.6 * (1.0 - $slew_margin / 100.0)}]
+# So does the slew at the macro's clock pins. In trial t2 of run a01 the
+# segment store's bank 2 joined an upper net of the tree 148 um away and
+# read 0.372 ns at the slow corner and 0.278 ns at the typical one, over
+# the 0.15 ns that sign-off allows there. A slew that the wire sets falls
+# little from the slow corner to the typical one, so the pins are held to
+# the typical limit at the slow corner.
+set macro_pin_slew_max   0.15
 set macro_pins {}
 foreach entry $early_clocks {
   set iterm [lindex $entry 0]
@@ -271,7 +285,18 @@ proc try_branch {iterms net distance} {
   }
   set buffer NULL
   set buffer_net NULL
+  set feed NULL
+  set feed_net NULL
   if {$distance > $early_span} {
+    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] "${name}_feed"]
+    set feed_net [odb::dbNet_create $block "${name}_feed_net"]
+    $feed_net setSigType CLOCK
+    $feed setLocation {*}[$driver getLocation]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm A] connect $net
+    [$feed findITerm X] connect $feed_net
+    set net $feed_net
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -279,7 +304,6 @@ proc try_branch {iterms net distance} {
       incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
     }
-    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
     set buffer_net [odb::dbNet_create $block "${name}_net"]
     $buffer_net setSigType CLOCK
@@ -293,17 +317,19 @@ proc try_branch {iterms net distance} {
     $iterm connect $net
   }
   estimate_parasitics -placement
-  list $driver $old_master $buffer $buffer_net
+  list $driver $old_master $buffer $buffer_net $feed $feed_net
 }
 
 proc undo_branch {iterms trial} {
-  lassign $trial driver old_master buffer buffer_net
+  lassign $trial driver old_master buffer buffer_net feed feed_net
   foreach iterm $iterms {
     $iterm disconnect
   }
   if {$buffer ne "NULL"} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $buffer_net
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
   }
   if {[[$driver getMaster] getName] ne $old_master} {
     replace_cell [$driver getName] $old_master
@@ -317,6 +343,16 @@ proc buffer_slew {buffer} {
   }
   set pin [get_pins "[$buffer getName]/A"]
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# the largest slew at a macro's clock pins
+proc pin_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
 }
 
 # the smallest lead of a macro's clock pins over the slow and fast means
@@ -358,11 +394,12 @@ dict for {inst_name iterms} $macro_pins {
     set trial [try_branch $iterms $net [expr {$distance / double($dbu)}]]
     lassign [pin_leads $iterms] slow fast
     set slew [buffer_slew [lindex $trial 2]]
+    set clock_slew [pin_slew $iterms]
     set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast,
-                        $slew - $macro_wire_slew_max)}]
+                        $slew - $macro_wire_slew_max, $clock_slew - $macro_pin_slew_max)}]
     undo_branch $iterms $trial
     if {$miss < $best_miss} {
-      set best [list $net $distance $slow $fast $slew]
+      set best [list $net $distance $slow $fast $slew $clock_slew]
       set best_miss $miss
     }
     if {$miss == 0.0} {
@@ -372,10 +409,10 @@ dict for {inst_name iterms} $macro_pins {
   if {$best eq ""} {
     error "cts: no branch with room left for $inst_name"
   }
-  lassign $best net distance slow fast slew
+  lassign $best net distance slow fast slew clock_slew
   try_branch $iterms $net [expr {$distance / double($dbu)}]
-  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns%s" \
-          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew \
+  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns, clock pins %.3f ns%s" \
+          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew $clock_slew \
           [expr {$best_miss > 0.0 ? ", outside the aim" : ""}]]
 }
 
@@ -672,9 +709,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 wire_rc
 estimate_parasitics -placement
+puts "area: before repair"
+report_design_area
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+puts "area: after design repair"
+report_design_area
 repair_timing -setup -setup_margin $setup_margin_cts
+puts "area: after setup repair"
+report_design_area
 repair_timing -hold -hold_margin $hold_margin_cts
+puts "area: after hold repair"
+report_design_area
 
 # =============================================================================
 # Test trees after repair

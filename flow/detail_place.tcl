@@ -67,6 +67,8 @@ puts "ports: $held_ports port nets held with their buffers, $added_ports buffers
 # =============================================================================
 source flow/ties.tcl
 rebuild_ties
+puts "area: before design repair"
+report_design_area
 
 # =============================================================================
 # Design repair
@@ -75,18 +77,29 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/join_groups.tcl
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
+puts "area: after design repair"
+report_design_area
 
 # =============================================================================
 # Setup repair
 # =============================================================================
 # Slow corner with ideal clocks, scan flops and clock gates in place. Recovery
-# of the core reset counts here as any other setup check.
+# of the core reset counts here as any other setup check. The repair keeps
+# to the cells of late paths: the tree stage sizes the whole design on
+# propagated clocks, and a whole-design sizing here added 42,200 um2 to the
+# placed area of release 2.0, which is what the utilization bound reads.
+set setup_args {}
+if {[llength [info commands placed_setup_options]]} {
+  set setup_args [placed_setup_options]
+}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_placed
+repair_timing -setup -setup_margin $setup_margin_placed {*}$setup_args
 puts "repair: [join_groups $block] buffers joined the region that they stand in"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+puts "area: after setup repair"
+report_design_area
 
 # =============================================================================
 # Reports

@@ -67,6 +67,8 @@ f15    b353b0a    final stage     +0.325     0           +0.095  49           0 
 sp01   48f1644    global route    -0.426     -3.30       -0.024  92           n/a    102,008
 sp02   a741032-   global route    -0.124     -0.71       -0.129  154          n/a    102,008
 sp03   a741032    global route    -0.223     -0.78       -0.031  38           n/a    102,008
+a02    41c412b    global route    -0.446     -6.16       -0.484  42           n/a    102,008
+a03    ffab5f5    global route    -0.227     -1.15       -0.083  57           n/a    102,008
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -109,6 +111,12 @@ Run f13, the sweep of constant nets on f12's routed layout, and f14, the
 whole flow with local ties at placement, are recorded in
 f13_f14_local_ties.rst. Run f15, the layout of release 2.0, is recorded in
 f15_release_layout.rst.
+Runs a02 and a03 take release 2.0's flow to global routing with placement's
+setup repair kept to late paths, clock tree leaves aimed at 0.18 ns of
+slew and no merge write-grant region, and a01 is the set of single-stage
+trials on the databases of sign-off run s11 that chose them; all three
+are recorded in a01_a03_repair_and_tree_area.rst, with the global-route
+figures of a02 and a03 on the scaled estimates.
 
 Runs sp01 to sp03 take release 2.0's RTL at 128 MHz to global routing
 without spare cells and with release 2.1's spare groups, placed by equal
