@@ -272,7 +272,7 @@ check-floorplan-bad: $(PLACED).odb
 	grep -q "spare groups, the free rows call for .* are missing" $(LOGS)/check_floorplan_bad.log
 	grep -q "of logic cells lie within 150 um of a spare group, under" $(LOGS)/check_floorplan_bad.log
 	grep -q "spare group .*: lacks its mux2" $(LOGS)/check_floorplan_bad.log
-	grep -q "spare group .*: clock gate enable GATE is not tied low" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare group .*: clock gate enable GATE is not on its flop.s output" $(LOGS)/check_floorplan_bad.log
 
 picture: $(FLOW)/$(TOP)_placed.png $(FLOW)/$(TOP)_congestion.png
 

@@ -812,3 +812,16 @@ RV-2.1-06 keep those findings.
      - Estimate corrected. The queue's free map, loaded every cycle with an
        unchanged value, also gets an exact enable and a gate.
      - Power of the release on the workload.
+   * - DR-40
+     - Found by the early sign-off run on run sp03's placed layout: with
+       the spare gate's enable on a tie cell, static timing takes the
+       gated clock as constant in both modes, whatever ``scan_en`` does,
+       so each spare flop launches nothing and the next flop's scan input
+       is unconstrained (137 endpoints in the functional and in the shift
+       mode, and the constrained check fails).
+     - major
+     - The gate's enable is the spare flop's own output, which the core
+       reset clears, so the gate stays shut in the functional mode, and a
+       metal-only ECO still moves only that enable.
+     - Early sign-off run on the placed layout with spares; floorplan
+       check of the group's connections.

@@ -724,8 +724,9 @@ a21oi                  sg13g2_a21oi_1       inputs tied low, output open
 o21ai                  sg13g2_o21ai_1       inputs tied low, output open
 mux2                   sg13g2_mux2_1        inputs tied low, output open
 buf                    sg13g2_buf_4         input tied low, output open
-clock_gate             sg13g2_slgcp_1       CLK on the core_clk tree, GATE tied low,
-                                            SCE on ``scan_en``, GCLK to the flop
+clock_gate             sg13g2_slgcp_1       CLK on the core_clk tree, GATE on the
+                                            flop's output, SCE on ``scan_en``, GCLK
+                                            to the flop
 flop                   sg13g2_sdfrbpq_1     CLK from its gate, RESET_B on the core
                                             reset, D tied low, on a scan chain
 tie_0 to tie_2         sg13g2_tielo         eight loads each at most
@@ -733,12 +734,18 @@ tie_0 to tie_2         sg13g2_tielo         eight loads each at most
 
 The logic gates and the tie cells are dont_touch, so that no repair sizes or
 removes them. The flop and its gate are not, because the tree builder stops on
-a dont_touch flop. The gate is a sink of the core_clk tree from the start, so
-in the functional mode only its clock pin toggles, and in shift mode
-``scan_en`` opens it.
+a dont_touch flop. The gate is a sink of the core_clk tree from the start.
+Its enable is the flop's own output, which the core reset clears, so in the
+functional mode the gate stays shut and only its clock pin toggles, and in
+shift mode ``scan_en`` opens it. After a scan test that leaves a 1 in the
+flop, the first functional edge loads the tied-low D and shuts the gate. The
+enable is not on a tie cell, because static timing then takes the gated
+clock as constant in every mode, so the flop launches nothing and the next
+flop's scan input counts as unconstrained in shift mode (137 endpoints on
+run sp03's placed layout).
 
-A metal-only ECO drives the gate's enable high (from a spare inverter of the
-group whose input stays on its tie, or from logic), which clocks the flop
+A metal-only ECO moves the gate's enable to a high level (a spare inverter
+of the group whose input stays on its tie) or to logic, which clocks the flop
 without a change to the tree's leaf fanout. It then moves the inputs of the
 gates it uses from their tie to the logic, and their outputs to the loads.
 

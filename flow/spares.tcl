@@ -152,9 +152,12 @@ foreach place $spare_places {
     }
   }
 
-  # The flop is clocked through its own gate, whose enable a metal-only ECO
-  # ties high; neither is dont_touch, since the tree builder stops on a
-  # dont_touch flop.
+  # The flop is clocked through its own gate, and neither is dont_touch,
+  # since the tree builder stops on a dont_touch flop. The gate's enable is
+  # the flop's own output, which the reset clears, so the gate stays shut in
+  # the functional mode. A tie cell on the enable would shut the clock for
+  # timing in shift mode too, and leave the next scan input unconstrained.
+  # A metal-only ECO moves the enable to its own logic or to a high level.
   set gate [add_cell ${prefix}_clock_gate $spare_gate]
   set flop [add_cell ${prefix}_flop $spare_flop]
   set gated_clock [odb::dbNet_create $block ${prefix}_gated_clock]
@@ -164,7 +167,10 @@ foreach place $spare_places {
   [$flop findITerm CLK] connect $gated_clock
   [$flop findITerm RESET_B] connect [nearest_reset $x $y]
   [$flop findITerm SCE] connect $scan_en_net
-  lappend tied [$gate findITerm GATE] [$flop findITerm D]
+  set flop_output [odb::dbNet_create $block ${prefix}_flop_q]
+  [$flop findITerm Q] connect $flop_output
+  [$gate findITerm GATE] connect $flop_output
+  lappend tied [$flop findITerm D]
 
   # tie cells of tie_fanout loads each, held like the flow's local ties
   for {set first 0} {$first < [llength $tied]} {incr first $tie_fanout} {

@@ -561,8 +561,9 @@ for index, cells in sorted(spare_groups.items()):
     if gate is not None:
         if not gate.getMaster().getName().startswith("sg13g2_slgcp_"):
             spare_fail(index, f"clock gate is {gate.getMaster().getName()}")
-        elif not tied_low(gate.findITerm("GATE"), prefix):
-            spare_fail(index, "clock gate enable GATE is not tied low")
+        elif (flop is None or gate.findITerm("GATE").getNet() is None
+              or gate.findITerm("GATE").getNet() != flop.findITerm("Q").getNet()):
+            spare_fail(index, "clock gate enable GATE is not on its flop's output")
         elif gate.findITerm("SCE").getNet() is None or gate.findITerm("SCE").getNet().getId() not in scan_en:
             spare_fail(index, "clock gate test enable SCE is off scan_en")
         elif clock_root(gate.findITerm("CLK").getNet()) != "core_clk":
