@@ -72,38 +72,10 @@ puts "flow-check-sdc end"
 with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-# A spare flop's clock gate has its enable tied low and its test enable
-# held low in the functional mode, so the flop's Q is constant there and the
-# scan input of the next flop on its chain has no launching clock. Shift
-# mode times that input. Only scan inputs fed, through buffers, by the Q of
-# an instance named spare_* are let through.
-proc spare_scan_source {pin} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return 0
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[string match spare_* [get_full_name $cell]] && [get_name $driver] eq "Q"} {
-      return 1
-    }
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      return 0
-    }
-    set pin [get_pins [get_full_name $cell]/A]
-  }
-  return 0
-}
-
 puts "flow-check-setup begin"
 foreach line [split $setup_text "\n"] {
   set name [string trim $line]
   if {$name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_name $pin] eq "SCD" && [spare_scan_source $pin]} {
-    puts "flow-check-detail spare $name"
     continue
   }
   set pin [get_pins -quiet $name]

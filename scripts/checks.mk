@@ -190,8 +190,7 @@ check-flow: $(FLOW_SPEFS)
 	  --corners '$(FLOW_CORNERS)' --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow.log
 
 # The spoiled placed layout of check-floorplan-bad holds a macro turned 90
-# degrees: the check must refuse it. A copy with the first spare flop renamed
-# must show the scan input after it as unconstrained.
+# degrees: the check must refuse it.
 check-flow-bad: $(PLACED).odb
 	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/spoil_floorplan.py $(FLOW)/floorplan.json $(PLACED).def $(FLOW)/spoiled.def
@@ -199,11 +198,6 @@ check-flow-bad: $(PLACED).odb
 	  --sdc $(SDC_FUNC) --pending /dev/null --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow_bad.log \
 	  | tee $(CHECKS_OUT)/check_flow_bad.txt
 	grep -q "^FAIL flow-macros" $(CHECKS_OUT)/check_flow_bad.txt
-	sed 's/\bspare_000_flop\b/renamed_000_flop/g' $(PLACED).def > $(FLOW)/spare_renamed.def
-	! $(PYTHON) scripts/check_flow.py --database $(FLOW)/spare_renamed.def --stage placed --kit $(KIT) \
-	  --sdc $(SDC_FUNC) --pending /dev/null --corners slow --openroad $(OPENROAD) --log $(CHECKS_OUT)/check_flow_renamed.log \
-	  | tee $(CHECKS_OUT)/check_flow_renamed.txt
-	grep -q "^FAIL flow-unconstrained: 1 lines" $(CHECKS_OUT)/check_flow_renamed.txt
 
 # =============================================================================
 # DRC with the kit's extra rules
