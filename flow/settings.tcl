@@ -129,14 +129,12 @@ set setup_margin_cts       0.4
 # register pins are held to 0.26 ns there.
 set clock_slew_max         0.26
 # Slew that the tree's leaves aim at on the register pins, at the slow
-# corner. The tree builder's own aim of 84 ps sized 2,419 of release 2.0's
-# 4,707 leaves at buf_8 or buf_16 and filled 1,322 to the fanout of 8, for
-# 55 ps at sign-off's typical corner against 150. At 0.18 ns the leaves
-# took buf_1 to buf_4 and 2,294 of 4,472 were full, the tree's cells fell
-# from 129,800 to 74,300 um2, and the register pins read 0.109 ns or less
-# at the typical corner on placement estimates for 99% of them (trial t2
-# of run a01).
-set clock_slew_aim         0.18
+# corner; empty leaves the tree builder's own aim (84 ps). An aim of 0.18 ns
+# filled the leaves and took the tree's cells from 129,800 to 74,300 um2 on
+# release 2.0's placement (run a01), but then no tree net within 700 um of
+# the index table led the registers by the SRAMs' 0.8 ns, and 7 of the 13
+# SRAMs missed their lead (run a03), so the tree keeps the builder's aim.
+set clock_slew_aim         ""
 set hold_margin_cts        0.1
 # Clock lead of each SRAM type over the register tree at the slow corner,
 # from release 1.2's read slack at 144 MHz (specification, section 9)
