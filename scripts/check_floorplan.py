@@ -561,8 +561,8 @@ for index, cells in sorted(spare_groups.items()):
     if gate is not None:
         if not gate.getMaster().getName().startswith("sg13g2_slgcp_"):
             spare_fail(index, f"clock gate is {gate.getMaster().getName()}")
-        elif (flop is None or gate.findITerm("GATE").getNet() is None
-              or gate.findITerm("GATE").getNet() != flop.findITerm("Q").getNet()):
+        elif (flop is None or gate.findITerm("GATE").getNet() is None or flop.findITerm("Q").getNet() is None
+              or source_of(gate.findITerm("GATE").getNet()) != (flop.findITerm("Q").getNet().getName(), 0)):
             spare_fail(index, "clock gate enable GATE is not on its flop's output")
         elif gate.findITerm("SCE").getNet() is None or gate.findITerm("SCE").getNet().getId() not in scan_en:
             spare_fail(index, "clock gate test enable SCE is off scan_en")
