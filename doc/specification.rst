@@ -838,8 +838,12 @@ a port register that leads the mean at the slow corner takes delay cells
 ahead of its clock pin until it is within 0.05 ns of it, and one that lags by
 more than 0.15 ns moves its clock pin, or its clock gate's, to an earlier
 branch. Scan chains start and end on flops outside clock gates, because
-their first and last flops are port registers too. The core reset
-synchronizers take an early branch like the SRAMs, and the reset trees take
+their first and last flops are port registers too. The SRAM clock pins
+take a feed of their own from the clock port, a trunk of repeaters with a
+branch to each channel of macro clock pins, and a branch that would lead by
+more than the middle of its window takes delay cells ahead of its last
+buffer. The core reset synchronizers take an early branch of the register
+tree, and the reset trees take
 four loads per buffer above their leaves, so that the release reaches every
 reset pin within a cycle.
 

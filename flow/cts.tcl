@@ -33,10 +33,11 @@ puts "cts: $regions placement regions removed"
 # Early clock pins off the tree
 # =============================================================================
 # The tree builder would balance the SRAMs and the core reset synchronizers
-# with the registers. Their clock pins are taken off before it runs and hung
-# on an earlier branch afterwards, so that their clock leads the register
-# tree: the SRAM read then gains the lead, and so does the release of the
-# core reset, which reaches 45,000 reset pins across the die.
+# with the registers. Their clock pins are taken off before it runs, and
+# afterwards the SRAMs take a feed of their own and the synchronizers an
+# earlier branch, so that their clock leads the register tree: the SRAM read
+# then gains the lead, and so does the release of the core reset, which
+# reaches 45,000 reset pins across the die.
 set early_cells {u_core_reset_sync.* u_core_fabric_reset_sync.*}
 set early_clocks {}
 foreach inst [$block getInsts] {
@@ -233,117 +234,229 @@ set early_strong {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf
                   sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8}
 
 # =============================================================================
-# SRAM clocks on branches that give the lead at the pin
+# SRAM clock feed from the root
 # =============================================================================
-# The lead counts at the macro's clock pin, after the wire and buffer that a
-# far branch takes. In run f08 the nearest branch in the window stood 479 um
-# from the segment store's bank 1, behind a buf_1 that took 0.42 ns to drive
-# the wire, and the pin led by 0.38 ns instead of 0.8. Each macro therefore
-# tries the branches from the nearest on: its clock pins join the branch
-# (over a buffer of their own where it is over early_span away, and with
-# the branch driver sized up), and the first branch whose arrival at the
-# pins leads by the aim to the aim + window at the slow corner, and by
-# macro_clock_lead_fast at the fast one, is kept. The branches reach
-# further ahead of the aim than the window, since the wire and buffer take
-# up to 0.5 ns back. A far branch also takes a feed buffer beside its
-# driver, so that the long wire loads no trunk net: with leaves filled to
-# eight, the branches that lead by the aim lie 700 um or more from the
-# index table (run a02), and four such wires on one trunk net (0.64 pF)
-# made it 0.37 ns slower at global route, which took hold at the fast
-# corner to -0.484 ns behind it.
-set macro_clock_window   0.4
+# The SRAM clocks take a feed of their own from the clock port: a trunk of
+# repeaters up from the root, and from it a branch to each channel of macro
+# clock pins, whose last buffer drives those pins. With the leaves filled to
+# eight, no net of the register tree within 700 um of the index table led
+# the registers by 0.8 ns (run a02), and the search for such nets left 7 of
+# 13 SRAMs short of their lead (run a03). An SRAM clock pin leads the
+# registers' mean latency by its type's lead (macro_clock_leads) to that
+# lead + macro_clock_window at the slow corner, and by macro_clock_lead_fast
+# at the fast one. A branch that arrives earlier takes delay cells ahead of
+# its last buffer.
+#
+# Repeaters stand feed_span apart: at 300 um a buf_8 stage took about 0.17 ns
+# and the head/tail table led the register mean by only 0.014 ns (run k02).
+# Each branch starts with a buffer beside its trunk repeater, so that no
+# branch wire loads the trunk: with three branch wires on the top repeater
+# the head/tail table led the fast mean by 0.290 ns (run k04).
+set macro_clock_window    0.4
 set macro_clock_lead_fast 0.3
-set macro_branch_reach   0.6
-set macro_trials_max     12
-# The wire to a far branch's buffer counts too: in run f12 the input of the
-# buffer beside the index table's bank read 0.672 ns at sign-off, over the
-# 0.6 ns limit, with the lead met. The slew at that input is held to the
-# limit less the slew margin, as the test trees are.
-set macro_wire_slew_max  [expr {0.6 * (1.0 - $slew_margin / 100.0)}]
-# So does the slew at the macro's clock pins. In trial t2 of run a01 the
-# segment store's bank 2 joined an upper net of the tree 148 um away and
-# read 0.372 ns at the slow corner and 0.278 ns at the typical one, over
-# the 0.15 ns that sign-off allows there. A slew that the wire sets falls
-# little from the slow corner to the typical one, so the pins are held to
-# the typical limit at the slow corner.
-set macro_pin_slew_max   0.15
+set macro_pin_slew_max    0.15
+set feed_span             1200.0
+set feed_group_span       250.0
+set feed_buffer           sg13g2_buf_16
+set feed_delays           {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set feed_delays_max       6
+
+set feed_blocks {}
 set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend feed_blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
 foreach entry $early_clocks {
   set iterm [lindex $entry 0]
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    lappend macro_pins $iterm
   }
 }
 
-# joins the pins to a branch and returns what undo_branch needs
-proc try_branch {iterms net distance} {
-  global block early_span early_buffer early_strong dbu
-  set driver [[driver_pin $net] getInst]
-  set old_master [[$driver getMaster] getName]
-  if {[dict exists $early_strong $old_master]} {
-    replace_cell [$driver getName] [dict get $early_strong $old_master]
-  }
-  set buffer NULL
-  set buffer_net NULL
-  set feed NULL
-  set feed_net NULL
-  if {$distance > $early_span} {
-    set name "sram_clock_[[[lindex $iterms 0] getInst] getId]"
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] "${name}_feed"]
-    set feed_net [odb::dbNet_create $block "${name}_feed_net"]
-    $feed_net setSigType CLOCK
-    $feed setLocation {*}[$driver getLocation]
-    $feed setPlacementStatus PLACED
-    [$feed findITerm A] connect $net
-    [$feed findITerm X] connect $feed_net
-    set net $feed_net
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      set box [$iterm getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+proc feed_blocked {x y} {
+  global feed_blocks
+  foreach box $feed_blocks {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
-    set buffer_net [odb::dbNet_create $block "${name}_net"]
-    $buffer_net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    set net $buffer_net
   }
-  foreach iterm $iterms {
+  return 0
+}
+
+# point at a distance along a path of corners, all in dbu
+proc feed_point {path distance} {
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length && $distance <= $length} {
+      set share [expr {$distance / double($length)}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  lrange $path end-1 end
+}
+
+proc feed_length {path} {
+  set length 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# The L between two points whose wire crosses the fewest macros.
+proc feed_path {x0 y0 x1 y1} {
+  global dbu
+  set best ""
+  set best_blocked 1e30
+  foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+    set path [list $x0 $y0 {*}$corner $x1 $y1]
+    set step [expr {10 * $dbu}]
+    set length [feed_length $path]
+    set blocked 0
+    for {set distance 0} {$distance <= $length} {incr distance $step} {
+      incr blocked [feed_blocked {*}[feed_point $path $distance]]
+    }
+    if {$blocked < $best_blocked} {
+      set best $path
+      set best_blocked $blocked
+    }
+  }
+  return $best
+}
+
+# Repeater places every feed_span along a path, each moved back along it
+# out of any macro and its halo, the last one at the path's end.
+proc feed_places {path} {
+  global dbu feed_span
+  set span [expr {round($feed_span * $dbu)}]
+  set step [expr {5 * $dbu}]
+  set length [feed_length $path]
+  set places {}
+  set last 0
+  set distances {}
+  for {set distance $span} {$distance < $length - $span / 2} {incr distance $span} {
+    lappend distances $distance
+  }
+  lappend distances $length
+  foreach distance $distances {
+    set at $distance
+    while {[feed_blocked {*}[feed_point $path $at]] && $at - $step > $last} {
+      incr at -$step
+    }
+    if {[feed_blocked {*}[feed_point $path $at]]} {
+      set at $distance
+      while {[feed_blocked {*}[feed_point $path $at]] && $at < $length} {
+        incr at $step
+      }
+    }
+    set last $at
+    lappend places [feed_point $path $at]
+  }
+  return $places
+}
+
+# a cell centred at x y (dbu) between net and a new net, which it returns
+proc feed_stage {net master_name x y name} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# macro clock pins in groups that share a channel
+set feed_groups {}
+foreach iterm $macro_pins {
+  lassign [pin_center $iterm] x y
+  set joined 0
+  for {set i 0} {$i < [llength $feed_groups]} {incr i} {
+    lassign [pin_center [lindex $feed_groups $i 0]] group_x group_y
+    if {abs($x - $group_x) + abs($y - $group_y) <= $feed_group_span * $dbu} {
+      lset feed_groups $i end+1 $iterm
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend feed_groups [list $iterm]
+  }
+}
+
+# trunk up from the root, as {y net x}
+set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+lassign [$root getLocation] root_x root_y
+set root_x [expr {$root_x + [[$root getMaster] getWidth] / 2}]
+set hubs {}
+set top $root_y
+foreach group $feed_groups {
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [pin_center $iterm] pin_x pin_y
+    incr x [expr {$pin_x / [llength $group]}]
+    incr y [expr {$pin_y / [llength $group]}]
+  }
+  lappend hubs [list $x $y]
+  set top [expr {max($top, $y)}]
+}
+set trunk_net [feed_stage [[$block findBTerm core_clk] getNet] $feed_buffer $root_x [expr {$root_y + 2 * round($row_height * $dbu)}] sram_feed_root]
+set trunk [list [list $root_y $trunk_net $root_x]]
+set index 0
+foreach place [feed_places [list $root_x $root_y $root_x $top]] {
+  lassign $place x y
+  set trunk_net [feed_stage $trunk_net $feed_buffer $x $y sram_feed_trunk_[incr index]]
+  lappend trunk [list $y $trunk_net $x]
+}
+
+# a branch from the nearest trunk repeater to each group
+set feed_hubs {}
+foreach group $feed_groups hub $hubs {
+  lassign $hub hub_x hub_y
+  set tap [lindex $trunk 0]
+  foreach entry $trunk {
+    if {abs([lindex $entry 0] - $hub_y) < abs([lindex $tap 0] - $hub_y)} {
+      set tap $entry
+    }
+  }
+  lassign $tap tap_y net tap_x
+  set name sram_feed_[[[lindex $group 0] getInst] getId]
+  set net [feed_stage $net $feed_buffer $tap_x [expr {$tap_y + round($row_height * $dbu)}] ${name}_tap]
+  set places [feed_places [feed_path $tap_x $tap_y $hub_x $hub_y]]
+  set index 0
+  foreach place [lrange $places 0 end-1] {
+    set net [feed_stage $net $feed_buffer {*}$place ${name}_[incr index]]
+  }
+  set net [feed_stage $net $feed_buffer {*}[lindex $places end] ${name}_hub]
+  foreach iterm $group {
     $iterm connect $net
   }
-  estimate_parasitics -placement
-  list $driver $old_master $buffer $buffer_net $feed $feed_net
+  lappend feed_hubs [$block findInst ${name}_hub]
+  puts [format "cts: SRAM feed %s, %d clock pins, %d repeaters over %.0f um from the trunk at %.0f um" $name \
+          [llength $group] [llength $places] [expr {[feed_length [feed_path $tap_x $tap_y $hub_x $hub_y]] / double($dbu)}] \
+          [expr {($tap_y - $root_y) / double($dbu)}]]
 }
-
-proc undo_branch {iterms trial} {
-  lassign $trial driver old_master buffer buffer_net feed feed_net
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  if {$buffer ne "NULL"} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
-    odb::dbInst_destroy $feed
-    odb::dbNet_destroy $feed_net
-  }
-  if {[[$driver getMaster] getName] ne $old_master} {
-    replace_cell [$driver getName] $old_master
-  }
-}
-
-# slew at the input of a far branch's buffer, 0 without one
-proc buffer_slew {buffer} {
-  if {$buffer eq "NULL"} {
-    return 0.0
-  }
-  set pin [get_pins "[$buffer getName]/A"]
-  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
+puts "cts: SRAM feed trunk of [llength $trunk] buffers over [expr {($top - $root_y) / $dbu}] um"
+estimate_parasitics -placement
+set tree_mean [mean_register_latency core_clk]
+set fast_mean [dict get [corner_means core_clk] fast]
 
 # the largest slew at a macro's clock pins
 proc pin_slew {iterms} {
@@ -368,52 +481,55 @@ proc pin_leads {iterms} {
   list $slow $fast
 }
 
-dict for {inst_name iterms} $macro_pins {
-  set master [[[lindex $iterms 0] getInst] getMaster]
-  if {![dict exists $macro_clock_leads [$master getName]]} {
-    error "cts: no clock lead is set for [$master getName] in macro_clock_leads"
+# delay cells ahead of each hub, the largest that keeps the lead inside the
+# window first, until the slow lead is at most the window's middle
+foreach hub $feed_hubs {
+  set iterms [lmap iterm [[[$hub findITerm X] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+  if {![dict exists $macro_clock_leads $master]} {
+    error "cts: no clock lead is set for $master in macro_clock_leads"
   }
-  set lead [dict get $macro_clock_leads [$master getName]]
-  set tried {}
-  foreach candidate [branch_candidates $lead [expr {$macro_clock_window + $macro_branch_reach}]] {
-    lassign $candidate net driver
-    lappend tried [list [pin_distance [lindex $iterms 0] [$driver getInst]] $net]
-  }
-  set best ""
-  set best_miss 1e9
-  set trials 0
-  foreach entry [lsort -real -index 0 $tried] {
-    lassign $entry distance net
-    set room [expr {$distance > $early_span * $dbu ? 1 : [llength $iterms]}]
-    if {[llength [$net getITerms]] - 1 + $room > $cts_cluster_size} {
-      continue
+  set lead [dict get $macro_clock_leads $master]
+  set input [$hub findITerm A]
+  set delays 0
+  while {$delays < $feed_delays_max && [lindex [pin_leads $iterms] 0] > $lead + $macro_clock_window / 2} {
+    set kept 0
+    foreach cell $feed_delays {
+      set net [$input getNet]
+      $input disconnect
+      lassign [$hub getLocation] x y
+      set name "[$hub getName]_delay_[expr {$delays + 1}]"
+      set delayed [feed_stage $net $cell $x $y $name]
+      $input connect $delayed
+      estimate_parasitics -placement
+      lassign [pin_leads $iterms] slow fast
+      if {$slow >= $lead + 0.05 && $fast >= $macro_clock_lead_fast + 0.05} {
+        set kept 1
+        break
+      }
+      set inst [$block findInst $name]
+      $input disconnect
+      $input connect $net
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
     }
-    if {[incr trials] > $macro_trials_max} {
+    if {!$kept} {
       break
     }
-    set trial [try_branch $iterms $net [expr {$distance / double($dbu)}]]
-    lassign [pin_leads $iterms] slow fast
-    set slew [buffer_slew [lindex $trial 2]]
-    set clock_slew [pin_slew $iterms]
-    set miss [expr {max(0.0, $lead - $slow, $slow - $lead - $macro_clock_window, $macro_clock_lead_fast - $fast,
-                        $slew - $macro_wire_slew_max, $clock_slew - $macro_pin_slew_max)}]
-    undo_branch $iterms $trial
-    if {$miss < $best_miss} {
-      set best [list $net $distance $slow $fast $slew $clock_slew]
-      set best_miss $miss
-    }
-    if {$miss == 0.0} {
-      break
-    }
+    incr delays
   }
-  if {$best eq ""} {
-    error "cts: no branch with room left for $inst_name"
+  foreach inst [lsort -unique [lmap iterm $iterms { $iterm getInst }]] {
+    set pins [lmap iterm $iterms { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+    lassign [pin_leads $pins] slow fast
+    set slew [pin_slew $pins]
+    set miss [expr {$slow < $lead || $slow > $lead + $macro_clock_window || $fast < $macro_clock_lead_fast
+                    || $slew > $macro_pin_slew_max}]
+    puts [format "cts: %s on %s, %d delay cells, leads %.3f ns (slow) and %.3f ns (fast), clock pins %.3f ns%s" \
+            [$inst getName] [$hub getName] $delays $slow $fast $slew [expr {$miss ? ", outside the aim" : ""}]]
   }
-  lassign $best net distance slow fast slew clock_slew
-  try_branch $iterms $net [expr {$distance / double($dbu)}]
-  puts [format "cts: %s on %s, %.0f um away, %d tried, leads %.3f ns (slow) and %.3f ns (fast), buffer input %.3f ns, clock pins %.3f ns%s" \
-          $inst_name [$net getName] [expr {$distance / double($dbu)}] $trials $slow $fast $slew $clock_slew \
-          [expr {$best_miss > 0.0 ? ", outside the aim" : ""}]]
 }
 
 # =============================================================================

@@ -130,11 +130,11 @@ set setup_margin_cts       0.4
 set clock_slew_max         0.26
 # Slew that the tree's leaves aim at on the register pins, at the slow
 # corner; empty leaves the tree builder's own aim (84 ps). An aim of 0.18 ns
-# filled the leaves and took the tree's cells from 129,800 to 74,300 um2 on
-# release 2.0's placement (run a01), but then no tree net within 700 um of
-# the index table led the registers by the SRAMs' 0.8 ns, and 7 of the 13
-# SRAMs missed their lead (run a03), so the tree keeps the builder's aim.
-set clock_slew_aim         ""
+# fills the leaves, and on release 2.1's placement took the tree's cells from
+# 137,100 to 82,200 um2 (runs k00 and k05). The SRAMs then take their own
+# feed from the clock port, since no net of such a tree near the index table
+# leads the registers by the SRAMs' 0.8 ns (runs a02, a03).
+set clock_slew_aim         0.18
 set hold_margin_cts        0.1
 # Clock lead of each SRAM type over the register tree at the slow corner,
 # from release 1.2's read slack at 144 MHz (specification, section 9)
