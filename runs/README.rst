@@ -69,6 +69,11 @@ sp02   a741032-   global route    -0.124     -0.71       -0.129  154          n/
 sp03   a741032    global route    -0.223     -0.78       -0.031  38           n/a    102,008
 a02    41c412b    global route    -0.446     -6.16       -0.484  42           n/a    102,008
 a03    ffab5f5    global route    -0.227     -1.15       -0.083  57           n/a    102,008
+k00    d568d74    global route    -0.279     -2.81       -0.171  312          n/a    98,283
+k01    d568d74+   clock tree      +0.214     0           +0.095  not run      n/a    102,008
+k03    d568d74+   global route    -0.116     -0.46       -0.072  445          n/a    98,283
+k04    d568d74+   clock tree      +0.199     0           +0.095  not run      n/a    98,283
+k05    e2873ac    global route    -0.124     -0.64       -0.119  245          n/a    98,283
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -117,6 +122,12 @@ slew and no merge write-grant region, and a01 is the set of single-stage
 trials on the databases of sign-off run s11 that chose them; all three
 are recorded in a01_a03_repair_and_tree_area.rst, with the global-route
 figures of a02 and a03 on the scaled estimates.
+
+Runs k00 to k05 compare the builder's own leaf aim with leaves aimed at
+0.18 ns of slew and a feed of their own for the SRAM clocks, on release
+2.1's placement from the main flow; k01 is a 0.12 ns aim on a03's
+placement and k02 a feed that was stopped after the tree. They are
+recorded in k01_k05_sram_clock_feed.rst.
 
 Runs sp01 to sp03 take release 2.0's RTL at 128 MHz to global routing
 without spare cells and with release 2.1's spare groups, placed by equal
