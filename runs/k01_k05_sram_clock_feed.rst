@@ -101,7 +101,9 @@ The SRAM leads are those that the tree stage prints at its end, after its
 repairs. At the end of k00 the index table's bank 0 led the fast mean by
 0.299 ns, just under the flow's 0.3 ns, and every k05 pin is inside its
 window at both corners. The cell area after the stage, macros included,
-is 60,400 um2 smaller.
+is 60,400 um2 smaller. The tree stage of commit e2873ac, run again from
+the same placement with the flow's own settings, wrote the same DEF as
+k05 (equal SHA-256).
 
 Hold at global route is negative in both runs, at scan inputs, and not at
 the SRAMs::
