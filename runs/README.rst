@@ -69,6 +69,9 @@ sp02   a741032-   global route    -0.124     -0.71       -0.129  154          n/
 sp03   a741032    global route    -0.223     -0.78       -0.031  38           n/a    102,008
 a02    41c412b    global route    -0.446     -6.16       -0.484  42           n/a    102,008
 a03    ffab5f5    global route    -0.227     -1.15       -0.083  57           n/a    102,008
+i21a   d568d74    global route    -0.279     -2.81       -0.171  312          n/a    n/r
+i21b   2e52f97+   global route    -1.004     -76.63      -0.138  5,423        n/a    n/r
+i21c   2e52f97+   global route    -7.143     -457.53     -0.180  41,563       n/a    n/r
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -117,6 +120,11 @@ slew and no merge write-grant region, and a01 is the set of single-stage
 trials on the databases of sign-off run s11 that chose them; all three
 are recorded in a01_a03_repair_and_tree_area.rst, with the global-route
 figures of a02 and a03 on the scaled estimates.
+
+Run i21a is release 2.1's first flow, and i21b and i21c hold the macro
+channels' density with partial placement blockages on its synthesis and
+floorplan; all three are recorded in i21b_i21c_macro_channel_congestion.rst.
+Both blockages were taken out again.
 
 Runs sp01 to sp03 take release 2.0's RTL at 128 MHz to global routing
 without spare cells and with release 2.1's spare groups, placed by equal
