@@ -74,6 +74,9 @@ k01    d568d74+   clock tree      +0.214     0           +0.095  not run      n/
 k03    d568d74+   global route    -0.116     -0.46       -0.072  445          n/a    98,283
 k04    d568d74+   clock tree      +0.199     0           +0.095  not run      n/a    98,283
 k05    e2873ac    global route    -0.124     -0.64       -0.119  245          n/a    98,283
+i21a   d568d74    global route    -0.279     -2.81       -0.171  312          n/a    n/r
+i21b   2e52f97+   global route    -1.004     -76.63      -0.138  5,423        n/a    n/r
+i21c   2e52f97+   global route    -7.143     -457.53     -0.180  41,563       n/a    n/r
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -128,6 +131,11 @@ Runs k00 to k05 compare the builder's own leaf aim with leaves aimed at
 2.1's placement from the main flow; k01 is a 0.12 ns aim on a03's
 placement and k02 a feed that was stopped after the tree. They are
 recorded in k01_k05_sram_clock_feed.rst.
+Run i21a is release 2.1's first flow, and i21b and i21c hold the macro
+channels' density with partial placement blockages on its synthesis and
+floorplan; all three are recorded in i21b_i21c_macro_channel_congestion.rst.
+Both blockages were taken out again. Runs i21a and k00 are one run, the
+first full flow of release 2.1 at d568d74 (build int1).
 
 Runs sp01 to sp03 take release 2.0's RTL at 128 MHz to global routing
 without spare cells and with release 2.1's spare groups, placed by equal
