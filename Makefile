@@ -47,6 +47,7 @@ include tests/cases/Makefile.inc
 include model/murphi/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include tools/gating.mk
 include tests/unit/unit.mk
 include tests/entry/entry.mk
 include scripts/views.mk
