@@ -4,10 +4,12 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
 UNIT = "rtl/t2p_index_table.sv"
+WRAPPER = "rtl/t2p_clock_gate.sv"
 
 # The load enable of each bank as it stands, and a gate that opens a cycle
 # late because it takes the registered copy of the bank's hits.
@@ -45,7 +47,7 @@ GATED_BANKS = """\
     assign bank_addr_load[b] = {enable};
 
     t2p_clock_gate u_gate (
-      .clk     (clk),
+      .clk     (clk),{reset}
       .en      (bank_addr_load[b]),
       .test_en (1'b0),
       .gclk    (bank_addr_clk[b])
@@ -61,6 +63,10 @@ GATED_BANKS = """\
   end
 
 """
+
+
+# the same banks where the RTL already gates them
+GATED_LOAD = "    assign bank_addr_q_load = write_hit[b] | read_hit[b];\n"
 
 
 def take(text, part, unit):
@@ -80,18 +86,24 @@ def main():
 
     source = Path(args.source) / UNIT
     text = source.read_text()
-    text = take(text, RESET_LINE, source)
-    text = take(text, LOAD_LINES, source)
-    if text.count(ANCHOR) != 1:
-        print(f"FAIL: {source} has no single bank section; this case must be rewritten for the RTL")
-        return 1
-    gated = GATED_BANKS.format(enable=ENABLES[args.enable])
-    text = text.replace(ANCHOR, gated + ANCHOR, 1)
+    enable = ENABLES[args.enable]
+    if text.count(GATED_LOAD) == 1:
+        text = text.replace(GATED_LOAD, GATED_LOAD.replace(ENABLES["load"], enable))
+        where = "g_addr[b].u_bank_addr_q_gate of the RTL"
+    else:
+        text = take(text, RESET_LINE, source)
+        text = take(text, LOAD_LINES, source)
+        if text.count(ANCHOR) != 1:
+            print(f"FAIL: {source} has no single bank section; this case must be rewritten for the RTL")
+            return 1
+        wrapper = (Path(args.source) / WRAPPER).read_text()
+        reset = "\n      .rst_n   (rst_n)," if re.search(r"input\s+logic\s+rst_n\b", wrapper) else ""
+        text = text.replace(ANCHOR, GATED_BANKS.format(enable=enable, reset=reset) + ANCHOR, 1)
+        where = "a new g_addr[b].u_gate"
 
     target = Path(args.copy) / UNIT
     target.write_text(text)
-    print(f"gate_address_bank: u_index_table.bank_addr_q[b] behind g_addr[b].u_gate, enable {ENABLES[args.enable]}, "
-          f"in {target}")
+    print(f"gate_address_bank: u_index_table.bank_addr_q[b] behind {where}, enable {enable}, in {target}")
     return 0
 
 
