@@ -107,9 +107,9 @@ def compare_names(golden, netlist, folder):
 def gates_job(args, folder):
     golden = folder / "in" / "golden.v"
     netlist = folder / "in" / "net.v"
-    ports = args.scan_ports if equiv.scan_flops(args.netlist) else []
+    ports = args.scan_ports if equiv.scan_flops(args.plain_netlist) else []
     equiv.copy_netlist(args.release_netlist, golden, args.top, ports)
-    equiv.copy_netlist(args.netlist, netlist, args.top, ports)
+    equiv.copy_netlist(args.plain_netlist, netlist, args.top, ports)
     if args.names:
         golden.write_text(map_names(golden.read_text(), read_names(args.names)))
         print(f"gating: release registers renamed by {args.names}")
@@ -117,7 +117,7 @@ def gates_job(args, folder):
     netlist.write_text(aligned)
     print(f"gating: {count} flops of the gated netlist take the instance name of their release 2.0 partner")
     if ports:
-        print(f"gating: scan flops in {args.netlist}: outputs taken off both netlists: {' '.join(ports)}")
+        print(f"gating: scan flops in {args.plain_netlist}: outputs taken off both netlists: {' '.join(ports)}")
     gates = (len(CLOCK_GATE.findall(golden.read_text())), len(CLOCK_GATE.findall(netlist.read_text())))
     print(f"gating: clock gates: {gates[0]} in release 2.0's netlist, {gates[1]} in the gated netlist")
     compare_names(golden, netlist, folder)
@@ -134,12 +134,33 @@ def gates_job(args, folder):
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
+def reset_job(args, folder):
+    ports = args.scan_ports if equiv.scan_flops(args.netlist) else []
+    equiv.copy_netlist(args.plain_netlist, folder / "in" / "golden.v", args.top, ports)
+    equiv.copy_netlist(args.netlist, folder / "in" / "net.v", args.top, ports)
+
+    # A gate open in reset loads flops that the reset clears at the same
+    # time. Register by register that is a difference, so the registers are
+    # free here, and the clear is taken to win at the edge that ends it.
+    lines = [
+        "input_paths: ['in/golden.v', 'in/net.v']",
+        *equiv.common_keys(args),
+        "mode: replace",
+        "race: hold",
+        "clock_gates: as_enables",
+        *equiv.budget_keys(args),
+    ]
+    (folder / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json of the gated RTL")
     parser.add_argument("--release", required=True, help="folder that holds release 2.0's design.json and rtl/")
     parser.add_argument("--release-netlist", required=True, help="release 2.0's RTL as synthesized")
     parser.add_argument("--release-hints", required=True, help="the hints folder of that synthesis run")
+    parser.add_argument("--plain-netlist", required=True,
+                        help="the gated RTL as synthesized with gates that ignore the reset")
     parser.add_argument("--netlist", required=True, help="the gated RTL as synthesized")
     parser.add_argument("--names", help="release register and its new name, one pair a line")
     parser.add_argument("--kit", required=True, help="the build-time copy of the kit views")
@@ -175,16 +196,18 @@ def main():
     args.libraries = [str(library_dir / equiv.STDCELL_LIBRARY)]
     args.libraries += [str(library_dir / f"{macro}_{equiv.LIBRARY_CORNER}.lib") for macro in design.get("macros", [])]
 
-    inputs = args.libraries + args.files + [args.release_netlist, args.netlist] + ([args.names] if args.names else [])
+    inputs = args.libraries + args.files + [args.release_netlist, args.plain_netlist, args.netlist]
+    inputs += [args.names] if args.names else []
     for path in inputs:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path} is missing or empty")
     if not args.hints.is_dir():
         fail(f"hints folder {args.hints} is missing")
 
-    # Release 2.0's RTL is proved against its own synthesis, and that netlist
-    # against the gated one register by register. A single job from the RTL
-    # to a netlist with gates that the RTL lacks gave no answer.
+    # Release 2.0's RTL is proved against its own synthesis, that netlist
+    # against the gated one with gates that ignore the reset, register by
+    # register, and that one against the gated netlist. A single job from the
+    # RTL to a netlist with gates that the RTL lacks gave no answer.
     out = Path(args.out)
     first = equiv.fresh_folder(out / "release")
     equiv.rtl_job(args, args.release_netlist, first)
@@ -193,7 +216,17 @@ def main():
     second = equiv.fresh_folder(out / "gates")
     (second / "unpaired.txt").unlink(missing_ok=True)
     gates_job(args, second)
-    seconds += equiv.run_job(args, second, args.netlist, args.expect)
+    seconds += equiv.run_job(args, second, args.plain_netlist, args.expect)
+
+    # a fault that the second job shows ends the self-test there
+    third = equiv.fresh_folder(out / "reset")
+    if args.expect == "different":
+        print("gating: the reset job is not run, since the gates job showed the difference")
+    elif Path(args.plain_netlist).read_bytes() == Path(args.netlist).read_bytes():
+        print(f"gating: the reset job is not run, since no gate of {args.netlist} has a reset term")
+    else:
+        reset_job(args, third)
+        seconds += equiv.run_job(args, third, args.netlist, "equivalent")
 
     outcome = "is equivalent to" if args.expect == "equivalent" else "differs, as expected, from"
     print(f"gating: PASS: {args.netlist} {outcome} the RTL in {args.release} ({seconds:.0f} s)")
