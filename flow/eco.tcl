@@ -70,6 +70,49 @@ if {[llength $resized]} {
 }
 puts "eco: [llength $resized] drivers of slew misses resized ([join $resized { }])"
 
+# A miss behind a driver that is already the largest of its kind comes from
+# the wire alone (0.72 ns behind a buf_16 over 295 um across the lower
+# reorder-buffer row in run i21d), so the wire is split by a buffer halfway
+# between the driver and the pin.
+corner_parasitics eco_split
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+file delete {*}[glob -nocomplain $flow_dir/eco_split*.spef]
+set split {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || $pin_name in $split} {
+    continue
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$load getInst] getLocation] load_x load_y
+  set dbu [$block getDefUnits]
+  set middle [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  global_route -start_incremental
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $middle \
+    -buffer_name slew_split -net_name slew_split_wire
+  detailed_placement
+  global_route -end_incremental
+  lappend split $pin_name
+}
+if {[llength $split]} {
+  detailed_route -droute_end_iter 64 -verbose 0
+}
+puts "eco: [llength $split] wires of slew misses split ([join $split { }])"
+
 # =============================================================================
 # Local ties
 # =============================================================================
