@@ -16,6 +16,10 @@ source flow/groups.tcl
 set_max_transition 2.507 [current_design]
 ideal_sram_leads
 
+# The first placement finds where the merge's write grant settles, and the
+# second keeps its cells together there.
+global_placement -timing_driven -routability_driven -density $place_density
+add_merge_region
 global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $flow_dir/3_1_global_place.odb

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# groups.tcl : regions of the pclk half and the fetch unit
+# groups.tcl : regions of the pclk half, fetch unit and merge grant
 # -----------------------------------------------------------------------------
 
 proc instance_area {insts} {
@@ -98,3 +98,84 @@ set fetch_x0 [expr {$east_left}]
 set fetch_x1 [expr {$east_right}]
 set fetch_height [expr {[instance_area $fetch_cells] / $group_region_fill / ($fetch_x1 - $fetch_x0)}]
 add_region fetch_unit [list $fetch_x0 $core_y0 $fetch_x1 [expr {$core_y0 + $fetch_height}]] $fetch_cells
+
+# =============================================================================
+# Merge write grant
+# =============================================================================
+# The owner registers, the write-grant registers and every cell on the paths
+# between them. The region is placed after a first global placement, centred
+# on where that placement put these cells.
+# cells reached from the given nets through logic alone, forward to the
+# inputs of registers or backward to their outputs
+proc logic_cone {nets direction} {
+  set seen {}
+  set cone {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] != ($direction eq "backward")} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [$other isOutputSignal] == ($direction eq "forward")
+            && [$other getSigType] ni {POWER GROUND}} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc merge_grant_cells {} {
+  global block
+  set starts {}
+  set ends {}
+  set start_nets {}
+  set end_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match u_merge.own_dec* [$inst getName]]} {
+      lappend starts $inst
+      lappend start_nets [[$inst findITerm Q] getNet]
+    } elseif {[string match u_merge.last_write* [$inst getName]]} {
+      lappend ends $inst
+      lappend end_nets [[$inst findITerm D] getNet]
+    }
+  }
+  if {![llength $starts] || ![llength $ends]} {
+    error "regions: no owner registers or write-grant registers found in u_merge"
+  }
+  set after  [logic_cone $start_nets forward]
+  set before [logic_cone $end_nets backward]
+  set cells [concat $starts $ends]
+  dict for {name inst} $after {
+    if {[dict exists $before $name]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc add_merge_region {} {
+  global dbu group_region_fill core_x0 core_y0 core_x1 core_y1
+  set cells [merge_grant_cells]
+  set xs [lsort -real [lmap inst $cells { expr {[[$inst getBBox] xMin] / double($dbu)} }]]
+  set ys [lsort -real [lmap inst $cells { expr {[[$inst getBBox] yMin] / double($dbu)} }]]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set y [lindex $ys [expr {[llength $ys] / 2}]]
+  set half [expr {sqrt([instance_area $cells] / $group_region_fill) / 2}]
+  set x [expr {min(max($x, $core_x0 + $half), $core_x1 - $half)}]
+  set y [expr {min(max($y, $core_y0 + $half), $core_y1 - $half)}]
+  add_region merge_grant [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $cells
+}

@@ -77,7 +77,7 @@ set region_density_max     0.60
 set decoder_region_fill    0.58
 set axi_strip              80.0
 set dispatcher_strip       150.0
-# fill of the fetch unit's region
+# fill of the regions of the fetch unit and the merge grant
 set group_region_fill      0.5
 # The APB port buffers and repair join the pclk half in its region: at 0.5
 # it reached 63% before the tree (run f04).
