@@ -74,9 +74,13 @@ k01    d568d74+   clock tree      +0.214     0           +0.095  not run      n/
 k03    d568d74+   global route    -0.116     -0.46       -0.072  445          n/a    98,283
 k04    d568d74+   clock tree      +0.199     0           +0.095  not run      n/a    98,283
 k05    e2873ac    global route    -0.124     -0.64       -0.119  245          n/a    98,283
-i21a   d568d74    global route    -0.279     -2.81       -0.171  312          n/a    n/r
+i21a   d568d74    final stage     +0.193     0           +0.094  312          0      n/r
 i21b   2e52f97+   global route    -1.004     -76.63      -0.138  5,423        n/a    n/r
 i21c   2e52f97+   global route    -7.143     -457.53     -0.180  41,563       n/a    n/r
+rg01   720ffed    global route    -0.191     -1.32       -0.074  591          n/a    n/r
+i21d   dae065b    final stage     +0.033     0           +0.091  98           0      n/r
+i21e   dae065b+   global route    -0.185     n/r         -0.106  530          n/a    n/r
+i21f   dae065b+   final stage     +0.234     0           +0.097  402          0      n/r
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -131,6 +135,11 @@ Runs k00 to k05 compare the builder's own leaf aim with leaves aimed at
 2.1's placement from the main flow; k01 is a 0.12 ns aim on a03's
 placement and k02 a feed that was stopped after the tree. They are
 recorded in k01_k05_sram_clock_feed.rst.
+Run rg01 adds placement regions for the queue's free map and the merge's
+own logic to release 2.1's flow, recorded in rg01_free_map_merge_regions.rst.
+Runs i21d to i21f are the candidate layouts of release 2.1, recorded in
+i21d_i21f_release_candidates.rst.
+
 Run i21a is release 2.1's first flow, and i21b and i21c hold the macro
 channels' density with partial placement blockages on its synthesis and
 floorplan; all three are recorded in i21b_i21c_macro_channel_congestion.rst.
