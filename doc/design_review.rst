@@ -697,7 +697,7 @@ name code that is gone, and are kept at the end of the table.
 7. Review of the Power and Area Changes
 =======================================
 
-The plan of release 2.1 (specification, section 15) was reviewed before its
+The plan of release 2.1 (specification, section 14) was reviewed before its
 design work by reviewers who had no part in it. Rows PR-01 to PR-05 come from
 the review of the plan's power, area and spare-cell parts. The clock-gating
 change of the RTL was then written up bank by bank, and that write-up was

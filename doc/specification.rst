@@ -1147,7 +1147,9 @@ Release  Commit   core_clk                Layout
                                           their pins (sign-off run s05)
 1.2      6109cfc  128 MHz                 ECO 1 on the routed layout of release 1.1
                                           (sign-off run s06)
-2.0      main     144 MHz and 128 MHz     new layout of the RTL below
+2.0      8bb3d44  144 MHz and 128 MHz     new layout of the RTL below (sign-off
+                                          run s11)
+2.1      main     144 MHz and 128 MHz     power and area recovery, spare cells
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the
@@ -1174,3 +1176,29 @@ made anew. Its changes for 144 MHz are the following.
   the abstract and the pin order stay those of release 1.2, constant loads
   take local tie cells, and every SRAM address pin carries an antenna
   diode.
+
+Release 2.1 keeps release 2.0's function, ports, outline, pin shapes and pin
+order, both latencies, the throughput and the merge's record a cycle, and
+one layout serves both grades. It lowers the power on the workload and the
+placed cell area, and adds spare cells for later metal-only fixes. Its
+changes are the following, each called for by a row of the power breakdown
+of release 2.0 (run b01).
+
+* Every register bank of 8 bits or more that loads under an enable, and the
+  queue's free map, loads through a clock gate of its own (section 9).
+  Each gate's enable is exactly its bank's load condition, so every
+  register holds in every cycle the value it held in release 2.0. Every
+  gate is open while its domain's reset is asserted. No unit has a coarse
+  gate, because each decoder holds a precinct in about 93 % of the
+  workload's cycles and the marker reader's fine gates leave little for one.
+* 137 groups of spare cells stand in the rows, each with a scan flip-flop
+  behind a clock gate of its own (section 8.3).
+* Setup repair at placement changes the cells of late paths alone, and the
+  repairs no longer buffer against crosstalk, which no limit asks for.
+* The clock tree's leaves aim at 0.18 ns of slew at the slow corner, which
+  fills more of them and takes smaller buffers, and the SRAM clocks take a
+  feed of their own from the clock port, so that each keeps its lead
+  (section 9).
+* The routed repair splits a long wire whose slew miss stands behind the
+  largest driver of its kind.
+
