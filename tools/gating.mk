@@ -17,6 +17,7 @@ GATING_ENABLE_gated := load
 
 GATING_RELEASE_NETLIST := $(GATING_SOURCE)/synth/$(TOP).v
 GATING_CASE            := $(PYTHON) tests/cases/gating/gate_address_bank.py
+GATING_COARSE          := $(PYTHON) tests/cases/gating/coarse_decoder_gate.py
 GATING_PLAIN           := $(PYTHON) scripts/gates_without_reset.py
 
 GATING_RUN = $(PINNED) $(PYTHON) tools/gating.py --design $(DESIGN_JSON) --release $(GATING_SOURCE) --kit $(KIT) \
@@ -36,7 +37,7 @@ define gating_copy
 	  > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 endef
 
-.PHONY: gating-proof gating-proof-bad gating-proof-gated
+.PHONY: gating-proof gating-proof-bad gating-proof-gated gating-proof-coarse gating-proof-coarse-open
 
 # =============================================================================
 # Release 2.0
@@ -89,3 +90,27 @@ gating-proof-gated: $(GATING_OUT)/case_gated/synth/$(TOP).v $(GATING_OUT)/plain_
                     $(GATING_RELEASE_NETLIST) $(GATING_NAMES)
 	$(GATING_RUN) --plain-netlist $(GATING_OUT)/plain_case_gated/synth/$(TOP).v --netlist $< \
 	  --out $(GATING_OUT)/case_gated/run
+
+# =============================================================================
+# Coarse decoder gate
+# =============================================================================
+# Each decoder's record store sits behind one more gate. In the coarse case
+# it closes once the decoder holds no precinct, while the store can still
+# hold up to 48 records of the last layer, and only exit 1 of the gates job
+# with a reported difference passes. The open case keeps the same cells with
+# the enable tied high and has to pass like the RTL.
+$(GATING_OUT)/case_coarse/synth/$(TOP).v: $(RTL_FILES) tests/cases/gating/coarse_decoder_gate.py $(GATING_SYNTH)
+	$(call gating_copy,.,$(GATING_OUT)/case_coarse,$(GATING_COARSE) --enable precinct . $(GATING_OUT)/case_coarse)
+
+$(GATING_OUT)/case_coarse_open/synth/$(TOP).v: $(RTL_FILES) tests/cases/gating/coarse_decoder_gate.py $(GATING_SYNTH)
+	$(call gating_copy,.,$(GATING_OUT)/case_coarse_open,$(GATING_COARSE) --enable open . $(GATING_OUT)/case_coarse_open)
+
+gating-proof-coarse: $(GATING_OUT)/case_coarse/synth/$(TOP).v $(GATING_OUT)/plain_case_coarse/synth/$(TOP).v \
+                     $(GATING_RELEASE_NETLIST) $(GATING_NAMES)
+	$(GATING_RUN) --plain-netlist $(GATING_OUT)/plain_case_coarse/synth/$(TOP).v --netlist $< \
+	  --out $(GATING_OUT)/case_coarse/run --expect different
+
+gating-proof-coarse-open: $(GATING_OUT)/case_coarse_open/synth/$(TOP).v \
+                          $(GATING_OUT)/plain_case_coarse_open/synth/$(TOP).v $(GATING_RELEASE_NETLIST) $(GATING_NAMES)
+	$(GATING_RUN) --plain-netlist $(GATING_OUT)/plain_case_coarse_open/synth/$(TOP).v --netlist $< \
+	  --out $(GATING_OUT)/case_coarse_open/run
