@@ -140,6 +140,11 @@ own logic to release 2.1's flow, recorded in rg01_free_map_merge_regions.rst.
 Runs i21d to i21f are the candidate layouts of release 2.1, recorded in
 i21d_i21f_release_candidates.rst.
 
+Run pr02 puts each decoder's record store behind a coarse gate that closes
+with no precinct held, on a copy of the RTL, and shows the locked testbench
+hanging in all twelve runs and the gating proof reporting the difference;
+it is recorded in pr02_coarse_gate_probe.rst.
+
 Run i21a is release 2.1's first flow, and i21b and i21c hold the macro
 channels' density with partial placement blockages on its synthesis and
 floorplan; all three are recorded in i21b_i21c_macro_channel_congestion.rst.
