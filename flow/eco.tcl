@@ -71,14 +71,55 @@ if {[llength $resized]} {
 puts "eco: [llength $resized] drivers of slew misses resized ([join $resized { }])"
 
 # A miss behind a driver that is already the largest of its kind comes from
-# the wire alone (0.72 ns behind a buf_16 over 295 um across the lower
-# reorder-buffer row in run i21d), so the wire is split by a buffer halfway
-# between the driver and the pin.
+# the wire alone. In run i21d such wires ran from the reorder buffer's
+# channel across its lower macro row, which no signal layer crosses, and
+# the router took them 1.8 to 2.1 mm around through the channel between
+# the row's two macros (0.72 ns behind a buf_16, and 0.89 ns with buffers
+# at the macro's edges). A wire whose straight line crosses a macro takes a
+# buffer at each end of the wider gap beside that macro, so that each part
+# is about a third as long; any other takes one halfway.
+proc macro_crossing {x y0 y1} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || min($y0, $y1) >= [$box yMin] || max($y0, $y1) <= [$box yMax]} {
+      continue
+    }
+    # free edges of the row beside this macro
+    set west [[$block getCoreArea] xMin]
+    set east [[$block getCoreArea] xMax]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || ![[$other getMaster] isBlock]
+          || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$other_box xMax] <= [$box xMin]} {
+        set west [expr {max($west, [$other_box xMax])}]
+      } elseif {[$other_box xMin] >= [$box xMax]} {
+        set east [expr {min($east, [$other_box xMin])}]
+      }
+    }
+    if {[$box xMin] - $west >= $east - [$box xMax]} {
+      set gap_x [expr {($west + [$box xMin]) / 2}]
+    } else {
+      set gap_x [expr {([$box xMax] + $east) / 2}]
+    }
+    return [list $gap_x [$box yMin] [$box yMax]]
+  }
+  return {}
+}
+
 corner_parasitics eco_split
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 file delete {*}[glob -nocomplain $flow_dir/eco_split*.spef]
+set dbu [$block getDefUnits]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set split {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -99,11 +140,27 @@ foreach line [split $slew_report "\n"] {
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
   lassign [[$load getInst] getLocation] load_x load_y
-  set dbu [$block getDefUnits]
-  set middle [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  set places {}
+  set crossing [macro_crossing $load_x $driver_y $load_y]
+  if {[llength $crossing]} {
+    lassign $crossing gap_x macro_y0 macro_y1
+    set above [list $gap_x [expr {$macro_y1 + $row_step}]]
+    set below [list $gap_x [expr {$macro_y0 - 2 * $row_step}]]
+    set places [expr {$load_y < $driver_y ? [list $above $below] : [list $below $above]}]
+  } else {
+    lappend places [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  }
+  # buffers from the load back towards the driver
   global_route -start_incremental
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $middle \
-    -buffer_name slew_split -net_name slew_split_wire
+  set target $pin
+  foreach place [lreverse $places] {
+    lassign $place x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $target] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_split -net_name slew_split_wire
+    set buffer [[[[sta::sta_to_db_pin $target] getNet] getFirstOutput] getInst]
+    set target [get_pins [$buffer getName]/A]
+  }
   detailed_placement
   global_route -end_incremental
   lappend split $pin_name
