@@ -152,10 +152,7 @@ module t2p_merge
   logic [4:0]           free_count;
   logic                 alloc_any;
   logic                 free_two;
-  // written a chunk at a time on the chunks' own gated clocks
-  /* verilator lint_off MULTIDRIVEN */
   logic [3:0]           next_chunk [CHUNKS];
-  /* verilator lint_on MULTIDRIVEN */
 
   // per-decoder chunk lists
   logic [N-1:0]         has_chunk;
@@ -680,11 +677,14 @@ module t2p_merge
     end
   end
 
-  // Chunk links, one gate a chunk. They have no reset, so the load stays
-  // in the register as well, because the gate is open during reset.
+  // Chunk links, one gate and one register a chunk. They have no reset, so
+  // the load stays in the register as well, because the gate is open during
+  // reset. An array written on sixteen clocks reads as one memory of sixteen
+  // write clocks, which the RTL's own readers cannot map.
   for (genvar c = 0; c < CHUNKS; c++) begin : g_next_chunk
-    logic next_chunk_load;
-    logic next_chunk_clk;
+    logic       next_chunk_load;
+    logic       next_chunk_clk;
+    logic [3:0] link_q;
 
     always_comb begin
       next_chunk_load = 1'b0;
@@ -705,9 +705,11 @@ module t2p_merge
 
     always_ff @(posedge next_chunk_clk) begin
       if (next_chunk_load) begin
-        next_chunk[c] <= alloc_chunk;
+        link_q <= alloc_chunk;
       end
     end
+
+    assign next_chunk[c] = link_q;
   end
 
   // ===========================================================================
