@@ -27,6 +27,7 @@ repair_rounds eco $eco_repair_rounds
 # driving buffer or inverter of each such pin takes the largest size of its
 # kind where it stands, and the nets are routed again.
 corner_parasitics eco_slew
+set_max_transition $eco_slew_aim [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -41,7 +42,7 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch]} {
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -114,6 +115,7 @@ proc macro_crossing {x y0 y1} {
 }
 
 corner_parasitics eco_split
+set_max_transition $eco_slew_aim [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]

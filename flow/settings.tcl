@@ -91,6 +91,11 @@ set setup_margin_placed    0.0
 # routed wires' difference from them. At 10% the repair after placement found
 # 1,690 slew misses instead of 2,125 and added as much area (run f07).
 set slew_margin            20
+# The last repair of the routed layout resizes or splits every wire over
+# this slew at the slow corner, below the 0.6 ns limit, because sign-off
+# read 0.73 ns on a 600 um Metal4 wire behind a buf_1 that the flow's own
+# extraction held under the limit (run s13's first layout).
+set eco_slew_aim           0.45
 set cap_margin             20
 
 # planned trees of resets and test controls
