@@ -133,7 +133,7 @@ foreach line [split $slew_report "\n"] {
   }
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [$load isOutputSignal]} {
     continue
   }
   set driver [$net getFirstOutput]
