@@ -72,13 +72,16 @@ if {[llength $resized]} {
 puts "eco: [llength $resized] drivers of slew misses resized ([join $resized { }])"
 
 # A miss behind a driver that is already the largest of its kind comes from
-# the wire alone. In run i21d such wires ran from the reorder buffer's
-# channel across its lower macro row, which no signal layer crosses, and
-# the router took them 1.8 to 2.1 mm around through the channel between
-# the row's two macros (0.72 ns behind a buf_16, and 0.89 ns with buffers
-# at the macro's edges). A wire whose straight line crosses a macro takes a
-# buffer at each end of the wider gap beside that macro, so that each part
-# is about a third as long; any other takes one halfway.
+# the wire alone, or from a driver that has no larger size, such as a
+# flip-flop. In run i21d such wires ran from the reorder buffer's channel
+# across its lower macro row, which no signal layer crosses, and the router
+# took them 1.8 to 2.1 mm around through the channel between the row's two
+# macros (0.72 ns behind a buf_16, and 0.89 ns with buffers at the macro's
+# edges). A wire whose straight line crosses a macro takes a buffer at each
+# end of the wider gap beside that macro, so that each part is about a
+# third as long. Any other takes a buffer an eighth of the way from its
+# driver, which then drives the wire: halfway, a buf_8 loaded an index-table
+# address flip-flop to 0.81 ns (run s13's second layout).
 proc macro_crossing {x y0 y1} {
   global block
   foreach inst [$block getInsts] {
@@ -150,14 +153,15 @@ foreach line [split $slew_report "\n"] {
     set below [list $gap_x [expr {$macro_y0 - 2 * $row_step}]]
     set places [expr {$load_y < $driver_y ? [list $above $below] : [list $below $above]}]
   } else {
-    lappend places [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+    lappend places [list [expr {$driver_x + ($load_x - $driver_x) / 8}] [expr {$driver_y + ($load_y - $driver_y) / 8}]]
   }
+  set split_cell [expr {[llength $places] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
   # buffers from the load back towards the driver
   global_route -start_incremental
   set target $pin
   foreach place [lreverse $places] {
     lassign $place x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $target] \
+    insert_buffer -buffer_cell $split_cell -load_pins [list $target] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name slew_split -net_name slew_split_wire
     set buffer [[[[sta::sta_to_db_pin $target] getNet] getFirstOutput] getInst]
