@@ -88,8 +88,11 @@ proc macro_crossing {x y0 y1} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    # a pin on the macro's far edge counts as crossed
     set box [$inst getBBox]
-    if {$x <= [$box xMin] || $x >= [$box xMax] || min($y0, $y1) >= [$box yMin] || max($y0, $y1) <= [$box yMax]} {
+    set edge [expr {2 * [$block getDefUnits]}]
+    if {$x <= [$box xMin] || $x >= [$box xMax]
+        || min($y0, $y1) >= [$box yMin] + $edge || max($y0, $y1) <= [$box yMax] - $edge} {
       continue
     }
     # free edges of the row beside this macro
@@ -143,8 +146,12 @@ foreach line [split $slew_report "\n"] {
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  lassign [[$load getInst] getLocation] load_x load_y
+  set driver_box [$driver getBBox]
+  set load_box [$load getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+  set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
   set places {}
   set crossing [macro_crossing $load_x $driver_y $load_y]
   if {[llength $crossing]} {
