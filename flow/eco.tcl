@@ -110,10 +110,12 @@ proc macro_crossing {x y0 y1} {
         set east [expr {min($east, [$other_box xMin])}]
       }
     }
+    # halfway across the gap, but no further than 20 um from the macro
+    set reach [expr {20 * [$block getDefUnits]}]
     if {[$box xMin] - $west >= $east - [$box xMax]} {
-      set gap_x [expr {($west + [$box xMin]) / 2}]
+      set gap_x [expr {[$box xMin] - min(([$box xMin] - $west) / 2, $reach)}]
     } else {
-      set gap_x [expr {([$box xMax] + $east) / 2}]
+      set gap_x [expr {[$box xMax] + min(($east - [$box xMax]) / 2, $reach)}]
     }
     return [list $gap_x [$box yMin] [$box yMax]]
   }
