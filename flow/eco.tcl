@@ -98,10 +98,15 @@ proc macro_crossing {x y0 y1} {
     # free edges of the row beside this macro
     set west [[$block getCoreArea] xMin]
     set east [[$block getCoreArea] xMax]
+    # other macros and the notch's keep-out bound the gaps
+    set bounds [lmap blockage [$block getBlockages] { $blockage getBBox }]
     foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {$other eq $inst || ![[$other getMaster] isBlock]
-          || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      if {$other ne $inst && [[$other getMaster] isBlock]} {
+        lappend bounds [$other getBBox]
+      }
+    }
+    foreach other_box $bounds {
+      if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
         continue
       }
       if {[$other_box xMax] <= [$box xMin]} {
