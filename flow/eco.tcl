@@ -98,8 +98,9 @@ proc macro_crossing {x y0 y1} {
     # free edges of the row beside this macro
     set west [[$block getCoreArea] xMin]
     set east [[$block getCoreArea] xMax]
-    # other macros and the notch's keep-out bound the gaps
-    set bounds [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    # other macros and the notch's routing keep-out bound the gaps; the
+    # placement blockages of the routing channels between macros do not
+    set bounds [lmap obstruction [$block getObstructions] { $obstruction getBBox }]
     foreach other [$block getInsts] {
       if {$other ne $inst && [[$other getMaster] isBlock]} {
         lappend bounds [$other getBBox]
