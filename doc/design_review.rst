@@ -637,6 +637,21 @@ from reading the RTL, and none is a proof. The sign-off command's own proof
 found none of them equivalent within its time. Rows 5 and 103 of release 1.1
 name code that is gone, and are kept at the end of the table.
 
+On release 2.1's RTL (commit ca7816f, with the clock gates of section 14 of
+the specification) the same check caught 27 of 30 and 17 of 20, with one
+mutant proved equivalent and two set aside over all modules and two proved
+equivalent in control logic (``signoff run signoff/sacile_t2p.toml --only
+mutants,rtl`` on seven cores, 695 s). Its survivors are mutants 6
+(``scan_bits[7]`` in the group scan, row 5 below), 29 (the S_BODY case match
+for ``layers_q``, row 28), 30 (``add_live_q`` never reset, row 30), 107
+(``pkt_begin`` inverted for ``thr_q``), 108 (``disp_grant``, row 108) and 109
+(``fail`` stuck at 1 in the load condition of ``limit_pos_q``, which the
+clock-gating change wrote out as its own signal). No better test has been
+written for 107 and 109 yet, and they stand open. An earlier run on the same
+RTL before commit ca7816f caught only 25 of 30, because the RTL reader could
+not model the merge's chunk links as then written, so no survivor was proved
+or set aside (run s12).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 34 58
