@@ -138,7 +138,10 @@ recorded in k01_k05_sram_clock_feed.rst.
 Run rg01 adds placement regions for the queue's free map and the merge's
 own logic to release 2.1's flow, recorded in rg01_free_map_merge_regions.rst.
 Runs i21d to i21f are the candidate layouts of release 2.1, recorded in
-i21d_i21f_release_candidates.rst.
+i21d_i21f_release_candidates.rst. Sign-off's power check on the workload at
+144 MHz (``--only power`` with an output folder of its own) read 87.9 mW on
+run i21a's final layout and 81.6 mW on run i21d's, against release 2.0's
+118.3 mW (run s11); runs i21e and i21f did not reach it.
 
 Run pr02 puts each decoder's record store behind a coarse gate that closes
 with no precinct held, on a copy of the RTL, and shows the locked testbench
