@@ -28,6 +28,10 @@ repair_rounds eco $eco_repair_rounds
 # kind where it stands, and the nets are routed again.
 corner_parasitics eco_slew
 set_max_transition $eco_slew_aim [current_design]
+# The layout steps hold test_mode constant, which hides its
+# nets' slews from every repair, while sign-off judges the slew of every net:
+# it read 0.73 ns on a buf_1 chain of test_mode across the die (run s13).
+unset_case_analysis [get_ports test_mode]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -130,6 +134,7 @@ proc macro_crossing {x y0 y1} {
 
 corner_parasitics eco_split
 set_max_transition $eco_slew_aim [current_design]
+unset_case_analysis [get_ports test_mode]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
