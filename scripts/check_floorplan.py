@@ -627,10 +627,15 @@ if centres and logic_cells:
     if within < settings["spare_reach_share"]:
         fail(f"{within * 100:.1f}% of logic cells lie within {settings['spare_reach']:.0f} um of a spare group,"
              f" under {settings['spare_reach_share'] * 100:.0f}%")
+    # The last repair adds buffers after the groups stand, where their wires
+    # need them, so the farthest cell is held on the placed layout alone.
     beyond = int((nearest > settings["spare_reach_max"]).sum())
-    if beyond:
+    if beyond and not final:
         fail(f"{beyond} logic cells lie over {settings['spare_reach_max']:.0f} um from a spare group, "
              f"up to {nearest[far]:.0f} um ({logic_cells[far].getName()})")
+    elif beyond:
+        note(f"final layout: {beyond} logic cells lie over {settings['spare_reach_max']:.0f} um from a spare group, "
+             f"up to {nearest[far]:.0f} um ({logic_cells[far].getName()}); the placed layout is judged")
 elif not centres:
     fail("the layout holds no spare group")
 
