@@ -759,8 +759,8 @@ group takes 206.8 um2, and the 137 groups take 2,055 cells and 0.028 mm2, which
 count in the placed utilization. On the placed layout of sign-off run s12,
 99.5% of the logic cells lie within 150 um of a group's centre, and none more
 than 274 um away (port buffers at the die's edge and SRAM capture registers in
-the macro channels). The floorplan check holds 99% within 150 um and every
-cell within 275 um.
+the macro channels). The floorplan check holds 99% within 150 um and, on the
+placed layout, every cell within 275 um.
 
 9. Clocking
 ===========
