@@ -247,29 +247,29 @@ Each group's scan flip-flop is clocked through a clock gate of its own whose
 enable is the flip-flop's output, so an ECO that uses the flip-flop moves
 that enable to its logic or to a high level. The following table gives the
 groups by area of the floorplan and by placement region, from the placed
-layout of sign-off run s12. A group counts where its centre stands, and the
+layout of sign-off run s13. A group counts where its centre stands, and the
 decoder and fetch-unit regions lie inside the southwest corner and the
 southeast arm.
 
 =============================  ======
 Area or placement region       Groups
 =============================  ======
-Southwest corner               72
-Southeast arm                  23
+Southwest corner               74
+Southeast arm                  21
 Northwest arm, west part       27
 Northwest arm, east part       15
 Whole block                    137
 decoder_0                      18
-decoder_1                      17
+decoder_1                      16
 decoder_2                      16
-decoder_3                      15
+decoder_3                      16
 fetch_unit                     5
 merge_grant                    0
-pclk_half                      0
+pclk_half                      1
 =============================  ======
 
 On that layout a logic cell lies 72 um from the nearest group's centre on
-average and 274 um at most (a port buffer at the die's edge), and 99.5 % of
+average and 273 um at most (a port buffer at the die's edge), and 99.6 % of
 the logic cells lie within 150 um of one.
 
 3.3 Pins

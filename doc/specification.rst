@@ -756,9 +756,9 @@ into parts of equal count, whose centres are then moved as in k-means, and
 each group stands at the logic cell nearest its centre. A group that stands
 in a placement region joins the region's group before each legalization. A
 group takes 206.8 um2, and the 137 groups take 2,055 cells and 0.028 mm2, which
-count in the placed utilization. On the placed layout of sign-off run s12,
-99.5% of the logic cells lie within 150 um of a group's centre, and none more
-than 274 um away (port buffers at the die's edge and SRAM capture registers in
+count in the placed utilization. On the placed layout of sign-off run s13,
+99.6% of the logic cells lie within 150 um of a group's centre, and none more
+than 273 um away (port buffers at the die's edge and SRAM capture registers in
 the macro channels). The floorplan check holds 99% within 150 um and, on the
 placed layout, every cell within 275 um.
 
