@@ -81,6 +81,8 @@ rg01   720ffed    global route    -0.191     -1.32       -0.074  591          n/
 i21d   dae065b    final stage     +0.033     0           +0.091  98           0      n/r
 i21e   dae065b+   global route    -0.185     n/r         -0.106  530          n/a    n/r
 i21f   dae065b+   final stage     +0.234     0           +0.097  402          0      n/r
+s13    5426f95    final stage     +0.184     0           +0.099  105          0      98,270
+s14    3c3e740    final stage     +0.184     0           +0.073  105          0      98,270
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -195,7 +197,9 @@ The whole sign-off runs are listed below; each ran ``make signoff`` from a
 clean checkout of its commit, which rebuilt the layout from synthesis (s11
 ran the same steps one by one, as its record says). Their
 records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst,
-s06_signoff.rst, and s07 to s11 in s07_s11_signoff.rst.
+s06_signoff.rst, s07 to s11 in s07_s11_signoff.rst, and s12 to s14 in
+s12_s14_signoff.rst. Runs s12 to s14 ran the sign-off command on builds
+made stage by stage, as that record says.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -218,6 +222,12 @@ s10    c0d205f    s10      stopped: one antenna ratio of 238.5, two pins over 0.
 s11    8bb3d44    s11      SIGNOFF PASS at 144 MHz and at 128 MHz, 29 passed each, own
                            checks and views pass
 rel    8bb3d44    s11      ``--release`` at 144 MHz on the build of s11: SIGNOFF PASS, 30 passed
+s12    1509413    i21d     144 MHz: rtl check error and mutants 25 of 30 on the merge's
+                           chunk links; stopped after the IR check
+s13    5426f95    s13      144 MHz: electrical failed on the test_mode net (0.729 ns);
+                           stopped after the IR check
+s14    3c3e740    s14      SIGNOFF PASS at 144 MHz with the power goal, 29 passed, own
+                           checks and views pass; 128 MHz run open
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -237,6 +247,8 @@ v06    50e8689    e02      both grades, reset pins in the Liberty check, LEF and
                            checks pass at every corner and grade (within 4.4 ps)
 v07    8bb3d44    s11      release 2.0, both grades, LEF and Liberty checks pass at every
                            corner and grade, abstract and pin order equal to v05's
+v08    3c3e740    s14      release 2.1, both grades, LEF and Liberty checks pass at every
+                           corner and grade, abstract and pin order equal to v07's
 =====  =========  =======  ============================================================
 
 Run v06 is recorded in v06_views_grades.rst, with the trace of the reset
