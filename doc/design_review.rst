@@ -739,8 +739,9 @@ RV-2.1-06 keep those findings.
      - Each group's flip-flop is clocked through its own clock gate (enable
        tied low, test enable on ``scan_en``), is on a chain 0 to 14 and
        never a chain's end, and is not dont_touch.
-     - Floorplan check with spares, scan shift simulation through every
-       chain, sign-off constrained and electrical checks.
+     - Run s14: floorplan check with 137 complete groups, scan shift
+       through every chain, sign-off's constrained and electrical checks
+       pass (after DR-40).
    * - PR-02
      - A coarse decoder gate closed on "no precinct" freezes the record
        store while it still sends up to 48 records, so the merge repeats a
@@ -752,30 +753,33 @@ RV-2.1-06 keep those findings.
        coarse gate would save at most 1.1 mW for all four, and the marker
        reader's coarse gate at most 0.9 mW once its banks have fine gates.
        Every fine gate's enable is exactly its bank's load enable.
-     - Run b01; the equivalence proof of the gated RTL against release
-       2.0's RTL with registers paired by name.
+     - Run b01; ``make gating-proof`` on the released RTL; run pr02, where
+       such a gate on a copy hangs all 12 locked testbench runs and fails
+       the proof.
    * - PR-03
      - Leaf clusters filled to the fanout limit of 8 leave no room for a
        metal-only ECO that joins a spare flop's clock to a leaf.
      - major
      - Each group's own clock gate is a sink of the tree from the start, so
        an ECO changes only its enable.
-     - Electrical check of the release.
+     - Run s14: sign-off's electrical check passes with the groups' gates
+       as tree sinks.
    * - PR-04
      - Spares legalized while the placement regions stand are pushed out
        of them, so about half the groups leave the decoders.
      - major
      - A spare in a region joins the region's group before each
        legalization, and the region's fill bound allows for it.
-     - Floorplan check counting groups per region; the integration notes'
-       list of groups.
+     - Run s14: floorplan check counts 16 to 18 groups in each decoder
+       region, every one joined to its region's group; the integration
+       notes list them.
    * - PR-05
      - The spare area left out most tie cells: 25 input pins a group need
        four ties.
      - minor
      - The sum was redone with the ties and the group's gate, about 210 um2
        a group and 0.030 mm2 in all.
-     - Placed utilization of the release with spares.
+     - Run s14: 0.028 mm2 of spares, placed utilization 61.7 %.
    * - RV-2.1-01
      - ``u_axi_read.ar_len_q`` drives ``m_axi_arlen`` and was counted among
        the gated bits. With the gate open in a core reset, it would load a
