@@ -152,3 +152,9 @@ run v08 built the LEF and Liberty views of both grades, whose checks passed
 at every corner, and ``make views-compare`` against release 2.0's views
 found the outline, pin shapes and pin order equal (360 pins) and 1,748
 antenna and obstruction figures changed.
+
+A clean checkout of commit 3c3e740 with an empty build folder then rebuilt
+the layout from synthesis with ``make final`` at eight threads. Its final
+GDS, DEF, netlist and slow and fast extractions equal run s14's byte for
+byte (GDS MD5 92d103fd9cb410bd8618f80478228851), so run s14's verdicts
+stand for a clean build of that commit.
