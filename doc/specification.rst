@@ -1149,7 +1149,8 @@ Release  Commit   core_clk                Layout
                                           (sign-off run s06)
 2.0      8bb3d44  144 MHz and 128 MHz     new layout of the RTL below (sign-off
                                           run s11)
-2.1      main     144 MHz and 128 MHz     power and area recovery, spare cells
+2.1      3c3e740  144 MHz and 128 MHz     power and area recovery, spare cells
+                                          (sign-off run s14)
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the

@@ -226,8 +226,8 @@ s12    1509413    i21d     144 MHz: rtl check error and mutants 25 of 30 on the 
                            chunk links; stopped after the IR check
 s13    5426f95    s13      144 MHz: electrical failed on the test_mode net (0.729 ns);
                            stopped after the IR check
-s14    3c3e740    s14      SIGNOFF PASS at 144 MHz with the power goal, 29 passed, own
-                           checks and views pass; 128 MHz run open
+s14    3c3e740    s14      SIGNOFF PASS at 144 MHz with the power goal and at 128 MHz,
+                           29 passed each, own checks and views pass
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this

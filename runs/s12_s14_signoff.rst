@@ -125,7 +125,10 @@ checks, the views of both grades and their comparison with release 2.0's
     PASS  goals
     SIGNOFF PASS sacile_t2p_144: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The following table gives its main figures at 144 MHz beside release 2.0's.
+The run at 128 MHz (``signoff/sacile_t2p.toml``) gave SIGNOFF PASS with 29
+checks passed on the same build, its first attempt having been stopped by
+the machine's memory while another run shared it. The following table gives
+the main figures at 144 MHz beside release 2.0's.
 
 =====================================  ==================  ==================
 Figure                                 Release 2.1 (s14)   Release 2.0 (s11)
@@ -158,3 +161,7 @@ the layout from synthesis with ``make final`` at eight threads. Its final
 GDS, DEF, netlist and slow and fast extractions equal run s14's byte for
 byte (GDS MD5 92d103fd9cb410bd8618f80478228851), so run s14's verdicts
 stand for a clean build of that commit.
+
+At 128 MHz the same layout reads +1.053 ns of setup, +0.073 ns of hold,
+72.1 mW on the workload with 19.3 mW in the clock tree (release 2.0: 105.2
+and 30.9 mW), and 0.054 % of static IR drop.
