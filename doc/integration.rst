@@ -205,7 +205,7 @@ release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pa
 The bounding box is 3,719.52 x 2,479.68 um and the notch at its northeast
 corner is 1,239.84 x 1,239.84 um. The L covers 7,686,016 um2, which is the
 timing model's cell area. These figures, and the obstructions below, are
-those of the abstract of views run v07. The notch is a full keep-out in the block: no cell, wire,
+those of the abstract of views run v08. The notch is a full keep-out in the block: no cell, wire,
 supply strap or pin. It belongs to the key store, which keeps its own fenced
 area there.
 
@@ -218,7 +218,7 @@ notch's edges on every layer. The abstract has no obstruction on TopVia2 or
 TopMetal2. Chip routing over the notch does not cross the block.
 
 Inside the block, the two reorder-buffer rows stand 30.6 um off the notch's
-west edge (final layout of sign-off run s11), where nets between the two arms run north along it, and the two
+west edge (final layout of sign-off run s14), where nets between the two arms run north along it, and the two
 macros of each row stand 200 um apart around a routing channel with a
 placement blockage. The decoders are held in placement regions only until
 placement ends. None of this changes the abstract.
@@ -247,7 +247,8 @@ Each group's scan flip-flop is clocked through a clock gate of its own whose
 enable is the flip-flop's output, so an ECO that uses the flip-flop moves
 that enable to its logic or to a high level. The following table gives the
 groups by area of the floorplan and by placement region, from the placed
-layout of sign-off run s13. A group counts where its centre stands, and the
+layout of sign-off run s14, which is that of run s13 because run s14 rebuilt
+only the last routed repair. A group counts where its centre stands, and the
 decoder and fetch-unit regions lie inside the southwest corner and the
 southeast arm.
 
@@ -270,15 +271,18 @@ pclk_half                      1
 
 On that layout a logic cell lies 72 um from the nearest group's centre on
 average and 273 um at most (a port buffer at the die's edge), and 99.6 % of
-the logic cells lie within 150 um of one.
+the logic cells lie within 150 um of one. On the final layout of run s14,
+with the buffers of the last routed repair, the mean is 73 um and the
+largest 287 um (``rebuffer6229``), and 99.6 % of the logic cells still lie
+within 150 um of a group.
 
 3.3 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the layout of release 2.0 (pin order file of views run
-v07, equal to that of release 1.2). The north pins lie west of the
+extent of its pins in the layout of release 2.1 (pin order file of views run
+v08, equal to those of releases 1.2 and 2.0). The north pins lie west of the
 notch, and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
@@ -300,7 +304,7 @@ It is written from the final database, so it follows the released layout.
 ========
 
 The block's supply pins are its TopMetal1 straps over the whole L, 51 for VDD
-and 51 for VSS (pin order file of views run v07). Each strap is 3.2 um wide and runs north to south, VDD and VSS
+and 51 for VSS (pin order file of views run v08). Each strap is 3.2 um wide and runs north to south, VDD and VSS
 alternate 37.8 um apart, and each net repeats every 75.6 um. The straps of
 the southeast arm end 1.64 um below the notch. Two of each net are short
 straps beside the notch's west edge (VDD at x = 2,461.64 um, VSS at
@@ -346,14 +350,16 @@ on the north edge with the APB pins. In scan shift both clock pins carry the
 tester's 25 MHz clock (40 ns). The block's trees balance their own sinks from
 the pin. The SRAM clock pins are fed ahead of the register tree, by a lead
 whose bound the specification (section 9) derives at each corner from the read
-and hold paths that the lead serves. The block's clock report on the final
-layout of sign-off run s11 found every SRAM clock pin within its bound at the
-three corners, with the smallest margin at the fast corner (a lead of
-0.328 ns against a bound of 0.287 ns, segment store bank 3). Each tree's
-root buffer stands beside its clock pin, so the pin's load is the root buffer
-and a short wire.
+and hold paths that the lead serves. The SRAM clocks take a feed of their
+own from the ``core_clk`` pin. The block's clock report on the final layout
+of sign-off run s14 found every SRAM clock pin within its bound at the three
+corners, with the smallest margin at the fast corner (a lead of 0.335 ns
+against a bound of 0.243 ns, index table banks 0 and 1). The root buffers
+stand beside their clock pins, so the load of the ``pclk`` pin is its tree's
+root buffer and a short wire, and that of the ``core_clk`` pin is two root
+buffers, of the register tree and of the SRAM feed, and a short wire.
 
-The following table gives the clock arrivals at each corner (views run v07).
+The following table gives the clock arrivals at each corner (views run v08).
 The mean is that of the register clock pins, midway between early and late,
 with 5% OCV, as the stand-alone SDC states it. The earliest and latest are
 the model's clock tree paths at the smallest input slew, rise and fall, and
@@ -363,9 +369,9 @@ the pin load is the model's pin capacitance.
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.3237 ns          1.207, 2.578 ns      0.4105 ns          0.349, 0.374 ns    18.5, 21.5 fF
-typical    1.4785 ns          0.778, 1.637 ns      0.2650 ns          0.228, 0.251 ns    19.4, 22.0 fF
-fast       1.0044 ns          0.537, 1.101 ns      0.1849 ns          0.160, 0.179 ns    20.4, 22.7 fF
+slow       2.2023 ns          0.787, 2.452 ns      0.3993 ns          0.339, 0.365 ns    35.5, 19.9 fF
+typical    1.4008 ns          0.500, 1.542 ns      0.2563 ns          0.220, 0.241 ns    37.4, 20.6 fF
+fast       0.9395 ns          0.339, 1.032 ns      0.1781 ns          0.155, 0.168 ns    39.6, 21.5 fF
 =========  =================  ===================  =================  =================  ==============
 
 Sign-off run s11 took its own mean over the port registers and read 2.349,
@@ -397,10 +403,11 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 Every data and reset input reaches a single buffer beside its pin, and every
 output that logic drives leaves a buffer beside its pin. The model of views
-run v07 gives the largest data input load at the slow corner as 22.5 fF
-(``m_axi_rdata[48]``). The largest of all is ``scan_en`` with 47.1 fF, which
-switches only in test, and ``test_mode``, which must be a static level, loads
-its pin with 8.1 fF.
+run v08 gives the largest data input load at the slow corner as 21.7 fF
+(``m_axi_arready``). The port buffer of ``scan_in[11]``, which the last
+routed repair sized up to a ``sg13g2_buf_16``, loads its pin with 24.3 fF.
+The largest of all is ``scan_en`` with 48.8 fF, which switches only in test,
+and ``test_mode``, which must be a static level, loads its pin with 7.9 fF.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
@@ -422,15 +429,15 @@ less it for outputs. The arrival stands in a comment above each interface.
 The committed func SDC takes the ``core_clk`` period from its mode, so each
 grade's func file states its own period (6.944 or 7.8125 ns) as a number.
 The func and shift modes and both grades gave the same arrivals (views run
-v07).
+v08).
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself. In views run v07 its port slacks at the inputs were up to
-0.116 ns larger than those of the committed SDC at the slow corner, 0.074 ns
-at typical and 0.050 ns at fast, and at the outputs up to 0.020 ns smaller
-at the slow corner (``apb_prdata[27]``, setup), 0.014 ns at typical and at
-fast, at both grades. Sign-off judges the block with the committed SDC.
+the mean itself. In views run v08 its port slacks at the inputs were up to
+0.110 ns larger than those of the committed SDC at the slow corner, 0.070 ns
+at typical and 0.047 ns at fast, and at the outputs up to 0.022 ns smaller
+at the slow corner (``m_axi_araddr[2]``, hold), 0.013 ns at typical and
+0.004 ns at fast, at both grades. Sign-off judges the block with the committed SDC.
 
 6. Timing Model
 ===============
@@ -455,18 +462,18 @@ sign-off configuration have none either. A crossing exception that names a
 reset pins carry the block's own reset bound instead of a setup arc
 (section 7.2).
 
-The model of views run v07 carries a minimum ``core_clk`` period of
-6.717 ns at the slow corner, 4.115 ns at typical and 2.801 ns at fast, so the
-144 MHz period of 6.944 ns meets it at every corner. Release 1.2's model
-carried 7.743 ns at the slow corner (views run v06), longer than the 144 MHz
-period.
+The model of views run v08 carries a minimum ``core_clk`` period of
+6.790 ns at the slow corner, 4.145 ns at typical and 2.765 ns at fast, so the
+144 MHz period of 6.944 ns meets it at every corner. Release 2.0's model
+carried 6.717 ns at the slow corner (views run v07), and release 1.2's
+7.743 ns (views run v06), longer than the 144 MHz period.
 
 6.1 Agreement with the Block
 ----------------------------
 
-The model agrees with the block's full timing within 6.0 ps at every AXI,
+The model agrees with the block's full timing within 5.5 ps at every AXI,
 descriptor, APB, scan and reset port, every corner and both grades (section
-2.3, views run v07), against the check's tolerance of 0.02 ns. The tolerance
+2.3, views run v08), against the check's tolerance of 0.02 ns. The tolerance
 holds because no port has a long net behind its pin. The model gives such a
 net only as a lumped pin capacitance, and in release 1.0 eight APB inputs
 with 0.11 to 0.19 pF behind the pin, and the ``pclk`` pin with its root
@@ -519,16 +526,16 @@ the 144 MHz grade, 7.8125 ns in the 128 MHz grade) from its pin to every
 synchronizer stage it reaches, without clock latency and without a hold
 check. The chip must give the path from its reset source to the pin the rest
 of that period. The following table gives the slack that the block's own
-paths leave in that bound at 128 MHz (views run v07, stand-alone SDC). At
-144 MHz each figure is 0.8685 ns smaller. Sign-off run s11 gave the same
-ends, within 0.005 ns.
+paths leave in that bound at 128 MHz (views run v08, stand-alone SDC). At
+144 MHz each figure is 0.8685 ns smaller. Sign-off run s14 gave the same
+ends, within 0.009 ns.
 
 ==============  ==========  ==========  ==========  ==========================================
 Reset           slow        typical     fast        Farthest end
 ==============  ==========  ==========  ==========  ==========================================
-core_rst_n      6.840 ns    7.216 ns    7.419 ns    ``u_core_reset_sync.stage_1``, D
-m_axi_aresetn   6.814 ns    7.206 ns    7.414 ns    ``u_core_fabric_reset_sync.stage_1``, D
-presetn         7.233 ns    7.465 ns    7.589 ns    ``u_apb_reset_sync.stage_1``, RESET_B
+core_rst_n      6.779 ns    7.198 ns    7.425 ns    ``u_core_reset_sync.stage_1``, D
+m_axi_aresetn   6.727 ns    7.152 ns    7.381 ns    ``u_core_fabric_reset_sync.stage_1``, D
+presetn         7.354 ns    7.541 ns    7.640 ns    ``u_apb_reset_sync.stage_1``, RESET_B
 ==============  ==========  ==========  ==========  ==========================================
 
 Every farthest end is the first stage of a reset synchronizer, which the
@@ -559,21 +566,21 @@ with less delay than the rising table (views run v07).
 
 Behind the synchronizers, the reset of every register meets recovery and
 removal against its own clock. The following table gives the worst slacks of
-the func mode at each grade (sign-off run s11).
+the func mode at each grade (sign-off run s14).
 
 ==================  ==========  ==========  ==========
 Check               slow        typical     fast
 ==================  ==========  ==========  ==========
-recovery, 144 MHz   1.388 ns    3.372 ns    4.531 ns
-recovery, 128 MHz   2.257 ns    4.241 ns    5.400 ns
-removal             0.707 ns    0.403 ns    0.250 ns
+recovery, 144 MHz   1.959 ns    3.802 ns    4.839 ns
+recovery, 128 MHz   2.827 ns    4.670 ns    5.707 ns
+removal             0.924 ns    0.474 ns    0.223 ns
 ==================  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock whose value
 is the block's bound, the delay from the pin to its farthest end plus the
 check there, by the input slew of the pin. A chip that bounds each reset by
 a maximum delay without clock latency, as the block does, reads the figures
-above from the model, within 0.4 ps (views run v07). Timed as an ordinary
+above from the model, within 0.6 ps (views run v08). Timed as an ordinary
 setup check with clock latency, the arc is pessimistic by the block's
 internal clock latency. Views up to run v05 held the setup arc that the
 model writer derives, which read 0.47 to 1.23 ns more slack than their port
