@@ -540,29 +540,30 @@ presetn         7.354 ns    7.541 ns    7.640 ns    ``u_apb_reset_sync.stage_1``
 
 Every farthest end is the first stage of a reset synchronizer, which the
 func mode uses. The bound has no ``-to``, so the timer also ends it at
-multiplexer inputs that the func mode's constants block. On release 2.0's
-layout every such end leaves more slack than the first stage, so the views'
-bound of each reset, ``m_axi_aresetn`` included, is that of the paths that
-the func mode uses and holds no margin for a blocked end. The following
-table gives both at the slow corner and 128 MHz, measured by
-``scripts/reset_bound.tcl`` in the static timer on the final netlist and
-slow parasitics of sign-off run s11 with the committed func SDC. It agrees
-with the table above within 0.010 ns.
+multiplexer inputs that the func mode's constants block. On release 2.1's
+layout, as on release 2.0's, every such end leaves more slack than the first
+stage, so the views' bound of each reset, ``m_axi_aresetn`` included, is
+that of the paths that the func mode uses and holds no margin for a blocked
+end. The following table gives both at the slow corner and 128 MHz, measured
+by ``scripts/reset_bound.tcl`` in the static timer on the final netlist and
+slow parasitics of sign-off run s14 with the committed func SDC. Its bounds
+lie up to 0.030 ns below those of the table above, and up to 0.023 ns below
+those of sign-off run s14.
 
 ==============  ==========  =================  ==============================================
 Reset           Bound       Through used ends  Nearest blocked end
 ==============  ==========  =================  ==============================================
-core_rst_n      6.830 ns    6.830 ns           7.046 ns, ``_5598_/A1``
-m_axi_aresetn   6.805 ns    6.805 ns           7.139 ns, ``_5599_/A1``
-presetn         7.226 ns    7.226 ns           7.473 ns, ``u_apb_regs.u_port._317_/A1``
+core_rst_n      6.752 ns    6.752 ns           7.188 ns, ``_5603_/A1``
+m_axi_aresetn   6.697 ns    6.697 ns           7.070 ns, ``u_axi_read._1553_/A1``
+presetn         7.346 ns    7.346 ns           7.599 ns, ``u_apb_regs.u_port._311_/A1``
 ==============  ==========  =================  ==============================================
 
 Release 1.2 differed. Its ``m_axi_aresetn`` pin reached the blocked bypass
 input of a test-mode multiplexer over about 2 ns of buffers, so the bound of
 its views (5.341 ns at the slow corner, views run v06) was 1.68 ns below
-that of the farthest end in use (7.020 ns). In the model of release 2.0 the
-falling ``presetn`` table ends at the blocked ``u_apb_regs.u_port._317_/A1``,
-with less delay than the rising table (views run v07).
+that of the farthest end in use (7.020 ns). In the model of release 2.1 the
+falling ``presetn`` table ends at the blocked ``u_apb_regs.u_port._311_/A1``,
+with less delay than the rising table (views run v08).
 
 Behind the synchronizers, the reset of every register meets recovery and
 removal against its own clock. The following table gives the worst slacks of
