@@ -234,9 +234,9 @@ macros' own layouts from the kit give the same markers when checked alone,
 so a chip DRC will show them wherever these macros are used. The kit's extra
 rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
 ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
-The kit's DRC tables were not run on the GDS of release 2.0, and the extra
-rules were left out of run d04 as well. The standard DRC of sign-off run s11
-found no violation on release 2.0's GDS.
+The kit's DRC tables were not run on the GDS of release 2.1, and the extra
+rules were left out of run d04 as well. The standard DRC of sign-off run s14
+found no violation on release 2.1's GDS at either grade.
 
 3.2 Spare Cells
 ---------------
@@ -320,22 +320,22 @@ and rings too. The block adds no TopMetal2 shape that this rule could meet.
 The static drop limit of 3% per rail is the block's own share. The chip's
 drop up to the landing vias adds to it, so the chip's budget must leave the
 block its 3%. The following table gives the block's figures at each grade
-(sign-off run s11).
+(sign-off run s14).
 
 ==============================  ==========================  ==========================
 Figure                          144 MHz                     128 MHz
 ==============================  ==========================  ==========================
-Static drop, VDD (worst rail)   0.068 % (0.817 mV)          0.061 % (0.726 mV)
-Static drop, VSS                0.060 % (0.722 mV)          0.053 % (0.641 mV)
+Static drop, VDD (worst rail)   0.061 % (0.732 mV)          0.054 % (0.651 mV)
+Static drop, VSS                0.048 % (0.573 mV)          0.042 % (0.509 mV)
 Limit, each rail                3 %                         3 %
-Power on the workload           118.3 mW (clock 34.7 mW)    105.2 mW (clock 30.9 mW)
+Power on the workload           81.0 mW (clock 21.7 mW)     72.1 mW (clock 19.3 mW)
 ==============================  ==========================  ==========================
 
 The drop was computed with the supply fed over every TopMetal1 strap, which
 is the best case of the chip's grid. A sparse TopMetal2 grid raises it. The
 power is that of the typical corner alone, with switching activity from a
-simulation without cell delays, so glitch power is left out. Release 1.2
-drew 103.9 mW (clock 28.6 mW, run s06) on the same workload at 128 MHz.
+simulation without cell delays, so glitch power is left out. Section 1
+compares it with release 2.0's.
 
 5. Clocks
 =========
@@ -374,9 +374,9 @@ typical    1.4008 ns          0.500, 1.542 ns      0.2563 ns          0.220, 0.2
 fast       0.9395 ns          0.339, 1.032 ns      0.1781 ns          0.155, 0.168 ns    39.6, 21.5 fF
 =========  =================  ===================  =================  =================  ==============
 
-Sign-off run s11 took its own mean over the port registers and read 2.349,
-1.495 and 1.015 ns for ``core_clk`` and 0.410, 0.265 and 0.185 ns for
-``pclk`` (slow, typical, fast), within 0.026 ns of the table. The func and
+Sign-off run s14 took its own mean over the port registers and read 2.234,
+1.422 and 0.953 ns for ``core_clk`` and 0.399, 0.256 and 0.178 ns for
+``pclk`` (slow, typical, fast), within 0.032 ns of the table. The func and
 shift modes gave the same means in both runs.
 
 5.2 Port Budgets
@@ -413,10 +413,13 @@ The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
 to an earlier branch, and every scan chain starts and ends on a flip-flop
 outside the clock gates, because those flip-flops are port registers too. In
-sign-off run s11 the port registers lay within 0.101 ns of the mean for
+sign-off run s14 the port registers lay within 0.236 ns of the mean for
 ``core_clk`` (limit 0.5 ns, 268 registers) and 0.004 ns for ``pclk`` (limit
-0.6 ns, 87 registers) at the slow corner, and the register clock pins saw
-at most 55.15 ps of slew at the typical corner (limit 150 ps).
+0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
+at most 113.27 ps of slew at the typical corner (limit 150 ps). Release 2.0
+read 0.101 ns and 55.15 ps (run s11). Release 2.1's tree aims its leaves at
+0.18 ns of slew at the slow corner and takes smaller buffers (specification,
+section 14).
 
 5.3 Stand-alone SDC
 -------------------
