@@ -12,25 +12,43 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-These notes describe release 2.0, the block at 144 MHz, whose layout is
-signed off at 144 MHz and at 128 MHz by sign-off run s11 on commit 8bb3d44
-and whose hand-off views of both grades are views run v07, built from that
-layout. Release 2.0 is a drop-in for release 1.2 (commit 6109cfc, run s06):
-its outline, ports, pin shapes, pin layers, pin order and supply straps
-equal release 1.2's (section 2.4), so the block's place in the chip's
+These notes describe release 2.1, the block at 144 MHz and 128 MHz, whose
+layout on commit 3c3e740 passed sign-off run s14 at both grades and whose
+hand-off views of both grades are views run v08, built from that layout.
+Release 2.1 is a drop-in for releases 1.2 and 2.0: its outline, ports, pin
+shapes, pin layers, pin order and supply straps equal release 2.0's (section
+2.4), which equal release 1.2's, so the block's place in the chip's
 floorplan and the chip's wiring to its pins stay, while every view is new.
-Sections 3 to 7 give release 2.0's figures, read from views run v07 and
-sign-off run s11, and each table names its run once.
+Sections 3 to 7 give release 2.1's figures, read from views run v08 and
+sign-off run s14, and each table names its run once.
 
-Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
-lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
+Release 2.1 keeps the ports and both fixed latencies (index-table lookup to
+AR request 4 cycles, in-order record to descriptor 5 cycles, as
 ``LAT_INDEX_AR`` and ``LAT_RECORD_DESC`` read them in the testbench of
-sign-off run s11). Inside the block its
-merge takes the owner of the expected packet from its own precinct FIFO only,
-so a precinct that the dispatcher hands over while no later precinct is
-queued owns one cycle later than in release 1.2 (specification, section
-4.4). At the ports this can only delay the first records of such a precinct
-by a cycle, and the largest ``LAT_RECORD_DESC`` sample does not change.
+sign-off run s14). Since release 2.0 the merge takes the owner of the
+expected packet from its own precinct FIFO only, so a precinct that the
+dispatcher hands over while no later precinct is queued owns one cycle
+later than in release 1.2 (specification, section 4.4). At the ports this
+can only delay the first records of such a precinct by a cycle, and the
+largest ``LAT_RECORD_DESC`` sample does not change.
+
+Release 2.1 changes the block inside its outline alone. It adds 137 groups
+of spare cells for metal-only fixes (section 3.2), and every register bank
+of 8 bits or more that loads under an enable, and the queue's free map, now
+loads through a clock gate of its own (specification, section 14). The
+final netlist of sign-off run s14 holds 1,222 clock gates, 137 of them in
+the spare groups, against 887 in release 2.0 (run s11). The abstract's
+outline, pin shapes and pin order are those of releases 1.2 and 2.0, and
+only its antenna figures and obstructions follow the new routing (section
+2.4). Release 2.1 draws less power on the workload. The following table
+gives the power by grade at the typical corner (section 4).
+
+==========  ============================  ============================
+Grade       Release 2.0 (run s11)         Release 2.1 (run s14)
+==========  ============================  ============================
+144 MHz     118.3 mW (clock 34.7 mW)      81.0 mW (clock 21.7 mW)
+128 MHz     105.2 mW (clock 30.9 mW)      72.1 mW (clock 19.3 mW)
+==========  ============================  ============================
 
 2. Hand-off Views
 =================
@@ -120,7 +138,7 @@ Pin                   Figure                                 Release 1.1 (v04)  
 ====================  =====================================  ===================  =================
 
 A chip that checks antennas with the abstract must read the figures of
-release 2.0 (views run v07), which differ from release 1.2's in 1,819
+release 2.1 (views run v08), which differ from release 2.0's in 1,748
 antenna and obstruction figures (section 2.4).
 
 2.2 Parasitics
@@ -146,25 +164,25 @@ and reset port with the block's full timing at the same corner, with the same
 SDC and the corner's SPEF. The two must agree within 0.02 ns. ``make
 views-check-bad`` shows each check refusing a spoiled copy.
 
-The following table gives the results on the layout of release 2.0 (views
-run v07). Each Liberty row holds the checks of both grades, which gave the
-same differences. The largest differences of release 1.2 (views run v06)
-were 2.2, 3.0 and 4.4 ps at the fast, typical and slow corners.
+The following table gives the results on the layout of release 2.1 (views
+run v08). Each Liberty row holds the checks of both grades, which gave the
+same differences. The largest differences of release 2.0 (views run v07)
+were 3.9, 5.0 and 6.0 ps at the fast, typical and slow corners.
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      665 slacks,           3.9 ps (apb_irq, setup)            pass at 144 and 128 MHz
+Liberty             fast      665 slacks,           3.3 ps (desc_data[75], setup)      pass at 144 and 128 MHz
                               334 ports
-Liberty             typical   665 slacks,           5.0 ps (apb_prdata[14], setup)     pass at 144 and 128 MHz
-                              334 ports
-Liberty             slow      665 slacks,           6.0 ps (apb_prdata[29], setup)     pass at 144 and 128 MHz
+Liberty             typical   665 slacks,           4.2 ps (desc_data[78] at 144 MHz,  pass at 144 and 128 MHz
+                              334 ports             desc_data[75] at 128 MHz, setup)
+Liberty             slow      665 slacks,           5.5 ps (desc_data[10], setup)      pass at 144 and 128 MHz
                               334 ports
 ==================  ========  ====================  =================================  ===============================
 
-The reset pins have a setup slack only, and agreed within 0.4 ps (section
+The reset pins have a setup slack only, and agreed within 0.6 ps (section
 7.2).
 
 2.4 Comparison with a Base Release
@@ -182,8 +200,9 @@ shows it refusing a pin moved by one track, a pin on another layer, a wider
 box, two swapped pins and a missing file.
 
 The following table gives the comparisons made so far. The base is release
-1.2 (views run v05), and release 1.1's abstract and pin order were rebuilt
-from its layout in sign-off run s06 by ``make views-abstract``.
+1.2 (views run v05) in the first four rows and release 2.0 (views run v07)
+in the last, and release 1.1's abstract and pin order were rebuilt from its
+layout in sign-off run s06 by ``make views-abstract``.
 
 ==============================  ============================================  ========
 Views                           Differences listed                            Result
@@ -194,6 +213,9 @@ release 1.1 (s06 layout)        28 antenna figures of five input pins         pa
                                 (section 2.1)
 release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pass
                                 outline, pin shapes and pin order are equal
+release 2.1 (v08, run s14)      1,748 antenna and obstruction figures; the    pass
+                                outline, pin shapes and pin order are equal,
+                                and the pin order file is identical
 ==============================  ============================================  ========
 
 3. Outline, Notch and Pins
@@ -596,13 +618,15 @@ corner.
 
 The design has full scan with 16 chains, every flip-flop on a chain, and no
 chain crosses a clock domain or ends on a synchronizer's first stage. In
-release 2.0 the chains hold 29,462 flip-flops, 1,957 or 1,958 on each of
-chains 0 to 14 and 99 on chain 15, and the shift simulation of sign-off run
-s11 flushed every chain with no error. The first and last flip-flops of
-release 2.0's chains were not traced for these notes. The following table
-gives the chains of release 1.1, with 29,358 flip-flops, as traced from
-``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
-netlist in views run v03 (trace only). Scan is stitched before the port
+release 2.1 the chains hold 29,599 flip-flops, the 137 spare flip-flops
+among them, with 1,966 or 1,967 on each of chains 0 to 14 and 99 on chain
+15, and the shift simulation of sign-off run s14 flushed every chain with no
+error. Release 2.0 held 29,462 flip-flops (run s11). The first and last
+flip-flops of the chains of releases 2.0 and 2.1 were not traced for these
+notes. The following table gives the chains of release 1.1, with 29,358
+flip-flops, as traced from ``scan_in`` to ``scan_out`` by
+``scripts/scan_shift_sim.py`` on the s03 netlist in views run v03 (trace
+only). Scan is stitched before the port
 buffers are placed, and the stitched layout of sign-off run s05 is identical
 to that of run s04, which builds the s03 layout, as is the chain table that
 the shift simulation of s05 generated from its own trace. That simulation
@@ -656,10 +680,10 @@ it is needed.
 The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
-* every timing figure read from the Liberty model, within 0.0060 ns of the
+* every timing figure read from the Liberty model, within 0.0055 ns of the
   block's full timing at every AXI, descriptor, APB and scan port, and at
-  the reset pins within 0.0004 ns where the chip bounds them as the block
-  does (views run v07, section 7.2),
+  the reset pins within 0.0006 ns where the chip bounds them as the block
+  does (views run v08, section 7.2),
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 
