@@ -12,25 +12,43 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-These notes describe release 2.0, the block at 144 MHz, whose layout is
-signed off at 144 MHz and at 128 MHz by sign-off run s11 on commit 8bb3d44
-and whose hand-off views of both grades are views run v07, built from that
-layout. Release 2.0 is a drop-in for release 1.2 (commit 6109cfc, run s06):
-its outline, ports, pin shapes, pin layers, pin order and supply straps
-equal release 1.2's (section 2.4), so the block's place in the chip's
+These notes describe release 2.1, the block at 144 MHz and 128 MHz, whose
+layout on commit 3c3e740 passed sign-off run s14 at both grades and whose
+hand-off views of both grades are views run v08, built from that layout.
+Release 2.1 is a drop-in for releases 1.2 and 2.0: its outline, ports, pin
+shapes, pin layers, pin order and supply straps equal release 2.0's (section
+2.4), which equal release 1.2's, so the block's place in the chip's
 floorplan and the chip's wiring to its pins stay, while every view is new.
-Sections 3 to 7 give release 2.0's figures, read from views run v07 and
-sign-off run s11, and each table names its run once.
+Sections 3 to 7 give release 2.1's figures, read from views run v08 and
+sign-off run s14, and each table names its run once.
 
-Release 2.0 at 144 MHz keeps the ports and both fixed latencies (index-table
-lookup to AR request 4 cycles, in-order record to descriptor 5 cycles, as
+Release 2.1 keeps the ports and both fixed latencies (index-table lookup to
+AR request 4 cycles, in-order record to descriptor 5 cycles, as
 ``LAT_INDEX_AR`` and ``LAT_RECORD_DESC`` read them in the testbench of
-sign-off run s11). Inside the block its
-merge takes the owner of the expected packet from its own precinct FIFO only,
-so a precinct that the dispatcher hands over while no later precinct is
-queued owns one cycle later than in release 1.2 (specification, section
-4.4). At the ports this can only delay the first records of such a precinct
-by a cycle, and the largest ``LAT_RECORD_DESC`` sample does not change.
+sign-off run s14). Since release 2.0 the merge takes the owner of the
+expected packet from its own precinct FIFO only, so a precinct that the
+dispatcher hands over while no later precinct is queued owns one cycle
+later than in release 1.2 (specification, section 4.4). At the ports this
+can only delay the first records of such a precinct by a cycle, and the
+largest ``LAT_RECORD_DESC`` sample does not change.
+
+Release 2.1 changes the block inside its outline alone. It adds 137 groups
+of spare cells for metal-only fixes (section 3.2), and every register bank
+of 8 bits or more that loads under an enable, and the queue's free map, now
+loads through a clock gate of its own (specification, section 14). The
+final netlist of sign-off run s14 holds 1,222 clock gates, 137 of them in
+the spare groups, against 887 in release 2.0 (run s11). The abstract's
+outline, pin shapes and pin order are those of releases 1.2 and 2.0, and
+only its antenna figures and obstructions follow the new routing (section
+2.4). Release 2.1 draws less power on the workload. The following table
+gives the power by grade at the typical corner (section 4).
+
+==========  ============================  ============================
+Grade       Release 2.0 (run s11)         Release 2.1 (run s14)
+==========  ============================  ============================
+144 MHz     118.3 mW (clock 34.7 mW)      81.0 mW (clock 21.7 mW)
+128 MHz     105.2 mW (clock 30.9 mW)      72.1 mW (clock 19.3 mW)
+==========  ============================  ============================
 
 2. Hand-off Views
 =================
@@ -120,7 +138,7 @@ Pin                   Figure                                 Release 1.1 (v04)  
 ====================  =====================================  ===================  =================
 
 A chip that checks antennas with the abstract must read the figures of
-release 2.0 (views run v07), which differ from release 1.2's in 1,819
+release 2.1 (views run v08), which differ from release 2.0's in 1,748
 antenna and obstruction figures (section 2.4).
 
 2.2 Parasitics
@@ -146,25 +164,25 @@ and reset port with the block's full timing at the same corner, with the same
 SDC and the corner's SPEF. The two must agree within 0.02 ns. ``make
 views-check-bad`` shows each check refusing a spoiled copy.
 
-The following table gives the results on the layout of release 2.0 (views
-run v07). Each Liberty row holds the checks of both grades, which gave the
-same differences. The largest differences of release 1.2 (views run v06)
-were 2.2, 3.0 and 4.4 ps at the fast, typical and slow corners.
+The following table gives the results on the layout of release 2.1 (views
+run v08). Each Liberty row holds the checks of both grades, which gave the
+same differences. The largest differences of release 2.0 (views run v07)
+were 3.9, 5.0 and 6.0 ps at the fast, typical and slow corners.
 
 ==================  ========  ====================  =================================  ===============================
 Check               Corner    Compared              Largest difference                 Result
 ==================  ========  ====================  =================================  ===============================
 LEF                 all       360 pins, outline,    none                               pass
                               notch
-Liberty             fast      665 slacks,           3.9 ps (apb_irq, setup)            pass at 144 and 128 MHz
+Liberty             fast      665 slacks,           3.3 ps (desc_data[75], setup)      pass at 144 and 128 MHz
                               334 ports
-Liberty             typical   665 slacks,           5.0 ps (apb_prdata[14], setup)     pass at 144 and 128 MHz
-                              334 ports
-Liberty             slow      665 slacks,           6.0 ps (apb_prdata[29], setup)     pass at 144 and 128 MHz
+Liberty             typical   665 slacks,           4.2 ps (desc_data[78] at 144 MHz,  pass at 144 and 128 MHz
+                              334 ports             desc_data[75] at 128 MHz, setup)
+Liberty             slow      665 slacks,           5.5 ps (desc_data[10], setup)      pass at 144 and 128 MHz
                               334 ports
 ==================  ========  ====================  =================================  ===============================
 
-The reset pins have a setup slack only, and agreed within 0.4 ps (section
+The reset pins have a setup slack only, and agreed within 0.6 ps (section
 7.2).
 
 2.4 Comparison with a Base Release
@@ -182,8 +200,9 @@ shows it refusing a pin moved by one track, a pin on another layer, a wider
 box, two swapped pins and a missing file.
 
 The following table gives the comparisons made so far. The base is release
-1.2 (views run v05), and release 1.1's abstract and pin order were rebuilt
-from its layout in sign-off run s06 by ``make views-abstract``.
+1.2 (views run v05) in the first four rows and release 2.0 (views run v07)
+in the last, and release 1.1's abstract and pin order were rebuilt from its
+layout in sign-off run s06 by ``make views-abstract``.
 
 ==============================  ============================================  ========
 Views                           Differences listed                            Result
@@ -194,6 +213,9 @@ release 1.1 (s06 layout)        28 antenna figures of five input pins         pa
                                 (section 2.1)
 release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pass
                                 outline, pin shapes and pin order are equal
+release 2.1 (v08, run s14)      1,748 antenna and obstruction figures; the    pass
+                                outline, pin shapes and pin order are equal,
+                                and the pin order file is identical
 ==============================  ============================================  ========
 
 3. Outline, Notch and Pins
@@ -205,7 +227,7 @@ release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pa
 The bounding box is 3,719.52 x 2,479.68 um and the notch at its northeast
 corner is 1,239.84 x 1,239.84 um. The L covers 7,686,016 um2, which is the
 timing model's cell area. These figures, and the obstructions below, are
-those of the abstract of views run v07. The notch is a full keep-out in the block: no cell, wire,
+those of the abstract of views run v08. The notch is a full keep-out in the block: no cell, wire,
 supply strap or pin. It belongs to the key store, which keeps its own fenced
 area there.
 
@@ -218,7 +240,7 @@ notch's edges on every layer. The abstract has no obstruction on TopVia2 or
 TopMetal2. Chip routing over the notch does not cross the block.
 
 Inside the block, the two reorder-buffer rows stand 30.6 um off the notch's
-west edge (final layout of sign-off run s11), where nets between the two arms run north along it, and the two
+west edge (final layout of sign-off run s14), where nets between the two arms run north along it, and the two
 macros of each row stand 200 um apart around a routing channel with a
 placement blockage. The decoders are held in placement regions only until
 placement ends. None of this changes the abstract.
@@ -234,9 +256,9 @@ macros' own layouts from the kit give the same markers when checked alone,
 so a chip DRC will show them wherever these macros are used. The kit's extra
 rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
 ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
-The kit's DRC tables were not run on the GDS of release 2.0, and the extra
-rules were left out of run d04 as well. The standard DRC of sign-off run s11
-found no violation on release 2.0's GDS.
+The kit's DRC tables were not run on the GDS of release 2.1, and the extra
+rules were left out of run d04 as well. The standard DRC of sign-off run s14
+found no violation on release 2.1's GDS at either grade.
 
 3.2 Spare Cells
 ---------------
@@ -247,7 +269,8 @@ Each group's scan flip-flop is clocked through a clock gate of its own whose
 enable is the flip-flop's output, so an ECO that uses the flip-flop moves
 that enable to its logic or to a high level. The following table gives the
 groups by area of the floorplan and by placement region, from the placed
-layout of sign-off run s13. A group counts where its centre stands, and the
+layout of sign-off run s14, which is that of run s13 because run s14 rebuilt
+only the last routed repair. A group counts where its centre stands, and the
 decoder and fetch-unit regions lie inside the southwest corner and the
 southeast arm.
 
@@ -270,15 +293,18 @@ pclk_half                      1
 
 On that layout a logic cell lies 72 um from the nearest group's centre on
 average and 273 um at most (a port buffer at the die's edge), and 99.6 % of
-the logic cells lie within 150 um of one.
+the logic cells lie within 150 um of one. On the final layout of run s14,
+with the buffers of the last routed repair, the mean is 73 um and the
+largest 287 um (``rebuffer6229``), and 99.6 % of the logic cells still lie
+within 150 um of a group.
 
 3.3 Pins
 --------
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2, Metal3
 or Metal4. The following table gives the edge of each interface, with the
-extent of its pins in the layout of release 2.0 (pin order file of views run
-v07, equal to that of release 1.2). The north pins lie west of the
+extent of its pins in the layout of release 2.1 (pin order file of views run
+v08, equal to those of releases 1.2 and 2.0). The north pins lie west of the
 notch, and no pin is on the east edge or on the notch's two edges.
 
 =================================  ======  ==================================  ==============================
@@ -300,7 +326,7 @@ It is written from the final database, so it follows the released layout.
 ========
 
 The block's supply pins are its TopMetal1 straps over the whole L, 51 for VDD
-and 51 for VSS (pin order file of views run v07). Each strap is 3.2 um wide and runs north to south, VDD and VSS
+and 51 for VSS (pin order file of views run v08). Each strap is 3.2 um wide and runs north to south, VDD and VSS
 alternate 37.8 um apart, and each net repeats every 75.6 um. The straps of
 the southeast arm end 1.64 um below the notch. Two of each net are short
 straps beside the notch's west edge (VDD at x = 2,461.64 um, VSS at
@@ -316,22 +342,22 @@ and rings too. The block adds no TopMetal2 shape that this rule could meet.
 The static drop limit of 3% per rail is the block's own share. The chip's
 drop up to the landing vias adds to it, so the chip's budget must leave the
 block its 3%. The following table gives the block's figures at each grade
-(sign-off run s11).
+(sign-off run s14).
 
 ==============================  ==========================  ==========================
 Figure                          144 MHz                     128 MHz
 ==============================  ==========================  ==========================
-Static drop, VDD (worst rail)   0.068 % (0.817 mV)          0.061 % (0.726 mV)
-Static drop, VSS                0.060 % (0.722 mV)          0.053 % (0.641 mV)
+Static drop, VDD (worst rail)   0.061 % (0.732 mV)          0.054 % (0.651 mV)
+Static drop, VSS                0.048 % (0.573 mV)          0.042 % (0.509 mV)
 Limit, each rail                3 %                         3 %
-Power on the workload           118.3 mW (clock 34.7 mW)    105.2 mW (clock 30.9 mW)
+Power on the workload           81.0 mW (clock 21.7 mW)     72.1 mW (clock 19.3 mW)
 ==============================  ==========================  ==========================
 
 The drop was computed with the supply fed over every TopMetal1 strap, which
 is the best case of the chip's grid. A sparse TopMetal2 grid raises it. The
 power is that of the typical corner alone, with switching activity from a
-simulation without cell delays, so glitch power is left out. Release 1.2
-drew 103.9 mW (clock 28.6 mW, run s06) on the same workload at 128 MHz.
+simulation without cell delays, so glitch power is left out. Section 1
+compares it with release 2.0's.
 
 5. Clocks
 =========
@@ -346,14 +372,16 @@ on the north edge with the APB pins. In scan shift both clock pins carry the
 tester's 25 MHz clock (40 ns). The block's trees balance their own sinks from
 the pin. The SRAM clock pins are fed ahead of the register tree, by a lead
 whose bound the specification (section 9) derives at each corner from the read
-and hold paths that the lead serves. The block's clock report on the final
-layout of sign-off run s11 found every SRAM clock pin within its bound at the
-three corners, with the smallest margin at the fast corner (a lead of
-0.328 ns against a bound of 0.287 ns, segment store bank 3). Each tree's
-root buffer stands beside its clock pin, so the pin's load is the root buffer
-and a short wire.
+and hold paths that the lead serves. The SRAM clocks take a feed of their
+own from the ``core_clk`` pin. The block's clock report on the final layout
+of sign-off run s14 found every SRAM clock pin within its bound at the three
+corners, with the smallest margin at the fast corner (a lead of 0.335 ns
+against a bound of 0.243 ns, index table banks 0 and 1). The root buffers
+stand beside their clock pins, so the load of the ``pclk`` pin is its tree's
+root buffer and a short wire, and that of the ``core_clk`` pin is two root
+buffers, of the register tree and of the SRAM feed, and a short wire.
 
-The following table gives the clock arrivals at each corner (views run v07).
+The following table gives the clock arrivals at each corner (views run v08).
 The mean is that of the register clock pins, midway between early and late,
 with 5% OCV, as the stand-alone SDC states it. The earliest and latest are
 the model's clock tree paths at the smallest input slew, rise and fall, and
@@ -363,14 +391,14 @@ the pin load is the model's pin capacitance.
 Corner     core_clk mean      core_clk earliest,   pclk mean          pclk earliest,     Pin load
                               latest                                  latest             core_clk, pclk
 =========  =================  ===================  =================  =================  ==============
-slow       2.3237 ns          1.207, 2.578 ns      0.4105 ns          0.349, 0.374 ns    18.5, 21.5 fF
-typical    1.4785 ns          0.778, 1.637 ns      0.2650 ns          0.228, 0.251 ns    19.4, 22.0 fF
-fast       1.0044 ns          0.537, 1.101 ns      0.1849 ns          0.160, 0.179 ns    20.4, 22.7 fF
+slow       2.2023 ns          0.787, 2.452 ns      0.3993 ns          0.339, 0.365 ns    35.5, 19.9 fF
+typical    1.4008 ns          0.500, 1.542 ns      0.2563 ns          0.220, 0.241 ns    37.4, 20.6 fF
+fast       0.9395 ns          0.339, 1.032 ns      0.1781 ns          0.155, 0.168 ns    39.6, 21.5 fF
 =========  =================  ===================  =================  =================  ==============
 
-Sign-off run s11 took its own mean over the port registers and read 2.349,
-1.495 and 1.015 ns for ``core_clk`` and 0.410, 0.265 and 0.185 ns for
-``pclk`` (slow, typical, fast), within 0.026 ns of the table. The func and
+Sign-off run s14 took its own mean over the port registers and read 2.234,
+1.422 and 0.953 ns for ``core_clk`` and 0.399, 0.256 and 0.178 ns for
+``pclk`` (slow, typical, fast), within 0.032 ns of the table. The func and
 shift modes gave the same means in both runs.
 
 5.2 Port Budgets
@@ -397,19 +425,23 @@ Every port, shift mode      10 ns, min 0     10 ns, min 0     its chain's clock
 Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 Every data and reset input reaches a single buffer beside its pin, and every
 output that logic drives leaves a buffer beside its pin. The model of views
-run v07 gives the largest data input load at the slow corner as 22.5 fF
-(``m_axi_rdata[48]``). The largest of all is ``scan_en`` with 47.1 fF, which
-switches only in test, and ``test_mode``, which must be a static level, loads
-its pin with 8.1 fF.
+run v08 gives the largest data input load at the slow corner as 21.7 fF
+(``m_axi_arready``). The port buffer of ``scan_in[11]``, which the last
+routed repair sized up to a ``sg13g2_buf_16``, loads its pin with 24.3 fF.
+The largest of all is ``scan_en`` with 48.8 fF, which switches only in test,
+and ``test_mode``, which must be a static level, loads its pin with 7.9 fF.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
 to an earlier branch, and every scan chain starts and ends on a flip-flop
 outside the clock gates, because those flip-flops are port registers too. In
-sign-off run s11 the port registers lay within 0.101 ns of the mean for
+sign-off run s14 the port registers lay within 0.236 ns of the mean for
 ``core_clk`` (limit 0.5 ns, 268 registers) and 0.004 ns for ``pclk`` (limit
-0.6 ns, 87 registers) at the slow corner, and the register clock pins saw
-at most 55.15 ps of slew at the typical corner (limit 150 ps).
+0.6 ns, 88 registers) at the slow corner, and the register clock pins saw
+at most 113.27 ps of slew at the typical corner (limit 150 ps). Release 2.0
+read 0.101 ns and 55.15 ps (run s11). Release 2.1's tree aims its leaves at
+0.18 ns of slew at the slow corner and takes smaller buffers (specification,
+section 14).
 
 5.3 Stand-alone SDC
 -------------------
@@ -422,15 +454,15 @@ less it for outputs. The arrival stands in a comment above each interface.
 The committed func SDC takes the ``core_clk`` period from its mode, so each
 grade's func file states its own period (6.944 or 7.8125 ns) as a number.
 The func and shift modes and both grades gave the same arrivals (views run
-v07).
+v08).
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
-the mean itself. In views run v07 its port slacks at the inputs were up to
-0.116 ns larger than those of the committed SDC at the slow corner, 0.074 ns
-at typical and 0.050 ns at fast, and at the outputs up to 0.020 ns smaller
-at the slow corner (``apb_prdata[27]``, setup), 0.014 ns at typical and at
-fast, at both grades. Sign-off judges the block with the committed SDC.
+the mean itself. In views run v08 its port slacks at the inputs were up to
+0.110 ns larger than those of the committed SDC at the slow corner, 0.070 ns
+at typical and 0.047 ns at fast, and at the outputs up to 0.022 ns smaller
+at the slow corner (``m_axi_araddr[2]``, hold), 0.013 ns at typical and
+0.004 ns at fast, at both grades. Sign-off judges the block with the committed SDC.
 
 6. Timing Model
 ===============
@@ -455,18 +487,18 @@ sign-off configuration have none either. A crossing exception that names a
 reset pins carry the block's own reset bound instead of a setup arc
 (section 7.2).
 
-The model of views run v07 carries a minimum ``core_clk`` period of
-6.717 ns at the slow corner, 4.115 ns at typical and 2.801 ns at fast, so the
-144 MHz period of 6.944 ns meets it at every corner. Release 1.2's model
-carried 7.743 ns at the slow corner (views run v06), longer than the 144 MHz
-period.
+The model of views run v08 carries a minimum ``core_clk`` period of
+6.790 ns at the slow corner, 4.145 ns at typical and 2.765 ns at fast, so the
+144 MHz period of 6.944 ns meets it at every corner. Release 2.0's model
+carried 6.717 ns at the slow corner (views run v07), and release 1.2's
+7.743 ns (views run v06), longer than the 144 MHz period.
 
 6.1 Agreement with the Block
 ----------------------------
 
-The model agrees with the block's full timing within 6.0 ps at every AXI,
+The model agrees with the block's full timing within 5.5 ps at every AXI,
 descriptor, APB, scan and reset port, every corner and both grades (section
-2.3, views run v07), against the check's tolerance of 0.02 ns. The tolerance
+2.3, views run v08), against the check's tolerance of 0.02 ns. The tolerance
 holds because no port has a long net behind its pin. The model gives such a
 net only as a lumped pin capacitance, and in release 1.0 eight APB inputs
 with 0.11 to 0.19 pF behind the pin, and the ``pclk`` pin with its root
@@ -519,61 +551,62 @@ the 144 MHz grade, 7.8125 ns in the 128 MHz grade) from its pin to every
 synchronizer stage it reaches, without clock latency and without a hold
 check. The chip must give the path from its reset source to the pin the rest
 of that period. The following table gives the slack that the block's own
-paths leave in that bound at 128 MHz (views run v07, stand-alone SDC). At
-144 MHz each figure is 0.8685 ns smaller. Sign-off run s11 gave the same
-ends, within 0.005 ns.
+paths leave in that bound at 128 MHz (views run v08, stand-alone SDC). At
+144 MHz each figure is 0.8685 ns smaller. Sign-off run s14 gave the same
+ends, within 0.009 ns.
 
 ==============  ==========  ==========  ==========  ==========================================
 Reset           slow        typical     fast        Farthest end
 ==============  ==========  ==========  ==========  ==========================================
-core_rst_n      6.840 ns    7.216 ns    7.419 ns    ``u_core_reset_sync.stage_1``, D
-m_axi_aresetn   6.814 ns    7.206 ns    7.414 ns    ``u_core_fabric_reset_sync.stage_1``, D
-presetn         7.233 ns    7.465 ns    7.589 ns    ``u_apb_reset_sync.stage_1``, RESET_B
+core_rst_n      6.779 ns    7.198 ns    7.425 ns    ``u_core_reset_sync.stage_1``, D
+m_axi_aresetn   6.727 ns    7.152 ns    7.381 ns    ``u_core_fabric_reset_sync.stage_1``, D
+presetn         7.354 ns    7.541 ns    7.640 ns    ``u_apb_reset_sync.stage_1``, RESET_B
 ==============  ==========  ==========  ==========  ==========================================
 
 Every farthest end is the first stage of a reset synchronizer, which the
 func mode uses. The bound has no ``-to``, so the timer also ends it at
-multiplexer inputs that the func mode's constants block. On release 2.0's
-layout every such end leaves more slack than the first stage, so the views'
-bound of each reset, ``m_axi_aresetn`` included, is that of the paths that
-the func mode uses and holds no margin for a blocked end. The following
-table gives both at the slow corner and 128 MHz, measured by
-``scripts/reset_bound.tcl`` in the static timer on the final netlist and
-slow parasitics of sign-off run s11 with the committed func SDC. It agrees
-with the table above within 0.010 ns.
+multiplexer inputs that the func mode's constants block. On release 2.1's
+layout, as on release 2.0's, every such end leaves more slack than the first
+stage, so the views' bound of each reset, ``m_axi_aresetn`` included, is
+that of the paths that the func mode uses and holds no margin for a blocked
+end. The following table gives both at the slow corner and 128 MHz, measured
+by ``scripts/reset_bound.tcl`` in the static timer on the final netlist and
+slow parasitics of sign-off run s14 with the committed func SDC. Its bounds
+lie up to 0.030 ns below those of the table above, and up to 0.023 ns below
+those of sign-off run s14.
 
 ==============  ==========  =================  ==============================================
 Reset           Bound       Through used ends  Nearest blocked end
 ==============  ==========  =================  ==============================================
-core_rst_n      6.830 ns    6.830 ns           7.046 ns, ``_5598_/A1``
-m_axi_aresetn   6.805 ns    6.805 ns           7.139 ns, ``_5599_/A1``
-presetn         7.226 ns    7.226 ns           7.473 ns, ``u_apb_regs.u_port._317_/A1``
+core_rst_n      6.752 ns    6.752 ns           7.188 ns, ``_5603_/A1``
+m_axi_aresetn   6.697 ns    6.697 ns           7.070 ns, ``u_axi_read._1553_/A1``
+presetn         7.346 ns    7.346 ns           7.599 ns, ``u_apb_regs.u_port._311_/A1``
 ==============  ==========  =================  ==============================================
 
 Release 1.2 differed. Its ``m_axi_aresetn`` pin reached the blocked bypass
 input of a test-mode multiplexer over about 2 ns of buffers, so the bound of
 its views (5.341 ns at the slow corner, views run v06) was 1.68 ns below
-that of the farthest end in use (7.020 ns). In the model of release 2.0 the
-falling ``presetn`` table ends at the blocked ``u_apb_regs.u_port._317_/A1``,
-with less delay than the rising table (views run v07).
+that of the farthest end in use (7.020 ns). In the model of release 2.1 the
+falling ``presetn`` table ends at the blocked ``u_apb_regs.u_port._311_/A1``,
+with less delay than the rising table (views run v08).
 
 Behind the synchronizers, the reset of every register meets recovery and
 removal against its own clock. The following table gives the worst slacks of
-the func mode at each grade (sign-off run s11).
+the func mode at each grade (sign-off run s14).
 
 ==================  ==========  ==========  ==========
 Check               slow        typical     fast
 ==================  ==========  ==========  ==========
-recovery, 144 MHz   1.388 ns    3.372 ns    4.531 ns
-recovery, 128 MHz   2.257 ns    4.241 ns    5.400 ns
-removal             0.707 ns    0.403 ns    0.250 ns
+recovery, 144 MHz   1.959 ns    3.802 ns    4.839 ns
+recovery, 128 MHz   2.827 ns    4.670 ns    5.707 ns
+removal             0.924 ns    0.474 ns    0.223 ns
 ==================  ==========  ==========  ==========
 
 The model gives each reset pin a setup check against its clock whose value
 is the block's bound, the delay from the pin to its farthest end plus the
 check there, by the input slew of the pin. A chip that bounds each reset by
 a maximum delay without clock latency, as the block does, reads the figures
-above from the model, within 0.4 ps (views run v07). Timed as an ordinary
+above from the model, within 0.6 ps (views run v08). Timed as an ordinary
 setup check with clock latency, the arc is pessimistic by the block's
 internal clock latency. Views up to run v05 held the setup arc that the
 model writer derives, which read 0.47 to 1.23 ns more slack than their port
@@ -585,13 +618,15 @@ corner.
 
 The design has full scan with 16 chains, every flip-flop on a chain, and no
 chain crosses a clock domain or ends on a synchronizer's first stage. In
-release 2.0 the chains hold 29,462 flip-flops, 1,957 or 1,958 on each of
-chains 0 to 14 and 99 on chain 15, and the shift simulation of sign-off run
-s11 flushed every chain with no error. The first and last flip-flops of
-release 2.0's chains were not traced for these notes. The following table
-gives the chains of release 1.1, with 29,358 flip-flops, as traced from
-``scan_in`` to ``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03
-netlist in views run v03 (trace only). Scan is stitched before the port
+release 2.1 the chains hold 29,599 flip-flops, the 137 spare flip-flops
+among them, with 1,966 or 1,967 on each of chains 0 to 14 and 99 on chain
+15, and the shift simulation of sign-off run s14 flushed every chain with no
+error. Release 2.0 held 29,462 flip-flops (run s11). The first and last
+flip-flops of the chains of releases 2.0 and 2.1 were not traced for these
+notes. The following table gives the chains of release 1.1, with 29,358
+flip-flops, as traced from ``scan_in`` to ``scan_out`` by
+``scripts/scan_shift_sim.py`` on the s03 netlist in views run v03 (trace
+only). Scan is stitched before the port
 buffers are placed, and the stitched layout of sign-off run s05 is identical
 to that of run s04, which builds the s03 layout, as is the chain table that
 the shift simulation of s05 generated from its own trace. That simulation
@@ -645,10 +680,10 @@ it is needed.
 The following figures rest on a model or a derivation rather than on the
 block's sign-off, and are estimates:
 
-* every timing figure read from the Liberty model, within 0.0060 ns of the
+* every timing figure read from the Liberty model, within 0.0055 ns of the
   block's full timing at every AXI, descriptor, APB and scan port, and at
-  the reset pins within 0.0004 ns where the chip bounds them as the block
-  does (views run v07, section 7.2),
+  the reset pins within 0.0006 ns where the chip bounds them as the block
+  does (views run v08, section 7.2),
 * the slow and fast corner SPEFs, which scale the nominal extraction,
 * the static drop, which assumes the supply fed over every TopMetal1 strap.
 
