@@ -228,6 +228,7 @@ s13    5426f95    s13      144 MHz: electrical failed on the test_mode net (0.72
                            stopped after the IR check
 s14    3c3e740    s14      SIGNOFF PASS at 144 MHz with the power goal and at 128 MHz,
                            29 passed each, own checks and views pass
+rel    3c3e740    s14      ``--release`` at 144 MHz on the build of s14: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this

@@ -165,3 +165,19 @@ stand for a clean build of that commit.
 At 128 MHz the same layout reads +1.053 ns of setup, +0.073 ns of hold,
 72.1 mW on the workload with 19.3 mW in the clock tree (release 2.0: 105.2
 and 30.9 mW), and 0.054 % of static IR drop.
+
+The release run of the sign-off command on the same build (``signoff run
+signoff/sacile_t2p_144.toml --release``, in an output folder of its own)
+gave SIGNOFF PASS with 30 checks passed, its record equal to
+runs/signoff.csv:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sacile_t2p_144: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's DRC with its extra rules did not run to its end on this GDS: it
+takes about 217 minutes on one core (run d03). Run d05 on release 2.0's GDS
+was stopped after 150 minutes in the extra rules, and run d06 on the GDS of
+commit 5426f95's layout was stopped at its start, when that layout was
+replaced and the rest of the session could no longer hold the run.
