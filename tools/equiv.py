@@ -80,6 +80,21 @@ def copy_netlist(source, target, top, ports):
     Path(target).write_text(text)
 
 
+def remove_spares(text):
+    # The spare groups are cells of the layout alone, with no function in
+    # the RTL: their gates' outputs are open, and their flops feed only a
+    # scan input, which scan_en = 0 leaves unread.
+    # The flop's output, which the reset clears and the shut gate holds in
+    # the functional mode, becomes a constant 0.
+    cell = re.compile(r"^[ \t]*sg13g2_\w+\s+\\?spare_\d+_\w+\s*\(.*?\);[ \t]*\n", re.MULTILINE | re.DOTALL)
+
+    def constant_output(match):
+        output = re.search(r"\.Q\(\s*([^()]*?)\s*\)", match.group(0))
+        return f"  assign {output.group(1)} = 1'b0;\n" if output else ""
+    text, count = cell.subn(constant_output, text)
+    return text, count
+
+
 def scan_flops(netlist):
     return len(SCAN_CELL.findall(Path(netlist).read_text()))
 
@@ -189,6 +204,10 @@ def gates_job(args, golden, netlist, folder):
     copy_netlist(netlist, folder / "in" / "net.v", args.top, ports)
     if ports:
         print(f"equiv: scan flops in {netlist}: outputs taken off both netlists: {' '.join(ports)}")
+    text, spares = remove_spares((folder / "in" / "net.v").read_text())
+    if spares:
+        (folder / "in" / "net.v").write_text(text)
+        print(f"equiv: {spares} spare cells taken off {netlist}")
 
     lines = [
         "input_paths: ['in/golden.v', 'in/net.v']",
