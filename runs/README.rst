@@ -145,6 +145,9 @@ i21d_i21f_release_candidates.rst. Sign-off's power check on the workload at
 run i21a's final layout and 81.6 mW on run i21d's, against release 2.0's
 118.3 mW (run s11); runs i21e and i21f did not reach it.
 
+Run b01, the power breakdown of release 2.0 (sign-off run s11) by unit and
+cell class with its ranked fixes, is recorded in b01_power_breakdown.rst.
+
 Run pr02 puts each decoder's record store behind a coarse gate that closes
 with no precinct held, on a copy of the RTL, and shows the locked testbench
 hanging in all twelve runs and the gating proof reporting the difference;
