@@ -51,6 +51,7 @@ include tools/gating.mk
 include tests/unit/unit.mk
 include tests/entry/entry.mk
 include scripts/views.mk
+include flow/eco2.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-sram-inputs check-sram-inputs-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
