@@ -192,6 +192,8 @@ Address  Name              Access  Reset         Fields
 0x01C    FRAME_COUNT       RO      0x0000_0000   frames completed since reset
 0x020    PACKET_COUNT      RO      0x0000_0000   [10:0] packets indexed in the last parsed frame
 0x024    DESC_COUNT        RO      0x0000_0000   descriptors sent since reset
+0x030    DEC_MASK          RW      0x0000_0000   [3:0] mask: while bit d is set, header decoder d takes no new
+                                                 precinct (section 3.5)
 0x040    PERF_CTRL         WO      -             [0] clears DEC_BUSY to LAT_RECORD_DESC
 0x044    DEC_BUSY          RO      0x0000_0000   sum over decoders of busy cycles
 0x048    DEC_RECORDS       RO      0x0000_0000   records emitted by all decoders
@@ -201,9 +203,12 @@ Address  Name              Access  Reset         Fields
 0x058    LAT_RECORD_DESC   RO      0x0000_0000   [7:0] largest qualified sample, [31:8] count of samples
 =======  ================  ======  ============  ==============================================================
 
-Any other address answers PSLVERR with read data 0. A write with PSTRB other
-than 0xF answers PSLVERR and has no effect. Reserved bits read as 0 and ignore
-writes. Counters wrap at 2^32.
+Any other address, 0x028 and 0x02C included, answers PSLVERR with read data 0.
+A write with PSTRB other than 0xF answers PSLVERR and has no effect, at
+DEC_MASK as at every other register. Reserved bits read as 0 and ignore
+writes. Counters wrap at 2^32. Every register is cleared by a core reset
+(``core_rst_n`` or ``m_axi_aresetn``) and keeps its value while ``presetn``
+alone is asserted.
 
 3.2 Latency Probes
 ------------------
@@ -247,6 +252,37 @@ After ``stopped``, descriptors already built may still be sent, the frame never
 completes and software must apply a core reset. Clearing IRQ_STATUS does not
 restart the block.
 
+3.5 Decoder Mask
+----------------
+
+DEC_MASK takes header decoders out of dispatch, so that a decoder can be
+isolated and the rate measured by decoder count. Bit d stands for header
+decoder d, whose reads carry ARID 1+d. While the bit is set, the dispatcher
+offers no new precinct to that decoder, and the others share the frame. The
+register belongs to release 2.2, which adds it as a metal-only change on the
+layout of release 2.1. In earlier releases 0x030 answers PSLVERR.
+
+The following table gives the fields.
+
+=======  ==========  ======  ========================================================================
+Bits     Field       Access  Meaning
+=======  ==========  ======  ========================================================================
+3:0      mask        RW      bit d set: header decoder d is offered no new precinct
+31:4     reserved    RO      read as 0, writes ignored
+=======  ==========  ======  ========================================================================
+
+The mask acts on the offer of a new precinct alone. A precinct that a decoder
+holds, or that was offered to it before the register loads, is finished as
+before. The merge keeps codestream order whatever the mask, so the
+descriptors and their order are those of mask 0. A write that loads the
+register at core_clk edge k is seen by the offers loaded from edge k+1. The
+mask does not enter the index lookup, so both latencies of the specification
+are unchanged.
+
+With every bit set no precinct is offered. The frame in flight holds with
+STATUS.busy high, and when any bit clears it resumes and gives the same
+descriptors as without the hold. Software must leave one decoder free.
+
 4. Concurrent Requests
 ======================
 
@@ -265,6 +301,10 @@ FRAME_ADDR written while a frame is queued             the queued frame keeps th
 W1C of a bit and a new event in the same cycle         the bit stays set
 Write to IRQ_ENABLE and an event in the same cycle     both take effect, apb_irq follows within the delay of section 3.3
 PERF_CTRL clear and a counted event in one cycle       the clear wins, the event is lost
+DEC_MASK loaded at the edge that loads an offer        the offer was chosen with the old mask and completes, offers loaded from
+                                                       the next edge follow the new mask
+DEC_MASK written while an offer is outstanding         the offer completes to its decoder, masked or not, and the mask applies
+                                                       to later offers
 APB access while core_rst_n is asserted                PSLVERR, read data 0, no effect, once the pclk half has seen the reset;
                                                        before that it waits with PREADY low
 APB access in the release window of core_rst_n         waits with PREADY low until the core half is seen ready, then completes

@@ -196,6 +196,30 @@ The full-window rate runs to the last record taken, when the lists empty and
 the pool drains, and it is not judged. The test also checks in every cycle
 with no free chunk that at most 128 N entries hold no record.
 
+3.1 Decoder Mask
+----------------
+
+Release 2.2 adds the register DEC_MASK (SACILE-T2P Interface, section 3.5),
+which takes header decoders out of dispatch. The block has four decoders
+(``NUM_DECODERS`` = 4, run r03), and bit d of the mask stands for decoder d.
+The mask enters the dispatcher's assignment request (``assign_request``), so
+a masked decoder never asks for a precinct and the round-robin pick chooses
+among the others. It does not enter the index lookup's decoder pick, which
+is the fixed-latency path of section 6, so neither latency changes.
+
+A precinct that a decoder holds, or that was offered to it (``offer_q``)
+before the register loads, is finished as before, and an outstanding offer
+completes through the decoder's ``prec_ready``. The back end receives each
+precinct with its decoder in walk order, so the merge keeps codestream order
+and the descriptors are those of mask 0. A write that loads the register at
+edge k is seen by the request of the following cycle, so the first offer
+that follows the new mask is loaded at edge k+1.
+
+With every bit set no decoder asks, the next precinct waits in the
+assignment register and the frame holds with STATUS.busy high. When any bit
+clears, dispatch resumes where it stopped and gives the same descriptors.
+Software must leave one decoder free.
+
 4. Back End
 ===========
 
@@ -760,7 +784,8 @@ count in the placed utilization. On the placed layout of sign-off run s13,
 99.6% of the logic cells lie within 150 um of a group's centre, and none more
 than 273 um away (port buffers at the die's edge and SRAM capture registers in
 the macro channels). The floorplan check holds 99% within 150 um and, on the
-placed layout, every cell within 275 um.
+placed layout, every cell within 275 um. Release 2.2 takes its cells from
+these groups (section 14.1).
 
 9. Clocking
 ===========
@@ -1151,6 +1176,8 @@ Release  Commit   core_clk                Layout
                                           run s11)
 2.1      3c3e740  144 MHz and 128 MHz     power and area recovery, spare cells
                                           (sign-off run s14)
+2.2      -        144 MHz and 128 MHz     DEC_MASK, a metal-only change on the
+                                          layout of release 2.1, not yet signed off
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the
@@ -1203,3 +1230,26 @@ of release 2.0 (run b01).
 * The routed repair splits a long wire whose slew miss stands behind the
   largest driver of its kind.
 
+Release 2.2 is release 2.1 with one more register, DEC_MASK (section 3.1). It
+is made in the metal and via layers alone, from the spare cells of release 2.1
+(section 8.3). Every cell keeps its place and orientation, and the ports, pin
+shapes, pin order, outline and clock tree are those of release 2.1, so the
+abstract does not change. One layout is signed off at both grades, each
+against the locked limits of its grade. With the mask 0 the block behaves as
+release 2.1, with both latencies, the busy cycles per record and the rate of
+section 3. The RTL of release 2.1 and the scripts that build its layout stay
+as they are, so that its build still rebuilds it, and release 2.2's RTL is a
+patch that its build applies to a copy.
+
+14.1 Layout of Release 2.2
+--------------------------
+
+The change takes every cell from the spare groups: flip-flops that hold the
+mask, gates for its write select, read data and address decode and for the
+cut into the assignment request, and buffers that repeat the four mask
+wires. It meets both grades' setup, the fast corner's hold and the slew
+limit of section 12.1 with spare cells alone, and a hold or slew fix is a
+spare buffer or a pair of spare inverters, never a new or resized cell. The
+spare groups that it uses and leaves, by region, the repeaters on each mask
+wire and the layers that change are given in the integration notes
+(SACILE-T2P Integration Notes) when the change is laid out.
