@@ -281,7 +281,9 @@ are unchanged.
 
 With every bit set no precinct is offered. The frame in flight holds with
 STATUS.busy high, and when any bit clears it resumes and gives the same
-descriptors as without the hold. Software must leave one decoder free.
+descriptors as without the hold. Software must leave one decoder free. The
+rate with k decoders free has a floor in the specification (SACILE-T2P
+Tier-2 Packet Parser, section 3.2).
 
 4. Concurrent Requests
 ======================

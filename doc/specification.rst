@@ -220,6 +220,61 @@ assignment register and the frame holds with STATUS.busy high. When any bit
 clears, dispatch resumes where it stopped and gives the same descriptors.
 Software must leave one decoder free.
 
+3.2 Rate by Free Decoders
+-------------------------
+
+With the mask 0 the workload run gives 6.98 busy cycles per record and 563.9
+records per 1,000 cycles (sign-off run s14). A decoder counts as busy while
+it decodes, not while it waits for read beats or for the merge to take a
+record, so the decoders' busy cycles come to 563.9 x 6.98 / 4,000 = 98.4 % of
+four times the span from the first record to the last.
+
+The mask changes which decoder takes a precinct, not the precinct's header,
+so the records and the busy cycles that each takes stay the same. With k
+decoders free the rate is k s / 6.98 records a cycle, where s is the busy
+share of the free decoders, and it is k/4 of the mask-0 rate while s stays at
+98.4 %. The other 1.6 % is made of the following terms.
+
+* Assignment handover. A decoder takes its next precinct while it decodes the
+  last layer's header of its current one, and in the workload each decoder
+  held a precinct from its first to the end (run b01), so the handover costs
+  no cycle. The dispatcher loads an offer at most every third cycle (offer,
+  take and booking), and fewer free decoders ask for fewer offers.
+* Frame start and end. The second frame is walked while the first is still
+  decoded, so only the staggered start of the first precincts, one offer
+  every third cycle, and the uneven end of the last ones cost cycles. At the
+  end the other free decoders wait for at most one precinct's decoding. With
+  fewer free decoders fewer of them wait, and the span is longer.
+* Waits for read beats and for the merge. The fabric's latency does not
+  depend on the decoder count, and fewer decoders share the AR and R
+  channels, the reorder-buffer pool and the merge, so these waits do not
+  grow.
+
+No term grows as decoders are masked, so each rate is expected at about k/4
+of 563.9. No run splits the 1.6 % among the terms, so the floor is not
+derived from them. It is 95 % of the expected rate, and the 5 % is three
+times the whole share that run s14 lost. It covers two ways in which a run
+with fewer decoders differs from run s14. The AXI slave model and the
+descriptor checker draw their random delays against another order of
+requests, so the waits differ, and the end of the workload falls
+differently, where one free decoder may finish a long precinct alone.
+
+The rate is measured as ``records_per_kcycle`` of the workload run, with the
+mask written before the first frame is queued. Any mask with k of its bits
+[3:0] clear has the floor of k, which the following table gives.
+
+=============  ============  ================  ==============
+Free decoders  Mask, e.g.    k/4 of 563.9      Floor
+=============  ============  ================  ==============
+1              0xE           141.0             133.9
+2              0xC           282.0             267.9
+3              0x8           422.9             401.8
+4              0x0           563.9             535.7
+=============  ============  ================  ==============
+
+At k = 4 the floor lies above the limit of 500 (section 3), which stays the
+limit of the locked testbench's workload run.
+
 4. Back End
 ===========
 
@@ -1237,7 +1292,7 @@ shapes, pin order, outline and clock tree are those of release 2.1, so the
 abstract does not change. One layout is signed off at both grades, each
 against the locked limits of its grade. With the mask 0 the block behaves as
 release 2.1, with both latencies, the busy cycles per record and the rate of
-section 3. The RTL of release 2.1 and the scripts that build its layout stay
+section 3.2. The RTL of release 2.1 and the scripts that build its layout stay
 as they are, so that its build still rebuilds it, and release 2.2's RTL is a
 patch that its build applies to a copy.
 
