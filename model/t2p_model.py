@@ -848,6 +848,86 @@ def make_descriptors(frame, packets):
 
 
 # =============================================================================
+# Register map
+# =============================================================================
+NUM_DECODERS = 4
+FULL_STROBE  = 0xF
+DEC_MASK     = 0x030
+
+
+@dataclass(frozen=True)
+class Register:
+    name: str
+    access: str              # RO, RW, WO or W1C
+    reset: int = 0
+    fields: int = 0          # bits that a write changes
+
+
+REGISTERS = {
+    0x000: Register("ID",              "RO",  0x5432_0001),
+    0x004: Register("CTRL",            "RW",  0, 0x1),
+    0x008: Register("IRQ_STATUS",      "W1C", 0, 0x3F),
+    0x00C: Register("IRQ_ENABLE",      "RW",  0, 0x3F),
+    0x010: Register("FRAME_ADDR",      "RW",  0, 0xFFFF_FFFF),
+    0x014: Register("FRAME_START",     "WO"),
+    0x018: Register("STATUS",          "RO",  0x8),
+    0x01C: Register("FRAME_COUNT",     "RO"),
+    0x020: Register("PACKET_COUNT",    "RO"),
+    0x024: Register("DESC_COUNT",      "RO"),
+    0x030: Register("DEC_MASK",        "RW",  0, (1 << NUM_DECODERS) - 1),
+    0x040: Register("PERF_CTRL",       "WO"),
+    0x044: Register("DEC_BUSY",        "RO"),
+    0x048: Register("DEC_RECORDS",     "RO"),
+    0x04C: Register("MERGE_RECORDS",   "RO"),
+    0x050: Register("MERGE_SPAN",      "RO"),
+    0x054: Register("LAT_INDEX_AR",    "RO"),
+    0x058: Register("LAT_RECORD_DESC", "RO"),
+}
+
+
+class RegisterFile:
+    # Every register lives in the core domain: a core reset clears it and
+    # presetn alone leaves it. STATUS reads its value once the marker reader
+    # is ready.
+    def __init__(self):
+        self.start_ready = True
+        self.core_reset()
+
+    def core_reset(self):
+        self.values = {address: register.reset for address, register in REGISTERS.items()}
+
+    def apb_reset(self):
+        pass
+
+    def read(self, address):
+        # returns the read data and PSLVERR
+        register = REGISTERS.get(address)
+        if register is None:
+            return 0, True
+        if register.access == "WO":
+            return 0, False
+        return self.values[address], False
+
+    def write(self, address, data, strobe=FULL_STROBE):
+        # returns PSLVERR
+        register = REGISTERS.get(address)
+        if register is None or register.access == "RO" or strobe != FULL_STROBE:
+            return True
+        if register.access == "RW":
+            self.values[address] = data & register.fields
+        elif register.access == "W1C":
+            self.values[address] &= ~data & register.fields
+        elif register.name == "FRAME_START":
+            return not self.start_ready
+        return False
+
+    def free_decoders(self):
+        # decoders that may be offered a new precinct
+        mask = self.values[DEC_MASK]
+        return [decoder for decoder in range(NUM_DECODERS) if not mask >> decoder & 1]
+
+
+# =============================================================================
 # Whole frame
 # =============================================================================
 def parse(data):

@@ -19,7 +19,8 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 import numpy as np                                                      # noqa: E402
 
 from model import t2p_model                                             # noqa: E402
-from model.t2p_model import (HeaderError, IndexOverflow, StreamError,   # noqa: E402
+from model.t2p_model import (DEC_MASK, REGISTERS, HeaderError,         # noqa: E402
+                             IndexOverflow, RegisterFile, StreamError,
                              Unsupported, parse)
 from synth import Block, Layout, mb, synthesize                         # noqa: E402
 
@@ -389,6 +390,100 @@ def test_packing_matches_package():
                 values["layer"] = values["layer"] & 3 if attribute == "layer" else 0
             packed = kind(**values).pack()
             assert packed == ((1 << width) - 1) << position, f"{name}.{field} packs wrongly"
+
+
+# =============================================================================
+# Register map
+# =============================================================================
+def test_dec_mask_fields():
+    registers = RegisterFile()
+    assert registers.read(DEC_MASK) == (0, False)
+    for value in (0xFFFF_FFFF, 0x5, 0xA, 0xFFFF_FFF0, 0x8, 0):
+        assert registers.write(DEC_MASK, value) is False
+        assert registers.read(DEC_MASK) == (value & 0xF, False)
+
+
+def test_dec_mask_partial_strobes():
+    registers = RegisterFile()
+    registers.write(DEC_MASK, 0x6)
+    for strobe in range(0xF):
+        assert registers.write(DEC_MASK, 0x9, strobe) is True, hex(strobe)
+        assert registers.read(DEC_MASK) == (0x6, False), hex(strobe)
+
+
+def test_dec_mask_resets():
+    registers = RegisterFile()
+    registers.write(DEC_MASK, 0xB)
+    registers.apb_reset()
+    assert registers.read(DEC_MASK) == (0xB, False)
+    registers.core_reset()
+    assert registers.read(DEC_MASK) == (0, False)
+
+
+def test_free_decoders():
+    registers = RegisterFile()
+    for mask, free in ((0x0, [0, 1, 2, 3]), (0xE, [0]), (0xC, [0, 1]), (0x8, [0, 1, 2]),
+                       (0x5, [1, 3]), (0xF, [])):
+        registers.write(DEC_MASK, mask)
+        assert registers.free_decoders() == free, hex(mask)
+
+
+def test_unmapped_addresses():
+    # The locked testbench writes random data to 0x028 and 0x02C and expects
+    # PSLVERR, so neither may reach the mask.
+    generator = random.Random(3)
+    registers = RegisterFile()
+    registers.write(DEC_MASK, 0x3)
+    for address in (0x028, 0x02C, 0x034, 0x038, 0x03C, 0x031, 0x032, 0x05C, 0x100, 0xFFC):
+        before = dict(registers.values)
+        assert registers.read(address) == (0, True), hex(address)
+        assert registers.write(address, generator.randrange(1 << 32)) is True, hex(address)
+        assert registers.values == before, hex(address)
+
+
+def test_access_rules():
+    registers = RegisterFile()
+    assert registers.write(0x000, 0) is True
+    assert registers.read(0x000) == (0x5432_0001, False)
+    assert registers.write(0x004, 1, 0x1) is True
+    assert registers.read(0x004) == (0, False)
+    assert registers.write(0x040, 1) is False
+    assert registers.read(0x040) == (0, False)
+    registers.values[0x008] = 0x3F
+    assert registers.write(0x008, 0x05) is False
+    assert registers.read(0x008) == (0x3A, False)
+    registers.start_ready = False
+    assert registers.write(0x014, 0) is True
+
+
+def interface_map():
+    with open(os.path.join(ROOT, "doc", "interface.rst")) as source:
+        text = source.read()
+    table = text[text.index("3.1 Register Map"):text.index("3.2 Latency Probes")]
+    rows = re.findall(r"^0x([0-9A-F]{3})\s+(\w+)\s+(RO|RW|WO|W1C)\s+(\S+)", table, re.MULTILINE)
+    assert rows, "no register rows in the interface document"
+    return {int(address, 16): (name, access, reset) for address, name, access, reset in rows}
+
+
+def test_map_matches_interface():
+    documented = interface_map()
+    assert sorted(documented) == sorted(REGISTERS), "addresses differ from the interface document"
+    for address, (name, access, reset) in documented.items():
+        register = REGISTERS[address]
+        assert (register.name, register.access) == (name, access), hex(address)
+        if reset.startswith("0x"):
+            assert register.reset == int(reset.replace("_", ""), 16), name
+
+
+def test_map_extends_release_2_1():
+    # rtl/ holds release 2.1, which has every register but DEC_MASK
+    with open(os.path.join(ROOT, "rtl", "t2p_apb_core.sv")) as source:
+        text = source.read()
+    rtl = {int(address, 16): name
+           for name, address in re.findall(r"localparam logic \[11:0\] ADDR_(\w+)\s*=\s*12'h(\w+);", text)}
+    assert rtl, "no register addresses in the register file's RTL"
+    model = {address: register.name for address, register in REGISTERS.items()}
+    assert rtl == {address: name for address, name in model.items() if address != DEC_MASK}
 
 
 # =============================================================================
