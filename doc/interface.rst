@@ -268,13 +268,13 @@ The following table gives the fields.
 Bits     Field       Access  Meaning
 =======  ==========  ======  ========================================================================
 3:0      mask        RW      bit d set: header decoder d is offered no new precinct
-31:4     reserved    RO      read as 0, writes ignored
+31:4     reserved    -       read as 0, writes ignored
 =======  ==========  ======  ========================================================================
 
 The mask acts on the offer of a new precinct alone. A precinct that a decoder
 holds, or that was offered to it before the register loads, is finished as
 before. The merge keeps codestream order whatever the mask, so the
-descriptors and their order are those of mask 0. A write that loads the
+descriptors are those of mask 0, in the order of section 1.2. A write that loads the
 register at core_clk edge k is seen by the offers loaded from edge k+1. The
 mask does not enter the index lookup, so both latencies of the specification
 are unchanged.
