@@ -42,3 +42,53 @@ eco2-rtl-bad:
 	  > $(ECO2)/bad/apply.log 2>&1
 	grep "^eco: .* does not apply" $(ECO2)/bad/apply.log
 	diff -r rtl $(ECO2)/bad/rtl
+
+# =============================================================================
+# Edits on the release 2.1 layout
+# =============================================================================
+# The plan names the spare cells; the nets they join are found by query on
+# release 2.1's final netlist and places, which make rebuilds exactly.
+ECO2_START ?= $(FINAL)
+ECO2_LOGS  := $(ECO2)/logs
+ECO2_ENV    = SETTINGS=$(SETTINGS) KIT_DIR=$(KIT) FLOW_DIR=$(ECO2) SDC=$(SDC_FUNC) PNR_OPTIONS=$(PNR_OPTIONS) \
+              CORNERS="slow fast"
+ECO2_TIMED  = /usr/bin/time -f "%e" -o $(ECO2_LOGS)/$(basename $(notdir $@)).time
+
+.PHONY: eco2 eco2-plan eco2-route eco2-final
+
+eco2: $(ECO2)/6_final.gds
+eco2-plan: $(ECO2)/eco2_edits.tsv
+eco2-route: $(ECO2)/7_eco2.odb
+eco2-final: $(ECO2)/6_final.odb
+
+$(ECO2)/eco2_edits.tsv: flow/eco2_plan.py eco/eco2_plan.tsv $(ECO2_START).v $(ECO2_START).def $(KIT_STAMP)
+	mkdir -p $(ECO2_LOGS)
+	$(PYTHON) flow/eco2_plan.py --netlist $(ECO2_START).v --def $(ECO2_START).def \
+	  --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --plan eco/eco2_plan.tsv --edits $@ \
+	  --cells $(ECO2)/eco2_cells.tsv --nets $(ECO2)/eco2_nets.txt --report $(ECO2)/eco2_plan.txt \
+	  > $(ECO2_LOGS)/7_0_plan.log 2>&1 || { tail -20 $(ECO2_LOGS)/7_0_plan.log; exit 1; }
+	grep "^eco2:" $(ECO2_LOGS)/7_0_plan.log
+
+$(ECO2)/7_eco2.odb: flow/eco2.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ECO2)/eco2_edits.tsv $(ECO2_START).odb
+	$(ECO2_ENV) START=$(ECO2_START).odb EDITS=$(ECO2)/eco2_edits.tsv NETS=$(ECO2)/eco2_nets.txt \
+	  $(ECO2_TIMED) $(PINNED) $(PNR_RUN) flow/eco2.tcl > $(ECO2_LOGS)/7_eco2.log 2>&1 \
+	  || { grep "^eco2:" $(ECO2_LOGS)/7_eco2.log; tail -5 $(ECO2_LOGS)/7_eco2.log; exit 1; }
+	grep "^eco2:" $(ECO2_LOGS)/7_eco2.log
+	grep -A4 "^timing" $(ECO2_LOGS)/7_eco2.log
+
+# =============================================================================
+# Final views
+# =============================================================================
+# The release's final stage and GDS merge, on the ECO's folder.
+$(ECO2)/6_final.odb: flow/final.tcl flow/routed_repair.tcl flow/report_timing.tcl $(ECO2)/7_eco2.odb
+	$(ECO2_ENV) START=$(ECO2)/7_eco2.odb $(ECO2_TIMED) $(PINNED) $(PNR_RUN) flow/final.tcl > $(ECO2_LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(ECO2_LOGS)/6_final.log; exit 1; }
+	grep -A4 "^timing" $(ECO2_LOGS)/6_final.log
+
+$(ECO2)/6_final.gds: scripts/stream_gds.py scripts/check_names.py $(ECO2)/6_final.odb
+	$(PYTHON) scripts/check_names.py $(ECO2)/6_final.def
+	$(PINNED) $(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO2)/6_final.def --top $(TOP) --map $(KIT)/platform/sg13g2.map \
+	  $(addprefix --lef ,$(KIT_LEFS)) --gds $(KIT)/gds/sg13g2_stdcell.gds \
+	  $(addprefix --gds $(KIT)/gds/,$(addsuffix .gds,$(shell cat $(KIT_STAMP) 2>/dev/null))) \
+	  --out $@ > $(ECO2_LOGS)/6_stream.log 2>&1 || { grep -v "^Warning: No mapping" $(ECO2_LOGS)/6_stream.log | tail -20; exit 1; }
+	grep "^stream:" $(ECO2_LOGS)/6_stream.log
