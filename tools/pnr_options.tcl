@@ -41,3 +41,10 @@ proc routed_wiring_check {} {
 # extraction and setup 69 ps worse; this one read 0.26% more and agreed
 # within 11 ps at the slow and fast corners (run c01).
 set_extraction_version e6c046fa
+
+# Routing layers of chosen nets, which the global and detailed routers keep
+# to. A metal-only ECO bounds the nets it touches so; the detailed router's
+# own layer range would route anew every net with wire above it.
+proc net_layers {names bottom top} {
+  set_net_routing -layers $bottom-$top {*}$names
+}
