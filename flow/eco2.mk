@@ -49,6 +49,9 @@ eco2-rtl-bad:
 # The plan names the spare cells; the nets they join are found by query on
 # release 2.1's final netlist and places, which make rebuilds exactly.
 ECO2_START ?= $(FINAL)
+# Layers that no touched net of release 2.1 may use, since its wires are
+# drawn again; the sign-off configurations hold the same layers frozen.
+ECO2_HELD_LAYERS := TopVia1 TopMetal1 TopVia2 TopMetal2
 ECO2_LOGS  := $(ECO2)/logs
 ECO2_ENV    = SETTINGS=$(SETTINGS) KIT_DIR=$(KIT) FLOW_DIR=$(ECO2) SDC=$(SDC_FUNC) PNR_OPTIONS=$(PNR_OPTIONS) \
               CORNERS="slow fast"
@@ -66,6 +69,7 @@ $(ECO2)/eco2_edits.tsv: flow/eco2_plan.py eco/eco2_plan.tsv $(ECO2_START).v $(EC
 	$(PYTHON) flow/eco2_plan.py --netlist $(ECO2_START).v --def $(ECO2_START).def \
 	  --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --plan eco/eco2_plan.tsv --edits $@ \
 	  --cells $(ECO2)/eco2_cells.tsv --nets $(ECO2)/eco2_nets.txt --report $(ECO2)/eco2_plan.txt \
+	  --held-layers "$(ECO2_HELD_LAYERS)" \
 	  > $(ECO2_LOGS)/7_0_plan.log 2>&1 || { tail -20 $(ECO2_LOGS)/7_0_plan.log; exit 1; }
 	grep "^eco2:" $(ECO2_LOGS)/7_0_plan.log
 
@@ -92,3 +96,59 @@ $(ECO2)/6_final.gds: scripts/stream_gds.py scripts/check_names.py $(ECO2)/6_fina
 	  $(addprefix --gds $(KIT)/gds/,$(addsuffix .gds,$(shell cat $(KIT_STAMP) 2>/dev/null))) \
 	  --out $@ > $(ECO2_LOGS)/6_stream.log 2>&1 || { grep -v "^Warning: No mapping" $(ECO2_LOGS)/6_stream.log | tail -20; exit 1; }
 	grep "^stream:" $(ECO2_LOGS)/6_stream.log
+
+# =============================================================================
+# Own checks on the ECO's layout
+# =============================================================================
+# The checks of release 2.1 on the ECO's folder. The floorplan files come
+# from release 2.1, whose floorplan the ECO keeps, and the scan chains are
+# release 2.1's stitch. The four-state reset check reads the patched RTL, the
+# synthesized netlist with the ECO's edits and the ECO's layout netlist.
+ECO2_CHECKS     ?= $(ECO2)/checks
+ECO2_CHECK_VARS  = FLOW=$(ECO2) CHECKS_OUT=$(ECO2_CHECKS) SCAN_DEF=$(ECO2)/6_final.def \
+                   STITCH_LOG=$(LOGS)/3_2_scan_stitch.log DESIGN_JSON=$(ECO2)/design.json \
+                   FINAL_LAYOUT=$(ECO2)/6_final.def FINAL_GDS=$(ECO2)/6_final.gds
+
+.PHONY: eco2-release-files eco2-own-checks
+
+eco2-release-files: $(ECO2)/6_final.gds
+	cp $(FLOW)/floorplan.json $(FLOW)/macros.json $(ECO2)/
+
+eco2-own-checks: eco2-release-files
+	$(MAKE) --no-print-directory -k own-checks $(ECO2_CHECK_VARS)
+
+# =============================================================================
+# Views
+# =============================================================================
+# The ECO's views of both grades, compared with release 2.1's: the abstract
+# must not change.
+ECO2_VIEWS ?= $(ECO2)/views
+
+.PHONY: eco2-views eco2-views-compare
+
+eco2-views: $(ECO2)/6_final.gds
+	$(MAKE) --no-print-directory -k views VIEWS_FROM=$(ECO2)/6_final VIEWS=$(ECO2_VIEWS)
+
+eco2-views-compare:
+	$(MAKE) --no-print-directory views-compare VIEWS=$(ECO2_VIEWS) VIEWS_BASE=$(VIEWS)
+
+# =============================================================================
+# Path and slew report
+# =============================================================================
+# The new paths, the paths from prec_ready through the cut and the slew of
+# every new net, at each grade and corner, on the final extraction.
+ECO2_GRADES  := 144 128
+ECO2_REPORTS := $(foreach grade,$(ECO2_GRADES),$(foreach corner,slow typical fast,$(ECO2)/reports/eco2_$(grade)_$(corner).log))
+
+.PHONY: eco2-report
+
+eco2-report: $(ECO2_REPORTS)
+
+$(ECO2)/reports/eco2_%.log: scripts/eco2_report.tcl scripts/sta_setup.tcl $(ECO2)/6_final.odb
+	mkdir -p $(ECO2)/reports
+	$(MAKE) --no-print-directory $(ECO2)/6_final_$(word 2,$(subst _, ,$*)).spef FLOW=$(ECO2)
+	KIT_DIR=$(KIT) CORNER=$(word 2,$(subst _, ,$*)) LAYOUT=$(ECO2)/6_final.def SDC=$(SDC_FUNC) \
+	  PARASITICS=$(ECO2)/6_final_$(word 2,$(subst _, ,$*)).spef CORE_PERIOD=$(GRADE_PERIOD_$(word 1,$(subst _, ,$*))) \
+	  $(OPENROAD) -exit scripts/eco2_report.tcl > $@.full 2>&1 || { tail -20 $@.full; exit 1; }
+	sed -n '/^eco2 report:/,$$p' $@.full > $@
+	grep "^eco2 slew" $@ | awk '$$4 > 0.6 { bad = 1; print "eco2: slew over 0.6 ns on " $$3 } END { exit bad }'

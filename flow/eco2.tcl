@@ -9,7 +9,7 @@ set_thread_count $route_threads
 file mkdir $flow_dir/reports
 set rc_rules $kit_dir/platform/rcx_patterns.rules
 set eco_bottom_layer Metal2
-set eco_top_layer    Metal4
+set eco_top_layer    Metal5
 
 proc must_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -32,9 +32,6 @@ foreach inst [$block getInsts] {
 # =============================================================================
 # Pin edits
 # =============================================================================
-# The planned layers bound the new routes. The global router then keeps
-# every other net on its present routes.
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
 global_route -start_incremental
 
 set edits [open $::env(EDITS)]
@@ -76,45 +73,22 @@ while {[gets $edits line] >= 0} {
 close $edits
 puts "eco2: $count pins joined to new nets, $created nets created"
 
-# A group tie left without a load is cut from its net, which is removed.
-set removed_nets {}
+# A group tie left without a load keeps its net, which has nothing to
+# route, so that every cell of release 2.1 keeps its connections.
+set idle_ties 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![regexp {^spare_\d+_tie_\d+_net$} $name]} {
+  if {![regexp {^spare_\d+_tie_\d+_net$} [$net getName]]} {
     continue
   }
-  set loads 0
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    lappend removed_nets $name
+  if {[llength [$net getITerms]] == 1} {
+    incr idle_ties
   }
 }
-foreach name $removed_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $inst setDoNotTouch $held
-  }
-  odb::dbNet_destroy $net
-}
-puts "eco2: [llength $removed_nets] tie nets without a load removed"
+puts "eco2: $idle_ties group ties left without a load"
 
-# Every touched net loses its wires, so that the router wires it again.
-set rerouted 0
+# Every touched net loses its wires, so that the router wires it again on
+# the planned layers alone. The other nets keep theirs.
+set rerouted {}
 set touched [open $::env(NETS)]
 while {[gets $touched name] >= 0} {
   set net [$block findNet $name]
@@ -124,16 +98,12 @@ while {[gets $touched name] >= 0} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
 close $touched
+net_layers $rerouted $eco_bottom_layer $eco_top_layer
 global_route -end_incremental
-puts "eco2: $rerouted nets routed again"
-
-# The detailed router takes the layers of the whole flow again, or it would
-# route anew every net with wires above the planned ones. The touched nets
-# keep to the planned layers through their global routes.
-set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
+puts "eco2: [llength $rerouted] nets routed again"
 
 # =============================================================================
 # Detailed routing

@@ -246,10 +246,10 @@ def register_file_roles(layout):
             "addr_low_zero": zero([11, 10, 9, 8, 3, 2, 1, 0]),
             "addr_4_not_6_n": ~(address[4] & ~address[6]) & full,
             "addr_5": address[5],
+            "addr_5_n": ~address[5] & full,
             "addr_7": address[7],
             "strobe": strobe,
             "write": write,
-            "full_strobe_n": ~full_strobe & full,
         }, {
             "error_write_n": ~(write & ~full_strobe) & full,
         }
@@ -282,19 +282,22 @@ def register_file_roles(layout):
 # =============================================================================
 def queried_pins(layout):
     pins = {}
+    owners = {}
     # response registers of the read data and the error
     for bit in range(4):
         name = next((cell for cell in layout.cells if cell.split("$")[0] == f"{CORE}resp_rdata[{bit}]"), None)
         if name is None:
             fail(f"no register {CORE}resp_rdata[{bit}]")
-        pins[f"rdata_{bit}"] = (name, "D", 0)
+        pins[f"rdata_{bit}"] = [(name, "D", 0)]
+        owners[f"rdata_{bit}"] = (name, "D")
     name = next((cell for cell in layout.cells if cell.split("$")[0] == f"{CORE}resp_slverr"), None)
     if name is None:
         fail(f"no register {CORE}resp_slverr")
     inverter, _ = layout.driver[layout.cells[name][1]["D"]]
     if not layout.master(inverter).startswith("sg13g2_inv_"):
         fail(f"the error register's input is driven by {layout.master(inverter)}, not an inverter")
-    pins["slverr_inverter"] = (inverter, "A", 0)
+    pins["slverr_inverter"] = [(inverter, "A", 0)]
+    owners["slverr_inverter"] = (inverter, "A")
 
     # Each decoder's prec_ready reaches the dispatcher through a tree of
     # buffers and inverters. The request gate is the one load of that tree
@@ -320,8 +323,16 @@ def queried_pins(layout):
                     found.append((name, pin, parity))
         if len(found) != 1:
             fail(f"decoder {decoder}'s prec_ready has {len(found)} request gates: {found}")
-        pins[f"request_{decoder}"] = found[0]
-    return pins
+        gate, pin, parity = found[0]
+        master = layout.master(gate)
+        if not re.match(r"sg13g2_(nand|nor|inv|a\d+oi|o\d+ai)", master):
+            fail(f"request gate {gate} is a {master}, not an inverting gate")
+        output = next(net for key, net in layout.cells[gate][1].items() if key in OUTPUT_PINS)
+        # The cut stands on the gate's output, so that the trees of
+        # prec_ready, which reach up to Metal5, keep their wires.
+        pins[f"request_{decoder}"] = [(name, load_pin, parity ^ 1) for name, load_pin in layout.loads[output]]
+        owners[f"request_{decoder}"] = (gate, next(key for key in layout.cells[gate][1] if key in OUTPUT_PINS))
+    return pins, owners
 
 
 # =============================================================================
@@ -339,6 +350,31 @@ def read_plan(path):
                 fail(f"{path}:{number}: {len(fields)} fields")
             rows.append((number, *fields))
     return rows
+
+
+def read_net_layers(path):
+    layers = {}
+    inside = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1).replace("\\", "")
+            for layer in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)", line):
+                layers.setdefault(net, set()).add(layer.group(1))
+            for via in re.finditer(r"\)\s+((?:Top)?Via\d)", line):
+                layers.setdefault(net, set()).add(via.group(1))
+    if not layers:
+        fail(f"no routed nets in {path}")
+    return layers
 
 
 def distance(first, second):
@@ -370,49 +406,60 @@ def main():
     parser.add_argument("--cells", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--held-layers", required=True, help="layers that no touched net may use")
     args = parser.parse_args()
 
     layout = Layout(args)
     roles = register_file_roles(layout)
-    pins = queried_pins(layout)
+    pins, owners = queried_pins(layout)
     plan = read_plan(args.plan)
+    held = set(args.held_layers.split())
+    wired = read_net_layers(args.def_file)
+
+    # Signals are taken only from nets whose wires keep off the held layers,
+    # since a touched net is routed again in full.
+    for role in roles:
+        roles[role] = [net for net in roles[role] if not wired.get(net, set()) & held]
+        if not roles[role]:
+            fail(f"every net with the function of {role} has wire on {' '.join(sorted(held))}")
 
     edits = []
     report = []
     new_nets = {}
     for number, cell, pin, net in plan:
+        targets = [(cell, pin)]
         if cell.startswith("@"):
             role = cell[1:]
             if role not in pins:
                 fail(f"line {number}: no queried pin {role}")
-            cell, pin, _ = pins[role]
-        if cell not in layout.cells:
-            fail(f"line {number}: no cell {cell}")
-        if not cell.startswith("spare_") and not net.startswith("eco2_"):
-            fail(f"line {number}: {cell} is not a spare cell")
-        master, cell_pins = layout.cells[cell]
-        old = cell_pins.get(pin, "-")
-        if net == "tie":
-            if not re.fullmatch("_".join(cell.split("_")[:2]) + r"_tie_\d+_net", old):
-                fail(f"line {number}: {cell}.{pin} is on {old}, not its group's tie")
-            continue
-        if net.startswith("="):
-            role = net[1:]
-            if role not in roles:
-                fail(f"line {number}: no signal {role}")
-            new = nearest(layout, roles[role], cell)
-        elif net.startswith("^"):
-            role = net[1:]
-            if role not in pins:
-                fail(f"line {number}: no queried pin {role}")
-            owner, owner_pin, _ = pins[role]
-            new = layout.cells[owner][1][owner_pin]
-        else:
-            new = net
-        if pin in OUTPUT_PINS:
-            new_nets[new] = (cell, pin)
-        edits.append((cell, pin, old, new))
-        report.append(f"{cell:24s} {pin:5s} {old:32s} -> {new}")
+            targets = [(name, load_pin) for name, load_pin, _ in pins[role]]
+        for cell, pin in targets:
+            if cell not in layout.cells:
+                fail(f"line {number}: no cell {cell}")
+            if not cell.startswith("spare_") and not net.startswith("eco2_"):
+                fail(f"line {number}: {cell} is not a spare cell")
+            old = layout.cells[cell][1].get(pin, "-")
+            if net == "tie":
+                if not re.fullmatch("_".join(cell.split("_")[:2]) + r"_tie_\d+_net", old):
+                    fail(f"line {number}: {cell}.{pin} is on {old}, not its group's tie")
+                continue
+            if net.startswith("="):
+                role = net[1:]
+                if role not in roles:
+                    fail(f"line {number}: no signal {role}")
+                new = nearest(layout, roles[role], cell)
+            elif net.startswith("^"):
+                role = net[1:]
+                if role not in owners:
+                    fail(f"line {number}: no queried pin {role}")
+                owner, owner_pin = owners[role]
+                new = layout.cells[owner][1][owner_pin]
+            else:
+                new = net
+            if pin in OUTPUT_PINS:
+                new_nets[new] = (cell, pin)
+            edits.append((cell, pin, old, new))
+            report.append(f"{cell:24s} {pin:5s} {old:32s} -> {new}")
 
     # every new net has one driver and at least one load
     for net, (cell, pin) in new_nets.items():
@@ -422,15 +469,23 @@ def main():
         if new.startswith("eco2_") and pin not in OUTPUT_PINS and new not in new_nets:
             fail(f"new net {new} has no driver")
 
-    # the mask enters a request pin as its polarity needs: a pin that takes
-    # prec_ready inverted is forced high, a pin that takes it true is forced low
+    # no touched net of release 2.1 may have wire on a held layer
+    for cell, pin, old, new in edits:
+        for net in (old, new):
+            if net in wired and wired[net] & held:
+                fail(f"{net} is touched and has wire on {' '.join(sorted(wired[net] & held))}")
+
+    # The mask enters each request as its polarity needs: a net that carries
+    # the request inverted is forced high by the mask, a true one low.
     for decoder in range(4):
-        cell, pin, parity = pins[f"request_{decoder}"]
+        _, _, parity = pins[f"request_{decoder}"][0]
         mux = next(edit[0] for edit in edits if edit[1] == "X" and edit[3] == f"eco2_request_{decoder}")
         high = any(edit[0] == mux and edit[1] == "A1" and edit[3].startswith("eco2_mask_") for edit in edits)
         if high != bool(parity):
-            fail(f"request pin {cell}.{pin} takes prec_ready with parity {parity}, the plan forces it {'high' if high else 'low'}")
-        report.append(f"request {decoder}: {cell}.{pin} ({layout.master(cell)}) takes prec_ready {'inverted' if parity else 'true'}")
+            fail(f"decoder {decoder}'s request is {'inverted' if parity else 'true'}, the plan forces it {'high' if high else 'low'}")
+        gate = owners[f"request_{decoder}"][0]
+        report.append(f"request {decoder}: {gate} ({layout.master(gate)}) gives the request "
+                      f"{'inverted' if parity else 'true'} to {len(pins[f'request_{decoder}'])} loads")
 
     # wire spans of every changed net, from its driver to each load
     drivers = {}

@@ -34,8 +34,12 @@ gds   = "$eco/6_final.gds"
 # =============================================================================
 # Frozen layout
 # =============================================================================
+# The check holds the layers that it names unchanged: every cell and the
+# fill through base_layers, and the metal and via layers above the ECO's.
+# The ECO routes on Metal2 to Metal5, and draws Metal1 only where a new
+# Via1 lands on a cell pin.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
-reason = "ECO 2 joins release 2.1's spare cells to the register file and the dispatcher in the metal and via layers alone"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 joins release 2.1's spare cells to the register file and the dispatcher in Metal1 to Metal5 and Via1 to Via4 alone"
