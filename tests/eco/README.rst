@@ -33,16 +33,21 @@ registers   reset value 0, read-back of bits [3:0] with bits [31:4] read as 0, P
 single      each decoder alone through a frame (masks 0xE, 0xD, 0xB, 0x7, cases stuffing and
             small)
 masks       the six masks that leave two decoders free and the four that leave three free,
-            on small, one of them on empty
+            on small, one of them on empty; in these and every other whole frame under a mask
+            each free decoder must take a precinct
 hold        every bit set from idle: no descriptor and no decoder fetch for 4,000 cycles,
             STATUS.busy high, no frame_done, then one bit cleared and the frame completes on
             that decoder alone (each bit once); every bit set in mid-frame, the decoders
             finish what they hold, the frame holds, then one bit cleared
 sweep       a mask write against the first assignments of a frame, the release of the held
             decoder fetches moved one core cycle a trial ahead of the write (24 trials from
-            28 cycles), calm fabric and descriptor port; each frame must be correct and no
-            masked decoder may fetch later than 600 cycles after the write ends
-sweep_late  as sweep, from 52 cycles
+            28 cycles), calm fabric and descriptor port, masks round all fourteen that leave
+            a decoder free; each frame must be correct, no masked decoder may fetch later
+            than 600 cycles after the write ends, descriptors may not pause for more than
+            500 cycles while the mask stands, every free decoder must take a precinct, and
+            every decoder takes one in a last frame under mask 0
+sweep_one   as sweep, with masks that leave one decoder free, so that the decoder offered
+            or requesting a precinct as the register loads is masked three times in four
 core_reset  core reset alone and fabric reset alone in mid-frame clear the mask; a write in
             the first pclk cycle after the release ends with PSLVERR and no effect or is
             taken; a read whose setup follows pclk edge 5 of the release is taken and reads
@@ -61,6 +66,11 @@ MERGE_RECORDS and MERGE_SPAN, and holds each k to two floors: 95 % of k/4 of rel
 rate with every decoder free on the same records. The 4K frame's first 8,000
 descriptors run faster than the whole workload, so the first floor is looser there than
 on the workload, and the second floor is the one that holds the k/4 scaling.
+
+The ports do not show the edge at which the register loads, so the sweeps cannot tell
+which of their trials met an assignment or an outstanding offer. They check the outcome in
+every trial, and a design change that moves the first assignments of a frame can move
+those meetings out of the swept window.
 
 3 Use
 -----
