@@ -310,9 +310,10 @@ early: $(PLACED).odb
 	signoff run signoff/$(TOP)_144.toml --early $(PLACED).def --out build/signoff_early_144
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
 
-# The whole sign-off of the layout at both grades, the project's own checks
-# on it and its hand-off views. All run to the end, so that one run gives
-# every miss.
+# The whole sign-off of release 2.1's layout at both grades, the project's
+# own checks on it and its hand-off views, then the same for ECO 2 on that
+# layout (flow/eco2.mk). All run to the end, so that one run gives every
+# miss.
 SIGNOFF_LOG     ?= build/signoff_$(TOP).log
 SIGNOFF_144_LOG ?= build/signoff_$(TOP)_144.log
 # --record renews runs/signoff.csv after a change that moves the main figures
@@ -324,6 +325,7 @@ signoff: $(FINAL).gds cases
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
 	$(MAKE) -k views VIEWS_FROM=$(FINAL) || status=1; \
+	$(MAKE) -k eco2-signoff || status=1; \
 	tail -1 $(SIGNOFF_144_LOG); \
 	tail -1 $(SIGNOFF_LOG); \
 	exit $$status

@@ -844,3 +844,103 @@ RV-2.1-06 keep those findings.
        metal-only ECO still moves only that enable.
      - Early sign-off run on the placed layout with spares; floorplan
        check of the group's connections.
+
+8. Review of ECO 2
+==================
+
+The plan of release 2.2 (specification, section 14) was reviewed by a
+reviewer who had no part in it, before the RTL patch and the ECO stage were
+written. Rows ER-01 to ER-04 keep those findings. The cell plan (specification,
+section 14.1) was then reviewed by a second reviewer, given the
+specification, the plan and its resolved edits, who worked the register
+access, the mask through the assignment, each reset alone in mid-traffic,
+scan shift, and the slew and hold of each new net. That review came after the
+first trial route of the ECO (run e03), not before it, and it read the trial
+database and the edits on release 2.1's netlist: register access and the cut
+were simulated over the netlist cones, the new paths were timed at every
+corner, and the resets were worked by reading. Rows EC-01 to EC-04 keep its
+findings. Neither review ran equivalence, the testbench or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - ER-01
+     - DEC_MASK at 0x028: the locked testbench probes 0x028 as unmapped with
+       random write data on every seed, so a write loads random mask bits,
+       and at 0xF the next frame is never assigned.
+     - critical
+     - DEC_MASK at 0x030, which the locked testbench does not probe. 0x028
+       and 0x02C stay unmapped.
+     - Locked testbench on the patched RTL and on the ECO's netlists at both
+       grades; the ECO's register test.
+   * - ER-02
+     - The project's layout equivalence removes every spare cell and ties
+       each spare flop's output to 0, so on the ECO's netlist the mask is
+       constant and the nets that used spares drive are undriven, and it
+       pairs the layout with release 2.1's synthesized netlist, which has no
+       mask.
+     - major
+     - Only groups still in their release 2.1 state are taken off. The
+       patched RTL is proved against release 2.1's synthesized netlist with
+       the ECO's edits, and that netlist against the layout.
+     - Equivalence of the ECO's netlist, and its bad case seen failing.
+   * - ER-03
+     - A drive-1 spare output passes the 0.6 ns slew limit at about 500 um,
+       and a group holds one buf_4, so 25 to 40 cells from ten groups leave
+       some mask wire short of repeaters.
+     - major
+     - Flops at the register file, each mask wire through three buf_4 (the
+       flop's own group's, then two more at most 1.32 mm apart), 39 cells
+       from 18 groups.
+     - Sign-off's electrical check at every corner; the ECO's slew report.
+   * - ER-04
+     - A write select of address and strobe alone would load the mask on a
+       partial strobe, against the map's rule.
+     - minor
+     - The write select takes the register file's error term, which is low
+       at 0x030 for a read or a full-strobe write alone, and the response
+       error mux answers PSLVERR on a partial strobe.
+     - The ECO's register test with partial strobes.
+   * - EC-01
+     - The long new nets are routed on Metal5 and Via4, which the plan left
+       out: the frozen check, holding Via4 and Metal5, fails, and two more
+       masks change than the plan says.
+     - major
+     - The stage bounded the touched nets' global routes to Metal2 to
+       Metal4, then their own layer range, then routed them without timing
+       and first; the detailed router still lifted the long nets to Metal5
+       (runs e05 to e07), and its top-layer bound routes anew every net
+       with wire above it (run e03). The ECO routes on Metal2 to Metal5 and
+       Via1 to Via4, the frozen check holds TopVia1 to TopMetal2, and the
+       documents say so. A route in a scratch session, with every other net
+       held as special wiring, was not tried.
+     - Frozen check of sign-off; layer-by-layer comparison of the GDS.
+   * - EC-02
+     - The specification said Metal1 changes only where a via lands on a
+       pin, while the trial's new nets carried 197 um of Metal1 wire.
+     - minor
+     - The touched nets' layer range starts at Metal2, so Metal1 is drawn
+       only to reach pins.
+     - Layer use of the touched nets in the ECO's DEF.
+   * - EC-03
+     - After a scan test that leaves ones in the four used flops, the mask
+       holds decoders until a core reset, unlike an unused spare flop,
+       which its next functional edge clears.
+     - minor
+     - None in the layout. The interface now asks for a core reset after
+       scan test and before functional use, which clears the mask
+       (interface, section 3.5).
+     - None beyond the reset tests of the ECO's testbench.
+   * - EC-04
+     - The integration notes had no DEC_MASK entry, no list of the spare
+       groups used and left, and no list of the masks that change.
+     - minor
+     - Added for release 2.2.
+     - Reading of the integration notes against the floorplan check's
+       counts.

@@ -285,6 +285,10 @@ descriptors as without the hold. Software must leave one decoder free. The
 rate with k decoders free has a floor in the specification (SACILE-T2P
 Tier-2 Packet Parser, section 3.2).
 
+The register's flip-flops are on the scan chains, so a scan test can leave
+any mask in them. A core reset after scan test and before functional use
+clears it.
+
 4. Concurrent Requests
 ======================
 

@@ -1305,6 +1305,101 @@ cut into the assignment request, and buffers that repeat the four mask
 wires. It meets both grades' setup, the fast corner's hold and the slew
 limit of section 12.1 with spare cells alone, and a hold or slew fix is a
 spare buffer or a pair of spare inverters, never a new or resized cell. The
-spare groups that it uses and leaves, by region, the repeaters on each mask
-wire and the layers that change are given in the integration notes
-(SACILE-T2P Integration Notes) when the change is laid out.
+spare groups that it uses and leaves by region are given in the integration
+notes (SACILE-T2P Integration Notes).
+
+The register file's core half decodes the request address near (400, 1390)
+um, and its response registers stand near (470, 1450) um. The dispatcher's
+request gates stand near (2494, 530) um, 2.9 mm away by Manhattan distance.
+The change uses 39 cells from 18 groups, named in ``eco/eco2_plan.tsv``. The
+nets that they join are found on release 2.1's final netlist by their
+function, from the registers that the RTL names, so that the plan holds
+whatever names the layout gave its buffers (``flow/eco2_plan.py``). The
+following table gives the groups and what each one does.
+
+=====  ================  ==========================  ===========================================
+Group  Place (um)        Cells                       Function
+=====  ================  ==========================  ===========================================
+096    (393, 1315)       2 nand2, 2 nor2, buf_4,     read select (strobe, address 0x030, active
+                         2 inverters                 low), its buffer, and the register file's
+                                                     error term of a partial write, carried
+                                                     through an inverter pair
+095    (224, 1289)       nand2, nor2, buf_4, mux2    write select (read select, write, no error
+                                                     term), its buffer to the four clock gates,
+                                                     and the response error's mux
+097    (557, 1255)       flop, clock gate, mux2,     mask bit 0, its read data and its first
+                         buf_4                       repeater
+101    (536, 1538)       same                        mask bit 1
+102    (649, 1440)       same                        mask bit 2
+103    (816, 1459)       same                        mask bit 3
+086    (1229, 1172)      buf_4                       second repeater of bit 0
+087    (1454, 1138)      buf_4                       second repeater of bit 1
+088    (1683, 1172)      buf_4                       second repeater of bit 2
+070    (1258, 971)       buf_4                       second repeater of bit 3
+058    (2064, 752)       buf_4                       third repeater of bit 0
+059    (2306, 722)       buf_4                       third repeater of bit 1
+076    (2351, 911)       buf_4                       third repeater of bit 2
+042    (2030, 499)       buf_4                       third repeater of bit 3
+045    (2398, 559)       mux2                        cut into decoder 0's request
+046    (2610, 522)       mux2                        cut into decoder 1's request
+026    (2465, 386)       mux2                        cut into decoder 2's request
+044    (2331, 401)       mux2                        cut into decoder 3's request
+=====  ================  ==========================  ===========================================
+
+The read select is the strobe of a request at address 0x030. The address
+terms come from the decode that the register file already has: one net is
+high for bits [11:8] and [3:0] zero, one is low for bit 4 set and bit 6
+clear, and bits 5 (inverted) and 7 are taken from their buffers. At address
+0x030 the register file's own error term is high for a write with a partial
+strobe alone, so the write select is the read select with a write and that
+term low, which is a full strobe. The full strobe itself is decoded beside
+the APB port and reaches the register file on Metal5. The write select is the
+enable of each mask flop's clock gate, whose clock pin is already a sink of
+the tree, and each flop's D takes its bit of the held write data. The four
+flops keep their scan chains and their reset on the core reset.
+
+Three kinds of net are cut and joined again.
+
+* Each response data register of bits [3:0] takes its D from a spare mux2,
+  which passes the old read data, or the mask bit while the read select is
+  high. At address 0x030 the old read data is zero, so bits [31:4] read 0.
+* The inverter in front of the response error register takes a spare mux2,
+  which passes the old error term, or, while the read select is high, the
+  register file's own term for a write with a partial strobe. So address
+  0x030 answers PSLVERR on a partial-strobe write alone.
+* Each decoder's ``prec_ready`` reaches the dispatcher through a tree of
+  buffers and inverters, and one gate of that tree's loads forms the
+  assignment request. Every load of that gate's output moves to a spare
+  mux2 selected by the mask bit. Where the gate gives the request true
+  (decoders 0 to 2, a nor3) the mux2 passes the group's tie, and where it
+  gives it inverted (decoder 3, a nand2) it passes the mask bit, which is
+  high. The loads that hold ``offer_q`` and load ``taken_q`` keep
+  ``prec_ready``, so an offer made before the mask is set completes. The
+  cut stands on the gate's output because the trees of ``prec_ready`` run
+  on Metal5.
+
+Each mask wire runs from its flop's own buf_4 through two more buf_4 to the
+mux2 at the dispatcher. The following table gives the spans by Manhattan
+distance between the cells (``build/eco2/eco2_plan.txt``).
+
+====  =================  ===========  ===========  ===========
+Bit   Flop to first      First to     Second to    Third to
+      repeater (um)      second (um)  third (um)   mux2 (um)
+====  =================  ===========  ===========  ===========
+0     13                 755          1,254        520
+1     9                  1,319        1,267        506
+2     10                 1,302        928          631
+3     16                 929          1,245        394
+====  =================  ===========  ===========  ===========
+
+The new paths are one cycle long. The longest runs from a mask flop through
+its wire and mux2 and the dispatcher's round-robin pick to ``offer_q`` and
+``assign_after_q``. The existing paths from ``prec_ready`` take the mux2's
+data input in addition. The touched nets are routed again on Metal2 to
+Metal5, with Via1 to Via4 and Metal1 only where a via lands on a cell pin,
+and TopVia1 to TopMetal2 do not change. The plan aimed at Metal2 to Metal4,
+but the detailed router lifts the long mask wires to Metal5 whatever their
+global routes and layer bounds say, and its own top-layer bound routes anew
+every net of the block that has wire above it (runs e03 to e07). Every other
+net keeps its wires, except where the router moves a neighbour to clear a
+rule.

@@ -152,3 +152,33 @@ $(ECO2)/reports/eco2_%.log: scripts/eco2_report.tcl scripts/sta_setup.tcl $(ECO2
 	  $(OPENROAD) -exit scripts/eco2_report.tcl > $@.full 2>&1 || { tail -20 $@.full; exit 1; }
 	sed -n '/^eco2 report:/,$$p' $@.full > $@
 	grep "^eco2 slew" $@ | awk '$$4 > 0.6 { bad = 1; print "eco2: slew over 0.6 ns on " $$3 } END { exit bad }'
+
+# =============================================================================
+# Sign-off of the ECO
+# =============================================================================
+# Both configurations on the ECO's layout, the own checks, the path report,
+# the GDS comparison with release 2.1, and the views of both grades with
+# their comparison against release 2.1's. All run to the end.
+ECO2_SIGNOFF_144_LOG ?= build/signoff_$(TOP)_eco2_144.log
+ECO2_SIGNOFF_LOG     ?= build/signoff_$(TOP)_eco2.log
+
+.PHONY: eco2-signoff
+
+eco2-signoff: $(ECO2)/6_final.gds $(ECO2_DESIGNS) eco2-synth cases
+	status=0; \
+	signoff run signoff/$(TOP)_eco2_144.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO2_SIGNOFF_144_LOG) || status=1; \
+	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO2_SIGNOFF_LOG) || status=1; \
+	$(MAKE) -k eco2-own-checks eco2-report eco2-compare-gds eco2-test eco2-gate-tests || status=1; \
+	$(MAKE) -k eco2-views || status=1; \
+	$(MAKE) eco2-views-compare || status=1; \
+	tail -1 $(ECO2_SIGNOFF_144_LOG); \
+	tail -1 $(ECO2_SIGNOFF_LOG); \
+	exit $$status
+
+# The decoder mask's testbench on the synthesized netlist with the ECO's
+# edits and on the ECO's layout netlist.
+.PHONY: eco2-gate-tests
+
+eco2-gate-tests: $(ECO2)/6_final.v eco2-synth
+	$(MAKE) --no-print-directory eco2-gate-test NETLIST=$(ECO2)/synth/$(TOP).v ECO2_GATE_OUT=$(ECO2)/test_synth
+	$(MAKE) --no-print-directory eco2-gate-test NETLIST=$(ECO2)/6_final.v ECO2_GATE_OUT=$(ECO2)/test_layout

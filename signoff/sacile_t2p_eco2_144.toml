@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["constraints/sacile_t2p_shift.sdc"]
 
 # =============================================================================
+# The decoder mask's testbench
+# =============================================================================
+# It counts for coverage and mutants of the patched RTL; make eco2-test and
+# make eco2-gate-test run it on the RTL and on the ECO's netlists.
+[[extra_bench]]
+top      = "sacile_t2p_eco2_tb"
+files    = ["tb/t2p_tb_apb_master.sv", "tb/t2p_tb_axi_slave.sv", "tb/t2p_tb_desc_checker.sv",
+            "tb/t2p_tb_resets.sv", "tests/eco/sacile_t2p_eco2_tb.sv"]
+plusargs = ["+test=registers +seed=1", "+test=single +seed=2", "+test=masks +seed=3", "+test=hold +seed=4",
+            "+test=sweep +seed=5", "+test=sweep +one_free +seed=6", "+test=core_reset +seed=7",
+            "+test=apb_reset +seed=8", "+test=rate +seed=9"]
+
+# =============================================================================
 # Files
 # =============================================================================
 # The synthesized netlist is release 2.1's with the ECO's edits.
