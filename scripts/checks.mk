@@ -259,3 +259,55 @@ power-breakdown-bad:
 	cat $(POWER_BAD)/open.txt
 	grep -q "FAIL: .*the section that applies the activity is missing" $(POWER_BAD)/open.txt
 	@echo "power-breakdown-bad: the breakdown refused both bad inputs"
+
+# =============================================================================
+# ECO edits on the synthesized netlist
+# =============================================================================
+# The ECO's edits, in layout net names, applied to the synthesized netlist
+# that the base layout came from, with the used spare cells added. The
+# equivalence of a metal-only ECO goes through this netlist.
+ECO_DIR         ?= build/eco2
+ECO_EDITS       ?= $(ECO_DIR)/eco2_edits.tsv
+ECO_CELLS       ?= $(ECO_DIR)/eco2_cells.tsv
+ECO_BASE_LAYOUT ?= $(FLOW)/6_final.v
+ECO_BASE_SYNTH  ?= $(NETLIST)
+ECO_EDITED      ?= $(ECO_DIR)/$(TOP)_synth_edited.v
+ECO_NETLIST_RUN  = $(PYTHON) scripts/eco_netlist.py $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS)))
+ECO_CASES       := tests/cases/eco
+
+.PHONY: eco-netlist eco-netlist-selftest
+
+eco-netlist: $(ECO_EDITED)
+
+$(ECO_EDITED): scripts/eco_netlist.py $(ECO_EDITS) $(ECO_CELLS) $(ECO_BASE_LAYOUT) $(ECO_BASE_SYNTH) $(KIT_STAMP)
+	$(ECO_NETLIST_RUN) --layout $(ECO_BASE_LAYOUT) --synthesized $(ECO_BASE_SYNTH) --edits $(ECO_EDITS) \
+	  --cells $(ECO_CELLS) --out $@ --map $(basename $@)_map.tsv
+
+# The small case buffers one net, inverts another and puts an inverter pair
+# on the reset: the edited netlist must follow each to its synthesized
+# source. An edit whose old net is wrong, and a new net driven by a spare
+# cell that the list leaves out, must be refused.
+eco-netlist-selftest:
+	mkdir -p $(CHECKS_OUT)/eco_netlist
+	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_nand2_1 u_out (.A(y), .B(eco_cut), .Y(z));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_inv_1 eco_inv_0(.A(y), .Y(eco_inv_0_net));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_nand2_1 spare_000_nand2_0(.A(eco_inv_0_net), .B(spare_000_flop_q), .Y(eco_cut));" \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_sdfrbpq_1 spare_000_flop(.CLK(spare_000_gated_clock), .D(n1), .Q(spare_000_flop_q)," \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q ".RESET_B(rst_n), .SCD(1'b0), .SCE(scan_en));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_slgcp_1 spare_000_clock_gate(.CLK(clk), .GATE(en), .GCLK(spare_000_gated_clock), .SCE(scan_en));" \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	! $(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits_wrong_net.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/wrong_net.v > $(CHECKS_OUT)/eco_netlist/wrong_net.log
+	grep -q "FAIL: .*edits_wrong_net.tsv:7: u_out/B is on en in the layout, not y" $(CHECKS_OUT)/eco_netlist/wrong_net.log
+	! $(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells_short.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/short.v > $(CHECKS_OUT)/eco_netlist/short.log
+	grep -q "FAIL: new net eco_cut is driven by spare_000_nand2_0, which the list of used cells leaves out" \
+	  $(CHECKS_OUT)/eco_netlist/short.log
+	@echo "eco-netlist-selftest: the edited netlist follows the small case, and both bad lists were refused"
