@@ -260,12 +260,16 @@ check-floorplan: $(PLACED).odb
 
 # A copy of the placed DEF with a macro turned 90 degrees, a cell in the notch,
 # a pin on a notch edge, a chain that ends on a flop without reset, no spare
-# groups in the region decoder_1, a spare group without its mux2 and one with
-# its clock gate's enable open: the check must fail on each.
+# groups in the region decoder_1, a spare group without its mux2, one with
+# its clock gate's enable open and one whose inverter is rewired, checked
+# with a list of used cells that leaves that inverter out and holds a line
+# without tabs: the check must fail on each.
 check-floorplan-bad: $(PLACED).odb
 	$(PYTHON) scripts/spoil_floorplan.py $(FLOW)/floorplan.json $(PLACED).def $(FLOW)/spoiled.def
+	printf 'spare_004\tspare_004_nand2_0\tsg13g2_nand2_1\tcut\nspare_005 spare_005_buf sg13g2_buf_4 repeater\n' \
+	  > $(FLOW)/spoiled_used.tsv
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(SETTINGS) $(FLOW)/floorplan.json $(FLOW)/macros.json \
-	  $(KIT_LEFS) $(FLOW)/spoiled.def 2>&1 | tee $(LOGS)/check_floorplan_bad.log | grep "FAIL"
+	  $(KIT_LEFS) $(FLOW)/spoiled.def --used $(FLOW)/spoiled_used.tsv 2>&1 | tee $(LOGS)/check_floorplan_bad.log | grep "FAIL"
 	grep -q "has orientation R270" $(LOGS)/check_floorplan_bad.log
 	grep -q "in the notch" $(LOGS)/check_floorplan_bad.log
 	grep -q "on a notch edge" $(LOGS)/check_floorplan_bad.log
@@ -274,6 +278,10 @@ check-floorplan-bad: $(PLACED).odb
 	grep -q "of logic cells lie within 150 um of a spare group, under" $(LOGS)/check_floorplan_bad.log
 	grep -q "spare group .*: lacks its mux2" $(LOGS)/check_floorplan_bad.log
 	grep -q "spare group .*: clock gate enable GATE is not on its flop.s output" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare group .*: inv_0 is in use (A on spare_[0-9]*_tie_[0-9]*_net), but the list of used cells leaves it out" \
+	  $(LOGS)/check_floorplan_bad.log
+	grep -q "spoiled_used.tsv:2: not '<group>.t<instance>.t<master>.t<role>'" $(LOGS)/check_floorplan_bad.log
+	grep -q "spare group 4: nand2_0 is listed as used, but its pins are as in release 2.1" $(LOGS)/check_floorplan_bad.log
 
 picture: $(FLOW)/$(TOP)_placed.png $(FLOW)/$(TOP)_congestion.png
 

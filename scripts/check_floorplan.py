@@ -2,6 +2,7 @@
 # check_floorplan.py : placed design against the floorplan and scan targets
 # -----------------------------------------------------------------------------
 # Run as: openroad -python -exit scripts/check_floorplan.py SETTINGS FLOORPLAN_JSON MACROS_JSON LEF.. DEF
+#         [--final] [--used CELLS_TSV]
 
 import json
 import re
@@ -15,12 +16,20 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import flow_settings  # noqa: E402
 
 settings_path, floorplan_path, macros_path = sys.argv[1:4]
-lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
-defs = [path for path in sys.argv[4:] if path.endswith(".def")]
+options = sys.argv[4:]
+# --used FILE lists the spare cells that a metal-only ECO uses, one a line:
+# group, instance, master and role, separated by tabs
+used_path = None
+if "--used" in options:
+    at = options.index("--used")
+    used_path = options[at + 1] if at + 1 < len(options) else ""
+    del options[at:at + 2]
+lefs = [path for path in options if path.endswith(".lef")]
+defs = [path for path in options if path.endswith(".def")]
 # A final layout holds the tree, repair and antenna cells, so its utilization
 # and region densities are reported and not held to the placed design's
 # bounds, which apply before the tree.
-final = "--final" in sys.argv[4:]
+final = "--final" in options
 failures = []
 kinds = {}
 
@@ -527,9 +536,114 @@ def tied_low(iterm, prefix):
     return driver is not None and driver.getName().startswith(prefix) and driver.getMaster().getName() == "sg13g2_tielo"
 
 
+# =============================================================================
+# Spare cells in use
+# =============================================================================
+# A spare cell is in use once a metal-only ECO has moved one of its pins off
+# its release 2.1 nets: its group's ties, gated clock and flop output, and
+# the clock, scan enable, reset and scan input that the flow gave its flop
+# and clock gate. A group's own net that reaches a cell of another group or
+# of the logic, other than the next scan input of the chain, is in use too.
+SHARED_PINS = {("clock_gate", "CLK"), ("clock_gate", "SCE"), ("flop", "SCE"), ("flop", "RESET_B"), ("flop", "SCD")}
+PASSING_CELLS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+
+
+def own_net(name, prefix):
+    return name is not None and re.fullmatch(re.escape(prefix) + r"(tie_\d+_net|gated_clock|flop_q)", name) is not None
+
+
+def foreign_loads(net, prefix, depth=0):
+    """Pins outside the group that a group's own net reaches through buffers."""
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isOutputSignal() or inst.getName().startswith(prefix):
+            continue
+        if inst.getMaster().getName().startswith(PASSING_CELLS) and depth < 64:
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found += foreign_loads(output.getNet(), prefix, depth + 1)
+        else:
+            found.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    return found + [bterm.getName() for bterm in net.getBTerms()]
+
+
+def cells_in_use(index, cells):
+    """Roles of a group's cells that an ECO uses, each with the first pin that shows it."""
+    prefix = f"spare_{index:03d}_"
+    in_use = {}
+    for role, inst in cells.items():
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if iterm.getSigType() in ("POWER", "GROUND") or net is None or (role, pin) in SHARED_PINS:
+                continue
+            name, parity = (net.getName(), 0) if iterm.isOutputSignal() else source_of(net)
+            if not own_net(name, prefix) or parity:
+                in_use[role] = f"{pin} on {net.getName()}"
+                break
+            if not iterm.isOutputSignal():
+                continue
+            # the flop's output goes on to the next scan input of its chain
+            loads = foreign_loads(net, prefix)
+            scan_next = [load for load in loads if load.endswith("/SCD")]
+            if role == "flop" and scan_next:
+                loads.remove(scan_next[0])
+            if loads:
+                in_use[role] = f"{pin} reaches {loads[0]}"
+                break
+    return in_use
+
+
+def read_used(path):
+    """Cells of the ECO's list, by group index; a line it cannot read fails the check."""
+    listed = {}
+    if not path or not Path(path).is_file():
+        fail(f"the list of used spare cells {path or '(none given)'} is missing")
+        return listed
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        group = re.fullmatch(r"(?:spare_)?(\d+)", fields[0].strip()) if fields else None
+        if len(fields) != 4 or group is None or not all(field.strip() for field in fields):
+            fail(f"{path}:{number}: not '<group>\\t<instance>\\t<master>\\t<role>': {line.strip()[:80]}", "used list")
+            continue
+        index = int(group.group(1))
+        instance, master, role = (field.strip() for field in fields[1:])
+        match = SPARE_NAME.match(instance)
+        inst = block.findInst(instance)
+        if match is None or int(match.group(1)) != index:
+            fail(f"{path}:{number}: {instance} is not a cell of spare group {index}", "used list")
+        elif inst is None:
+            fail(f"{path}:{number}: the layout holds no {instance}", "used list")
+        elif inst.getMaster().getName() != master:
+            fail(f"{path}:{number}: {instance} is {inst.getMaster().getName()}, not {master}", "used list")
+        else:
+            listed.setdefault(index, {})[match.group(2)] = role
+    return listed
+
+
+used = {index: cells_in_use(index, cells) for index, cells in spare_groups.items()}
+used = {index: roles for index, roles in used.items() if roles}
+if used_path is not None:
+    listed = read_used(used_path)
+    note(f"{sum(len(roles) for roles in listed.values())} spare cells of {len(listed)} groups listed as used in {used_path}")
+    for index, roles in sorted(used.items()):
+        for role in sorted(set(roles) - set(listed.get(index, {}))):
+            spare_fail(index, f"{role} is in use ({roles[role]}), but the list of used cells leaves it out")
+    for index, roles in sorted(listed.items()):
+        for role in sorted(set(roles) - set(used.get(index, {}))):
+            note(f"spare group {index}: {role} is listed as used, but its pins are as in release 2.1")
+        used.setdefault(index, {}).update({role: "listed" for role in roles if role not in used[index]})
+note(f"{len(used)} spare groups in use, {sum(len(roles) for roles in used.values())} cells")
+for index, roles in sorted(used.items()):
+    note(f"  spare group {index:3d}: {', '.join(f'{role} ({how})' for role, how in sorted(roles.items()))}")
+
 centres = {}
 for index, cells in sorted(spare_groups.items()):
     prefix = f"spare_{index:03d}_"
+    in_use = used.get(index, {})
     boxes = [box_of(inst.getBBox()) for inst in cells.values()]
     centres[index] = (sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes),
                       sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes))
@@ -546,6 +660,8 @@ for index, cells in sorted(spare_groups.items()):
             continue
         if inst.getMaster().getName() != master:
             spare_fail(index, f"{role} is {inst.getMaster().getName()}, not {master}")
+        if role in in_use:
+            continue
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -561,8 +677,9 @@ for index, cells in sorted(spare_groups.items()):
     if gate is not None:
         if not gate.getMaster().getName().startswith("sg13g2_slgcp_"):
             spare_fail(index, f"clock gate is {gate.getMaster().getName()}")
-        elif (flop is None or gate.findITerm("GATE").getNet() is None or flop.findITerm("Q").getNet() is None
-              or source_of(gate.findITerm("GATE").getNet()) != (flop.findITerm("Q").getNet().getName(), 0)):
+        elif "clock_gate" not in in_use and (
+                flop is None or gate.findITerm("GATE").getNet() is None or flop.findITerm("Q").getNet() is None
+                or source_of(gate.findITerm("GATE").getNet()) != (flop.findITerm("Q").getNet().getName(), 0)):
             spare_fail(index, "clock gate enable GATE is not on its flop's output")
         elif gate.findITerm("SCE").getNet() is None or gate.findITerm("SCE").getNet().getId() not in scan_en:
             spare_fail(index, "clock gate test enable SCE is off scan_en")
@@ -575,7 +692,7 @@ for index, cells in sorted(spare_groups.items()):
             spare_fail(index, f"flop is {flop.getMaster().getName()}, not a scan flop with reset")
         elif gated is None or source_of(flop.findITerm("CLK").getNet()) != (gated.getName(), 0):
             spare_fail(index, "flop CLK is not on its clock gate's GCLK")
-        elif not tied_low(flop.findITerm("D"), prefix):
+        elif "flop" not in in_use and not tied_low(flop.findITerm("D"), prefix):
             spare_fail(index, "flop D is not on a tie cell of the group")
         elif source_of(flop.findITerm("RESET_B").getNet()) != core_reset:
             spare_fail(index, "flop RESET_B is not on the core reset")
@@ -590,6 +707,7 @@ wanted = round(free / settings["spare_pitch"] ** 2)
 missing = sorted(set(range(wanted)) - set(spare_groups))
 note(f"{len(spare_groups)} spare groups, {sum(len(cells) for cells in spare_groups.values())} cells; "
      f"{free / 1e6:.3f} mm2 of free rows call for {wanted}")
+note(f"{len(used)} spare groups used, {len(spare_groups) - len(used)} unused")
 if len(spare_groups) != wanted or missing:
     fail(f"{len(spare_groups)} spare groups, the free rows call for {wanted}"
          + (f" (groups {missing[:8]} are missing)" if missing else ""))
@@ -604,7 +722,8 @@ for region in block.getRegions():
 members = {group.getName(): {inst.getName() for inst in group.getInsts()} for group in block.getGroups()}
 for name, box in sorted(areas.items()):
     inside = [index for index, (x, y) in centres.items() if box[0] <= x < box[2] and box[1] <= y < box[3]]
-    note(f"{name:18s} {len(inside):4d} spare groups")
+    in_region = sum(1 for index in inside if index in used)
+    note(f"{name:18s} {len(inside):4d} spare groups, {in_region:3d} used, {len(inside) - in_region:4d} unused")
     if name not in placement_regions:
         continue
     for index in inside:

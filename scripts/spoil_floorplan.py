@@ -6,7 +6,9 @@
 # one APB pin onto the notch's north edge and ties the reset of the flop that
 # ends scan chain 0 to a tie cell. It also takes out every spare group of the
 # region decoder_1, the mux2 of one other spare group, and the enable tie of
-# the clock gate of another. The floorplan check must fail on each.
+# the clock gate of another, and moves the input of a third group's inv_0
+# onto a fourth group's tie, which a list of used cells must name. The
+# floorplan check must fail on each.
 
 import json
 import re
@@ -63,6 +65,17 @@ if in_region and len(others) >= 2:
     untied = text.count(f" ( {gate} GATE )")
     text = text.replace(f" ( {gate} GATE )", "")
     spared = spared if untied == 1 else 0
+    # a spare inverter rewired, as an ECO would, onto another group's tie
+    if len(others) >= 4:
+        moved_pin = f" ( spare_{others[2]}_inv_0 A )"
+        tie_net = re.search(rf"\n    - (spare_{others[3]}_tie_\d+_net)\b", text)
+        if tie_net and text.count(moved_pin) == 1:
+            text = text.replace(moved_pin, "")
+            text = text.replace(f"\n    - {tie_net.group(1)} ", f"\n    - {tie_net.group(1)}{moved_pin} ", 1)
+        else:
+            spared = 0
+    else:
+        spared = 0
 
 text, turned = re.subn(r"(u_queue\.u_ht_table\.u_macro RM_\w+ \+ FIXED \( \d+ \d+ \)) N ;", r"\1 E ;", text, count=1)
 text, moved = re.subn(r"(\n    - \S+ sg13g2_\w+ \+ (?:SOURCE \w+ \+ )?PLACED) \( \d+ \d+ \) (\w+) ;",
