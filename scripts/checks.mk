@@ -261,6 +261,60 @@ power-breakdown-bad:
 	@echo "power-breakdown-bad: the breakdown refused both bad inputs"
 
 # =============================================================================
+# Layer-by-layer comparison of two GDS files
+# =============================================================================
+# Base layers are every layer but the metals and vias of the kit's stream map;
+# a metal-only ECO must leave them as they are. GDS_CHANGED, where given,
+# names the layers that must be exactly the changed set.
+GDS_OLD         ?= $(FINAL_GDS)
+GDS_NEW         ?= $(FINAL_GDS)
+GDS_CHANGED     ?=
+GDS_THREADS     ?= 2
+GDS_COMPARE_OUT ?= $(CHECKS_OUT)/compare_gds
+GDS_COMPARE      = $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --top $(TOP) --threads $(GDS_THREADS) \
+                   --map $(KIT)/platform/sg13g2.map --names $(KIT)/platform/sg13g2.lyp
+GDS_COMPARE_SMALL = $(subst --top $(TOP) ,,$(GDS_COMPARE))
+
+.PHONY: compare-gds compare-gds-bad
+
+compare-gds: $(KIT_STAMP)
+	mkdir -p $(GDS_COMPARE_OUT)
+	$(GDS_COMPARE) $(if $(GDS_CHANGED),--changed "$(GDS_CHANGED)") $(GDS_OLD) $(GDS_NEW) | tee $(GDS_COMPARE_OUT)/report.txt
+
+# Small pairs first: a Metal2 wire and a Via1 added in the top cell must pass
+# when named, a placement moved by 1 um must fail on Activ and a GatPoly box
+# added to a cell on GatPoly, each with the same table as the flat XOR. Then a copy of GDS_OLD with one Activ box added, compared
+# with Metal2 named as the changed layer, must fail on both counts.
+compare-gds-bad: $(KIT_STAMP)
+	mkdir -p $(GDS_COMPARE_OUT)/bad
+	$(KLAYOUT_PYTHON) tests/cases/checks/make_gds_cases.py $(GDS_COMPARE_OUT)/bad/small
+	$(GDS_COMPARE_SMALL) --changed "Metal2 Via1" $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/wired.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_wired.txt
+	grep -q "^changed layers: Metal2 Via1$$" $(GDS_COMPARE_OUT)/bad/small_wired.txt
+	! $(GDS_COMPARE_SMALL) $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/moved.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_moved.txt
+	grep -q "^FAIL: base layers changed: Activ.drawing$$" $(GDS_COMPARE_OUT)/bad/small_moved.txt
+	! $(GDS_COMPARE_SMALL) $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/redrawn.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_redrawn.txt
+	grep -q "^FAIL: base layers changed: GatPoly.drawing$$" $(GDS_COMPARE_OUT)/bad/small_redrawn.txt
+	for case in wired moved redrawn; do \
+	  $(GDS_COMPARE_SMALL) --flat $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/$$case.gds \
+	    > $(GDS_COMPARE_OUT)/bad/small_$${case}_flat.txt || true; \
+	  diff <(grep -E " (base|wiring) " $(GDS_COMPARE_OUT)/bad/small_$${case}_flat.txt) \
+	    <(grep -E " (base|wiring) " $(GDS_COMPARE_OUT)/bad/small_$$case.txt); \
+	done
+	$(KLAYOUT_PYTHON) tests/cases/checks/add_base_shape.py $(GDS_OLD) $(GDS_COMPARE_OUT)/bad/activ_added.gds $(TOP)
+	! $(GDS_COMPARE) --changed Metal2 $(GDS_OLD) $(GDS_COMPARE_OUT)/bad/activ_added.gds \
+	  > $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	cat $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^Activ.drawing .* base *changed " $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^FAIL: base layers changed: Activ.drawing$$" $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^FAIL: the changed layers are not the expected set Metal2: Activ beyond it, Metal2 unchanged" \
+	  $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	@echo "compare-gds-bad: the comparison accepted the named wiring change and refused the moved and the" \
+	  "redrawn cell, the added Activ shape and the wrong changed set"
+
+# =============================================================================
 # ECO edits on the synthesized netlist
 # =============================================================================
 # The ECO's edits, in layout net names, applied to the synthesized netlist
