@@ -18,11 +18,15 @@ EQUIV_VERILOG     = $(if $(filter %.def,$(EQUIV_NETLIST)),$(EQUIV_OUT)/layout/$(
 # a layout netlist goes through the synthesized one that it came from
 EQUIV_THROUGH     = $(if $(filter-out $(EQUIV_SYNTH),$(EQUIV_VERILOG)),$(EQUIV_SYNTH))
 
+# spare cells that a metal-only ECO uses, kept in the layout netlist
+EQUIV_USED       ?=
+
 EQUIV_RUN = $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --kit $(KIT) --hints $(EQUIV_HINTS) \
             $(addprefix --constant ,$(EQUIV_CONSTANTS)) $(addprefix --scan-port ,$(EQUIV_SCAN_PORTS)) \
-            --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synthesis $(SYNTH) --checker $(EQUIV)
+            --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synthesis $(SYNTH) --checker $(EQUIV) \
+            $(addprefix --used-cells ,$(EQUIV_USED))
 
-.PHONY: equiv equiv-bad equiv-bad-layout
+.PHONY: equiv equiv-bad equiv-bad-layout equiv-eco
 
 # =============================================================================
 # Netlist against the RTL
@@ -55,3 +59,18 @@ equiv-bad-layout: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
 	$(PYTHON) tests/cases/equiv/change_gate.py $(EQUIV_BAD_CELLS) $(EQUIV_VERILOG) $(EQUIV_OUT)/bad/$(TOP)_layout_changed.v
 	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/bad/$(TOP)_layout_changed.v --synthesized $(EQUIV_THROUGH) \
 	  --out $(EQUIV_OUT)/bad_layout_run --expect different
+
+# =============================================================================
+# Metal-only ECO
+# =============================================================================
+# The patched RTL against release 2.1's synthesized netlist with the ECO's
+# edits (scripts/checks.mk, eco-netlist), then that netlist against the ECO's
+# layout, from which only the spare cells still as in release 2.1 are taken
+# off. ECO_DESIGN is the design file of the patched RTL, ECO_LAYOUT the ECO's
+# final DEF or netlist. The hints are those of release 2.1's synthesis.
+ECO_DESIGN      ?= $(ECO_DIR)/design.json
+ECO_LAYOUT      ?= $(ECO_DIR)/6_final.def
+
+equiv-eco: $(ECO_EDITED)
+	$(MAKE) equiv DESIGN_JSON=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_LAYOUT) EQUIV_SYNTH=$(ECO_EDITED) \
+	  EQUIV_USED=$(ECO_CELLS) EQUIV_OUT=$(EQUIV_OUT)/eco

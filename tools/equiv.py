@@ -80,19 +80,54 @@ def copy_netlist(source, target, top, ports):
     Path(target).write_text(text)
 
 
-def remove_spares(text):
+def read_used_cells(path):
+    """Spare cells that a metal-only ECO uses: group, instance, master and role a line."""
+    cells = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4 or not re.fullmatch(r"spare_\d+_\w+", fields[1]):
+            fail(f"{path}:{number}: not '<group>\\t<instance>\\t<master>\\t<role>': {line.strip()[:80]}")
+        cells[fields[1]] = fields[2]
+    return cells
+
+
+def remove_spares(text, used=None):
     # The spare groups are cells of the layout alone, with no function in
     # the RTL: their gates' outputs are open, and their flops feed only a
     # scan input, which scan_en = 0 leaves unread.
     # The flop's output, which the reset clears and the shut gate holds in
     # the functional mode, becomes a constant 0.
-    cell = re.compile(r"^[ \t]*sg13g2_\w+\s+\\?spare_\d+_\w+\s*\(.*?\);[ \t]*\n", re.MULTILINE | re.DOTALL)
+    # Cells that an ECO uses stay, and so does the 0 of each tie cell that
+    # one of them still reads; the tie cell itself goes.
+    used = used or {}
+    cell = re.compile(r"^[ \t]*(sg13g2_\w+)\s+\\?(spare_\d+_\w+)\s*\((.*?)\);[ \t]*\n", re.MULTILINE | re.DOTALL)
+    kept = {}
+    for match in cell.finditer(text):
+        if match.group(2) in used:
+            kept[match.group(2)] = match.group(1)
+    for name, master in sorted(used.items()):
+        if kept.get(name) != master:
+            fail(f"the netlist holds no {master} {name}, which the list of used cells names")
+    read = {net.strip() for match in cell.finditer(text) if match.group(2) in used
+            for net in re.findall(r"\.\w+\(\s*([^()]*?)\s*\)", match.group(3))}
 
     def constant_output(match):
-        output = re.search(r"\.Q\(\s*([^()]*?)\s*\)", match.group(0))
-        return f"  assign {output.group(1)} = 1'b0;\n" if output else ""
+        if match.group(2) in used:
+            return match.group(0)
+        output = re.search(r"\.Q\(\s*([^()]*?)\s*\)", match.group(3))
+        tie = re.search(r"\.L_LO\(\s*([^()]*?)\s*\)", match.group(3))
+        clock = re.search(r"\.GCLK\(\s*([^()]*?)\s*\)", match.group(3))
+        if clock and clock.group(1) in read:
+            fail(f"a used spare cell reads {clock.group(1)}, the clock of {match.group(2)}, which the list leaves out")
+        if output:
+            return f"  assign {output.group(1)} = 1'b0;\n"
+        if tie and tie.group(1) in read:
+            return f"  assign {tie.group(1)} = 1'b0;\n"
+        return ""
     text, count = cell.subn(constant_output, text)
-    return text, count
+    return text, count - len(kept)
 
 
 def scan_flops(netlist):
@@ -204,10 +239,10 @@ def gates_job(args, golden, netlist, folder):
     copy_netlist(netlist, folder / "in" / "net.v", args.top, ports)
     if ports:
         print(f"equiv: scan flops in {netlist}: outputs taken off both netlists: {' '.join(ports)}")
-    text, spares = remove_spares((folder / "in" / "net.v").read_text())
+    text, spares = remove_spares((folder / "in" / "net.v").read_text(), args.used_cells)
     if spares:
         (folder / "in" / "net.v").write_text(text)
-        print(f"equiv: {spares} spare cells taken off {netlist}")
+        print(f"equiv: {spares} spare cells taken off {netlist}, {len(args.used_cells)} used ones kept")
 
     lines = [
         "input_paths: ['in/golden.v', 'in/net.v']",
@@ -281,6 +316,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s of each job")
     parser.add_argument("--grace", type=int, default=300, help="seconds past the budget before a job is killed")
+    parser.add_argument("--used-cells", dest="used_cells_path",
+                        help="spare cells that a metal-only ECO uses, kept in the layout netlist")
     parser.add_argument("--expect", choices=("equivalent", "different"), default="equivalent")
     parser.add_argument("--synthesis", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
@@ -292,6 +329,12 @@ def main():
         if value not in ("0", "1"):
             fail(f"constant {item} is not NAME=0 or NAME=1")
         args.constants.append((name, value))
+
+    args.used_cells = {}
+    if args.used_cells_path:
+        if not Path(args.used_cells_path).is_file():
+            fail(f"{args.used_cells_path} is missing")
+        args.used_cells = read_used_cells(args.used_cells_path)
 
     design = json.loads(Path(args.design).read_text())
     args.top = design["top"]
