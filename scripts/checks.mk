@@ -259,3 +259,109 @@ power-breakdown-bad:
 	cat $(POWER_BAD)/open.txt
 	grep -q "FAIL: .*the section that applies the activity is missing" $(POWER_BAD)/open.txt
 	@echo "power-breakdown-bad: the breakdown refused both bad inputs"
+
+# =============================================================================
+# Layer-by-layer comparison of two GDS files
+# =============================================================================
+# Base layers are every layer but the metals and vias of the kit's stream map;
+# a metal-only ECO must leave them as they are. GDS_CHANGED, where given,
+# names the layers that must be exactly the changed set.
+GDS_OLD         ?= $(FINAL_GDS)
+GDS_NEW         ?= $(FINAL_GDS)
+GDS_CHANGED     ?=
+GDS_THREADS     ?= 2
+GDS_COMPARE_OUT ?= $(CHECKS_OUT)/compare_gds
+GDS_COMPARE      = $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --top $(TOP) --threads $(GDS_THREADS) \
+                   --map $(KIT)/platform/sg13g2.map --names $(KIT)/platform/sg13g2.lyp
+GDS_COMPARE_SMALL = $(subst --top $(TOP) ,,$(GDS_COMPARE))
+
+.PHONY: compare-gds compare-gds-bad
+
+compare-gds: $(KIT_STAMP)
+	mkdir -p $(GDS_COMPARE_OUT)
+	$(GDS_COMPARE) $(if $(GDS_CHANGED),--changed "$(GDS_CHANGED)") $(GDS_OLD) $(GDS_NEW) | tee $(GDS_COMPARE_OUT)/report.txt
+
+# Small pairs first: a Metal2 wire and a Via1 added in the top cell must pass
+# when named, a placement moved by 1 um must fail on Activ and a GatPoly box
+# added to a cell on GatPoly, each with the same table as the flat XOR. Then a copy of GDS_OLD with one Activ box added, compared
+# with Metal2 named as the changed layer, must fail on both counts.
+compare-gds-bad: $(KIT_STAMP)
+	mkdir -p $(GDS_COMPARE_OUT)/bad
+	$(KLAYOUT_PYTHON) tests/cases/checks/make_gds_cases.py $(GDS_COMPARE_OUT)/bad/small
+	$(GDS_COMPARE_SMALL) --changed "Metal2 Via1" $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/wired.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_wired.txt
+	grep -q "^changed layers: Metal2 Via1$$" $(GDS_COMPARE_OUT)/bad/small_wired.txt
+	! $(GDS_COMPARE_SMALL) $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/moved.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_moved.txt
+	grep -q "^FAIL: base layers changed: Activ.drawing$$" $(GDS_COMPARE_OUT)/bad/small_moved.txt
+	! $(GDS_COMPARE_SMALL) $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/redrawn.gds \
+	  > $(GDS_COMPARE_OUT)/bad/small_redrawn.txt
+	grep -q "^FAIL: base layers changed: GatPoly.drawing$$" $(GDS_COMPARE_OUT)/bad/small_redrawn.txt
+	for case in wired moved redrawn; do \
+	  $(GDS_COMPARE_SMALL) --flat $(GDS_COMPARE_OUT)/bad/small/base.gds $(GDS_COMPARE_OUT)/bad/small/$$case.gds \
+	    > $(GDS_COMPARE_OUT)/bad/small_$${case}_flat.txt || true; \
+	  diff <(grep -E " (base|wiring) " $(GDS_COMPARE_OUT)/bad/small_$${case}_flat.txt) \
+	    <(grep -E " (base|wiring) " $(GDS_COMPARE_OUT)/bad/small_$$case.txt); \
+	done
+	$(KLAYOUT_PYTHON) tests/cases/checks/add_base_shape.py $(GDS_OLD) $(GDS_COMPARE_OUT)/bad/activ_added.gds $(TOP)
+	! $(GDS_COMPARE) --changed Metal2 $(GDS_OLD) $(GDS_COMPARE_OUT)/bad/activ_added.gds \
+	  > $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	cat $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^Activ.drawing .* base *changed " $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^FAIL: base layers changed: Activ.drawing$$" $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	grep -q "^FAIL: the changed layers are not the expected set Metal2: Activ beyond it, Metal2 unchanged" \
+	  $(GDS_COMPARE_OUT)/bad/activ_added.txt
+	@echo "compare-gds-bad: the comparison accepted the named wiring change and refused the moved and the" \
+	  "redrawn cell, the added Activ shape and the wrong changed set"
+
+# =============================================================================
+# ECO edits on the synthesized netlist
+# =============================================================================
+# The ECO's edits, in layout net names, applied to the synthesized netlist
+# that the base layout came from, with the used spare cells added. The
+# equivalence of a metal-only ECO goes through this netlist.
+ECO_DIR         ?= build/eco2
+ECO_EDITS       ?= $(ECO_DIR)/eco2_edits.tsv
+ECO_CELLS       ?= $(ECO_DIR)/eco2_cells.tsv
+ECO_BASE_LAYOUT ?= $(FLOW)/6_final.v
+ECO_BASE_SYNTH  ?= $(NETLIST)
+ECO_EDITED      ?= $(ECO_DIR)/$(TOP)_synth_edited.v
+ECO_NETLIST_RUN  = $(PYTHON) scripts/eco_netlist.py $(addprefix --lef ,$(filter-out %tech.lef,$(KIT_LEFS)))
+ECO_CASES       := tests/cases/eco
+
+.PHONY: eco-netlist eco-netlist-selftest
+
+eco-netlist: $(ECO_EDITED)
+
+$(ECO_EDITED): scripts/eco_netlist.py $(ECO_EDITS) $(ECO_CELLS) $(ECO_BASE_LAYOUT) $(ECO_BASE_SYNTH) $(KIT_STAMP)
+	$(ECO_NETLIST_RUN) --layout $(ECO_BASE_LAYOUT) --synthesized $(ECO_BASE_SYNTH) --edits $(ECO_EDITS) \
+	  --cells $(ECO_CELLS) --out $@ --map $(basename $@)_map.tsv
+
+# The small case buffers one net, inverts another and puts an inverter pair
+# on the reset: the edited netlist must follow each to its synthesized
+# source. An edit whose old net is wrong, and a new net driven by a spare
+# cell that the list leaves out, must be refused.
+eco-netlist-selftest:
+	mkdir -p $(CHECKS_OUT)/eco_netlist
+	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_nand2_1 u_out (.A(y), .B(eco_cut), .Y(z));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_inv_1 eco_inv_0(.A(y), .Y(eco_inv_0_net));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_nand2_1 spare_000_nand2_0(.A(eco_inv_0_net), .B(spare_000_flop_q), .Y(eco_cut));" \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_sdfrbpq_1 spare_000_flop(.CLK(spare_000_gated_clock), .D(n1), .Q(spare_000_flop_q)," \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q ".RESET_B(rst_n), .SCD(1'b0), .SCE(scan_en));" $(CHECKS_OUT)/eco_netlist/edited.v
+	grep -q "sg13g2_slgcp_1 spare_000_clock_gate(.CLK(clk), .GATE(en), .GCLK(spare_000_gated_clock), .SCE(scan_en));" \
+	  $(CHECKS_OUT)/eco_netlist/edited.v
+	! $(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits_wrong_net.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/wrong_net.v > $(CHECKS_OUT)/eco_netlist/wrong_net.log
+	grep -q "FAIL: .*edits_wrong_net.tsv:7: u_out/B is on en in the layout, not y" $(CHECKS_OUT)/eco_netlist/wrong_net.log
+	! $(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells_short.tsv \
+	  --out $(CHECKS_OUT)/eco_netlist/short.v > $(CHECKS_OUT)/eco_netlist/short.log
+	grep -q "FAIL: new net eco_cut is driven by spare_000_nand2_0, which the list of used cells leaves out" \
+	  $(CHECKS_OUT)/eco_netlist/short.log
+	@echo "eco-netlist-selftest: the edited netlist follows the small case, and both bad lists were refused"
