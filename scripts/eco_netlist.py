@@ -212,6 +212,13 @@ class Eco:
             if instance in self.used:
                 result = ("kept", net, parity)
                 break
+            # A buffer or inverter that both netlists hold may have had its
+            # input moved by the layout's repairs, which reuse the names of
+            # the nets they split, so only a logic cell anchors the trace.
+            if master.startswith(PASSING):
+                parity ^= master.startswith(INVERTING)
+                net = self.layout.pins[instance].get("A")
+                continue
             if instance in self.synth.masters:
                 synthesized = self.synth.pins[instance].get(pin)
                 if synthesized is None:
