@@ -182,3 +182,20 @@ eco2-signoff: $(ECO2)/6_final.gds $(ECO2_DESIGNS) eco2-synth cases
 eco2-gate-tests: $(ECO2)/6_final.v eco2-synth
 	$(MAKE) --no-print-directory eco2-gate-test NETLIST=$(ECO2)/synth/$(TOP).v ECO2_GATE_OUT=$(ECO2)/test_synth
 	$(MAKE) --no-print-directory eco2-gate-test NETLIST=$(ECO2)/6_final.v ECO2_GATE_OUT=$(ECO2)/test_layout
+
+# =============================================================================
+# Synthesized netlist with the ECO's edits, and the GDS comparison
+# =============================================================================
+# The sign-off configurations read the edited netlist as their synthesized
+# netlist. The GDS comparison lists the layers that change against release
+# 2.1's GDS and fails on any other.
+ECO2_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+.PHONY: eco2-synth eco2-compare-gds
+
+eco2-synth: $(ECO2)/6_final.gds
+	$(MAKE) --no-print-directory eco-netlist ECO_DIR=$(ECO2)
+
+eco2-compare-gds: $(ECO2)/6_final.gds
+	$(MAKE) --no-print-directory compare-gds GDS_OLD=$(FINAL_GDS) GDS_NEW=$(ECO2)/6_final.gds \
+	  GDS_CHANGED="$(ECO2_CHANGED_LAYERS)" GDS_COMPARE_OUT=$(ECO2)/checks/compare_gds

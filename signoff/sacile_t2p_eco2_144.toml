@@ -40,7 +40,7 @@ plusargs = ["+test=registers +seed=1", "+test=single +seed=2", "+test=masks +see
 # =============================================================================
 # The synthesized netlist is release 2.1's with the ECO's edits.
 [files]
-synth = "$eco/synth/sacile_t2p.v"
+synth = "$eco/sacile_t2p_synth_edited.v"
 def   = "$eco/6_final.def"
 gds   = "$eco/6_final.gds"
 
