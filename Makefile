@@ -302,9 +302,10 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases unit-test entry-proof design-grades
+test: cases unit-test entry-proof design-grades eco2-test $(ECO2_DESIGNS)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(TOP)_144.toml --only lock,design,bench --out build/signoff_ci_144
+	signoff run signoff/$(TOP)_eco2_144.toml --only lock,design,bench --out build/signoff_ci_eco2_144
 
 # The design file of the 144 MHz grade differs from the 128 MHz one in the
 # core_clk period alone.

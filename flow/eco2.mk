@@ -146,12 +146,12 @@ eco2-report: $(ECO2_REPORTS)
 
 $(ECO2)/reports/eco2_%.log: scripts/eco2_report.tcl scripts/sta_setup.tcl $(ECO2)/6_final.odb
 	mkdir -p $(ECO2)/reports
-	$(MAKE) --no-print-directory $(ECO2)/6_final_$(word 2,$(subst _, ,$*)).spef FLOW=$(ECO2)
+	$(PYTHON) scripts/corner_spef.py $(ECO2)/6_final.spef $(word 2,$(subst _, ,$*)) $(ECO2)/6_final_$(word 2,$(subst _, ,$*)).spef
 	KIT_DIR=$(KIT) CORNER=$(word 2,$(subst _, ,$*)) LAYOUT=$(ECO2)/6_final.def SDC=$(SDC_FUNC) \
 	  PARASITICS=$(ECO2)/6_final_$(word 2,$(subst _, ,$*)).spef CORE_PERIOD=$(GRADE_PERIOD_$(word 1,$(subst _, ,$*))) \
 	  $(OPENROAD) -exit scripts/eco2_report.tcl > $@.full 2>&1 || { tail -20 $@.full; exit 1; }
 	sed -n '/^eco2 report:/,$$p' $@.full > $@
-	grep "^eco2 slew" $@ | awk '$$4 > 0.6 { bad = 1; print "eco2: slew over 0.6 ns on " $$3 } END { exit bad }'
+	grep "^eco2 slew " $@ | awk '$$4 > 0.6 { bad = 1; print "eco2: slew over 0.6 ns on " $$3 } END { exit bad }'
 
 # =============================================================================
 # Sign-off of the ECO
@@ -199,3 +199,17 @@ eco2-synth: $(ECO2)/6_final.gds
 eco2-compare-gds: $(ECO2)/6_final.gds
 	$(MAKE) --no-print-directory compare-gds GDS_OLD=$(FINAL_GDS) GDS_NEW=$(ECO2)/6_final.gds \
 	  GDS_CHANGED="$(ECO2_CHANGED_LAYERS)" GDS_COMPARE_OUT=$(ECO2)/checks/compare_gds
+
+# =============================================================================
+# Landing check of the ECO's route
+# =============================================================================
+# The flow's landing check on the ECO's routed database. The congestion
+# report is release 2.1's, since the ECO routes only the touched nets again
+# and writes none.
+.PHONY: eco2-check-flow
+
+eco2-check-flow: $(ECO2)/7_eco2.odb
+	mkdir -p $(ECO2)/reports
+	cp $(FLOW)/reports/congestion.rpt $(ECO2)/reports/congestion.rpt
+	$(MAKE) --no-print-directory check-flow FLOW=$(ECO2) FLOW_LAST=$(ECO2)/7_eco2 CHECKS_OUT=$(ECO2_CHECKS) \
+	  FLOW_DRC=$(ECO2)/reports/eco2_route_drc.rpt FLOW_SPEF='$(ECO2)/7_eco2_{corner}.spef'
