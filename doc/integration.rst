@@ -571,16 +571,18 @@ stage, so the views' bound of each reset, ``m_axi_aresetn`` included, is
 that of the paths that the func mode uses and holds no margin for a blocked
 end. The following table gives both at the slow corner and 128 MHz, measured
 by ``scripts/reset_bound.tcl`` in the static timer on the final netlist and
-slow parasitics of sign-off run s14 with the committed func SDC. Its bounds
-lie up to 0.030 ns below those of the table above, and up to 0.023 ns below
-those of sign-off run s14.
+the views' slow parasitics with the committed func SDC and propagated clocks
+(run c02). Its bounds equal those of the table above within 0.0005 ns. On
+sign-off's own slow extraction of the same layout the script reads 6.771,
+6.720 and 7.356 ns, the slacks of sign-off's func timing at 128 MHz on that
+layout.
 
 ==============  ==========  =================  ==============================================
 Reset           Bound       Through used ends  Nearest blocked end
 ==============  ==========  =================  ==============================================
-core_rst_n      6.752 ns    6.752 ns           7.188 ns, ``_5603_/A1``
-m_axi_aresetn   6.697 ns    6.697 ns           7.070 ns, ``u_axi_read._1553_/A1``
-presetn         7.346 ns    7.346 ns           7.599 ns, ``u_apb_regs.u_port._311_/A1``
+core_rst_n      6.779 ns    6.779 ns           7.188 ns, ``_5603_/A1``
+m_axi_aresetn   6.727 ns    6.727 ns           7.070 ns, ``u_axi_read._1553_/A1``
+presetn         7.354 ns    7.354 ns           7.599 ns, ``u_apb_regs.u_port._311_/A1``
 ==============  ==========  =================  ==============================================
 
 Release 1.2 differed. Its ``m_axi_aresetn`` pin reached the blocked bypass

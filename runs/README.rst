@@ -83,6 +83,7 @@ i21e   dae065b+   global route    -0.185     n/r         -0.106  530          n/
 i21f   dae065b+   final stage     +0.234     0           +0.097  402          0      n/r
 s13    5426f95    final stage     +0.184     0           +0.099  105          0      98,270
 s14    3c3e740    final stage     +0.184     0           +0.073  105          0      98,270
+c02    3c3e740    final stage     n/r        n/r         n/r     n/r          n/r    n/r
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
@@ -98,7 +99,10 @@ Run c01 times release 1.2's final layout at 6.944 ns with the final stage
 alone, after the flow took sign-off's cell library and an extraction that
 agrees with sign-off's; it is recorded in c01_library_correlation.rst. From
 c01 on, figures are at 144 MHz and the final stage reads its extraction at
-sign-off's scale for each corner. Runs f01 to f05 take the flow at 144 MHz
+sign-off's scale for each corner. Run c02 times release 2.1's final layout with
+``scripts/reset_bound.tcl`` before and after it propagates the clocks, beside
+the views' reset bounds, and reads no slack of the layout as a whole; it is
+recorded in c02_reset_bound_clocks.rst. Runs f01 to f05 take the flow at 144 MHz
 to global routing with the regions of the pclk half, the fetch unit and the
 merge grant, recorded in f01_f05_floorplan_144.rst; their WNS and hold are
 those of global routing on the nominal capacitance, f05's that of

@@ -36,6 +36,11 @@ foreach name [concat sg13g2_stdcell $shapes] {
 read_verilog $::env(NETLIST)
 link_design sacile_t2p
 read_spef $::env(SPEF)
+
+# The bound ignores clock latency, but the check at a synchronizer's first
+# stage still takes the clock slew at its pin. Clocks are propagated, as the
+# final layout has its tree, because ideal clocks read up to 0.030 ns less.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # =============================================================================
