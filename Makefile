@@ -50,6 +50,7 @@ include tools/equiv.mk
 include tools/gating.mk
 include tests/unit/unit.mk
 include tests/entry/entry.mk
+include tests/mutants/mutants.mk
 include scripts/views.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \

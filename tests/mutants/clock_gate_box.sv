@@ -1,0 +1,12 @@
+// -----------------------------------------------------------------------------
+// clock_gate_box.sv : clock gate cell as a box for the proofs
+// -----------------------------------------------------------------------------
+
+(* blackbox *)
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+endmodule
