@@ -633,10 +633,10 @@ proved equivalent and two set aside as changing only a memory's idle pins
 on three cores, 1,426 s). The same run read 98.9 % of lines and 98.0 % of
 branches. Its survivors are listed below with the reason that none of the
 bench runs can catch them, at the line numbers of that RTL. Each reason comes
-from reading the RTL, and none but that of row 109 is a proof. The sign-off
-command's own proof found none of them equivalent within its time. Rows 5
-and 103 of release 1.1 name code that is gone, and are kept at the end of
-the table.
+from reading the RTL, and only those of rows 107 and 109 are proofs. The
+sign-off command's own proof found none of them equivalent within its time.
+Rows 5 and 103 of release 1.1 name code that is gone, and are kept at the
+end of the table.
 
 On release 2.1's RTL (commit ca7816f, with the clock gates of section 14 of
 the specification) the same check caught 27 of 30 and 17 of 20, with one
@@ -647,14 +647,13 @@ mutants,rtl`` on seven cores, 695 s). Its survivors are mutants 6
 for ``layers_q``, row 28), 30 (``add_live_q`` never reset, row 30), 107
 (``pkt_begin`` inverted for ``thr_q``), 108 (``disp_grant``, row 108) and 109
 (``fail`` stuck at 1 in the load condition of ``limit_pos_q``, which the
-clock-gating change wrote out as its own signal). No input shows mutant 109
-at an output: a proof on the marker reader and its mutated copy shows every
-output equal in every cycle from reset (``make mutant-proofs``), so it needs
-no test. Mutant 107 is open. The same kind of proof on the header decoder
-found no difference within its time but ended undecided, and no test
-catches it. Rows 107 and 109 below give what was found. The sign-off
-command still counts both as survivors, because its own proofs of them
-ended without an answer. An earlier run on the same
+clock-gating change wrote out as its own signal). No input shows mutant 107
+or 109 at an output. For each, a proof on its unit and a mutated copy shows
+every output of the unit equal in every cycle from reset, for any inputs
+(``make mutant-proofs``), so neither needs a test, and rows 107 and 109
+below give the reasons. The
+sign-off command still counts both as survivors, because its own proofs of
+them ended without an answer. An earlier run on the same
 RTL before commit ca7816f caught only 25 of 30, because the RTL reader could
 not model the merge's chunk links as then written, so no survivor was proved
 or set aside (run s12).
@@ -709,10 +708,10 @@ or set aside (run s12).
        cycles later. Through the path the difference reaches only values
        that the decoder never reads: the lower bounds that a precinct start
        writes into tag tree nodes other than the first (overwritten when the
-       parent resolves) and ``lblk_q`` of a skipped code-block. An induction
-       on the decoder and its mutated copy holds every other register equal
-       and these by invariants. It ended undecided within its time, so the
-       mutant stays a survivor.
+       parent resolves) and ``lblk_q`` of a skipped code-block. Proved: an
+       induction on the decoder and its mutated copy, with every other
+       register equal and these held by invariants, shows every output
+       equal in every cycle from reset for any inputs (512 s).
    * - 108
      - t2p_header_decoder.sv:302, ``disp_grant`` inverted in
        ``disp_pending_d`` of decoder 1
@@ -732,7 +731,7 @@ or set aside (run s12).
        an induction on the marker reader and its mutated copy, with every
        register equal and invariants that hold the limit at the tile-part
        end plus one in both passes over the tile-part header, shows every
-       output equal in every cycle from reset for any inputs (74 s).
+       output equal in every cycle from reset for any inputs (14 s).
    * - 5 (release 1.1)
      - t2p_merge.sv:248, ``bp_rel != bp_wr`` stuck at 0 in ``first_avail``
      - Gone. The merge of release 2.0 takes its owner from the precinct

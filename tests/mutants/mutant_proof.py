@@ -91,6 +91,16 @@ def add_register_pairs(path, top, excluded):
                 mutant.append(copy)
     if not gold:
         raise SystemExit("mutant_proof: no register pairs found")
+
+    # The copy's logic reads the unit's register wherever the pair is equal,
+    # so that both copies share their logic and the induction step stays
+    # small. The copy's register still takes its own next value, which the
+    # pair assertion compares with the unit's.
+    shared = dict(zip(mutant, gold))
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                cell["connections"][pin] = [shared.get(bit, bit) for bit in bits]
     out = 1 + max(bit for bits in nets.values() for bit in bits if isinstance(bit, int))
     module["cells"]["$register_pairs"] = {
         "type": "$eq",

@@ -69,9 +69,6 @@ module t2p_threshold_invariants
                        (mutant_threshold == layer + 6'd1);
   assign error_held  = (phase != ERR) || error;
 
-  // the prepared path is read only for the first node in INCL
-  assign path_held = (phase != INCL) || started ||
-                     ((gold_path_n == mutant_path_n) && (gold_path_mask == mutant_path_mask));
 
   // A precinct start loads the lower bound of most nodes with whatever the
   // write port holds, which differs between the copies. A node is equal in
@@ -112,6 +109,11 @@ module t2p_threshold_invariants
 
   assign inclusion_level = inclusion_known[2] ? (inclusion_known[1] ? 2'd0 : 2'd1) : 2'd2;
   assign zero_level      = zero_known[2] ? (zero_known[1] ? 2'd0 : 2'd1) : 2'd2;
+
+  // the threshold's share of the inclusion path, at the level read
+  assign path_held = (phase != INCL) || started || !inclusion_ready ||
+                     ((gold_path_n[inclusion_level] == mutant_path_n[inclusion_level]) &&
+                      (gold_path_mask[inclusion_level] == mutant_path_mask[inclusion_level]));
   // A known leaf's bound field holds its Lblock, which a skipped
   // code-block also loads into lblk_q and leaves unused.
   assign bounds_held = ((phase != INCL) || started || !inclusion_ready ||
