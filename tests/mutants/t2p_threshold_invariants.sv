@@ -50,6 +50,7 @@ module t2p_threshold_invariants
   // encodings of the decoder's phase_t
   localparam logic [4:0] IDLE  = 5'd0;
   localparam logic [4:0] START = 5'd1;
+  localparam logic [4:0] BIT0  = 5'd4;
   localparam logic [4:0] INCL  = 5'd5;
   localparam logic [4:0] ZBP   = 5'd6;
   localparam logic [4:0] PASS  = 5'd7;
@@ -69,7 +70,6 @@ module t2p_threshold_invariants
                        (mutant_threshold == layer + 6'd1);
   assign error_held  = (phase != ERR) || error;
 
-
   // A precinct start loads the lower bound of most nodes with whatever the
   // write port holds, which differs between the copies. A node is equal in
   // both once it or its parent is known, and the first node of each level
@@ -87,7 +87,8 @@ module t2p_threshold_invariants
             (gold_inclusion_mid[b][m] != mutant_inclusion_mid[b][m])) begin
           nodes_held = 1'b0;
         end
-        if ((zero_root_known[b] || zero_mid_known[b][m]) && (gold_zero_mid[b][m] != mutant_zero_mid[b][m])) begin
+        if ((zero_root_known[b] || zero_mid_known[b][m]) &&
+            (gold_zero_mid[b][m] != mutant_zero_mid[b][m])) begin
           nodes_held = 1'b0;
         end
       end
@@ -114,6 +115,7 @@ module t2p_threshold_invariants
   assign path_held = (phase != INCL) || started || !inclusion_ready ||
                      ((gold_path_n[inclusion_level] == mutant_path_n[inclusion_level]) &&
                       (gold_path_mask[inclusion_level] == mutant_path_mask[inclusion_level]));
+
   // A known leaf's bound field holds its Lblock, which a skipped
   // code-block also loads into lblk_q and leaves unused.
   assign bounds_held = ((phase != INCL) || started || !inclusion_ready ||
@@ -121,7 +123,8 @@ module t2p_threshold_invariants
                          (!inclusion_known[0] || (gold_inclusion_low[0] == mutant_inclusion_low[0])))) &&
                        ((phase != ZBP) || started || !zero_ready ||
                         (gold_zero_low[zero_level] == mutant_zero_low[zero_level])) &&
-                       (((phase != ZBP) && (phase != PASS) && (phase != LBLK)) || (gold_lblock == mutant_lblock));
+                       (((phase != ZBP) && (phase != PASS) && (phase != LBLK)) ||
+                        (gold_lblock == mutant_lblock));
 
   // A band whose tree has fewer than three levels is read from its first
   // middle node or leaf, which needs the code-block inside the band.
@@ -145,7 +148,7 @@ module t2p_threshold_invariants
   end
 
   assign band         = code_block[5:4];
-  assign before_first = (phase >= START) && (phase <= 5'd4);
+  assign before_first = (phase >= START) && (phase <= BIT0);
   assign in_decode    = (phase >= INCL) && (phase <= LEN);
   assign blocks_held  = ((phase == IDLE) || (phase == ERR) || precinct_valid) &&
                         (!before_first || (code_block == first_block)) &&
@@ -154,7 +157,8 @@ module t2p_threshold_invariants
                                         ({1'b0, code_block[3:2]} < precinct.cbh[band])));
 
   (* keep *) logic held;
-  assign held = gold_held && mutant_held && error_held && path_held && nodes_held && bounds_held && blocks_held;
+  assign held = gold_held && mutant_held && error_held && path_held && nodes_held && bounds_held &&
+                blocks_held;
 
 endmodule
 
