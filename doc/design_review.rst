@@ -711,7 +711,7 @@ or set aside (run s12).
        parent resolves) and ``lblk_q`` of a skipped code-block. Proved: an
        induction on the decoder and its mutated copy, with every other
        register equal and these held by invariants, shows every output
-       equal in every cycle from reset for any inputs (512 s).
+       equal in every cycle from reset for any inputs (689 s on one core).
    * - 108
      - t2p_header_decoder.sv:302, ``disp_grant`` inverted in
        ``disp_pending_d`` of decoder 1
@@ -731,7 +731,7 @@ or set aside (run s12).
        an induction on the marker reader and its mutated copy, with every
        register equal and invariants that hold the limit at the tile-part
        end plus one in both passes over the tile-part header, shows every
-       output equal in every cycle from reset for any inputs (14 s).
+       output equal in every cycle from reset for any inputs (49 s on one core).
    * - 5 (release 1.1)
      - t2p_merge.sv:248, ``bp_rel != bp_wr`` stuck at 0 in ``first_avail``
      - Gone. The merge of release 2.0 takes its owner from the precinct
