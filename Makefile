@@ -50,6 +50,7 @@ include tools/equiv.mk
 include tools/gating.mk
 include tests/unit/unit.mk
 include tests/entry/entry.mk
+include tests/mutants/mutants.mk
 include scripts/views.mk
 include flow/eco2.mk
 include tests/eco/eco2_tests.mk
