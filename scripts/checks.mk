@@ -319,10 +319,13 @@ compare-gds-bad: $(KIT_STAMP)
 # =============================================================================
 # The ECO's edits, in layout net names, applied to the synthesized netlist
 # that the base layout came from, with the used spare cells added. The
-# equivalence of a metal-only ECO goes through this netlist.
+# equivalence of a metal-only ECO goes through this netlist. The used spare
+# flops take the names of the RTL register bits that they hold, since the
+# checker pairs registers by name.
 ECO_DIR         ?= build/eco2
 ECO_EDITS       ?= $(ECO_DIR)/eco2_edits.tsv
 ECO_CELLS       ?= $(ECO_DIR)/eco2_cells.tsv
+ECO_REGISTERS   ?= eco/eco2_registers.tsv
 ECO_BASE_LAYOUT ?= $(FLOW)/6_final.v
 ECO_BASE_SYNTH  ?= $(NETLIST)
 ECO_EDITED      ?= $(ECO_DIR)/$(TOP)_synth_edited.v
@@ -333,14 +336,16 @@ ECO_CASES       := tests/cases/eco
 
 eco-netlist: $(ECO_EDITED)
 
-$(ECO_EDITED): scripts/eco_netlist.py $(ECO_EDITS) $(ECO_CELLS) $(ECO_BASE_LAYOUT) $(ECO_BASE_SYNTH) $(KIT_STAMP)
+$(ECO_EDITED): scripts/eco_netlist.py $(ECO_EDITS) $(ECO_CELLS) $(ECO_REGISTERS) $(ECO_BASE_LAYOUT) $(ECO_BASE_SYNTH) \
+               $(KIT_STAMP)
 	$(ECO_NETLIST_RUN) --layout $(ECO_BASE_LAYOUT) --synthesized $(ECO_BASE_SYNTH) --edits $(ECO_EDITS) \
-	  --cells $(ECO_CELLS) --out $@ --map $(basename $@)_map.tsv
+	  --cells $(ECO_CELLS) --registers $(ECO_REGISTERS) --out $@ --map $(basename $@)_map.tsv
 
 # The small case buffers one net, inverts another and puts an inverter pair
 # on the reset: the edited netlist must follow each to its synthesized
-# source. An edit whose old net is wrong, and a new net driven by a spare
-# cell that the list leaves out, must be refused.
+# source, and the used flop takes its register's name. An edit whose old
+# net is wrong, a new net driven by a spare cell that the list leaves out,
+# and a register list that names no flop must be refused.
 eco-netlist-selftest:
 	mkdir -p $(CHECKS_OUT)/eco_netlist
 	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
@@ -364,4 +369,17 @@ eco-netlist-selftest:
 	  --out $(CHECKS_OUT)/eco_netlist/short.v > $(CHECKS_OUT)/eco_netlist/short.log
 	grep -q "FAIL: new net eco_cut is driven by spare_000_nand2_0, which the list of used cells leaves out" \
 	  $(CHECKS_OUT)/eco_netlist/short.log
-	@echo "eco-netlist-selftest: the edited netlist follows the small case, and both bad lists were refused"
+	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --registers $(ECO_CASES)/registers.tsv --out $(CHECKS_OUT)/eco_netlist/named.v
+	grep -q 'sg13g2_sdfrbpq_1 \\u_mask.mask\[0\]$$_DFF_PN0_ (.CLK(spare_000_gated_clock), .D(n1), .Q(\\u_mask.mask\[0\] ),' \
+	  $(CHECKS_OUT)/eco_netlist/named.v
+	grep -q 'sg13g2_nand2_1 spare_000_nand2_0(.A(eco_inv_0_net), .B(\\u_mask.mask\[0\] ), .Y(eco_cut));' \
+	  $(CHECKS_OUT)/eco_netlist/named.v
+	! $(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
+	  --synthesized $(ECO_CASES)/synthesized.v --edits $(ECO_CASES)/edits.tsv --cells $(ECO_CASES)/cells.tsv \
+	  --registers $(ECO_CASES)/registers_not_flop.tsv --out $(CHECKS_OUT)/eco_netlist/not_flop.v \
+	  > $(CHECKS_OUT)/eco_netlist/not_flop.log
+	grep -q "FAIL: .*registers_not_flop.tsv:2: spare_000_nand2_0 is no flop" $(CHECKS_OUT)/eco_netlist/not_flop.log
+	@echo "eco-netlist-selftest: the edited netlist follows the small case, names the flop after its register," \
+	  "and the three bad lists were refused"

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 # Run as: eco_netlist.py --layout LAYOUT.v --synthesized SYNTH.v --edits EDITS.tsv
 #         --cells CELLS.tsv --lef CELLS.lef [--lef ...] --out EDITED.v [--map MAP.tsv]
+#         [--registers REGISTERS.tsv]
 
 import argparse
 import re
@@ -16,6 +17,9 @@ TIES = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 INVERTER = ("sg13g2_inv_1", "A", "Y")
 NONE = ("", "-")
 SIMPLE = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+FLOP_OUTPUT = "Q"
+# named as synthesis names a flop with an asynchronous clear
+FLOP_SUFFIX = "$_DFF_PN0_"
 
 
 class EcoError(Exception):
@@ -160,6 +164,25 @@ class Eco:
                 raise EcoError(f"{args.cells}:{number}: {instance} is not a cell of {group}")
             self.used[instance] = master
 
+        # Used spare flops named after the RTL register bits that they hold,
+        # so that equivalence pairs them by name.
+        self.names = {}
+        self.renamed = {}
+        if args.registers:
+            for number, (instance, register) in read_table(args.registers, 2, "register"):
+                instance, register = plain(instance), plain(register)
+                if instance not in self.used:
+                    raise EcoError(f"{args.registers}:{number}: {instance} is not a used spare cell")
+                output = self.layout.pins[instance].get(FLOP_OUTPUT)
+                if FLOP_OUTPUT not in directions[self.used[instance]] or output is None:
+                    raise EcoError(f"{args.registers}:{number}: {instance} is no flop with its {FLOP_OUTPUT} in use")
+                if register in self.synth.nets or register + FLOP_SUFFIX in self.synth.masters:
+                    raise EcoError(f"{args.registers}:{number}: {register} is in the synthesized netlist already")
+                if instance in self.names or register in self.renamed.values():
+                    raise EcoError(f"{args.registers}:{number}: {instance} or {register} is named twice")
+                self.names[instance] = register + FLOP_SUFFIX
+                self.renamed[output] = register
+
         self.edits = {}
         for number, (instance, pin, old, new) in read_table(args.edits, 4, "edit"):
             instance, old, new = plain(instance), plain(old), plain(new)
@@ -258,6 +281,8 @@ class Eco:
         kind, name, parity = self.source(net)
         if kind == "constant":
             return f"1'b{name}"
+        if kind == "kept":
+            name = self.renamed.get(name, name)
         if not parity:
             return self.synth.token(name)
         if name not in self.inverters:
@@ -303,6 +328,7 @@ class Eco:
                 elif direction == "OUTPUT":
                     if self.source(net)[:2] != ("kept", net):
                         raise EcoError(f"{instance}/{pin} drives {net}, which another cell drives")
+                    net = self.renamed.get(net, net)
                     kept.add(net)
                     connections.append(f".{pin}({self.synth.token(net)})")
                 elif pin == "SCD":
@@ -310,7 +336,8 @@ class Eco:
                     connections.append(f".{pin}(1'b0)")
                 else:
                     connections.append(f".{pin}({self.expression(net)})")
-            added.append(f"  {master} {self.synth.token(instance)}({', '.join(connections)});")
+            name = self.names.get(instance, instance)
+            added.append(f"  {master} {self.synth.token(name)}({', '.join(connections)});")
         for name, inverter in sorted(self.inverters.items(), key=lambda item: item[1]):
             master, input_pin, output_pin = INVERTER
             added.append(f"  {master} {inverter}(.{input_pin}({self.synth.token(name)}), "
@@ -344,9 +371,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files, for pin directions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--map", help="a table of each layout net that the edits name and its synthesized source")
+    parser.add_argument("--registers", help="used spare flops and the RTL register bits that they hold")
     args = parser.parse_args()
 
-    for path in [args.layout, args.synthesized, args.edits, args.cells] + args.lef:
+    inputs = [args.layout, args.synthesized, args.edits, args.cells] + args.lef
+    for path in inputs + ([args.registers] if args.registers else []):
         if not Path(path).is_file():
             print(f"eco_netlist: FAIL: {path} is missing")
             return 1
@@ -361,7 +390,7 @@ def main():
         rows = [f"{net}\t{kind}\t{name}\t{parity}" for net, (kind, name, parity) in sorted(eco.mapped.items())]
         Path(args.map).write_text("\n".join(["# layout net\tkind\tsynthesized source\tinverted"] + rows) + "\n")
     print(f"eco_netlist: wrote {args.out}: {len(eco.edits)} edits, {moved} logic pins moved, "
-          f"{cells} spare cells and {inverters} inverters added")
+          f"{cells} spare cells and {inverters} inverters added, {len(eco.names)} flops named after their registers")
     return 0
 
 
