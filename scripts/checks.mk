@@ -343,9 +343,11 @@ $(ECO_EDITED): scripts/eco_netlist.py $(ECO_EDITS) $(ECO_CELLS) $(ECO_REGISTERS)
 
 # The small case buffers one net, inverts another and puts an inverter pair
 # on the reset: the edited netlist must follow each to its synthesized
-# source, and the used flop takes its register's name. An edit whose old
-# net is wrong, a new net driven by a spare cell that the list leaves out,
-# and a register list that names no flop must be refused.
+# source, and the used flop takes its register's name. In the repair case a
+# pin that the layout feeds through an inverter on an edited inverter's
+# output must follow that source. An edit whose old net is wrong, a new net
+# driven by a spare cell that the list leaves out, and a register list that
+# names no flop must be refused.
 eco-netlist-selftest:
 	mkdir -p $(CHECKS_OUT)/eco_netlist
 	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/layout.v \
@@ -381,5 +383,10 @@ eco-netlist-selftest:
 	  --registers $(ECO_CASES)/registers_not_flop.tsv --out $(CHECKS_OUT)/eco_netlist/not_flop.v \
 	  > $(CHECKS_OUT)/eco_netlist/not_flop.log
 	grep -q "FAIL: .*registers_not_flop.tsv:2: spare_000_nand2_0 is no flop" $(CHECKS_OUT)/eco_netlist/not_flop.log
-	@echo "eco-netlist-selftest: the edited netlist follows the small case, names the flop after its register," \
+	$(PYTHON) scripts/eco_netlist.py --lef $(ECO_CASES)/cells.lef --layout $(ECO_CASES)/repair_layout.v \
+	  --synthesized $(ECO_CASES)/repair_synthesized.v --edits $(ECO_CASES)/repair_edits.tsv \
+	  --cells $(ECO_CASES)/repair_cells.tsv --out $(CHECKS_OUT)/eco_netlist/repair.v
+	grep -q "sg13g2_nand2_1 u_far (.A(eco_inv_0_net), .B(b), .Y(z));" $(CHECKS_OUT)/eco_netlist/repair.v
+	grep -q "sg13g2_inv_1 eco_inv_0(.A(n2), .Y(eco_inv_0_net));" $(CHECKS_OUT)/eco_netlist/repair.v
+	@echo "eco-netlist-selftest: the edited netlist follows both small cases, names the flop after its register," \
 	  "and the three bad lists were refused"

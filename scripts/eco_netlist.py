@@ -277,6 +277,66 @@ class Eco:
             net = self.synth.pins[instance]["A"]
         return net, parity
 
+    def repaired_source(self, net):
+        """A layout net traced through the buffers and inverters that the layout added: (net, parity)."""
+        parity = 0
+        for _ in range(256):
+            driver = self.layout.driver.get(net)
+            if driver is None or driver[0] in self.synth.masters or driver[0] in self.used:
+                return net, parity
+            master = self.layout.masters[driver[0]]
+            if not master.startswith(PASSING) or self.layout.pins[driver[0]].get("A") is None:
+                return net, parity
+            parity ^= master.startswith(INVERTING)
+            net = self.layout.pins[driver[0]]["A"]
+        raise EcoError(f"layout net {net} runs through over 256 buffers")
+
+    def edited_cone(self, net):
+        """Whether an edit reaches the net through the synthesized buffers and inverters and one logic cell."""
+        for _ in range(256):
+            driver = self.layout.driver.get(net)
+            if driver is None:
+                return False
+            instance = driver[0]
+            pins = [pin for pin, direction in self.directions[self.layout.masters[instance]].items()
+                    if direction == "INPUT"]
+            if any((instance, pin) in self.edits for pin in pins):
+                return True
+            if not self.layout.masters[instance].startswith(PASSING) or instance not in self.synth.masters:
+                return False
+            net = self.layout.pins[instance].get("A")
+        return False
+
+    def follow_repairs(self, changes):
+        """Pins whose layout net reaches an edited cone through the layout's own repairs."""
+        # A repair may feed a pin from an equal net, such as the inverse of
+        # an inverter's output, which an edit then changes: the edited
+        # netlist takes the layout's source for such a pin.
+        moved = 0
+        for instance, pins in self.layout.pins.items():
+            if instance not in self.synth.masters or instance in self.used:
+                continue
+            for pin, net in pins.items():
+                if net is None or (instance, pin) in self.edits or \
+                        self.directions[self.layout.masters[instance]].get(pin) != "INPUT":
+                    continue
+                # scan pins that the layout added have no place here
+                current = self.synth.pins[instance].get(pin)
+                if current is None:
+                    continue
+                source, parity = self.repaired_source(net)
+                if (source, parity) == (current, 0) or not self.edited_cone(source):
+                    continue
+                if parity:
+                    if source not in self.inverters:
+                        self.inverters[source] = f"eco_inv_{len(self.inverters)}"
+                    expression = self.synth.token(f"{self.inverters[source]}_net")
+                else:
+                    expression = self.synth.token(source)
+                changes.setdefault(instance, {})[pin] = expression
+                moved += 1
+        return moved
+
     def expression(self, net):
         kind, name, parity = self.source(net)
         if kind == "constant":
@@ -338,6 +398,7 @@ class Eco:
                     connections.append(f".{pin}({self.expression(net)})")
             name = self.names.get(instance, instance)
             added.append(f"  {master} {self.synth.token(name)}({', '.join(connections)});")
+        self.followed = self.follow_repairs(changes)
         for name, inverter in sorted(self.inverters.items(), key=lambda item: item[1]):
             master, input_pin, output_pin = INVERTER
             added.append(f"  {master} {inverter}(.{input_pin}({self.synth.token(name)}), "
@@ -389,7 +450,8 @@ def main():
     if args.map:
         rows = [f"{net}\t{kind}\t{name}\t{parity}" for net, (kind, name, parity) in sorted(eco.mapped.items())]
         Path(args.map).write_text("\n".join(["# layout net\tkind\tsynthesized source\tinverted"] + rows) + "\n")
-    print(f"eco_netlist: wrote {args.out}: {len(eco.edits)} edits, {moved} logic pins moved, "
+    print(f"eco_netlist: wrote {args.out}: {len(eco.edits)} edits, {moved} logic pins moved "
+          f"({eco.followed} of them after the layout's repairs), "
           f"{cells} spare cells and {inverters} inverters added, {len(eco.names)} flops named after their registers")
     return 0
 
