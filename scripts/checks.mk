@@ -326,6 +326,8 @@ ECO_DIR         ?= build/eco2
 ECO_EDITS       ?= $(ECO_DIR)/eco2_edits.tsv
 ECO_CELLS       ?= $(ECO_DIR)/eco2_cells.tsv
 ECO_REGISTERS   ?= eco/eco2_registers.tsv
+# equivalence's bad case: decoder 2's request cut by decoder 1's mask bit
+ECO_BAD_PIN     ?= --instance spare_026_mux2 --pin S --net eco2_mask_1_c
 ECO_BASE_LAYOUT ?= $(FLOW)/6_final.v
 ECO_BASE_SYNTH  ?= $(NETLIST)
 ECO_EDITED      ?= $(ECO_DIR)/$(TOP)_synth_edited.v
