@@ -18,20 +18,26 @@ EQUIV_VERILOG     = $(if $(filter %.def,$(EQUIV_NETLIST)),$(EQUIV_OUT)/layout/$(
 # a layout netlist goes through the synthesized one that it came from
 EQUIV_THROUGH     = $(if $(filter-out $(EQUIV_SYNTH),$(EQUIV_VERILOG)),$(EQUIV_SYNTH))
 
-# spare cells that a metal-only ECO uses, kept in the layout netlist
+# spare cells that a metal-only ECO uses, kept in the layout netlist, and
+# its flops named after their register bits
 EQUIV_USED       ?=
+EQUIV_REGISTERS  ?=
+EQUIV_BAD_PIN    ?=
+# a fresh synthesis of the RTL, with EQUIV_HINTS its hints, to go through
+EQUIV_FRESH      ?=
 
 EQUIV_RUN = $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --kit $(KIT) --hints $(EQUIV_HINTS) \
             $(addprefix --constant ,$(EQUIV_CONSTANTS)) $(addprefix --scan-port ,$(EQUIV_SCAN_PORTS)) \
             --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synthesis $(SYNTH) --checker $(EQUIV) \
-            $(addprefix --used-cells ,$(EQUIV_USED))
+            $(addprefix --used-cells ,$(EQUIV_USED)) $(addprefix --registers ,$(EQUIV_REGISTERS)) \
+            $(addprefix --through ,$(EQUIV_FRESH))
 
-.PHONY: equiv equiv-bad equiv-bad-layout equiv-eco
+.PHONY: equiv equiv-bad equiv-bad-layout equiv-bad-pin equiv-eco equiv-eco-bad
 
 # =============================================================================
 # Netlist against the RTL
 # =============================================================================
-equiv: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
+equiv: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(EQUIV_FRESH) $(KIT_STAMP)
 	$(EQUIV_RUN) --netlist $(EQUIV_VERILOG) $(addprefix --synthesized ,$(EQUIV_THROUGH)) --out $(EQUIV_OUT)/run
 
 ifneq ($(filter %.def,$(EQUIV_NETLIST)),)
@@ -60,6 +66,15 @@ equiv-bad-layout: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
 	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/bad/$(TOP)_layout_changed.v --synthesized $(EQUIV_THROUGH) \
 	  --out $(EQUIV_OUT)/bad_layout_run --expect different
 
+# One pin of the layout netlist moved to another net; the second job alone.
+equiv-bad-pin: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
+	@test -n "$(EQUIV_THROUGH)" || { echo "equiv-bad-pin: EQUIV_NETLIST names no layout"; exit 1; }
+	@test -n "$(EQUIV_BAD_PIN)" || { echo "equiv-bad-pin: EQUIV_BAD_PIN names no pin"; exit 1; }
+	mkdir -p $(EQUIV_OUT)/bad
+	$(PYTHON) tests/cases/equiv/move_pin.py $(EQUIV_BAD_PIN) $(EQUIV_VERILOG) $(EQUIV_OUT)/bad/$(TOP)_layout_moved.v
+	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/bad/$(TOP)_layout_moved.v --synthesized $(EQUIV_THROUGH) --layout-only \
+	  --out $(EQUIV_OUT)/bad_pin_run --expect different
+
 # =============================================================================
 # Metal-only ECO
 # =============================================================================
@@ -67,10 +82,32 @@ equiv-bad-layout: $(EQUIV_VERILOG) $(EQUIV_THROUGH) $(KIT_STAMP)
 # edits (scripts/checks.mk, eco-netlist), then that netlist against the ECO's
 # layout, from which only the spare cells still as in release 2.1 are taken
 # off. ECO_DESIGN is the design file of the patched RTL, ECO_LAYOUT the ECO's
-# final DEF or netlist. The hints are those of release 2.1's synthesis.
+# final DEF or netlist. The first step goes through a fresh synthesis of the
+# patched RTL with its own hints: the patched RTL against that netlist, then
+# that netlist against the edited one register by register. The used spare
+# flops carry their register names into every job. The bad case moves the
+# pin that ECO_BAD_PIN names, and must fail the layout's job.
 ECO_DESIGN      ?= $(ECO_DIR)/design.json
 ECO_LAYOUT      ?= $(ECO_DIR)/6_final.def
+ECO_SYNTH_DIR   ?= $(ECO_DIR)/synth
+ECO_FRESH       ?= $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+# The release's RTL files go down too: with the patched ones the release's
+# synthesized netlist, which the edited netlist starts from, would be made
+# anew from the patched RTL.
+ECO_EQUIV        = DESIGN_JSON=$(ECO_DESIGN) RTL_FILES="$(RTL_FILES)" EQUIV_NETLIST=$(ECO_LAYOUT) \
+                   EQUIV_SYNTH=$(ECO_EDITED) EQUIV_USED=$(ECO_CELLS) EQUIV_REGISTERS=$(ECO_REGISTERS) \
+                   EQUIV_OUT=$(EQUIV_OUT)/eco
 
-equiv-eco: $(ECO_EDITED)
-	$(MAKE) equiv DESIGN_JSON=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_LAYOUT) EQUIV_SYNTH=$(ECO_EDITED) \
-	  EQUIV_USED=$(ECO_CELLS) EQUIV_OUT=$(EQUIV_OUT)/eco
+$(ECO_FRESH): $(ECO_DESIGN) $(SDC_ALL) tools/synth.tcl $(KIT_STAMP)
+	@test -n "$(ECO_RTL_FILES)" || { echo "no RTL files: $(ECO_DESIGN) is missing or lists none"; exit 1; }
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH_RUN) $(@D) $(KIT) $(SDC_FUNC) $(EQUIV_THREADS) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+equiv-eco: $(ECO_EDITED) $(ECO_FRESH)
+	$(MAKE) equiv $(ECO_EQUIV) EQUIV_FRESH=$(ECO_FRESH) EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints
+
+equiv-eco-bad: $(ECO_EDITED)
+	$(MAKE) equiv-bad-pin $(ECO_EQUIV) EQUIV_BAD_PIN="$(ECO_BAD_PIN)"

@@ -17,6 +17,7 @@ from pathlib import Path
 LIBRARY_CORNER = "slow_1p08V_125C"
 STDCELL_LIBRARY = f"sg13g2_stdcell_{LIBRARY_CORNER}.lib"
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdf\w*)\s+\S+\s*\(", re.MULTILINE)
+FLOP_SUFFIX = "$_DFF_PN0_"
 X_KINDS = ("x", "undriven", "full_case", "parallel_case")
 OUTPUTS = ("job.yaml", "report.json", "eqcheck.log", "eqcheck.out", "ref.log", "summary.txt")
 EXITS = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "candidate refused",
@@ -130,6 +131,42 @@ def remove_spares(text, used=None):
     return text, count - len(kept)
 
 
+def read_registers(path, used):
+    """Used spare flops and the RTL register bits that the ECO netlist names them after."""
+    names = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 2 or fields[0] not in used:
+            fail(f"{path}:{number}: not '<used spare flop>\\t<register bit>': {line.strip()[:80]}")
+        names[fields[0]] = fields[1]
+    return names
+
+
+def name_registers(text, names):
+    # Each flop and its output net take the names that the synthesized
+    # netlist with the ECO's edits gives them, so that the job pairs them.
+    for instance, register in sorted(names.items()):
+        cell = re.compile(r"^([ \t]*sg13g2_\w+\s+)\\?" + re.escape(instance) + r"(\s*\((.*?)\);)",
+                          re.MULTILINE | re.DOTALL)
+        found = list(cell.finditer(text))
+        if len(found) != 1:
+            fail(f"the netlist holds {len(found)} cells {instance}, not one")
+        output = re.search(r"\.Q\(\s*(\\\S+|[^()\s]+)\s*\)", found[0].group(3))
+        if not output:
+            fail(f"{instance} has no output Q in the netlist")
+        text = text[:found[0].start()] + found[0].group(1) + f"\\{register}{FLOP_SUFFIX} " + found[0].group(2) + \
+            text[found[0].end():]
+        net = output.group(1)
+        if net.startswith("\\"):
+            pattern = re.escape(net) + r"(?=\s)"
+        else:
+            pattern = r"(?<![\w$\\.])" + re.escape(net) + r"(?![\w$])"
+        text = re.sub(pattern, lambda match: f"\\{register} ", text)
+    return text
+
+
 def scan_flops(netlist):
     return len(SCAN_CELL.findall(Path(netlist).read_text()))
 
@@ -233,22 +270,33 @@ def rtl_job(args, netlist, folder):
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
-def gates_job(args, golden, netlist, folder):
+def gates_job(args, golden, netlist, folder, layout=True):
     ports = args.scan_ports if scan_flops(netlist) else []
     copy_netlist(golden, folder / "in" / "golden.v", args.top, ports)
     copy_netlist(netlist, folder / "in" / "net.v", args.top, ports)
     if ports:
         print(f"equiv: scan flops in {netlist}: outputs taken off both netlists: {' '.join(ports)}")
+    if not layout:
+        write_gates_job(args, folder, ["clock_gates: as_enables"])
+        return
     text, spares = remove_spares((folder / "in" / "net.v").read_text(), args.used_cells)
     if spares:
         (folder / "in" / "net.v").write_text(text)
         print(f"equiv: {spares} spare cells taken off {netlist}, {len(args.used_cells)} used ones kept")
+    if args.registers:
+        text = name_registers((folder / "in" / "net.v").read_text(), args.registers)
+        (folder / "in" / "net.v").write_text(text)
+        print(f"equiv: {len(args.registers)} used spare flops of {netlist} named after their registers")
+    write_gates_job(args, folder, [])
 
+
+def write_gates_job(args, folder, extra):
     lines = [
         "input_paths: ['in/golden.v', 'in/net.v']",
         *common_keys(args),
         "registers: paired",
         "mode: strict",
+        *extra,
         *budget_keys(args),
     ]
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
@@ -309,6 +357,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--synthesized", help="the synthesized netlist that a layout netlist came from")
     parser.add_argument("--hints", required=True, help="the hints folder of the synthesis run")
+    parser.add_argument("--through", help="a netlist that synthesis made from the same RTL, with the hints given; "
+                                          "the RTL is proved against it, then it against --synthesized")
     parser.add_argument("--out", required=True, help="run folder; its real path is used")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held in both designs")
     parser.add_argument("--scan-port", dest="scan_ports", action="append", default=[],
@@ -318,6 +368,10 @@ def main():
     parser.add_argument("--grace", type=int, default=300, help="seconds past the budget before a job is killed")
     parser.add_argument("--used-cells", dest="used_cells_path",
                         help="spare cells that a metal-only ECO uses, kept in the layout netlist")
+    parser.add_argument("--registers", dest="registers_path",
+                        help="used spare flops and the register bits that the synthesized netlist names them after")
+    parser.add_argument("--layout-only", action="store_true",
+                        help="only the second job, the synthesized netlist against the layout's")
     parser.add_argument("--expect", choices=("equivalent", "different"), default="equivalent")
     parser.add_argument("--synthesis", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
@@ -336,6 +390,12 @@ def main():
             fail(f"{args.used_cells_path} is missing")
         args.used_cells = read_used_cells(args.used_cells_path)
 
+    args.registers = {}
+    if args.registers_path:
+        if not Path(args.registers_path).is_file():
+            fail(f"{args.registers_path} is missing")
+        args.registers = read_registers(args.registers_path, args.used_cells)
+
     design = json.loads(Path(args.design).read_text())
     args.top = design["top"]
     args.files = design["files"]
@@ -345,7 +405,7 @@ def main():
     args.libraries = [str(library_dir / STDCELL_LIBRARY)]
     args.libraries += [str(library_dir / f"{macro}_{LIBRARY_CORNER}.lib") for macro in design.get("macros", [])]
 
-    for path in args.libraries + [args.netlist] + ([args.synthesized] if args.synthesized else []):
+    for path in args.libraries + [args.netlist] + [path for path in (args.synthesized, args.through) if path]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path} is missing or empty")
     if not args.hints.is_dir():
@@ -355,10 +415,27 @@ def main():
     # netlist, then that netlist against the layout's register by register.
     # A single job from the RTL to a scan-stitched layout gave no answer.
     out = Path(args.out)
-    if args.synthesized and os.path.realpath(args.synthesized) != os.path.realpath(args.netlist):
-        first = fresh_folder(out / "rtl")
-        rtl_job(args, args.synthesized, first)
-        seconds = run_job(args, first, args.synthesized, "equivalent")
+    layout = args.synthesized and os.path.realpath(args.synthesized) != os.path.realpath(args.netlist)
+    if args.layout_only and not layout:
+        fail("--layout-only needs --synthesized, another netlist than --netlist")
+    if args.through and not (layout and not args.layout_only):
+        fail("--through needs --synthesized, another netlist than --netlist, and both jobs")
+    if layout:
+        seconds = 0
+        if args.through:
+            # An ECO's edited netlist matches no synthesis hints, and the
+            # job from the RTL to it gave no answer; a fresh synthesis of
+            # the same RTL, proved with its own hints, stands between.
+            first = fresh_folder(out / "rtl")
+            rtl_job(args, args.through, first)
+            seconds += run_job(args, first, args.through, "equivalent")
+            middle = fresh_folder(out / "netlists")
+            gates_job(args, args.through, args.synthesized, middle, layout=False)
+            seconds += run_job(args, middle, args.synthesized, "equivalent")
+        elif not args.layout_only:
+            first = fresh_folder(out / "rtl")
+            rtl_job(args, args.synthesized, first)
+            seconds += run_job(args, first, args.synthesized, "equivalent")
         second = fresh_folder(out / "gates")
         gates_job(args, args.synthesized, args.netlist, second)
         seconds += run_job(args, second, args.netlist, args.expect)
@@ -367,7 +444,9 @@ def main():
         rtl_job(args, args.netlist, folder)
         seconds = run_job(args, folder, args.netlist, args.expect)
 
-    outcome = "is equivalent to the RTL" if args.expect == "equivalent" else "differs from the RTL, as expected"
+    reference = f"the synthesized netlist {args.synthesized}" if args.layout_only else "the RTL"
+    outcome = f"is equivalent to {reference}" if args.expect == "equivalent" else \
+        f"differs from {reference}, as expected"
     print(f"equiv: PASS: {args.netlist} {outcome} ({seconds:.0f} s)")
     return 0
 
