@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 # Run as: eco_netlist.py --layout LAYOUT.v --synthesized SYNTH.v --edits EDITS.tsv
 #         --cells CELLS.tsv --lef CELLS.lef [--lef ...] --out EDITED.v [--map MAP.tsv]
+#         [--registers REGISTERS.tsv]
 
 import argparse
 import re
@@ -16,6 +17,9 @@ TIES = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 INVERTER = ("sg13g2_inv_1", "A", "Y")
 NONE = ("", "-")
 SIMPLE = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+FLOP_OUTPUT = "Q"
+# named as synthesis names a flop with an asynchronous clear
+FLOP_SUFFIX = "$_DFF_PN0_"
 
 
 class EcoError(Exception):
@@ -160,6 +164,25 @@ class Eco:
                 raise EcoError(f"{args.cells}:{number}: {instance} is not a cell of {group}")
             self.used[instance] = master
 
+        # Used spare flops named after the RTL register bits that they hold,
+        # so that equivalence pairs them by name.
+        self.names = {}
+        self.renamed = {}
+        if args.registers:
+            for number, (instance, register) in read_table(args.registers, 2, "register"):
+                instance, register = plain(instance), plain(register)
+                if instance not in self.used:
+                    raise EcoError(f"{args.registers}:{number}: {instance} is not a used spare cell")
+                output = self.layout.pins[instance].get(FLOP_OUTPUT)
+                if FLOP_OUTPUT not in directions[self.used[instance]] or output is None:
+                    raise EcoError(f"{args.registers}:{number}: {instance} is no flop with its {FLOP_OUTPUT} in use")
+                if register in self.synth.nets or register + FLOP_SUFFIX in self.synth.masters:
+                    raise EcoError(f"{args.registers}:{number}: {register} is in the synthesized netlist already")
+                if instance in self.names or register in self.renamed.values():
+                    raise EcoError(f"{args.registers}:{number}: {instance} or {register} is named twice")
+                self.names[instance] = register + FLOP_SUFFIX
+                self.renamed[output] = register
+
         self.edits = {}
         for number, (instance, pin, old, new) in read_table(args.edits, 4, "edit"):
             instance, old, new = plain(instance), plain(old), plain(new)
@@ -254,10 +277,72 @@ class Eco:
             net = self.synth.pins[instance]["A"]
         return net, parity
 
+    def repaired_source(self, net):
+        """A layout net traced through the buffers and inverters that the layout added: (net, parity)."""
+        parity = 0
+        for _ in range(256):
+            driver = self.layout.driver.get(net)
+            if driver is None or driver[0] in self.synth.masters or driver[0] in self.used:
+                return net, parity
+            master = self.layout.masters[driver[0]]
+            if not master.startswith(PASSING) or self.layout.pins[driver[0]].get("A") is None:
+                return net, parity
+            parity ^= master.startswith(INVERTING)
+            net = self.layout.pins[driver[0]]["A"]
+        raise EcoError(f"layout net {net} runs through over 256 buffers")
+
+    def edited_cone(self, net):
+        """Whether an edit reaches the net through the synthesized buffers and inverters and one logic cell."""
+        for _ in range(256):
+            driver = self.layout.driver.get(net)
+            if driver is None:
+                return False
+            instance = driver[0]
+            pins = [pin for pin, direction in self.directions[self.layout.masters[instance]].items()
+                    if direction == "INPUT"]
+            if any((instance, pin) in self.edits for pin in pins):
+                return True
+            if not self.layout.masters[instance].startswith(PASSING) or instance not in self.synth.masters:
+                return False
+            net = self.layout.pins[instance].get("A")
+        return False
+
+    def follow_repairs(self, changes):
+        """Pins whose layout net reaches an edited cone through the layout's own repairs."""
+        # A repair may feed a pin from an equal net, such as the inverse of
+        # an inverter's output, which an edit then changes: the edited
+        # netlist takes the layout's source for such a pin.
+        moved = 0
+        for instance, pins in self.layout.pins.items():
+            if instance not in self.synth.masters or instance in self.used:
+                continue
+            for pin, net in pins.items():
+                if net is None or (instance, pin) in self.edits or \
+                        self.directions[self.layout.masters[instance]].get(pin) != "INPUT":
+                    continue
+                # scan pins that the layout added have no place here
+                current = self.synth.pins[instance].get(pin)
+                if current is None:
+                    continue
+                source, parity = self.repaired_source(net)
+                if (source, parity) == (current, 0) or not self.edited_cone(source):
+                    continue
+                if parity:
+                    if source not in self.inverters:
+                        self.inverters[source] = f"eco_inv_{len(self.inverters)}"
+                    expression = self.synth.token(f"{self.inverters[source]}_net")
+                else:
+                    expression = self.synth.token(source)
+                changes.setdefault(instance, {})[pin] = expression
+                moved += 1
+        return moved
+
     def expression(self, net):
         kind, name, parity = self.source(net)
         if kind == "constant":
             return f"1'b{name}"
+        if kind == "kept":
+            name = self.renamed.get(name, name)
         if not parity:
             return self.synth.token(name)
         if name not in self.inverters:
@@ -303,6 +388,7 @@ class Eco:
                 elif direction == "OUTPUT":
                     if self.source(net)[:2] != ("kept", net):
                         raise EcoError(f"{instance}/{pin} drives {net}, which another cell drives")
+                    net = self.renamed.get(net, net)
                     kept.add(net)
                     connections.append(f".{pin}({self.synth.token(net)})")
                 elif pin == "SCD":
@@ -310,7 +396,9 @@ class Eco:
                     connections.append(f".{pin}(1'b0)")
                 else:
                     connections.append(f".{pin}({self.expression(net)})")
-            added.append(f"  {master} {self.synth.token(instance)}({', '.join(connections)});")
+            name = self.names.get(instance, instance)
+            added.append(f"  {master} {self.synth.token(name)}({', '.join(connections)});")
+        self.followed = self.follow_repairs(changes)
         for name, inverter in sorted(self.inverters.items(), key=lambda item: item[1]):
             master, input_pin, output_pin = INVERTER
             added.append(f"  {master} {inverter}(.{input_pin}({self.synth.token(name)}), "
@@ -344,9 +432,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files, for pin directions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--map", help="a table of each layout net that the edits name and its synthesized source")
+    parser.add_argument("--registers", help="used spare flops and the RTL register bits that they hold")
     args = parser.parse_args()
 
-    for path in [args.layout, args.synthesized, args.edits, args.cells] + args.lef:
+    inputs = [args.layout, args.synthesized, args.edits, args.cells] + args.lef
+    for path in inputs + ([args.registers] if args.registers else []):
         if not Path(path).is_file():
             print(f"eco_netlist: FAIL: {path} is missing")
             return 1
@@ -360,8 +450,9 @@ def main():
     if args.map:
         rows = [f"{net}\t{kind}\t{name}\t{parity}" for net, (kind, name, parity) in sorted(eco.mapped.items())]
         Path(args.map).write_text("\n".join(["# layout net\tkind\tsynthesized source\tinverted"] + rows) + "\n")
-    print(f"eco_netlist: wrote {args.out}: {len(eco.edits)} edits, {moved} logic pins moved, "
-          f"{cells} spare cells and {inverters} inverters added")
+    print(f"eco_netlist: wrote {args.out}: {len(eco.edits)} edits, {moved} logic pins moved "
+          f"({eco.followed} of them after the layout's repairs), "
+          f"{cells} spare cells and {inverters} inverters added, {len(eco.names)} flops named after their registers")
     return 0
 
 
