@@ -919,10 +919,18 @@ findings. Neither review ran equivalence, the testbench or sign-off.
        pairs the layout with release 2.1's synthesized netlist, which has no
        mask.
      - major
-     - Only groups still in their release 2.1 state are taken off. The
-       patched RTL is proved against release 2.1's synthesized netlist with
-       the ECO's edits, and that netlist against the layout.
-     - Equivalence of the ECO's netlist, and its bad case seen failing.
+     - Only groups still in their release 2.1 state are taken off, and the
+       used spare flops carry the names of DEC_MASK's bits. The patched RTL
+       is proved against a fresh synthesis of itself with its own hints,
+       that netlist against release 2.1's synthesized netlist with the ECO's
+       edits, and that netlist against the layout (``make equiv-eco``). The
+       direct proof of the patched RTL on release 2.1's hints gave no answer
+       after 474 s. The edited netlist follows a pin that the layout's
+       repairs feed through an inverter of an edited net; without that, the
+       last job found ``offer_q[3]`` different, as sign-off's own
+       equivalence did.
+     - ``make equiv-eco``, all three jobs exit 0; ``make equiv-eco-bad``
+       moves one used spare cell's pin and ends on a reported difference.
    * - ER-03
      - A drive-1 spare output passes the 0.6 ns slew limit at about 500 um,
        and a group holds one buf_4, so 25 to 40 cells from ten groups leave
