@@ -213,3 +213,23 @@ eco2-check-flow: $(ECO2)/7_eco2.odb
 	cp $(FLOW)/reports/congestion.rpt $(ECO2)/reports/congestion.rpt
 	$(MAKE) --no-print-directory check-flow FLOW=$(ECO2) FLOW_LAST=$(ECO2)/7_eco2 CHECKS_OUT=$(ECO2_CHECKS) \
 	  FLOW_DRC=$(ECO2)/reports/eco2_route_drc.rpt FLOW_SPEF='$(ECO2)/7_eco2_{corner}.spef'
+
+# =============================================================================
+# Pictures
+# =============================================================================
+# The ECO's nets and used groups on the whole die, and a close view of the
+# groups at the register file.
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2)/pictures/eco2_die.png $(ECO2)/pictures/eco2_register_file.png
+
+$(ECO2)/pictures/eco2_die.png: scripts/eco2_picture.tcl $(ECO2)/6_final.odb
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(ECO2)/6_final.def PNG=$@ \
+	  $(OPENROAD) -gui -exit scripts/eco2_picture.tcl > $(@D)/eco2_die.log 2>&1 || { tail -20 $(@D)/eco2_die.log; exit 1; }
+
+$(ECO2)/pictures/eco2_register_file.png: scripts/eco2_picture.tcl $(ECO2)/6_final.odb
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(ECO2)/6_final.def PNG=$@ AREA="150 1180 880 1620" \
+	  $(OPENROAD) -gui -exit scripts/eco2_picture.tcl > $(@D)/eco2_register_file.log 2>&1 \
+	  || { tail -20 $(@D)/eco2_register_file.log; exit 1; }

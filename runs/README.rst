@@ -84,7 +84,17 @@ i21f   dae065b+   final stage     +0.234     0           +0.097  402          0 
 s13    5426f95    final stage     +0.184     0           +0.099  105          0      98,270
 s14    3c3e740    final stage     +0.184     0           +0.073  105          0      98,270
 c02    3c3e740    final stage     n/r        n/r         n/r     n/r          n/r    n/r
+e03    a0d4c9a-   ECO 2 route     +0.168     0           +0.071  105          0      98,270
+e04    a0d4c9a    ECO 2 final     +0.168     0           +0.071  105          0      98,270
+e05    a0d4c9a+   ECO 2 route     +0.168     0           +0.071  105          0      98,270
+e06    9212b63-   ECO 2 route     +0.167     0           +0.071  105          0      98,270
+e07    9212b63-   ECO 2 route     +0.167     0           +0.071  105          0      98,270
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
+
+Runs e03 to e07 are ECO 2 on the routed layout of s14 (release 2.1), recorded
+in e03_e07_eco2_stage.rst; their overflow is release 2.1's, which the ECO
+keeps, and their cells are those of release 2.1's synthesis, which the ECO
+neither adds to nor removes from.
 
 Run e02 is ECO 1 on the routed layout of p04 (release 1.1), recorded in
 e02_eco1_stage.rst with the trials that led to it; its overflow is that of
