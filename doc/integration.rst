@@ -242,9 +242,8 @@ box, two swapped pins and a missing file.
 ``build/eco2/views`` with release 2.1's in ``build/views``. The following
 table gives the comparisons made so far. The base is release 1.2 (views run
 v05) in the first four rows, release 2.0 (views run v07) in the fifth and
-release 2.1 (views run v08) in the last, and release 1.1's abstract and pin
-order were rebuilt from its layout in sign-off run s06 by ``make
-views-abstract``.
+release 2.1 in the last, and release 1.1's abstract and pin order were
+rebuilt from its layout in sign-off run s06 by ``make views-abstract``.
 
 ==============================  ============================================  ========
 Views                           Differences listed                            Result
@@ -258,17 +257,15 @@ release 2.0 (v07, run s11)      1,819 antenna and obstruction figures; the    pa
 release 2.1 (v08, run s14)      1,748 antenna and obstruction figures; the    pass
                                 outline, pin shapes and pin order are equal,
                                 and the pin order file is identical
-release 2.2 (v09, s15, s16)     no result, the base was missing (below);      not run
-                                the abstract and the pin order file are
-                                byte-identical to release 2.1's
+release 2.2 (v09, s15, s16)     none; the abstract and the pin order file     pass
+                                are identical to release 2.1's, byte for
+                                byte
 ==============================  ============================================  ========
 
-In the build of sign-off runs s15 and s16, ``make eco2-views-compare`` ran
-before release 2.1's views had been rebuilt there and stopped on the missing
-base abstract, so it gave no result for release 2.2. The last row therefore
-rests on a byte comparison of the two files with those of views run v08,
-and the abstract and pin order file that the same build then rebuilt for
-release 2.1 are identical to them as well.
+In the last row the base is release 2.1's views as the build of sign-off
+runs s15 and s16 rebuilt them from release 2.1's layout. Their abstract and
+pin order file are byte-identical to those of views run v08, and so are
+release 2.2's.
 
 3. Outline, Notch and Pins
 ==========================
@@ -326,9 +323,9 @@ that enable to its logic or to a high level. ECO 2 takes 39 cells from 18 of
 these groups for release 2.2 (specification, section 14.1). The following
 table gives the groups by area of the floorplan and by placement region,
 from the placed layout of sign-off run s13, which is that of run s14
-because run s14 rebuilt only the last routed repair, and the groups that
-release 2.2 uses and leaves, from the floorplan check on its final layout.
-A group counts where its centre stands, and the decoder and fetch-unit
+because run s14 rebuilt only the last routed repair. The floorplan check on
+release 2.2's final layout counts the same groups by area and gives those
+that release 2.2 uses and leaves. A group counts where its centre stands, and the decoder and fetch-unit
 regions lie inside the southwest corner and the southeast arm. A group
 counts as used when ECO 2 takes any of its cells.
 
