@@ -38,19 +38,18 @@ records of such a precinct by a cycle, and the largest ``LAT_RECORD_DESC``
 sample does not change.
 
 Release 2.1, the base of release 2.2, changed the block inside its outline
-alone. It added 137 groups of spare cells for metal-only fixes (section
-3.2), and every register bank of 8 bits or more that loads under an enable,
-and the queue's free map, loads through a clock gate of its own
-(specification, section 14). The final netlist of sign-off run s14 holds
-1,222 clock gates, 137 of them in the spare groups, against 887 in release
-2.0 (run s11). Release 2.2 adds no cell. Its final netlist (sign-off runs
-s15 and s16) holds the same 1,222 clock gates, four of the spare ones now
-clocking DEC_MASK. Release
-2.1's abstract keeps the outline, pin shapes and pin order of releases 1.2
-and 2.0, with antenna figures and obstructions that follow its new routing,
-and release 2.2's abstract and pin order file are identical to release
-2.1's (section 2.4). The following table gives the power by grade at the
-typical corner (section 4).
+alone. It added 137 groups of spare cells for metal-only fixes (section 3.2),
+and every register bank of 8 bits or more that loads under an enable, and the
+queue's free map, loads through a clock gate of its own (specification,
+section 14). The final netlist of sign-off run s14 holds 1,222 clock gates,
+137 of them in the spare groups, against 887 in release 2.0 (run s11). Release
+2.2 adds no cell. Its final netlist (sign-off runs s15 and s16) holds the same
+1,222 clock gates, four of the spare ones now clocking DEC_MASK. Release 2.1's
+abstract keeps the outline, pin shapes and pin order of releases 1.2 and 2.0,
+with antenna figures and obstructions that follow its new routing, and release
+2.2's abstract and pin order file are identical to release 2.1's (section
+2.4). The following table gives the power by grade at the typical corner
+(section 4).
 
 ==========  ========================  ========================  ===========================
 Grade       Release 2.0 (run s11)     Release 2.1 (run s14)     Release 2.2 (runs s15, s16)
@@ -290,44 +289,45 @@ notch's edges on every layer. The abstract has no obstruction on TopVia2 or
 TopMetal2. Chip routing over the notch does not cross the block.
 
 Inside the block, the two reorder-buffer rows stand 30.6 um off the notch's
-west edge (final layout of sign-off runs s15 and s16), where nets between
-the two arms run north along it, and the two macros of each row stand 200 um
-apart around a routing channel with a placement blockage. The decoders are held in placement regions only until
-placement ends. None of this changes the abstract.
+west edge (final layout of sign-off runs s15 and s16), where nets between the
+two arms run north along it, and the two macros of each row stand 200 um apart
+around a routing channel with a placement blockage. The decoders are held in
+placement regions only until placement ends. None of this changes the
+abstract.
 
-The block carries no metal or active fill and no TopMetal2, and the
-TopMetal2 check of release 2.2 found no TopMetal2 shape in its GDS. The
-kit's density rules (minimum density of each layer over the block and filler
-density in windows) fail on the block alone and are left to the chip's fill
-over the whole die. DRC run d02 gave 222 such markers on the GDS of release 1.1, and
+The block carries no metal or active fill and no TopMetal2, and the TopMetal2
+check of release 2.2 found no TopMetal2 shape in its GDS. The kit's density
+rules (minimum density of each layer over the block and filler density in
+windows) fail on the block alone and are left to the chip's fill over the
+whole die. DRC run d02 gave 222 such markers on the GDS of release 1.1, and
 run d04 gave 219 on the GDS of run f11, a 144 MHz layout that came before
 release 2.0's. The kit's offgrid rule for Metal1 pins marks 8,704 points on
 the pin shapes of the nine single-port SRAM macros (runs d02 and d04). The
-macros' own layouts from the kit give the same markers when checked alone,
-so a chip DRC will show them wherever these macros are used. The kit's extra
+macros' own layouts from the kit give the same markers when checked alone, so
+a chip DRC will show them wherever these macros are used. The kit's extra
 rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
 ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
-No run of the kit's DRC tables has finished on the GDS of release 2.1 or
-2.2, and the extra rules were left out of run d04 as well. The standard DRC
-of sign-off runs s15 and s16 found no violation on release 2.2's GDS, as
-that of run s14 found none on release 2.1's.
+No run of the kit's DRC tables has finished on the GDS of release 2.1 or 2.2,
+and the extra rules were left out of run d04 as well. The standard DRC of
+sign-off runs s15 and s16 found no violation on release 2.2's GDS, as that of
+run s14 found none on release 2.1's.
 
 3.2 Spare Cells
 ---------------
 
 Release 2.1 holds 137 groups of spare cells for metal-only ECOs, named
-``spare_NNN_*``, as the specification's section on spare cells describes.
-Each group's scan flip-flop is clocked through a clock gate of its own whose
-enable is the flip-flop's output, so an ECO that uses the flip-flop moves
-that enable to its logic or to a high level. ECO 2 takes 39 cells from 18 of
-these groups for release 2.2 (specification, section 14.1). The following
-table gives the groups by area of the floorplan and by placement region,
-from the placed layout of sign-off run s13, which is that of run s14
-because run s14 rebuilt only the last routed repair. The floorplan check on
-release 2.2's final layout counts the same groups by area and gives those
-that release 2.2 uses and leaves. A group counts where its centre stands, and the decoder and fetch-unit
-regions lie inside the southwest corner and the southeast arm. A group
-counts as used when ECO 2 takes any of its cells.
+``spare_NNN_*``, as the specification's section on spare cells describes. Each
+group's scan flip-flop is clocked through a clock gate of its own whose enable
+is the flip-flop's output, so an ECO that uses the flip-flop moves that enable
+to its logic or to a high level. ECO 2 takes 39 cells from 18 of these groups
+for release 2.2 (specification, section 14.1). The following table gives the
+groups by area of the floorplan and by placement region, from the placed
+layout of sign-off run s13, which is that of run s14 because run s14 rebuilt
+only the last routed repair. The floorplan check on release 2.2's final layout
+counts the same groups by area and gives those that release 2.2 uses and
+leaves. A group counts where its centre stands, and the decoder and fetch-unit
+regions lie inside the southwest corner and the southeast arm. A group counts
+as used when ECO 2 takes any of its cells.
 
 =============================  ======  ====  ====
 Area or placement region       Groups  Used  Left
@@ -539,10 +539,11 @@ Each input is driven by a ``sg13g2_buf_4`` and each output carries 10 fF.
 Every data and reset input reaches a single buffer beside its pin, and every
 output that logic drives leaves a buffer beside its pin. The model of views
 run v09, as that of run v08, gives the largest data input load at the slow
-corner as 21.7 fF (``m_axi_arready``). The port buffer of ``scan_in[11]``, which the last
-routed repair sized up to a ``sg13g2_buf_16``, loads its pin with 24.3 fF.
-The largest of all is ``scan_en`` with 48.8 fF, which switches only in test,
-and ``test_mode``, which must be a static level, loads its pin with 7.9 fF.
+corner as 21.7 fF (``m_axi_arready``). The port buffer of ``scan_in[11]``,
+which the last routed repair sized up to a ``sg13g2_buf_16``, loads its pin
+with 24.3 fF. The largest of all is ``scan_en`` with 48.8 fF, which switches
+only in test, and ``test_mode``, which must be a static level, loads its pin
+with 7.9 fF.
 
 The port registers are placed at the mean arrival. After the tree, early
 port registers take delay cells ahead of their clock pins and late ones move
@@ -561,14 +562,14 @@ takes smaller buffers (specification, section 14).
 -------------------
 
 The committed SDC finds the mean arrival with the sign-off command's helper,
-which integration does not have. Each file in ``build/views/sdc`` (for
-release 2.2 ``build/eco2/views/sdc``) is that SDC with the helper left out and every port delay written as a number, the budget
-plus the mean arrival of its clock at that corner for inputs and the budget
-less it for outputs. The arrival stands in a comment above each interface.
-The committed func SDC takes the ``core_clk`` period from its mode, so each
-grade's func file states its own period (6.944 or 7.8125 ns) as a number.
-The func and shift modes and both grades gave the same arrivals (views run
-v09).
+which integration does not have. Each file in ``build/views/sdc`` (for release
+2.2 ``build/eco2/views/sdc``) is that SDC with the helper left out and every
+port delay written as a number, the budget plus the mean arrival of its clock
+at that corner for inputs and the budget less it for outputs. The arrival
+stands in a comment above each interface. The committed func SDC takes the
+``core_clk`` period from its mode, so each grade's func file states its own
+period (6.944 or 7.8125 ns) as a number. The func and shift modes and both
+grades gave the same arrivals (views run v09).
 
 The committed SDC refers each delay to the register nearest the mean, whose
 early or late arrival it takes with the derates. The stand-alone SDC takes
@@ -740,22 +741,22 @@ corner.
 
 The design has full scan with 16 chains, every flip-flop on a chain, and no
 chain crosses a clock domain or ends on a synchronizer's first stage. In
-release 2.2 the chains hold 29,599 flip-flops, the 137 spare flip-flops
-among them, with 1,966 or 1,967 on each of chains 0 to 14 and 99 on chain
-15, the same lengths as in release 2.1 (run s14). Four of the spare
-flip-flops now hold DEC_MASK and keep their places on the chains, so a core
-reset must follow scan test (section 1.1). The shift simulation on the final
-layout of sign-off runs s15 and s16, which follows release 2.1's stitch,
-flushed every chain with no error, as that of run s14 did on release 2.1.
-Release 2.0 held 29,462 flip-flops (run s11). The first and last
-flip-flops of the chains of releases 2.0 to 2.2 were not traced for these
-notes. The following table gives the chains of release 1.1, with 29,358
-flip-flops, as traced from ``scan_in`` to ``scan_out`` by
-``scripts/scan_shift_sim.py`` on the s03 netlist in views run v03 (trace
-only). Scan is stitched before the port buffers are placed, and the stitched layout of sign-off run s05 is identical
-to that of run s04, which builds the s03 layout, as is the chain table that
-the shift simulation of s05 generated from its own trace. That simulation
-flushed every chain with no error.
+release 2.2 the chains hold 29,599 flip-flops, the 137 spare flip-flops among
+them, with 1,966 or 1,967 on each of chains 0 to 14 and 99 on chain 15, the
+same lengths as in release 2.1 (run s14). Four of the spare flip-flops now
+hold DEC_MASK and keep their places on the chains, so a core reset must follow
+scan test (section 1.1). The shift simulation on the final layout of sign-off
+runs s15 and s16, which follows release 2.1's stitch, flushed every chain with
+no error, as that of run s14 did on release 2.1. Release 2.0 held 29,462
+flip-flops (run s11). The first and last flip-flops of the chains of releases
+2.0 to 2.2 were not traced for these notes. The following table gives the
+chains of release 1.1, with 29,358 flip-flops, as traced from ``scan_in`` to
+``scan_out`` by ``scripts/scan_shift_sim.py`` on the s03 netlist in views run
+v03 (trace only). Scan is stitched before the port buffers are placed, and the
+stitched layout of sign-off run s05 is identical to that of run s04, which
+builds the s03 layout, as is the chain table that the shift simulation of s05
+generated from its own trace. That simulation flushed every chain with no
+error.
 
 =====  ========  ======  ===============================================  ==============================================
 Chain  Clock     Length  First flip-flop                                  Last flip-flop
