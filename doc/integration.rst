@@ -13,7 +13,7 @@ document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
 These notes describe release 2.2, the block at 144 MHz and 128 MHz. Its
-layout on commit RELEASE_COMMIT passed sign-off run s15 at 144 MHz and
+layout on commit 604de4f passed sign-off run s15 at 144 MHz and
 sign-off run s16 at 128 MHz, and its hand-off views of both grades are views
 run v09, built from that layout. Release 2.2 is release 2.1 (commit 3c3e740,
 sign-off run s14, views run v08) with one more register, DEC_MASK (section
@@ -307,8 +307,10 @@ macros' own layouts from the kit give the same markers when checked alone, so
 a chip DRC will show them wherever these macros are used. The kit's extra
 rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
 ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
-No run of the kit's DRC tables has finished on the GDS of release 2.1 or 2.2,
-and the extra rules were left out of run d04 as well. The standard DRC of
+On release 2.1's GDS, run d07 finished every table but the extra rules and
+gave 220 density markers and the same 8,704 offgrid markers. The extra rules
+have not run to their end on the GDS of release 2.1 or 2.2 (runs d07 to d09),
+and were left out of run d04 as well. The standard DRC of
 sign-off runs s15 and s16 found no violation on release 2.2's GDS, as that of
 run s14 found none on release 2.1's.
 

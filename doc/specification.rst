@@ -1231,8 +1231,9 @@ Release  Commit   core_clk                Layout
                                           run s11)
 2.1      3c3e740  144 MHz and 128 MHz     power and area recovery, spare cells
                                           (sign-off run s14)
-2.2      -        144 MHz and 128 MHz     DEC_MASK, a metal-only change on the
-                                          layout of release 2.1, not yet signed off
+2.2      604de4f  144 MHz and 128 MHz     DEC_MASK, a metal-only change (ECO 2) on
+                                          the layout of release 2.1 (sign-off runs
+                                          s15 and s16)
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the

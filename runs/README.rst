@@ -214,9 +214,10 @@ The whole sign-off runs are listed below; each ran ``make signoff`` from a
 clean checkout of its commit, which rebuilt the layout from synthesis (s11
 ran the same steps one by one, as its record says). Their
 records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst,
-s06_signoff.rst, s07 to s11 in s07_s11_signoff.rst, and s12 to s14 in
-s12_s14_signoff.rst. Runs s12 to s14 ran the sign-off command on builds
-made stage by stage, as that record says.
+s06_signoff.rst, s07 to s11 in s07_s11_signoff.rst, s12 to s14 in
+s12_s14_signoff.rst, and s15 and s16 in s15_s16_signoff.rst. Runs s12 to
+s14 ran the sign-off command on builds made stage by stage, as that record
+says, and runs s15 and s16 on a clean build through ``make eco2-signoff``.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -246,6 +247,10 @@ s13    5426f95    s13      144 MHz: electrical failed on the test_mode net (0.72
 s14    3c3e740    s14      SIGNOFF PASS at 144 MHz with the power goal and at 128 MHz,
                            29 passed each, own checks and views pass
 rel    3c3e740    s14      ``--release`` at 144 MHz on the build of s14: SIGNOFF PASS, 30 passed
+s15    604de4f    ECO 2    SIGNOFF PASS at 144 MHz with the power goal, 30 passed, own
+                           checks, mask testbench and views pass (ECO 2 on release 2.1)
+s16    604de4f    ECO 2    SIGNOFF PASS at 128 MHz, 30 passed, on the layout of s15
+rel    604de4f    ECO 2    ``--release`` at 144 MHz on the build of s15: SIGNOFF PASS, 31 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -267,6 +272,9 @@ v07    8bb3d44    s11      release 2.0, both grades, LEF and Liberty checks pass
                            corner and grade, abstract and pin order equal to v05's
 v08    3c3e740    s14      release 2.1, both grades, LEF and Liberty checks pass at every
                            corner and grade, abstract and pin order equal to v07's
+v09    604de4f    ECO 2    release 2.2, both grades, LEF and Liberty checks pass at every
+                           corner and grade, abstract and pin order equal to release
+                           2.1's rebuilt views, no antenna or obstruction difference
 =====  =========  =======  ============================================================
 
 Run v06 is recorded in v06_views_grades.rst, with the trace of the reset
@@ -277,4 +285,6 @@ recorded in g01_gds_repeat.rst.
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
 release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
 GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst. Run d04, every table but the extra rules on the GDS of the 144 MHz layout
-f11, is recorded in d04_extra_rules_drc_144.rst.
+f11, is recorded in d04_extra_rules_drc_144.rst. Runs d07 to d09, on the
+GDS files of releases 2.1 and 2.2, are recorded in
+d07_d09_extra_rules_drc.rst.

@@ -72,7 +72,9 @@ prec_ready through the cut, 144 MHz    +0.993 ns (slow corner), against
 =====================================  ==============================================
 
 The path and slew figures come from ``make eco2-report`` on the final
-extraction. The landing check (``make eco2-check-flow``) passes on the routed database,
+extraction. Release 2.1's figure for the same paths was read by static
+timing on run s14's layout and slow extraction, through the four request
+gates' inputs. The landing check (``make eco2-check-flow``) passes on the routed database,
 with release 2.1's global-route overflow shown as pending. The GDS
 comparison with release 2.1 (``make eco2-compare-gds``) finds Metal1 to
 Metal5 and Via1 to Via4 changed and every base layer and TopVia1 to
