@@ -108,3 +108,45 @@ eco2-test-bad: $(ECO2_TEST_DESIGN)
 	    || { echo "$$log fails on no check of the mask"; exit 1; }; \
 	done
 	grep -h -m 1 -E "\[eco2\] .*(is masked|masked decoder|every decoder masked)" $(ECO2_BAD)/test/*.log
+
+# =============================================================================
+# Mutants of the patch's lines
+# =============================================================================
+# Each line of the list changes one line of the patch in a copy of the
+# patched RTL; the testbench must fail on every copy. The bad list holds a
+# change that keeps the function, which must be reported as surviving.
+ECO2_MUTANTS     ?= tests/eco/patch_mutants.tsv
+ECO2_MUTANTS_OUT ?= $(ECO2)/patch_mutants
+
+.PHONY: eco2-patch-mutants eco2-patch-mutants-bad
+
+eco2-patch-mutants: $(ECO2_TEST_DESIGN)
+	rm -rf $(ECO2_MUTANTS_OUT)
+	mkdir -p $(ECO2_MUTANTS_OUT)
+	survived=0; number=0; \
+	while IFS="$$(printf '\t')" read -r file expression change; do \
+	  case "$$file" in ''|\#*) continue;; esac; \
+	  number=$$((number + 1)); \
+	  folder=$(ECO2_MUTANTS_OUT)/$$number; \
+	  mkdir -p $$folder; \
+	  cp -r $(ECO2)/rtl $$folder/rtl; \
+	  sed -i "$$expression" $$folder/rtl/$$file; \
+	  if cmp -s $(ECO2)/rtl/$$file $$folder/rtl/$$file; then \
+	    echo "eco2 mutant $$number: FAIL, '$$change' changes nothing in $$file"; exit 1; \
+	  fi; \
+	  $(PYTHON) flow/eco_design.py design --design design.json --root $$folder --out $$folder/design.json > /dev/null || exit 1; \
+	  if $(MAKE) --no-print-directory eco2-test ECO2_TEST_DESIGN=$$folder/design.json ECO2_TEST_OUT=$$folder/test \
+	      > $$folder/test.log 2>&1; then \
+	    verdict=survived; survived=$$((survived + 1)); \
+	  else \
+	    verdict="caught by $$(grep -c ' FAIL ' $$folder/test/summary.txt) runs"; \
+	  fi; \
+	  echo "eco2 mutant $$number: $$change: $$verdict" | tee -a $(ECO2_MUTANTS_OUT)/summary.txt; \
+	done < $(ECO2_MUTANTS); \
+	echo "eco2 mutants: $$number drawn, $$survived survived" | tee -a $(ECO2_MUTANTS_OUT)/summary.txt; \
+	test $$number -gt 0 -a $$survived -eq 0
+
+eco2-patch-mutants-bad: $(ECO2_TEST_DESIGN)
+	! $(MAKE) --no-print-directory eco2-patch-mutants ECO2_MUTANTS=tests/eco/patch_mutants_bad.tsv \
+	  ECO2_MUTANTS_OUT=$(ECO2)/patch_mutants_bad
+	grep -q "white space only: survived" $(ECO2)/patch_mutants_bad/summary.txt
