@@ -285,6 +285,6 @@ recorded in g01_gds_repeat.rst.
 The runs of the kit's DRC with its extra rules are d01, on the GDS of
 release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
 GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst. Run d04, every table but the extra rules on the GDS of the 144 MHz layout
-f11, is recorded in d04_extra_rules_drc_144.rst. Runs d07 to d09, on the
+f11, is recorded in d04_extra_rules_drc_144.rst. Runs d07 to d11, on the
 GDS files of releases 2.1 and 2.2, are recorded in
-d07_d09_extra_rules_drc.rst.
+d07_d11_extra_rules_drc.rst.

@@ -1,5 +1,5 @@
 =====================================================
-d07 to d09: DRC with the Kit's Extra Rules
+d07 to d11: DRC with the Kit's Extra Rules
 =====================================================
 
 Run d07 is ``make drc-extra`` on release 2.1's GDS, rebuilt from commit
@@ -34,10 +34,19 @@ fill is to meet; run d04 had 219, one fewer in Metal4's filler density. The
 the nine single-port SRAM macros; their places were not read again in this
 run.
 
-The extra-rule table ran for 111 minutes and was then ended by the machine's
-out-of-memory killer (at about 10.8 GB), while a sign-off run and a second
-DRC run stood beside it. Runs d08 and d09, on release 2.2's GDS (MD5
-05da8e361fc59f5f8eb2e7ba5cb48042), were stopped at 09:24 and 10:36 by a
-watch on the free memory that kept it for sign-off runs s15 and s16. The
-extra rules on either GDS remain to be run, alone, at the start of a
-session: they take about 217 minutes on one core (run d03).
+The extra-rule table ran for 111 minutes and was then ended by the
+machine's out-of-memory killer (at about 10.8 GB), while a sign-off run and
+a second DRC run stood beside it. Runs d08 and d09, on release 2.2's GDS
+(MD5 05da8e361fc59f5f8eb2e7ba5cb48042), were stopped at 09:24 and 10:36 by a
+watch on the free memory that kept it for sign-off runs s15 and s16.
+
+Runs d10, every table on release 2.2's GDS, and d11, the extra rules alone
+on release 2.1's GDS, started together at 12:00, once the release run had
+ended. Run d10 had finished 28 tables by then, with the same 220 density
+markers as run d07 and no other marker; its offgrid table and a few others
+had not finished. After 47 minutes
+each extra-rule table had used 47 to 49 minutes of processor time, so it runs
+on one core whatever the deck's thread setting, and it would not have ended
+before the session did (about 217 minutes, run d03). Both were stopped at
+12:46 to give the machine to release 2.1's sign-off runs. The extra rules on
+either GDS remain to be run, alone, at the start of a session.
