@@ -309,7 +309,7 @@ rules (run d03, release 1.1) add one Metal2 endcap marker (M2.c1) inside
 ``RM_IHPSG13_2P_ROWDEC7``, the row decoder cell of the two-port SRAM macros.
 On release 2.1's GDS, run d07 finished every table but the extra rules and
 gave 220 density markers and the same 8,704 offgrid markers. The extra rules
-have not run to their end on the GDS of release 2.1 or 2.2 (runs d07 to d09),
+have not run to their end on the GDS of release 2.1 or 2.2 (runs d07 to d11),
 and were left out of run d04 as well. The standard DRC of
 sign-off runs s15 and s16 found no violation on release 2.2's GDS, as that of
 run s14 found none on release 2.1's.
