@@ -215,9 +215,10 @@ clean checkout of its commit, which rebuilt the layout from synthesis (s11
 ran the same steps one by one, as its record says). Their
 records are in s01_s02_signoff.rst, s03_s04_signoff.rst, s05_signoff.rst,
 s06_signoff.rst, s07 to s11 in s07_s11_signoff.rst, s12 to s14 in
-s12_s14_signoff.rst, and s15 and s16 in s15_s16_signoff.rst. Runs s12 to
+s12_s14_signoff.rst, and s15 to s18 in s15_s16_signoff.rst. Runs s12 to
 s14 ran the sign-off command on builds made stage by stage, as that record
-says, and runs s15 and s16 on a clean build through ``make eco2-signoff``.
+says, and runs s15 to s18 on one clean build, s15 and s16 through ``make
+eco2-signoff``.
 
 =====  =========  =======  ============================================================
 Run    Commit     Layout   Verdict
@@ -251,6 +252,8 @@ s15    604de4f    ECO 2    SIGNOFF PASS at 144 MHz with the power goal, 30 passe
                            checks, mask testbench and views pass (ECO 2 on release 2.1)
 s16    604de4f    ECO 2    SIGNOFF PASS at 128 MHz, 30 passed, on the layout of s15
 rel    604de4f    ECO 2    ``--release`` at 144 MHz on the build of s15: SIGNOFF PASS, 31 passed
+s17    604de4f    s14      release 2.1 at 144 MHz on the build of s15: SIGNOFF PASS, 30 passed
+s18    604de4f    s14      release 2.1 at 128 MHz on the build of s15: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this

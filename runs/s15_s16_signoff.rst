@@ -1,5 +1,5 @@
 =====================================================
-Runs s15 and s16: Sign-off of Release 2.2
+Runs s15 to s18: Sign-off of Release 2.2
 =====================================================
 
 1. Build
@@ -96,3 +96,18 @@ the mux2 of group 026; release 2.1's worst was 0.462 ns. The ECO's own report
 setup slack on the mask's paths and 0.993 ns on the paths from
 ``prec_ready`` through the cut at 144 MHz, 4.247 and 1.861 ns at 128 MHz,
 and 0.159 ns of hold slack at the fast corner.
+
+4. Release 2.1 on the Same Build
+================================
+
+After the release run, release 2.1's two configurations ran on the same
+clean build, whose layout of release 2.1 equals run s14's byte for byte
+(runs s17 and s18, 144 and 128 MHz).
+
+::
+
+    SIGNOFF PASS sacile_t2p_144: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sacile_t2p: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run s17 read setup +0.184 ns, hold +0.073 ns and 80.999 mW, as run s14, and
+its record check passed with 20 of 20 figures equal to runs/signoff.csv.
