@@ -69,11 +69,16 @@ module sacile_t2p
   logic prst_n;
 
   // The core logic is reset by either pin and sees the reset only at a clock
-  // edge, so that no request register feeding the AR output register is
-  // cleared inside its setup window. Both chains change only after an edge,
-  // so their AND cannot pulse low while both stay high.
+  // edge. Both chains change only after an edge, so their AND cannot pulse
+  // low while both stay high. core_run, taken from the last stages ahead of
+  // the reset tree, is low in every cycle in which the tree clears the core,
+  // and stops the AXI AR output register, which only the fabric reset clears,
+  // from loading from the cleared requesters.
   logic core_pin_rst_n;
   logic core_fabric_rst_n;
+  logic core_pin_level_n;
+  logic core_fabric_level_n;
+  logic core_run;
 
   t2p_reset_sync #(
     .SYNC_ASSERT (1'b1)
@@ -81,6 +86,7 @@ module sacile_t2p
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
+    .level_n   (core_pin_level_n),
     .rst_out_n (core_pin_rst_n)
   );
 
@@ -90,15 +96,19 @@ module sacile_t2p
     .clk       (core_clk),
     .rst_in_n  (m_axi_aresetn),
     .test_mode (test_mode),
+    .level_n   (core_fabric_level_n),
     .rst_out_n (core_fabric_rst_n)
   );
 
   assign rst_n = core_pin_rst_n & core_fabric_rst_n;
 
+  assign core_run = core_pin_level_n & core_fabric_level_n;
+
   t2p_reset_sync u_fabric_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (m_axi_aresetn),
     .test_mode (test_mode),
+    .level_n   (),
     .rst_out_n (fabric_rst_n)
   );
 
@@ -106,6 +116,7 @@ module sacile_t2p
     .clk       (pclk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
+    .level_n   (),
     .rst_out_n (prst_n)
   );
 
@@ -131,7 +142,7 @@ module sacile_t2p
   logic                  start_ready;
   logic [31:0]           start_addr;
   logic                  stop;
-  logic                  frame_busy;
+  logic [3:0]            dec_mask;
   logic                  desc_sent;
 
   // AXI read unit
@@ -197,7 +208,6 @@ module sacile_t2p
   logic [N-1:0]          pkt_room;
   pkt_t                  pkt_info;
   logic                  disp_stream_error;
-  logic                  disp_busy;
 
   // header decoders
   logic [N-1:0]          rec_valid;
@@ -260,6 +270,7 @@ module sacile_t2p
     .clk            (core_clk),
     .rst_n          (rst_n),
     .fabric_rst_n   (fabric_rst_n),
+    .core_run       (core_run),
     .stamp          (stamp),
     .stop           (stop),
     .m_axi_arid     (m_axi_arid),
@@ -376,6 +387,7 @@ module sacile_t2p
     .prec_valid         (prec_valid),
     .prec_ready         (prec_ready),
     .prec_info          (prec_info),
+    .dec_mask           (dec_mask),
     .bprec_valid        (bprec_valid),
     .bprec_ready        (bprec_ready),
     .bprec              (bprec),
@@ -390,8 +402,7 @@ module sacile_t2p
     .disp_req_probe     (disp_req_probe),
     .disp_req_stamp     (disp_req_stamp),
     .ar_idle            (ar_idle),
-    .evt_stream_error   (disp_stream_error),
-    .disp_busy          (disp_busy)
+    .evt_stream_error   (disp_stream_error)
   );
 
   // ===========================================================================
@@ -545,7 +556,6 @@ module sacile_t2p
   // ===========================================================================
   // Register file
   // ===========================================================================
-  assign frame_busy = parse_busy | disp_busy | drain_frame_busy;
   assign desc_sent  = desc_valid & desc_ready;
 
   t2p_apb_regs #(
@@ -569,7 +579,7 @@ module sacile_t2p
     .start_ready        (start_ready),
     .start_addr         (start_addr),
     .stop               (stop),
-    .busy               (frame_busy),
+    .dec_mask           (dec_mask),
     .parse_busy         (parse_busy),
     .last_packets       (last_packets),
     .evt_frame_done     (frame_done_valid),
@@ -578,6 +588,7 @@ module sacile_t2p
     .evt_index_overflow (mrk_index_overflow),
     .evt_stream_error   (mrk_stream_error | disp_stream_error),
     .evt_header_error   (|dec_header_error),
+    .evt_frame_dropped  (mrk_unsupported | mrk_index_overflow | mrk_stream_error),
     .desc_sent          (desc_sent),
     .dec_busy           (dec_busy),
     .dec_rec            (rec_valid & rec_ready),

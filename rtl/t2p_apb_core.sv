@@ -30,9 +30,9 @@ module t2p_apb_core #(
   input  logic                    start_ready,
   output logic [31:0]             start_addr,
   output logic                    stop,
+  output logic [3:0]              dec_mask,
 
   // status levels
-  input  logic                    busy,
   input  logic                    parse_busy,
   input  logic [10:0]             last_packets,
 
@@ -43,6 +43,7 @@ module t2p_apb_core #(
   input  logic                    evt_index_overflow,
   input  logic                    evt_stream_error,
   input  logic                    evt_header_error,
+  input  logic                    evt_frame_dropped,
   input  logic                    desc_sent,
 
   // performance and latency probes
@@ -70,6 +71,7 @@ module t2p_apb_core #(
   localparam logic [11:0] ADDR_FRAME_COUNT     = 12'h01C;
   localparam logic [11:0] ADDR_PACKET_COUNT    = 12'h020;
   localparam logic [11:0] ADDR_DESC_COUNT      = 12'h024;
+  localparam logic [11:0] ADDR_DEC_MASK        = 12'h030;
   localparam logic [11:0] ADDR_PERF_CTRL       = 12'h040;
   localparam logic [11:0] ADDR_DEC_BUSY        = 12'h044;
   localparam logic [11:0] ADDR_DEC_RECORDS     = 12'h048;
@@ -99,6 +101,7 @@ module t2p_apb_core #(
   logic                write_irq_enable;
   logic                write_frame_addr;
   logic                write_frame_start;
+  logic                write_dec_mask;
   logic                perf_clear;
 
   logic [5:0]          irq_status;
@@ -108,6 +111,8 @@ module t2p_apb_core #(
   logic [31:0]         frame_addr;
   logic [31:0]         frame_count;
   logic [31:0]         desc_count;
+  logic [2:0]          frames_in_flight;
+  logic                busy;
 
   logic [NUM_DECODERS-1:0] dec_busy_q;
   logic [NUM_DECODERS-1:0] dec_rec_q;
@@ -227,6 +232,10 @@ module t2p_apb_core #(
         hit_read_only = 1'b1;
         read_data     = desc_count;
       end
+      ADDR_DEC_MASK: begin
+        hit_writable = 1'b1;
+        read_data    = {28'd0, dec_mask};
+      end
       ADDR_PERF_CTRL: begin
         hit_write_only = 1'b1;
       end
@@ -285,6 +294,7 @@ module t2p_apb_core #(
   assign write_irq_enable  = write_ok & (req_addr == ADDR_IRQ_ENABLE);
   assign write_frame_addr  = write_ok & (req_addr == ADDR_FRAME_ADDR);
   assign write_frame_start = write_ok & (req_addr == ADDR_FRAME_START) & start_accept;
+  assign write_dec_mask    = write_ok & (req_addr == ADDR_DEC_MASK);
   assign perf_clear        = write_ok & (req_addr == ADDR_PERF_CTRL) & req_wdata[0];
 
   // Response, held until the next request
@@ -302,12 +312,16 @@ module t2p_apb_core #(
     if (!rst_n) begin
       enable     <= 1'b0;
       irq_enable <= '0;
+      dec_mask   <= '0;
     end else begin
       if (write_ctrl) begin
         enable <= req_wdata[0];
       end
       if (write_irq_enable) begin
         irq_enable <= req_wdata[5:0];
+      end
+      if (write_dec_mask) begin
+        dec_mask <= req_wdata[3:0];
       end
     end
   end
@@ -365,6 +379,21 @@ module t2p_apb_core #(
       start_valid <= 1'b1;
     end else if (start_ready) begin
       start_valid <= 1'b0;
+    end
+  end
+
+  // Frames in flight
+  // A frame counts from the write that queues it until its frame_done or the
+  // marker reader's event that drops it. At most two frames are in the back
+  // end, one parsed frame waits for the dispatcher and one start is queued.
+  assign busy = frames_in_flight != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_in_flight <= '0;
+    end else begin
+      frames_in_flight <= frames_in_flight + 3'(write_frame_start) - 3'(evt_frame_done)
+                      - 3'(evt_frame_dropped);
     end
   end
 
@@ -592,5 +621,12 @@ module t2p_apb_core #(
       lat_rd_max <= lat_rd_max_next;
     end
   end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  a_flight_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (4'(frames_in_flight) + 4'(write_frame_start) >= 4'(evt_frame_done) + 4'(evt_frame_dropped))
+    && (frames_in_flight <= 3'd4));
 
 endmodule

@@ -28,9 +28,9 @@ module t2p_apb_regs #(
   input  logic                    start_ready,
   output logic [31:0]             start_addr,
   output logic                    stop,
+  output logic [3:0]              dec_mask,
 
   // status levels
-  input  logic                    busy,
   input  logic                    parse_busy,
   input  logic [10:0]             last_packets,
 
@@ -41,6 +41,7 @@ module t2p_apb_regs #(
   input  logic                    evt_index_overflow,
   input  logic                    evt_stream_error,
   input  logic                    evt_header_error,
+  input  logic                    evt_frame_dropped,
   input  logic                    desc_sent,
 
   // performance and latency probes
@@ -120,7 +121,7 @@ module t2p_apb_regs #(
     .start_ready        (start_ready),
     .start_addr         (start_addr),
     .stop               (stop),
-    .busy               (busy),
+    .dec_mask           (dec_mask),
     .parse_busy         (parse_busy),
     .last_packets       (last_packets),
     .evt_frame_done     (evt_frame_done),
@@ -129,6 +130,7 @@ module t2p_apb_regs #(
     .evt_index_overflow (evt_index_overflow),
     .evt_stream_error   (evt_stream_error),
     .evt_header_error   (evt_header_error),
+    .evt_frame_dropped  (evt_frame_dropped),
     .desc_sent          (desc_sent),
     .dec_busy           (dec_busy),
     .dec_rec            (dec_rec),

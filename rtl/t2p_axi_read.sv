@@ -10,6 +10,7 @@ module t2p_axi_read
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          fabric_rst_n,
+  input  logic                          core_run,
   input  logic [3:0]                    stamp,
   input  logic                          stop,
 
@@ -198,7 +199,7 @@ module t2p_axi_read
     end
   end
 
-  assign can_load       = ~ar_valid_q & ~rem_valid_q & ~stop & ~core_in_reset;
+  assign can_load       = ~ar_valid_q & ~rem_valid_q & ~stop & ~core_in_reset & core_run;
   assign load_request   = can_load & (|req_eligible);
   assign load_remainder = ~ar_valid_q & rem_valid_q & ~core_in_reset;
 
@@ -241,7 +242,9 @@ module t2p_axi_read
   // ===========================================================================
   // The address and length load whenever the register is empty, from the
   // grant mux or the remainder, and count only with ar_valid_q. Their enable
-  // is thus a register, and the late grant only reaches their data pins.
+  // is thus made of registers, and the late grant only reaches their data
+  // pins. While core_run is low they hold, since the requesters' registers
+  // are then cleared by the core reset tree, whose clear arcs are not timed.
   logic [3:0]  ar_id_q;
   logic [31:0] ar_addr_q;
   logic [7:0]  ar_len_q;
@@ -271,7 +274,7 @@ module t2p_axi_read
         if (rem_valid_q) begin
           ar_addr_q <= {ar_addr_q[31:12] + 20'd1, 12'h000};
           ar_len_q  <= {4'd0, rem_len_q};
-        end else begin
+        end else if (core_run) begin
           ar_id_q   <= sel_id;
           ar_addr_q <= sel_addr;
           ar_len_q  <= {4'd0, sel_len};

@@ -36,6 +36,7 @@ module t2p_dispatcher
   output logic [NUM_DECODERS-1:0] prec_valid,
   input  logic [NUM_DECODERS-1:0] prec_ready,
   output prec_t                   prec_info,
+  input  logic [NUM_DECODERS-1:0] dec_mask,
 
   // precincts to the back end
   output logic                    bprec_valid,
@@ -57,9 +58,8 @@ module t2p_dispatcher
   output logic [3:0]              disp_req_stamp,
   input  logic                    ar_idle,
 
-  // events and status
-  output logic                    evt_stream_error,
-  output logic                    disp_busy
+  // events
+  output logic                    evt_stream_error
 );
 
   localparam int N          = NUM_DECODERS;
@@ -565,7 +565,6 @@ module t2p_dispatcher
   assign fb_base            = base_q;
   assign buf_release_valid  = release_now;
   assign buf_release_parity = parity_q;
-  assign disp_busy          = (frame_state_q != F_IDLE);
 
   // ===========================================================================
   // Progression walk
@@ -951,7 +950,7 @@ module t2p_dispatcher
 
   assign all_assigned = ~geo_valid_q & ~assign_valid_q & (walk_state_q == W_IDLE);
 
-  assign assign_request = prec_ready & slot_free &
+  assign assign_request = prec_ready & slot_free & ~dec_mask &
                           {N{assign_valid_q & ~(|offer_q) & ~assign_fire & (bprec_count_q != 2'(BPREC_DEPTH))}};
   assign assign_pick    = round_robin(assign_request, assign_after_q);
 
@@ -1382,6 +1381,9 @@ module t2p_dispatcher
 
   a_offer_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(offer_q | taken_q));
+
+  a_pick_unmasked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (assign_pick & dec_mask) == '0);
 
   a_offer_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((offer_q != '0) && ((offer_q & prec_ready) == '0)) |=> ($stable(offer_q) && $stable(assign_prec_q)));

@@ -640,7 +640,9 @@ module t2p_drain
   assign take_direct  = dq_valid & dq_ready;
   assign take_node    = ~take_direct & (nb_count != '0) & ~nb_head.marker & dreg_load_ok
                       & ~end_wait;
-  assign take_marker  = ~take_direct & (nb_count != '0) & nb_head.marker & ~end_wait;
+  // A frame end waits for a straight record of its frame still in the append
+  // register, because end_wait would hold that record out of the drain.
+  assign take_marker  = ~dq_valid & (nb_count != '0) & nb_head.marker & ~end_wait;
   assign nb_pop       = take_node | take_marker;
 
   // Whenever the drain register loads, this select equals take_direct, and
@@ -844,5 +846,16 @@ module t2p_drain
   // ===========================================================================
   a_direct_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (take_direct | take_node) |-> (direct_sel == take_direct));
+
+  // Straight records of a frame come ahead of its end.
+  a_end_after_direct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (take_marker | (take_node & nb_head.frame_end)) |-> !dq_valid);
+
+  // A base loads only once no record of the frame before it on that parity
+  // can still be built.
+  a_base_unused : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fb_valid |-> !(dq_valid && (dq_desc.frame == fb_parity))
+                 && !(dreg_valid && (dreg.ctx.frame == fb_parity))
+                 && !((nb_count != '0) && (nb_head.item.ctx.frame == fb_parity)));
 
 endmodule

@@ -8,6 +8,7 @@ module t2p_reset_sync #(
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
+  output logic level_n,
   output logic rst_out_n
 );
 
@@ -15,9 +16,10 @@ module t2p_reset_sync #(
   logic stage_2;
 
   // With SYNC_ASSERT the pin is sampled like any level, so the reset it gives
-  // changes only after a clock edge. Registers behind it are then never cleared
-  // in the middle of a cycle, which a register that another reset keeps (the AXI
-  // AR output register) relies on. The clock must run while the pin is low.
+  // changes only after a clock edge. level_n, ahead of the reset tree, then
+  // marks the cycles in which the tree clears the registers behind it, for
+  // logic that another reset keeps (the AXI AR output register). The clock
+  // must run while the pin is low.
   if (SYNC_ASSERT) begin : g_sync_assert
     always_ff @(posedge clk) begin
       stage_1 <= rst_in_n;
@@ -36,6 +38,7 @@ module t2p_reset_sync #(
   end
 
   // The pin drives the reset directly in test mode, for scan control
+  assign level_n   = stage_2;
   assign rst_out_n = test_mode ? rst_in_n : stage_2;
 
 endmodule
