@@ -33,7 +33,7 @@ CLOCK_ENV        = KIT_DIR=$(KIT) LAYOUT=$(FINAL_LAYOUT) \
         check-clock-slew check-clock-report check-selftest check-final-shapes check-final-floorplan
 
 own-checks: check-scan check-xcheck check-topmetal2 check-clock-slew check-clock-report check-final-shapes \
-            check-final-floorplan
+            check-final-floorplan check-reset-clear
 
 need-simulator = $(if $(and $(SIM_RUN_RTL),$(SIM_RUN_GATES)),,$(error SIM_RUN_RTL and SIM_RUN_GATES are not set in tools/tools.mk))
 
@@ -120,6 +120,46 @@ $(CHECKS_OUT)/clock_report_%.log: FORCE $(CLOCK_SPEFS)
 	  timeout --foreground $(CHECK_TIMEOUT) $(OPENROAD) -exit scripts/clock_report.tcl > $@.full 2>&1 \
 	  || { grep -v "^\[INFO ODB" $@.full | tail -40; exit 1; }
 	sed -n '/^setup:/,$$p' $@.full | tee $@
+
+# =============================================================================
+# Core reset clears
+# =============================================================================
+# One session for each corner, in the functional mode, on the final layout.
+RESET_CLEAR_LOGS := $(foreach corner,$(CORNERS),$(CHECKS_OUT)/reset_clear_$(corner).log)
+RESET_CLEAR_BAD  := $(CHECKS_OUT)/reset_clear_bad
+
+.PHONY: check-reset-clear check-reset-clear-bad
+
+check-reset-clear: $(RESET_CLEAR_LOGS)
+
+$(CHECKS_OUT)/reset_clear_%.log: FORCE $(CLOCK_SPEFS)
+	mkdir -p $(CHECKS_OUT)
+	$(call CLOCK_ENV,$*) CORNER=$* SDC=$(SDC_FUNC) \
+	  timeout --foreground $(CHECK_TIMEOUT) $(OPENROAD) -exit scripts/check_reset_clear.tcl > $@.full 2>&1 \
+	  || { grep -v "^\[INFO ODB" $@.full | tail -30; exit 1; }
+	sed -n '/^setup:/,$$p' $@.full | tee $@
+
+# The AR register's address, ID and lengths are made to load from the grant
+# mux whatever core_run is, in a copy of the RTL: the check must refuse its
+# synthesis and accept that of the RTL.
+check-reset-clear-bad: $(NETLIST)
+	rm -rf $(RESET_CLEAR_BAD)
+	mkdir -p $(RESET_CLEAR_BAD)
+	cp -r rtl $(RESET_CLEAR_BAD)/rtl
+	sed -i 's/^        end else if (core_run) begin$$/        end else begin/' $(RESET_CLEAR_BAD)/rtl/t2p_axi_read.sv
+	! cmp -s rtl/t2p_axi_read.sv $(RESET_CLEAR_BAD)/rtl/t2p_axi_read.sv
+	$(PINNED) $(SYNTH_RUN) $(RESET_CLEAR_BAD)/synth $(KIT) $(SDC_FUNC) $(THREADS) \
+	  $(addprefix $(RESET_CLEAR_BAD)/,$(RTL_FILES)) > $(RESET_CLEAR_BAD)/synth.log 2>&1 \
+	  || { tail -30 $(RESET_CLEAR_BAD)/synth.log; exit 1; }
+	KIT_DIR=$(KIT) CORNER=slow SDC=$(SDC_FUNC) LAYOUT=$(NETLIST) PARASITICS=none \
+	  $(OPENROAD) -exit scripts/check_reset_clear.tcl > $(RESET_CLEAR_BAD)/good.log 2>&1 \
+	  || { tail -20 $(RESET_CLEAR_BAD)/good.log; exit 1; }
+	grep -q "^reset clear check: PASS" $(RESET_CLEAR_BAD)/good.log
+	! KIT_DIR=$(KIT) CORNER=slow SDC=$(SDC_FUNC) LAYOUT=$(RESET_CLEAR_BAD)/synth/$(TOP).v PARASITICS=none \
+	  $(OPENROAD) -exit scripts/check_reset_clear.tcl > $(RESET_CLEAR_BAD)/bad.log 2>&1
+	grep -q "^reset clear check: FAIL: .* registers reached through clear arcs with core_run low" $(RESET_CLEAR_BAD)/bad.log
+	grep "^reached with core_run low" $(RESET_CLEAR_BAD)/bad.log | head -5
+	@echo "check-reset-clear-bad: the check refused the copy that loads the AR address from the cleared requesters"
 
 FORCE:
 
