@@ -52,8 +52,8 @@ include tests/unit/unit.mk
 include tests/entry/entry.mk
 include tests/mutants/mutants.mk
 include scripts/views.mk
-include flow/eco2.mk
-include tests/eco/eco2_tests.mk
+include tests/benches.mk
+include tests/mask/mask.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-sram-inputs check-sram-inputs-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
@@ -303,10 +303,9 @@ $(FLOW)/$(TOP)_congestion.png: scripts/picture.tcl $(GROUTED).odb
 # =============================================================================
 # Sign-off entry points
 # =============================================================================
-test: cases unit-test entry-proof design-grades eco2-test $(ECO2_DESIGNS)
+test: cases unit-test entry-proof design-grades benches
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(TOP)_144.toml --only lock,design,bench --out build/signoff_ci_144
-	signoff run signoff/$(TOP)_eco2_144.toml --only lock,design,bench --out build/signoff_ci_eco2_144
 
 # The design file of the 144 MHz grade differs from the 128 MHz one in the
 # core_clk period alone.
@@ -320,10 +319,9 @@ early: $(PLACED).odb
 	signoff run signoff/$(TOP)_144.toml --early $(PLACED).def --out build/signoff_early_144
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out build/signoff_early
 
-# The whole sign-off of release 2.1's layout at both grades, the project's
-# own checks on it and its hand-off views, then the same for ECO 2 on that
-# layout (flow/eco2.mk). All run to the end, so that one run gives every
-# miss.
+# The whole sign-off of the layout at both grades, the project's own checks
+# on it, the extra testbenches on its netlist and its hand-off views. All run
+# to the end, so that one run gives every miss.
 SIGNOFF_LOG     ?= build/signoff_$(TOP).log
 SIGNOFF_144_LOG ?= build/signoff_$(TOP)_144.log
 # --record renews runs/signoff.csv after a change that moves the main figures
@@ -334,8 +332,8 @@ signoff: $(FINAL).gds cases
 	signoff run signoff/$(TOP)_144.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_144_LOG) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) -k own-checks check-selftest check-flow SCAN_DEF=$(FINAL).def || status=1; \
+	$(MAKE) -k $(addsuffix -gate-test,$(BENCHES)) GATE_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -k views VIEWS_FROM=$(FINAL) || status=1; \
-	$(MAKE) -k eco2-signoff || status=1; \
 	tail -1 $(SIGNOFF_144_LOG); \
 	tail -1 $(SIGNOFF_LOG); \
 	exit $$status

@@ -19,6 +19,19 @@ name = "shift"
 sdc  = ["constraints/sacile_t2p_shift.sdc"]
 
 # =============================================================================
+# Extra testbenches
+# =============================================================================
+# They count for coverage and mutants; make mask-test and make frames-test run
+# them on the RTL, and make signoff on the final netlist.
+[[extra_bench]]
+top      = "sacile_t2p_mask_tb"
+files    = ["tb/t2p_tb_apb_master.sv", "tb/t2p_tb_axi_slave.sv", "tb/t2p_tb_desc_checker.sv",
+            "tb/t2p_tb_resets.sv", "tests/mask/sacile_t2p_mask_tb.sv"]
+plusargs = ["+test=registers +seed=1", "+test=single +seed=2", "+test=masks +seed=3", "+test=hold +seed=4",
+            "+test=sweep +seed=5", "+test=sweep +one_free +seed=6", "+test=core_reset +seed=7",
+            "+test=apb_reset +seed=8", "+test=rate +seed=9"]
+
+# =============================================================================
 # Files
 # =============================================================================
 [files]

@@ -1,10 +1,10 @@
 // -----------------------------------------------------------------------------
-// sacile_t2p_eco2_tb.sv : decoder mask testbench of release 2.2
+// sacile_t2p_mask_tb.sv : decoder mask testbench
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
 
-module sacile_t2p_eco2_tb;
+module sacile_t2p_mask_tb;
 
   // ===========================================================================
   // Bench constants
@@ -37,7 +37,7 @@ module sacile_t2p_eco2_tb;
   localparam int          SWEEP_MASKED_CYCLES = 1500;
   localparam int          SWEEP_GAP_CYCLES    = 500;
 
-  // release 2.1 at mask 0, records per 1,000 cycles on the workload
+  // records per 1,000 cycles on the workload at mask 0
   localparam real         BASE_RATE           = 563.9;
   localparam real         RATE_SHARE          = 0.95;
   localparam int          RATE_RECORDS        = 8000;
@@ -267,7 +267,7 @@ module sacile_t2p_eco2_tb;
 
   function automatic void fail(input string text);
     errors++;
-    $error("[eco2] %s", text);
+    $error("[mask] %s", text);
   endfunction
 
   function automatic int total_errors();
@@ -521,7 +521,7 @@ module sacile_t2p_eco2_tb;
     close_frame(name);
     check_unused(mask, $sformatf("%s under mask %h", name, mask));
     check_used(mask, $sformatf("%s under mask %h", name, mask));
-    $display("[eco2] %s under mask %h: fetches by decoder %s, cycle %0d", name, mask, show_fetches(), core_cycle);
+    $display("[mask] %s under mask %h: fetches by decoder %s, cycle %0d", name, mask, show_fetches(), core_cycle);
   endtask
 
   // Mid-frame: more than a share of the frame's descriptors has arrived
@@ -575,7 +575,7 @@ module sacile_t2p_eco2_tb;
     if (u_checker.accepted_total != descriptors_before)
       fail($sformatf("%s: %0d descriptors during the hold", what, u_checker.accepted_total - descriptors_before));
     if (fetch_total != fetch_before) fail($sformatf("%s: %0d decoder fetches during the hold", what, fetch_total - fetch_before));
-    $display("[eco2] %s: held for %0d cycles with %0d descriptors still expected", what, HOLD_CYCLES + quiet,
+    $display("[mask] %s: held for %0d cycles with %0d descriptors still expected", what, HOLD_CYCLES + quiet,
              u_checker.outstanding());
   endtask
 
@@ -683,7 +683,7 @@ module sacile_t2p_eco2_tb;
       close_frame("small");
       check_unused(~(4'h1 << d), $sformatf("small resumed on decoder %0d", d));
       check_used(~(4'h1 << d), $sformatf("small resumed on decoder %0d", d));
-      $display("[eco2] small resumed on decoder %0d: fetches %s", d, show_fetches());
+      $display("[mask] small resumed on decoder %0d: fetches %s", d, show_fetches());
     end
 
     for (int d = 0; d < 2; d++) begin
@@ -775,7 +775,7 @@ module sacile_t2p_eco2_tb;
         if (mask[d] && last_fetch[d] > written_cycle + SWEEP_SETTLE_CYCLES)
           fail($sformatf("sweep trial %0d: masked decoder %0d fetched %0d cycles after the write ended",
                          j, d, last_fetch[d] - written_cycle));
-      $display("[eco2] sweep trial %0d: mask %h, write ended %0d cycles after the release, longest gap %0d, fetches %s, last at %0d %0d %0d %0d",
+      $display("[mask] sweep trial %0d: mask %h, write ended %0d cycles after the release, longest gap %0d, fetches %s, last at %0d %0d %0d %0d",
                j, mask, written_cycle - release_cycle, longest, show_fetches(), last_fetch[0] - release_cycle,
                last_fetch[1] - release_cycle, last_fetch[2] - release_cycle, last_fetch[3] - release_cycle);
       write_mask(32'h0);
@@ -818,7 +818,7 @@ module sacile_t2p_eco2_tb;
         if (read_slverr) fail("DEC_MASK still answers PSLVERR after the reset");
         else if (slverr && data !== 32'h0) fail($sformatf("write refused after the reset, DEC_MASK reads %h", data));
         else if (!slverr && data !== 32'h3) fail($sformatf("write taken after the reset, DEC_MASK reads %h", data));
-        $display("[eco2] first access after the %s reset: %s", n == 0 ? "core" : "fabric",
+        $display("[mask] first access after the %s reset: %s", n == 0 ? "core" : "fabric",
                  slverr ? "PSLVERR, no effect" : "written");
       end else begin
         pclk_cycles(CORE_RELEASE_EDGES - 1);
@@ -826,7 +826,7 @@ module sacile_t2p_eco2_tb;
         if (slverr || data !== 32'h0)
           fail($sformatf("read with its setup after pclk edge %0d of the release: PSLVERR %0d, DEC_MASK %h",
                          CORE_RELEASE_EDGES, slverr, data));
-        $display("[eco2] read after %0d pclk edges of the core reset's release: %0d wait cycles", CORE_RELEASE_EDGES,
+        $display("[mask] read after %0d pclk edges of the core reset's release: %0d wait cycles", CORE_RELEASE_EDGES,
                  u_apb.last_cycles);
       end
       wait_core_ready();
@@ -979,7 +979,7 @@ module sacile_t2p_eco2_tb;
     if (lat_index_ar[7:0] > 4) fail($sformatf("index-to-AR latency %0d exceeds 4", lat_index_ar[7:0]));
     if (lat_record_desc[7:0] > 6) fail($sformatf("record-to-descriptor latency %0d exceeds 6", lat_record_desc[7:0]));
     rate = (real'(records_before) + real'(records_after)) * 500.0 / real'(merge_span);
-    $display("[eco2] mask %h, %0d free: %0d to %0d records in %0d cycles, fetches %s, latencies %0d and %0d",
+    $display("[mask] mask %h, %0d free: %0d to %0d records in %0d cycles, fetches %s, latencies %0d and %0d",
              mask, free, records_before, records_after, merge_span, show_fetches(), lat_index_ar[7:0],
              lat_record_desc[7:0]);
     $display("FIGURE rate_free_%0d %.1f", free, rate);
@@ -1042,7 +1042,7 @@ module sacile_t2p_eco2_tb;
       default: watchdog_us = 2000;
     endcase
     if ($value$plusargs("watchdog_us=%d", watchdog_us)) ;
-    $display("[eco2] %s, seed %0d, core_clk %.4f ns", test_name, seed, core_period_ns);
+    $display("[mask] %s, seed %0d, core_clk %.4f ns", test_name, seed, core_period_ns);
     clear_fetches();
 
     case (test_name)
@@ -1060,7 +1060,7 @@ module sacile_t2p_eco2_tb;
     core_cycles(500);
     if (!u_checker.idle()) fail("descriptors still expected at the end");
     if (frames_checked == 0) fail("no frame was checked");
-    $display("[eco2] %0d frames started, %0d checked, %0d descriptors, %0d AR, %0d APB accesses", frames_started,
+    $display("[mask] %0d frames started, %0d checked, %0d descriptors, %0d AR, %0d APB accesses", frames_started,
              frames_checked, u_checker.accepted_total, u_fabric.ar_count, u_apb.accesses);
     finish();
   end
