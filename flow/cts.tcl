@@ -93,13 +93,34 @@ foreach clock_port {core_clk pclk} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   # With its registers below its pin, the pclk tree is shallow enough that
-  # the port drives its first buffers directly. They get a root beside the pin.
+  # the port drives its first buffers directly. They get a root beside the
+  # pin, or several where they are more than the fanout limit of 8, each
+  # taking a run of them from west to east.
   if {[llength $loads] > 1} {
     set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
-    insert_buffer -buffer_cell $root_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root_net
-    puts "cts: $clock_port drove [llength $loads] pins, a root buffer is put beside its pin"
+    set root_count [expr {([llength $loads] + 7) / 8}]
+    if {$root_count == 1} {
+      insert_buffer -buffer_cell $root_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+        -buffer_name ${clock_port}_root -net_name ${clock_port}_root_net
+    } else {
+      set by_x {}
+      foreach iterm $loads {
+        lappend by_x [list [lindex [[$iterm getInst] getLocation] 0] \
+                        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set by_x [lsort -integer -index 0 $by_x]
+      set share [expr {([llength $by_x] + $root_count - 1) / $root_count}]
+      for {set index 0} {$index < $root_count} {incr index} {
+        set pins {}
+        foreach entry [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
+          lappend pins [get_pins [lindex $entry 1]]
+        }
+        insert_buffer -buffer_cell $root_buffer -load_pins $pins -location [list $x $y] \
+          -buffer_name ${clock_port}_root_$index -net_name ${clock_port}_root_${index}_net
+      }
+    }
+    puts "cts: $clock_port drove [llength $loads] pins, $root_count root buffers are put beside its pin"
     continue
   }
   set root [[lindex $loads 0] getInst]
