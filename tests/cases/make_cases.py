@@ -18,7 +18,7 @@ sys.path.insert(0, HERE)
 
 import dci                                                    # noqa: E402
 from model import t2p_model                                   # noqa: E402
-from synth import Block, Layout, mb, synthesize               # noqa: E402
+from synth import Block, Layout, mb, precincts, synthesize    # noqa: E402
 
 
 # =============================================================================
@@ -70,6 +70,28 @@ def random_plan(layout, seed, include=0.4, more=0.5, longest=20, zero_length=0.0
             if rng.random() < lblock_extra:
                 extra[layer] = rng.randint(1, 4)
         return Block(zero_bp, passes, lengths, extra)
+
+    return plan
+
+
+def tail_plan(layout, seed, tail, **options):
+    # The last precincts of the walk take their blocks from the tail table,
+    # keyed by (precincts from the end, band, cb_x, cb_y); a block the table
+    # leaves out is not included. The others are drawn as random_plan does.
+    inner = random_plan(layout, seed, **options)
+    order = [precinct[:4] for precinct in precincts(layout)]
+    depth = 1 + max(back for back, _, _, _ in tail)
+
+    def plan(precinct, band, cb_x, cb_y, width, height):
+        back = len(order) - 1 - order.index(precinct[:4])
+        if back >= depth:
+            return inner(precinct, band, cb_x, cb_y, width, height)
+        passes = [0] * layout.layers
+        lengths = [0] * layout.layers
+        for layer, count, length in tail.get((back, band, cb_x, cb_y), []):
+            passes[layer] = count
+            lengths[layer] = length
+        return Block(1, passes, lengths)
 
     return plan
 
@@ -138,6 +160,36 @@ SYNTHESIZED = {
                         tile_parts=[60, 60, 60], steer_ff=True),
                  dict(include=0.6, more=0.5, longest=8, ff_length=0.1, lblock_extra=0.3,
                       ff_last=True), 255),
+    "no_blocks": (Layout(width=520, height=264, levels=3, layers=12, sop=True, eph=True,
+                         qcd_style=2, guard=2, exponents=[13, 13, 13, 14, 13, 13, 14, 13, 13, 14],
+                         tlm=0x60, empty_present=0.5),
+                  dict(include=0.0), 65),
+}
+
+# Streams whose last precincts are written by hand: the tail table gives,
+# for (precincts from the end, band, cb_x, cb_y), the (layer, passes, length)
+# of every segment
+TAILS = {
+    "tail_one": (Layout(width=50, height=10, levels=2, layers=3,
+                        qcd_style=2, guard=2, exponents=[13, 13, 13, 14, 13, 13, 14], tlm=0x60),
+                 dict(include=0.8, more=0.6, longest=24),
+                 {(0, 3, 0, 0): [(2, 3, 17)], (1, 1, 0, 0): [(2, 2, 8)], (1, 3, 0, 0): [(2, 1, 5)],
+                  (2, 0, 0, 0): [(2, 4, 12)]}, 61),
+    "tail_wide": (Layout(width=96, height=48, levels=2, layers=3, sop=True, eph=True,
+                         qcd_style=2, guard=2, exponents=[13, 13, 13, 14, 13, 13, 14]),
+                  dict(include=0.7, more=0.6, longest=30),
+                  {**{(0, band, cb_x, 0): [(2, 1 + band, 5 + 7 * cb_x + band)]
+                      for band in (1, 2, 3) for cb_x in (0, 1)},
+                   (1, 2, 0, 0): [(2, 3, 10)], (2, 0, 0, 0): [(2, 1, 7)]}, 62),
+    "tail_void": (Layout(width=50, height=10, levels=2, layers=4, sop=True, eph=True,
+                         qcd_style=2, guard=2, exponents=[13, 13, 13, 14, 13, 13, 14], tlm=0x60,
+                         empty_present=0.5),
+                  dict(include=0.7, more=0.5, longest=20),
+                  {(1, 1, 0, 0): [(3, 2, 9)], (1, 3, 0, 0): [(3, 1, 4)], (2, 0, 0, 0): [(3, 2, 6)]}, 63),
+    "tail_layer": (Layout(width=128, height=64, levels=3, layers=1, sop=True, eph=True,
+                          qcd_style=2, guard=2, exponents=[13, 13, 13, 14, 13, 13, 14, 13, 13, 14]),
+                   dict(include=0.6, longest=30),
+                   {(0, 1, 0, 0): [(0, 2, 11)], (0, 2, 1, 0): [(0, 1, 6)], (0, 3, 1, 0): [(0, 4, 21)]}, 64),
 }
 
 OPENJPEG = {"dci4k": dci.dci4k, "cprl2k": dci.cprl2k}
@@ -275,13 +327,19 @@ MALFORMED = {"no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_en
 
 CASES = ["dci4k", "cprl2k", "syn42", "syn43", "overflow", "empty", "small",
          "unsupported", "no_cod", "short_qcd", "bad_plt", "bad_tlm", "second_siz", "past_end",
-         "dup_cod", "dup_qcd", "tile_cod", "tile_qcd", "stuffing"]
+         "dup_cod", "dup_qcd", "tile_cod", "tile_qcd", "stuffing",
+         "tail_one", "tail_wide", "tail_void", "tail_layer", "no_blocks"]
 
 
 def synthesized(name):
-    layout, options, seed = SYNTHESIZED[name]
     start = time.monotonic()
-    data, truth = synthesize(layout, random_plan(layout, seed, **options), seed)
+    if name in TAILS:
+        layout, options, tail, seed = TAILS[name]
+        plan = tail_plan(layout, seed, tail, **options)
+    else:
+        layout, options, seed = SYNTHESIZED[name]
+        plan = random_plan(layout, seed, **options)
+    data, truth = synthesize(layout, plan, seed)
     if name in FAULTS:
         data = FAULTS[name](data)
     return data, time.monotonic() - start, truth, layout
@@ -302,6 +360,41 @@ def full_precincts(result):
     counts = records_by_precinct(result)
     return sum(1 for precinct in result.walk
                if precinct.code_blocks == 48 and counts[precinct.number] == 48 * layers)
+
+
+def records_of(result, number):
+    # records of one precinct of the walk, end-only records left out
+    return [record for packet in result.packets if packet.precinct.number == number
+            for record in packet.records if not record.empty]
+
+
+def check_tail(name, result):
+    # The frame must end on records that leave the queue straight for the
+    # drain: every record of the last three precincts lies in the last layer,
+    # so that no list is left to send behind them, and earlier precincts
+    # queue segments.
+    last = result.frame.layers - 1
+    final = records_of(result, len(result.walk) - 1)
+    before = records_of(result, len(result.walk) - 2)
+    tail = [record for number in range(len(result.walk) - 3, len(result.walk))
+            for record in records_of(result, number)]
+    require(len(result.descriptors) >= 8, f"{name}: {len(result.descriptors)} descriptors")
+    require(tail and all(record.layer == last for record in tail),
+            f"{name}: a record of the last three precincts lies outside layer {last}")
+    require(last == 0 or any(record.layer < last for record in result.records if not record.empty),
+            f"{name}: no segment is queued")
+    if name == "tail_one":
+        require(len(final) == 1 and final[0].layer == last,
+                f"{name}: last precinct not one record in layer {last}")
+    if name == "tail_wide":
+        require(len(final) == 6 and all(record.layer == last for record in final),
+                f"{name}: last precinct not six records in layer {last}")
+    if name == "tail_void":
+        require(not final, f"{name}: last precinct includes a code-block")
+        require(len(before) == 2 and all(record.layer == last for record in before),
+                f"{name}: precinct before the last not two records in layer {last}")
+    if name == "tail_layer":
+        require(last == 0 and len(final) == 3, f"{name}: not one layer, or last precinct not three records")
 
 
 def require(condition, message):
@@ -361,6 +454,13 @@ def check_case(name, result, truth):
                 truth.empty_packets - truth.zero_length_packets >= 100,
                 "empty: too few empty packets of either form")
         require(segments >= 10, f"empty: {segments} zero-length segments")
+    if name in TAILS:
+        check_tail(name, result)
+    if name == "no_blocks":
+        require(not result.descriptors and len(result.index) >= 80 and truth.empty_packets == len(result.index)
+                and truth.zero_length_packets < len(result.index),
+                f"no_blocks: {len(result.descriptors)} descriptors, {len(result.index)} packets,"
+                f" {truth.zero_length_packets} zero-length")
     if name == "stuffing":
         require(truth.stuffed_headers >= 50 and truth.ff_ending_headers >= 50,
                 f"stuffing: {truth.stuffed_headers} stuffed headers,"
