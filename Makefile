@@ -54,6 +54,7 @@ include tests/mutants/mutants.mk
 include scripts/views.mk
 include flow/eco2.mk
 include tests/eco/eco2_tests.mk
+include tests/frames/frames.mk
 
 .PHONY: all kit synth floorplan macros pins scan pdn place cts global-route route flow times checks \
         check-release check-release-bad check-sram-inputs check-sram-inputs-bad check-floorplan check-floorplan-bad picture routed-picture early test clean-flow \
