@@ -32,6 +32,13 @@ plusargs = ["+test=registers +seed=1", "+test=single +seed=2", "+test=masks +see
             "+test=sweep +seed=5", "+test=sweep +one_free +seed=6", "+test=core_reset +seed=7",
             "+test=apb_reset +seed=8", "+test=rate +seed=9"]
 
+[[extra_bench]]
+top      = "sacile_t2p_frames_tb"
+files    = ["tb/t2p_tb_apb_master.sv", "tb/t2p_tb_axi_slave.sv", "tb/t2p_tb_desc_checker.sv",
+            "tb/t2p_tb_resets.sv", "tests/frames/sacile_t2p_frames_tb.sv"]
+plusargs = ["+test=straight_end +seed=1", "+test=frame_end_random +seed=2 +rounds=100", "+test=busy_stall +seed=3",
+            "+test=busy_empty +seed=4", "+test=busy_random +seed=5 +rounds=60"]
+
 # =============================================================================
 # Files
 # =============================================================================
