@@ -232,9 +232,12 @@ the same columns as the table above.
      - major
      - The core reset is taken from either reset pin at a clock edge (both
        synchronizer stages sample the pin), so the core is cleared only after
-       an edge.
+       an edge. The tree's clears then arrive inside the cycle after it, and
+       since release 3.0 the synchronizers' last stages stop the AR
+       register's loads in that cycle (RL-03).
      - Bench runs core_reset and both_resets (reset just before an edge with
-       ARVALID and ARREADY high).
+       ARVALID and ARREADY high); the reset clear check at every corner
+       (``make check-reset-clear``, RL-03).
    * - DR-25
      - A straight first record of a precinct accepted while the previous
        precinct's end record entered the head/tail stage waited for the whole
@@ -985,3 +988,62 @@ findings. Neither review ran equivalence, the testbench or sign-off.
      - Added for release 2.2.
      - Reading of the integration notes against the floorplan check's
        counts.
+
+9. Faults of Release 2.2
+========================
+
+Three faults were found in the RTL of release 2.2, and release 2.1 has the
+same three. Release 3.0 mends them in a new layout. Each row gives the
+failing case as it was seen, the mend and the test that fails on release
+2.2's RTL and passes on release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RL-01
+     - A frame whose last precinct sends its records straight from the
+       queue's append register, with Tier-1 stalled four descriptors before
+       the end and two frames started behind it: the drain took the frame's
+       end marker while the last straight record waited, raised frame_done
+       one descriptor early and built that record with the base of the next
+       frame of the same parity.
+     - critical
+     - The end marker waits while a straight record stands in the append
+       register. The last node of a frame's last list cannot pass such a
+       record, and none of the next frame can be there while a frame end is
+       pending. Assertions hold both rules and that a frame base loads only
+       when no record of the earlier frame of its parity is left
+       (specification, section 4.3).
+     - Runs straight_end and frame_end_random of the frames testbench
+       (``make frames-test``).
+   * - RL-02
+     - STATUS.busy read 0 with a frame in flight: during a Tier-1 stall once
+       the dispatcher had issued its lookups, for a frame without any
+       descriptor before its frame_done, and while the marker reader held a
+       parsed frame for the dispatcher.
+     - major
+     - busy comes from a count of frames in flight in the register file,
+       from the FRAME_START write that queues a frame to its frame_done or
+       to the marker reader's event that drops it (interface, section 3.3).
+     - Runs busy_stall, busy_empty and busy_random of the frames testbench.
+   * - RL-03
+     - The core reset tree clears the requesters, the dispatcher's slots and
+       ``stop`` inside the cycle after its edge, and their clears reached the
+       AR output register, which only the fabric reset clears, through clear
+       arcs that no timing run traced. Traced on release 3.0's first layout
+       with the stages left free, such paths miss by 0.777 ns at the slow
+       corner at 144 MHz.
+     - major
+     - The last stages of both core reset synchronizers, ahead of the tree,
+       stop the AR register's load and the load of its address, ID and
+       lengths from the grant mux. Their own path is a timed one.
+     - The reset clear check on the final layout at every corner
+       (``make check-reset-clear``), which traces the clear arcs and holds
+       the last stages low; ``make check-reset-clear-bad`` shows it failing
+       on a copy whose AR address loads whatever the stages are.

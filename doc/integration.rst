@@ -646,9 +646,10 @@ pin.
 Any order of assertion and release is allowed, and each reset may be asserted
 alone. ``core_rst_n`` asserted alone, with the fabric running, is safe in any
 cycle of any transfer: the block discards the beats it is still owed and holds
-a presented AR until the fabric accepts it. After ``core_rst_n`` is released,
-APB accesses wait with PREADY low until the core is seen ready, so software
-needs no delay of its own.
+a presented AR until the fabric accepts it. An APB access whose setup falls
+within 5 pclk edges of the release of ``core_rst_n`` may end with PSLVERR and
+no effect, so software waits 5 pclk cycles after the release before its first
+access.
 
 The following table gives the minimum lengths, with both clocks running
 (SACILE-T2P Tier-2 Packet Parser, section 7.2, which also gives the release

@@ -26,7 +26,7 @@ m_axi_arlen             out  8      core_clk     beats - 1, at most 15
 m_axi_arsize            out  3      core_clk     3 (8 bytes)
 m_axi_arburst           out  2      core_clk     1 (INCR)
 m_axi_arlock            out  1      core_clk     0
-m_axi_arcache           out  4      core_clk     0
+m_axi_arcache           out  4      core_clk     2 (Normal Non-cacheable Non-bufferable)
 m_axi_arprot            out  3      core_clk     0
 m_axi_arvalid           out  1      core_clk
 m_axi_arready           in   1      core_clk
@@ -67,8 +67,15 @@ request is raised, so ``m_axi_rready`` never falls and no ID blocks another.
 Responses of different IDs may interleave beat by beat, and beats of one ID
 return in order (AXI rule). A beat with RRESP other than OKAY that is not
 discarded raises ``bus_error`` and is still delivered. After a bus error no new
-AR is issued until a core reset. ARVALID never falls before ARREADY, a core
-reset included.
+AR is issued until a core reset, and no AR is presented later than 3 core cycles
+after the beat, except the second part of a burst split at a 4 KB boundary,
+which follows the handshake of a first part presented by then. ARVALID never
+falls before ARREADY, a core reset included.
+
+A header decoder can still have a read outstanding when STATUS reads idle, for
+buffer beats beyond the last packet header that it decoded. Its beats are taken
+and dropped, and a beat with an error response raises ``bus_error`` and stops
+the block as any other does.
 
 1.2 Descriptor Port
 -------------------
@@ -89,7 +96,10 @@ frame N+1.
 An access is taken when ``apb_psel`` is high in IDLE and completes with
 ``apb_pready`` high for one pclk cycle, with ``apb_pslverr`` and ``apb_prdata``
 valid in that cycle. Every register lives in the core domain, so every access
-crosses and takes several pclk cycles. ``apb_pprot`` is ignored.
+crosses and takes several pclk cycles. Outside the reset windows an access
+holds PREADY low for at most 5 pclk edges, because its request toggle passes
+three core_clk stages and the acknowledge three pclk stages. ``apb_pprot`` is
+ignored.
 
 2. Formats
 ==========
@@ -139,6 +149,7 @@ Bits     Field       Meaning
 93       first       first segment of the code-block in this frame
 94       last        last segment of the code-block in this frame
 95       frame       index-buffer parity of the frame, 0 after reset, then alternating
+                     with each frame that is not dropped
 =======  ==========  ========================================================================
 
 2.3 Index Entry
@@ -186,7 +197,7 @@ Address  Name              Access  Reset         Fields
 0x008    IRQ_STATUS        W1C     0x0000_0000   [0] frame_done [1] bus_error [2] unsupported
                                                  [3] index_overflow [4] stream_error [5] header_error
 0x00C    IRQ_ENABLE        RW      0x0000_0000   same bits as IRQ_STATUS
-0x010    FRAME_ADDR        RW      0x0000_0000   codestream start address of the next frame
+0x010    FRAME_ADDR        RW      0x0000_0000   codestream start address of the next frame, any byte address
 0x014    FRAME_START       WO      -             any value queues a frame at FRAME_ADDR
 0x018    STATUS            RO      see 3.3       [0] busy [1] parse_busy [2] stopped [3] start_ready
 0x01C    FRAME_COUNT       RO      0x0000_0000   frames completed since reset
@@ -222,7 +233,10 @@ the count.
 3.3 Status and Interrupt
 ------------------------
 
-STATUS.busy is high while any frame is in flight, STATUS.parse_busy while the
+STATUS.busy is high while any frame is in flight, from the FRAME_START that
+queues it until its frame_done or the marker reader's event that drops it
+(unsupported, index_overflow, stream_error). A frame stopped by a bus or header
+error stays in flight until the next core reset. STATUS.parse_busy is high while the
 marker reader parses, STATUS.stopped after a bus or header error until the next
 core reset, and STATUS.start_ready while FRAME_START would be accepted. After
 reset STATUS reads 0x8 once the marker reader is ready.
@@ -240,12 +254,15 @@ The following table gives each event's cause and what the block does next.
 ===============  ==========================================================  ==============================================
 Event            Cause                                                       Effect
 ===============  ==========================================================  ==============================================
-frame_done       last descriptor of a frame's last precinct transferred      FRAME_COUNT increments
+frame_done       the frame's last packet header decoded and its last         FRAME_COUNT increments
+                 descriptor, if any, transferred; IRQ_STATUS.frame_done and
+                 FRAME_COUNT change at the second core_clk edge after it
 bus_error        RRESP not OKAY on a delivered beat                          stopped: no new AR until core reset
 unsupported      codestream outside the supported set                        frame dropped, no descriptor, next frame runs
 index_overflow   more than 1,024 packets                                     frame dropped, no descriptor, next frame runs
 stream_error     marker syntax error, TLM length against Psot                frame dropped, no descriptor, next frame runs
-header_error     packet header inconsistent with its PLT length              stopped: no new AR until core reset
+header_error     packet header inconsistent with its PLT length, or a        stopped: no new AR until core reset
+                 missing EPH where Scod requires it
 ===============  ==========================================================  ==============================================
 
 After ``stopped``, descriptors already built may still be sent, the frame never
@@ -313,8 +330,9 @@ DEC_MASK written while an offer is outstanding         the offer completes to it
                                                        to later offers
 APB access while core_rst_n is asserted                PSLVERR, read data 0, no effect, once the pclk half has seen the reset;
                                                        before that it waits with PREADY low
-APB access in the release window of core_rst_n         waits with PREADY low until the core half is seen ready, then completes
-                                                       normally
+APB access in the release window of core_rst_n         may end with PSLVERR and no effect when its setup falls within 5 pclk
+                                                       edges of the release, and is otherwise held with PREADY low for at
+                                                       most 6 pclk edges, then completes normally
 APB access while presetn is asserted                   none is taken, apb_pready, apb_pslverr, apb_prdata and apb_irq are 0
 APB access in the first cycle after presetn release    taken normally
 Event while presetn is asserted                        held in IRQ_STATUS, apb_irq rises after presetn release

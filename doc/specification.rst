@@ -38,13 +38,17 @@ accepted). It is set after the first synthesis to bring the total nearest
 2. Supported Codestream
 =======================
 
-The block accepts one tile (tile size at least the image, every offset zero),
-three components without subsampling, COD with CPRL progression, 1 to 6
+The block accepts one tile (tile size at least the image, every offset zero).
+Width and height are at most 4096, and a larger image is unsupported. The block
+takes three components without subsampling, COD with CPRL progression, 1 to 6
 decomposition levels, 1 to 42 layers, 32x32 code-blocks with style 0, and user
 precincts of 128x128 at resolution 0 and 256x256 above. SOP and EPH follow
-Scod. QCD styles 0, 1 and 2 are read. POC is either absent or exactly the DCI
-4K form, two CPRL entries split at one resolution. COM and CRG are skipped. TLM
-is read, and a length that disagrees with Psot is a stream error. A second
+Scod. QCD styles 0, 1 and 2 are read. POC is either absent or the DCI 4K form,
+two CPRL entries split at one resolution, and the split may stand at any
+resolution from 1 to NL. COM and CRG are skipped. TLM is read, and a length
+that disagrees with Psot is a stream error. TLM segments are read in
+codestream order, so segments that do not stand in Ztlm order give
+stream_error. A second
 SIZ, COD, QCD or POC in the main header, and PLT lengths that run a packet past
 the end of its tile-part, are stream errors too. The codestream syntax allows
 exactly one COD and one QCD in the main header and at most one POC there
@@ -55,13 +59,16 @@ POC of two entries. A POC of other than two entries, or whose component range,
 first resolution or progression order is not that of the DCI form, is
 unsupported at that segment. Its layer count and resolution bounds are checked
 against COD at the end of the main header. The first fault in codestream order
-decides the event. Every tile-part header must
-hold PLT. A frame has at most 1,024 packets and a codestream is shorter than
-16 MiB.
+decides the event. Where a marker is expected, a byte other than 0xFF is a
+stream error, and a marker code outside the supported set (0xFF00, 0xFF30 to
+0xFF3F, or another code with a segment) raises unsupported. Every tile-part
+header must hold PLT. A PLT length written with leading zero 7-bit groups has
+the same value. A last tile-part with Psot = 0 is unsupported. A frame has at
+most 1,024 packets and a codestream is shorter than 16 MiB.
 
 COC, QCC, RGN, PPM, PPT and tile-part COD or QCD are not supported. A COD or
 QCD in a tile-part header raises ``unsupported`` at the first one, whether or
-not it is repeated. A frame outside this set raises ``unsupported`` and is
+not it is repeated. A POC in a tile-part header is unsupported. A frame outside this set raises ``unsupported`` and is
 dropped without any descriptor.
 More than 1,024 packets raise ``index_overflow`` and drop the frame the same way.
 
@@ -367,7 +374,9 @@ the pair mask, walks each queued code-block's list and sends its segments as
 consecutive descriptors, first and last flagged, with the code-block's zero
 bit-planes and the band's Mb. It frees each group after its last needed node has
 been read. It raises ``frame_done`` after the last descriptor of a frame's last
-precinct. Descriptor order between code-blocks is free. All descriptors of a
+precinct. A frame end waits while a straight record, which can only be of the
+same frame, stands in the queue's append register, so that record is sent
+ahead of it and built with its own frame's base. Descriptor order between code-blocks is free. All descriptors of a
 frame come before any of the next frame.
 
 The walker's group and next-group pointer load through clock gates. The mask
@@ -636,8 +645,11 @@ synchronizer of its own clock, and with ``test_mode`` high every synchronizer
 passes its pin directly.
 
 * ``core_rst_n`` resets the core. It is sampled at core_clk edges for assertion
-  too, so core registers are never cleared inside a cycle. ``core_clk`` must run
-  while it is low.
+  too, so the reset tree starts from the synchronizer's last stage and clears
+  the core's registers within the cycle after an edge. In that cycle the AXI AR
+  output register, which only ``m_axi_aresetn`` clears, takes nothing from the
+  requesters: the last stages of both core reset synchronizers, ahead of the
+  tree, stop its loads. ``core_clk`` must run while it is low.
 * ``m_axi_aresetn`` is the fabric's ARESETn. It clears the AR output register
   and the outstanding-burst counts at once, and resets the core through the same
   sampled path as ``core_rst_n``. Nothing else clears the counts.
@@ -685,9 +697,10 @@ m_axi_aresetn   80 ns       as core_rst_n                                     as
                                                                               counts leave reset 2 core_clk edges after the pin
 presetn         40 ns       2 pclk cycles (5 core_clk cycles): 3 core_clk     the APB logic leaves reset at the 2nd or 3rd
                             edges for the core half to see it and a fourth    pclk edge; an access started in the first cycle
-                            to clear its acknowledge toggle                   is held with PREADY low for at most 9 pclk edges,
-                                                                              then completes normally; apb_irq follows within
-                                                                              6 pclk edges
+                            to clear its acknowledge toggle                   is held with PREADY low for at most 10 pclk
+                                                                              edges (9 when the APB logic leaves reset at the
+                                                                              2nd edge), then completes normally; apb_irq
+                                                                              follows within 6 pclk edges
 ==============  ==========  ================================================  =================================================
 
 The reset runs of the testbench (core_reset, apb_reset, both_resets) apply each
