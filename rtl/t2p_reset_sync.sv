@@ -37,8 +37,16 @@ module t2p_reset_sync #(
     end
   end
 
-  // The pin drives the reset directly in test mode, for scan control
-  assign level_n   = stage_2;
-  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+  // The pin drives the reset directly in test mode, for scan control. The
+  // bypass is a mux cell, so that synthesis cannot fold the pin into the
+  // functional path beside the last stage.
+  assign level_n = stage_2;
+
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
