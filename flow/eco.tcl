@@ -92,7 +92,10 @@ puts "eco: [llength $resized] drivers of slew misses resized ([join $resized { }
 # end of the wider gap beside that macro, so that each part is about a
 # third as long. Any other takes a buffer an eighth of the way from its
 # driver, which then drives the wire: halfway, a buf_8 loaded an index-table
-# address flip-flop to 0.81 ns (run s13's second layout).
+# address flip-flop to 0.81 ns (run s13's second layout). Behind a buf_8 or
+# a buf_16 the wire alone is too long, and the buffer an eighth of the way
+# drove the rest to 0.72 ns (frame_addr[17], sign-off run s19), so there a
+# buf_8 goes halfway.
 proc macro_crossing {x y0 y1} {
   global block
   foreach inst [$block getInsts] {
@@ -179,10 +182,14 @@ foreach line [split $slew_report "\n"] {
     set above [list $gap_x [expr {$macro_y1 + $row_step}]]
     set below [list $gap_x [expr {$macro_y0 - 2 * $row_step}]]
     set places [expr {$load_y < $driver_y ? [list $above $below] : [list $below $above]}]
+    set split_cell sg13g2_buf_8
+  } elseif {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+    lappend places [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+    set split_cell sg13g2_buf_8
   } else {
     lappend places [list [expr {$driver_x + ($load_x - $driver_x) / 8}] [expr {$driver_y + ($load_y - $driver_y) / 8}]]
+    set split_cell sg13g2_buf_4
   }
-  set split_cell [expr {[llength $places] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
   # buffers from the load back towards the driver
   global_route -start_incremental
   set target $pin
