@@ -22,19 +22,19 @@ sacile_t2p_144,bench_decoder_cycles_per_record,6.98
 sacile_t2p_144,bench_index_to_ar_cycles,4
 sacile_t2p_144,bench_record_to_desc_cycles,5
 sacile_t2p_144,bench_records_per_kcycle,563.9
-sacile_t2p_144,cell_area_um2,2.92468e+06
+sacile_t2p_144,cell_area_um2,2.9161e+06
 sacile_t2p_144,core_area_um2,9.08933e+06
 sacile_t2p_144,die_area_um2,9.22322e+06
-sacile_t2p_144,excepted_endpoints,60246
+sacile_t2p_144,excepted_endpoints,60288
 sacile_t2p_144,exceptions,10
-sacile_t2p_144,hold_slack_ns,0.072898
+sacile_t2p_144,hold_slack_ns,0.089195
 sacile_t2p_144,max_delays_ns,46.944
 sacile_t2p_144,period_ns,6.944
-sacile_t2p_144,power_mw,80.9994
-sacile_t2p_144,setup_slack_ns,0.184356
-sacile_t2p_144,synth_cells,98270
-sacile_t2p_144,timed_endpoints,179166
-sacile_t2p_144,wire_length_um,1.07041e+07
+sacile_t2p_144,power_mw,81.0817
+sacile_t2p_144,setup_slack_ns,0.235845
+sacile_t2p_144,synth_cells,98871
+sacile_t2p_144,timed_endpoints,179208
+sacile_t2p_144,wire_length_um,1.03691e+07
 sacile_t2p_eco2,bench_cycles,67552
 sacile_t2p_eco2,bench_decoder_cycles_per_record,6.98
 sacile_t2p_eco2,bench_index_to_ar_cycles,4
