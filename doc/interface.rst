@@ -276,8 +276,8 @@ DEC_MASK takes header decoders out of dispatch, so that a decoder can be
 isolated and the rate measured by decoder count. Bit d stands for header
 decoder d, whose reads carry ARID 1+d. While the bit is set, the dispatcher
 offers no new precinct to that decoder, and the others share the frame. The
-register belongs to release 2.2, which adds it as a metal-only change on the
-layout of release 2.1. In earlier releases 0x030 answers PSLVERR.
+register exists from release 2.2 on. In earlier releases 0x030 answers
+PSLVERR.
 
 The following table gives the fields.
 

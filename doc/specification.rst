@@ -1247,6 +1247,8 @@ Release  Commit   core_clk                Layout
 2.2      604de4f  144 MHz and 128 MHz     DEC_MASK, a metal-only change (ECO 2) on
                                           the layout of release 2.1 (sign-off runs
                                           s15 and s16)
+3.0      ced3aff  144 MHz and 128 MHz     new layout of release 2.2's RTL with three
+                                          faults mended (sign-off runs s21 and s23)
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the
@@ -1310,6 +1312,17 @@ section 3.2. The RTL of release 2.1 and the scripts that build its layout stay
 as they are, so that its build still rebuilds it, and release 2.2's RTL is a
 patch that its build applies to a copy.
 
+Release 3.0 is a new layout of release 2.2's RTL, DEC_MASK in the RTL, with
+three faults of release 2.2 mended: the drain's frame end waits for a
+straight record of its frame (section 4.3), STATUS.busy follows a count of
+frames in flight (SACILE-T2P Interface, section 3.3), and the AXI AR output
+register stops loading in the cycle in which the core reset tree clears the
+requesters (section 7.2). The count and the load block need flip-flops and a
+wire from the reset synchronizers to the AXI read unit, so the mends were not
+made on release 2.2's spare cells. Ports, pin shapes, pin order and outline
+are those of release 2.2, the spare groups are all unused again, and the
+ECO stage of section 14.1 is no longer part of the build.
+
 14.1 Layout of Release 2.2
 --------------------------
 
@@ -1319,8 +1332,7 @@ cut into the assignment request, and buffers that repeat the four mask
 wires. It meets both grades' setup, the fast corner's hold and the slew
 limit of section 12.1 with spare cells alone, and a hold or slew fix is a
 spare buffer or a pair of spare inverters, never a new or resized cell. The
-spare groups that it uses and leaves by region are given in the integration
-notes (SACILE-T2P Integration Notes).
+spare groups that it uses, 18 of 137, are named in ``eco/eco2_plan.tsv``.
 
 The register file's core half decodes the request address near (400, 1390)
 um, and its response registers stand near (470, 1450) um. The dispatcher's
