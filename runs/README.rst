@@ -89,7 +89,17 @@ e04    a0d4c9a    ECO 2 final     +0.168     0           +0.071  105          0 
 e05    a0d4c9a+   ECO 2 route     +0.168     0           +0.071  105          0      98,270
 e06    9212b63-   ECO 2 route     +0.167     0           +0.071  105          0      98,270
 e07    9212b63-   ECO 2 route     +0.167     0           +0.071  105          0      98,270
+l01    e02c7db    final stage     +0.164     0           +0.097  419          0      n/r
+l02    0f00656    final stage     +0.175     0           +0.076  499          0      n/r
+l03    ced3aff    final stage     +0.219     0           +0.078  106          0      98,871
 =====  =========  ==============  =========  ==========  ======  ===========  =====  ===========
+
+Runs l01 to l03 are the layouts of release 3.0's RTL, recorded in
+l01_l03_release_3_0_layout.rst with the frames testbench runs fr01 and fr02
+(release 2.2's RTL and release 3.0's) and the reset clear check c03 on l03.
+Their WNS and hold are the flow's own figures after the last repair at
+144 MHz. The sign-off runs of l03 are s21 to s24, recorded in
+s21_s24_signoff.rst.
 
 Runs e03 to e07 are ECO 2 on the routed layout of s14 (release 2.1), recorded
 in e03_e07_eco2_stage.rst; their overflow is release 2.1's, which the ECO
@@ -254,6 +264,16 @@ s16    604de4f    ECO 2    SIGNOFF PASS at 128 MHz, 30 passed, on the layout of 
 rel    604de4f    ECO 2    ``--release`` at 144 MHz on the build of s15: SIGNOFF PASS, 31 passed
 s17    604de4f    s14      release 2.1 at 144 MHz on the build of s15: SIGNOFF PASS, 30 passed
 s18    604de4f    s14      release 2.1 at 128 MHz on the build of s15: SIGNOFF PASS, 30 passed
+q01    e02c7db    l01      144 MHz, slack, electrical and clocks only: the pclk root buffer's
+                           fanout of 13 failed electrical
+s19    0f00656    l02      144 MHz: crossings (core_rst_n through the bypass gates) and
+                           electrical (frame_addr[17] slew 0.7235 ns) failed
+s21    ced3aff    l03      SIGNOFF PASS at 144 MHz with the power goal, 29 passed, own
+                           checks, extra testbenches on the final netlist and views pass
+s22    ced3aff    l03      128 MHz: every check passed but the record (release 2.1's rows)
+s23    8f41ed0    l03      clean checkout, same GDS: SIGNOFF PASS at 128 MHz, 28 passed, lock
+                           not applicable there, then a lock-only run passed
+s24    8f41ed0    l03      ``--release`` at 144 MHz on the clean checkout: SIGNOFF PASS, 30 passed
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
@@ -278,6 +298,10 @@ v08    3c3e740    s14      release 2.1, both grades, LEF and Liberty checks pass
 v09    604de4f    ECO 2    release 2.2, both grades, LEF and Liberty checks pass at every
                            corner and grade, abstract and pin order equal to release
                            2.1's rebuilt views, no antenna or obstruction difference
+v10    ced3aff    l03      release 3.0, both grades, LEF and Liberty checks pass at every
+                           corner and grade, outline, pin shapes and pin order equal to
+                           release 2.2's (v09 rebuilt), 1,641 antenna and obstruction
+                           differences
 =====  =========  =======  ============================================================
 
 Run v06 is recorded in v06_views_grades.rst, with the trace of the reset

@@ -4,19 +4,19 @@ sacile_t2p,bench_decoder_cycles_per_record,6.98
 sacile_t2p,bench_index_to_ar_cycles,4
 sacile_t2p,bench_record_to_desc_cycles,5
 sacile_t2p,bench_records_per_kcycle,563.9
-sacile_t2p,cell_area_um2,2.92468e+06
+sacile_t2p,cell_area_um2,2.9161e+06
 sacile_t2p,core_area_um2,9.08933e+06
 sacile_t2p,die_area_um2,9.22322e+06
-sacile_t2p,excepted_endpoints,60246
+sacile_t2p,excepted_endpoints,60288
 sacile_t2p,exceptions,10
-sacile_t2p,hold_slack_ns,0.072898
+sacile_t2p,hold_slack_ns,0.089195
 sacile_t2p,max_delays_ns,47.8125
 sacile_t2p,period_ns,7.8125
-sacile_t2p,power_mw,72.0627
-sacile_t2p,setup_slack_ns,1.05286
-sacile_t2p,synth_cells,98270
-sacile_t2p,timed_endpoints,179166
-sacile_t2p,wire_length_um,1.07041e+07
+sacile_t2p,power_mw,72.1345
+sacile_t2p,setup_slack_ns,1.10434
+sacile_t2p,synth_cells,98871
+sacile_t2p,timed_endpoints,179208
+sacile_t2p,wire_length_um,1.03691e+07
 sacile_t2p_144,bench_cycles,67539
 sacile_t2p_144,bench_decoder_cycles_per_record,6.98
 sacile_t2p_144,bench_index_to_ar_cycles,4
