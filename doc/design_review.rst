@@ -1036,14 +1036,14 @@ failing case as it was seen, the mend and the test that fails on release
      - The core reset tree clears the requesters, the dispatcher's slots and
        ``stop`` inside the cycle after its edge, and their clears reached the
        AR output register, which only the fabric reset clears, through clear
-       arcs that no timing run traced. Traced on release 3.0's first layout
-       with the stages left free, such paths miss by 0.777 ns at the slow
-       corner at 144 MHz.
+       arcs that no timing run traced. Traced on release 2.2's layout, such
+       paths miss by up to 1.352 ns at the slow corner at 144 MHz.
      - major
      - The last stages of both core reset synchronizers, ahead of the tree,
        stop the AR register's load and the load of its address, ID and
        lengths from the grant mux. Their own path is a timed one.
      - The reset clear check on the final layout at every corner
        (``make check-reset-clear``), which traces the clear arcs and holds
-       the last stages low; ``make check-reset-clear-bad`` shows it failing
-       on a copy whose AR address loads whatever the stages are.
+       the last stages low. It fails on release 2.2's layout (49 registers
+       reached), and ``make check-reset-clear-bad`` shows it failing on a
+       copy whose AR address loads whatever the stages are.

@@ -102,7 +102,15 @@ the slow corner, +1.876 ns typical and +3.599 ns fast. With core_run low,
 none. On layout l01 the same check read -0.777 ns at the slow corner with
 core_run free. ``make check-reset-clear-bad`` refused its copy, whose AR
 address, ID and lengths load whatever core_run is, on ar_len_q and rem_len_q
-among others.
+among others. On release 2.2's final layout (rebuilt from commit 0bb5fd7,
+slow corner, 144 MHz), where no load of the synchronizers' last stages
+blocks the AR register, the check failed: all 49 registers stay reached with
+those loads held low, from ar_len_q[1] at -1.352 ns to ar_valid_q at +0.766
+ns and after_q[0] at +1.151 ns.
+
+::
+
+    reset clear check: FAIL: 49 registers reached through clear arcs with core_run low
 
 The locked testbench passed on the RTL of every run above, with latencies 4
 and 5 cycles, 6.98 busy cycles per record and 563.9 records per 1,000
