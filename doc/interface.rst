@@ -96,10 +96,10 @@ frame N+1.
 An access is taken when ``apb_psel`` is high in IDLE and completes with
 ``apb_pready`` high for one pclk cycle, with ``apb_pslverr`` and ``apb_prdata``
 valid in that cycle. Every register lives in the core domain, so every access
-crosses and takes several pclk cycles. Outside the reset windows an access
-holds PREADY low for at most 5 pclk edges, because its request toggle passes
-three core_clk stages and the acknowledge three pclk stages. ``apb_pprot`` is
-ignored.
+crosses and takes several pclk cycles. Outside the release windows of
+``core_rst_n`` and ``presetn`` (section 4) an access holds PREADY low for at
+most 5 pclk edges, because its request toggle passes three core_clk stages and
+the acknowledge three pclk stages. ``apb_pprot`` is ignored.
 
 2. Formats
 ==========
@@ -334,7 +334,10 @@ APB access in the release window of core_rst_n         may end with PSLVERR and 
                                                        edges of the release, and is otherwise held with PREADY low for at
                                                        most 6 pclk edges, then completes normally
 APB access while presetn is asserted                   none is taken, apb_pready, apb_pslverr, apb_prdata and apb_irq are 0
-APB access in the first cycle after presetn release    taken normally
+APB access in the release window of presetn            taken, and held with PREADY low for at most 11 - k pclk edges when its
+                                                       setup phase begins at the k-th pclk edge after the release (12 - k when
+                                                       the APB logic leaves reset at the 3rd edge), and at most 5 from k = 6
+                                                       (7), then completes normally
 Event while presetn is asserted                        held in IRQ_STATUS, apb_irq rises after presetn release
 Descriptor order between code-blocks                   free
 Descriptor order within a code-block                   layer order

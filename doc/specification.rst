@@ -696,12 +696,21 @@ core_rst_n      80 ns       4 pclk cycles (11 core_clk cycles): 2 core_clk    th
 m_axi_aresetn   80 ns       as core_rst_n                                     as core_rst_n; the AR register and the burst
                                                                               counts leave reset 2 core_clk edges after the pin
 presetn         40 ns       2 pclk cycles (5 core_clk cycles): 3 core_clk     the APB logic leaves reset at the 2nd or 3rd
-                            edges for the core half to see it and a fourth    pclk edge; an access started in the first cycle
-                            to clear its acknowledge toggle                   is held with PREADY low for at most 10 pclk
-                                                                              edges (9 when the APB logic leaves reset at the
-                                                                              2nd edge), then completes normally; apb_irq
-                                                                              follows within 6 pclk edges
+                            edges for the core half to see it and a fourth    pclk edge. An access whose setup phase begins at
+                            to clear its acknowledge toggle                   the k-th pclk edge after the release is held with
+                                                                              PREADY low for at most 11 - k pclk edges (12 - k
+                                                                              when the APB logic leaves reset at the 3rd
+                                                                              edge), and at most 5 from k = 6 (7), then
+                                                                              completes normally. apb_irq follows within 6
+                                                                              pclk edges
 ==============  ==========  ================================================  =================================================
+
+The presetn window follows from the stages. The pclk half's alive flag rises at
+the edge after the APB logic leaves reset, the core half returns it 2 to 3
+core_clk periods later, or 4 when its synchronizer resolves late (13.9 to
+31.3 ns at the two grades), and the first or second pclk edge after that takes
+it into a two-stage synchronizer. A waiting access then launches and takes the
+5 edges of a normal access (SACILE-T2P Interface, section 1.3).
 
 The reset runs of the testbench (core_reset, apb_reset, both_resets) apply each
 reset at these lengths, alone and together, in each cycle of a crossing
