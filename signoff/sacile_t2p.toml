@@ -36,7 +36,8 @@ top      = "sacile_t2p_frames_tb"
 files    = ["tb/t2p_tb_apb_master.sv", "tb/t2p_tb_axi_slave.sv", "tb/t2p_tb_desc_checker.sv",
             "tb/t2p_tb_resets.sv", "tests/frames/sacile_t2p_frames_tb.sv"]
 plusargs = ["+test=straight_end +seed=1", "+test=frame_end_random +seed=2 +rounds=100", "+test=busy_stall +seed=3",
-            "+test=busy_empty +seed=4", "+test=busy_random +seed=5 +rounds=60"]
+            "+test=busy_empty +seed=4", "+test=busy_random +seed=5 +rounds=60",
+            "+test=five_in_flight +seed=6 +rounds=20"]
 
 # =============================================================================
 # Files

@@ -46,6 +46,11 @@ module sacile_t2p_frames_tb;
   // descriptors that may still pass once desc_ready is taken low
   localparam int          STOP_MARGIN        = 6;
 
+  // five_in_flight: Tier-1 rate while the frames gather, and the hold
+  localparam int          SLOW_READY_PCT     = 2;
+  localparam int          FIVE_FRAMES        = 5;
+  localparam int          FIVE_HOLD_CYCLES   = 1500;
+
   // ===========================================================================
   // Register map
   // ===========================================================================
@@ -62,6 +67,7 @@ module sacile_t2p_frames_tb;
   localparam logic [31:0] IRQ_ALL             = 32'h3F;
   localparam int          STATUS_BUSY         = 0;
   localparam int          STATUS_PARSE_BUSY   = 1;
+  localparam int          STATUS_START_READY  = 3;
 
   localparam int          META_WORDS          = 0;
   localparam int          META_DESCRIPTORS    = 1;
@@ -261,6 +267,9 @@ module sacile_t2p_frames_tb;
   int               rounds_run      = 0;
   int               wrong_base      = 0;
   int               round_refused   = 0;
+  int               starts_refused  = 0;
+  int               flight_peak     = 0;
+  int               count_in_flight = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -448,6 +457,18 @@ module sacile_t2p_frames_tb;
     return bound;
   endfunction
 
+  // Frames known to be in flight together at 'when'. At the present time a
+  // frame with descriptors still to come counts as well.
+  function automatic int known_in_flight(input real when, input bit now);
+    int known;
+    known = 0;
+    for (int f = judge_first; f < frame_total; f++)
+      if (frame_queued[f] <= when && (flight_end(f) >= when || (now && frame_descriptors[f] != 0 && !complete(f))))
+        known++;
+    if (known > flight_peak) flight_peak = known;
+    return known;
+  endfunction
+
   // ===========================================================================
   // Register helpers
   // ===========================================================================
@@ -562,6 +583,7 @@ module sacile_t2p_frames_tb;
     if (count != 0) done_seen(count_shift + int'(count) - 1, 0, $sformatf("FRAME_COUNT %0d", count), ended);
     for (int f = judge_first; f < frame_total; f++)
       if (frame_done_index[f] >= count_shift + int'(count) && started > frame_until[f]) frame_until[f] = started;
+    count_in_flight = known_in_flight(started, 0);
   endtask
 
   // IRQ_STATUS: a clear bit shows that the event of every frame started
@@ -679,8 +701,10 @@ module sacile_t2p_frames_tb;
       if (!slverr) begin
         frame_begin[number]  = started;
         frame_queued[number] = $realtime;
+        void'(known_in_flight(frame_queued[number], 1));
         return;
       end
+      starts_refused++;
       pclk_cycles(16);
     end
     fail($sformatf("FRAME_START for %s refused 4000 times", name));
@@ -1064,6 +1088,100 @@ module sacile_t2p_frames_tb;
   endtask
 
   // ===========================================================================
+  // Frames in flight
+  // ===========================================================================
+  int gather_first = -1;
+  int gather_stops = 0;
+
+  // While the five frames gather, Tier-1 stops with at least one descriptor
+  // of the first still to come. desc_ready is registered from ready_pct, so
+  // one more transfer can pass after the stop.
+  always @(negedge core_clk)
+    if (gather_first >= 0 && remaining(gather_first) <= 2 && u_checker.ready_pct != 0) begin
+      u_checker.ready_pct = 0;
+      gather_stops++;
+    end
+
+  task automatic wait_start_ready(input string what);
+    logic [31:0] value;
+    value = '0;
+    for (int n = 0; n < 4000 && !value[STATUS_START_READY]; n++) read_status(value);
+    if (!value[STATUS_START_READY]) fail($sformatf("%s: STATUS shows no start_ready in 4000 reads", what));
+  endtask
+
+  // Tier-1 takes about one descriptor in fifty cycles, and each frame starts
+  // at the first STATUS read with start_ready, so that A and B hold the back
+  // end, C waits for the dispatcher in the index half that A released, D is
+  // parsed into the half that B released and the start of E is queued.
+  task automatic test_five_in_flight();
+    string       names  [4] = '{"tail_one", "tail_wide", "tail_void", "tail_layer"};
+    int          uses   [4];
+    int          frames [FIVE_FRAMES];
+    int          pick;
+    int          rounds;
+    int          refused;
+    int          first_left;
+    int          stops;
+    int          known;
+    longint      deadline;
+    logic [31:0] count;
+    logic [31:0] value;
+    string       what;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 20;
+    power_up(32'h1);
+    pin_watch = 1;
+    foreach (names[n]) place_case(names[n]);
+    for (int round = 0; round < rounds; round++) begin
+      what = $sformatf("five_in_flight round %0d", round);
+      clear_irq();
+      set_ready(SLOW_READY_PCT);
+      stops = gather_stops;
+
+      // A case is taken at most COPIES times a round, so that no two frames
+      // of the round share a base
+      uses = '{default: 0};
+      for (int n = 0; n < FIVE_FRAMES; n++) begin
+        do pick = $urandom_range(3, 0); while (uses[pick] == COPIES);
+        uses[pick]++;
+        wait_start_ready(what);
+        refused = starts_refused;
+        start_frame(names[pick], frames[n]);
+        if (n == 0) gather_first = frames[0];
+        if (starts_refused != refused)
+          fail($sformatf("%s: FRAME_START of frame %0d refused %0d times after STATUS showed start_ready", what, n,
+                         starts_refused - refused));
+      end
+      gather_first = -1;
+      first_left   = remaining(frames[0]);
+
+      // None of the five counted at a FRAME_COUNT read that starts after the
+      // fifth FRAME_START completed
+      probe_count(count);
+      known = count_in_flight;
+      if (known < FIVE_FRAMES)
+        fail($sformatf("%s: FRAME_COUNT %0d read after the fifth FRAME_START, %0d frames known in flight", what,
+                       count, known));
+
+      set_ready(SLOW_READY_PCT);
+      deadline = core_cycle + longint'(FIVE_HOLD_CYCLES);
+      while (core_cycle < deadline) begin
+        core_cycles($urandom_range(120, 40));
+        read_status(value);
+        if ($urandom_range(3, 0) == 0) probe_count(value);
+      end
+
+      set_ready($urandom_range(100, 80));
+      finish_round(what);
+      $display("[frames] %s: %s %s %s %s %s, fifth start at %s with %0d of %0d descriptors of the first left%s, %0d known in flight, cycle %0d",
+               what, frame_name[frames[0]], frame_name[frames[1]], frame_name[frames[2]], frame_name[frames[3]],
+               frame_name[frames[4]], at_time(frame_queued[frames[4]]), first_left, frame_descriptors[frames[0]],
+               gather_stops != stops ? " (Tier-1 stopped)" : "", known, core_cycle);
+    end
+    pin_watch = 0;
+    $display("[frames] five_in_flight: Tier-1 stopped for the fifth start in %0d of %0d rounds", gather_stops, rounds);
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
   int watchdog_us;
@@ -1087,6 +1205,7 @@ module sacile_t2p_frames_tb;
       "busy_stall":       test_busy_stall();
       "busy_empty":       test_busy_empty();
       "busy_random":      test_busy_random();
+      "five_in_flight":   test_five_in_flight();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1112,6 +1231,7 @@ module sacile_t2p_frames_tb;
     $display("FIGURE status_reads_in_flight %0d", busy_judged);
     $display("FIGURE status_idle_in_flight %0d", busy_gaps);
     $display("FIGURE status_busy_after_end %0d", idle_faults);
+    $display("FIGURE frames_in_flight_max %0d", flight_peak);
     $display("FIGURE cycles %0d", core_cycle);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total_errors());
