@@ -1047,3 +1047,34 @@ failing case as it was seen, the mend and the test that fails on release
        the last stages low. It fails on release 2.2's layout (49 registers
        reached), and ``make check-reset-clear-bad`` shows it failing on a
        copy whose AR address loads whatever the stages are.
+
+10. Faults of Release 3.0
+=========================
+
+One fault was found in the RTL of release 3.0. It lies in an assertion, which
+is not synthesized, so release 3.1 keeps release 3.0's netlist and layout. The
+row gives the failing case, the mend and the test that fails on release 3.0's
+RTL and passes on release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RL-04
+     - Small frames started whenever STATUS.start_ready reads 1, with Tier-1
+       taking a descriptor in about one cycle in fifty: two frames in the
+       back end, a third in the dispatcher waiting for a place there, a
+       fourth parsed into the index half that the second released, and a
+       fifth accepted into the start register. The assertion on the count of
+       frames in flight allowed four and stopped every simulation with
+       assertions on. The count and STATUS.busy were right.
+     - minor
+     - The assertion allows five, one for each place that holds a frame:
+       the start register, the marker reader, the dispatcher until its walk
+       starts and the two places of the back end.
+     - Run five_in_flight of the frames testbench (``make frames-test``).

@@ -384,8 +384,10 @@ module t2p_apb_core #(
 
   // Frames in flight
   // A frame counts from the write that queues it until its frame_done or the
-  // marker reader's event that drops it. At most two frames are in the back
-  // end, one parsed frame waits for the dispatcher and one start is queued.
+  // marker reader's event that drops it. At most five are in flight: one
+  // queued start, one in the marker reader (parsing it, or holding it parsed
+  // for the dispatcher), one in the dispatcher until its walk starts, and two
+  // in the back end from the walk's start to frame_done.
   assign busy = frames_in_flight != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,6 +629,6 @@ module t2p_apb_core #(
   // ===========================================================================
   a_flight_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (4'(frames_in_flight) + 4'(write_frame_start) >= 4'(evt_frame_done) + 4'(evt_frame_dropped))
-    && (frames_in_flight <= 3'd4));
+    && (frames_in_flight <= 3'd5));
 
 endmodule
