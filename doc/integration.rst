@@ -12,8 +12,16 @@ key store. Its ports, registers and formats are given in the interface
 document (SACILE-T2P Interface), and its clocks, resets, floorplan and budgets
 in the specification (SACILE-T2P Tier-2 Packet Parser).
 
-These notes describe release 3.0, the block at 144 MHz and 128 MHz. Its
-layout, layout run l03 of commit ced3aff, passed sign-off run s21 at 144 MHz.
+These notes describe release 3.1, the block at 144 MHz and 128 MHz.
+Release 3.1 (commit 3d904f9) is release 3.0 with one assertion of the RTL
+mended (SACILE-T2P Design Review, section 10). The assertion is not
+synthesized, and a clean checkout of release 3.1 rebuilt release 3.0's GDS,
+DEF, SPEF and netlists byte for byte, so every figure below holds for both
+releases. Release 3.1 passed sign-off runs s25 at 128 MHz and s26 at
+144 MHz, the second a release run.
+
+Release 3.0's layout, layout run l03 of commit ced3aff, passed sign-off run
+s21 at 144 MHz.
 A build from a clean checkout, which gave the same GDS, DEF and netlist byte
 for byte, passed sign-off run s23 at 128 MHz. The hand-off views of both
 grades are views run v10, built from that layout. Release 3.0 is a new layout

@@ -1258,6 +1258,8 @@ Release  Commit   core_clk                Layout
                                           s15 and s16)
 3.0      ced3aff  144 MHz and 128 MHz     new layout of release 2.2's RTL with three
                                           faults mended (sign-off runs s21 and s23)
+3.1      3d904f9  144 MHz and 128 MHz     layout of release 3.0, one assertion of the
+                                          RTL mended (sign-off runs s25 and s26)
 =======  =======  ======================  ==========================================
 
 ECO 1 brought the merge to one record a cycle (section 3) as a patch on the
@@ -1331,6 +1333,12 @@ wire from the reset synchronizers to the AXI read unit, so the mends were not
 made on release 2.2's spare cells. Ports, pin shapes, pin order and outline
 are those of release 2.2, the spare groups are all unused again, and the
 ECO stage of section 14.1 is no longer part of the build.
+
+Release 3.1 is release 3.0 with the assertion on the count of frames in
+flight mended, which allowed four where five can be in flight (SACILE-T2P
+Design Review, section 10). The assertion is not synthesized, so the
+synthesized netlist, the layout and the hand-off views are those of release
+3.0, and a clean checkout rebuilds release 3.0's GDS byte for byte.
 
 14.1 Layout of Release 2.2
 --------------------------

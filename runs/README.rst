@@ -99,7 +99,11 @@ l01_l03_release_3_0_layout.rst with the frames testbench runs fr01 and fr02
 (release 2.2's RTL and release 3.0's) and the reset clear check c03 on l03.
 Their WNS and hold are the flow's own figures after the last repair at
 144 MHz. The sign-off runs of l03 are s21 to s24, recorded in
-s21_s24_signoff.rst.
+s21_s24_signoff.rst. Release 3.1 rebuilt l03 byte for byte from commit
+3d904f9, and its runs are recorded in s25_s26_release_3_1.rst: the frames
+testbench on release 3.0's RTL (fr03), on release 3.1's RTL (fr04) and on its
+final netlist (fr05), the synthesis and equivalence run n01, and sign-off
+runs s25 and s26.
 
 Runs e03 to e07 are ECO 2 on the routed layout of s14 (release 2.1), recorded
 in e03_e07_eco2_stage.rst; their overflow is release 2.1's, which the ECO
@@ -274,6 +278,10 @@ s22    ced3aff    l03      128 MHz: every check passed but the record (release 2
 s23    8f41ed0    l03      clean checkout, same GDS: SIGNOFF PASS at 128 MHz, 28 passed, lock
                            not applicable there, then a lock-only run passed
 s24    8f41ed0    l03      ``--release`` at 144 MHz on the clean checkout: SIGNOFF PASS, 30 passed
+s25    3d904f9    l03      release 3.1, clean checkout, same GDS: SIGNOFF PASS at 128 MHz,
+                           30 passed, lock and record pass
+s26    3d904f9    l03      ``--release`` at 144 MHz on the same checkout: SIGNOFF PASS, 30
+                           passed, lock and record pass
 =====  =========  =======  ============================================================
 
 The hand-off view runs are listed below, with their records beside this
