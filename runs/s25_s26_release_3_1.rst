@@ -100,7 +100,9 @@ caught at 90 % over all modules and 85 % in control logic, with the
 survivors of s23. Line and branch coverage read 99.0 % and 98.4 % in s25,
 with the decoder mask and frames testbenches, and 98.8 % and 97.9 % in s26,
 whose release run counts the locked testbench alone. ``make test`` passed on
-the working tree of commit 3d904f9.
+the working tree of commit 3d904f9. ``.ci/run`` passed on a clean clone of
+commit f4874c5, the first commit after it, with an empty home folder in 61
+minutes, and the flow of that run at 144 MHz gave the same GDS MD5.
 
 5. Not Run
 ==========
