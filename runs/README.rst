@@ -322,4 +322,6 @@ release 1.0, recorded in d01_extra_rules_drc.rst, and d02, d02a and d03, on the
 GDS of release 1.1, recorded in d02_d03_extra_rules_drc.rst. Run d04, every table but the extra rules on the GDS of the 144 MHz layout
 f11, is recorded in d04_extra_rules_drc_144.rst. Runs d07 to d11, on the
 GDS files of releases 2.1 and 2.2, are recorded in
-d07_d11_extra_rules_drc.rst.
+d07_d11_extra_rules_drc.rst. Run d12, on the GDS of release 3.1, which is
+release 3.0's, finished every table but the extra rules, which were stopped
+after 226 minutes; it is recorded in d12_extra_rules_drc.rst.
